@@ -1,0 +1,389 @@
+// Queue state of one port with its shared read-modify-write pipeline.
+module dqe_qstate (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_mode,
+  output logic         init_done,
+  output logic [127:0] active,
+
+  // Lane
+  input  logic         lr_req,
+  input  logic         lr_rmw,
+  input  logic [6:0]   lr_queue,
+  output logic         lr_grant,
+  output logic         lr_valid,
+  output logic [63:0]  lr_a,
+  output logic [63:0]  lr_b,
+  input  logic         lw_req,
+  input  logic [6:0]   lw_queue,
+  input  logic [63:0]  lw_a,
+  input  logic [63:0]  lw_b,
+
+  // Ingress
+  input  logic         eq_req,
+  input  logic [6:0]   eq_queue,
+  input  logic [10:0]  eq_first,
+  input  logic [10:0]  eq_last,
+  input  logic [21:0]  eq_fields,
+  input  logic [6:0]   eq_cells,
+  output logic         eq_grant,
+  input  logic         dp_req,
+  input  logic [6:0]   dp_queue,
+  output logic         dp_grant,
+
+  // Link write
+  output logic         lk_req,
+  output logic [10:0]  lk_cell,
+  output logic [33:0]  lk_word,
+  input  logic         lk_grant,
+
+  // Configuration
+  input  logic         cq_req,
+  input  logic         cq_write,
+  input  logic [6:0]   cq_queue,
+  input  logic [15:0]  cq_quantum,
+  input  logic [1:0]   cq_key,
+  output logic         cq_grant,
+  output logic         cq_valid,
+  output logic [63:0]  cq_a,
+  output logic [63:0]  cq_b
+);
+
+  localparam logic [63:0] INIT_A = 64'h0080_0000_0000_0000;  // empty
+  localparam logic [63:0] INIT_B = 64'h0000_0000_1000_0000;  // quantum 2048
+
+  // INITIALIZATION
+  logic [6:0] init_row;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_row <= '0;
+      init_done <= 1'b0;
+    end else if (!init_done) begin
+      init_row <= init_row + 7'd1;
+      init_done <= &init_row;
+    end
+  end
+
+  // INGRESS AND CONFIGURATION OPERATION
+  // One ENQ, DROP or SET_QUEUE is in flight at a time, from its read grant to its write grant.
+  logic         op_busy;
+  logic         op_ready;              // write-back computed
+  logic         op_link;               // write-back waits for a link write
+  logic         op_linked;             // link write granted
+  logic         op_enq;
+  logic         op_set_queue;
+  logic [6:0]   op_queue;
+  logic [10:0]  op_first;
+  logic [6:0]   op_cells;
+  logic         op_write;
+
+  // Write-back fields
+  logic [10:0]  wb_head;
+  logic [10:0]  wb_tail;
+  logic [10:0]  wb_frag;
+  logic [21:0]  wb_fields;
+  logic         wb_empty;
+  logic [16:0]  wb_deficit;
+  logic [15:0]  wb_quantum;
+  logic [1:0]   wb_key;
+  logic [11:0]  wb_cells;
+  logic [15:0]  wb_drops;
+  logic [10:0]  link_cell;
+  logic [21:0]  link_fields;
+
+  logic         stage3_op;
+  logic [63:0]  read_a;
+  logic [63:0]  read_b;
+  logic         link_now;              // read data just returned and the queue was not empty
+
+  // The write-back goes straight from the read data when it can, and from the registers after.
+  assign link_now = stage3_op & op_enq & ~read_a[55];
+  assign op_write = (stage3_op & ~link_now) | (op_ready & (~op_link | op_linked));
+  assign lk_req = link_now | (op_ready & op_link & ~op_linked);
+  assign lk_cell = stage3_op ? read_a[21:11] : link_cell;
+  assign lk_word = {op_first, 1'b1, stage3_op ? read_a[54:33] : link_fields};
+
+  // SELECTION
+  // Fixed priority: initialization, lane write, lane read, pending write-back, ENQ, DROP, configuration.
+  logic [127:0] lock;                  // RMW read granted, write not yet granted
+  logic         lock_set;              // last cycle's grant locks the queue in sram_addr
+  logic         lock_clear;            // last cycle's write unlocks it
+  logic [6:0]   sram_addr;
+  logic         lr_ok;
+  logic         eq_ok;
+  logic         dp_ok;
+  logic         cq_ok;
+  logic         take_init;
+  logic         take_lw;
+  logic         take_lr;
+  logic         take_op;
+  logic         take_eq;
+  logic         take_dp;
+  logic         take_cq;
+  logic         take_rmw;
+  logic         take_write;
+  logic         take_any;
+  logic [6:0]   take_queue;
+  logic [63:0]  take_a;
+  logic [63:0]  take_b;
+  logic [63:0]  op_a;
+  logic [63:0]  op_b;
+
+  // The lock vector takes each grant one cycle late, from the SRAM address register, so a lookup
+  // corrects the stored bit for last cycle's grant.
+  function automatic logic locked(input logic [6:0] queue);
+    logic recent;
+    recent = sram_addr == queue;
+    return (lock[queue] & ~(lock_clear & recent)) | (lock_set & recent);
+  endfunction
+
+  assign lr_ok = lr_req & (~lr_rmw | ~locked(lr_queue));
+  assign eq_ok = eq_req & ~op_busy & ~locked(eq_queue);
+  assign dp_ok = dp_req & ~op_busy & ~locked(dp_queue);
+  assign cq_ok = cq_req & (~cq_write | (~op_busy & ~locked(cq_queue)));
+
+  assign take_init = ~init_done;
+  assign take_lw = init_done & lw_req;
+  assign take_lr = init_done & ~lw_req & lr_ok;
+  assign take_op = init_done & ~lw_req & ~lr_ok & op_write;
+  assign take_eq = init_done & ~lw_req & ~lr_ok & ~op_write & eq_ok;
+  assign take_dp = init_done & ~lw_req & ~lr_ok & ~op_write & ~eq_ok & dp_ok;
+  assign take_cq = init_done & ~lw_req & ~lr_ok & ~op_write & ~eq_ok & ~dp_ok & cq_ok;
+
+  assign take_rmw = (take_lr & lr_rmw) | take_eq | take_dp | (take_cq & cq_write);
+  assign take_write = take_init | take_lw | take_op;
+  assign take_any = take_write | take_lr | take_eq | take_dp | take_cq;
+
+  assign take_queue = ({7{take_init}} & init_row)
+                    | ({7{take_lw}} & lw_queue)
+                    | ({7{take_lr}} & lr_queue)
+                    | ({7{take_op}} & op_queue)
+                    | ({7{take_eq}} & eq_queue)
+                    | ({7{take_dp}} & dp_queue)
+                    | ({7{take_cq}} & cq_queue);
+
+  assign take_a = ({64{take_init}} & INIT_A)
+                | ({64{take_lw}} & lw_a)
+                | ({64{take_op}} & op_a);
+
+  assign take_b = ({64{take_init}} & INIT_B)
+                | ({64{take_lw}} & lw_b)
+                | ({64{take_op}} & op_b);
+
+  assign lr_grant = take_lr;
+  assign eq_grant = take_eq;
+  assign dp_grant = take_dp;
+  assign cq_grant = take_cq;
+
+  // LOCKS AND ACTIVE QUEUES
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lock_set <= 1'b0;
+      lock_clear <= 1'b0;
+      lock <= '0;
+      active <= '0;
+    end else begin
+      lock_set <= take_rmw;
+      lock_clear <= take_lw | take_op;
+      if (lock_set) begin
+        lock[sram_addr] <= 1'b1;
+      end
+      if (lock_clear) begin
+        lock[sram_addr] <= 1'b0;
+      end
+      if (take_op && op_enq) begin
+        active[op_queue] <= 1'b1;
+      end
+      if (take_lw && lw_a[55]) begin
+        active[lw_queue] <= 1'b0;
+      end
+    end
+  end
+
+  // SRAM INPUT REGISTERS
+  logic         sram_ce;
+  logic         sram_we;
+  logic [63:0]  sram_wd_a;
+  logic [63:0]  sram_wd_b;
+  logic [63:0]  sram_rd_a;
+  logic [63:0]  sram_rd_b;
+
+  always_ff @(posedge clk) begin
+    sram_ce <= take_any;
+    sram_we <= take_write;
+    if (take_any) begin
+      sram_addr <= take_queue;
+    end
+    if (take_write) begin
+      sram_wd_a <= take_a;
+      sram_wd_b <= take_b;
+    end
+  end
+
+  // MACROS
+  dqe_sram_128x64 u_state_a (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (sram_ce),
+    .we        (sram_we),
+    .addr      (sram_addr),
+    .wd        (sram_wd_a),
+    .rd        (sram_rd_a)
+  );
+
+  dqe_sram_128x64 u_state_b (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (sram_ce),
+    .we        (sram_we),
+    .addr      (sram_addr),
+    .wd        (sram_wd_b),
+    .rd        (sram_rd_b)
+  );
+
+  // READ PIPELINE
+  logic         stage1_lane;
+  logic         stage1_cfg;
+  logic         stage1_op;
+  logic         stage2_lane;
+  logic         stage2_cfg;
+  logic         stage2_op;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage1_lane <= 1'b0;
+      stage1_cfg <= 1'b0;
+      stage1_op <= 1'b0;
+      stage2_lane <= 1'b0;
+      stage2_cfg <= 1'b0;
+      stage2_op <= 1'b0;
+      lr_valid <= 1'b0;
+      cq_valid <= 1'b0;
+      stage3_op <= 1'b0;
+    end else begin
+      stage1_lane <= take_lr;
+      stage1_cfg <= take_cq & ~cq_write;
+      stage1_op <= take_eq | take_dp | (take_cq & cq_write);
+      stage2_lane <= stage1_lane;
+      stage2_cfg <= stage1_cfg;
+      stage2_op <= stage1_op;
+      lr_valid <= stage2_lane;
+      cq_valid <= stage2_cfg;
+      stage3_op <= stage2_op;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage2_lane || stage2_cfg || stage2_op) begin
+      read_a <= sram_rd_a;
+      read_b <= sram_rd_b;
+    end
+  end
+
+  assign lr_a = read_a;
+  assign lr_b = read_b;
+  assign cq_a = read_a;
+  assign cq_b = read_b;
+
+  // OPERATION CONTROL
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      op_busy <= 1'b0;
+      op_ready <= 1'b0;
+      op_linked <= 1'b0;
+    end else begin
+      if (take_eq || take_dp || (take_cq && cq_write)) begin
+        op_busy <= 1'b1;
+      end
+      if (stage3_op && !take_op) begin
+        op_ready <= 1'b1;
+      end
+      if (lk_req && lk_grant) begin
+        op_linked <= 1'b1;
+      end
+      if (take_op) begin
+        op_busy <= 1'b0;
+        op_ready <= 1'b0;
+        op_linked <= 1'b0;
+      end
+    end
+  end
+
+  // OPERATION DATA
+  logic [10:0] new_head;
+  logic [10:0] new_frag;
+  logic [10:0] new_tail;
+  logic [21:0] new_fields;
+  logic        new_empty;
+  logic [15:0] new_quantum;
+  logic [1:0]  new_key;
+  logic [11:0] new_cells;
+  logic [15:0] new_drops;
+  logic        fill_empty;             // ENQ onto an empty queue
+  logic [11:0] cells_add;
+  logic        drops_add;
+
+  assign fill_empty = op_enq & read_a[55];
+  assign cells_add = op_enq ? {5'd0, op_cells} : 12'd0;
+  assign drops_add = ~op_enq & ~op_set_queue & ~(&read_b[62:47]);
+  assign new_head = fill_empty ? op_first : read_a[10:0];
+  assign new_frag = fill_empty ? 11'd0 : read_a[32:22];
+  assign new_tail = op_enq ? wb_tail : read_a[21:11];
+  assign new_fields = op_enq ? wb_fields : read_a[54:33];
+  assign new_empty = read_a[55] & ~op_enq;
+  assign new_quantum = op_set_queue ? wb_quantum : read_b[32:17];
+  assign new_key = op_set_queue ? wb_key : read_b[34:33];
+  assign new_cells = read_b[46:35] + cells_add;
+  assign new_drops = read_b[62:47] + {15'd0, drops_add};
+
+  assign op_a = stage3_op ? {8'd0, new_empty, new_fields, new_frag, new_tail, new_head}
+                          : {8'd0, wb_empty, wb_fields, wb_frag, wb_tail, wb_head};
+  assign op_b = stage3_op ? {1'b0, new_drops, new_cells, new_key, new_quantum, read_b[16:0]}
+                          : {1'b0, wb_drops, wb_cells, wb_key, wb_quantum, wb_deficit};
+
+  always_ff @(posedge clk) begin
+    if (take_eq || take_dp || (take_cq && cq_write)) begin
+      op_queue <= take_queue;
+      op_enq <= take_eq;
+      op_set_queue <= take_cq;
+    end
+    if (take_eq) begin
+      op_first <= eq_first;
+      op_cells <= eq_cells;
+      wb_tail <= eq_last;
+      wb_fields <= eq_fields;
+    end
+    if (take_cq && cq_write) begin
+      wb_quantum <= cq_quantum;
+      wb_key <= cq_key;
+    end
+
+    // Hold the write-back for a later cycle
+    if (stage3_op) begin
+      op_link <= op_enq & ~read_a[55];
+      link_cell <= read_a[21:11];
+      link_fields <= read_a[54:33];
+      wb_head <= new_head;
+      wb_frag <= new_frag;
+      wb_tail <= new_tail;
+      wb_fields <= new_fields;
+      wb_empty <= new_empty;
+      wb_deficit <= read_b[16:0];
+      wb_quantum <= new_quantum;
+      wb_key <= new_key;
+      wb_cells <= new_cells;
+      wb_drops <= new_drops;
+    end
+  end
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (rst) !lw_req || (init_done && lock[lw_queue] && !(lock_clear && sram_addr == lw_queue)));
+  assert property (@(posedge clk) disable iff (rst) !lw_req || !(op_busy && op_queue == lw_queue));
+  assert property (@(posedge clk) disable iff (rst) !lw_req || !(lock_set && sram_addr == lw_queue));
+  assert property (@(posedge clk) disable iff (rst) !take_rmw || !(lock[take_queue] && !(lock_clear && sram_addr == take_queue)));
+  assert property (@(posedge clk) disable iff (rst) !take_rmw || !(lock_set && sram_addr == take_queue));
+  assert property (@(posedge clk) disable iff (rst) !stage3_op || (op_busy && !op_ready));
+  assert property (@(posedge clk) disable iff (rst) !take_op || op_busy);
+
+endmodule
