@@ -1,0 +1,20 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $out_dir/place.def
+
+# PICTURES
+# The display controls exist only inside the viewer, so the view is drawn from a script that it runs.
+set view [subst -nocommands {
+  gui::fit
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible false
+  gui::set_display_controls "Misc/Detailed view" visible true
+  save_image -width 1760 $report_dir/layout.png
+}]
+gui::show $view false
