@@ -1,0 +1,85 @@
+PNR ?= laypnr
+PNR_THREADS ?= 8
+PICTURE ?= openroad
+PYTHON ?= python3
+
+FLOW_OUT ?= $(abspath build/flow)
+FLOW_NETLIST ?= build/synth/melospiza_dqe.v
+FLOW_SDC ?= constraints/flow.sdc
+FLOW_INTERFACE ?= doc/interface.rst
+FLOW_PIN_ORDER ?= $(FLOW_OUT)/pin_order.txt
+FLOW_HOME ?= /opt/orfs/flow
+
+export FLOW_OUT FLOW_NETLIST FLOW_SDC FLOW_PIN_ORDER FLOW_HOME
+
+# The thread count is pinned, so that a stage repeats exactly.
+PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -exit flow/$(1).tcl \
+	> $(FLOW_OUT)/logs/$(1).out 2>&1 || { tail -20 $(FLOW_OUT)/logs/$(1).out; exit 1; }
+
+# A stage runs again only when the checksums of its inputs change, because its key file is rewritten only then.
+define flow_key
+	@mkdir -p $(FLOW_OUT)/logs
+	@sha256sum $(1) | sed 's| .*/| |' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_SETTINGS = flow/settings.tcl
+
+.PHONY: flow-floorplan flow-place flow-check flow-clean FORCE
+
+flow-floorplan: $(FLOW_OUT)/power.odb
+flow-place: $(FLOW_OUT)/place.def $(FLOW_OUT)/reports/layout.png $(FLOW_OUT)/reports/congestion.png
+
+$(FLOW_OUT)/floorplan.key: $(FLOW_NETLIST) FORCE
+	$(call flow_key,flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_NETLIST))
+$(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/floorplan.key
+	$(call PNR_RUN,floorplan)
+
+$(FLOW_OUT)/macros.key: $(FLOW_OUT)/floorplan.odb FORCE
+	$(call flow_key,flow/macros.tcl $(FLOW_SETTINGS) $(FLOW_OUT)/floorplan.odb)
+$(FLOW_OUT)/macros.odb: $(FLOW_OUT)/macros.key
+	$(call PNR_RUN,macros)
+
+$(FLOW_OUT)/pin_order.key: $(FLOW_INTERFACE) FORCE
+	$(call flow_key,flow/pins.py $(FLOW_INTERFACE))
+$(FLOW_OUT)/pin_order.txt: $(FLOW_OUT)/pin_order.key
+	$(PYTHON) flow/pins.py $(FLOW_INTERFACE) $@
+
+$(FLOW_OUT)/pins.key: $(FLOW_OUT)/macros.odb $(FLOW_PIN_ORDER) FORCE
+	$(call flow_key,flow/pins.tcl $(FLOW_SETTINGS) $(FLOW_OUT)/macros.odb $(FLOW_PIN_ORDER))
+$(FLOW_OUT)/pins.odb: $(FLOW_OUT)/pins.key
+	$(call PNR_RUN,pins)
+
+$(FLOW_OUT)/power.key: $(FLOW_OUT)/pins.odb FORCE
+	$(call flow_key,flow/power.tcl $(FLOW_SETTINGS) $(FLOW_OUT)/pins.odb)
+$(FLOW_OUT)/power.odb: $(FLOW_OUT)/power.key
+	$(call PNR_RUN,power)
+
+$(FLOW_OUT)/scan.key: $(FLOW_OUT)/power.odb FORCE
+	$(call flow_key,flow/scan.tcl $(FLOW_SETTINGS) $(FLOW_OUT)/power.odb)
+$(FLOW_OUT)/scan.odb: $(FLOW_OUT)/scan.key
+	$(call PNR_RUN,scan)
+
+$(FLOW_OUT)/place.key: $(FLOW_OUT)/scan.odb $(FLOW_SDC) FORCE
+	$(call flow_key,flow/place.tcl $(FLOW_SETTINGS) $(FLOW_OUT)/scan.odb $(FLOW_SDC))
+$(FLOW_OUT)/place.odb $(FLOW_OUT)/place.def &: $(FLOW_OUT)/place.key
+	$(call PNR_RUN,place)
+
+$(FLOW_OUT)/reports/layout.png: $(FLOW_OUT)/place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(PICTURE) -no_splash -exit flow/picture.tcl > $(FLOW_OUT)/logs/picture.out 2>&1
+$(FLOW_OUT)/reports/congestion.png: $(FLOW_OUT)/place.def flow/maps.py
+	$(PYTHON) flow/maps.py $(FLOW_OUT)/reports/congestion_map.csv max $@
+	$(PYTHON) flow/maps.py $(FLOW_OUT)/reports/density_map.csv density $(FLOW_OUT)/reports/density.png
+
+# The check runs on the placed design, then on a copy with one macro turned the wrong way, where it must fail.
+flow-check: $(FLOW_OUT)/place.def
+	$(PYTHON) tests/check_floorplan.py $(FLOW_OUT)/place.def flow/settings.tcl \
+		--chains $(FLOW_OUT)/chains.txt --pin-order $(FLOW_PIN_ORDER)
+	sed -f tests/cases/floorplan_flipped_macro.sed $(FLOW_OUT)/place.def > $(FLOW_OUT)/flipped_macro.def
+	! $(PYTHON) tests/check_floorplan.py $(FLOW_OUT)/flipped_macro.def flow/settings.tcl \
+		--chains $(FLOW_OUT)/chains.txt --pin-order $(FLOW_PIN_ORDER) > $(FLOW_OUT)/reports/flipped_macro.txt
+	grep -q "^FAIL payload wall" $(FLOW_OUT)/reports/flipped_macro.txt
+
+flow-clean:
+	rm -rf $(FLOW_OUT)/*.odb $(FLOW_OUT)/*.def $(FLOW_OUT)/*.key $(FLOW_OUT)/reports $(FLOW_OUT)/logs
+
