@@ -1,0 +1,178 @@
+===========================
+Melospiza-DQE design review
+===========================
+
+The architecture was reviewed before design work by reviewers who had only the requirements and the
+architecture. They worked concrete cases through it and reported the faults they could show, each
+with its failing case. A second review of the architecture added four cases (R2-1 to R2-4). Each
+fix below is part of the Melospiza-DQE specification, and no requirement was eased.
+
+The testbench runs are named by their plusarg (``+test=NAME``). The Murphi models run with make model,
+and each of them is also run with the wrong variant that shows its case failing. A row whose test has
+not yet run says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - case
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - DR-1
+     - 100-byte packets, quantum 2,048. A visit ends with deficit 48, and the next packet's length sat
+       in a second descriptor word, so the stay-or-leave decision needed two serial reads and lost a
+       slot per visit (6.08 cycles per cell).
+     - serious
+     - The first word holds the whole length and Port-ID[10:0], the second Port-ID[15:11]. The lane
+       prefetches A and the first word of the next two active queues.
+     - ``+test=workload`` (figure at most 6.0 with these packets in its first phase) and
+       ``+test=drr``. Not yet run.
+   * - DR-2
+     - A 2,048-byte packet meets 104 bytes of frame space. Cells 0 to 2 go out and are freed, and
+       with them the only copies of its Port-ID and length.
+     - serious
+     - One cut context per port (queue, Port-ID, bytes left, offset in the cell, key index). The
+       remainder goes first in the next frame, and the deficit is charged at the first fragment.
+     - ``+test=frag``, every cell offset, remainder header and HEC against the model. Not yet run.
+   * - DR-3
+     - The lane is on tail cell t when a 3-cell packet's last beat arrives. The new tail reached the
+       lane before the link write of t was granted, so the lane read t's old free-chain pointer and
+       threaded free cells into the queue.
+     - serious
+     - The ENQ keeps its queue locked until its link write is granted and it has written A. There is
+       no forwarding. A bank serves a waiting write before a lane read of the same row, and the ENQ
+       waits for all writes of its packet.
+     - Murphi message model (wrong variants 3 and 4 fail) and queue-state pipeline model (wrong
+       variant 4 fails), passed. ``+test=collide``, every cycle offset, not yet run.
+   * - DR-4
+     - With ``rsp_ready`` low, two 4-word answers fill the 8-word response FIFO, and a third read beat
+       at the head of the in-order stream can be neither taken nor passed. Refusing only configuration
+       beats needs a combinational ``ing_cfg`` to ``ing_ready`` path, 20 to 30 ps short at the slow
+       corner.
+     - serious
+     - ``ing_ready`` is a register. A configuration beat reserves credits for its whole answer, and
+       all beats wait once fewer than 4 credits remain. The integration notes require that
+       ``rsp_ready`` never waits on ``ing_ready``.
+     - ``+test=config``, ``rsp_ready`` stalls with reads and data interleaved. Not yet run.
+   * - DR-5
+     - With ``LANES`` = 4, packets of 1 to 4 bytes give one 12-byte XGEM frame per slot for two ports,
+       1.0 byte a cycle per port against 1.185 needed (84%).
+     - minor
+     - None. The case needs packets far smaller than real traffic, and the specification states the
+       figure (section Bandwidth).
+     - Arithmetic only, and it applies only if the first synthesis count sets ``LANES`` = 4.
+   * - DR-6
+     - Framer 0 holds ready low. After about 51 us (13 us for a whole quad) fewer than 64 cells are
+       free and the packets of all ports are dropped.
+     - serious
+     - A per-port count of held cells and a cell limit (default 256) in admission.
+     - ``+test=stall``, one framer then a whole quad under full load, the other ports at line rate.
+       ``+test=admission``. Not yet run.
+   * - DR-7
+     - After a core reset a queue can read non-empty with its tail on a free chain. The first enqueue
+       joins the chain to the queue and cells are allocated twice. A quantum of 0 starves a queue.
+     - serious
+     - The initialization sweep writes all queue-state rows and threads all free chains with
+       ``ing_ready`` low.
+     - ``+test=reset_all`` from a random start state, ``+test=reset_core``. Not yet run.
+   * - DR-8
+     - ``rst_core_n`` falls 0.2 ns after an edge with ``ing_valid`` and the registered ``ing_ready``
+       high. At the next edge the traffic manager counts a beat taken while ingress is cleared.
+     - serious
+     - The reset pins gate ``ing_ready``, ``rsp_valid`` and ``pon<p>_valid`` directly. Ingress
+       discards beats up to the next first beat after a core reset, and a reset cuts an answer.
+     - ``+test=reset_core`` and ``+test=reset_pon``, a reset in every cycle of a transfer and an
+       access in the first cycle after. Not yet run.
+   * - DR-9
+     - ``pon0_fs`` comes 29 words early. The port discards 29 words, releases the next flagged word at
+       once and is 29 words off again at each later frame start.
+     - serious
+     - After any discard, a restart and the other side's reset, the port waits for a flagged word at a
+       frame start. With ``LANES`` = 4 the lane skips a waiting port.
+     - ``+test=align``, early and late frame starts, then steady frames without misalignment. Not yet
+       run.
+   * - DR-10
+     - With ``scan_en`` held at 1 in shift mode, its tree into the scan-enable pins is not timed,
+       and no edge is timed through a clock gate whose test enable is held at 1, so those chain hops
+       get no hold repair.
+     - serious
+     - Shift mode holds only ``test_mode`` = 1. ``scan_en`` is free with a 3.0 ns budget on
+       ``scan_clk``, so capture paths between trees are timed too.
+     - Shift-mode slack at sign-off and the scan shift simulation through every chain. Not yet run.
+   * - DR-11
+     - A misalignment count read from ``clk_core`` can tear. A PON reset with its clock stopped leaves
+       the read pointer stale.
+     - minor
+     - The count crosses Gray-coded. Each reset lasts 16 cycles of each clock that it clears, with
+       those clocks running.
+     - ``+test=reset_pon`` and ``+test=reset_all`` at the minimum length, and the clock-domain
+       crossing check at sign-off. Not yet run.
+   * - DR-12
+     - At x = 250 um about 3,850 east-west wires must cross against about 4,430 tracks on M2, M4 and
+       M6, because M5 and M7 run north-south and the middle band's macros block M1 to M4.
+     - serious
+     - The fragmenters sit beside their lanes in the centre, so only 66 wires per port run east
+       (about 2,200 in all).
+     - Global-route congestion map at the first placement. Not yet run.
+   * - DR-13
+     - A 40 ps early macro offset leaves 20 ps of the 60 ps skew for 25,000 flops, shrinks to about
+       24 ps at the fast corner where macro hold binds, and the far payload clock pins reach about
+       380 ps in RVT.
+     - serious
+     - Offset at most 15 ps at the slow corner, RVT launch registers into macro inputs, one hold
+       buffer per macro input budgeted (1.7%), an LVT tree with a trunk on M6 and M7.
+     - Skew, insertion and hold-buffer scripts after the first clock tree. Not yet run.
+   * - DR-14
+     - The east half of the middle band has 8,800 um2, less 5,778 um2 of macros, for about 1,900 um2
+       of queue-state logic plus adders, search and buffers, which puts it at 70 to 80%.
+     - serious
+     - The middle band is split 160 um west (descriptors, link manager) and 280 um east (queue-state
+       columns at a 35-um pitch).
+     - Placement density map at the first placement. Not yet run.
+   * - DR-15
+     - About 17,000 flops do not scale with ``LANES``, so the two size estimates cannot both hold, and
+       the fallback to 4 lanes was keyed to 82,000 cells instead of the 110,000-cell sign-off fit.
+     - minor
+     - ``LANES`` stays 8 only below about 100,000 synthesized cells. Pure data registers have no
+       reset. The planned size is corrected from the first count.
+     - First synthesis count, recorded in the run table. Not yet run.
+   * - R2-1
+     - Queue Q2 holds one one-cell packet in cell c. While serving Q1 the lane prefetches Q2 and, c
+       being the tail, takes its word from tail_fields without a next pointer. A packet with first
+       cell d is then linked behind c. At the switch the lane sends c and takes an arbitrary cell as
+       the new head, so the new packet is lost and other queues' cells are sent.
+     - serious
+     - When the lane sends a cell whose word came from tail_fields and A shows another tail, it reads
+       the descriptor again before its write-back and before the free. No comparison of link writes
+       with the lane's copies is needed, because only the lane moves a head.
+     - Murphi message and pipeline models (wrong variant 2 of each fails), passed. ``+test=collide``,
+       link after prefetch, not yet run.
+   * - R2-2
+     - Queue Q holds only cell c. An enqueue reads A and finds tail c, and its link write waits behind
+       other accesses of the bank. The lane meanwhile sends c, writes Q back as empty and frees c.
+       The link write then lands on the freed cell, and Q starts at a freed cell.
+     - serious
+     - The enqueue locks Q from its read until its write, which waits for the link grant, so the
+       lane's read of Q waits. If the lane empties Q first, the enqueue reads an empty queue and
+       starts it with the new packet.
+     - Murphi message and pipeline models (wrong variant 1 of each fails), passed. ``+test=collide``,
+       delayed link write on a tail the lane frees, not yet run.
+   * - R2-3
+     - After a misalignment the PON side discards a frame's last words, among them the first fragment
+       of a cut packet. The lane is not told and sends the remainder with LF = 1 in the next frame,
+       which the ONU takes as a whole packet.
+     - serious
+     - A misalignment starts the restart handshake. The lane drops the cut or unfinished packet whole
+       and resumes with a new frame, as after a PON reset.
+     - ``+test=align``, misalignment restart drops the cut packet whole. Not yet run.
+   * - R2-4
+     - At 6.43 ns a port takes a cell every 27 core cycles and the FIFO holds four cells, so a lane
+       needing 20 cycles per cell keeps the FIFO full. Counting only cycles with room passes it, and
+       counting cycles with the FIFO not full fails a correct lane.
+     - serious
+     - The figure is measured with both PON clocks at the core period and ready held high, counting
+       all core cycles of the window over the cells sent. A second phase at 6.43 ns gives the power
+       activity.
+     - ``+test=workload``, first phase. Not yet run.

@@ -1,0 +1,744 @@
+===========================
+Melospiza-DQE specification
+===========================
+
+Melospiza-DQE is the downstream XGEM fragmentation and per-ONU dequeue engine for eight XGS-PON
+ports. It is one flat ASAP7 block with a 1.05 GHz core clock (952 ps). The traffic manager sends
+packets on a 256-bit stream, tagged with port, ONU and XGEM Port-ID. We cut each packet into 32-byte
+cells, store the cells in eight banks and link the packet onto one of 128 queues of its port (one
+queue per ONU). A dequeue lane per port, or per two ports, visits the active queues by deficit
+round-robin, builds XGEM frames with their headers, fragments a packet at the end of a downstream
+frame and sends the remainder first in the next one. Each port has an asynchronous FIFO into its PON
+clock and a 64-bit stream to the framer and FEC. Configuration packets travel in-band on the ingress
+stream and are answered on a 32-bit response stream.
+
+The ports, configuration operations and counters are specified in the interface description
+(Melospiza-DQE interface). What the chip integrator must honour is in the integration notes.
+
+Main sizes
+==========
+
+============================== =========================================================
+item                           size
+============================== =========================================================
+ports                          8 (p = 0 to 7), ports 0-3 on ``clk_pon_a``, 4-7 on ``clk_pon_b``
+queues                         128 per port, queue index = ONU index (``ing_onu``)
+cells                          2,048 of 32 bytes (64 KiB), 8 banks of 256
+cell id                        11 bits, {bank[2:0], row[7:0]}
+largest packet                 2,048 bytes (64 cells)
+lanes                          ``LANES`` = 8 (lane l serves port l) or 4 (lane l serves ports 2l and 2l+1)
+macros                         40 (16 payload, 8 descriptor, 16 queue state)
+============================== =========================================================
+
+``LANES`` is a parameter of the top module ``melospiza_dqe``. Its default is 8 until the first
+synthesis count, which sets it (section Planned size).
+
+Units and pipelines
+===================
+
+Each unit is one module in one file. The data path of a cell runs through ingress, a bank, the
+crossbar of its lane, the fragmenter and the port FIFO.
+
+====================== ===============================================================================
+unit                   function
+====================== ===============================================================================
+``dqe_ingress``        takes one beat a cycle, admits or drops packets, allocates a cell per beat,
+                       writes payload and descriptor words, enqueues the packet, passes configuration
+                       beats to ``dqe_cfg``
+``dqe_cfg``            configuration registers, queue and port reads, the 8-word response FIFO and
+                       its credits
+``dqe_link``           eight descriptor memories, the free chain of each bank, two prefetched free
+                       cells per bank, link writes, lane descriptor reads, frees, segment frees
+``dqe_bank`` (x8)      two payload macros, their input registers, the 256-bit read register and the
+                       bank arbiter
+``dqe_qstate`` (x8)    queue-state macros A and B of one port, the read-modify-write pipeline with its
+                       interlock, the 128-bit active bitmap, the initialization sweep
+``dqe_lane`` (x LANES) deficit round-robin, the six-cycle cell loop, frame space and the cut context per
+                       served port, the 8:1 crossbar read port; it contains ``dqe_lane_prefetch`` (the
+                       look-ahead of the next two active queues) and ``dqe_frag``
+``dqe_frag``           packs XGEM headers and payload into 64-bit words at 4-byte granularity, computes
+                       the HEC (``dqe_hec``), writes idle frames
+``dqe_port_fifo`` (x8) Gray-coded asynchronous FIFO of 16 words, PON-side output, frame alignment,
+                       misalignment count, restart handshake
+``dqe_clkrst``         test clock muxes, reset synchronizers, reset status crossings
+wrappers               ``dqe_sram_256x128``, ``dqe_sram_256x34``, ``dqe_sram_128x64``, ``dqe_icg``,
+                       ``dqe_sync``
+====================== ===============================================================================
+
+All SRAMs of the block share one access timing. A request granted in cycle t loads the macro's
+input registers at the end of cycle t, the macro acts at the end of cycle t+1, and its read data,
+registered beside the macro, is usable in cycle t+3. A macro is single-port, and its accesses act in the
+order of their grants. We rely on that order in place of any bypass.
+
+A request with a grant is held, with its payload, until the grant is high in the same cycle. A grant
+may depend combinationally on the request.
+
+Memories and word formats
+=========================
+
+======================= ================= ===== ==========================================================
+role                    macro             count use
+======================= ================= ===== ==========================================================
+payload                 fakeram_256x128   16    bank b = macros 2b (cell bytes 0-15) and 2b+1 (bytes 16-31), row = cell row
+descriptors, free chain fakeram7_256x34   8     one per bank, one word per cell, row = cell row
+queue state             fakeram7_128x64   16    per port, A and B, row = queue
+======================= ================= ===== ==========================================================
+
+Payload byte k of a cell (k = 0 first) sits in byte k of the 256-bit beat it came from. Macro 2b
+takes ``ing_data[127:0]`` and macro 2b+1 takes ``ing_data[255:128]``, little-endian by byte.
+
+Descriptor word (34 bits):
+
+======= ================================================================================
+bits    field
+======= ================================================================================
+[33:23] next cell id
+[22]    last, the cell is the last of its packet
+[21:0]  fields, as below
+======= ================================================================================
+
+================================================ ==========================================
+cell                                             fields[21:0]
+================================================ ==========================================
+first cell of a packet of two or more cells      {length-1[10:0], pid[10:0]}
+second cell                                      {17'b0, pid[15:11]}
+later cells                                      0
+only cell of a one-cell packet                   {1'b0, length-1[4:0], pid[15:0]}
+================================================ ==========================================
+
+The first word thus gives the whole length, and the round-robin decision needs one descriptor
+read. A free cell's word holds the next free cell of the same bank in [33:23], with the other bits 0.
+
+The tail cell of a queue has no word in memory while it is the tail. Its fields live in queue state
+A as ``tail_fields``. Linking a packet behind it writes the whole word {next = first cell of the new
+packet, last = 1, fields = tail_fields}. A descriptor word is always written whole.
+
+Queue state A (64 bits):
+
+======= =========================================================================
+bits    field
+======= =========================================================================
+[10:0]  head cell
+[21:11] tail cell
+[32:22] fragment offset, payload bytes of the head packet already sent (0 when none)
+[54:33] tail_fields[21:0]
+[55]    empty
+[63:56] spare, written 0
+======= =========================================================================
+
+Queue state B (64 bits):
+
+======= =========================================================================
+bits    field
+======= =========================================================================
+[16:0]  deficit in bytes
+[32:17] quantum in bytes, at least 2,048
+[34:33] key index
+[46:35] cells queued in this queue
+[62:47] drops, packets of this queue dropped (saturating)
+[63]    spare, 0
+======= =========================================================================
+
+After a core reset no SRAM content is trusted. The initialization sweep writes all queue-state rows
+(128 cycles, all 16 macros together) to A = {empty = 1, rest 0} and B = {quantum = 2,048, rest 0},
+and threads the free chains (256 cycles, all eight banks together) with desc[b][r] = {next = {b, r+1}}.
+The chain of bank b starts at row 0. ``ing_ready`` stays low until both sweeps are done and the
+prefetch registers are filled.
+
+Ingress, admission and drops
+============================
+
+Ingress takes at most one beat a cycle. Because ``ing_ready`` is a register, ingress keeps a skid buffer of
+two beats. The packet length is 32 * (beats - 1) + (32 - ``ing_mty``).
+
+A data packet is admitted at its first beat only if at least 64 cells are free in the whole buffer
+and the port's held cells plus 64 stay within the port's cell limit. A port thus never holds more
+than its limit, and a stalled port cannot take the buffer from the others. A packet that is not
+admitted is taken from the stream and dropped whole, and a DROP operation increments the queue's
+drops counter.
+
+Each accepted beat gets a cell. The bank is chosen per cell among the banks that have a prefetched
+free cell and can take the payload write in this cycle, round-robin from the bank after the last one
+used. The port's held-cell count rises by one per allocated cell and falls by one per cell that the
+lane of that port frees.
+
+The word of cell k is written when cell k+1 is allocated (next = cell k+1, last = 0). Cell 0's first
+write has its length field 0, and at the last beat the word of cell 0 is written again whole with
+the length, for packets of two or more cells. The last cell's fields go to the enqueue as
+tail_fields.
+
+The enqueue (ENQ) request to the port's queue state, {queue, first cell, last cell, tail_fields,
+cell count}, is made only after all payload and descriptor writes of the packet have
+been granted. A bank serves a waiting write before a lane read of the same row.
+
+A packet longer than 2,048 bytes is dropped at its 65th beat. Its 64 cells, chained by the words
+already written, are returned to the free chains by a segment free in ``dqe_link`` while
+``ing_ready`` is held low. The segment free starts only after the packet's descriptor writes have
+been granted, because it follows those words. The rest of the packet is taken and discarded up
+to ``ing_eop``, the queue's drops counter is incremented and the port's held cells fall by 64.
+
+Link manager and banks
+======================
+
+Each bank's free chain is threaded through the next field of its descriptor memory, with a head
+register and a count. Two free cells per bank are kept in prefetch registers. A freed cell goes
+straight into an empty prefetch register, otherwise it is pushed on the chain (desc[c] = {next =
+head}, head = c). A pop reads the head's word to find the next free cell and refills a prefetch
+register. Pushes and pops of one bank are serialized, and no push is made while a pop is in flight.
+
+The descriptor port of each bank is given, in each cycle, to the first of:
+
+#. the initialization sweep,
+#. link writes, round-robin among ports,
+#. lane descriptor reads, round-robin among lanes,
+#. ingress descriptor writes,
+#. segment-free reads and pushes,
+#. pops.
+
+The payload port of each bank serves lane reads first (round-robin among lanes), then the ingress
+write. A waiting ingress write whose row equals a requesting lane's row is served first.
+
+Each cell costs four descriptor accesses (allocate, write, lane read, free), plus one link write per
+packet behind a non-empty queue. The chip enables of all SRAMs are held off while ``test_mode`` is
+1, inside the ``dqe_sram_*`` wrappers.
+
+Queue-state pipeline
+====================
+
+Each port has one single-port pair of queue-state macros, A and B, accessed together by one read of
+both or one write of both per cycle. The operations, highest priority first, are:
+
+#. lane write,
+#. lane read-modify-write read,
+#. lane plain read (prefetch),
+#. ENQ,
+#. DROP,
+#. configuration (SET_QUEUE as a read-modify-write, GET_QUEUE as a plain read).
+
+The write of an ENQ, DROP or SET_QUEUE has the priority of its operation. A lane write is granted in
+the cycle it is requested, and it is requested only for a queue that the lane holds locked.
+
+The queue-state interlock replaces forwarding. A read-modify-write read (lane, ENQ, DROP, SET_QUEUE)
+of queue q is not granted while another read-modify-write of q is in flight, that is, read granted
+and write not yet granted. A locked request is skipped by the arbiter, and the next request in
+priority order takes the cycle. Otherwise a lane read waiting on a lock would hold the port while the
+ENQ that holds the lock waits for a cycle to write. The write of a read-modify-write is granted no
+earlier than cycle t+3 for a read granted in cycle t. Plain reads are never locked. With no
+forwarding, same-queue operations act in the order in which their reads are granted. A read
+granted in the cycle after a write of the same queue sees that write, because the macro acts in
+grant order.
+
+ENQ
+  Read A and B. If A.empty, write A = {head = first, tail = last, fragment offset 0, tail_fields,
+  empty = 0}, add the cell count to B.cells and set active[q]. Otherwise request from ``dqe_link`` the
+  link write desc[A.tail] = {next = first, last = 1, fields = A.tail_fields}. Once it is granted, write
+  A.tail = last, A.tail_fields = the new fields, and B.cells += count. The queue stays locked until
+  that write, and no reader can see a new tail whose link has not been granted.
+
+DROP
+  B.drops += 1, saturating at 0xFFFF.
+
+SET_QUEUE
+  B.quantum and B.key written as a read-modify-write.
+
+GET_QUEUE
+  Plain read of A and B.
+
+Lane read-modify-write
+  The lane reads A and B of its queue, computes and writes both back. It may hold the write for as
+  long as a descriptor refetch needs, and the queue stays locked meanwhile.
+
+The active bitmap is a register. An ENQ write sets active[q] and a lane write with A.empty = 1 clears
+it.
+
+Deficit round-robin
+===================
+
+Each port keeps its own round-robin pointer. Queues are visited in increasing index order,
+cyclically, starting after the queue last visited, and a queue is visited if its active bit is set.
+
+At a visit start the deficit grows by the quantum. Head packets are sent while their length is at
+most the deficit, and the deficit is charged the packet's whole length when its first fragment is
+sent. The visit ends when the queue empties, which sets the deficit to 0, or when the next packet is
+longer than the deficit, which keeps the deficit in B. Because the quantum is at least 2,048, the
+first packet of every visit is eligible. A new quantum written by SET_QUEUE applies from the queue's
+next visit start.
+
+With ``LANES`` = 4 a lane's slots alternate between its two ports, and a port that is waiting for
+its restart handshake or has no room in its FIFO is skipped. All per-port state (round-robin pointer,
+visit, frame space, cut context, prefetch) is kept per served port.
+
+The six-cycle lane loop
+=======================
+
+A lane starts at most one queue-state read-modify-write per cell, one every six cycles, and sends
+one cell per slot. The read, update and write-back of one queue fit in those six cycles. In one
+cycle the lane compares the remaining bytes with the deficit, and the header plus remaining bytes
+with the frame space, and selects the fragment length and the LF bit. The cell is read through the
+crossbar, A and B are written back, and the sent cell is freed.
+
+Descriptor reads run one slot ahead, and the lane holds the word of the head cell before its slot.
+During a visit the lane also prefetches A and the head's first word of the next two active queues,
+and a queue switch costs no slot. That holds across visits that end on the deficit.
+
+A word taken from A.tail_fields, because the head was the tail when it was fetched, has no next
+pointer. When the lane sends that cell and the A it has just read shows a different tail, a packet
+was linked since. The lane then reads the descriptor again before its write-back and before it frees
+the cell. The link write was granted before the ENQ wrote A, and the lane's read of A came after
+that write. The refetch is therefore granted after the link write and returns its word. A prefetched copy
+needs no other update, because only the lane moves a queue's head and a link changes only the tail's
+word.
+
+A cell is freed, to ``dqe_link`` and from the port's held cells, when its last byte has been sent,
+and A.head advances then. A cut inside a cell keeps the cell, which is read again in the next frame.
+
+Slot schedule
+-------------
+
+**Placeholder.** The cycle-by-cycle schedule of one slot (which cycle issues the queue-state read,
+the descriptor read-ahead, the crossbar read, the compare and the write-back) is reported by the
+lane's design and will be entered here.
+
+Frame filling
+=============
+
+Each port's frame carries ``frame_bytes`` of XGEM space, which the framer takes in full every 125 us.
+The lane writes exactly that many bytes per frame into the port FIFO, as data XGEM frames and, where
+nothing is eligible, idle XGEM frames. XGEM frames are packed at 4-byte granularity, and a payload is
+padded with zero bytes to a multiple of 4. A downstream frame is a multiple of 8 bytes, starts at
+byte 0 of a word, and its first word carries the FIFO's frame-start flag.
+
+Let S be the space left in the current frame, set to the latched ``frame_bytes`` at each frame start.
+At each XGEM frame start, let r be the bytes left of the packet to send (a cut remainder first,
+otherwise the round-robin choice) and P be r rounded up to a multiple of 4. The lane takes L as the
+largest multiple of 4 with L <= min(P, S - 8) and S - 8 - L != 4. The second condition never leaves
+4 bytes, which no XGEM frame can fill.
+
+* L = P: the remainder is sent whole, with PLI = r and LF = 1.
+* 0 < L < P: a fragment is sent with PLI = L and LF = 0. The rest, r - L bytes, is kept in the port's
+  cut context and goes first into the next frame, whatever the round-robin state.
+* L = 0: an idle frame of S bytes fills the frame.
+
+When no packet is eligible (no active queue), the lane sends an idle frame of S bytes if S <= 48,
+otherwise one of 40 bytes. An idle frame of 40 bytes leaves at least 12 bytes, because S is a
+multiple of 4.
+
+Fragmentation and resumption
+----------------------------
+
+The cut context of a port holds the queue, Port-ID, bytes left, offset in the cell and key index of
+the cut packet. A.fragment_offset keeps the payload bytes already sent, for GET_QUEUE. The remainder
+is sent first in the port's next frame under a new header with the same Port-ID and key index. The
+deficit was charged the whole length at the first fragment, and the remainder does not count again.
+
+XGEM header and HEC
+-------------------
+
+The header is 64 bits, and its first byte on the wire is bits [63:56].
+
+======= ==================================================
+bits    field
+======= ==================================================
+[63:50] PLI, payload length in bytes (14 bits)
+[49:48] key index
+[47:32] XGEM Port-ID
+[31:14] options, 0
+[13]    LF, last fragment
+[12:0]  HEC
+======= ==================================================
+
+The 51 bits h[63:13] are taken as a polynomial m(x) with h[63] the coefficient of x^50. The BCH(63,12)
+check is r(x) = m(x) * x^12 mod g(x), with g(x) = x^12 + x^10 + x^8 + x^5 + x^4 + x^3 + 1. HEC[12:1]
+= r, with HEC[12] the coefficient of x^11. HEC[0] makes the parity of all 64 header bits even. The
+reference model and the RTL compute the HEC independently.
+
+Idle frames
+-----------
+
+An idle XGEM frame has Port-ID 0xFFFF, key index 0, LF = 1, PLI equal to its payload length, and a
+zero payload. Its total length is 8 + PLI bytes, from 8 to 48.
+
+Port FIFO and frame alignment
+=============================
+
+Each port FIFO is Gray-coded and holds 16 words of 64 data bits plus the frame-start flag. Its write
+side runs on ``clk_core`` and its read side on the port's PON clock. The storage words are written
+through ``dqe_icg`` clock gates.
+
+The PON side has two states. In WAIT, which it enters after its reset, after the core's reset and
+after a flush, ``pon<p>_valid`` is low. Non-flagged head words are discarded and a flagged head word
+is held. At ``pon<p>_fs`` the port enters RUN and presents that word from the next cycle. In RUN,
+words are presented in order, and a flagged head word is presented only after a ``pon<p>_fs``. If
+the framer's frame is longer than ``frame_bytes``, the port waits with valid low. At each
+``pon<p>_fs`` in RUN, the head word (the next to be taken) must be present and flagged. Otherwise the
+port counts a misalignment and restarts.
+
+Restart of a port
+-----------------
+
+A restart follows a misalignment or a PON reset. On a misalignment the PON side increments its
+16-bit misalignment count, raises restart_req, and flushes (pops and discards every word) until
+restart_ack. The handshake is four-phase, on two level signals, each through ``dqe_sync``:
+
+#. The PON side raises restart_req.
+#. The core side raises restart_ack once the lane has stopped writing the port and the FIFO is
+   empty (the synchronized read pointer equals the write pointer).
+#. The PON side lowers restart_req and enters WAIT.
+#. The core side lowers restart_ack, and the lane resumes with a new frame.
+
+While the port restarts, the lane drops its cut or unfinished packet. The packet's remaining cells
+are freed without being sent, one per slot, and the queue state is updated as if they had been sent.
+The fragmenter discards its partial word for the port. A visit in progress continues after the
+dropped packet. A packet cut across the misaligned frame is thus lost whole, and no remainder with
+LF = 1 goes out without its first fragment.
+
+The misalignment count crosses into ``clk_core`` Gray-coded through ``dqe_sync`` for GET_PORT.
+
+Clocks and resets
+=================
+
+================ =========== ================================================================
+clock            period      sinks
+================ =========== ================================================================
+``clk_core``     0.952 ns    ingress, link, banks, queue state, lanes, FIFO write sides, all 40 macros
+``clk_pon_a``    6.43 ns     FIFO read sides of ports 0-3
+``clk_pon_b``    6.43 ns     FIFO read sides of ports 4-7
+``scan_clk``     10 ns       every flop in shift mode, through the clock muxes
+================ =========== ================================================================
+
+The four clocks are asynchronous to each other. A clock mux after each root selects ``scan_clk``
+while ``test_mode`` is 1 (``clk_core_g = test_mode ? scan_clk : clk_core``, and likewise for the two
+PON clocks). All flops are on the three muxed clocks. The only crossings are the FIFO pointers,
+the misalignment counts, the restart handshake and the reset status signals, each through a
+two-flop ``dqe_sync``.
+
+Each domain has one asynchronous, active-low reset pin: ``rst_core_n``, ``rst_pon_a_n`` and
+``rst_pon_b_n``. A two-flop synchronizer per domain asserts asynchronously and releases synchronously,
+giving core_rst, pon_a_rst and pon_b_rst. These synchronizers are the only flops with an asynchronous
+reset. Control flops take a synchronous reset from them, because the ASAP7 scan flops have no
+asynchronous reset. Pure data registers (FIFO words, read data, SRAM inputs) have no reset, and no
+output is judged while its valid is low. core_rst is synchronized into both PON domains, and pon_a_rst
+and pon_b_rst into ``clk_core``.
+
+No port accepts a transfer while the logic behind it is in reset. The reset pins gate the handshake
+outputs directly: ``ing_ready`` and ``rsp_valid`` by ``rst_core_n``, and ``pon<p>_valid`` by the
+port's ``rst_pon_x_n``.
+
+Core reset alone
+----------------
+
+All core state is cleared. Queued and partly received packets are lost, the configuration returns to
+its reset values, and the counters kept in the core are cleared. An answer being sent is cut and never
+completed. After the release, ingress discards beats up to the next first beat (``ing_sop``), and the
+initialization sweeps run with ``ing_ready`` low. On the PON side, the synchronized core reset holds
+each FIFO's read pointer at 0 and the port in WAIT. ``pon<p>_valid`` then stays low until the lane
+writes a new frame and the framer pulses ``pon<p>_fs``. The misalignment counts live in the PON
+domains and keep their values.
+
+PON reset alone
+---------------
+
+The ports of the quad stop at once (valid gated low), their read pointers are held at 0, their
+misalignment counts are cleared and they wait in WAIT. In the core, the synchronized PON reset acts
+like restart_req for each of the quad's ports and holds their write pointers at 0. The lane drops the
+cut or unfinished packet of each such port, as in a restart, and resumes with a new frame once the
+synchronized reset is released. Queues, other packets, configuration and the other quad are not
+affected.
+
+All resets together
+-------------------
+
+The core sweeps and all ports start in WAIT. The first frame of each port goes out at the first
+``pon<p>_fs`` after the lane has written that frame's first word.
+
+Minimum reset length
+--------------------
+
+Each reset must last at least 16 cycles of every clock that it must clear, with those clocks running.
+A reset must reach, through its own synchronizer and the two-flop status crossing, each domain that
+shares a FIFO with it, and hold there for at least one cycle of that domain. That takes five cycles of
+the slower clock, and 16 leaves a margin for the edge phases.
+
+================ ============================================================ ===============
+reset            must last                                                     minimum
+================ ============================================================ ===============
+``rst_core_n``   16 ``clk_core`` cycles and 16 cycles of each PON clock          103 ns
+``rst_pon_a_n``  16 ``clk_pon_a`` cycles and 16 ``clk_core`` cycles              103 ns
+``rst_pon_b_n``  16 ``clk_pon_b`` cycles and 16 ``clk_core`` cycles              103 ns
+================ ============================================================ ===============
+
+Modes
+=====
+
+Two modes are specified and timed.
+
+``func``
+  ``test_mode`` = 0 and ``scan_en`` = 0, by case analysis. The functional clocks run, and
+  ``scan_out`` is held low by its AND with ``test_mode``.
+
+``shift``
+  ``test_mode`` = 1 is held, and ``scan_en`` stays free, timed against ``scan_clk`` with a 3.0 ns
+  budget. Shift and capture paths are therefore both timed at 100 MHz, including the FIFO words and
+  pointers between clock trees, and no clock gate is seen with its test enable held at 1.
+
+No capture mode is specified, and its paths are not timed separately.
+
+Scan uses 16 chains of mux-D flops (``SDFH*``), swapped after the floorplan and stitched by location
+after global placement. Each chain is ordered within one clock tree, with a lockup latch (``DLLx1``)
+wherever it passes between trees. No chain ends on a synchronizer's first stage, and ``scan_en`` gets
+a buffer tree. The scan ports stand in the RTL with ``scan_in`` unread and ``scan_out`` tied low, and
+the layout connects each chain end through an AND with ``test_mode``. The clock gates are ``ICGx*``
+cells behind ``dqe_icg`` with their test enable on ``scan_en``.
+
+Floorplan
+=========
+
+The trial outline is 440 x 176 um (2.5:1) with the long edge south. It is resized at RTL freeze from
+the first synthesis count (section Utilization and outline).
+
+North band, y = 92 to 176 um
+  The payload wall, bank 0 west to bank 7 east, one 50-um tile a bank. A tile holds macro 2b flipped
+  (pins east), a 13-um channel with the bank's registers and arbiter, and macro 2b+1 (pins west).
+  The clock pin of each macro is at its top-left corner.
+
+Middle band, y = 46 to 90 um
+  West, 160 um wide, the eight descriptor macros and the link manager. East, 280 um wide, eight
+  queue-state columns (A above B) at a 35-um pitch in port order, each with its queue-state logic
+  beside it.
+
+South band, y = 0 to 46 um
+  West, the ingress input registers at their pins, the cell writer, configuration and the response
+  FIFO. Centre, about 215 um wide, the crossbar, the lanes and their fragmenters. East, the eight
+  port FIFOs at their pins, port 0 westmost. Only each FIFO's write word (66 wires) runs east from
+  the centre.
+
+The south edge holds the traffic manager's pins on the west half and the framer's on the east half,
+in the neighbours' pin order (Melospiza-DQE interface, section Pin order). ``clk_core`` and
+``scan_clk`` are at the centre of the south edge, ``clk_pon_a`` at the middle of ports 0-3's pins
+and ``clk_pon_b`` at the middle of ports 4-7's. Resets and test pins are on the west edge.
+
+Signals route on M1 to M7. M1, M3, M5 and M7 run north-south, and M2, M4 and M6 east-west. The macros
+block M1 to M4, so east-west buses over the payload wall and the middle band use M6, and M4 and M6
+in the south band. About 2,200 wires cross the cut east of the centre, half its tracks.
+
+The power grid has M1 rails, straps on M2, M5, M6 and M7, and the block's supply pins on M8 and M9
+straps. It reaches the M4 supply stripes of all macros. Static IR drop is judged with the block fed at its
+supply pins, at the workload's power plus the macros' 76 mW (16 x 3 + 8 x 1.5 + 16 x 1 mW).
+
+Clock trees
+===========
+
+================ ====================================================================
+tree             structure
+================ ====================================================================
+``clk_core``     root at the centre of the south edge, a trunk north to a spine under the payload wall
+``clk_pon_a``    root at the middle of ports 0-3's pins
+``clk_pon_b``    root at the middle of ports 4-7's pins
+``scan_clk``     reaches all flops through the three muxes, trees balanced to each other within 30 ps
+================ ====================================================================
+
+Insertion delay is at most 380 ps at the slow corner and skew at most 60 ps per domain at every
+corner, macro clock pins included. The payload clock pins are the farthest sinks, about 360 um of
+route from the root, so the tree uses LVT buffers and a trunk on M6 and M7 with a non-default rule.
+Macros hang on the register tree with an early offset of at most 15 ps at the slow corner (about 9 ps
+at the fast one), inside the skew budget.
+
+Sizes and margins
+=================
+
+Bandwidth
+---------
+
+=========================================== ==========================================================
+quantity                                    value
+=========================================== ==========================================================
+port line rate                              64 bits x 155.52 MHz = 9.953 Gb/s
+XGEM space per port                         135,424 bytes per 125 us = 8.67 Gb/s at the reset ``frame_bytes``
+lane rate                                   32 bytes per 6 x 0.952 ns = 44.8 Gb/s
+lane margin                                 4.5 x one port (``LANES`` = 8), 2.25 x two ports (``LANES`` = 4)
+ingress at line rate, eight ports           79.6 Gb/s = 0.30 cells a cycle (bursts of one a cycle)
+payload reads, eight lanes at full rate     8 / 6 = 1.33 a cycle over 8 banks (0.17 per bank)
+queue-state accesses per port               one read and one write per cell per 6 cycles (0.33), plus
+                                            prefetch reads and two per enqueue
+=========================================== ==========================================================
+
+With ``LANES`` = 4, packets of 1 to 4 bytes make one 12-byte XGEM frame per slot for two ports, which
+is 1.0 byte a cycle per port against the 1.185 that the line rate needs (84%). The design keeps this
+case and states it (Melospiza-DQE design review, DR-5).
+
+Memory sizes
+------------
+
+The payload memory is 16 x 256 x 16 bytes = 64 KiB, exactly 2,048 cells. It holds 6.6 us of all eight
+ports at line rate. The default cell limit of 256 cells (8 KiB) per port is 6.6 us of one port, and
+the eight default limits together equal the buffer. The descriptor memory has one 34-bit word per cell (8 x 256). Queue state is one
+128 x 64 pair per port, A and B.
+
+Timing of the SRAM read path
+----------------------------
+
+Each SRAM output is registered beside its macro. The budget at the slow corner is:
+
+=============================================== =========
+item                                            ps
+=============================================== =========
+period                                          952
+setup uncertainty                               -29
+macro clock to output, 218 ps plus 10% derate   -240
+5% derate on about 380 ps of clock insertion    -19
+register setup                                  -25
+left for the wire to the register               about 640
+=============================================== =========
+
+The macro's 10% derate applies because its Liberty view is typical only, and the figure is an
+estimate. SRAM inputs come from registers in the same tile, and the macro's 50 ps input setup is met
+with the same margin. The crossbar is one register-to-register stage. The round-robin search over 128
+bits and the one-cycle compare each get a whole cycle.
+
+Hold-buffer budget
+------------------
+
+Hold buffers are the cells that hold repair inserts and all delay cells (``HB*``), over all standard
+cells without fill, decap or taps. The limit is 7% of standard-cell area, and we plan 5%.
+
+=========================================== ============ ==========================================
+share                                       planned      basis
+=========================================== ============ ==========================================
+macro inputs                                2.0%         3,728 input pins x 0.0729 um2 (``BUFx2``) = 272 um2, 1.7% of 16,000 um2, plus margin
+scan chains                                 1.5%         neighbours share leaf buffers, lockup latches take the inter-tree skew
+capture paths between trees in shift, rest  1.5%         the three trees balanced in shift
+total                                       5.0%         limit 7%
+=========================================== ============ ==========================================
+
+The 3,728 macro input pins are 16 x 138 (payload), 8 x 44 (descriptor) and 16 x 73 (queue state),
+clock pins not counted. The registers that launch into macro inputs are RVT, whose longer clock-to-output
+delay covers more of the macros' 50 ps hold time at the fast corner.
+
+Utilization and outline
+-----------------------
+
+================================================================= ================
+item                                                              um2
+================================================================= ================
+payload macros, 16 x 16.72 x 84                                   22,472
+descriptor macros, 8 x 8.93 x 42                                  3,000
+queue-state macros, 16 x 16.72 x 21.6                             5,778
+macros                                                            31,250
+standard cells after placement, clock tree and repair (estimate)  16,000
+total                                                             47,250
+core at 62% utilization                                           76,200
+trial outline 440 x 176                                           77,440 (61.0%)
+================================================================= ================
+
+Utilization counts standard cells (taps included, fill and decap not) and macros over the core, on
+the routed layout, and must be 62% within one point. The outline is set at RTL freeze from the first
+count so that it meets this.
+
+Pin counts
+----------
+
+====================================== =====
+group                                  pins
+====================================== =====
+ingress, from the traffic manager      292
+response, to the traffic manager       35
+traffic manager, south-west            327
+framer, 8 ports x 67, south-east       536
+clocks, south                          4
+resets and test, west                  37
+total                                  904
+====================================== =====
+
+A port has 67 pins (64 data, valid, ready, frame start). The south pins sit on M5, whose pitch is
+48 nm. On 220 um, 327 pins take one track in 14 and 536 pins one in 8.
+
+Planned size
+------------
+
+The plan is about 82,000 standard cells plus the 40 macros. About 17,000 flops do not scale with
+``LANES``, so four lanes save less than the 38% estimated for the lanes alone. Sign-off fits this
+machine up to about 110,000 synthesized cells, and ``LANES`` stays 8 only below about 100,000 cells,
+leaving room for scan and repair. The first synthesis count sets ``LANES`` (the value in {4, 8}
+nearest 82,000 below that bound) and corrects the planned size and the outline.
+
+Model-checked protocol
+======================
+
+Before the RTL of ``dqe_qstate`` and ``dqe_link``, we checked two Murphi models with Rumur (make
+model). Both check ownership (a cell is in exactly one of the free chain, a prefetch register, a
+packet of one queue, or in flight), data (each cell's word and next pointer), per-queue FIFO order
+and deadlock. Each model also runs with a deliberately wrong variant, chosen by its constant
+``WRONG_VARIANT``, and the run fails unless that variant is caught.
+
+Message model
+  The messages of allocation, descriptor writes, enqueue, link, dequeue, free and segment free on
+  one port with two queues, four cells in one bank and two prefetch registers. Packets have one or
+  two cells, and an over-long packet is returned by a segment free. It covers the link of a packet
+  onto a queue whose tail the lane is sending, a prefetched tail word that goes stale, and an enqueue
+  that waits while the lane empties its queue. It explores 12,750 states in under a second.
+
+Queue-state pipeline model
+  The pipeline of one port cycle by cycle, with the macro's grant, act and data cycles, the lock
+  table, the active bitmap, the lane (read-modify-write, held write, refetch, read-ahead and
+  prefetch), ENQ with its link write, DROP, SET_QUEUE, GET_QUEUE and the descriptor port. It explores
+  2,736,801 states in about 80 seconds on two threads.
+
+=============== ======================================================= =========================================
+wrong variant   fault                                                   caught as
+=============== ======================================================= =========================================
+messages 1      interlock off                                           link write on a freed cell
+messages 2      no refetch of a tail word after a link                  the lane follows a word with no next pointer
+messages 3      ENQ writes A before its link write is granted            a queue whose tail word is not written
+messages 4      ENQ requested before the descriptor writes are granted   a queue whose first word lacks its length
+pipeline 1      interlock off                                           a drop count lost to a whole-row write-back
+pipeline 2      no refetch of a prefetched tail word                    the lane follows a word with no next pointer
+pipeline 3      a locked read holds the arbiter                         requests wait and nothing moves
+pipeline 4      ENQ writes A before its link write is granted            the lane reads a word never written
+=============== ======================================================= =========================================
+
+The models settled these points, which the sections above state:
+
+* A locked read-modify-write request is skipped by the arbiter. Holding the port for it deadlocks
+  a lane read against the ENQ write that would release the lock.
+* No forwarding is needed. The interlock and the macro's grant-order action give each
+  read-modify-write the state written by the one before it on the same queue.
+* DROP and SET_QUEUE must take the lock, because each write-back rewrites the whole row of A and B.
+* The refetch of a tail word is enough for the lane's copies. The model found no case that needs a
+  comparison of link writes with the prefetched or read-ahead entries, because only the lane moves a
+  head.
+* The refetch is granted before the cell is freed. A push on the free chain cannot overwrite the
+  word before the lane reads it.
+* The enqueue waits for all descriptor writes of the packet, the rewrite of the first word included,
+  and a segment free waits for them as well.
+* A lane free can be granted before or after the lane's write-back. Both orders are safe.
+
+What the models leave out:
+
+* Message model: one ENQ in flight per port (ENQs of different queues do not interact), one bank,
+  pops taken as atomic with the allocation that empties a prefetch register, payload writes granted
+  with their beat, the round-robin replaced by a free choice of the visit end at a packet boundary,
+  no fragments, restart drops, DROP or configuration.
+* Pipeline model: one-cell packets only, the free chain and prefetch registers counted together as
+  free cells, ingress writes taken as granted before the ENQ request, deficit, key, fragment offset
+  and tail fields left out, the six-cycle pacing replaced by free delays of the lane, other ports'
+  link writes shown as a link grant that may be withheld in any cycle, and lane descriptor reads that
+  never lose to other lanes. Deadlock is checked in each cycle (requests wait while the arbiter
+  grants nothing and no access, link or lane computation is in flight), because Rumur's liveness
+  proof did not finish on 2.7 million states.
+
+Each counterexample of a wrong variant is a testbench case (Melospiza-DQE design review).
+
+Verification
+============
+
+The reference model (Python) gives the expected results of the self-checking testbench, which is
+written from this specification and the interface description. Its runs and what each covers are
+listed in the design review table.
+
+The throughput figure is ``FIGURE lane_cycles_per_cell X``, printed by the workload run. In its first
+phase both PON clocks run at the core period with ready always high and all eight ports backlogged,
+with packets whose lengths are multiples of 32 bytes and, on some ports, 100-byte packets with
+quantum 2,048, so the FIFOs never limit the lanes. X is the number of core cycles in the measured
+window divided by the cells sent in it, for the worst lane, and the goal is at most 6.0. A second
+phase runs both PON clocks at 6.43 ns under full load for power. The run prints ``FIGURE
+power_from_ns T`` at its start, and the power window begins there.
