@@ -1,0 +1,1270 @@
+// Dequeue lane: deficit round-robin, six-cycle cell loop and frame filling for its served ports.
+module dqe_lane #(
+  parameter int PPL = 1
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                  test_mode,          // scan is inserted in the layout
+  input  logic                  scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // QUEUE STATE PER SERVED PORT
+  output logic [PPL-1:0]        lr_req,
+  output logic [PPL-1:0]        lr_rmw,
+  output logic [PPL-1:0][6:0]   lr_queue,
+  input  logic [PPL-1:0]        lr_grant,
+  input  logic [PPL-1:0]        lr_valid,
+  input  logic [PPL-1:0][63:0]  lr_a,
+  input  logic [PPL-1:0][63:0]  lr_b,
+  output logic [PPL-1:0]        lw_req,
+  output logic [PPL-1:0][6:0]   lw_queue,
+  output logic [PPL-1:0][63:0]  lw_a,
+  output logic [PPL-1:0][63:0]  lw_b,
+  input  logic [PPL-1:0][127:0] active,
+
+  // FRAMES AND PORT FIFOS
+  input  logic [PPL-1:0][17:0]  frame_bytes,
+  input  logic [PPL-1:0]        restart_req,
+  output logic [PPL-1:0]        restart_stop,
+  output logic [PPL-1:0]        fw_valid,
+  output logic [PPL-1:0][63:0]  fw_data,
+  output logic [PPL-1:0]        fw_flag,
+  input  logic [PPL-1:0][4:0]   fw_free,
+
+  // BANK READS
+  output logic [7:0]            rd_req,
+  output logic [7:0]            rd_row,
+  input  logic [7:0]            rd_grant,
+  input  logic [7:0]            rd_valid,
+  input  logic [7:0][255:0]     rd_data,
+
+  // DESCRIPTOR READS
+  output logic                  dr_req,
+  output logic [10:0]           dr_cell,
+  input  logic                  dr_grant,
+  input  logic                  dr_valid,
+  input  logic [33:0]           dr_word,
+
+  // FREES
+  output logic                  fr_req,
+  output logic [10:0]           fr_cell,
+  output logic                  fr_port,
+  input  logic                  fr_grant
+);
+
+  // TYPES
+  typedef logic [0:0] port_t;
+
+  typedef struct packed {
+    logic        nonext;                    // taken from tail fields, next unknown
+    logic [10:0] next;
+    logic        last;
+    logic [21:0] fields;
+  } word_t;
+
+  typedef struct packed {
+    logic        rmw;                       // queue-state read-modify-write
+    logic        cmd;                       // fragmenter command
+    logic        read;                      // payload read
+    logic [6:0]  qid;
+    logic [10:0] cellid;
+    logic [4:0]  off;
+    logic        hdr;
+    logic        first;
+    logic        lf;
+    logic [11:0] frag;                      // fragment bytes still to send
+    logic [13:0] pli;
+    logic [5:0]  zero;
+    logic [17:0] space;                     // frame bytes after the header
+    logic        pkt_start;
+    logic        vstart;
+    logic [11:0] len;
+    logic [5:0]  n;
+    logic        pad;
+    logic        cell_done;
+    logic        pkt_done;
+  } act_t;
+
+  typedef struct packed {
+    logic        lf;
+    logic        none;
+    logic [17:0] space;
+    logic [11:0] frag;
+  } fit_t;
+
+  typedef struct packed {
+    logic        first;
+    logic        hdr;
+    logic [13:0] pli;
+    logic [1:0]  key;
+    logic [15:0] pid;
+    logic        lf;
+    logic [5:0]  len;
+    logic [4:0]  off;
+    logic        pad;
+    logic [5:0]  zero;
+  } cmd_t;
+
+  localparam logic [1:0] DR_LOOK = 2'd0;
+  localparam logic [1:0] DR_REFETCH = 2'd1;
+  localparam logic [1:0] DR_PREFETCH = 2'd2;
+
+  // FRAME FIT
+  // S8 is the frame space less the header and P the remainder rounded up to 4. L is the largest
+  // multiple of 4 within min(P, S8) that does not leave exactly 4 bytes. In words of 4 bytes,
+  // t = S8/4 - (P/4 - 1): P fits when t >= 1, and t = 2 would leave 4 bytes.
+  function automatic fit_t frame_fit(input logic [15:0] s4, input logic [11:0] len_m1);
+    logic [9:0]  q;
+    logic [16:0] t;
+    logic        pos;
+    logic        two;
+    logic [15:0] l4;
+    q = len_m1[11:2];
+    t = {1'b0, s4} - {7'd0, q};
+    pos = !t[16] && t != 17'd0;
+    two = t == 17'd2;
+    l4 = pos ? (two ? {6'd0, q} : {6'd0, q} + 16'd1) : s4;
+    frame_fit.lf = pos && !two;
+    frame_fit.none = s4 == 16'd0 || (s4 == 16'd2 && q == 10'd0);
+    frame_fit.space = {l4, 2'b00};
+    frame_fit.frag = frame_fit.lf ? len_m1 + 12'd1 : {l4[9:0], 2'b00};
+  endfunction
+
+  function automatic logic [11:0] word_len_m1(input logic last, input logic [10:0] length_field);
+    word_len_m1 = last ? {7'd0, length_field[9:5]} : {1'b0, length_field};
+  endfunction
+
+  // An XGEM frame header: a fragment of the packet, or an idle frame filling the frame when no
+  // payload fits.
+  function automatic act_t open_frame(input act_t base, input fit_t f, input logic [17:0] space8);
+    open_frame = base;
+    open_frame.cmd = 1'b1;
+    open_frame.hdr = 1'b1;
+    if (f.none) begin
+      open_frame.pli = space8[13:0];
+      open_frame.zero = space8[5:0];
+      open_frame.space = space8;
+    end else begin
+      open_frame.rmw = 1'b1;
+      open_frame.read = 1'b1;
+      open_frame.lf = f.lf;
+      open_frame.frag = f.frag;
+      open_frame.pli = {2'd0, f.frag};
+      open_frame.space = f.space;
+    end
+  endfunction
+
+  // PER-PORT STATE
+  logic [PPL-1:0]        v_on;              // a queue has been visited
+  logic [PPL-1:0]        v_first;           // next queue-state access starts the visit
+  logic [PPL-1:0]        q_empty;           // visit queue emptied
+  logic [PPL-1:0]        q_gone;            // and its last write is out
+  logic [PPL-1:0][6:0]   vq;
+  logic [PPL-1:0][16:0]  deficit;
+  logic [PPL-1:0][1:0]   la_gen;
+  logic [PPL-1:0][10:0]  hd_cell;           // cell holding the next byte
+  logic [PPL-1:0][11:0]  hd_len;            // length - 1 of a packet starting at hd_cell
+  word_t [PPL-1:0]       hd_w;
+  word_t [PPL-1:0]       la_w;              // word of hd_w.next
+  logic [PPL-1:0]        la_valid;
+  logic [PPL-1:0]        la_pend;
+  word_t [PPL-1:0]       lb_w;              // word of la_w.next
+  logic [PPL-1:0]        lb_valid;
+  logic [PPL-1:0]        lb_pend;
+  logic [PPL-1:0]        at_ok;             // at_tail holds the visit queue's latest tail
+  logic [PPL-1:0][10:0]  at_tail;
+  logic [PPL-1:0][21:0]  at_fields;
+  logic [PPL-1:0]        rf_pend;
+  logic [PPL-1:0]        pk_on;             // packet in progress (cut context)
+  logic [PPL-1:0]        pk_drop;
+  logic [PPL-1:0]        fr_lf;
+  logic [PPL-1:0][11:0]  pk_left;
+  logic [PPL-1:0][11:0]  pk_left_m1;
+  logic [PPL-1:0][11:0]  fr_left;
+  logic [PPL-1:0][4:0]   pk_off;
+  logic [PPL-1:0][10:0]  pk_sent;
+  logic [PPL-1:0][15:0]  pk_pid;
+  logic [PPL-1:0][1:0]   pk_key;
+  logic [PPL-1:0][17:0]  s8;
+  logic [PPL-1:0][17:0]  fb8;               // frame_bytes less the header
+  logic [PPL-1:0][17:0]  s_left;
+  logic [PPL-1:0]        f_new;
+  logic [PPL-1:0]        f_load;
+  act_t [PPL-1:0]        act;
+  logic [PPL-1:0]        act_valid;         // planned, not started
+  logic [PPL-1:0]        act_s2;
+  logic [PPL-1:0]        act_s3;
+  logic [PPL-1:0]        rs;
+  logic [PPL-1:0][3:0]   rs_cnt;
+  logic [PPL-1:0]        la_arrive;         // look-ahead word arrives
+  logic [PPL-1:0]        lf_shift;          // cell step moves the look-ahead words
+  logic [PPL-1:0]        lf_switch;         // queue switch replaces them
+  logic [PPL-1:0]        rf_arrive;
+  word_t                 dr_w;
+
+  // SLOT STATE
+  logic                  sl_on;
+  port_t                 sl_port;
+  logic [2:0]            ph;
+  logic                  sl_cmd;            // slot owns a command entry
+  logic                  sl_ce;
+  logic                  got_lr;
+  logic                  got_a;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0]           ra;                // spare and offset bits unused
+  logic [63:0]           rb;
+  /* verilator lint_on UNUSEDSIGNAL */
+  port_t                 last_port;
+
+  // REQUEST REGISTERS
+  logic [PPL-1:0]        lr_req_r;
+  logic [PPL-1:0]        lr_rmw_r;
+  logic [PPL-1:0][6:0]   lr_queue_r;
+  logic [PPL-1:0][2:0]   lt_valid;
+  logic [PPL-1:0][2:0]   lt_rmw;
+  logic [PPL-1:0]        lw_req_r;
+  logic [7:0]            rd_req_r;
+  logic [7:0]            rd_row_r;
+  logic [2:0]            rt_valid;
+  logic [2:0]            rt_ce;
+  logic                  rd_ce_r;           // command entry of the pending read
+  logic                  dr_req_r;
+  logic [10:0]           dr_cell_r;
+  logic [1:0]            dr_kind_r;
+  port_t                 dr_port_r;
+  logic [1:0]            dr_gen_r;
+  logic [2:0]            dt_valid;
+  logic [2:0][1:0]       dt_kind;
+  logic [2:0]            dt_port;
+  logic [2:0][1:0]       dt_gen;
+  logic                  fr_req_r;
+  logic [10:0]           fr_cell_r;
+  port_t                 fr_port_r;
+
+  // COMMAND ENTRIES
+  logic [1:0]            ce_valid;
+  logic [1:0]            ce_loaded;
+  logic [1:0]            ce_void;
+  logic [1:0]            ce_need;
+  logic [1:0]            ce_got;
+  logic [1:0]            ce_port;
+  cmd_t [1:0]            ce_cmd;
+  logic [1:0][255:0]     ce_data;
+  logic                  ce_wr;
+  logic                  ce_rd;
+  logic [1:0]            ce_cnt;
+
+  // PREFETCH OUTPUTS
+  logic [PPL-1:0]        pf_read_want;
+  logic [PPL-1:0][6:0]   pf_read_queue;
+  logic [PPL-1:0]        pf_read_take;
+  logic [PPL-1:0]        pf_a_valid;
+  logic [PPL-1:0]        pf_word_want;
+  logic [PPL-1:0][10:0]  pf_word_cell;
+  logic [PPL-1:0]        pf_word_take;
+  logic [PPL-1:0]        pf_word_valid;
+  logic [PPL-1:0]        pf_ready;
+  logic [PPL-1:0][6:0]   pf_queue;
+  logic [PPL-1:0][10:0]  pf_head;
+  word_t [PPL-1:0]       pf_first;
+  logic [PPL-1:0][11:0]  pf_len;
+  logic [PPL-1:0]        pf_second_valid;
+  word_t [PPL-1:0]       pf_second;
+  logic [PPL-1:0]        pf_pop;
+  logic [PPL-1:0]        pf_none;
+  logic [PPL-1:0]        pf_wrap;
+  logic [PPL-1:0]        visit_hold;
+
+  // FRAGMENTER COMMAND
+  logic                  fc_valid;
+  logic                  fc_ready;
+  port_t                 fc_port;
+  cmd_t                  fc;
+  logic [255:0]          fc_cell;
+  logic [PPL-1:0]        drop;
+
+  // PLANNER
+  port_t                 pp;
+  logic                  plan_en;
+  logic                  pl_ok;
+  logic                  pl_switch;
+  logic                  pl_revisit;
+  act_t                  pl;
+  logic                  in_visit;
+  logic                  fits;
+  logic [11:0]           hd_len_m1;
+  logic [11:0]           pf_len_m1;
+  fit_t                  fit_rm;
+  fit_t                  fit_hd;
+  fit_t                  fit_pf;
+  logic [17:0]           idle_zero;
+  logic                  slot_free;
+
+  assign slot_free = !sl_on || ph == 3'd5;
+
+  // Planner port: the port of the ending slot, else a port with no action and no slot, the port
+  // after the last planned one first.
+  port_t                 plan_last;
+  port_t                 cand;
+
+  always_comb begin
+    pp = sl_port;
+    plan_en = 1'b0;
+    cand = port_t'(0);
+    if (sl_on && ph == 3'd5) begin
+      plan_en = !act_valid[sl_port];
+    end else begin
+      for (int k = PPL; k >= 1; k--) begin
+        cand = port_t'((int'(plan_last) + k) % PPL);
+        if (!act_valid[cand] && !(sl_on && sl_port == cand)) begin
+          pp = cand;
+          plan_en = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      plan_last <= port_t'(0);
+    end else if (take_plan) begin
+      plan_last <= pp;
+    end
+  end
+
+  always_comb begin
+    in_visit = v_on[pp] && !q_empty[pp];
+    hd_len_m1 = hd_len[pp];
+    pf_len_m1 = pf_len[pp];
+    fits = {5'd0, hd_len_m1} < deficit[pp];
+    fit_rm = frame_fit(s8[pp][17:2], pk_left_m1[pp]);
+    fit_hd = frame_fit(s8[pp][17:2], hd_len_m1);
+    fit_pf = frame_fit(s8[pp][17:2], pf_len_m1);
+    idle_zero = s8[pp] <= 18'd40 ? s8[pp] : 18'd32;
+
+    pl = '0;
+    pl_ok = 1'b0;
+    pl_switch = 1'b0;
+    pl_revisit = 1'b0;
+    pl.qid = vq[pp];
+    pl.cellid = hd_cell[pp];
+    pl.off = pk_off[pp];
+    pl.lf = 1'b1;
+
+    if (!plan_en || f_load[pp] || act_s2[pp] || act_s3[pp]) begin
+      pl_ok = 1'b0;
+    end else if (pk_drop[pp]) begin
+      // drop the rest of the cut or unfinished packet
+      pl_ok = 1'b1;
+      pl.rmw = 1'b1;
+      pl.frag = pk_left[pp];
+    end else if (rs[pp]) begin
+      pl_ok = 1'b0;
+    end else if (pk_on[pp] && fr_left[pp] != 12'd0) begin
+      // fragment continues in the next cell
+      pl_ok = 1'b1;
+      pl.rmw = 1'b1;
+      pl.cmd = 1'b1;
+      pl.read = 1'b1;
+      pl.lf = fr_lf[pp];
+      pl.frag = fr_left[pp];
+    end else if (pk_on[pp]) begin
+      // remainder of a cut packet opens the frame
+      pl_ok = 1'b1;
+      pl = open_frame(pl, fit_rm, s8[pp]);
+    end else if (in_visit && (v_first[pp] || fits)) begin
+      // next packet of the visit
+      pl_ok = 1'b1;
+      pl.off = 5'd0;
+      pl = open_frame(pl, fit_hd, s8[pp]);
+      pl.pkt_start = !fit_hd.none;
+      pl.vstart = v_first[pp];
+      pl.len = hd_len_m1 + 12'd1;
+    end else if (pf_ready[pp]) begin
+      // first packet of the next active queue
+      pl_ok = 1'b1;
+      pl_switch = 1'b1;
+      pl.qid = pf_queue[pp];
+      pl.cellid = pf_head[pp];
+      pl.off = 5'd0;
+      pl = open_frame(pl, fit_pf, s8[pp]);
+      pl.pkt_start = !fit_pf.none;
+      pl.vstart = 1'b1;
+      pl.len = pf_len_m1 + 12'd1;
+    end else if (in_visit && pf_wrap[pp]) begin
+      // the visit queue is the only active one: a new visit of it
+      pl_ok = 1'b1;
+      pl_revisit = 1'b1;
+      pl.off = 5'd0;
+      pl = open_frame(pl, fit_hd, s8[pp]);
+      pl.pkt_start = !fit_hd.none;
+      pl.vstart = 1'b1;
+      pl.len = hd_len_m1 + 12'd1;
+    end else if (!in_visit && pf_none[pp]) begin
+      // nothing eligible
+      pl_ok = 1'b1;
+      pl.cmd = 1'b1;
+      pl.hdr = 1'b1;
+      pl.pli = idle_zero[13:0];
+      pl.zero = idle_zero[5:0];
+      pl.space = idle_zero;
+    end
+    pl.first = f_new[pp] && pl.hdr;
+  end
+
+  // SLOT START
+  logic [PPL-1:0]        room;
+  logic                  can_plan;
+  logic [PPL-1:0]        can_act;
+  logic                  start;
+  logic                  start_plan;
+  port_t                 start_port;
+  /* verilator lint_off UNUSEDSIGNAL */
+  act_t                  sa;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                  sa_rs;
+  logic                  take_plan;
+  logic                  store_plan;
+  logic                  pl_idle;
+  logic                  idle_take;
+  cmd_t                  idle_cmd;
+
+  always_comb begin
+    for (int j = 0; j < PPL; j++) begin
+      room[j] = PPL == 1 || fw_free[j] >= 5'd8;
+    end
+  end
+
+  function automatic logic startable(input logic cmd, input logic read, input logic lr_busy, input logic port_room);
+    startable = !lr_busy && port_room && (!cmd || ce_cnt != 2'd2) && (!read || rd_req_r == 8'd0);
+  endfunction
+
+  always_comb begin
+    for (int j = 0; j < PPL; j++) begin
+      can_act[j] = slot_free && act_valid[j] && startable(act[j].cmd, act[j].read, lr_req_r[j], room[j]);
+    end
+    // idle frames go straight to a command entry, beside the other port's slot
+    pl_idle = pl.cmd && !pl.rmw;
+    can_plan = slot_free && pl_ok && !pl_idle && startable(pl.cmd, pl.read, lr_req_r[pp], room[pp]);
+
+    start = 1'b0;
+    start_plan = 1'b0;
+    start_port = pp;
+    // alternate ports: the other port's waiting action first
+    for (int j = 0; j < PPL; j++) begin
+      if (can_act[j] && !start && port_t'(j) == port_t'(last_port + port_t'(PPL - 1))) begin
+        start = 1'b1;
+        start_port = port_t'(j);
+      end
+    end
+    if (!start && can_plan) begin
+      start = 1'b1;
+      start_plan = 1'b1;
+      start_port = pp;
+    end
+    for (int j = 0; j < PPL; j++) begin
+      if (can_act[j] && !start) begin
+        start = 1'b1;
+        start_port = port_t'(j);
+      end
+    end
+
+    sa = start_plan ? pl : act[start_port];
+    sa_rs = rs[start_port];
+    // with two ports an idle frame leaves one entry free for the other port's slot
+    idle_take = pl_ok && pl_idle && room[pp] && ce_cnt < (PPL == 1 ? 2'd2 : 2'd1) && !(start && sa.cmd && !sa_rs);
+    take_plan = pl_ok && (pl_idle ? idle_take : start_plan || !act_valid[pp]);
+    store_plan = take_plan && !start_plan && !pl_idle;
+
+    idle_cmd.first = pl.first;
+    idle_cmd.hdr = 1'b1;
+    idle_cmd.pli = pl.pli;
+    idle_cmd.key = 2'd0;
+    idle_cmd.pid = 16'hFFFF;
+    idle_cmd.lf = 1'b1;
+    idle_cmd.len = 6'd0;
+    idle_cmd.off = 5'd0;
+    idle_cmd.pad = 1'b1;
+    idle_cmd.zero = pl.zero;
+  end
+
+  // CELL STEP
+  port_t                 c;
+  /* verilator lint_off UNUSEDSIGNAL */
+  act_t                  x;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [10:0]           ra_head;
+  logic [10:0]           ra_tail;
+  logic [21:0]           ra_tf;
+  logic [16:0]           rb_def;
+  logic [15:0]           rb_quantum;
+  logic [1:0]            rb_key;
+  logic [11:0]           rb_cells;
+  logic [15:0]           rb_drops;
+  logic                  tail_hit;
+  logic                  emptied;
+  logic                  refetch;
+  logic                  adv;
+  logic                  need_la;
+  logic                  post_rf;
+  logic                  comp_go;
+  logic [16:0]           deficit_base;
+  logic [16:0]           deficit_new;
+  logic [15:0]           pid_new;
+  cmd_t                  cmd_new;
+
+  assign c = sl_port;
+
+  always_comb begin
+    x = act[c];
+    ra_head = ra[10:0];
+    ra_tail = ra[21:11];
+    ra_tf = ra[54:33];
+    rb_def = rb[16:0];
+    rb_quantum = rb[32:17];
+    rb_key = rb[34:33];
+    rb_cells = rb[46:35];
+    rb_drops = rb[62:47];
+
+    tail_hit = ra_tail == hd_cell[c];
+    emptied = x.cell_done && hd_w[c].nonext && tail_hit;
+    refetch = x.cell_done && hd_w[c].nonext && !tail_hit;
+    adv = x.cell_done && !emptied;
+    need_la = adv || (x.cmd && x.pkt_start && !hd_w[c].last);
+
+    // a word taken from tail fields is read again once a link shows; the look-ahead fetcher then
+    // brings the word after it
+    post_rf = 1'b0;
+    comp_go = 1'b0;
+    if (sl_on && ph == 3'd4) begin
+      if (refetch) begin
+        post_rf = !rf_pend[c] && !dr_req_r;
+      end else if (!(need_la && !la_valid[c]) && !(x.cell_done && fr_req_r) && rd_req_r == 8'd0) begin
+        // the payload read must be granted before its cell is freed
+        comp_go = 1'b1;
+      end
+    end
+
+    deficit_base = x.vstart ? rb_def : deficit[c];
+    deficit_new = deficit_base + (x.vstart ? {1'b0, rb_quantum} : 17'd0) - (x.pkt_start ? {5'd0, x.len} : 17'd0);
+
+    pid_new = pk_pid[c];
+    if (x.pkt_start) begin
+      pid_new = hd_w[c].last ? hd_w[c].fields[15:0] : {la_w[c].fields[4:0], hd_w[c].fields[10:0]};
+    end
+
+    cmd_new.first = x.first;
+    cmd_new.hdr = x.hdr;
+    cmd_new.pli = x.pli;
+    cmd_new.key = x.pkt_start ? rb_key : pk_key[c];
+    cmd_new.pid = pid_new;
+    cmd_new.lf = x.lf;
+    cmd_new.len = x.n;
+    cmd_new.off = x.off;
+    cmd_new.pad = x.pad;
+    cmd_new.zero = 6'd0;
+  end
+
+  // LOOK-AHEAD FETCHER
+  // Word i+1 is fetched once word i is known, checked against the latest tail of the visit queue.
+  // A read of a cell that was not the tail at that queue-state read sees its final word.
+  logic [PPL-1:0]        lf_want_a;
+  logic [PPL-1:0]        lf_want_b;
+  logic [PPL-1:0][10:0]  lf_cell;
+  logic [PPL-1:0]        lf_hit;
+  logic                  lf_post;
+  port_t                 lf_port;
+  logic                  comp_post;
+
+  // The fetcher sees registered state only. A word it brings for lb during a cell step belongs to
+  // la after the shift, and one posted in the cycle of a queue switch returns with a stale tag.
+  always_comb begin
+    lf_post = 1'b0;
+    lf_port = port_t'(0);
+    for (int j = 0; j < PPL; j++) begin
+      lf_want_a[j] = at_ok[j] && v_on[j] && !q_empty[j] && !hd_w[j].nonext && !la_valid[j] && !la_pend[j];
+      lf_want_b[j] = at_ok[j] && v_on[j] && !q_empty[j] && la_valid[j] && !la_w[j].nonext && !lb_valid[j] && !lb_pend[j];
+      lf_cell[j] = lf_want_a[j] ? hd_w[j].next : la_w[j].next;
+      lf_hit[j] = lf_want_a[j] ? hd_w[j].next == at_tail[j] : la_w[j].next == at_tail[j];
+    end
+    for (int j = 0; j < PPL; j++) begin
+      if ((lf_want_a[j] || lf_want_b[j]) && !lf_hit[j] && !lf_post && !post_rf && !dr_req_r) begin
+        lf_post = 1'b1;
+        lf_port = port_t'(j);
+      end
+    end
+    comp_post = post_rf || lf_post;
+  end
+
+  // SLOT SEQUENCE
+  // ph 0 waits for the queue-state grant, A and B arrive in ph 3, the cell step runs in ph 4 and the
+  // write-back leaves in ph 5, where the next slot is planned and started.
+  logic lr_rmw_grant;
+  logic a_arrive;
+
+  assign lr_rmw_grant = lr_req_r[c] && lr_rmw_r[c] && lr_grant[c];
+  assign a_arrive = lr_valid[c] && lt_valid[c][2] && lt_rmw[c][2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sl_on <= 1'b0;
+      ph <= 3'd0;
+      got_lr <= 1'b0;
+      got_a <= 1'b0;
+      sl_cmd <= 1'b0;
+      sl_port <= port_t'(0);
+      sl_ce <= 1'b0;
+      last_port <= port_t'(0);
+    end else begin
+      if (sl_on) begin
+        if (lr_rmw_grant) begin
+          got_lr <= 1'b1;
+        end
+        if (a_arrive) begin
+          got_a <= 1'b1;
+        end
+        case (ph)
+          3'd0: begin
+            if (got_lr || lr_rmw_grant) begin
+              ph <= 3'd1;
+            end
+          end
+          3'd1: ph <= 3'd2;
+          3'd2: ph <= 3'd3;
+          3'd3: begin
+            if (got_a || a_arrive) begin
+              ph <= 3'd4;
+            end
+          end
+          3'd4: begin
+            if (comp_go) begin
+              ph <= 3'd5;
+            end
+          end
+          default: begin
+            sl_on <= 1'b0;
+          end
+        endcase
+      end
+      if (start) begin
+        sl_on <= 1'b1;
+        sl_port <= start_port;
+        last_port <= start_port;
+        ph <= 3'd0;
+        got_lr <= 1'b0;
+        got_a <= 1'b0;
+        sl_cmd <= sa.cmd && !sa_rs;
+        sl_ce <= ce_wr;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_arrive) begin
+      ra <= lr_a[c];
+      rb <= lr_b[c];
+    end
+  end
+
+  // PER-PORT STATE UPDATES
+
+  assign dr_w = {1'b0, dr_word};
+
+  always_comb begin
+    for (int j = 0; j < PPL; j++) begin
+      lf_shift[j] = comp_go && adv && c == port_t'(j);
+      lf_switch[j] = take_plan && pl_switch && pp == port_t'(j);
+      la_arrive[j] = dr_valid && dt_valid[2] && dt_kind[2] == DR_LOOK && dt_port[2] == 1'(j) && dt_gen[2] == la_gen[j];
+      rf_arrive[j] = dr_valid && dt_valid[2] && dt_kind[2] == DR_REFETCH && dt_port[2] == 1'(j);
+      pf_word_valid[j] = dr_valid && dt_valid[2] && dt_kind[2] == DR_PREFETCH && dt_port[2] == 1'(j);
+    end
+  end
+
+  // control flops
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      v_on <= '0;
+      v_first <= '0;
+      q_empty <= '0;
+      q_gone <= '0;
+      la_valid <= '0;
+      la_pend <= '0;
+      lb_valid <= '0;
+      lb_pend <= '0;
+      at_ok <= '0;
+      rf_pend <= '0;
+      pk_on <= '0;
+      pk_drop <= '0;
+      f_new <= '0;
+      f_load <= '1;
+      act_valid <= '0;
+      act_s2 <= '0;
+      act_s3 <= '0;
+      rs <= '0;
+      rs_cnt <= '0;
+      la_gen <= '0;
+    end else begin
+      for (int j = 0; j < PPL; j++) begin
+        // the emptied queue is released once its last write is out, unless a switch replaces it
+        if (sl_on && ph == 3'd5 && c == port_t'(j) && q_empty[j]) begin
+          q_gone[j] <= 1'b1;
+        end
+
+        // plan commit
+        if (take_plan && pp == port_t'(j)) begin
+          act_s2[j] <= 1'b1;
+          act_valid[j] <= store_plan;
+          if (pl.hdr) begin
+            f_new[j] <= 1'b0;
+          end
+          if (pl.pkt_start) begin
+            pk_on[j] <= 1'b1;
+          end
+          if (pl_switch) begin
+            v_on[j] <= 1'b1;
+            v_first[j] <= 1'b1;
+            q_empty[j] <= 1'b0;
+            q_gone[j] <= 1'b0;
+            la_valid[j] <= pf_second_valid[j];
+            la_pend[j] <= 1'b0;
+            lb_valid[j] <= 1'b0;
+            lb_pend[j] <= 1'b0;
+            at_ok[j] <= 1'b0;
+            la_gen[j] <= la_gen[j] + 2'd1;
+          end
+          if (pl_revisit) begin
+            v_first[j] <= 1'b1;
+          end
+        end
+        if (start && !start_plan && start_port == port_t'(j)) begin
+          act_valid[j] <= 1'b0;
+        end
+
+        // stage 2 then stage 3 of a committed action
+        if (act_s2[j]) begin
+          act_s2[j] <= 1'b0;
+          act_s3[j] <= 1'b1;
+        end
+        if (act_s3[j]) begin
+          act_s3[j] <= 1'b0;
+          if (act[j].rmw) begin
+            pk_on[j] <= !act[j].pkt_done;
+            if (act[j].pkt_done) begin
+              pk_drop[j] <= 1'b0;
+            end
+          end
+          if (act[j].hdr && s_left[j] == 18'd0) begin
+            f_new[j] <= 1'b1;
+          end
+        end
+
+        // frame start after reset or restart
+        if (f_load[j]) begin
+          f_load[j] <= 1'b0;
+          f_new[j] <= 1'b1;
+        end
+
+        // cell step
+        if (comp_go && c == port_t'(j)) begin
+          if (x.vstart) begin
+            v_first[j] <= 1'b0;
+          end
+          if (emptied) begin
+            q_empty[j] <= 1'b1;
+          end
+          if (adv) begin
+            la_valid[j] <= lb_valid[j] || (lb_pend[j] && la_arrive[j]) || (lf_want_b[j] && lf_hit[j]);
+            la_pend[j] <= (lb_pend[j] && !la_arrive[j]) || (lf_post && lf_port == port_t'(j));
+            lb_valid[j] <= 1'b0;
+            lb_pend[j] <= 1'b0;
+          end
+        end
+        if (post_rf && c == port_t'(j)) begin
+          rf_pend[j] <= 1'b1;
+        end
+        if (rf_arrive[j]) begin
+          rf_pend[j] <= 1'b0;
+        end
+        // look-ahead words
+        if (a_arrive && c == port_t'(j)) begin
+          at_ok[j] <= 1'b1;
+        end
+        if (!lf_shift[j] && !lf_switch[j]) begin
+          if (lf_want_a[j] && lf_hit[j]) begin
+            la_valid[j] <= 1'b1;
+          end else if (lf_want_b[j] && lf_hit[j]) begin
+            lb_valid[j] <= 1'b1;
+          end
+          if (lf_post && lf_port == port_t'(j)) begin
+            if (lf_want_a[j]) begin
+              la_pend[j] <= 1'b1;
+            end else begin
+              lb_pend[j] <= 1'b1;
+            end
+          end
+        end
+        if (la_arrive[j] && !lf_switch[j] && !lf_shift[j]) begin
+          if (la_pend[j]) begin
+            la_valid[j] <= 1'b1;
+            la_pend[j] <= 1'b0;
+          end else begin
+            lb_valid[j] <= 1'b1;
+            lb_pend[j] <= 1'b0;
+          end
+        end
+
+        // restart
+        if (restart_req[j] && !rs[j]) begin
+          rs[j] <= 1'b1;
+          rs_cnt[j] <= 4'd0;
+        end
+        if (rs[j]) begin
+          if (fw_valid[j]) begin
+            rs_cnt[j] <= 4'd0;
+          end else if (rs_cnt[j] != 4'd15) begin
+            rs_cnt[j] <= rs_cnt[j] + 4'd1;
+          end
+          if (pk_on[j] && !act_s3[j]) begin
+            pk_drop[j] <= 1'b1;
+          end
+          if (!restart_req[j] && rs_cnt[j] == 4'd15 && !act_valid[j] && !(sl_on && sl_port == port_t'(j))) begin
+            rs[j] <= 1'b0;
+            f_load[j] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // data registers
+  logic [PPL-1:0][5:0]   s2_room;
+  logic [PPL-1:0]        s2_fit;
+  logic [PPL-1:0][11:0]  s3_r;
+
+  always_comb begin
+    for (int j = 0; j < PPL; j++) begin
+      s2_room[j] = 6'd32 - {1'b0, act[j].off};
+      s2_fit[j] = act[j].frag <= {6'd0, s2_room[j]};
+      s3_r[j] = act[j].pkt_start ? act[j].len : pk_left[j];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < PPL; j++) begin
+      // plan commit
+      if (take_plan && pp == port_t'(j)) begin
+        act[j] <= pl;
+        if (pl_switch) begin
+          vq[j] <= pf_queue[j];
+          hd_cell[j] <= pf_head[j];
+          hd_len[j] <= pf_len[j];
+          hd_w[j] <= pf_first[j];
+          la_w[j] <= pf_second[j];
+        end
+      end
+
+      // stage 2: bytes of this cell
+      if (act_s2[j]) begin
+        act[j].n <= s2_fit[j] ? act[j].frag[5:0] : s2_room[j];
+        act[j].pad <= s2_fit[j];
+        act[j].pkt_done <= s2_fit[j] && act[j].lf;
+        act[j].cell_done <= act[j].frag >= {6'd0, s2_room[j]} || (s2_fit[j] && act[j].lf);
+        s_left[j] <= s8[j] - act[j].space;
+      end
+
+      // stage 3: packet and frame counters
+      if (act_s3[j]) begin
+        if (act[j].rmw) begin
+          pk_left[j] <= s3_r[j] - {6'd0, act[j].n};
+          pk_left_m1[j] <= s3_r[j] - {6'd0, act[j].n} - 12'd1;
+          fr_left[j] <= act[j].frag - {6'd0, act[j].n};
+          pk_off[j] <= act[j].off + act[j].n[4:0];
+          pk_sent[j] <= (act[j].pkt_start ? 11'd0 : pk_sent[j]) + {5'd0, act[j].n};
+          fr_lf[j] <= act[j].lf;
+        end
+        if (act[j].hdr) begin
+          s8[j] <= s_left[j] == 18'd0 ? fb8[j] : s_left[j] - 18'd8;
+        end
+      end
+      if (f_load[j]) begin
+        s8[j] <= fb8[j];
+      end
+      fb8[j] <= frame_bytes[j] - 18'd8;
+
+      // cell step
+      if (comp_go && c == port_t'(j)) begin
+        deficit[j] <= deficit_new;
+        if (x.pkt_start) begin
+          pk_pid[j] <= pid_new;
+          pk_key[j] <= rb_key;
+        end
+        if (adv) begin
+          hd_cell[j] <= hd_w[j].next;
+          hd_len[j] <= word_len_m1(la_w[j].last, la_w[j].fields[21:11]);
+          hd_w[j] <= la_w[j];
+          if (lf_want_b[j] && lf_hit[j]) begin
+            la_w[j] <= {1'b1, 11'd0, 1'b1, at_fields[j]};
+          end else if (lb_pend[j] && la_arrive[j]) begin
+            la_w[j] <= dr_w;
+          end else begin
+            la_w[j] <= lb_w[j];
+          end
+        end
+      end
+      if (rf_arrive[j]) begin
+        hd_w[j].next <= dr_w.next;
+        hd_w[j].last <= dr_w.last;
+        hd_w[j].nonext <= 1'b0;
+      end
+      if (a_arrive && c == port_t'(j)) begin
+        at_tail[j] <= lr_a[j][21:11];
+        at_fields[j] <= lr_a[j][54:33];
+      end
+      if (!lf_shift[j] && !lf_switch[j]) begin
+        if (lf_want_a[j] && lf_hit[j]) begin
+          la_w[j] <= {1'b1, 11'd0, 1'b1, at_fields[j]};
+        end else if (lf_want_b[j] && lf_hit[j]) begin
+          lb_w[j] <= {1'b1, 11'd0, 1'b1, at_fields[j]};
+        end
+      end
+      if (la_arrive[j] && !lf_switch[j] && !lf_shift[j]) begin
+        if (la_pend[j]) begin
+          la_w[j] <= dr_w;
+        end else begin
+          lb_w[j] <= dr_w;
+        end
+      end
+    end
+  end
+
+  // QUEUE-STATE REQUESTS
+  logic [PPL-1:0] pf_read_allow;
+
+  always_comb begin
+    for (int j = 0; j < PPL; j++) begin
+      // plain reads stay clear of the slot's read at ph 0 and its write at ph 5
+      pf_read_allow[j] = !(sl_on && sl_port == port_t'(j) && (ph == 3'd0 || ph == 3'd4 || ph == 3'd5));
+      pf_read_take[j] = pf_read_want[j] && pf_read_allow[j] && !lr_req_r[j] && !(start && start_port == port_t'(j));
+      pf_a_valid[j] = lr_valid[j] && lt_valid[j][2] && !lt_rmw[j][2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lr_req_r <= '0;
+      lr_rmw_r <= '0;
+      lt_valid <= '0;
+      lw_req_r <= '0;
+    end else begin
+      for (int j = 0; j < PPL; j++) begin
+        lt_valid[j] <= {lt_valid[j][1:0], lr_req_r[j] && lr_grant[j]};
+        lt_rmw[j] <= {lt_rmw[j][1:0], lr_rmw_r[j]};
+        if (lr_req_r[j] && lr_grant[j]) begin
+          lr_req_r[j] <= 1'b0;
+        end
+        if (start && start_port == port_t'(j)) begin
+          lr_req_r[j] <= 1'b1;
+          lr_rmw_r[j] <= 1'b1;
+        end else if (pf_read_take[j]) begin
+          lr_req_r[j] <= 1'b1;
+          lr_rmw_r[j] <= 1'b0;
+        end
+        lw_req_r[j] <= comp_go && c == port_t'(j);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < PPL; j++) begin
+      if (start && start_port == port_t'(j)) begin
+        lr_queue_r[j] <= sa.qid;
+      end else if (pf_read_take[j]) begin
+        lr_queue_r[j] <= pf_read_queue[j];
+      end
+      if (comp_go && c == port_t'(j)) begin
+        lw_queue[j] <= x.qid;
+        lw_a[j] <= {8'd0, emptied, ra_tf, x.pkt_done ? 11'd0 : pk_sent[j], ra_tail, adv ? hd_w[j].next : ra_head};
+        lw_b[j] <= {1'b0, rb_drops, rb_cells - {11'd0, x.cell_done}, rb_key, rb_quantum, emptied ? 17'd0 : deficit_new};
+      end
+    end
+  end
+
+  assign lr_req = lr_req_r;
+  assign lr_rmw = lr_rmw_r;
+  assign lr_queue = lr_queue_r;
+  assign lw_req = lw_req_r;
+
+  // BANK READ AND CELL BUFFERS
+  logic [255:0] cell_in;
+
+  always_comb begin
+    cell_in = '0;
+    for (int b = 0; b < 8; b++) begin
+      cell_in = cell_in | (rd_data[b] & {256{rd_valid[b]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_req_r <= 8'd0;
+      rt_valid <= 3'd0;
+    end else begin
+      rt_valid <= {rt_valid[1:0], |(rd_req_r & rd_grant)};
+      if (|(rd_req_r & rd_grant)) begin
+        rd_req_r <= 8'd0;
+      end
+      if (start && sa.read && !sa_rs) begin
+        rd_req_r <= 8'd1 << sa.cellid[10:8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rt_ce <= {rt_ce[1:0], rd_ce_r};
+    if (start && sa.read && !sa_rs) begin
+      rd_row_r <= sa.cellid[7:0];
+      rd_ce_r <= ce_wr;
+    end
+    if (|rd_valid) begin
+      ce_data[rt_ce[2]] <= cell_in;
+    end
+  end
+
+  assign rd_req = rd_req_r;
+  assign rd_row = rd_row_r;
+
+  // DESCRIPTOR READS
+  logic [PPL-1:0] pf_word_allow;
+  logic           dr_load_pf;
+  port_t          dr_pf_port;
+
+  always_comb begin
+    dr_load_pf = 1'b0;
+    dr_pf_port = port_t'(0);
+    for (int j = 0; j < PPL; j++) begin
+      pf_word_allow[j] = !dr_req_r && !post_rf && !(|lf_want_a) && !(|lf_want_b);
+      pf_word_take[j] = 1'b0;
+    end
+    for (int j = 0; j < PPL; j++) begin
+      if (pf_word_want[j] && pf_word_allow[j] && !dr_load_pf) begin
+        dr_load_pf = 1'b1;
+        dr_pf_port = port_t'(j);
+        pf_word_take[j] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dr_req_r <= 1'b0;
+      dt_valid <= 3'd0;
+    end else begin
+      dt_valid <= {dt_valid[1:0], dr_req_r && dr_grant};
+      if (dr_req_r && dr_grant) begin
+        dr_req_r <= 1'b0;
+      end
+      if (comp_post || dr_load_pf) begin
+        dr_req_r <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dt_kind <= {dt_kind[1:0], dr_kind_r};
+    dt_port <= {dt_port[1:0], dr_port_r};
+    dt_gen <= {dt_gen[1:0], dr_gen_r};
+    if (post_rf) begin
+      dr_cell_r <= hd_cell[c];
+      dr_kind_r <= DR_REFETCH;
+      dr_port_r <= c;
+    end else if (lf_post) begin
+      dr_cell_r <= lf_cell[lf_port];
+      dr_kind_r <= DR_LOOK;
+      dr_port_r <= lf_port;
+      dr_gen_r <= la_gen[lf_port];
+    end else if (dr_load_pf) begin
+      dr_cell_r <= pf_word_cell[dr_pf_port];
+      dr_kind_r <= DR_PREFETCH;
+      dr_port_r <= dr_pf_port;
+    end
+  end
+
+  assign dr_req = dr_req_r;
+  assign dr_cell = dr_cell_r;
+
+  // FREES
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fr_req_r <= 1'b0;
+    end else begin
+      if (fr_req_r && fr_grant) begin
+        fr_req_r <= 1'b0;
+      end
+      if (comp_go && x.cell_done) begin
+        fr_req_r <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (comp_go && x.cell_done) begin
+      fr_cell_r <= x.cellid;
+      fr_port_r <= c;
+    end
+  end
+
+  assign fr_req = fr_req_r;
+  assign fr_cell = fr_cell_r;
+  assign fr_port = fr_port_r;
+
+  // COMMAND ENTRIES
+  logic ce_alloc;
+  logic ce_pop;
+  logic ce_show;
+
+  assign ce_alloc = (start && sa.cmd && !sa_rs) || idle_take;
+  assign ce_show = ce_valid[ce_rd] && ce_loaded[ce_rd] && (!ce_need[ce_rd] || ce_got[ce_rd]);
+  assign fc_valid = ce_show && !ce_void[ce_rd] && !rs[ce_port[ce_rd]];
+  assign ce_pop = ce_show && (fc_ready || ce_void[ce_rd] || rs[ce_port[ce_rd]]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ce_valid <= 2'b00;
+      ce_loaded <= 2'b00;
+      ce_got <= 2'b00;
+      ce_wr <= 1'b0;
+      ce_rd <= 1'b0;
+      ce_cnt <= 2'd0;
+    end else begin
+      if (ce_pop) begin
+        ce_valid[ce_rd] <= 1'b0;
+        ce_rd <= ~ce_rd;
+      end
+      if (ce_alloc) begin
+        ce_valid[ce_wr] <= 1'b1;
+        ce_loaded[ce_wr] <= idle_take;
+        ce_void[ce_wr] <= 1'b0;
+        ce_got[ce_wr] <= 1'b0;
+        ce_need[ce_wr] <= !idle_take && sa.read;
+        ce_port[ce_wr] <= idle_take ? pp : start_port;
+        ce_wr <= ~ce_wr;
+      end
+      if (rt_valid[2] && |rd_valid) begin
+        ce_got[rt_ce[2]] <= 1'b1;
+      end
+      if (comp_go && sl_cmd) begin
+        ce_loaded[sl_ce] <= 1'b1;
+        ce_void[sl_ce] <= rs[c];
+      end
+      ce_cnt <= ce_cnt + {1'b0, ce_alloc} - {1'b0, ce_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (comp_go && sl_cmd) begin
+      ce_cmd[sl_ce] <= cmd_new;
+    end
+    if (idle_take) begin
+      ce_cmd[ce_wr] <= idle_cmd;
+    end
+  end
+
+  assign fc = ce_cmd[ce_rd];
+  assign fc_port = ce_port[ce_rd];
+  assign fc_cell = ce_data[ce_rd];
+
+  // PREFETCH ENGINES
+  for (genvar j = 0; j < PPL; j++) begin : g_prefetch
+    assign visit_hold[j] = v_on[j] && !q_gone[j];
+    assign pf_pop[j] = take_plan && pl_switch && pp == port_t'(j);
+
+    dqe_lane_prefetch u_prefetch (
+      .clk                (clk),
+      .rst                (rst),
+      .active             (active[j]),
+      .visit_queue        (vq[j]),
+      .visit_hold         (visit_hold[j]),
+      .read_want          (pf_read_want[j]),
+      .read_queue         (pf_read_queue[j]),
+      .read_take          (pf_read_take[j]),
+      .a_valid            (pf_a_valid[j]),
+      .a_data             (lr_a[j]),
+      .word_want          (pf_word_want[j]),
+      .word_cell          (pf_word_cell[j]),
+      .word_take          (pf_word_take[j]),
+      .word_valid         (pf_word_valid[j]),
+      .word_data          (dr_word),
+      .ready              (pf_ready[j]),
+      .ready_queue        (pf_queue[j]),
+      .ready_head         (pf_head[j]),
+      .ready_first        (pf_first[j]),
+      .ready_len          (pf_len[j]),
+      .ready_second_valid (pf_second_valid[j]),
+      .ready_second       (pf_second[j]),
+      .pop                (pf_pop[j]),
+      .none               (pf_none[j]),
+      .wrap               (pf_wrap[j])
+    );
+  end
+
+  // FRAGMENTER
+  assign drop = rs;
+
+  // the stop is registered because it may reach a synchronizer through the port's acknowledge
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      restart_stop <= '0;
+    end else begin
+      for (int j = 0; j < PPL; j++) begin
+        restart_stop[j] <= rs[j] && rs_cnt[j] == 4'd15 && restart_req[j];
+      end
+    end
+  end
+
+  dqe_frag #(
+    .PPL (PPL)
+  ) u_frag (
+    .clk      (clk),
+    .rst      (rst),
+    .fc_valid (fc_valid),
+    .fc_ready (fc_ready),
+    .fc_port  (fc_port),
+    .fc_first (fc.first),
+    .fc_hdr   (fc.hdr),
+    .fc_pli   (fc.pli),
+    .fc_key   (fc.key),
+    .fc_pid   (fc.pid),
+    .fc_lf    (fc.lf),
+    .fc_len   (fc.len),
+    .fc_cell  (fc_cell),
+    .fc_off   (fc.off),
+    .fc_pad   (fc.pad),
+    .fc_zero  (fc.zero),
+    .fw_free  (fw_free),
+    .drop     (drop),
+    .fw_valid (fw_valid),
+    .fw_data  (fw_data),
+    .fw_flag  (fw_flag)
+  );
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (rst) $onehot0(rd_req_r));
+  assert property (@(posedge clk) disable iff (rst) a_arrive |-> got_lr && !got_a);
+  assert property (@(posedge clk) disable iff (rst) start |-> sa.rmw);
+  assert property (@(posedge clk) disable iff (rst) comp_go |-> ra_head == hd_cell[c] && !ra[55]);
+  assert property (@(posedge clk) disable iff (rst) comp_go |-> x.cellid == hd_cell[c]);
+  assert property (@(posedge clk) disable iff (rst) rt_valid[2] == (|rd_valid));
+  assert property (@(posedge clk) disable iff (rst) dt_valid[2] == dr_valid);
+
+  // requests held until granted; a restart withdraws the port's command
+  assert property (@(posedge clk) disable iff (rst) rd_req_r != 8'd0 && (rd_req_r & rd_grant) == 8'd0 |=> $stable(rd_req_r) && $stable(rd_row_r));
+  assert property (@(posedge clk) disable iff (rst) dr_req_r && !dr_grant |=> dr_req_r && $stable(dr_cell_r));
+  assert property (@(posedge clk) disable iff (rst) fr_req_r && !fr_grant |=> fr_req_r && $stable(fr_cell_r) && $stable(fr_port_r));
+  assert property (@(posedge clk) disable iff (rst || rs != '0) fc_valid && !fc_ready |=> fc_valid && $stable(fc) && $stable(fc_port));
+  for (genvar j = 0; j < PPL; j++) begin : g_checks
+    assert property (@(posedge clk) disable iff (rst) lr_req_r[j] && !lr_grant[j] |=> lr_req_r[j] && $stable(lr_rmw_r[j]) && $stable(lr_queue_r[j]));
+    assert property (@(posedge clk) disable iff (rst) !(lw_req_r[j] && lr_req_r[j] && lr_rmw_r[j]));
+  end
+
+endmodule
