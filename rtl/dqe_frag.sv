@@ -30,47 +30,66 @@ module dqe_frag #(
   input  logic [PPL-1:0][4:0]  fw_free
 );
 
+  // The stream is built in halves of 4 bytes, because every XGEM frame, payload and cut starts on
+  // a 4-byte boundary. Only the last cell bytes of a packet can end inside a half, and that half is
+  // padded.
   localparam logic [5:0] MAX_WORDS = 6'd6;
 
   // COMMAND REGISTER
+  // The step counters count halves from the current word: halves left in the command, halves of
+  // the partial word and header still ahead, and halves up to the end of the cell bytes.
   logic                 cmd_valid;
+  logic                 cmd_wait;       // HEC still being computed
+  logic                 cmd_begin;      // first word
+  logic [4:0]           cmd_left;
+  logic [1:0]           cmd_head_left;
+  logic [3:0]           cmd_cell_left;
+  logic [2:0]           cmd_index;      // cell half of the first half of the word
+  logic                 cmd_use_part;   // the word starts with the partial half
+  logic [1:0]           cmd_head;       // per half of the word: header
+  logic [1:0]           cmd_body;       // per half of the word: cell bytes
+  logic [1:0][3:1]      cmd_keep;       // per half of the word: cell bytes before the end
   logic [PORT_BITS-1:0] cmd_port;
   logic                 cmd_first;
-  logic [63:0]          cmd_head;
+  logic                 cmd_prefix;     // a half waits in the partial word
+  logic [1:0]           cmd_tail_bytes; // bytes of the last cell half, 0 for all four
+  logic [13:0]          cmd_pli;
+  logic [1:0]           cmd_key;
+  logic [15:0]          cmd_pid;
+  logic                 cmd_lf;
+  logic [12:0]          cmd_hec;
   logic [255:0]         cmd_cell;
-  logic [2:0]           cmd_prefix;     // bytes waiting in the partial word
-  logic [3:0]           cmd_cell_start;
-  logic [6:0]           cmd_cell_end;
-  logic [4:0]           cmd_base;       // cell byte of stream byte 0
-  logic [3:0]           cmd_full;       // whole words to emit
-  logic [3:0]           cmd_last_step;
-  logic [3:0]           cmd_step;
 
   // PER PORT STATE
-  logic [PPL-1:0][2:0]  tail_count;     // partial bytes after every accepted command
-  logic [PPL-1:0][55:0] part_data;
-  logic [PPL-1:0]       out_valid;
-  logic [63:0]          out_data;
-  logic                 out_flag;
+  logic [PPL-1:0]        tail_half;     // partial half after every accepted command
+  logic [PPL-1:0][31:0]  part_data;
+  logic [PPL-1:0]        out_valid;
+  logic [63:0]           out_data;
+  logic                  out_flag;
 
   // ACCEPT
   logic                 cmd_done;
   logic                 cmd_free;
+  logic                 cmd_step;
+  logic                 capture;
   logic [PPL-1:0]       room;
   logic                 take;
   logic                 load;
-  logic [2:0]           prefix;
-  logic [3:0]           cell_start;
-  logic [6:0]           cell_end;
-  logic [6:0]           body;
-  logic [1:0]           pad;
-  logic [6:0]           total;
-  logic [6:0]           steps;
-  logic [50:0]          head_fields;
+  logic                 prefix;
+  logic [1:0]           cell_start;
+  logic [3:0]           cell_halves;
+  logic [3:0]           cell_end;
+  logic [4:0]           total;
   logic [12:0]          head_hec;
+  logic [1:0]           next_head_left;
+  logic [3:0]           next_cell_left;
+  logic [1:0]           word_head;
+  logic [1:0]           word_body;
+  logic [1:0][3:1]      word_keep;
 
-  assign cmd_done = cmd_step == cmd_last_step;
+  assign cmd_done = ~cmd_wait & (cmd_left[4:2] == 3'd0) & ~(cmd_left[1] & cmd_left[0]);
   assign cmd_free = ~cmd_valid | cmd_done;
+  assign cmd_step = cmd_valid & ~cmd_wait;
 
   // Room for six words beyond those still in flight
   always_comb begin
@@ -85,61 +104,83 @@ module dqe_frag #(
   assign take = fc_valid & fc_ready;
   assign load = take & ~drop[fc_port];
 
-  assign prefix = tail_count[fc_port];
-  assign cell_start = {1'b0, prefix} + {fc_hdr, 3'b000};
-  assign cell_end = {3'b0, cell_start} + {1'b0, fc_len};
-  assign body = cell_end + {1'b0, fc_zero};
-  assign pad = fc_pad ? 2'(-body[1:0]) : 2'b00;
-  assign total = body + {5'b0, pad};
-  assign steps = (total == 7'd0) ? 7'd1 : (total + 7'd7) >> 3;
+  // The command register follows the lane while it is free, so that the lane's late valid and the
+  // ready decision stay off its enables.
+  assign capture = cmd_free;
 
-  assign head_fields = {fc_pli, fc_key, fc_pid, 18'b0, fc_lf};
+  assign prefix = tail_half[fc_port];
+  assign cell_start = {fc_hdr, prefix};
+  assign cell_halves = fc_len[5:2] + {3'b0, |fc_len[1:0]};
+  assign cell_end = {2'b0, cell_start} + cell_halves;
 
-  dqe_hec u_hec (
-    .head (head_fields),
-    .hec  (head_hec)
-  );
+  // Zero bytes come only with idle frames, which carry no cell bytes, so one sum serves both.
+  assign total = {2'b0, cell_start} + {1'b0, fc_len[5:2] | fc_zero[5:2]} + {4'b0, |fc_len[1:0]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cmd_valid <= 1'b0;
-      cmd_step <= '0;
+      cmd_wait <= 1'b0;
     end else if (load) begin
       cmd_valid <= 1'b1;
-      cmd_step <= '0;
-    end else if (cmd_valid & (cmd_done | drop[cmd_port])) begin
-      cmd_valid <= 1'b0;
-      cmd_step <= '0;
-    end else if (cmd_valid) begin
-      cmd_step <= cmd_step + 4'd1;
+      cmd_wait <= fc_hdr & ~prefix;
+    end else begin
+      cmd_wait <= 1'b0;
+      if (cmd_valid & (cmd_done | drop[cmd_port])) begin
+        cmd_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Half selection of the next word, registered so that the word assembly starts from flops
+  assign next_head_left = capture ? cell_start : {1'b0, &cmd_head_left};
+  assign next_cell_left = capture ? cell_end : ((cmd_cell_left > 4'd2) ? cmd_cell_left - 4'd2 : 4'd0);
+
+  always_comb begin
+    logic [1:0] tail_bytes;
+    tail_bytes = capture ? fc_len[1:0] : cmd_tail_bytes;
+    for (int h = 0; h < 2; h++) begin
+      word_head[h] = next_head_left > 2'(h);
+      word_body[h] = ~word_head[h] & (next_cell_left > 4'(h));
+      for (int k = 1; k < 4; k++) begin
+        word_keep[h][k] = ~((next_cell_left == 4'(h + 1)) & (tail_bytes != 2'd0) & (2'(k) >= tail_bytes));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      cmd_port <= '0;
-      cmd_first <= 1'b0;
-      cmd_prefix <= '0;
-      cmd_cell_start <= '0;
-      cmd_cell_end <= '0;
-      cmd_base <= '0;
-      cmd_full <= '0;
-      cmd_last_step <= '0;
-    end else if (take) begin
+    if (capture | cmd_step) begin
+      cmd_head_left <= next_head_left;
+      cmd_cell_left <= next_cell_left;
+      cmd_head <= word_head;
+      cmd_body <= word_body;
+      cmd_keep <= word_keep;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      cmd_begin <= 1'b1;
+      cmd_use_part <= prefix;
+      cmd_left <= total;
+      cmd_index <= fc_off[4:2] - {1'b0, cell_start};
+    end else if (cmd_step) begin
+      cmd_begin <= 1'b0;
+      cmd_use_part <= 1'b0;
+      cmd_left <= cmd_left - 5'd2;
+      cmd_index <= cmd_index + 3'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
       cmd_port <= fc_port;
       cmd_first <= fc_first;
       cmd_prefix <= prefix;
-      cmd_cell_start <= cell_start;
-      cmd_cell_end <= cell_end;
-      cmd_base <= fc_off - {1'b0, cell_start};
-      cmd_full <= total[6:3];
-      cmd_last_step <= 4'(steps - 7'd1);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take) begin
-      cmd_head <= {head_fields, head_hec};
+      cmd_tail_bytes <= fc_len[1:0];
+      cmd_pli <= fc_pli;
+      cmd_key <= fc_key;
+      cmd_pid <= fc_pid;
+      cmd_lf <= fc_lf;
       cmd_cell <= fc_cell;
     end
   end
@@ -147,40 +188,60 @@ module dqe_frag #(
   always_ff @(posedge clk) begin
     for (int j = 0; j < PPL; j++) begin
       if (rst | drop[j]) begin
-        tail_count[j] <= '0;
+        tail_half[j] <= 1'b0;
       end else if (take & (fc_port == PORT_BITS'(j))) begin
-        tail_count[j] <= total[2:0];
+        tail_half[j] <= total[0];
       end
     end
   end
 
+  // HEC
+  // Computed from the registered header fields in a cycle of its own. A command whose header
+  // starts its first word waits one cycle for it.
+  dqe_hec u_hec (
+    .head ({cmd_pli, cmd_key, cmd_pid, 18'b0, cmd_lf}),
+    .hec  (head_hec)
+  );
+
+  always_ff @(posedge clk) begin
+    cmd_hec <= head_hec;
+  end
+
   // WORD ASSEMBLY
-  logic [63:0] word;
+  // The second half reads the cell through a rotation by one half, so both halves share the index.
+  logic [7:0][31:0] cell_halves_in;
+  logic [1:0][31:0] half;
+  logic [31:0]      first_half;
+  logic [63:0]      word;
 
   always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      logic [6:0] position;
-      logic [4:0] cell_byte;
-      logic [2:0] head_byte;
-      position = {cmd_step[3:0], 3'(b)};
-      cell_byte = 5'(position) + cmd_base;
-      head_byte = 3'(b) - cmd_prefix;
-      if (position < {4'b0, cmd_prefix}) begin
-        word[63 - 8*b -: 8] = part_data[cmd_port][55 - 8*b -: 8];
-      end else if (position < {3'b0, cmd_cell_start}) begin
-        word[63 - 8*b -: 8] = cmd_head[63 - 8*head_byte -: 8];
-      end else if (position < cmd_cell_end) begin
-        word[63 - 8*b -: 8] = cmd_cell[8*cell_byte +: 8];
-      end else begin
-        word[63 - 8*b -: 8] = 8'h00;
+    for (int i = 0; i < 8; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        cell_halves_in[i][31 - 8*k -: 8] = cmd_cell[32*i + 8*k +: 8];
       end
     end
+    for (int h = 0; h < 2; h++) begin
+      logic [31:0] cell_bytes;
+      cell_bytes = cell_halves_in[3'(cmd_index + 3'(h))];
+      for (int k = 1; k < 4; k++) begin
+        cell_bytes[31 - 8*k -: 8] = cell_bytes[31 - 8*k -: 8] & {8{cmd_keep[h][k]}};
+      end
+      if (cmd_head[h]) begin
+        half[h] = (1'(h) ^ cmd_prefix) ? {18'b0, cmd_lf, cmd_hec} : {cmd_pli, cmd_key, cmd_pid};
+      end else if (cmd_body[h]) begin
+        half[h] = cell_bytes;
+      end else begin
+        half[h] = 32'h0;
+      end
+    end
+    first_half = cmd_use_part ? part_data[cmd_port] : half[0];
+    word = {first_half, half[1]};
   end
 
   // OUTPUT REGISTERS
   logic emit;
 
-  assign emit = cmd_valid & (cmd_step < cmd_full) & ~drop[cmd_port];
+  assign emit = cmd_step & (cmd_left[4:1] != 4'd0) & ~drop[cmd_port];
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < PPL; j++) begin
@@ -192,16 +253,19 @@ module dqe_frag #(
     end
   end
 
+  // The word and flag are loaded every cycle: the FIFO reads them only with fw_valid.
   always_ff @(posedge clk) begin
-    if (emit) begin
-      out_data <= word;
-      out_flag <= cmd_first & (cmd_step == 4'd0);
-    end
+    out_data <= word;
+    out_flag <= cmd_first & cmd_begin;
   end
 
+  // The first half of every word goes to the partial word of its port, so the last one stays there.
+  // A word that starts with the partial half leaves it in place.
   always_ff @(posedge clk) begin
-    if (cmd_valid & cmd_done) begin
-      part_data[cmd_port] <= word[63:8];
+    for (int j = 0; j < PPL; j++) begin
+      if (cmd_step & ~cmd_use_part & (cmd_port == PORT_BITS'(j))) begin
+        part_data[j] <= half[0];
+      end
     end
   end
 
@@ -214,8 +278,11 @@ module dqe_frag #(
   end
 
   // CHECKS
-  command_fits : assert property (@(posedge clk) disable iff (rst) !take || (total[6:3] <= 4'(MAX_WORDS)));
-  frame_aligned : assert property (@(posedge clk) disable iff (rst) !(take & fc_first) || (prefix == 3'd0));
-  header_aligned : assert property (@(posedge clk) disable iff (rst) !(take & fc_hdr) || (prefix[1:0] == 2'd0));
+  command_fits : assert property (@(posedge clk) disable iff (rst) !take || (total[4:1] <= 4'(MAX_WORDS)));
+  frame_aligned : assert property (@(posedge clk) disable iff (rst) !(take & fc_first) || !prefix);
+  offset_aligned : assert property (@(posedge clk) disable iff (rst) !take || (fc_off[1:0] == 2'd0));
+  length_aligned : assert property (@(posedge clk) disable iff (rst) !take || fc_pad || (fc_len[1:0] == 2'd0));
+  zero_aligned : assert property (@(posedge clk) disable iff (rst) !take || (fc_zero[1:0] == 2'd0));
+  zero_alone : assert property (@(posedge clk) disable iff (rst) !take || (fc_len == 6'd0) || (fc_zero == 6'd0));
 
 endmodule

@@ -32,11 +32,12 @@ module dqe_port_fifo (
     return value ^ (value >> 1);
   endfunction
 
+  // Each binary bit is the parity of the Gray bits at and above it, written as one reduction per bit
+  // so that it becomes a balanced tree rather than a chain.
   function automatic logic [4:0] from_gray5(input logic [4:0] value);
     logic [4:0] result;
-    result[4] = value[4];
-    for (int i = 3; i >= 0; i--) begin
-      result[i] = result[i + 1] ^ value[i];
+    for (int i = 0; i < 5; i++) begin
+      result[i] = ^(value >> i);
     end
     return result;
   endfunction
@@ -47,9 +48,8 @@ module dqe_port_fifo (
 
   function automatic logic [15:0] from_gray16(input logic [15:0] value);
     logic [15:0] result;
-    result[15] = value[15];
-    for (int i = 14; i >= 0; i--) begin
-      result[i] = result[i + 1] ^ value[i];
+    for (int i = 0; i < 16; i++) begin
+      result[i] = ^(value >> i);
     end
     return result;
   endfunction
@@ -312,8 +312,11 @@ module dqe_port_fifo (
     end
   end
 
+  // The data follows the head word whenever the register is free, because a word that is not
+  // loaded is never presented. This keeps the head flag, which arrives late from the storage words,
+  // off the enable of the 64 data flops.
   always_ff @(posedge rclk) begin
-    if (load) begin
+    if (out_free) begin
       out_data <= head[63:0];
     end
   end
@@ -336,5 +339,6 @@ module dqe_port_fifo (
 
   // CHECKS
   no_overflow : assert property (@(posedge wclk) disable iff (wrst) !write || ((wptr_bin - rptr_bin_sync) < 5'(DEPTH)));
+  load_when_free : assert property (@(posedge rclk) disable iff (clear) !load || out_free);
 
 endmodule
