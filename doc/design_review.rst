@@ -8,8 +8,9 @@ with its failing case. A second review of the architecture added four cases (R2-
 fix below is part of the Melospiza-DQE specification, and no requirement was eased.
 
 The testbench runs are named by their plusarg (``+test=NAME``). The Murphi models run with make model,
-and each of them is also run with the wrong variant that shows its case failing. A row whose test has
-not yet run says so.
+and each of them is also run with the wrong variant that shows its case failing. A row whose test does
+not yet pass, or has not yet run, says so. The known weaknesses that remain after the RTL are listed
+in the second table.
 
 .. list-table::
    :header-rows: 1
@@ -26,16 +27,17 @@ not yet run says so.
        slot per visit (6.08 cycles per cell).
      - serious
      - The first word holds the whole length and Port-ID[10:0], the second Port-ID[15:11]. The lane
-       prefetches A and the first word of the next two active queues.
+       prefetches A and the first words of the next two active queues. The lane's own testbench gives
+       6.000 cycles per cell with these packets. Visits of one or two cells stay open (W-1).
      - ``+test=workload`` (figure at most 6.0 with these packets in its first phase) and
-       ``+test=drr``. Not yet run.
+       ``+test=drr``. Not yet passing.
    * - DR-2
      - A 2,048-byte packet meets 104 bytes of frame space. Cells 0 to 2 go out and are freed, and
        with them the only copies of its Port-ID and length.
      - serious
      - One cut context per port (queue, Port-ID, bytes left, offset in the cell, key index). The
        remainder goes first in the next frame, and the deficit is charged at the first fragment.
-     - ``+test=frag``, every cell offset, remainder header and HEC against the model. Not yet run.
+     - ``+test=frag``, every cell offset, remainder header and HEC against the model. Not yet passing.
    * - DR-3
      - The lane is on tail cell t when a 3-cell packet's last beat arrives. The new tail reached the
        lane before the link write of t was granted, so the lane read t's old free-chain pointer and
@@ -45,7 +47,7 @@ not yet run says so.
        no forwarding. A bank serves a waiting write before a lane read of the same row, and the ENQ
        waits for all writes of its packet.
      - Murphi message model (wrong variants 3 and 4 fail) and queue-state pipeline model (wrong
-       variant 4 fails), passed. ``+test=collide``, every cycle offset, not yet run.
+       variant 4 fails), passed. ``+test=collide``, every cycle offset, not yet passing.
    * - DR-4
      - With ``rsp_ready`` low, two 4-word answers fill the 8-word response FIFO, and a third read beat
        at the head of the in-order stream can be neither taken nor passed. Refusing only configuration
@@ -55,28 +57,28 @@ not yet run says so.
      - ``ing_ready`` is a register. A configuration beat reserves credits for its whole answer, and
        all beats wait once fewer than 4 credits remain. The integration notes require that
        ``rsp_ready`` never waits on ``ing_ready``.
-     - ``+test=config``, ``rsp_ready`` stalls with reads and data interleaved. Not yet run.
+     - ``+test=config``, ``rsp_ready`` stalls with reads and data interleaved. Not yet passing.
    * - DR-5
      - With ``LANES`` = 4, packets of 1 to 4 bytes give one 12-byte XGEM frame per slot for two ports,
        1.0 byte a cycle per port against 1.185 needed (84%).
      - minor
-     - None. The case needs packets far smaller than real traffic, and the specification states the
-       figure (section Bandwidth).
-     - Arithmetic only, and it applies only if the first synthesis count sets ``LANES`` = 4.
+     - None. The case needs packets far smaller than real traffic, and the specification lists the
+       figure (sections Bandwidth and Open points).
+     - Arithmetic only. It applies, because the first synthesis count set ``LANES`` = 4.
    * - DR-6
      - Framer 0 holds ready low. After about 51 us (13 us for a whole quad) fewer than 64 cells are
        free and the packets of all ports are dropped.
      - serious
      - A per-port count of held cells and a cell limit (default 256) in admission.
      - ``+test=stall``, one framer then a whole quad under full load, the other ports at line rate.
-       ``+test=admission``. Not yet run.
+       ``+test=admission``. Not yet passing.
    * - DR-7
      - After a core reset a queue can read non-empty with its tail on a free chain. The first enqueue
        joins the chain to the queue and cells are allocated twice. A quantum of 0 starves a queue.
      - serious
      - The initialization sweep writes all queue-state rows and threads all free chains with
        ``ing_ready`` low.
-     - ``+test=reset_all`` from a random start state, ``+test=reset_core``. Not yet run.
+     - ``+test=reset_all`` from a random start state, ``+test=reset_core``. Not yet passing.
    * - DR-8
      - ``rst_core_n`` falls 0.2 ns after an edge with ``ing_valid`` and the registered ``ing_ready``
        high. At the next edge the traffic manager counts a beat taken while ingress is cleared.
@@ -84,7 +86,7 @@ not yet run says so.
      - The reset pins gate ``ing_ready``, ``rsp_valid`` and ``pon<p>_valid`` directly. Ingress
        discards beats up to the next first beat after a core reset, and a reset cuts an answer.
      - ``+test=reset_core`` and ``+test=reset_pon``, a reset in every cycle of a transfer and an
-       access in the first cycle after. Not yet run.
+       access in the first cycle after. Not yet passing.
    * - DR-9
      - ``pon0_fs`` comes 29 words early. The port discards 29 words, releases the next flagged word at
        once and is 29 words off again at each later frame start.
@@ -92,7 +94,7 @@ not yet run says so.
      - After any discard, a restart and the other side's reset, the port waits for a flagged word at a
        frame start. With ``LANES`` = 4 the lane skips a waiting port.
      - ``+test=align``, early and late frame starts, then steady frames without misalignment. Not yet
-       run.
+       passing.
    * - DR-10
      - With ``scan_en`` held at 1 in shift mode, its tree into the scan-enable pins is not timed,
        and no edge is timed through a clock gate whose test enable is held at 1, so those chain hops
@@ -107,8 +109,8 @@ not yet run says so.
      - minor
      - The count crosses Gray-coded. Each reset lasts 16 cycles of each clock that it clears, with
        those clocks running.
-     - ``+test=reset_pon`` and ``+test=reset_all`` at the minimum length, and the clock-domain
-       crossing check at sign-off. Not yet run.
+     - ``+test=reset_pon`` and ``+test=reset_all`` at the minimum length, not yet passing. The
+       clock-domain crossing check at sign-off, not yet run.
    * - DR-12
      - At x = 250 um about 3,850 east-west wires must cross against about 4,430 tracks on M2, M4 and
        M6, because M5 and M7 run north-south and the middle band's macros block M1 to M4.
@@ -137,7 +139,10 @@ not yet run says so.
      - minor
      - ``LANES`` stays 8 only below about 100,000 synthesized cells. Pure data registers have no
        reset. The planned size is corrected from the first count.
-     - First synthesis count, recorded in the run table. Not yet run.
+     - First synthesis count, recorded in the run table: 174,280 cells with ``LANES`` = 8 and
+       142,824 with ``LANES`` = 4. ``LANES`` = 4 is set, and the planned size is corrected to about
+       145,000 cells (specification, section Planned size). The memory of the sign-off run at this
+       size stays open (W-4).
    * - R2-1
      - Queue Q2 holds one one-cell packet in cell c. While serving Q1 the lane prefetches Q2 and, c
        being the tail, takes its word from tail_fields without a next pointer. A packet with first
@@ -148,7 +153,7 @@ not yet run says so.
        the descriptor again before its write-back and before the free. No comparison of link writes
        with the lane's copies is needed, because only the lane moves a head.
      - Murphi message and pipeline models (wrong variant 2 of each fails), passed. ``+test=collide``,
-       link after prefetch, not yet run.
+       link after prefetch, not yet passing.
    * - R2-2
      - Queue Q holds only cell c. An enqueue reads A and finds tail c, and its link write waits behind
        other accesses of the bank. The lane meanwhile sends c, writes Q back as empty and frees c.
@@ -158,7 +163,7 @@ not yet run says so.
        lane's read of Q waits. If the lane empties Q first, the enqueue reads an empty queue and
        starts it with the new packet.
      - Murphi message and pipeline models (wrong variant 1 of each fails), passed. ``+test=collide``,
-       delayed link write on a tail the lane frees, not yet run.
+       delayed link write on a tail the lane frees, not yet passing.
    * - R2-3
      - After a misalignment the PON side discards a frame's last words, among them the first fragment
        of a cut packet. The lane is not told and sends the remainder with LF = 1 in the next frame,
@@ -166,7 +171,7 @@ not yet run says so.
      - serious
      - A misalignment starts the restart handshake. The lane drops the cut or unfinished packet whole
        and resumes with a new frame, as after a PON reset.
-     - ``+test=align``, misalignment restart drops the cut packet whole. Not yet run.
+     - ``+test=align``, misalignment restart drops the cut packet whole. Not yet passing.
    * - R2-4
      - At 6.43 ns a port takes a cell every 27 core cycles and the FIFO holds four cells, so a lane
        needing 20 cycles per cell keeps the FIFO full. Counting only cycles with room passes it, and
@@ -174,5 +179,50 @@ not yet run says so.
      - serious
      - The figure is measured with both PON clocks at the core period and ready held high, counting
        all core cycles of the window over the cells sent. A second phase at 6.43 ns gives the power
-       activity.
-     - ``+test=workload``, first phase. Not yet run.
+       activity. A reader that fast empties the FIFO at every frame end, so a frame start that finds
+       the FIFO empty is held until the next word and is no misalignment.
+     - ``+test=workload``, first phase. Not yet passing.
+
+Known weaknesses
+================
+
+These remain after the RTL was written and measured. None has a fix yet, and the specification
+lists each one (section Open points).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - case
+     - failing case
+     - severity
+     - status
+     - covered by
+   * - W-1
+     - Queues that each hold one or two cells. Visits of one cell cost 8.0 cycles per cell and
+       visits of two cells 6.5, because the prefetcher handles one queue at a time. Visits of three
+       cells or more reach 6.0.
+     - minor
+     - Open. At 8.0 cycles per cell a lane still gives 33.6 Gb/s against 19.9 Gb/s for its two
+       ports, for packets that fill their cells.
+     - The lane's own testbench. ``+test=workload`` measures the goal with longer visits.
+   * - W-2
+     - With ``LANES`` = 4, packets of 1 to 4 bytes give each port 84% of line rate (DR-5). Where each
+       visit sends only one such packet, the cost of W-1 comes on top.
+     - minor
+     - Open, listed with its figure.
+     - Arithmetic only.
+   * - W-3
+     - A GET_QUEUE follows a SET_QUEUE of the same queue. Configuration reads at least 15 cycles after
+       the SET_QUEUE's grant, but the write-back ranks below the port's lane reads. If they delay it
+       longer, the answer shows the old quantum and key.
+     - minor
+     - Open. The interface description states the outcome.
+     - ``+test=config``, SET_QUEUE then GET_QUEUE of one queue, where no lane reads delay the
+       write-back. Not yet passing.
+   * - W-4
+     - The block has about 145,000 synthesized cells at ``LANES`` = 4, against the sign-off fit of
+       about 110,000. ``LANES`` = 2 would still give about 139,000 and halve the lane rate per port.
+     - serious
+     - Open. The memory of the whole sign-off run at this size is a risk for that run.
+     - The whole sign-off run. Not yet run.

@@ -32,7 +32,9 @@ Framer and frame start
 * A framer frame longer than ``frame_bytes`` costs nothing, because the port waits with valid low for
   the rest of it. A shorter one, or a frame start at any other time, is a misalignment. The port then drops
   the packet that was being sent, counts the event (GET_PORT, word 3) and realigns at the next frame
-  start.
+  start. A frame start that finds the port's FIFO empty is held until the next word arrives, and it
+  is a misalignment only if that word is not a frame's first word. A framer that reads as fast as
+  the block writes thus loses nothing at frame ends.
 * ``pon<p>_ready`` may be low for any time, for example during FEC parity. A port whose framer stops
   for long keeps its packets only up to its cell limit (default 256 cells), so the other ports keep
   their share of the buffer.
@@ -47,7 +49,7 @@ Clocks and resets
   ``clk_core`` as well). A reset given while a clock is stopped may leave a FIFO pointer uncleared.
 * Each reset may be asserted alone at any time. A PON reset affects only the four ports of its quad,
   and each of them loses at most the packet that it was sending. A core reset loses all queued
-  packets, returns the configuration to its reset values and keeps the misalignment counts.
+  packets, returns the configuration to its reset values and clears the misalignment counts.
 * No port transfers while the logic behind it is in reset, because the reset pins gate
   ``ing_ready``, ``rsp_valid`` and ``pon<p>_valid`` directly. The reset pins therefore reach the port
   logic combinationally, and the chip's reset distribution must meet the block's one-period bound on

@@ -80,12 +80,16 @@ Byte k of the packet is byte k mod 32 of beat k div 32.
 ``ing_ready`` is low in the following cases:
 
 * while ``rst_core_n`` is low (combinationally, from the pin),
-* after a core reset, until the initialization sweeps are done (256 cycles and the refill of the
-  prefetch registers),
+* after a core reset, until the initialization sweeps are done (256 cycles),
 * while a segment free returns the cells of an over-long packet,
 * in every cycle that follows a cycle whose response credits, after that cycle's reservations, are
   below 4 (section Response flow),
-* while the skid buffer is full, because a bank or the descriptor port is busy.
+* while the three-beat buffer behind the pins holds more than one beat, because a bank, the
+  descriptor port, a port's enqueue or drop, or a queued SET_LIMIT holds beats back.
+
+A data packet's first beat waits inside the block while a SET_LIMIT is queued and for one cycle
+after it (section Where requests meet). That is the only case in which data waits with response
+credits available.
 
 The traffic manager must hold a beat and its fields steady while ``ing_valid`` is high and
 ``ing_ready`` is low.
@@ -143,7 +147,7 @@ Reset values
 After a core reset each queue has quantum 2,048 and key index 0, its deficit, drops, cells queued and
 fragment offset are 0, and it is empty. Each port has ``frame_bytes`` = 135,424 and ``cell_limit`` =
 256. ``free_cells`` is 2,048 and all ``port_cells`` are 0 once the sweeps are done. The misalignment
-count of a port is cleared by its PON reset, not by the core reset.
+count of a port is cleared by its PON reset and by the core reset.
 
 Response words
 ==============
@@ -195,10 +199,13 @@ empty                1     queue            the queue holds no packet
 fragment_offset      11    queue            payload bytes of the head packet already sent (0 when none)
 port_cells           12    port             cells allocated to the port and not yet freed
 frame_bytes          18    port             the value last set by SET_FRAME, even before it takes effect
-free_cells           12    block            free cells in all banks
+free_cells           12    block            free cells in all banks, up to one cycle late after a free (never too many)
 cell_limit           12    port             as set by SET_LIMIT
-misalignments        16    port             frame starts that found the FIFO head not flagged, wrapping
+misalignments        16    port             misaligned frame starts (section PON ports), saturating at 0xFFFF
 ==================== ===== ================ ===================================================================
+
+The misalignment count is cleared in one step by a reset, so GET_PORT can return a wrong value for
+about 3 core cycles around a PON or core reset.
 
 Response flow
 =============
@@ -227,10 +234,18 @@ it takes ``frame_bytes`` / 8 words per frame. After a reset, a restart or the ot
 port holds ``pon<p>_valid`` low until a frame's first word is waiting and ``pon<p>_fs`` comes, and
 presents that word from the next cycle. Within a frame the port presents the frame's words in order
 and holds the next frame's first word back until the next ``pon<p>_fs``. If the framer's frame is
-longer than ``frame_bytes``, the port waits with valid low for the rest of it. A ``pon<p>_fs`` that
-finds a word of the current frame still untaken, or no word waiting, is a misalignment. The port then
-counts it, discards the FIFO's words, drops the packet that was being sent or was cut, and waits for a new
-frame and the next ``pon<p>_fs``. Queued packets are kept.
+longer than ``frame_bytes``, the port waits with valid low for the rest of it.
+
+A ``pon<p>_fs`` that finds no word waiting is not a misalignment. The port holds the frame start
+until the next word arrives and presents that word from the next cycle if it is a frame's first
+word. Each of these is a misalignment:
+
+* a ``pon<p>_fs`` that finds a word of the current frame waiting or still untaken at the output,
+* a second ``pon<p>_fs`` before any word has arrived,
+* a word that arrives after a held frame start and is not a frame's first word.
+
+The port then counts the misalignment, discards the FIFO's words, drops the packet that was being
+sent or was cut, and waits for a new frame and the next ``pon<p>_fs``. Queued packets are kept.
 
 The order of packets from different queues of one port follows the round-robin of the
 specification, section Deficit round-robin, and depends on when each packet was enqueued relative to
@@ -250,10 +265,14 @@ drop and enqueue of one queue                  Ordered by the interlock. drops a
 SET_QUEUE and a lane visit of the queue        Ordered by the interlock. The new quantum and key apply from the queue's next
                                                visit start, and a fragment in flight keeps its key index.
 SET_FRAME and the port's frames                Takes effect at the port's next frame start. The current frame keeps its length.
-SET_LIMIT and packets of the port              Applies to first beats accepted after the operation's beat. Cells already held
-                                               above a lowered limit are kept.
+SET_LIMIT and packets of the port              Applies to the first data packet whose first beat follows the operation's beat.
+                                               Data first beats wait while a SET_LIMIT is queued and for one cycle after it.
+                                               Cells already held above a lowered limit are kept.
 GET_QUEUE and an enqueue or dequeue            The order is free. The answer shows the queue before or after each of them, never
                                                a mix within one operation, because A and B are read together.
+SET_QUEUE and a later GET_QUEUE of the queue   The GET_QUEUE is read at least 15 cycles after the SET_QUEUE's grant and shows the
+                                               new quantum and key. If lane reads delay the SET_QUEUE's write-back beyond that, it
+                                               can show the old ones (specification, section Open points).
 GET_PORT and traffic                           The order is free. Each word holds a value that its counter had between the
                                                acceptance of the beat and the word's transfer.
 admission and a free in flight                 The order is free. A checker must accept either outcome for a packet whose
@@ -269,7 +288,7 @@ PON reset and a PON word                       No word transfers while the port'
                                                packet of each port of the quad is dropped whole, and the port restarts with a
                                                new frame.
 core reset and PON ports                       Each port holds ``pon<p>_valid`` low from the synchronized core reset until a new
-                                               frame waits and ``pon<p>_fs`` comes.
+                                               frame waits and ``pon<p>_fs`` comes. Its misalignment count is cleared.
 lane read and ingress write of one bank row    The waiting write is served first. Not visible at the ports.
 ============================================== =================================================================================
 

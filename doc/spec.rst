@@ -6,9 +6,9 @@ Melospiza-DQE is the downstream XGEM fragmentation and per-ONU dequeue engine fo
 ports. It is one flat ASAP7 block with a 1.05 GHz core clock (952 ps). The traffic manager sends
 packets on a 256-bit stream, tagged with port, ONU and XGEM Port-ID. We cut each packet into 32-byte
 cells, store the cells in eight banks and link the packet onto one of 128 queues of its port (one
-queue per ONU). A dequeue lane per port, or per two ports, visits the active queues by deficit
-round-robin, builds XGEM frames with their headers, fragments a packet at the end of a downstream
-frame and sends the remainder first in the next one. Each port has an asynchronous FIFO into its PON
+queue per ONU). Four dequeue lanes, each serving two ports, visit the active queues by deficit
+round-robin, build XGEM frames with their headers, fragment a packet at the end of a downstream
+frame and send the remainder first in the next one. Each port has an asynchronous FIFO into its PON
 clock and a 64-bit stream to the framer and FEC. Configuration packets travel in-band on the ingress
 stream and are answered on a 32-bit response stream.
 
@@ -26,12 +26,13 @@ queues                         128 per port, queue index = ONU index (``ing_onu`
 cells                          2,048 of 32 bytes (64 KiB), 8 banks of 256
 cell id                        11 bits, {bank[2:0], row[7:0]}
 largest packet                 2,048 bytes (64 cells)
-lanes                          ``LANES`` = 8 (lane l serves port l) or 4 (lane l serves ports 2l and 2l+1)
+lanes                          ``LANES`` = 4 (lane l serves ports 2l and 2l+1), 8 also supported (lane l serves port l)
 macros                         40 (16 payload, 8 descriptor, 16 queue state)
 ============================== =========================================================
 
-``LANES`` is a parameter of the top module ``melospiza_dqe``. Its default is 8 until the first
-synthesis count, which sets it (section Planned size).
+``LANES`` is a parameter of the top module ``melospiza_dqe``. Its default is 4, set from the first
+synthesis count (section Planned size). Each lane then serves two ports, and its slots alternate
+between them.
 
 Units and pipelines
 ===================
@@ -142,20 +143,22 @@ bits    field
 After a core reset no SRAM content is trusted. The initialization sweep writes all queue-state rows
 (128 cycles, all 16 macros together) to A = {empty = 1, rest 0} and B = {quantum = 2,048, rest 0},
 and threads the free chains (256 cycles, all eight banks together) with desc[b][r] = {next = {b, r+1}}.
-The chain of bank b starts at row 0. ``ing_ready`` stays low until both sweeps are done and the
-prefetch registers are filled.
+Rows 0 and 1 of each bank start in its two prefetch registers, and the chain of bank b starts at
+row 2. ``ing_ready`` stays low until both sweeps are done.
 
 Ingress, admission and drops
 ============================
 
-Ingress takes at most one beat a cycle. Because ``ing_ready`` is a register, ingress keeps a skid buffer of
-two beats. The packet length is 32 * (beats - 1) + (32 - ``ing_mty``).
+Ingress takes at most one beat a cycle. Because ``ing_ready`` is a register, ingress keeps a buffer of
+three beats behind the pins, and ``ing_ready`` is set while that buffer holds at most one beat. The
+packet length is 32 * (beats - 1) + (32 - ``ing_mty``).
 
 A data packet is admitted at its first beat only if at least 64 cells are free in the whole buffer
 and the port's held cells plus 64 stay within the port's cell limit. A port thus never holds more
 than its limit, and a stalled port cannot take the buffer from the others. A packet that is not
 admitted is taken from the stream and dropped whole, and a DROP operation increments the queue's
-drops counter.
+drops counter. Each port has at most one DROP pending, and a packet to be dropped waits at its first beat
+while its port still has one.
 
 Each accepted beat gets a cell. The bank is chosen per cell among the banks that have a prefetched
 free cell and can take the payload write in this cycle, round-robin from the bank after the last one
@@ -171,11 +174,16 @@ The enqueue (ENQ) request to the port's queue state, {queue, first cell, last ce
 cell count}, is made only after all payload and descriptor writes of the packet have
 been granted. A bank serves a waiting write before a lane read of the same row.
 
+Descriptor writes leave ingress through a queue of four entries, and enqueues through an in-order
+queue of four entries. Each enqueue waits there until every descriptor write queued before it has
+been granted, which keeps the order rule above.
+
 A packet longer than 2,048 bytes is dropped at its 65th beat. Its 64 cells, chained by the words
 already written, are returned to the free chains by a segment free in ``dqe_link`` while
 ``ing_ready`` is held low. The segment free starts only after the packet's descriptor writes have
-been granted, because it follows those words. The rest of the packet is taken and discarded up
-to ``ing_eop``, the queue's drops counter is incremented and the port's held cells fall by 64.
+been granted, because it follows those words, and takes about 4 cycles a cell. The rest of the
+packet is taken and discarded up to ``ing_eop``, the queue's drops counter is incremented and the
+port's held cells fall by 64.
 
 Link manager and banks
 ======================
@@ -199,8 +207,11 @@ The payload port of each bank serves lane reads first (round-robin among lanes),
 write. A waiting ingress write whose row equals a requesting lane's row is served first.
 
 Each cell costs four descriptor accesses (allocate, write, lane read, free), plus one link write per
-packet behind a non-empty queue. The chip enables of all SRAMs are held off while ``test_mode`` is
-1, inside the ``dqe_sram_*`` wrappers.
+packet behind a non-empty queue. The total of free cells can lag a free by one cycle. It then shows
+too few cells, never too many, and it is exact when no cell moves.
+
+The chip enables of all SRAMs are held off while ``test_mode`` is 1, inside the ``dqe_sram_*``
+wrappers.
 
 Queue-state pipeline
 ====================
@@ -209,14 +220,17 @@ Each port has one single-port pair of queue-state macros, A and B, accessed toge
 both or one write of both per cycle. The operations, highest priority first, are:
 
 #. lane write,
-#. lane read-modify-write read,
-#. lane plain read (prefetch),
+#. lane read, read-modify-write or plain (prefetch),
+#. the pending write-back of an ENQ, DROP or SET_QUEUE,
 #. ENQ,
 #. DROP,
 #. configuration (SET_QUEUE as a read-modify-write, GET_QUEUE as a plain read).
 
-The write of an ENQ, DROP or SET_QUEUE has the priority of its operation. A lane write is granted in
-the cycle it is requested, and it is requested only for a queue that the lane holds locked.
+A lane write is granted in the cycle it is requested, and it is requested only for a queue that the
+lane holds locked. Each port has one ENQ, DROP or SET_QUEUE in flight at a time, from its read grant
+to its write grant, and the next one waits even when it is for another queue. One port therefore
+takes at most one ENQ every 4 cycles, or every 5 when a link write is needed, and ingress waits
+behind it.
 
 The queue-state interlock replaces forwarding. A read-modify-write read (lane, ENQ, DROP, SET_QUEUE)
 of queue q is not granted while another read-modify-write of q is in flight, that is, read granted
@@ -264,9 +278,15 @@ longer than the deficit, which keeps the deficit in B. Because the quantum is at
 first packet of every visit is eligible. A new quantum written by SET_QUEUE applies from the queue's
 next visit start.
 
-With ``LANES`` = 4 a lane's slots alternate between its two ports, and a port that is waiting for
-its restart handshake or has no room in its FIFO is skipped. All per-port state (round-robin pointer,
-visit, frame space, cut context, prefetch) is kept per served port.
+The order of visits is fixed when the prefetcher picks the next queue, during the visit before it.
+A queue that becomes active after that pick waits for the next round, even if its index lies
+between the two. A queue that is the only active one is visited again when its visit ends, and its
+deficit grows by the quantum once more.
+
+With ``LANES`` = 4 each lane serves two ports, and its slots alternate between them. A port with no
+planned action, or with fewer than 8 free words in its FIFO, is skipped, and the slot goes to the
+other port. A port that waits for its restart is skipped in the same way. All per-port state
+(round-robin pointer, visit, frame space, cut context, prefetch) is kept per served port.
 
 The six-cycle lane loop
 =======================
@@ -277,9 +297,13 @@ cycle the lane compares the remaining bytes with the deficit, and the header plu
 with the frame space, and selects the fragment length and the LF bit. The cell is read through the
 crossbar, A and B are written back, and the sent cell is freed.
 
-Descriptor reads run one slot ahead, and the lane holds the word of the head cell before its slot.
-During a visit the lane also prefetches A and the head's first word of the next two active queues,
-and a queue switch costs no slot. That holds across visits that end on the deficit.
+Descriptor reads run ahead of the head cell by up to two words, and the lane holds the word of the
+head cell before its slot. Each read-ahead word is checked against the latest tail that the lane has
+seen. During a visit the prefetcher searches the registered active bitmap in one cycle, then reads
+A and B and the head's first and second descriptor words of the next two active queues. Visits of
+three cells or more keep six cycles a cell across the queue switch, which covers visits that end on
+the deficit with 100-byte packets. Visits of one or two cells cost more, because the prefetcher
+handles one queue at a time (section Open points).
 
 A word taken from A.tail_fields, because the head was the tail when it was fetched, has no next
 pointer. When the lane sends that cell and the A it has just read shows a different tail, a packet
@@ -295,9 +319,31 @@ and A.head advances then. A cut inside a cell keeps the cell, which is read agai
 Slot schedule
 -------------
 
-**Placeholder.** The cycle-by-cycle schedule of one slot (which cycle issues the queue-state read,
-the descriptor read-ahead, the crossbar read, the compare and the write-back) is reported by the
-lane's design and will be entered here.
+A slot is counted from cycle 0, in which the queue-state read-modify-write read of A and B is
+presented. Cycle 5 of one slot plans the next, so slots follow each other every six cycles.
+
+========= ==========================================================================================
+cycle     work
+========= ==========================================================================================
+plan      The one-cycle compare: remaining bytes against the deficit, header plus remaining bytes
+          against the frame space, fragment length and LF. It loads the request registers for cycle 0.
+          This is cycle 5 of the previous slot, or any idle cycle.
+0         Read of A and B presented, waiting here for the grant, and the bank read requested. The
+          slot's byte counts are worked out.
+1         Packet and fragment counters, frame space and frame wrap updated. ``frame_bytes`` is latched
+          here when the previous frame closes.
+2         Nothing of its own, while the macro reads A and B.
+3         A and B arrive and are captured. The cell arrives 3 cycles after its bank grant and goes
+          through the 8:1 select into a cell buffer. A bank grant as late as cycle 4 costs no cycle.
+4         Cell step: the tail check (the queue empties, or a refetch when a word taken from
+          tail_fields now has a link), the deficit update, the write-back values, the head advance.
+          The fragmenter command is loaded, and the free is posted once the bank read was granted.
+5         Write-back of A and B, the free, the command to the fragmenter, and the plan of the next
+          slot.
+========= ==========================================================================================
+
+An interlock stall, when an ENQ is in flight on the visited queue, holds cycle 0 and stretches that
+slot. A descriptor refetch holds the write-back in the same way.
 
 Frame filling
 =============
@@ -319,9 +365,10 @@ largest multiple of 4 with L <= min(P, S - 8) and S - 8 - L != 4. The second con
   cut context and goes first into the next frame, whatever the round-robin state.
 * L = 0: an idle frame of S bytes fills the frame.
 
-When no packet is eligible (no active queue), the lane sends an idle frame of S bytes if S <= 48,
-otherwise one of 40 bytes. An idle frame of 40 bytes leaves at least 12 bytes, because S is a
-multiple of 4.
+When no packet is eligible because no queue is active at all, the lane sends an idle frame of S
+bytes if S <= 48, otherwise one of 40 bytes. An idle frame of 40 bytes leaves at least 12 bytes,
+because S is a multiple of 4. When a queue is active but not yet prefetched, the lane sends no idle
+frame and waits for the prefetch.
 
 Fragmentation and resumption
 ----------------------------
@@ -358,6 +405,27 @@ Idle frames
 An idle XGEM frame has Port-ID 0xFFFF, key index 0, LF = 1, PLI equal to its payload length, and a
 zero payload. Its total length is 8 + PLI bytes, from 8 to 48.
 
+Fragmenter commands
+-------------------
+
+The lane gives its fragmenter at most one command a cycle. A command names the served port and can
+start a frame (its first word gets the flag), begin with an XGEM header, take up to 32 payload
+bytes of the cell buffer from a byte offset, and pad the payload with zeros to a multiple of 4 as
+the last command of a fragment. An idle frame is one command with its header and 0 to 40 zero
+bytes. A command thus carries at most 48 bytes (six words), and it is accepted only while the
+port's FIFO can take all of them. The fragmenter writes at most one word a cycle per port.
+
+The commands are restricted as follows, and assertions check it:
+
+* the byte offset in the cell is a multiple of 4,
+* the payload length is a multiple of 4, unless the command pads,
+* the zero bytes of an idle frame are a multiple of 4,
+* a command never carries both payload bytes and zero bytes.
+
+The HEC is computed from registered header fields in a cycle of its own. A command whose header
+starts a word therefore waits one cycle more. During a restart of a port the lane holds the
+fragmenter's drop input for that port, and the fragmenter discards the port's partial word.
+
 Port FIFO and frame alignment
 =============================
 
@@ -365,34 +433,52 @@ Each port FIFO is Gray-coded and holds 16 words of 64 data bits plus the frame-s
 side runs on ``clk_core`` and its read side on the port's PON clock. The storage words are written
 through ``dqe_icg`` clock gates.
 
-The PON side has two states. In WAIT, which it enters after its reset, after the core's reset and
-after a flush, ``pon<p>_valid`` is low. Non-flagged head words are discarded and a flagged head word
-is held. At ``pon<p>_fs`` the port enters RUN and presents that word from the next cycle. In RUN,
-words are presented in order, and a flagged head word is presented only after a ``pon<p>_fs``. If
-the framer's frame is longer than ``frame_bytes``, the port waits with valid low. At each
-``pon<p>_fs`` in RUN, the head word (the next to be taken) must be present and flagged. Otherwise the
-port counts a misalignment and restarts.
+The PON side has three states. In WAIT, which it enters after its reset, after the core's reset and
+after a restart, ``pon<p>_valid`` is low. Non-flagged head words are discarded and a flagged head
+word is held. At ``pon<p>_fs`` the port enters RUN and presents that word from the next cycle. In
+RUN, words are presented in order, and a flagged head word is presented only after a
+``pon<p>_fs``. If the framer's frame is longer than ``frame_bytes``, the port waits with valid low.
+FLUSH discards every word during a restart.
+
+At each ``pon<p>_fs`` in RUN the next frame must begin. The frame start is taken as follows:
+
+* A flagged head word is presented from the next cycle.
+* An empty FIFO is not a misalignment. The frame start is held until the next word arrives, and
+  that word is presented if it is flagged. An unflagged one is a misalignment.
+* A non-flagged head word, a second ``pon<p>_fs`` before any word has arrived, or a word still
+  untaken in the output register is a misalignment.
+
+The held frame start is needed because a reader as fast as the lane, such as the framer model in
+the workload's first phase, empties the FIFO at every frame end. On a misalignment the port counts
+it and restarts.
 
 Restart of a port
 -----------------
 
 A restart follows a misalignment or a PON reset. On a misalignment the PON side increments its
-16-bit misalignment count, raises restart_req, and flushes (pops and discards every word) until
-restart_ack. The handshake is four-phase, on two level signals, each through ``dqe_sync``:
+16-bit misalignment count, which saturates at 0xFFFF, enters FLUSH and raises its flush request.
+The PON side and the core side then run a four-phase handshake on two level signals, each through
+``dqe_sync``, and the core side tells the lane through restart_req and restart_stop:
 
-#. The PON side raises restart_req.
-#. The core side raises restart_ack once the lane has stopped writing the port and the FIFO is
-   empty (the synchronized read pointer equals the write pointer).
-#. The PON side lowers restart_req and enters WAIT.
-#. The core side lowers restart_ack, and the lane resumes with a new frame.
+#. The flush request reaches the core side, which raises restart_req to the lane.
+#. The lane holds the fragmenter's drop for the port and raises restart_stop after 16 cycles with
+   no fragmenter output for that port.
+#. The core side raises its acknowledge once restart_stop is high, no word is being written and the
+   FIFO is empty (the synchronized read pointer equals the write pointer).
+#. The PON side sees the acknowledge, enters WAIT and lowers its flush request. It takes no frame
+   start while it still sees the acknowledge.
+#. The core side lowers the acknowledge and restart_req. The lane then lowers restart_stop and
+   starts a new frame.
 
-While the port restarts, the lane drops its cut or unfinished packet. The packet's remaining cells
-are freed without being sent, one per slot, and the queue state is updated as if they had been sent.
-The fragmenter discards its partial word for the port. A visit in progress continues after the
-dropped packet. A packet cut across the misaligned frame is thus lost whole, and no remainder with
-LF = 1 goes out without its first fragment.
+While the port restarts, the lane drops the packet in progress, including one already planned for
+the next slot, and its cut remainder. The packet's remaining cells are freed without being sent,
+one per slot, and the queue state is updated as if they had been sent, so the deficit stays
+charged. A visit in progress continues after the dropped packet. A packet cut across the misaligned
+frame is thus lost whole, and no remainder with LF = 1 goes out without its first fragment.
 
-The misalignment count crosses into ``clk_core`` Gray-coded through ``dqe_sync`` for GET_PORT.
+The misalignment count crosses into ``clk_core`` Gray-coded through ``dqe_sync`` for GET_PORT. A
+reset clears it in one step, which the Gray code does not cover, so the value read in the core can
+be wrong for about 3 core cycles around a reset.
 
 Clocks and resets
 =================
@@ -431,19 +517,25 @@ All core state is cleared. Queued and partly received packets are lost, the conf
 its reset values, and the counters kept in the core are cleared. An answer being sent is cut and never
 completed. After the release, ingress discards beats up to the next first beat (``ing_sop``), and the
 initialization sweeps run with ``ing_ready`` low. On the PON side, the synchronized core reset holds
-each FIFO's read pointer at 0 and the port in WAIT. ``pon<p>_valid`` then stays low until the lane
-writes a new frame and the framer pulses ``pon<p>_fs``. The misalignment counts live in the PON
-domains and keep their values.
+each FIFO's read pointer at 0 and the port in WAIT, and clears the port's misalignment count.
+``pon<p>_valid`` then stays low until the lane writes a new frame and the framer pulses
+``pon<p>_fs``.
+
+The core side clears a FIFO's write pointer only after the PON side has seen the core reset, which
+is a synchronized round trip of about 28 ns and fits in the 103 ns minimum reset. The PON side thus
+never sees the write pointer jump while it reads. The FIFO's free-word count reads 0 to the lane
+during a core reset.
 
 PON reset alone
 ---------------
 
 The ports of the quad stop at once (valid gated low), their read pointers are held at 0, their
-misalignment counts are cleared and they wait in WAIT. In the core, the synchronized PON reset acts
-like restart_req for each of the quad's ports and holds their write pointers at 0. The lane drops the
-cut or unfinished packet of each such port, as in a restart, and resumes with a new frame once the
-synchronized reset is released. Queues, other packets, configuration and the other quad are not
-affected.
+misalignment counts are cleared and they wait in WAIT. In the core, the synchronized PON reset
+raises restart_req for each of the quad's ports and holds their write pointers at 0. After its
+release restart_req stays high, and writes are ignored, until the lane raises restart_stop. The
+FIFO's free-word count reads 0 to the lane during that hold. The lane drops the cut or unfinished
+packet of each such port, as in a restart, and resumes with a new frame when restart_req falls.
+Queues, other packets, configuration and the other quad are not affected.
 
 All resets together
 -------------------
@@ -493,8 +585,8 @@ cells behind ``dqe_icg`` with their test enable on ``scan_en``.
 Floorplan
 =========
 
-The trial outline is 440 x 176 um (2.5:1) with the long edge south. It is resized at RTL freeze from
-the first synthesis count (section Utilization and outline).
+The trial outline is 440 x 176 um (2.5:1) with the long edge south, derived from the planned 82,000
+cells. It is resized at RTL freeze from the synthesized count (section Utilization and outline).
 
 North band, y = 92 to 176 um
   The payload wall, bank 0 west to bank 7 east, one 50-um tile a bank. A tile holds macro 2b flipped
@@ -555,16 +647,17 @@ quantity                                    value
 port line rate                              64 bits x 155.52 MHz = 9.953 Gb/s
 XGEM space per port                         135,424 bytes per 125 us = 8.67 Gb/s at the reset ``frame_bytes``
 lane rate                                   32 bytes per 6 x 0.952 ns = 44.8 Gb/s
-lane margin                                 4.5 x one port (``LANES`` = 8), 2.25 x two ports (``LANES`` = 4)
+lane margin                                 2.25 x two ports (``LANES`` = 4), 4.5 x one port (``LANES`` = 8)
 ingress at line rate, eight ports           79.6 Gb/s = 0.30 cells a cycle (bursts of one a cycle)
-payload reads, eight lanes at full rate     8 / 6 = 1.33 a cycle over 8 banks (0.17 per bank)
+payload reads, four lanes at full rate      4 / 6 = 0.67 a cycle over 8 banks (1.33 with ``LANES`` = 8)
 queue-state accesses per port               one read and one write per cell per 6 cycles (0.33), plus
                                             prefetch reads and two per enqueue
 =========================================== ==========================================================
 
-With ``LANES`` = 4, packets of 1 to 4 bytes make one 12-byte XGEM frame per slot for two ports, which
-is 1.0 byte a cycle per port against the 1.185 that the line rate needs (84%). The design keeps this
-case and states it (Melospiza-DQE design review, DR-5).
+With ``LANES`` = 4, packets of 1 to 4 bytes make one 12-byte XGEM frame per slot, and the slots
+alternate between two ports. That is 1.0 byte a cycle per port against the 1.185 that the line rate
+needs, so such packets give each port 84% of line rate. The design keeps this case and lists it
+(section Open points, and Melospiza-DQE design review, DR-5).
 
 Memory sizes
 ------------
@@ -604,7 +697,7 @@ cells without fill, decap or taps. The limit is 7% of standard-cell area, and we
 =========================================== ============ ==========================================
 share                                       planned      basis
 =========================================== ============ ==========================================
-macro inputs                                2.0%         3,728 input pins x 0.0729 um2 (``BUFx2``) = 272 um2, 1.7% of 16,000 um2, plus margin
+macro inputs                                2.0%         3,728 input pins x 0.0729 um2 (``BUFx2``) = 272 um2, 1.0% of 28,500 um2, plus margin
 scan chains                                 1.5%         neighbours share leaf buffers, lockup latches take the inter-tree skew
 capture paths between trees in shift, rest  1.5%         the three trees balanced in shift
 total                                       5.0%         limit 7%
@@ -624,15 +717,17 @@ payload macros, 16 x 16.72 x 84                                   22,472
 descriptor macros, 8 x 8.93 x 42                                  3,000
 queue-state macros, 16 x 16.72 x 21.6                             5,778
 macros                                                            31,250
-standard cells after placement, clock tree and repair (estimate)  16,000
-total                                                             47,250
-core at 62% utilization                                           76,200
-trial outline 440 x 176                                           77,440 (61.0%)
+standard cells, first synthesis count at ``LANES`` = 4              21,300
+grown 1.34 times by scan, taps, repair, clock trees (estimate)    28,500
+total                                                             59,750
+core at 62% utilization                                           96,400
+trial outline 440 x 176                                           77,440 (77%)
 ================================================================= ================
 
 Utilization counts standard cells (taps included, fill and decap not) and macros over the core, on
-the routed layout, and must be 62% within one point. The outline is set at RTL freeze from the first
-count so that it meets this.
+the routed layout, and must be 62% within one point. The trial outline was derived from the planned
+82,000 cells and is too small for the first count. The outline is fixed at RTL freeze from the
+count of the frozen RTL, so that it meets 62%.
 
 Pin counts
 ----------
@@ -655,11 +750,55 @@ A port has 67 pins (64 data, valid, ready, frame start). The south pins sit on M
 Planned size
 ------------
 
-The plan is about 82,000 standard cells plus the 40 macros. About 17,000 flops do not scale with
-``LANES``, so four lanes save less than the 38% estimated for the lanes alone. Sign-off fits this
-machine up to about 110,000 synthesized cells, and ``LANES`` stays 8 only below about 100,000 cells,
-leaving room for scan and repair. The first synthesis count sets ``LANES`` (the value in {4, 8}
-nearest 82,000 below that bound) and corrects the planned size and the outline.
+We plan about 145,000 synthesized cells at ``LANES`` = 4, plus the 40 macros. The first estimate
+was about 82,000, and ``LANES`` was to stay 8 only below about 100,000 synthesized cells, leaving
+room for scan and repair within the sign-off fit of about 110,000.
+
+The first synthesis (slow corner, RVT and LVT, every register kept one for one) gave these counts:
+
+=============== ========= ======== ================================
+``LANES``       cells     flops    area (um2), 30,443 of macros
+=============== ========= ======== ================================
+8               174,280   41,129   56,157
+4               142,824   35,809   51,728
+=============== ========= ======== ================================
+
+One lane thus costs about 7,900 cells and the rest of the block about 111,000. Neither count is
+under 100,000, and ``LANES`` = 4 comes nearest the plan, so 4 is the default. Lane l serves ports
+2l and 2l+1, and each lane still gives 2.25 times the line rate of its two ports (section
+Bandwidth).
+
+The estimate left out much of what does not scale with lanes:
+
+* the eight port FIFOs, 16 words of 65 flops each, about 2,300 cells each,
+* the eight queue-state units, about 3,300 cells each,
+* the link manager, about 9,500 cells, with its arbitration per bank among 8 lanes and 8 link
+  writers,
+* the banks' 256-bit input and read registers,
+* an inverter behind almost every flop, because the ASAP7 flops that have a scan twin give QN only
+  (about 31,000 ``INVx1`` at ``LANES`` = 8).
+
+Synthesized alone at 952 ps, the units come to about these sizes:
+
+============================== ===============
+unit                           cells
+============================== ===============
+``dqe_lane``, two ports        17,900
+``dqe_frag``, two ports        2,000
+``dqe_qstate``                 3,300
+``dqe_link``                   9,500
+``dqe_bank``                   1,400 to 1,900
+``dqe_port_fifo``              2,300
+``dqe_ingress``                6,700
+``dqe_cfg``                    4,200
+============================== ===============
+
+The lane was counted before its fragmenter was narrowed to 4-byte units. The fragmenter's figure is
+the narrowed one.
+
+``LANES`` = 2, below the range, would not bring the block under the 110,000-cell fit either (about
+139,000 cells) and would halve the lane rate per port, so we do not use it. The memory that the
+whole sign-off run needs at this size is an open point (section Open points).
 
 Model-checked protocol
 ======================
@@ -742,3 +881,24 @@ quantum 2,048, so the FIFOs never limit the lanes. X is the number of core cycle
 window divided by the cells sent in it, for the worst lane, and the goal is at most 6.0. A second
 phase runs both PON clocks at 6.43 ns under full load for power. The run prints ``FIGURE
 power_from_ns T`` at its start, and the power window begins there.
+
+Open points
+===========
+
+These are known weaknesses of the design as it stands. Each one is listed with its figure, and none
+is hidden by the tests.
+
+* Visits of one or two cells cost 8.0 and 6.5 cycles per cell, measured in the lane's own
+  testbench, because the prefetcher handles one queue at a time. Visits of three cells or more reach
+  6.0, and 100-byte packets at quantum 2,048 give 6.000. Traffic in which most visits send one or
+  two cells therefore misses the goal of 6.0 cycles per cell.
+* With ``LANES`` = 4, packets of 1 to 4 bytes give each port 84% of line rate (section Bandwidth).
+  That figure assumes visits of many such packets. Where each visit sends only one, the cost of
+  one-cell visits comes on top.
+* Configuration issues a GET_QUEUE at least 15 cycles after the grant of a SET_QUEUE, so that the
+  read finds the SET_QUEUE's write-back done. That write-back ranks below the lane reads of the port.
+  If lane reads hold it back longer, the GET_QUEUE can show the quantum and key from before the
+  SET_QUEUE.
+* The block has about 145,000 synthesized cells, against the sign-off fit of about 110,000 on this
+  machine (section Planned size). The memory that the whole sign-off run needs at this size is a
+  risk for that run.
