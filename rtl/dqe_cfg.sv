@@ -10,6 +10,8 @@ module dqe_cfg (
   input  logic [2:0]        cfg_port,
   input  logic [6:0]        cfg_onu,
   input  logic [17:0]       cfg_value,
+  input  logic              reserve_valid,
+  input  logic              reserve_four,
   output logic [3:0]        cfg_credits,
   output logic              cfg_limit_busy,
 
@@ -58,12 +60,13 @@ module dqe_cfg (
   localparam logic [3:0] WRITE_SETTLE = 4'd15;
 
   // CREDITS
-  // Every accepted operation holds the words of its answer until they leave the response FIFO.
+  // Every operation holds the words of its answer from its acceptance at the pins until they leave the
+  // response FIFO.
   logic [3:0]   credits;
   logic         rsp_pop;
   logic [3:0]   reserve;
 
-  assign reserve = ~cfg_valid ? 4'd0 : ((cfg_op == OP_GET_QUEUE) | (cfg_op == OP_GET_PORT)) ? 4'd4 : 4'd1;
+  assign reserve = ~reserve_valid ? 4'd0 : reserve_four ? 4'd4 : 4'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -181,6 +184,7 @@ module dqe_cfg (
     if (rst) begin
       en_state <= EN_IDLE;
       cq_req <= '0;
+      cq_write <= 1'b0;
       word_index <= '0;
       guard <= '0;
     end else begin
@@ -191,6 +195,7 @@ module dqe_cfg (
         EN_IDLE: begin
           if (opq_pop) begin
             en_state <= to_queue ? EN_REQUEST : EN_ANSWER;
+            cq_write <= h_op == OP_SET_QUEUE;
             if (to_queue) begin
               cq_req <= 8'd1 << h_port;
             end
@@ -225,7 +230,6 @@ module dqe_cfg (
     if (opq_pop) begin
       en_port <= h_port;
       long_answer <= (h_op == OP_GET_QUEUE) | (h_op == OP_GET_PORT);
-      cq_write <= h_op == OP_SET_QUEUE;
       cq_queue <= h_onu;
       cq_quantum <= h_value[15:0];
       cq_key <= h_value[17:16];
@@ -269,7 +273,8 @@ module dqe_cfg (
   // RESPONSE FIFO
   // The output register and a seven-word store make eight words. Only the output register and the
   // pointers wait for rsp_ready, which arrives late in the cycle.
-  logic [32:0]  out_word;                // last, data
+  logic [31:0]  out_data;
+  logic         out_last;
   logic         out_valid;
   logic [32:0]  store [7];
   logic [2:0]   store_wp;
@@ -288,9 +293,20 @@ module dqe_cfg (
       store[store_wp] <= push_word;
     end
     if (rsp_pop) begin
-      out_word <= (store_count != 3'd0) ? store[store_rp] : push_word;
+      out_data <= (store_count != 3'd0) ? store[store_rp][31:0] : push_data;
     end else if (!out_valid) begin
-      out_word <= push_word;
+      out_data <= push_data;
+    end
+  end
+
+  // The last flag is a control output, so it has a reset and is cleared whenever no word is loaded.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_last <= 1'b0;
+    end else if (rsp_pop) begin
+      out_last <= (store_count != 3'd0) ? store[store_rp][32] : (rsp_push & push_last);
+    end else if (!out_valid) begin
+      out_last <= rsp_push & push_last;
     end
   end
 
@@ -317,12 +333,14 @@ module dqe_cfg (
   end
 
   assign rsp_valid = out_valid;
-  assign {rsp_last, rsp_data} = out_word;
+  assign rsp_data = out_data;
+  assign rsp_last = out_last;
 
   // CHECKS
   assert property (@(posedge clk) disable iff (rst) cfg_valid |-> opq_count != 4'd8);
   assert property (@(posedge clk) disable iff (rst) rsp_push && !direct |-> store_count != 3'd7);
   assert property (@(posedge clk) disable iff (rst) !out_valid |-> store_count == 3'd0);
   assert property (@(posedge clk) disable iff (rst) credits <= 4'd8);
+  assert property (@(posedge clk) disable iff (rst) credits >= reserve);
 
 endmodule

@@ -71,6 +71,8 @@ module dqe_ingress #(
   output logic [2:0]             cfg_port,
   output logic [6:0]             cfg_onu,
   output logic [17:0]            cfg_value,
+  output logic                   reserve_valid,
+  output logic                   reserve_four,
   input  logic [3:0]             cfg_credits,
   input  logic                   cfg_limit_busy,
   input  logic [7:0][11:0]       cell_limit,
@@ -191,14 +193,13 @@ module dqe_ingress #(
   logic [6:0]   cur_onu;
   logic         admit;
   logic [3:0]   h_op;
-  logic         cfg_need4;
-  logic [3:0]   cfg_reserve;
   logic         cfg_go;
   logic         drop_go;
   logic         over_go;
   logic         discard;
   logic         cell_ok;
   logic         cell_go;
+  logic         write_retry;
 
   assign start = head_valid & (state == ST_IDLE) & h_sop;
   assign first_data = start & ~h_cfg & ~cfg_limit_busy;
@@ -209,19 +210,21 @@ module dqe_ingress #(
   assign cur_onu = (state == ST_IDLE) ? h_onu : pk_onu;
   assign admit = free_ok & port_ok[h_port];
 
+  // The answer's credits were taken when the beat was accepted, so the operation never waits here.
   assign h_op = head_data[3:0];
-  assign cfg_need4 = (h_op == 4'd4) | (h_op == 4'd5);
-  assign cfg_go = start & h_cfg & (cfg_need4 ? (cfg_credits >= 4'd4) : (cfg_credits != 4'd0));
-  assign cfg_reserve = cfg_go ? (cfg_need4 ? 4'd4 : 4'd1) : 4'd0;
+  assign cfg_go = start & h_cfg;
 
   assign drop_go = first_data & ~admit & ~dp_pend[h_port];
   assign over_go = over & ~dp_pend[pk_port];
   assign discard = head_valid & (((state == ST_IDLE) & ~h_sop) | (state == ST_DISCARD));
 
-  assign cell_ok = ((first_data & admit) | body) & dw_room & (~h_eop | enq_room);
+  assign cell_ok = ((first_data & admit) | body) & dw_room & (~h_eop | enq_room) & ~write_retry;
 
   // BANK CHOICE
-  // Round robin from the bank after the last one used, among banks that can take the write now.
+  // Round robin from the bank after the last one used, among banks with a free cell that could take a
+  // write in the previous cycle. The banks are far away, so their availability is registered here and the
+  // write goes out from a register in the next cycle; a bank that turns out busy refuses it.
+  logic [7:0]   avail_q;
   logic [7:0]   cand;
   logic [7:0]   cand_above;
   logic [7:0]   rr_above;
@@ -230,10 +233,10 @@ module dqe_ingress #(
   logic [7:0]   pick_row;
   logic [10:0]  new_cell;
 
-  assign cand = free_valid & wr_avail;
+  assign cand = free_valid & avail_q;
   assign cand_above = cand & rr_above;
   assign pick = (|cand_above) ? (cand_above & (~cand_above + 8'd1)) : (cand & (~cand + 8'd1));
-  assign cell_go = cell_ok & (|(free_valid & wr_avail));
+  assign cell_go = cell_ok & (|cand);
 
   always_comb begin
     pick_bank = '0;
@@ -251,15 +254,62 @@ module dqe_ingress #(
   always_ff @(posedge clk) begin
     if (rst) begin
       rr_above <= '0;
-    end else if (cell_go) begin
-      rr_above <= ~(pick | (pick - 8'd1));
+      avail_q <= '0;
+    end else begin
+      avail_q <= wr_avail;
+      if (cell_go) begin
+        rr_above <= ~(pick | (pick - 8'd1));
+      end
     end
   end
 
-  assign wr_req = pick & {8{cell_ok}};
-  assign free_take = wr_req;
-  assign wr_row = free_row;
-  assign wr_data = head_data;
+  assign free_take = pick & {8{cell_ok}};
+
+  // PAYLOAD WRITE
+  // The write register goes to its bank, and a copy of it is kept for one more cycle until the bank's
+  // registered grant tells whether it was taken. A refused write is presented again from the copy, and
+  // the head waits in that cycle. Each write carries the enqueue slot of its packet.
+  logic         write_valid;
+  logic [7:0]   write_bank;
+  logic [7:0]   write_row;
+  logic [2:0]   write_slot;
+  logic [255:0] write_data;
+  logic         prior_valid;
+  logic [7:0]   prior_bank;
+  logic [7:0]   prior_row;
+  logic [2:0]   prior_slot;
+  logic [255:0] prior_data;
+  logic         prior_granted;
+  logic [2:0]   enq_wp;                  // with a wrap bit, so a write can name its slot
+
+  assign write_retry = prior_valid & ~prior_granted;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+      prior_valid <= 1'b0;
+      prior_granted <= 1'b0;
+    end else begin
+      write_valid <= write_retry | cell_go;
+      prior_valid <= write_valid;
+      prior_granted <= |(wr_req & wr_grant);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_bank <= write_retry ? prior_bank : pick;
+    write_row <= write_retry ? prior_row : pick_row;
+    write_slot <= write_retry ? prior_slot : enq_wp;
+    write_data <= write_retry ? prior_data : head_data;
+    prior_bank <= write_bank;
+    prior_row <= write_row;
+    prior_slot <= write_slot;
+    prior_data <= write_data;
+  end
+
+  assign wr_req = write_bank & {8{write_valid}};
+  assign wr_row = {8{write_row}};
+  assign wr_data = write_data;
 
   assign buf_pop = cfg_go | drop_go | over_go | discard | cell_go;
 
@@ -300,10 +350,11 @@ module dqe_ingress #(
           end
         end
         default: begin
-          // The walk follows the written words, so every descriptor write must land first.
+          // The walk follows the written words, so every descriptor write must land first. The payload
+          // writes must land too, or a late one could hit a cell that is already reused.
           case (seg_phase)
             SEG_DRAIN: begin
-              if (dwq_count == 3'd0) begin
+              if (dwq_count == 3'd0 && !write_valid && !write_retry) begin
                 seg_req <= 1'b1;
                 seg_phase <= SEG_REQUEST;
               end
@@ -429,8 +480,7 @@ module dqe_ingress #(
   // The free slot at the write pointer is loaded in every cycle, and the push only moves the pointer.
   logic [60:0]  enq [4];                 // port, queue, first, last, fields, cells
   logic [2:0]   enq_ahead [4];
-  logic [1:0]   enq_wp;
-  logic [1:0]   enq_rp;
+  logic [2:0]   enq_rp;
   logic         enq_push;
   logic         enq_pop;
   logic [60:0]  enq_head;
@@ -442,7 +492,7 @@ module dqe_ingress #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      if (enq_room && enq_wp == 2'(i)) begin
+      if (enq_room && enq_wp[1:0] == 2'(i)) begin
         enq[i] <= {cur_port, cur_onu, enq_first, new_cell, fields_tail, cur_k + 7'd1};
         enq_ahead[i] <= dwq_count_next;
       end else if (dw_pop && enq_ahead[i] != 3'd0) begin
@@ -451,13 +501,18 @@ module dqe_ingress #(
     end
   end
 
-  assign enq_head = enq[enq_rp];
+  assign enq_head = enq[enq_rp[1:0]];
   assign enq_head_port = enq_head[60:58];
   assign {eq_queue, eq_first, eq_last, eq_fields, eq_cells} = enq_head[57:0];
 
+  // The head entry also waits while a payload write of its packet is outstanding.
+  logic         enq_writes_done;
+
+  assign enq_writes_done = ~(write_valid & (write_slot == enq_rp)) & ~(write_retry & (prior_slot == enq_rp));
+
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      eq_req[p] = (enq_count != 3'd0) & (enq_ahead[enq_rp] == 3'd0) & (enq_head_port == 3'(p));
+      eq_req[p] = (enq_count != 3'd0) & (enq_ahead[enq_rp[1:0]] == 3'd0) & enq_writes_done & (enq_head_port == 3'(p));
     end
   end
 
@@ -470,10 +525,10 @@ module dqe_ingress #(
       enq_count <= '0;
     end else begin
       if (enq_push) begin
-        enq_wp <= enq_wp + 2'd1;
+        enq_wp <= enq_wp + 3'd1;
       end
       if (enq_pop) begin
-        enq_rp <= enq_rp + 2'd1;
+        enq_rp <= enq_rp + 3'd1;
       end
       enq_count <= enq_count + {2'd0, enq_push} - {2'd0, enq_pop};
     end
@@ -595,13 +650,22 @@ module dqe_ingress #(
     end
   end
 
+  // RESPONSE CREDITS
+  // A configuration beat takes the credits of its whole answer in the cycle it is accepted, and ready
+  // falls after any cycle that leaves fewer than four. Returns of that cycle are not counted.
+  logic         credits_left;
+
+  assign reserve_valid = ing_valid & ready_q & ing_sop & ing_cfg;
+  assign reserve_four = ing_data[3:1] == 3'b010;
+  assign credits_left = ~reserve_valid ? (cfg_credits >= 4'd4) : reserve_four ? (cfg_credits >= 4'd8) : (cfg_credits >= 4'd5);
+
   // READY
   // Two beats can be on their way when ready is decided, so the buffer must hold at most one.
   logic         ready_next;
 
   assign ready_next = init_ok
                     & (buf_count <= 2'd1)
-                    & ((cfg_credits - cfg_reserve) >= 4'd4)
+                    & credits_left
                     & (state != ST_SEG)
                     & ~over_go;
 
@@ -614,7 +678,8 @@ module dqe_ingress #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) (wr_req & ~wr_grant) == 8'd0);
+  assert property (@(posedge clk) disable iff (rst) reserve_valid |-> cfg_credits >= (reserve_four ? 4'd4 : 4'd1));
+  assert property (@(posedge clk) disable iff (rst) write_retry |-> !cell_go);
   assert property (@(posedge clk) disable iff (rst) buf_push |-> buf_count != 2'd3);
   assert property (@(posedge clk) disable iff (rst) push_a |-> dwq_count <= 3'd2);
   assert property (@(posedge clk) disable iff (rst) enq_push |-> enq_count != 3'd4);

@@ -157,6 +157,8 @@ module melospiza_dqe #(
   logic [2:0]             cfg_port;
   logic [6:0]             cfg_onu;
   logic [17:0]            cfg_value;
+  logic                   reserve_valid;
+  logic                   reserve_four;
   logic [3:0]             cfg_credits;
   logic                   cfg_limit_busy;
   logic [7:0][17:0]       frame_bytes;
@@ -272,6 +274,8 @@ module melospiza_dqe #(
     .cfg_port       (cfg_port),
     .cfg_onu        (cfg_onu),
     .cfg_value      (cfg_value),
+    .reserve_valid  (reserve_valid),
+    .reserve_four   (reserve_four),
     .cfg_credits    (cfg_credits),
     .cfg_limit_busy (cfg_limit_busy),
     .cell_limit     (cell_limit),
@@ -287,6 +291,8 @@ module melospiza_dqe #(
     .cfg_port       (cfg_port),
     .cfg_onu        (cfg_onu),
     .cfg_value      (cfg_value),
+    .reserve_valid  (reserve_valid),
+    .reserve_four   (reserve_four),
     .cfg_credits    (cfg_credits),
     .cfg_limit_busy (cfg_limit_busy),
     .frame_bytes    (frame_bytes),

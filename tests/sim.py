@@ -38,7 +38,8 @@ for entry in bench["plusargs"]:
     run = subprocess.run(args, cwd=root, capture_output=True, text=True, timeout=300)
     log = os.path.join(out, name.replace("=", "_").replace(",", "_") + ".log")
     open(log, "w").write(run.stdout + run.stderr)
-    lines = [line for line in run.stdout.splitlines() if line.strip()]
+    # Verilator's own closing report follows the bench's last line.
+    lines = [line for line in run.stdout.splitlines() if line.strip() and not line.startswith("- ")]
     ok = run.returncode == 0 and lines and lines[-1].strip() == "BENCH PASS" and "BENCH FAIL" not in run.stdout
     figures = [line for line in lines if line.startswith("FIGURE")]
     print(f"{'PASS' if ok else 'FAIL'} {name} {time.time() - start:.1f}s {' '.join(figures)} ({log})")
