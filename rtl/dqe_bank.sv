@@ -61,6 +61,8 @@ module dqe_bank #(
   end
 
   // SRAM INPUT REGISTERS
+  // The address and write data load in every cycle, without an enable: the write word arrives late from
+  // the ingress side, and the macro ignores both while its chip enable is low.
   logic         sram_ce;
   logic         sram_we;
   logic [7:0]   sram_addr;
@@ -70,12 +72,8 @@ module dqe_bank #(
   always_ff @(posedge clk) begin
     sram_ce <= wr_grant | (|rd_req);
     sram_we <= wr_grant;
-    if (wr_grant || (|rd_req)) begin
-      sram_addr <= wr_grant ? wr_row : pick_row;
-    end
-    if (wr_grant) begin
-      sram_wd <= wr_data;
-    end
+    sram_addr <= wr_grant ? wr_row : pick_row;
+    sram_wd <= wr_data;
   end
 
   // MACROS
@@ -115,10 +113,9 @@ module dqe_bank #(
     end
   end
 
+  // The read register loads in every cycle too, so it holds a cell only in the cycle of its rd_valid.
   always_ff @(posedge clk) begin
-    if (|stage2) begin
-      rd_data <= sram_rd;
-    end
+    rd_data <= sram_rd;
   end
 
   // CHECKS

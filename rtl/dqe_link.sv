@@ -92,6 +92,8 @@ module dqe_link #(
   logic [7:0]            pop_stage1;
   logic [7:0]            pop_stage2;
   logic [7:0]            pending;          // pop in flight, head unknown
+  logic [7:0]            release_valid;    // freed cell waiting for the prefetch or the chain
+  logic [7:0][7:0]       release_row;
 
   // Requests sorted by bank
   logic [7:0][7:0]       lk_hit;
@@ -115,7 +117,8 @@ module dqe_link #(
   logic [7:0]            use_push;
   logic [7:0]            use_seg_read;
   logic [7:0]            use_pop;
-  logic [7:0]            fr_direct;
+  logic [7:0]            release_direct;
+  logic [7:0]            release_leave;
   logic [7:0]            fr_do;
 
   // SRAM ports
@@ -193,12 +196,15 @@ module dqe_link #(
     assign use_dr[b] = init_done & ~(|lk_hit[b]) & (|dr_hit[b]);
     assign use_dw[b] = init_done & ~(|lk_hit[b]) & ~(|dr_hit[b]) & dw_hit[b];
 
-    // A freed cell fills a prefetch register when one is empty, and is pushed on the chain otherwise.
-    assign fr_direct[b] = init_done & fr_any & ~prefetch_full;
-    assign use_push[b] = chain_free & fr_any & prefetch_full & ~pending[b];
-    assign fr_do[b] = fr_direct[b] | use_push[b];
+    // A freed cell first waits in the release register, so that a free request from a lane reaches
+    // only that register and its grant, never the descriptor port. From there it fills a prefetch
+    // register when one is empty, and is pushed on the chain otherwise.
+    assign release_direct[b] = init_done & release_valid[b] & ~prefetch_full;
+    assign use_push[b] = chain_free & release_valid[b] & prefetch_full & ~pending[b];
+    assign release_leave[b] = release_direct[b] | use_push[b];
+    assign fr_do[b] = init_done & fr_any & (~release_valid[b] | release_leave[b]);
     assign use_seg_read[b] = chain_free & ~use_push[b] & seg_read_hit[b];
-    assign use_pop[b] = chain_free & ~use_push[b] & ~seg_read_hit[b] & ~fr_any & ~prefetch_full & (chain_count[b] != 9'd0) & ~pending[b];
+    assign use_pop[b] = chain_free & ~use_push[b] & ~seg_read_hit[b] & ~release_valid[b] & ~prefetch_full & (chain_count[b] != 9'd0) & ~pending[b];
 
     // PORT INPUTS
     logic [7:0]  lk_row;
@@ -225,18 +231,37 @@ module dqe_link #(
       end
     end
 
-    assign addr_next = ({8{~init_done}} & init_row)
-                     | ({8{use_lk[b]}} & lk_row)
-                     | ({8{use_dr[b]}} & dr_row)
-                     | ({8{use_dw[b]}} & dw_cell[7:0])
-                     | ({8{use_push[b]}} & fr_row)
-                     | ({8{use_seg_read[b]}} & seg_cell[7:0])
-                     | ({8{use_pop[b]}} & head[b]);
+    // The address and write word follow the port order by the raw requests, and load in every cycle:
+    // they matter only where the chip enable or the write enable is set.
+    always_comb begin
+      if (!init_done) begin
+        addr_next = init_row;
+      end else if (|lk_hit[b]) begin
+        addr_next = lk_row;
+      end else if (|dr_hit[b]) begin
+        addr_next = dr_row;
+      end else if (dw_hit[b]) begin
+        addr_next = dw_cell[7:0];
+      end else if (use_push[b]) begin
+        addr_next = release_row[b];
+      end else if (seg_read_hit[b]) begin
+        addr_next = seg_cell[7:0];
+      end else begin
+        addr_next = head[b];
+      end
+    end
 
-    assign wd_next = ({34{~init_done}} & {3'(b), init_row + 8'd1, 23'd0})
-                   | ({34{use_lk[b]}} & lk_data)
-                   | ({34{use_dw[b]}} & dw_word)
-                   | ({34{use_push[b]}} & {3'(b), head[b], 23'd0});
+    always_comb begin
+      if (!init_done) begin
+        wd_next = {3'(b), init_row + 8'd1, 23'd0};
+      end else if (|lk_hit[b]) begin
+        wd_next = lk_data;
+      end else if (dw_hit[b]) begin
+        wd_next = dw_word;
+      end else begin
+        wd_next = {3'(b), head[b], 23'd0};
+      end
+    end
 
     logic ce_next;
     logic we_next;
@@ -247,12 +272,8 @@ module dqe_link #(
     always_ff @(posedge clk) begin
       sram_ce[b] <= ce_next;
       sram_we[b] <= we_next;
-      if (ce_next) begin
-        sram_addr[b] <= addr_next;
-      end
-      if (we_next) begin
-        sram_wd[b] <= wd_next;
-      end
+      sram_addr[b] <= addr_next;
+      sram_wd[b] <= wd_next;
     end
 
     dqe_sram_256x34 u_desc (
@@ -265,6 +286,12 @@ module dqe_link #(
       .rd        (sram_rd[b])
     );
 
+    always_ff @(posedge clk) begin
+      if (fr_do[b]) begin
+        release_row[b] <= fr_row;
+      end
+    end
+
     // FREE CHAIN AND PREFETCH
     // After the sweep, rows 0 and 1 sit in the prefetch registers and the chain runs from row 2.
     logic       take;
@@ -272,8 +299,8 @@ module dqe_link #(
     logic [7:0] fill_row;
 
     assign take = free_take[b] & free_valid[b];
-    assign fill = fr_direct[b] | use_pop[b];
-    assign fill_row = fr_direct[b] ? fr_row : head[b];
+    assign fill = release_direct[b] | use_pop[b];
+    assign fill_row = release_direct[b] ? release_row[b] : head[b];
     assign free_valid[b] = init_done & (prefetch_count[b] != 2'd0);
     assign free_row[b] = prefetch_row0[b];
 
@@ -286,11 +313,17 @@ module dqe_link #(
         chain_count[b] <= 9'd254;
         pop_stage1[b] <= 1'b0;
         pop_stage2[b] <= 1'b0;
+        release_valid[b] <= 1'b0;
       end else begin
         pop_stage1[b] <= use_pop[b];
         pop_stage2[b] <= pop_stage1[b];
+        if (fr_do[b]) begin
+          release_valid[b] <= 1'b1;
+        end else if (release_leave[b]) begin
+          release_valid[b] <= 1'b0;
+        end
         if (use_push[b]) begin
-          head[b] <= fr_row;
+          head[b] <= release_row[b];
           chain_count[b] <= chain_count[b] + 9'd1;
         end
         if (use_pop[b]) begin
@@ -332,29 +365,38 @@ module dqe_link #(
   end
 
   // FREE COUNT
-  // Frees enter the count a cycle late to keep the grant logic away from the adder. The count can
-  // then show one cycle of frees too few, but never too many.
+  // A freed cell enters the count two cycles after it leaves the release register, to keep the port
+  // logic and the bit count away from the adder. The count can then show a few cells too few, but
+  // never too many. Ingress takes one cell a cycle at most, so its late take only selects between two
+  // sums formed in advance.
   logic [7:0]  freed;
-  logic [3:0]  count_frees;
-  logic [3:0]  count_takes;
+  logic [3:0]  freed_sum;
+  logic [3:0]  freed_count;
+  logic        took;
   logic [11:0] total;
+  logic [11:0] total_kept;
+  logic [11:0] total_taken;
 
   always_comb begin
-    count_frees = '0;
-    count_takes = '0;
+    freed_sum = '0;
     for (int b = 0; b < 8; b++) begin
-      count_frees = count_frees + {3'd0, freed[b]};
-      count_takes = count_takes + {3'd0, free_take[b] & free_valid[b]};
+      freed_sum = freed_sum + {3'd0, freed[b]};
     end
   end
+
+  assign took = |(free_take & free_valid);
+  assign total_kept = total + {8'd0, freed_count};
+  assign total_taken = total + {8'd0, freed_count} - 12'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       freed <= '0;
+      freed_count <= '0;
       total <= 12'd2048;
     end else begin
-      freed <= fr_do;
-      total <= total + {8'd0, count_frees} - {8'd0, count_takes};
+      freed <= release_leave;
+      freed_count <= freed_sum;
+      total <= took ? total_taken : total_kept;
     end
   end
 
@@ -442,6 +484,7 @@ module dqe_link #(
 
   // CHECKS
   assert property (@(posedge clk) disable iff (rst) (free_take & ~free_valid) == 8'd0);
+  assert property (@(posedge clk) disable iff (rst) $onehot0(free_take));
   assert property (@(posedge clk) disable iff (rst) free_cells <= 12'd2048);
   assert property (@(posedge clk) disable iff (rst) (fr_grant & ~fr_req) == '0);
   assert property (@(posedge clk) disable iff (rst) (use_push & use_pop) == 8'd0);

@@ -69,8 +69,7 @@ module dqe_qstate (
   // One ENQ, DROP or SET_QUEUE is in flight at a time, from its read grant to its write grant.
   logic         op_busy;
   logic         op_ready;              // write-back computed
-  logic         op_link;               // write-back waits for a link write
-  logic         op_linked;             // link write granted
+  logic         link_wait;             // link write requested, not yet granted
   logic         op_enq;
   logic         op_set_queue;
   logic [6:0]   op_queue;
@@ -92,17 +91,15 @@ module dqe_qstate (
   logic [10:0]  link_cell;
   logic [21:0]  link_fields;
 
-  logic         stage3_op;
   logic [63:0]  read_a;
   logic [63:0]  read_b;
-  logic         link_now;              // read data just returned and the queue was not empty
 
-  // The write-back goes straight from the read data when it can, and from the registers after.
-  assign link_now = stage3_op & op_enq & ~read_a[55];
-  assign op_write = (stage3_op & ~link_now) | (op_ready & (~op_link | op_linked));
-  assign lk_req = link_now | (op_ready & op_link & ~op_linked);
-  assign lk_cell = stage3_op ? read_a[21:11] : link_cell;
-  assign lk_word = {op_first, 1'b1, stage3_op ? read_a[54:33] : link_fields};
+  // An operation computes its write-back from the SRAM output into registers of its own, because the
+  // read register sits toward the lanes and configuration. The link request then leaves from registers.
+  assign op_write = op_ready & ~link_wait;
+  assign lk_req = link_wait;
+  assign lk_cell = link_cell;
+  assign lk_word = {op_first, 1'b1, link_fields};
 
   // SELECTION
   // Fixed priority: initialization, lane write, lane read, pending write-back, ENQ, DROP, configuration.
@@ -124,6 +121,7 @@ module dqe_qstate (
   logic         take_rmw;
   logic         take_write;
   logic         take_any;
+  logic [6:0]   op_next_queue;         // the operation that would be taken below the lane
   logic [6:0]   take_queue;
   logic [63:0]  take_a;
   logic [63:0]  take_b;
@@ -155,21 +153,26 @@ module dqe_qstate (
   assign take_write = take_init | take_lw | take_op;
   assign take_any = take_write | take_lr | take_eq | take_dp | take_cq;
 
-  assign take_queue = ({7{take_init}} & init_row)
-                    | ({7{take_lw}} & lw_queue)
-                    | ({7{take_lr}} & lr_queue)
-                    | ({7{take_op}} & op_queue)
-                    | ({7{take_eq}} & eq_queue)
-                    | ({7{take_dp}} & dp_queue)
-                    | ({7{take_cq}} & cq_queue);
+  // The SRAM input registers load in every cycle. The lane read's lock lookup arrives last, so it
+  // only picks between the lane queue and a choice already made among the rest.
+  assign op_next_queue = eq_ok ? eq_queue : (dp_ok ? dp_queue : cq_queue);
 
-  assign take_a = ({64{take_init}} & INIT_A)
-                | ({64{take_lw}} & lw_a)
-                | ({64{take_op}} & op_a);
+  always_comb begin
+    if (!init_done) begin
+      take_queue = init_row;
+    end else if (lw_req) begin
+      take_queue = lw_queue;
+    end else if (lr_ok) begin
+      take_queue = lr_queue;
+    end else if (op_write) begin
+      take_queue = op_queue;
+    end else begin
+      take_queue = op_next_queue;
+    end
+  end
 
-  assign take_b = ({64{take_init}} & INIT_B)
-                | ({64{take_lw}} & lw_b)
-                | ({64{take_op}} & op_b);
+  assign take_a = !init_done ? INIT_A : (lw_req ? lw_a : op_a);
+  assign take_b = !init_done ? INIT_B : (lw_req ? lw_b : op_b);
 
   assign lr_grant = take_lr;
   assign eq_grant = take_eq;
@@ -212,13 +215,9 @@ module dqe_qstate (
   always_ff @(posedge clk) begin
     sram_ce <= take_any;
     sram_we <= take_write;
-    if (take_any) begin
-      sram_addr <= take_queue;
-    end
-    if (take_write) begin
-      sram_wd_a <= take_a;
-      sram_wd_b <= take_b;
-    end
+    sram_addr <= take_queue;
+    sram_wd_a <= take_a;
+    sram_wd_b <= take_b;
   end
 
   // MACROS
@@ -260,7 +259,6 @@ module dqe_qstate (
       stage2_op <= 1'b0;
       lr_valid <= 1'b0;
       cq_valid <= 1'b0;
-      stage3_op <= 1'b0;
     end else begin
       stage1_lane <= take_lr;
       stage1_cfg <= take_cq & ~cq_write;
@@ -270,12 +268,11 @@ module dqe_qstate (
       stage2_op <= stage1_op;
       lr_valid <= stage2_lane;
       cq_valid <= stage2_cfg;
-      stage3_op <= stage2_op;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage2_lane || stage2_cfg || stage2_op) begin
+    if (stage2_lane || stage2_cfg) begin
       read_a <= sram_rd_a;
       read_b <= sram_rd_b;
     end
@@ -291,21 +288,21 @@ module dqe_qstate (
     if (rst) begin
       op_busy <= 1'b0;
       op_ready <= 1'b0;
-      op_linked <= 1'b0;
+      link_wait <= 1'b0;
     end else begin
       if (take_eq || take_dp || (take_cq && cq_write)) begin
         op_busy <= 1'b1;
       end
-      if (stage3_op && !take_op) begin
+      if (stage2_op) begin
         op_ready <= 1'b1;
+        link_wait <= op_enq & ~sram_rd_a[55];
       end
       if (lk_req && lk_grant) begin
-        op_linked <= 1'b1;
+        link_wait <= 1'b0;
       end
       if (take_op) begin
         op_busy <= 1'b0;
         op_ready <= 1'b0;
-        op_linked <= 1'b0;
       end
     end
   end
@@ -321,55 +318,67 @@ module dqe_qstate (
   logic [11:0] new_cells;
   logic [15:0] new_drops;
   logic        fill_empty;             // ENQ onto an empty queue
-  logic [11:0] cells_add;
+  logic [6:0]  cells_add;
   logic        drops_add;
 
-  assign fill_empty = op_enq & read_a[55];
-  assign cells_add = op_enq ? {5'd0, op_cells} : 12'd0;
-  assign drops_add = ~op_enq & ~op_set_queue & ~(&read_b[62:47]);
-  assign new_head = fill_empty ? op_first : read_a[10:0];
-  assign new_frag = fill_empty ? 11'd0 : read_a[32:22];
-  assign new_tail = op_enq ? wb_tail : read_a[21:11];
-  assign new_fields = op_enq ? wb_fields : read_a[54:33];
-  assign new_empty = read_a[55] & ~op_enq;
-  assign new_quantum = op_set_queue ? wb_quantum : read_b[32:17];
-  assign new_key = op_set_queue ? wb_key : read_b[34:33];
-  assign new_cells = read_b[46:35] + cells_add;
-  assign new_drops = read_b[62:47] + {15'd0, drops_add};
+  assign fill_empty = op_enq & sram_rd_a[55];
+  assign cells_add = op_enq ? op_cells : 7'd0;
+  assign drops_add = ~op_enq & ~op_set_queue & ~(&drops);
+  assign new_head = fill_empty ? op_first : sram_rd_a[10:0];
+  assign new_frag = fill_empty ? 11'd0 : sram_rd_a[32:22];
+  assign new_tail = op_enq ? wb_tail : sram_rd_a[21:11];
+  assign new_fields = op_enq ? wb_fields : sram_rd_a[54:33];
+  assign new_empty = sram_rd_a[55] & ~op_enq;
+  assign new_quantum = op_set_queue ? wb_quantum : sram_rd_b[32:17];
+  assign new_key = op_set_queue ? wb_key : sram_rd_b[34:33];
 
-  assign op_a = stage3_op ? {8'd0, new_empty, new_fields, new_frag, new_tail, new_head}
-                          : {8'd0, wb_empty, wb_fields, wb_frag, wb_tail, wb_head};
-  assign op_b = stage3_op ? {1'b0, new_drops, new_cells, new_key, new_quantum, read_b[16:0]}
-                          : {1'b0, wb_drops, wb_cells, wb_key, wb_quantum, wb_deficit};
+  // Cell count: the low seven bits take the enqueued cells, and the carry selects the high five
+  logic [7:0]  cells_low;
+  logic [4:0]  cells_high;
 
-  always_ff @(posedge clk) begin
-    if (take_eq || take_dp || (take_cq && cq_write)) begin
-      op_queue <= take_queue;
-      op_enq <= take_eq;
-      op_set_queue <= take_cq;
+  assign cells_low = {1'b0, sram_rd_b[41:35]} + {1'b0, cells_add};
+  assign cells_high = cells_low[7] ? sram_rd_b[46:42] + 5'd1 : sram_rd_b[46:42];
+  assign new_cells = {cells_high, cells_low[6:0]};
+
+  // Drop count: each bit flips when every bit below it is set
+  logic [15:0] drops;
+
+  assign drops = sram_rd_b[62:47];
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      new_drops[i] = drops[i] ^ (drops_add & (&(drops | (16'hFFFF << i))));
     end
-    if (take_eq) begin
+  end
+
+  assign op_a = {8'd0, wb_empty, wb_fields, wb_frag, wb_tail, wb_head};
+  assign op_b = {1'b0, wb_drops, wb_cells, wb_key, wb_quantum, wb_deficit};
+
+  // While no operation is in flight, the operation registers follow the request that would be taken,
+  // so their loads never wait on the grant.
+  always_ff @(posedge clk) begin
+    if (!op_busy) begin
+      op_queue <= op_next_queue;
+      op_enq <= eq_ok;
+      op_set_queue <= ~eq_ok & ~dp_ok;
       op_first <= eq_first;
       op_cells <= eq_cells;
       wb_tail <= eq_last;
       wb_fields <= eq_fields;
-    end
-    if (take_cq && cq_write) begin
       wb_quantum <= cq_quantum;
       wb_key <= cq_key;
     end
 
-    // Hold the write-back for a later cycle
-    if (stage3_op) begin
-      op_link <= op_enq & ~read_a[55];
-      link_cell <= read_a[21:11];
-      link_fields <= read_a[54:33];
+    // Write-back from the SRAM output
+    if (stage2_op) begin
+      link_cell <= sram_rd_a[21:11];
+      link_fields <= sram_rd_a[54:33];
       wb_head <= new_head;
       wb_frag <= new_frag;
       wb_tail <= new_tail;
       wb_fields <= new_fields;
       wb_empty <= new_empty;
-      wb_deficit <= read_b[16:0];
+      wb_deficit <= sram_rd_b[16:0];
       wb_quantum <= new_quantum;
       wb_key <= new_key;
       wb_cells <= new_cells;
@@ -383,7 +392,8 @@ module dqe_qstate (
   assert property (@(posedge clk) disable iff (rst) !lw_req || !(lock_set && sram_addr == lw_queue));
   assert property (@(posedge clk) disable iff (rst) !take_rmw || !(lock[take_queue] && !(lock_clear && sram_addr == take_queue)));
   assert property (@(posedge clk) disable iff (rst) !take_rmw || !(lock_set && sram_addr == take_queue));
-  assert property (@(posedge clk) disable iff (rst) !stage3_op || (op_busy && !op_ready));
+  assert property (@(posedge clk) disable iff (rst) !stage2_op || (op_busy && !op_ready));
+  assert property (@(posedge clk) disable iff (rst) !link_wait || (op_ready && op_enq));
   assert property (@(posedge clk) disable iff (rst) !take_op || op_busy);
 
 endmodule
