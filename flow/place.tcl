@@ -25,6 +25,13 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# SETUP REPAIR
+# The slack before repair is kept in the summary, so that a path which only repair closes still shows.
+estimate_parasitics -placement
+set worst_before_repair [sta::worst_slack -max]
+repair_timing -setup -skip_last_gasp
+detailed_placement
 check_placement
 global_connect
 
@@ -95,6 +102,7 @@ set core [$block getCoreArea]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ([$core dx] * [$core dy] / 1e6)}]
 
 set summary [open $report_dir/place.txt w]
+puts $summary [format "worst_slack_before_repair_ps %.1f" $worst_before_repair]
 puts $summary [format "worst_slack_ps %.1f" $worst]
 puts $summary [format "total_negative_slack_ps %.1f" $tns]
 puts $summary [format "slack_floor_ps %.1f" $slack_floor]

@@ -34,10 +34,11 @@ foreach master $macro_masters {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL*}
 
 # FLOORPLAN
-# The outline gives about 62% at the routed layout from the synthesized count (180,878 cells, 26,430 um2 of
-# standard cells) grown by the scan flops, taps, repair, the clock trees and hold buffers.
-set die_width 520.0
-set die_height 208.0
+# The outline gives about 62% on the routed layout: 25,400 um2 of placed standard cells (LANES = 4, with
+# scan flops, taps and placement repair) and 31,250 um2 of macros fill 59% of the core at placement, and
+# the clock trees and hold buffers add about three points.
+set die_width 492.0
+set die_height 196.8
 set area_growth 1.34
 set target_utilization 0.62
 set core_margin 1.08                  ;# four rows, twenty sites
