@@ -116,21 +116,22 @@ module dqe_cfg (
   assign {h_op, h_tag, h_port, h_onu, h_value} = opq[opq_rp];
 
   // LIMIT HAZARD
-  // Data admission waits while a limit write is queued, and one cycle after it, for the port check.
+  // Data admission waits while a limit write is queued, and three cycles after it, because ingress
+  // takes that long to carry a new limit into its port check.
   logic [3:0]   limit_pending;
-  logic         limit_fresh;
+  logic [2:0]   limit_fresh;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       limit_pending <= '0;
-      limit_fresh <= 1'b0;
+      limit_fresh <= '0;
     end else begin
       limit_pending <= limit_pending + {3'd0, cfg_valid && cfg_op == OP_SET_LIMIT} - {3'd0, opq_pop && h_op == OP_SET_LIMIT};
-      limit_fresh <= opq_pop & (h_op == OP_SET_LIMIT);
+      limit_fresh <= {limit_fresh[1:0], opq_pop & (h_op == OP_SET_LIMIT)};
     end
   end
 
-  assign cfg_limit_busy = (limit_pending != 4'd0) | limit_fresh;
+  assign cfg_limit_busy = (limit_pending != 4'd0) | (limit_fresh != 3'd0);
 
   // DECODE
   logic         quantum_ok;

@@ -602,35 +602,55 @@ module dqe_ingress #(
     end
   end
 
-  // The room left under the limit is compared with small constants, and the late allocation only
-  // selects between the two results.
+  // The room under the limit is kept a cycle late, taken from registers alone, so the comparison needs
+  // no wide subtraction. The changes of the last two cycles select among constant compares, and the
+  // late allocation only selects between the two results. A new limit reaches port_ok three cycles after
+  // it is written, which the configuration unit covers by holding admission.
+  logic [7:0][12:0] limit_room;          // cell_limit - 64, signed
+  logic [7:0][12:0] room_late;           // limit_room - port_cells, one cycle old
+  logic [7:0]       alloc_q;
+  logic [7:0]       fr_hit_q;
+  logic [7:0]       seg_hit_q;
   logic [7:0][12:0] cells_base;
-  logic [7:0][12:0] room;
+  logic [7:0][1:0][4:0] above;           // room_late at least k - 2, or k - 66 with a segment free
+  logic [7:0][2:0]  gain;                // frees less the earlier allocation, plus two
+  logic [7:0]       group;
   logic [7:0]       fits_now;
   logic [7:0]       fits_after;
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alloc_q <= '0;
+      fr_hit_q <= '0;
+      seg_hit_q <= '0;
+      for (int p = 0; p < 8; p++) begin
+        limit_room[p] <= 13'd192;
+        room_late[p] <= 13'd192;
+      end
+    end else begin
+      alloc_q <= alloc;
+      fr_hit_q <= fr_hit;
+      seg_hit_q <= seg_hit;
+      for (int p = 0; p < 8; p++) begin
+        limit_room[p] <= {1'b0, cell_limit[p]} - 13'd64;
+        room_late[p] <= limit_room[p] - {1'b0, port_cells[p]};
+      end
+    end
+  end
+
+  // The change is small, so the room is compared with every threshold it can need, and the registered
+  // changes only select among the results. A constant compare is much shallower than an addition.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       cells_base[p] = {1'b0, port_cells[p]} - {12'd0, fr_hit[p]} - (seg_hit[p] ? 13'd64 : 13'd0);
-      room[p] = {1'b0, cell_limit[p]} - {1'b0, port_cells[p]};
-      case ({seg_hit[p], fr_hit[p]})
-        2'b00: begin
-          fits_now[p] = $signed(room[p]) >= 13'sd64;
-          fits_after[p] = $signed(room[p]) >= 13'sd65;
-        end
-        2'b01: begin
-          fits_now[p] = $signed(room[p]) >= 13'sd63;
-          fits_after[p] = $signed(room[p]) >= 13'sd64;
-        end
-        2'b10: begin
-          fits_now[p] = $signed(room[p]) >= 13'sd0;
-          fits_after[p] = $signed(room[p]) >= 13'sd1;
-        end
-        default: begin
-          fits_now[p] = $signed(room[p]) >= -13'sd1;
-          fits_after[p] = $signed(room[p]) >= 13'sd0;
-        end
-      endcase
+      for (int k = 0; k < 5; k++) begin
+        above[p][0][k] = $signed(room_late[p]) >= $signed(13'(k - 2));
+        above[p][1][k] = $signed(room_late[p]) >= $signed(13'(k - 66));
+      end
+      gain[p] = 3'd2 + {2'd0, fr_hit[p]} + {2'd0, fr_hit_q[p]} - {2'd0, alloc_q[p]};
+      group[p] = seg_hit[p] | seg_hit_q[p];
+      fits_now[p] = above[p][group[p]][3'd4 - gain[p]];
+      fits_after[p] = above[p][group[p]][3'd5 - gain[p]];
     end
   end
 
@@ -684,5 +704,6 @@ module dqe_ingress #(
   assert property (@(posedge clk) disable iff (rst) push_a |-> dwq_count <= 3'd2);
   assert property (@(posedge clk) disable iff (rst) enq_push |-> enq_count != 3'd4);
   assert property (@(posedge clk) disable iff (rst) cells_base[cur_port][12] == 1'b0);
+  assert property (@(posedge clk) disable iff (rst) !(seg_hit_q != '0 && seg_hit != '0));
 
 endmodule
