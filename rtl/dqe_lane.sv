@@ -201,6 +201,7 @@ module dqe_lane #(
   logic [PPL-1:0]        lf_shift;          // cell step moves the look-ahead words
   logic [PPL-1:0]        lf_switch;         // queue switch replaces them
   logic [PPL-1:0]        rf_arrive;
+  logic [PPL-1:0]        rf_done;           // a refetch returns, possibly for a replaced visit
   word_t                 dr_w;
 
   // SLOT STATE
@@ -209,11 +210,15 @@ module dqe_lane #(
   logic [2:0]            ph;
   logic                  sl_cmd;            // slot owns a command entry
   logic                  sl_ce;
-  logic                  got_lr;
-  logic                  got_a;
+  logic [PPL-1:0]        got_lr;
+  logic [PPL-1:0]        got_a;
+  logic [PPL-1:0]        rq_on;             // the RMW read of the port's action is requested
+  logic [PPL-1:0]        rq_live;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]           ra;                // spare and offset bits unused
   logic [63:0]           rb;
+  logic [PPL-1:0][44:0]  early_a;           // queue state that arrived ahead of the slot, used fields
+  logic [PPL-1:0][62:0]  early_b;
   /* verilator lint_on UNUSEDSIGNAL */
   port_t                 last_port;
 
@@ -253,7 +258,9 @@ module dqe_lane #(
   logic [1:0][255:0]     ce_data;
   logic                  ce_wr;
   logic                  ce_rd;
-  logic [1:0]            ce_cnt;
+  logic [PPL-1:0]        ce_open;           // the port may take a command entry
+  logic                  ce_at;             // entry of this cycle's allocation
+  logic                  ce_start_at;       // entry of a starting slot
 
   // PREFETCH OUTPUTS
   logic [PPL-1:0]        pf_read_want;
@@ -303,8 +310,18 @@ module dqe_lane #(
 
   assign slot_free = !sl_on || ph == 3'd5;
 
-  // Planner port: the port of the ending slot, else a port with no action and no slot, the port
-  // after the last planned one first.
+  // Port room: the fragmenter takes a command when six words and the two still in flight fit.
+  logic [PPL-1:0]        room;
+
+  always_comb begin
+    for (int j = 0; j < PPL; j++) begin
+      room[j] = PPL == 1 || fw_free[j] >= 5'd8;
+    end
+  end
+
+  // Planner port: the port of the ending slot, else a port with no action, no slot and room at its
+  // FIFO, the port after the last planned one first. A port that waits for its frame start is
+  // skipped, so the other port keeps its slots.
   port_t                 plan_last;
   port_t                 cand;
 
@@ -317,19 +334,11 @@ module dqe_lane #(
     end else begin
       for (int k = PPL; k >= 1; k--) begin
         cand = port_t'((int'(plan_last) + k) % PPL);
-        if (!act_valid[cand] && !(sl_on && sl_port == cand)) begin
+        if (!act_valid[cand] && !(sl_on && sl_port == cand) && room[cand]) begin
           pp = cand;
           plan_en = 1'b1;
         end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      plan_last <= port_t'(0);
-    end else if (take_plan) begin
-      plan_last <= pp;
     end
   end
 
@@ -414,7 +423,6 @@ module dqe_lane #(
   end
 
   // SLOT START
-  logic [PPL-1:0]        room;
   logic                  can_plan;
   logic [PPL-1:0]        can_act;
   logic                  start;
@@ -430,23 +438,17 @@ module dqe_lane #(
   logic                  idle_take;
   cmd_t                  idle_cmd;
 
-  always_comb begin
-    for (int j = 0; j < PPL; j++) begin
-      room[j] = PPL == 1 || fw_free[j] >= 5'd8;
-    end
-  end
-
-  function automatic logic startable(input logic cmd, input logic read, input logic lr_busy, input logic port_room);
-    startable = !lr_busy && port_room && (!cmd || ce_cnt != 2'd2) && (!read || rd_req_r == 8'd0);
+  function automatic logic startable(input logic cmd, input logic read, input logic lr_busy, input logic port_room, input logic port_open, input logic early_on);
+    startable = !lr_busy && (port_room || early_on) && (!cmd || port_open) && (!read || rd_req_r == 8'd0);
   endfunction
 
   always_comb begin
     for (int j = 0; j < PPL; j++) begin
-      can_act[j] = slot_free && act_valid[j] && startable(act[j].cmd, act[j].read, lr_req_r[j], room[j]);
+      can_act[j] = slot_free && act_valid[j] && startable(act[j].cmd, act[j].read, lr_req_r[j] && !rq_live[j], room[j], ce_open[j], rq_live[j]);
     end
     // idle frames go straight to a command entry, beside the other port's slot
     pl_idle = pl.cmd && !pl.rmw;
-    can_plan = slot_free && pl_ok && !pl_idle && startable(pl.cmd, pl.read, lr_req_r[pp], room[pp]);
+    can_plan = slot_free && pl_ok && !pl_idle && startable(pl.cmd, pl.read, lr_req_r[pp], room[pp], ce_open[pp], 1'b0);
 
     start = 1'b0;
     start_plan = 1'b0;
@@ -472,8 +474,7 @@ module dqe_lane #(
 
     sa = start_plan ? pl : act[start_port];
     sa_rs = rs[start_port];
-    // with two ports an idle frame leaves one entry free for the other port's slot
-    idle_take = pl_ok && pl_idle && room[pp] && ce_cnt < (PPL == 1 ? 2'd2 : 2'd1) && !(start && sa.cmd && !sa_rs);
+    idle_take = pl_ok && pl_idle && room[pp] && ce_open[pp] && !(start && sa.cmd && !sa_rs);
     take_plan = pl_ok && (pl_idle ? idle_take : start_plan || !act_valid[pp]);
     store_plan = take_plan && !start_plan && !pl_idle;
 
@@ -487,6 +488,14 @@ module dqe_lane #(
     idle_cmd.off = 5'd0;
     idle_cmd.pad = 1'b1;
     idle_cmd.zero = pl.zero;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      plan_last <= port_t'(0);
+    end else if (take_plan) begin
+      plan_last <= pp;
+    end
   end
 
   // CELL STEP
@@ -576,9 +585,26 @@ module dqe_lane #(
   logic                  lf_post;
   port_t                 lf_port;
   logic                  comp_post;
+  logic [PPL-1:0]        rf_want;
+  logic                  rf_post;
+  port_t                 rf_port;
 
   // The fetcher sees registered state only. A word it brings for lb during a cell step belongs to
   // la after the shift, and one posted in the cycle of a queue switch returns with a stale tag.
+  // A head word taken from tail fields is read again as soon as a queue-state read shows a later
+  // tail, so that the cell step rarely waits for it.
+  always_comb begin
+    rf_post = 1'b0;
+    rf_port = port_t'(0);
+    for (int j = 0; j < PPL; j++) begin
+      rf_want[j] = at_ok[j] && v_on[j] && !q_empty[j] && hd_w[j].nonext && at_tail[j] != hd_cell[j] && !rf_pend[j];
+      if (rf_want[j] && !rf_post && !post_rf && !dr_req_r) begin
+        rf_post = 1'b1;
+        rf_port = port_t'(j);
+      end
+    end
+  end
+
   always_comb begin
     lf_post = 1'b0;
     lf_port = port_t'(0);
@@ -589,51 +615,80 @@ module dqe_lane #(
       lf_hit[j] = lf_want_a[j] ? hd_w[j].next == at_tail[j] : la_w[j].next == at_tail[j];
     end
     for (int j = 0; j < PPL; j++) begin
-      if ((lf_want_a[j] || lf_want_b[j]) && !lf_hit[j] && !lf_post && !post_rf && !dr_req_r) begin
+      if ((lf_want_a[j] || lf_want_b[j]) && !lf_hit[j] && !lf_post && !post_rf && !rf_post && !dr_req_r) begin
         lf_post = 1'b1;
         lf_port = port_t'(j);
       end
     end
-    comp_post = post_rf || lf_post;
+    comp_post = post_rf || rf_post || lf_post;
   end
 
   // SLOT SEQUENCE
   // ph 0 waits for the queue-state grant, A and B arrive in ph 3, the cell step runs in ph 4 and the
   // write-back leaves in ph 5, where the next slot is planned and started.
-  logic lr_rmw_grant;
-  logic a_arrive;
+  logic                  lr_rmw_grant;
+  logic                  a_arrive;
+  logic [PPL-1:0]        rmw_grant;
+  logic [PPL-1:0]        rmw_arrive;
+  logic [PPL-1:0]        early;
 
-  assign lr_rmw_grant = lr_req_r[c] && lr_rmw_r[c] && lr_grant[c];
-  assign a_arrive = lr_valid[c] && lt_valid[c][2] && lt_rmw[c][2];
+  // EARLY QUEUE-STATE READ
+  // With two ports the RMW read of a port's stored action is requested while the other port's
+  // slot runs. An enqueue holding the queue's interlock then delays it by up to four cycles at no
+  // cost to the slot. The read locks the queue until the slot's write, so it is made only for an
+  // action that will start at the next free slot.
+  always_comb begin
+    for (int j = 0; j < PPL; j++) begin
+      rmw_grant[j] = lr_req_r[j] && lr_rmw_r[j] && lr_grant[j];
+      rmw_arrive[j] = lr_valid[j] && lt_valid[j][2] && lt_rmw[j][2];
+      rq_live[j] = rq_on[j] && !(sl_on && ph == 3'd5 && c == port_t'(j));
+      early[j] = PPL > 1 && act_valid[j] && !rq_on[j] && !lr_req_r[j] && !(sl_on && sl_port == port_t'(j)) && room[j] && (!act[j].cmd || ce_open[j]) && !(start && start_port == port_t'(j));
+    end
+  end
+
+  assign lr_rmw_grant = rmw_grant[c];
+  assign a_arrive = rmw_arrive[c];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sl_on <= 1'b0;
       ph <= 3'd0;
-      got_lr <= 1'b0;
-      got_a <= 1'b0;
+      got_lr <= '0;
+      got_a <= '0;
+      rq_on <= '0;
       sl_cmd <= 1'b0;
       sl_port <= port_t'(0);
       sl_ce <= 1'b0;
       last_port <= port_t'(0);
     end else begin
+      for (int j = 0; j < PPL; j++) begin
+        if (sl_on && ph == 3'd5 && c == port_t'(j)) begin
+          got_lr[j] <= 1'b0;
+          got_a[j] <= 1'b0;
+          rq_on[j] <= 1'b0;
+        end else begin
+          if (rmw_grant[j]) begin
+            got_lr[j] <= 1'b1;
+          end
+          if (rmw_arrive[j]) begin
+            got_a[j] <= 1'b1;
+          end
+        end
+        if (early[j] || (start && start_port == port_t'(j))) begin
+          rq_on[j] <= 1'b1;
+        end
+      end
       if (sl_on) begin
-        if (lr_rmw_grant) begin
-          got_lr <= 1'b1;
-        end
-        if (a_arrive) begin
-          got_a <= 1'b1;
-        end
         case (ph)
           3'd0: begin
-            if (got_lr || lr_rmw_grant) begin
+            if (got_lr[c] || lr_rmw_grant) begin
               ph <= 3'd1;
             end
           end
           3'd1: ph <= 3'd2;
           3'd2: ph <= 3'd3;
           3'd3: begin
-            if (got_a || a_arrive) begin
+            if (got_a[c] || a_arrive) begin
               ph <= 3'd4;
             end
           end
@@ -652,18 +707,26 @@ module dqe_lane #(
         sl_port <= start_port;
         last_port <= start_port;
         ph <= 3'd0;
-        got_lr <= 1'b0;
-        got_a <= 1'b0;
         sl_cmd <= sa.cmd && !sa_rs;
-        sl_ce <= ce_wr;
+        sl_ce <= ce_start_at;
       end
     end
   end
 
+  // The slot's copy is loaded in ph 3, so the cell step reads it without a port select.
   always_ff @(posedge clk) begin
+    for (int j = 0; j < PPL; j++) begin
+      if (rmw_arrive[j]) begin
+        early_a[j] <= {lr_a[j][55:33], lr_a[j][21:0]};
+        early_b[j] <= lr_b[j][62:0];
+      end
+    end
     if (a_arrive) begin
       ra <= lr_a[c];
       rb <= lr_b[c];
+    end else if (sl_on && ph == 3'd3) begin
+      ra <= {8'd0, early_a[c][44:22], 11'd0, early_a[c][21:0]};
+      rb <= {1'b0, early_b[c]};
     end
   end
 
@@ -676,7 +739,8 @@ module dqe_lane #(
       lf_shift[j] = comp_go && adv && c == port_t'(j);
       lf_switch[j] = take_plan && pl_switch && pp == port_t'(j);
       la_arrive[j] = dr_valid && dt_valid[2] && dt_kind[2] == DR_LOOK && dt_port[2] == 1'(j) && dt_gen[2] == la_gen[j];
-      rf_arrive[j] = dr_valid && dt_valid[2] && dt_kind[2] == DR_REFETCH && dt_port[2] == 1'(j);
+      rf_done[j] = dr_valid && dt_valid[2] && dt_kind[2] == DR_REFETCH && dt_port[2] == 1'(j);
+      rf_arrive[j] = rf_done[j] && dt_gen[2] == la_gen[j];
       pf_word_valid[j] = dr_valid && dt_valid[2] && dt_kind[2] == DR_PREFETCH && dt_port[2] == 1'(j);
     end
   end
@@ -780,14 +844,14 @@ module dqe_lane #(
             lb_pend[j] <= 1'b0;
           end
         end
-        if (post_rf && c == port_t'(j)) begin
+        if ((post_rf && c == port_t'(j)) || (rf_post && rf_port == port_t'(j))) begin
           rf_pend[j] <= 1'b1;
         end
-        if (rf_arrive[j]) begin
+        if (rf_done[j]) begin
           rf_pend[j] <= 1'b0;
         end
         // look-ahead words
-        if (a_arrive && c == port_t'(j)) begin
+        if (rmw_arrive[j]) begin
           at_ok[j] <= 1'b1;
         end
         if (!lf_shift[j] && !lf_switch[j]) begin
@@ -811,6 +875,14 @@ module dqe_lane #(
           end else begin
             lb_valid[j] <= 1'b1;
             lb_pend[j] <= 1'b0;
+          end
+        end
+        // The second look-ahead word, taken from tail fields, is fetched again once its cell is no
+        // longer the tail. The first is kept, because the cell step waits for it, and is read
+        // again as the head word.
+        if (rmw_arrive[j] && !lf_switch[j] && !lf_shift[j]) begin
+          if (lb_valid[j] && lb_w[j].nonext && la_w[j].next != lr_a[j][21:11]) begin
+            lb_valid[j] <= 1'b0;
           end
         end
 
@@ -917,7 +989,7 @@ module dqe_lane #(
         hd_w[j].last <= dr_w.last;
         hd_w[j].nonext <= 1'b0;
       end
-      if (a_arrive && c == port_t'(j)) begin
+      if (rmw_arrive[j]) begin
         at_tail[j] <= lr_a[j][21:11];
         at_fields[j] <= lr_a[j][54:33];
       end
@@ -945,7 +1017,7 @@ module dqe_lane #(
     for (int j = 0; j < PPL; j++) begin
       // plain reads stay clear of the slot's read at ph 0 and its write at ph 5
       pf_read_allow[j] = !(sl_on && sl_port == port_t'(j) && (ph == 3'd0 || ph == 3'd4 || ph == 3'd5));
-      pf_read_take[j] = pf_read_want[j] && pf_read_allow[j] && !lr_req_r[j] && !(start && start_port == port_t'(j));
+      pf_read_take[j] = pf_read_want[j] && pf_read_allow[j] && !lr_req_r[j] && !(start && start_port == port_t'(j)) && !early[j];
       pf_a_valid[j] = lr_valid[j] && lt_valid[j][2] && !lt_rmw[j][2];
     end
   end
@@ -963,7 +1035,7 @@ module dqe_lane #(
         if (lr_req_r[j] && lr_grant[j]) begin
           lr_req_r[j] <= 1'b0;
         end
-        if (start && start_port == port_t'(j)) begin
+        if ((start && start_port == port_t'(j) && !rq_live[j]) || early[j]) begin
           lr_req_r[j] <= 1'b1;
           lr_rmw_r[j] <= 1'b1;
         end else if (pf_read_take[j]) begin
@@ -977,8 +1049,10 @@ module dqe_lane #(
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < PPL; j++) begin
-      if (start && start_port == port_t'(j)) begin
+      if (start && start_port == port_t'(j) && !rq_live[j]) begin
         lr_queue_r[j] <= sa.qid;
+      end else if (early[j]) begin
+        lr_queue_r[j] <= act[j].qid;
       end else if (pf_read_take[j]) begin
         lr_queue_r[j] <= pf_read_queue[j];
       end
@@ -1024,7 +1098,7 @@ module dqe_lane #(
     rt_ce <= {rt_ce[1:0], rd_ce_r};
     if (start && sa.read && !sa_rs) begin
       rd_row_r <= sa.cellid[7:0];
-      rd_ce_r <= ce_wr;
+      rd_ce_r <= ce_start_at;
     end
     if (|rd_valid) begin
       ce_data[rt_ce[2]] <= cell_in;
@@ -1043,7 +1117,7 @@ module dqe_lane #(
     dr_load_pf = 1'b0;
     dr_pf_port = port_t'(0);
     for (int j = 0; j < PPL; j++) begin
-      pf_word_allow[j] = !dr_req_r && !post_rf && !(|lf_want_a) && !(|lf_want_b);
+      pf_word_allow[j] = !dr_req_r && !post_rf && !rf_post && !(|lf_want_a) && !(|lf_want_b);
       pf_word_take[j] = 1'b0;
     end
     for (int j = 0; j < PPL; j++) begin
@@ -1078,6 +1152,12 @@ module dqe_lane #(
       dr_cell_r <= hd_cell[c];
       dr_kind_r <= DR_REFETCH;
       dr_port_r <= c;
+      dr_gen_r <= la_gen[c];
+    end else if (rf_post) begin
+      dr_cell_r <= hd_cell[rf_port];
+      dr_kind_r <= DR_REFETCH;
+      dr_port_r <= rf_port;
+      dr_gen_r <= la_gen[rf_port];
     end else if (lf_post) begin
       dr_cell_r <= lf_cell[lf_port];
       dr_kind_r <= DR_LOOK;
@@ -1119,14 +1199,29 @@ module dqe_lane #(
   assign fr_port = fr_port_r;
 
   // COMMAND ENTRIES
+  // One port uses the two entries in turn. With two ports each port owns one entry, and the
+  // fragmenter is offered the other entry whenever the shown one cannot go, so a command that
+  // waits for room at a port held before its frame start never holds back the other port.
   logic ce_alloc;
   logic ce_pop;
   logic ce_show;
+  logic ce_other;
+  logic ce_turn;
+
+  always_comb begin
+    for (int j = 0; j < PPL; j++) begin
+      ce_open[j] = PPL == 1 ? !ce_valid[ce_wr] : !ce_valid[j];
+    end
+    ce_start_at = PPL == 1 ? ce_wr : 1'(start_port);
+    ce_at = PPL == 1 ? ce_wr : (idle_take ? 1'(pp) : 1'(start_port));
+  end
 
   assign ce_alloc = (start && sa.cmd && !sa_rs) || idle_take;
   assign ce_show = ce_valid[ce_rd] && ce_loaded[ce_rd] && (!ce_need[ce_rd] || ce_got[ce_rd]);
   assign fc_valid = ce_show && !ce_void[ce_rd] && !rs[ce_port[ce_rd]];
   assign ce_pop = ce_show && (fc_ready || ce_void[ce_rd] || rs[ce_port[ce_rd]]);
+  assign ce_other = ce_valid[!ce_rd] || (ce_alloc && ce_at != ce_rd);
+  assign ce_turn = PPL == 1 ? ce_pop : ce_other && (ce_pop || !ce_show || !room[ce_port[ce_rd]]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1135,20 +1230,23 @@ module dqe_lane #(
       ce_got <= 2'b00;
       ce_wr <= 1'b0;
       ce_rd <= 1'b0;
-      ce_cnt <= 2'd0;
     end else begin
       if (ce_pop) begin
         ce_valid[ce_rd] <= 1'b0;
-        ce_rd <= ~ce_rd;
+      end
+      if (ce_turn) begin
+        ce_rd <= !ce_rd;
       end
       if (ce_alloc) begin
-        ce_valid[ce_wr] <= 1'b1;
-        ce_loaded[ce_wr] <= idle_take;
-        ce_void[ce_wr] <= 1'b0;
-        ce_got[ce_wr] <= 1'b0;
-        ce_need[ce_wr] <= !idle_take && sa.read;
-        ce_port[ce_wr] <= idle_take ? pp : start_port;
-        ce_wr <= ~ce_wr;
+        ce_valid[ce_at] <= 1'b1;
+        ce_loaded[ce_at] <= idle_take;
+        ce_void[ce_at] <= 1'b0;
+        ce_got[ce_at] <= 1'b0;
+        ce_need[ce_at] <= !idle_take && sa.read;
+        ce_port[ce_at] <= idle_take ? pp : start_port;
+        if (PPL == 1) begin
+          ce_wr <= !ce_wr;
+        end
       end
       if (rt_valid[2] && |rd_valid) begin
         ce_got[rt_ce[2]] <= 1'b1;
@@ -1157,7 +1255,6 @@ module dqe_lane #(
         ce_loaded[sl_ce] <= 1'b1;
         ce_void[sl_ce] <= rs[c];
       end
-      ce_cnt <= ce_cnt + {1'b0, ce_alloc} - {1'b0, ce_pop};
     end
   end
 
@@ -1166,7 +1263,7 @@ module dqe_lane #(
       ce_cmd[sl_ce] <= cmd_new;
     end
     if (idle_take) begin
-      ce_cmd[ce_wr] <= idle_cmd;
+      ce_cmd[ce_at] <= idle_cmd;
     end
   end
 
@@ -1249,21 +1346,22 @@ module dqe_lane #(
   );
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) $onehot0(rd_req_r));
-  assert property (@(posedge clk) disable iff (rst) a_arrive |-> got_lr && !got_a);
-  assert property (@(posedge clk) disable iff (rst) start |-> sa.rmw);
-  assert property (@(posedge clk) disable iff (rst) comp_go |-> ra_head == hd_cell[c] && !ra[55]);
-  assert property (@(posedge clk) disable iff (rst) comp_go |-> x.cellid == hd_cell[c]);
+  assert property (@(posedge clk) disable iff (rst) (rd_req_r & (rd_req_r - 8'd1)) == 8'd0);
+  assert property (@(posedge clk) disable iff (rst) !a_arrive || (got_lr[c] && !got_a[c]));
+  assert property (@(posedge clk) disable iff (rst) !start || sa.rmw);
+  assert property (@(posedge clk) disable iff (rst) !comp_go || (ra_head == hd_cell[c] && !ra[55]));
+  assert property (@(posedge clk) disable iff (rst) !comp_go || x.cellid == hd_cell[c]);
   assert property (@(posedge clk) disable iff (rst) rt_valid[2] == (|rd_valid));
   assert property (@(posedge clk) disable iff (rst) dt_valid[2] == dr_valid);
+  assert property (@(posedge clk) disable iff (rst) !(ce_alloc && ce_valid[ce_at]));
 
   // requests held until granted; a restart withdraws the port's command
-  assert property (@(posedge clk) disable iff (rst) rd_req_r != 8'd0 && (rd_req_r & rd_grant) == 8'd0 |=> $stable(rd_req_r) && $stable(rd_row_r));
-  assert property (@(posedge clk) disable iff (rst) dr_req_r && !dr_grant |=> dr_req_r && $stable(dr_cell_r));
-  assert property (@(posedge clk) disable iff (rst) fr_req_r && !fr_grant |=> fr_req_r && $stable(fr_cell_r) && $stable(fr_port_r));
-  assert property (@(posedge clk) disable iff (rst || rs != '0) fc_valid && !fc_ready |=> fc_valid && $stable(fc) && $stable(fc_port));
+  assert property (@(posedge clk) disable iff (rst) !($past(rd_req_r) != 8'd0 && ($past(rd_req_r) & $past(rd_grant)) == 8'd0) || (rd_req_r == $past(rd_req_r) && rd_row_r == $past(rd_row_r)));
+  assert property (@(posedge clk) disable iff (rst) !($past(dr_req_r) && !$past(dr_grant)) || (dr_req_r && dr_cell_r == $past(dr_cell_r)));
+  assert property (@(posedge clk) disable iff (rst) !($past(fr_req_r) && !$past(fr_grant)) || (fr_req_r && fr_cell_r == $past(fr_cell_r) && fr_port_r == $past(fr_port_r)));
+  assert property (@(posedge clk) disable iff (rst || rs != '0) PPL > 1 || !($past(fc_valid) && !$past(fc_ready)) || (fc_valid && fc == $past(fc) && fc_port == $past(fc_port)));
   for (genvar j = 0; j < PPL; j++) begin : g_checks
-    assert property (@(posedge clk) disable iff (rst) lr_req_r[j] && !lr_grant[j] |=> lr_req_r[j] && $stable(lr_rmw_r[j]) && $stable(lr_queue_r[j]));
+    assert property (@(posedge clk) disable iff (rst) !($past(lr_req_r[j]) && !$past(lr_grant[j])) || (lr_req_r[j] && lr_rmw_r[j] == $past(lr_rmw_r[j]) && lr_queue_r[j] == $past(lr_queue_r[j])));
     assert property (@(posedge clk) disable iff (rst) !(lw_req_r[j] && lr_req_r[j] && lr_rmw_r[j]));
   end
 

@@ -284,7 +284,7 @@ module dqe_lane_prefetch (
   assign wrap = state == PF_IDLE && found && visit_hold && found_queue == visit_queue && ent_valid == 2'b00;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) pop |-> ready);
+  assert property (@(posedge clk) disable iff (rst) !pop || ready);
   assert property (@(posedge clk) disable iff (rst) !(read_want && word_want));
 
 endmodule
