@@ -165,6 +165,20 @@ free cell and can take the payload write in this cycle, round-robin from the ban
 used. The port's held-cell count rises by one per allocated cell and falls by one per cell that the
 lane of that port frees.
 
+The banks lie up to 400 um from ingress, so the choice is made from each bank's write availability
+as registered in the previous cycle, and the write leaves ingress from registers: one 256-bit beat,
+a one-hot bank select and a row. The bank's grant comes back registered. A write that the bank
+refuses (a lane read took the cycle) is withdrawn for one cycle and presented again in the next, so
+this interface does not hold its request until the grant as the other units' interfaces do. The
+enqueue waits until every payload write of its packet is known to be granted, and a segment free
+until no payload write is outstanding.
+
+The admission check uses no adder in its cycle. Each port keeps its cell limit less 64 and the room
+left under it in registers, and the check compares that room with fixed thresholds for the cells
+allocated and freed in the last two cycles. A new cell limit therefore needs three cycles to reach the
+check, and data first beats wait for three cycles after a SET_LIMIT, so the next data packet sees the
+new limit.
+
 The word of cell k is written when cell k+1 is allocated (next = cell k+1, last = 0). Cell 0's first
 write has its length field 0, and at the last beat the word of cell 0 is written again whole with
 the length, for packets of two or more cells. The last cell's fields go to the enqueue as
@@ -190,8 +204,9 @@ Link manager and banks
 
 Each bank's free chain is threaded through the next field of its descriptor memory, with a head
 register and a count. Two free cells per bank are kept in prefetch registers. A freed cell goes
-straight into an empty prefetch register, otherwise it is pushed on the chain (desc[c] = {next =
-head}, head = c). A pop reads the head's word to find the next free cell and refills a prefetch
+into an empty prefetch register, otherwise it is pushed on the chain (desc[c] = {next = head},
+head = c). Before that, a freed cell waits one cycle in a release register of its bank, so that the
+lanes' free requests reach only that register and never the descriptor port in the same cycle. A pop reads the head's word to find the next free cell and refills a prefetch
 register. Pushes and pops of one bank are serialized, and no push is made while a pop is in flight.
 
 The descriptor port of each bank is given, in each cycle, to the first of:
@@ -207,8 +222,9 @@ The payload port of each bank serves lane reads first (round-robin among lanes),
 write. A waiting ingress write whose row equals a requesting lane's row is served first.
 
 Each cell costs four descriptor accesses (allocate, write, lane read, free), plus one link write per
-packet behind a non-empty queue. The total of free cells can lag a free by one cycle. It then shows
-too few cells, never too many, and it is exact when no cell moves.
+packet behind a non-empty queue. The total of free cells counts a freed cell two cycles after it
+leaves the release register. It can therefore show a few cells too few, never too many, and it is
+exact when no cell moves.
 
 The chip enables of all SRAMs are held off while ``test_mode`` is 1, inside the ``dqe_sram_*``
 wrappers.

@@ -16,5 +16,6 @@ set view [subst -nocommands {
   gui::set_display_controls "Misc/Instances/Names" visible false
   gui::set_display_controls "Misc/Detailed view" visible true
   save_image -width 1760 $report_dir/layout.png
+  save_image -width 800 $report_dir/layout_small.png
 }]
 gui::show $view false

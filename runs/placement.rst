@@ -54,6 +54,12 @@ slack was about 60 ps, because synthesis relaxes the whole clock when one path m
      - 0
      - 168,106
      - 59.8%
+   * - place-5 (d3186ce)
+     - +42.3 (-130.8 before repair)
+     - 0
+     - 0
+     - 172,919
+     - 60.5%
 
 Outline and repair
 ------------------
@@ -63,7 +69,10 @@ At four lanes the 520 x 208 um outline gave 53% at placement. We sized it again 
 492 x 196.8 um, which gives 59.8% at placement and leaves about three points for the clock trees and
 hold buffers. Setup repair after placement (place-4) then closes every path, and the summary keeps
 the slack before repair (-198.4 ps) so that the RTL causes stay visible: the ingress admission
-compare and the lanes' planning logic are being shortened in the RTL. Global-route overflow was zero
+compare and the lanes' planning logic. The admission compare lost its adder in d9f8a84, and place-5,
+the continuous-integration run at d3186ce with every testbench run passing, starts repair from
+-130.8 ps and ends at +42.3 ps. Its congestion and density maps are place5_congestion.png and
+place5_density.png beside this record, and the layout picture is the README's. Global-route overflow was zero
 in every run; the peak routing demand of a 10 um bin was 0.97 and its peak cell density 0.69.
 What was not run: clock trees, hold, detailed routing, DRC, and the IR drop with the workload's
 activity (the early figure uses default activity and is an indication only).

@@ -88,3 +88,14 @@ detailed routing and DRC are not measured (global-route overflow at placement is
      - 25,724
      - 168,106 placed (135,278 synthesized)
      - placement.rst
+   * - place-5, all eleven testbench runs passing (the CI run)
+     - d3186ce
+     - global placement
+     - +42.3 (-130.8 before repair)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 26,351
+     - 172,919 placed (138,034 synthesized)
+     - placement.rst
