@@ -11,7 +11,7 @@ PYTHON ?= python3
 # TOOLS
 include tools/synth.mk
 include tools/pnr.mk
-include tools/eqcheck/eqcheck.mk
+include tools/equivalence/equivalence.mk
 include tools/xcheck/xcheck.mk
 
 .PHONY: ci bench mutants early model model-test floorplan-check place

@@ -45,14 +45,14 @@ $(EQ_IN)/ref_layout.v: $(SYNTH_RTL) design.json $(EQ_IN)/lib/.done
 	$(GATESYN) ref --top melospiza_dqe $(EQ_LIBS:%=--lib %) --remove-port scan_out \
 	  --findings $(EQ_IN)/ref_layout.findings -o $@ $(SYNTH_RTL) 2> $(EQ_DIR)/ref_layout.log
 
-$(EQ_IN)/layout.v: $(EQ_LAYOUT_NETLIST) tools/eqcheck/drop_port.py
+$(EQ_IN)/layout.v: $(EQ_LAYOUT_NETLIST) tools/equivalence/drop_port.py
 	mkdir -p $(EQ_IN)
-	python3 tools/eqcheck/drop_port.py $(EQ_LAYOUT_NETLIST) scan_out $@
+	python3 tools/equivalence/drop_port.py $(EQ_LAYOUT_NETLIST) scan_out $@
 
 # Only exit 0 is a proof; 2 is no answer and fails like 1.
-$(EQ_DIR)/%.pass: tools/eqcheck/%.yaml
+$(EQ_DIR)/%.pass: tools/equivalence/%.yaml
 	rm -f $@
-	cp tools/eqcheck/$*.yaml $(EQ_DIR)/$*.yaml
+	cp tools/equivalence/$*.yaml $(EQ_DIR)/$*.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config $*.yaml > $*.out 2>&1; status=$$?; \
 	  tail -3 $*.out; \
 	  if [ $$status -ne 0 ]; then echo "eqcheck $*: exit $$status, not proved"; exit 1; fi
