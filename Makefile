@@ -21,7 +21,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+	$(SIGNOFF) run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants -j 4
 
 model-test:
 	$(PYTHON) -m pytest -q tests
@@ -39,7 +39,7 @@ early: flow-place
 floorplan-check: flow-check
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := bench model-test synth eq place early floorplan-check xcheck
+CI_STEPS := bench mutants model-test synth eq place early floorplan-check xcheck
 
 ci:
 	@passed=0; failed=0; \
