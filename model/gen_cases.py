@@ -162,7 +162,8 @@ def frag_scenario():
 
 
 def drr_scenario():
-    """Visits that end on the deficit, quanta from 2048 to 65535, the wrap past queue 127."""
+    """Visits that end on the deficit, quanta from 2048 to 65535, the wrap past queue 127, and every queue
+    active at once (ports 0 and 7)."""
     rng = random.Random(7)
     scenario = Scenario("drr")
     scenario.ports = [2, 5]
@@ -193,6 +194,27 @@ def drr_scenario():
         scenario.packet(5, 64, 100)
     for _ in range(10):
         scenario.packet(5, 126, rng.randint(200, 700))
+
+    # PORT 0: EVERY QUEUE ACTIVE, VISITS CUT SHORT BY THE DEFICIT, THEN THE WRAP
+    scenario.ports = [0, 2, 5, 7]
+    scenario.op(m.OP_SET_FRAME, 0, 0, 1024)
+    scenario.op(m.OP_SET_LIMIT, 0, 0, 500)
+    scenario.op(m.OP_SET_QUEUE, 0, 9, 2148)
+    plan = ((0, 3, 1100), (9, 2, 1500), (50, 3, 40), (127, 5, 64))
+    for queue, count, length in plan:
+        for _ in range(count):
+            scenario.packet(0, queue, length)
+    for queue in range(128):
+        scenario.packet(0, queue, rng.randint(1, 32))
+
+    # PORT 7: EVERY QUEUE ACTIVE, SO EACH GROUP OF EIGHT IS SEARCHED FROM EVERY POSITION
+    scenario.op(m.OP_SET_FRAME, 7, 0, 2048)
+    scenario.op(m.OP_SET_LIMIT, 7, 0, 400)
+    for queue in range(128):
+        scenario.packet(7, queue, rng.randint(1, 32))
+    for queue in (3, 90):
+        for _ in range(2):
+            scenario.packet(7, queue, 1100)
     return scenario
 
 
