@@ -1,10 +1,9 @@
-Mutants, first run
-==================
+Mutant check
+============
 
 The sign-off mutant check ran on commit 6536aaa with all eleven testbench runs passing (12.7 minutes
 at four cores). It caught 23 of the 30 mutants drawn over all modules (76.7%, against a bar of 85%)
-and passed the 20 drawn in control logic. The check now runs in continuous integration, and the
-miss stands in signoff/pending.
+and passed the 20 drawn in control logic. The check now runs in continuous integration.
 
 .. list-table:: Survivors
    :header-rows: 1
@@ -33,3 +32,27 @@ miss stands in signoff/pending.
    * - 107 (control)
      - dqe_cfg, limit hold
      - data first beats no longer wait after a SET_LIMIT
+
+Better tests
+------------
+
+The drr run now checks the exact round-robin order against the model on ports 0, 2, 5 and 7, with
+all 128 queues of ports 0 and 7 active so that the search wraps and starts from every position, and
+visits that end on the deficit; the admission run sends each packet directly behind the SET_LIMIT
+that decides it. On commit ba57956 the check caught 26 of 30 over all modules (bar 26) and passed in
+control logic, so the pending row was removed. Mutants 3, 26 and 27 (the prefetcher's search) and
+107 (the limit hold) are now caught.
+
+.. list-table:: Survivors left at ba57956
+   :header-rows: 1
+
+   * - mutant
+     - why no run fails
+   * - 0 (all)
+     - when bank 4's write wins, the lane read of that cycle is not granted and is retried, so only timing changes
+   * - 9 (all)
+     - the extra reads of bank 5's low macro are never used, since its read register is taken only with a valid read
+   * - 18 (all), 25 (all), 97 (control)
+     - only the order of service among requesters changes, and the other branch of each pick still serves a lone requester
+   * - 105 (control)
+     - port 6's write pointer is cleared about two PON cycles late after a core reset; no run resets the core with port 6 in mid-traffic at that moment (a weakness of the reset run, listed)
