@@ -56,3 +56,20 @@ control logic, so the pending row was removed. Mutants 3, 26 and 27 (the prefetc
      - only the order of service among requesters changes, and the other branch of each pick still serves a lone requester
    * - 105 (control)
      - port 6's write pointer is cleared about two PON cycles late after a core reset; no run resets the core with port 6 in mid-traffic at that moment (a weakness of the reset run, listed)
+
+Core reset behind a full port FIFO
+----------------------------------
+
+Mutant 105 shows only when quad b leaves its core reset one PON cycle before it can see the cleared
+write pointer, and only if the stale pointer then lets the read side walk onto a flagged word. The
+reset_core run now ends with one more core reset for this. A misaligned frame start restarts port 6,
+whose framer then stops, so the FIFO fills behind the flagged first word of the new frame. The reset
+is released in the core cycle that puts a ``clk_pon_b`` edge between the fall of the synchronized
+core reset and the next ``clk_core`` edge, which makes it up to one PON period longer than the
+minimum. With the mutant the read pointer stops on the flagged word, and the next write fails the
+FIFO's overflow assertion. Released at an arbitrary phase, the same reset caught the mutant in one of
+seven trials.
+
+At the bench of this change the check caught 26 of 30 over all modules and 19 of 20 in control logic
+(11 minutes at four cores). Mutant 105 is caught by reset_core. The survivors left are 0, 9, 18, 25
+and 97, for the reasons given above.

@@ -84,3 +84,24 @@ scheme = "other"
 from = ["rst_core_n", "rst_pon_a_n", "rst_pon_b_n"]
 modes = ["shift"]
 reason = "in shift the resets are held inactive by the tester, and the synchronizers shift as ordinary chain flops"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "dqe_lane_prefetch"
+text = ["default: begin"]
+reason = "the fetch sequence has seven states in a 3-bit code, and no input leads to the eighth"
+
+[[coverage.exclude]]
+module = "dqe_lane"
+text = ["if (got_a[c] || a_arrive) begin"]
+reason = "queue-state read data arrives exactly three cycles after its grant, and slot cycle 3 comes three or more cycles after the grant, so the slot never waits there"
+
+[[coverage.exclude]]
+module = "dqe_ingress"
+text = ["if (seg_grant) begin"]
+reason = "the segment free is requested only with the descriptor-write queue empty and no segment walking, and nothing is pushed while ingress waits, so the link grants it in the first cycle"
+
+[[coverage.exclude]]
+module = "dqe_link"
+text = ["seg_state <= (seg_first == seg_last) ? SEG_FREE : SEG_READ;"]
+reason = "ingress frees a segment only for an over-long packet, whose 64 cells are distinct, so the first cell is never the last"

@@ -1,0 +1,75 @@
+RTL coverage
+============
+
+The sign-off coverage check builds the RTL with line and branch coverage, runs all eleven testbench
+runs and needs 90% of the lines and 90% of the branches. We ran it at four cores with
+``signoff run signoff/melospiza_dqe.toml --only coverage``. The whole group takes about 2.4 minutes,
+most of it in the instrumented build, and the runs themselves take about 12 seconds together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - lines
+     - branches
+   * - before this change
+     - 99.88% (1,680 of 1,682)
+     - 98.63% (791 of 802)
+   * - at the bench of this change
+     - 100% (1,675 of 1,675)
+     - 99.87% (794 of 795)
+
+Both bars were already met. The eleven points that were missed fell into four groups:
+
+- The three clock muxes never selected ``scan_clk``, because no run raised ``test_mode``.
+- The drop of an over-long packet never waited for its last descriptor or payload write, and its
+  segment walk never waited for a descriptor read or a free. The admission run sent its over-long
+  packets only while the ports were held in reset, so the lanes left the banks idle.
+- Four points that no input reaches (below).
+- The saturation of the misalignment count.
+
+Stimulus
+--------
+
+- The reset_all run starts with 40 ns of ``test_mode`` = 1 while every reset is held, so every flop
+  is first clocked by ``scan_clk``.
+- The admission run sends 24 over-long packets (2,049 to 3,452 bytes) to ports 2 to 7 while the
+  lanes drain the full buffer. Their drops are checked exactly by GET_QUEUE at the end. The bench now
+  counts one drop for every over-long packet, admitted or not, where it left the count open before.
+
+These cover the clock muxes, the wait for outstanding writes before a segment free
+(``dqe_ingress``) and both waits of the segment walk (``dqe_link``).
+
+Exclusions
+----------
+
+The exclusions stand in the section COVERAGE of the sign-off configuration. An exclusion takes
+the whole line, so the covered arm of each excluded ``if`` and ``?:`` leaves the count too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - point
+     - why no input reaches it
+   * - dqe_lane_prefetch
+     - ``default`` of the fetch sequence
+     - the sequence has seven states in a 3-bit code, and the eighth is never assigned
+   * - dqe_lane
+     - slot cycle 3 waiting for A and B
+     - queue-state read data arrives exactly three cycles after its grant, and cycle 3 of a slot
+       comes three or more cycles after it
+   * - dqe_ingress
+     - segment-free request not granted
+     - the request is made only with the descriptor-write queue empty and no walk in progress, and
+       nothing is pushed while ingress waits, so the link grants it at once
+   * - dqe_link
+     - segment of a single cell
+     - a segment is always the 64 distinct cells of an over-long packet
+
+Not covered
+-----------
+
+The saturation of the 16-bit misalignment count in ``dqe_port_fifo`` is still missed. It needs
+65,535 misalignments on one port, each a full restart of several hundred nanoseconds, which is far
+beyond the time the runs may take. It is not excluded, because an input can reach it.
