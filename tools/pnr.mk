@@ -25,9 +25,14 @@ endef
 
 FLOW_SETTINGS = flow/settings.tcl
 
-.PHONY: flow-floorplan flow-place flow-check flow-clean FORCE
+.PHONY: flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-gds flow-constraints flow-check flow-clean FORCE
 
 flow-floorplan: $(FLOW_OUT)/power.odb
+flow-cts: $(FLOW_OUT)/repair.odb
+flow-grt: $(FLOW_OUT)/grt.odb
+flow-route: $(FLOW_OUT)/route.odb
+flow-final: $(FLOW_OUT)/final.odb $(FLOW_OUT)/reports/final.png
+flow-gds: $(FLOW_OUT)/melospiza_dqe.gds
 flow-place: $(FLOW_OUT)/place.def $(FLOW_OUT)/reports/layout.png $(FLOW_OUT)/reports/congestion.png
 
 $(FLOW_OUT)/floorplan.key: $(FLOW_NETLIST) FORCE
@@ -64,6 +69,60 @@ $(FLOW_OUT)/place.key: $(FLOW_OUT)/scan.odb $(FLOW_SDC) FORCE
 	$(call flow_key,flow/place.tcl $(FLOW_SETTINGS) $(FLOW_OUT)/scan.odb $(FLOW_SDC))
 $(FLOW_OUT)/place.odb $(FLOW_OUT)/place.def &: $(FLOW_OUT)/place.key
 	$(call PNR_RUN,place)
+
+$(FLOW_OUT)/cts.key: $(FLOW_OUT)/place.odb $(FLOW_SDC) FORCE
+	$(call flow_key,flow/cts.tcl flow/timing.tcl flow/route_settings.tcl $(FLOW_SETTINGS) $(FLOW_OUT)/place.odb $(FLOW_SDC))
+$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.key
+	$(call PNR_RUN,cts)
+
+$(FLOW_OUT)/repair.key: $(FLOW_OUT)/cts.odb $(FLOW_SDC) FORCE
+	$(call flow_key,flow/repair.tcl flow/timing.tcl flow/route_settings.tcl $(FLOW_SETTINGS) $(FLOW_OUT)/cts.odb $(FLOW_SDC))
+$(FLOW_OUT)/repair.odb $(FLOW_OUT)/repair.def &: $(FLOW_OUT)/repair.key
+	$(call PNR_RUN,repair)
+
+$(FLOW_OUT)/grt.key: $(FLOW_OUT)/repair.odb $(FLOW_SDC) FORCE
+	$(call flow_key,flow/grt.tcl flow/timing.tcl flow/route_settings.tcl $(FLOW_SETTINGS) $(FLOW_OUT)/repair.odb $(FLOW_SDC))
+$(FLOW_OUT)/grt.odb: $(FLOW_OUT)/grt.key
+	$(call PNR_RUN,grt)
+
+$(FLOW_OUT)/route.key: $(FLOW_OUT)/grt.odb FORCE
+	$(call flow_key,flow/route.tcl flow/timing.tcl flow/route_settings.tcl $(FLOW_SETTINGS) $(FLOW_OUT)/grt.odb)
+$(FLOW_OUT)/route.odb $(FLOW_OUT)/route.def &: $(FLOW_OUT)/route.key
+	$(call PNR_RUN,route)
+
+$(FLOW_OUT)/eco.key: $(FLOW_OUT)/route.odb $(FLOW_SDC) FORCE
+	$(call flow_key,flow/eco.tcl flow/timing.tcl flow/route_settings.tcl $(FLOW_SETTINGS) $(FLOW_OUT)/route.odb $(FLOW_SDC))
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.key
+	$(call PNR_RUN,eco)
+
+$(FLOW_OUT)/final.key: $(FLOW_OUT)/eco.odb $(FLOW_SDC) FORCE
+	$(call flow_key,flow/final.tcl flow/timing.tcl flow/route_settings.tcl $(FLOW_SETTINGS) $(FLOW_OUT)/eco.odb $(FLOW_SDC))
+$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v $(FLOW_OUT)/final.spef &: $(FLOW_OUT)/final.key
+	$(call PNR_RUN,final)
+
+# Each sign-off mode's constraints on the routed layout, in a session of their own
+FLOW_MODES ?= func shift
+flow-constraints: $(FLOW_OUT)/final.odb
+	for mode in $(FLOW_MODES); do \
+	  CHECK_MODE=$$mode $(PNR) -threads $(PNR_THREADS) -no_splash -exit flow/constraints_check.tcl \
+	    > $(FLOW_OUT)/logs/constraints_$$mode.out 2>&1 || { tail -20 $(FLOW_OUT)/logs/constraints_$$mode.out; exit 1; }; \
+	done
+
+# GDS
+# The standard cells' layouts are merged by the layout viewer's Python module; the fakeram macros have none.
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_PLATFORM = $(FLOW_HOME)/platforms/asap7
+$(FLOW_OUT)/melospiza_dqe.gds: $(FLOW_OUT)/final.def flow/gds.py
+	$(GDS_PYTHON) flow/gds.py --lyt $(GDS_PLATFORM)/KLayout/asap7.lyt --def $(FLOW_OUT)/final.def \
+		--lef $(GDS_PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(GDS_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+		$(GDS_PLATFORM)/lef/fakeram_256x128.lef $(GDS_PLATFORM)/lef/fakeram7_256x34.lef $(GDS_PLATFORM)/lef/fakeram7_128x64.lef \
+		--gds $(GDS_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(GDS_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+		$(GDS_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
+		--top melospiza_dqe --empty 'fakeram.*' --out $@.part > $(FLOW_OUT)/logs/gds.out 2>&1 || { tail -20 $(FLOW_OUT)/logs/gds.out; exit 1; }
+	mv $@.part $@
+
+$(FLOW_OUT)/reports/final.png: $(FLOW_OUT)/final.def flow/picture.tcl
+	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(PICTURE) -no_splash -exit flow/picture.tcl > $(FLOW_OUT)/logs/picture_final.out 2>&1
 
 $(FLOW_OUT)/reports/layout.png: $(FLOW_OUT)/place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(PICTURE) -no_splash -exit flow/picture.tcl > $(FLOW_OUT)/logs/picture.out 2>&1
