@@ -4,7 +4,9 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_def $out_dir/place.def
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "place"}]
+read_def $out_dir/$stage.def
+set picture [expr {$stage eq "place" ? "layout" : $stage}]
 
 # PICTURES
 # The display controls exist only inside the viewer, so the view is drawn from a script that it runs.
@@ -15,7 +17,7 @@ set view [subst -nocommands {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/Names" visible false
   gui::set_display_controls "Misc/Detailed view" visible true
-  save_image -width 1760 $report_dir/layout.png
-  save_image -width 800 $report_dir/layout_small.png
+  save_image -width 1760 $report_dir/$picture.png
+  save_image -width 800 $report_dir/${picture}_small.png
 }]
 gui::show $view false

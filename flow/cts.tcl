@@ -1,0 +1,131 @@
+source [file join [file dirname [info script]] route_settings.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+
+read_db $out_dir/place.odb
+read_corners
+read_sdc $::env(FLOW_SDC)
+set_parasitic_layers
+set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS
+# The tree builder would put the SRAMs on a tree of their own, clocked well before the registers, so their clock pins
+# are taken off the tree now and hung on the register tree's leaves once it stands.
+set macro_roots {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm $macro_clock_pin]
+    dict set macro_roots [$inst getName] [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREES
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew -apply_ndr half
+
+# BUFFERS AHEAD OF THE TEST MUXES
+# The tree builder also buffers each functional clock port on its way to the two mux inputs that it drives. On the
+# core clock, whose mux stands near its port, that only adds insertion delay, so those buffers are taken out again.
+set port_buffers {}
+foreach clock $port_buffer_clocks {
+  set front [list [[$block findBTerm $clock] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+          lappend port_buffers [$inst getName]
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set front $next
+  }
+}
+if {[llength $port_buffers]} {
+  remove_buffers {*}$port_buffers
+}
+puts "cts: [llength $port_buffers] buffers taken out ahead of the test muxes"
+
+# MACROS ON THE REGISTER TREE
+# A macro's clock pin loads as much as a whole leaf, so each macro gets a buffer of its own beside the pin. It is
+# driven from the tree's net, within reach, that gives the pin the arrival closest to the mean register arrival less
+# half the allowed early offset.
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+hold_mode func
+set arrivals {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    lappend arrivals [pin_arrival [$inst getName]/CLK]
+  }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set aim [expr {$mean_arrival - $macro_offset_limit / 2.0}]
+puts [format "cts: mean register arrival %.1f ps, macros aimed at %.1f ps" $mean_arrival $aim]
+
+set feeds {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set net [[$inst findITerm Y] getNet]
+    set box [$inst getBBox]
+    dict set feeds [$net getName] [list [$box xMin] [$box yMin] [pin_arrival [$inst getName]/Y]]
+  }
+}
+set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set index 0
+foreach {macro root} $macro_roots {
+  set inst [$block findInst $macro]
+  set pin [$inst findITerm $macro_clock_pin]
+  lassign [$pin getAvgXY] found x y
+  set buffer [odb::dbInst_create $block $macro_buffer_master macro_clkbuf_$index]
+  $buffer setLocation [expr {$x - [$macro_buffer_master getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block macro_clk_$index]
+  incr index
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set candidates {}
+  foreach {name feed} $feeds {
+    lassign $feed fx fy arrival
+    set distance [expr {(abs($fx - $x) + abs($fy - $y)) / 1000.0}]
+    if {$distance <= $macro_leaf_reach} {
+      lappend candidates [list $name [expr {abs($arrival + $macro_buffer_delay - $aim) + 0.5 * $distance}]]
+    }
+  }
+  if {![llength $candidates]} {
+    error "cts: no leaf feed within $macro_leaf_reach um of $macro"
+  }
+  set input [$buffer findITerm A]
+  set best ""
+  set best_cost 1e30
+  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 7] {
+    set name [lindex $candidate 0]
+    $input connect [$block findNet $name]
+    estimate_parasitics -placement
+    set offset [expr {[pin_arrival $macro/$macro_clock_pin] - $aim}]
+    $input disconnect
+    if {abs($offset) < $best_cost} {
+      set best $name
+      set best_cost [expr {abs($offset)}]
+      set best_offset $offset
+    }
+  }
+  $input connect [$block findNet $best]
+  puts [format "cts: %s from %s, %+.1f ps from the aim" $macro $best $best_offset]
+}
+detailed_placement
+release_mode func
+
+# TIMING AFTER THE TREE
+# Port budgets follow the tree, so the constraints are read again once it is built.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_tree_latency $report_dir/cts_latency.txt
+report_stage cts
+
+write_db $out_dir/cts.odb
