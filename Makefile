@@ -13,12 +13,16 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/equivalence/equivalence.mk
 include tools/xcheck/xcheck.mk
+include tools/scan/scan.mk
 
-.PHONY: ci bench mutants early model model-test floorplan-check place
+.PHONY: ci bench coverage mutants early model model-test floorplan-check place route layout-check scan-check signoff
 
 # FUNCTION
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage -j 4
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants -j 4
@@ -38,8 +42,25 @@ early: flow-place
 
 floorplan-check: flow-check
 
+# LAYOUT TO GDS
+route: flow-final flow-gds
+
+# Each sign-off mode's constraints are checked on the routed layout, then the layout's counts are held against the
+# pending list, and once more against a copy of the reports with an unrouted net, where the check must fail.
+layout-check: flow-constraints
+	$(PYTHON) tests/check_layout.py $(FLOW_OUT)/reports $(FLOW_OUT)/logs
+	rm -rf $(FLOW_OUT)/bad_reports
+	cp -r $(FLOW_OUT)/reports $(FLOW_OUT)/bad_reports
+	sed -i -f tests/cases/layout_unrouted_net.sed $(FLOW_OUT)/bad_reports/final_checks.txt
+	! $(PYTHON) tests/check_layout.py $(FLOW_OUT)/bad_reports $(FLOW_OUT)/logs > $(FLOW_OUT)/logs/layout_check_bad.out
+	grep -q "^FAIL .*unrouted_nets 1" $(FLOW_OUT)/logs/layout_check_bad.out
+
+# The scan chains are shifted on the routed netlist, with its clock trees and hold cells.
+scan-check: flow-final
+	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(FLOW_OUT)/final.odb
+
 # CONTINUOUS INTEGRATION
-CI_STEPS := bench mutants model-test synth eq place early floorplan-check xcheck
+CI_STEPS := bench coverage mutants model-test synth eq place early floorplan-check route layout-check scan-check eq-layout xcheck
 
 ci:
 	@passed=0; failed=0; \

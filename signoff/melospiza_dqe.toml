@@ -3,8 +3,13 @@ design = "design.json"
 
 [files]
 synth = "build/synth/melospiza_dqe.v"
-def = "build/flow/place.def"
+def = "build/flow/final.def"
 gds = "build/flow/melospiza_dqe.gds"
+
+# POWER
+# The workload's second phase runs both PON clocks at their own rate, so power is read from there on.
+[power]
+from_ns = "power_from_ns"
 
 # MODES
 [[mode]]
