@@ -59,6 +59,18 @@ layout-check: flow-constraints
 scan-check: flow-final
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(FLOW_OUT)/final.odb
 
+# LAYOUT TARGETS
+# Skew, insertion, macro offset, clock slew, hold-buffer area, SLVT share and utilization of the routed layout,
+# each also run on a bad copy of its input, where it must fail.
+TARGETS_LAYOUT ?= $(FLOW_OUT)/final.def
+
+.PHONY: targets targets-cases
+targets:
+	$(PYTHON) targets/run.py $(TARGETS_LAYOUT)
+
+targets-cases:
+	$(PYTHON) targets/cases.py $(TARGETS_LAYOUT)
+
 # CONTINUOUS INTEGRATION
 CI_STEPS := bench coverage mutants model-test synth eq place early floorplan-check route layout-check scan-check eq-layout xcheck
 
