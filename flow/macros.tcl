@@ -79,7 +79,7 @@ for {set bank 0} {$bank < 8} {incr bank} {
 # MIDDLE BAND EAST: QUEUE-STATE COLUMNS
 set qstate_height 21.6
 set a_y [snap_down [expr {$middle_top - $qstate_height}] $macro_y_grid]
-set b_y [snap_down [expr {$a_y - $qstate_height}] $macro_y_grid]
+set b_y [snap_down [expr {$a_y - $qstate_height - $qstate_gap}] $macro_y_grid]
 for {set port 0} {$port < 8} {incr port} {
   set x [snap [expr {$qstate_x + $port * $qstate_pitch + $qstate_offset}] $core_x $site_width]
   place_macro -macro_name [dict get $qstate $port a] -location [list $x $a_y] -orientation R0

@@ -66,6 +66,7 @@ set desc_channel 13.0
 set qstate_x 160.0
 set qstate_pitch [expr {($die_width - $qstate_x) / 8.0}]
 set qstate_offset [expr {$qstate_pitch - 18.5}]   ;# macro's west edge within its column
+set qstate_gap 2.16                   ;# between the two halves, so the pins at the seam can be entered
 
 # PINS
 set pin_layer_south M5
