@@ -54,24 +54,42 @@ puts "cts: [llength $port_buffers] buffers taken out ahead of the test muxes"
 # half the allowed early offset.
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
+set domains [tree_domains]
 hold_mode func
+set root_load [lindex [[$block findNet [lindex [dict values $macro_roots] 0]] getITerms] 0]
+set macro_clock [get_name [lindex [get_property [get_pins [[$root_load getInst] getName]/[[$root_load getMTerm] getName]] clocks] 0]]
 set arrivals {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-    lappend arrivals [pin_arrival [$inst getName]/CLK]
+dict for {name domain} $domains {
+  if {$domain eq $macro_clock && [regexp {^(SDF|DFF)} [[[$block findInst $name] getMaster] getName]]} {
+    lappend arrivals [pin_arrival $name/CLK]
   }
 }
 set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set aim [expr {$mean_arrival - $macro_offset_limit / 2.0}]
-puts [format "cts: mean register arrival %.1f ps, macros aimed at %.1f ps" $mean_arrival $aim]
+puts [format "cts: mean register arrival on %s %.1f ps, macros aimed at %.1f ps" $macro_clock $mean_arrival $aim]
 
+# Only nets that buffers alone join to the macros' own root qualify: a net behind a clock gate would gate the macro.
 set feeds {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]]} {
-    set net [[$inst findITerm Y] getNet]
-    set box [$inst getBBox]
-    dict set feeds [$net getName] [list [$box xMin] [$box yMin] [pin_arrival [$inst getName]/Y]]
+set roots [lsort -unique [dict values $macro_roots]]
+set front {}
+foreach root $roots {
+  lappend front [$block findNet $root]
+}
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      set box [$inst getBBox]
+      dict set feeds [$output getName] [list [$box xMin] [$box yMin] [pin_arrival [$inst getName]/Y]]
+      lappend next $output
+    }
   }
+  set front $next
 }
 set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set index 0
