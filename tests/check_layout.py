@@ -61,7 +61,7 @@ def constraint_faults(report, log):
             faults[match.group(2)] = int(match.group(1))
     unmatched = 0
     for line in Path(log).read_text().splitlines():
-        if re.search(r"STA-\d+\].*(not found|matches nothing|no .* match)", line):
+        if re.search(r"STA-\d+\].*(not found|matches nothing|does nothing|no .* match)", line):
             unmatched += 1
     faults["unmatched constraints"] = unmatched
     return faults
@@ -86,8 +86,8 @@ def main():
         for name, key in (("illegal_macros", "macros"), ("open_supply_pins", "grid"), ("unrouted_nets", "routing")):
             items.append((name, layout[name], key))
         items.append(("router_violations", route["router_violations"], "routing"))
-        items.append(("negative_setup_slack_ps", -min(0.0, final["worst_setup_slack_ps"]), "slack:setup"))
-        items.append(("negative_hold_slack_ps", -min(0.0, final["worst_hold_slack_ps"]), "slack:hold"))
+        items.append(("negative_setup_slack_ps", max(0.0, -final["worst_setup_slack_ps"]), "slack:setup"))
+        items.append(("negative_hold_slack_ps", max(0.0, -final["worst_hold_slack_ps"]), "slack:hold"))
         for mode in args.modes:
             faults = constraint_faults(reports / f"constraints_{mode}.txt", logs / f"constraints_{mode}.out")
             for name, count in faults.items():
