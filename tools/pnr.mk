@@ -118,8 +118,8 @@ $(FLOW_OUT)/melospiza_dqe.gds: $(FLOW_OUT)/final.def flow/gds.py
 		$(GDS_PLATFORM)/lef/fakeram_256x128.lef $(GDS_PLATFORM)/lef/fakeram7_256x34.lef $(GDS_PLATFORM)/lef/fakeram7_128x64.lef \
 		--gds $(GDS_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(GDS_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
 		$(GDS_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
-		--top melospiza_dqe --empty 'fakeram.*' --out $@.part > $(FLOW_OUT)/logs/gds.out 2>&1 || { tail -20 $(FLOW_OUT)/logs/gds.out; exit 1; }
-	mv $@.part $@
+		--top melospiza_dqe --empty 'fakeram.*' --out $(FLOW_OUT)/melospiza_dqe.part.gds > $(FLOW_OUT)/logs/gds.out 2>&1 || { tail -20 $(FLOW_OUT)/logs/gds.out; exit 1; }
+	mv $(FLOW_OUT)/melospiza_dqe.part.gds $@
 
 $(FLOW_OUT)/reports/final.png: $(FLOW_OUT)/final.def flow/picture.tcl
 	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(PICTURE) -no_splash -exit flow/picture.tcl > $(FLOW_OUT)/logs/picture_final.out 2>&1
