@@ -24,11 +24,11 @@ set fast_libs [corner_libs FF]
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
+set clock_trunk_rule CLOCK_TRUNK         ;# double width and spacing above the leaves
 set clock_max_skew 30.0
-set port_buffer_clocks {clk_core}     ;# buffers ahead of this test mux come out again
 set macro_clock_pin clk
-set macro_offset_limit 15.0           ;# early offset of each macro from its tree's mean register arrival
-set macro_leaf_reach 60.0
+set macro_early_aim 3.0               ;# the limit on the early offset is 15 ps, and routing moves macros by about 10
+set macro_leaf_reach 100.0
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_buffer_delay 35.0            ;# buffer and wire, first guess before the pin is timed
 
