@@ -59,21 +59,34 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
+
+proc route_markers {file} {
+  set count 0
+  if {[file exists $file]} {
+    set drc [open $file]
+    while {[gets $drc line] >= 0} {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr count
+      }
+    }
+    close $drc
+  }
+  return $count
+}
+
+# A second pass of the router clears what the first left where the new cells crowd a pin.
+file delete -force $report_dir/eco_drc.rpt
 detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+set violations [route_markers $report_dir/eco_drc.rpt]
+if {$violations > 0} {
+  file delete -force $report_dir/eco_drc.rpt
+  detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+  set violations [route_markers $report_dir/eco_drc.rpt]
+}
 
 filler_placement $fill_cells
 global_connect
 
-set violations 0
-if {[file exists $report_dir/eco_drc.rpt]} {
-  set drc [open $report_dir/eco_drc.rpt]
-  while {[gets $drc line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    }
-  }
-  close $drc
-}
 set summary [open $report_dir/route.txt w]
 puts $summary "router_violations $violations"
 puts $summary "eco_nets [dict size $touched]"
