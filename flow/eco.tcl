@@ -33,7 +33,9 @@ remove_fillers
 set before [placed_cells]
 global_route -start_incremental
 repair_timing -setup -skip_last_gasp
-repair_hold $report_dir/hold_cells_eco.txt
+# On routed wires only the ends that miss the margin get delay cells; padding the rest added about 6,000 cells
+# and as many nets for the router to take again.
+repair_hold $report_dir/hold_cells_eco.txt -hold_missed_only
 detailed_placement
 
 # Every net on a new, moved or resized cell loses its wires and is routed again.

@@ -221,7 +221,7 @@ proc balance_shift_trees {} {
 
 # HOLD REPAIR
 # The cells that hold repair adds are listed by name, so that the hold-buffer budget can count them.
-proc repair_hold {record} {
+proc repair_hold {record args} {
   global delay_cells hold_margin
   set block [ord::get_db_block]
   set before {}
@@ -229,7 +229,7 @@ proc repair_hold {record} {
     dict set before [$inst getName] 1
   }
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$args
   set_dont_use $delay_cells
   set list [open $record w]
   set added 0
