@@ -24,3 +24,11 @@ set_case_analysis 0 [get_ports scan_in*]
 
 source $constraints_dir/common.tcl
 source $constraints_dir/functional.tcl
+
+# SCAN HOPS
+# Chains are stitched in the layout, so this part applies only once the lockup latches exist.
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups]} {
+    # A lockup latch hands its chain from one clock tree to a flop of another, and with scan_en held at 0 that scan input is never selected, so the hop between the asynchronous trees has nothing to meet.
+    set_false_path -from $lockups -through [get_pins */SI]
+}
