@@ -15,7 +15,7 @@ include tools/equivalence/equivalence.mk
 include tools/xcheck/xcheck.mk
 include tools/scan/scan.mk
 
-.PHONY: ci bench coverage mutants early model model-test floorplan-check place route layout-check scan-check signoff
+.PHONY: ci bench coverage mutants early model model-test floorplan-check place route layout-check scan-check signoff whole
 
 # FUNCTION
 bench:
@@ -70,6 +70,24 @@ targets:
 
 targets-cases:
 	$(PYTHON) targets/cases.py $(TARGETS_LAYOUT)
+
+# SIGN-OFF
+# Outside CI: everything from a clean checkout to GDS, the project's own checks and targets, then the whole
+# sign-off run. Every step runs even when an earlier one fails, so that the list of failures is complete.
+SIGNOFF_STEPS := route layout-check scan-check eq-layout targets targets-cases whole
+
+whole:
+	$(SIGNOFF) run $(CONFIG) -j 2 --out $(SIGNOFF_OUT)/whole
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # CONTINUOUS INTEGRATION
 CI_STEPS := bench coverage mutants model-test synth eq place early floorplan-check route layout-check scan-check eq-layout xcheck

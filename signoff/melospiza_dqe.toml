@@ -1,5 +1,6 @@
 include = "signoff/melospiza_dqe.limits.toml"
 design = "design.json"
+patience = 3                   # about twice the cells that the default time-outs are set for
 
 [files]
 synth = "build/synth/melospiza_dqe.v"
