@@ -32,7 +32,7 @@ proc placed_cells {} {
 remove_fillers
 set before [placed_cells]
 global_route -start_incremental
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -setup_margin $eco_setup_margin
 # On routed wires only the ends that miss the margin get delay cells; padding the rest added about 6,000 cells
 # and as many nets for the router to take again.
 repair_hold $report_dir/hold_cells_eco.txt -hold_missed_only
