@@ -39,29 +39,6 @@ detailed_placement
 # CLOCK TREES
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew -apply_ndr half
 
-# TRUNK RULE
-# Every clock net above the leaves is routed at double width and spacing. The wider wire has half the resistance,
-# which takes about 17 ps off the core tree at the slow corner.
-create_ndr -name $clock_trunk_rule -width *2 -spacing *2
-set trunk_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF|DLL)} [[[$iterm getInst] getMaster] getName]]} {
-      set leaf 1
-      break
-    }
-  }
-  if {!$leaf} {
-    assign_ndr -ndr $clock_trunk_rule -net [$net getName]
-    incr trunk_nets
-  }
-}
-puts "cts: $trunk_nets clock nets on $clock_trunk_rule"
-
 # BUFFERS AHEAD OF THE TEST MUXES
 # The tree builder also buffers each functional clock port on its way to the two mux inputs that it drives. With the
 # mux beside its port that only adds insertion delay, so those buffers are taken out again.

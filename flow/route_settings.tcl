@@ -24,7 +24,6 @@ set fast_libs [corner_libs FF]
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
-set clock_trunk_rule CLOCK_TRUNK         ;# double width and spacing above the leaves
 set clock_max_skew 30.0
 set macro_clock_pin clk
 set macro_early_aim 3.0               ;# the limit on the early offset is 15 ps, and routing moves macros by about 10
