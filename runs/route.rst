@@ -1,0 +1,110 @@
+=============================
+Clock trees, routing and GDS
+=============================
+
+The first passes from the placed design to GDS. Each pass runs the stages of tools/pnr.mk from the
+placed database: clock trees (cts), setup and hold repair on placement estimates (repair), global
+routing with repair on its estimates (grt), detailed routing (route), repair on extracted wires with
+an incremental detailed route (eco), extraction and reports (final), and the GDS. Slack is the flow's
+own reading with the flow constraints (both modes at once, slow and fast corners, 5% derates, the
+limits' uncertainty, hold margin 5 ps), in ps. Clock figures are from the flow's latency report
+(slow corner, with the 5% late derate) unless a row names the target scripts, which take the
+derates off.
+
+route-1
+=======
+
+Commit 95804de, layout in build/flow. The flow reached GDS, and the whole sign-off ran on it once
+(see Sign-off runs below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - hold cells added
+     - std cells
+   * - repair (placement estimates)
+     - +13.8
+     - 0
+     - +5.3
+     - 4,433
+     - 165,581
+   * - grt (global-route estimates)
+     - -118.0
+     - -1,531
+     - +2.8
+     - 6,046
+     - 173,811
+   * - after detailed routing, extracted
+     - -28.7
+     - -31.7
+     - +8.2
+     - none yet
+     - 173,811
+   * - final, after the ECO
+     - +9.1
+     - 0
+     - +8.4
+     - 1,599
+     - 175,648
+
+- Global-route estimates read setup far worse than the extracted wires: -118 ps against -28.7 ps on
+  the same layout. The worst paths at global route were read-data paths from the payload banks to
+  the lanes with the capture clock 80 ps earlier than the launch; after extraction the same clocks
+  came within about 10 ps of their placement estimates. Repair at global route therefore buys
+  little, and the ECO on extracted wires does the last of setup (two cells resized).
+- The router left 10 markers (spacing and shorts on M4), all at the seam between the two abutting
+  queue-state macros of a port, where a pin at the corner of the lower macro can only be entered
+  through the upper one's obstruction. The outline now leaves 2.16 um between the halves.
+- The equivalence check of the routed netlist failed: one macro's clock buffer had been hung on a
+  net behind a clock gate, which gates that macro. The macro buffers now take only nets that buffers
+  alone join to the tree's root.
+- With the test mux of clk_core next to its port, the tree builder's two buffers ahead of the mux
+  were taken out, and the core tree came to 381-427 ps at its registers (mean 393).
+
+route-2
+=======
+
+Commit f77d2b0 with the test mux moved next to its port in the clock-tree stage, layout in
+build/flow2. Global placement had put the clk_core test mux at the west edge (22, 93 um) this time,
+which, with the buffers ahead of it taken out, left the core tree at 782 ps. The clock-tree stage now
+moves every test mux next to its port before the tree is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - hold cells added
+     - std cells
+   * - repair (placement estimates)
+     - +10.4
+     - 0
+     - +5.2
+     - 8,271
+     - 
+   * - after detailed routing, extracted
+     - -36.7
+     - -59.2
+     - +5.4
+     - 
+     - 178,573
+   * - final, after the ECO
+     - +4.8
+     - 0
+     - +13.4
+     - 6,099
+     - 184,672
+
+- Router markers: none after detailed routing; one corner-spacing marker on M1 after the ECO's
+  incremental route of 12,260 nets. The ECO now runs the router a second time when markers are
+  left.
+- The routed netlist is proved equal to the RTL (scan held off, scan_out not compared).
+- Hold repair pads every end that meets its margin narrowly, so the ECO added 6,099 delay cells on a
+  layout whose worst hold slack was already +5.4 ps. Hold cells over the three repairs came to
+  20,444, about 4.5% of the standard-cell area, under the 7% budget.
