@@ -13,13 +13,17 @@ REPAIR_NAME = re.compile(r"hold\d+")
 DELAY_CELL = re.compile(r"HB\d")
 
 
-def read_list(path):
-    """Instance names, the first word of each line; a name is followed by its master in the flow's records."""
+def read_list(path, may_be_empty=False):
+    """Instance names, the first word of each line; a name is followed by its master in the flow's records.
+
+    A flow record is empty when its stage added no cell, which the ECO's repair of missed ends alone often does;
+    a list given by hand must name something.
+    """
     if not os.path.isfile(path):
         layout.fail(f"no list {path}")
     with open(path, encoding="utf-8") as lines:
         entries = {line.split()[0] for line in lines if line.strip() and not line.startswith("#")}
-    if not entries:
+    if not entries and not may_be_empty:
         layout.fail(f"{path}: no instance name")
     return entries
 
@@ -44,7 +48,7 @@ def run():
                                           "hold_cells_*.txt")))
     listed = set()
     for path in options.inserted + [path for path in found if path not in options.inserted]:
-        entries = read_list(path)
+        entries = read_list(path, may_be_empty=path not in options.inserted)
         missing = entries - names
         if missing and path in options.inserted:
             layout.fail(f"{path}: {len(missing)} names are no standard cell of the layout, "
