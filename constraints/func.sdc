@@ -29,6 +29,11 @@ source $constraints_dir/functional.tcl
 # Chains are stitched in the layout, so this part applies only once the lockup latches exist.
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups]} {
-    # A lockup latch hands its chain from one clock tree to a flop of another, and with scan_en held at 0 that scan input is never selected, so the hop between the asynchronous trees has nothing to meet.
-    set_false_path -from $lockups -through [get_pins */SI]
+    set hops [get_pins */SI]
+
+    # A lockup latch hands its chain from one clock tree to a flop of another, and with scan_en held at 0 that scan input is never selected, so the hop between the asynchronous trees keeps only the crossings' wire bound.
+    set_max_delay 952 -ignore_clock_latency -from $lockups -through $hops
+
+    # As above, the unselected scan input has no hold edge to meet against the other tree's clock.
+    set_false_path -hold -from $lockups -through $hops
 }

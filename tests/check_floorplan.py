@@ -261,7 +261,8 @@ def main():
     desc_ok = len(desc) == 8 and all(boxes[name][2] <= float(settings["qstate_x"]) for name in desc)
     desc_ok = desc_ok and all(macros[desc[i]]["orient"] == ("FN" if i % 2 == 0 else "N") for i in range(len(desc)))
     wall_bottom = min(boxes[name][1] for name in payload) if payload else 0.0
-    middle = lambda name: wall_bottom - 46.0 <= boxes[name][1] and boxes[name][3] <= wall_bottom
+    band = 46.0 + float(settings["qstate_gap"])
+    middle = lambda name: wall_bottom - band <= boxes[name][1] and boxes[name][3] <= wall_bottom
     desc_ok = desc_ok and all(middle(name) for name in desc)
     report.check(desc_ok, "descriptor macros in facing pairs in the middle band west")
 
