@@ -223,8 +223,9 @@ lists each one (section Open points).
      - The block has about 145,000 synthesized cells at ``LANES`` = 4, against the sign-off fit of
        about 110,000. ``LANES`` = 2 would still give about 139,000 and halve the lane rate per port.
      - serious
-     - Open. The memory of the whole sign-off run at this size is a risk for that run.
-     - The whole sign-off run. Not yet run.
+     - Open. The first whole run was stopped by the out-of-memory killer after 2 h 17 min, with
+       other runs on the machine, and its DRC deck alone needs about 12 hours at this size.
+     - The whole sign-off run whole-1 (runs/signoff.rst).
    * - W-5
      - The workload's first phase with other seeds. With ``+seed=3`` one lane gives 6.013 cycles per
        cell: an enqueue's interlock holds the lane's early read until its slot, which then finds a
@@ -233,3 +234,30 @@ lists each one (section Open points).
      - minor
      - Open. Letting the cell step go on while the read-ahead word is in flight would hide it.
      - ``+test=workload +seed=3``, run by hand; the committed run uses the default seed.
+   * - W-6
+     - Clock insertion at SS. The core tree reaches its latest sink at 411.5 ps and scan_clk at
+       452.2 ps, against 380 ps. The tree has about ten levels from the test mux at the south port.
+     - moderate
+     - Open, listed. A double-width rule on the nets above the leaves took 17 ps off but crowded the
+       lanes' crossing of the queue-state band, where the router then failed to close.
+     - The target scripts on route-5 (targets/README.rst).
+   * - W-7
+     - Macro clock offset. The earliest macro comes 16.1 ps before its tree's mean register arrival
+       at SS, against 15 ps.
+     - minor
+     - Open, listed. Each macro buffer is aimed 3 ps early at placement; routing moves them by about
+       10 ps either way.
+     - The target scripts on route-5.
+   * - W-8
+     - Data slew. Up to 147 pins at SS see more than the libraries' 320 ps after routing, on long
+       nets that no repair sees on extracted wires. Slew repair in the ECO mended most of them but
+       cost 26 ps of setup in one trial.
+     - moderate
+     - Open, listed.
+     - The sign-off electrical check on route-5.
+   * - W-9
+     - The kit's DRC deck finds via-width and short-parallel-run markers (``V*.M*.AUX.2``,
+       ``M4.S.5``, ``M5.S.5``) that the router's checker does not know.
+     - serious
+     - Open, listed. The cause in the router's via choice is not yet found.
+     - The sign-off DRC check of whole-1, 34 of 200 windows.

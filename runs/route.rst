@@ -87,12 +87,12 @@ moves every test mux next to its port before the tree is built.
      - 0
      - +5.2
      - 8,271
-     - 
+     - n/a
    * - after detailed routing, extracted
      - -36.7
      - -59.2
      - +5.4
-     - 
+     - none yet
      - 178,573
    * - final, after the ECO
      - +4.8
@@ -108,3 +108,69 @@ moves every test mux next to its port before the tree is built.
 - Hold repair pads every end that meets its margin narrowly, so the ECO added 6,099 delay cells on a
   layout whose worst hold slack was already +5.4 ps. Hold cells over the three repairs came to
   20,444, about 4.5% of the standard-cell area, under the 7% budget.
+
+route-3 and route-4
+===================
+
+Commit 0e7c542 (route-3, build/flow3) added a double-width rule on every clock net above the leaves,
+which took about 17 ps off the core tree at placement (registers 386-414 ps, macros 393-407 ps, with
+the 5% derate). Detailed routing closed with no marker, but the ECO's router stalled between 38 and
+100 markers on M4 and M6 around (280, 110) um, where the lanes' read data crosses the queue-state
+band, and the hold repair padded 6,089 ends that already met their margin. route-4 (build/flow4)
+repeated the ECO on route-3's routed layout with delay cells only for missed ends: 594 nets were
+routed again, but 40 to 75 markers stayed at the same place. The rule was taken off again
+(ea4239a); routability counts for more than 17 ps of insertion that still misses its target.
+
+route-5
+=======
+
+Commit ea4239a, layout in build/flow5; CI builds the same layout bit for bit (the final DEF of the
+CI run at that commit compares equal). This is the layout of the README's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - hold cells added
+     - std cells
+   * - repair (placement estimates)
+     - +5.1
+     - 0
+     - +5.4
+     - 8,265
+     - n/a
+   * - grt (global-route estimates)
+     - -193.9
+     - -2,501
+     - +6.5
+     - 6,069
+     - n/a
+   * - after detailed routing, extracted
+     - -18.8
+     - -18.8
+     - +6.5
+     - none yet
+     - 176,731
+   * - final, after the ECO
+     - +8.2
+     - 0
+     - +6.5
+     - 0
+     - 176,731
+
+- Detailed routing and the ECO (15 nets) leave no router marker. No macro is illegal, no supply pin
+  is open and no net is unrouted; both modes' constraints leave nothing unconstrained.
+- Clock trees (target scripts, derates taken off, with the SPEF of the final stage): clk_core
+  366.2-411.5 ps at SS with its 40 macros, skew 45.2 ps, mean register arrival 382.4 ps and the
+  earliest macro 16.1 ps before it; the PON trees 166.0-181.4 and 184.7-198.1 ps; scan_clk
+  406.9-452.2 ps in shift. Skew meets 60 ps at every corner; insertion misses 380 ps and the macro
+  offset misses 15 ps by 1.1 ps.
+- Hold buffers 3.47% of the standard-cell area (14,598 cells, 958.8 um2), SLVT 5.69% of the cells,
+  utilization 62.26% on 492 x 196.8 um.
+- The scan shift simulation passes on the routed netlist, and the routed netlist is proved equal to
+  the RTL, in CI.
+- A trial of slew repair on extracted wires in the ECO (build/flow6) cut the cells over 320 ps of
+  slew to a fifth but left setup at -25.8 ps after the reroute, so it was not taken.

@@ -5,8 +5,9 @@ Runs
 Every synthesis and layout run that decided something, newest last. Slack is setup at the slow
 corner (SS, 5% derates, the SDC's uncertainty) in ps; at synthesis it is the synthesis estimate
 before any repair, at placement the placed design with scan flops and clock gates, after global
-placement with estimated wires. No run has reached clock trees or routing yet, so hold, overflow at
-detailed routing and DRC are not measured (global-route overflow at placement is given).
+placement with estimated wires. From route-1 on, slack is the flow's reading on extracted wires after
+the ECO (both modes, slow and fast corners), overflow is at global routing and DRC is the router's
+markers; the kit's DRC deck is in signoff.rst.
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +100,47 @@ detailed routing and DRC are not measured (global-route overflow at placement is
      - 26,351
      - 172,919 placed (138,034 synthesized)
      - placement.rst
+   * - route-1, first pass to GDS
+     - 95804de
+     - GDS, whole sign-off
+     - +9.1
+     - 0
+     - +8.4
+     - 0
+     - 10
+     - 27,428
+     - 175,648 placed
+     - route.rst, signoff.rst
+   * - route-2, gap between the queue-state halves
+     - f77d2b0 with the test mux by its port
+     - GDS
+     - +4.8
+     - 0
+     - +13.4
+     - 0
+     - 1
+     - 27,988
+     - 184,672 placed
+     - route.rst
+   * - route-3 and route-4, double-width clock trunk
+     - 0e7c542, b0159d2
+     - ECO (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 38 to 100
+     - n/a
+     - n/a
+     - route.rst
+   * - route-5, the committed flow (the CI layout)
+     - ea4239a
+     - GDS, sign-off groups
+     - +8.2
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 27,617
+     - 176,731 placed
+     - route.rst, signoff.rst
