@@ -2,10 +2,14 @@ include = "signoff/melospiza_dqe.limits.toml"
 design = "design.json"
 patience = 3                   # about twice the cells that the default time-outs are set for
 
+# The layout folder; another pass is judged with -D layout=build/OTHER.
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/synth/melospiza_dqe.v"
-def = "build/flow/final.def"
-gds = "build/flow/melospiza_dqe.gds"
+def = "$layout/final.def"
+gds = "$layout/melospiza_dqe.gds"
 
 # POWER
 # The workload's second phase runs both PON clocks at their own rate, so power is read from there on.
