@@ -77,6 +77,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=workload +line_rate",
       "+test=config",
       "+test=frag",
       "+test=collide",

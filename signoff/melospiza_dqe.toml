@@ -12,9 +12,12 @@ def = "$layout/final.def"
 gds = "$layout/melospiza_dqe.gds"
 
 # POWER
-# The workload's second phase runs both PON clocks at their own rate, so power is read from there on.
+# The workload with +line_rate keeps both PON clocks at 6.43 ns from start to end, and its window
+# holds every port busy at line rate.
 [power]
+workload = "test=workload +line_rate"
 from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 # MODES
 [[mode]]
