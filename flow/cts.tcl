@@ -64,6 +64,28 @@ if {[llength $port_buffers]} {
 }
 puts "cts: [llength $port_buffers] buffers taken out ahead of the test muxes"
 
+# ONE BUFFER AT EACH CLOCK PORT
+# Each clock port still gets one buffer of its own, beside its pin and the mux, so that no port drives logic directly.
+foreach clock [concat $functional_clocks $scan_clock] {
+  set port [$block findBTerm $clock]
+  set net [$port getNet]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set pin [$port getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax]) / double([$block getDbUnitsPerMicron])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax]) / double([$block getDbUnitsPerMicron])}]
+  insert_buffer -net [$net getName] -buffer_cell $clock_port_buffer -location [list $x $y] \
+    -buffer_name ${clock}_port_buf -net_name ${clock}_port
+}
+detailed_placement
+
 # MACROS ON THE REGISTER TREE
 # A macro's clock pin loads as much as a whole leaf, so each macro gets a buffer of its own beside the pin. It is
 # driven from the tree's net, within reach, that gives the pin the arrival closest to the mean register arrival less

@@ -20,6 +20,37 @@ set_timing_derate -early $derate_early
 # GLOBAL PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $place_density
 
+# PORT BUFFERS
+# Every data port that switches meets a buffer first, beside its pin, so that the outside sees one known load and
+# drive. Clock ports get theirs after the tree, and constant ports none.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# The scan outputs' gates are kept untouched, so buffer_ports passes them by; each gets its buffer here.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {![$iterm isOutputSignal] || [regexp {^BUF} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax]) / $units}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax]) / $units}]
+    set kept [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    set name [regsub -all {[][]} [$bterm getName] _]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -location [list $x $y] \
+      -buffer_name ${name}port_buf -net_name ${name}port
+    $driver setDoNotTouch $kept
+  }
+}
+
 # REPAIR AND LEGALIZATION
 # Global placement leaves cells in the macro halos and between rows, so the cells are put on their sites here.
 estimate_parasitics -placement

@@ -29,6 +29,9 @@ set macro_clock_pin clk
 set macro_early_aim 3.0               ;# the limit on the early offset is 15 ps, and routing moves macros by about 10
 set macro_leaf_reach 100.0
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set scan_clock scan_clk
+# The buffer between each clock port and its test mux: it drives two or three mux inputs beside it.
+set clock_port_buffer BUFx6f_ASAP7_75t_L
 set macro_buffer_delay 35.0            ;# buffer and wire, first guess before the pin is timed
 
 # HOLD

@@ -96,6 +96,7 @@ set scan_enable_branch_loads 24
 
 # PLACEMENT
 set place_density 0.66
+set port_buffer BUFx3_ASAP7_75t_SL     ;# the buffer at each data port
 set derate_late 1.05
 set derate_early 0.95
 set target_period 952.0

@@ -156,6 +156,15 @@ proc shift_means {} {
   return $means
 }
 
+proc first_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "[$net getName] drives no cell"
+}
+
 proc balance_shift_trees {} {
   global functional_clocks delay_cells shift_balance_tolerance
   set block [ord::get_db_block]
@@ -175,10 +184,14 @@ proc balance_shift_trees {} {
         continue
       }
 
-      # The test mux is the cell on the functional clock port. Its scan_clk side is the other net that reaches two of
-      # its inputs, and takes the next delay cell.
+      # The test mux is the first cell past the functional clock port's buffer. Its scan_clk side is the other net
+      # that reaches two of its inputs, and takes the next delay cell.
       set port_net [[$block findBTerm $clock] getNet]
-      set mux [[lindex [$port_net getITerms] 0] getInst]
+      set mux [first_load $port_net]
+      while {[regexp {^BUF} [[$mux getMaster] getName]]} {
+        set port_net [[$mux findITerm Y] getNet]
+        set mux [first_load $port_net]
+      }
       if {![dict exists $scan_pins $clock]} {
         set sides {}
         foreach iterm [$mux getITerms] {
