@@ -176,6 +176,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {$tail < [llength $members]} {
     set members [concat [lrange $members 0 [expr {$tail - 2}]] [lrange $members $tail end] [lindex $members [expr {$tail - 1}]]]
   }
+  # Nor does a first stage stand last before a lockup latch, which is no flop of its clock: it changes places with
+  # the nearest flop before it on the same tree that is no first stage.
+  for {set i 0} {$i < [llength $members] - 1} {incr i} {
+    set name [[lindex $members $i] getName]
+    if {![dict exists $first_stage $name] || [dict get $tree $name] eq [dict get $tree [[lindex $members [expr {$i + 1}]] getName]]} {
+      continue
+    }
+    set j [expr {$i - 1}]
+    while {$j >= 0 && ([dict exists $first_stage [[lindex $members $j] getName]] ||
+                       [dict get $tree [[lindex $members $j] getName]] ne [dict get $tree $name])} {
+      incr j -1
+    }
+    if {$j < 0} {
+      error "scan: chain $chain has no flop to put after the first stage $name"
+    }
+    set other [lindex $members $j]
+    lset members $j [lindex $members $i]
+    lset members $i $other
+  }
   lappend chains $members
   set start [expr {$end + 1}]
 }

@@ -342,15 +342,20 @@ def main():
     report.check(not ends, "no chain ends on a synchronizer's first stage", " ".join(ends[:3]))
     bad_hops = []
     bad_trees = []
+    before_lockup = []
     for index, chain in enumerate(chains):
         previous = ("PIN", chain["scan_in"])
         previous_tree = None
+        previous_first = False
         for element in chain["elements"]:
             name = element["name"]
             if name not in design.components:
                 bad_hops.append(f"{name} missing")
                 break
             if element["master"].startswith("DLL"):
+                if previous_first:
+                    before_lockup.append(previous[0])
+                previous_first = False
                 found, inversions = design.source(name, "D")
                 if found != previous or inversions % 2:
                     bad_hops.append(name)
@@ -363,8 +368,11 @@ def main():
                 bad_hops.append(name)
             previous = (name, "QN")
             previous_tree = element["tree"]
-        out_driver = design.driver.get(design.net_of.get(("PIN", chain["scan_out"])))
-        gate_ok = out_driver is not None and design.components.get(out_driver[0], {}).get("master", "").startswith("AND")
+            previous_first = element["first_stage"]
+        # The port's own buffer, and what repair puts after the gate, stand between the gate and scan_out.
+        out_driver, inversions = design.source("PIN", chain["scan_out"])
+        gate_ok = out_driver is not None and not inversions % 2 and \
+            design.components.get(out_driver[0], {}).get("master", "").startswith("AND")
         if gate_ok:
             inputs = {design.source(out_driver[0], pin)[0] for pin in ("A", "B")}
             gate_ok = previous in inputs and ("PIN", "test_mode") in inputs
@@ -373,6 +381,8 @@ def main():
     report.check(not bad_hops, "chains stitched as listed, scan_out through an AND with test_mode",
                  f"{len(bad_hops)} faults, first {bad_hops[:3]}")
     report.check(not bad_trees, "a lockup latch wherever a chain passes between trees", " ".join(bad_trees[:3]))
+    # A lockup latch is no flop of the synchronizer's clock, so a first stage must not feed one.
+    report.check(not before_lockup, "no synchronizer's first stage ahead of a lockup latch", " ".join(before_lockup[:3]))
     unbuffered = []
     for name in scan_flops:
         found, inversions = design.source(name, "SE")
