@@ -130,7 +130,8 @@ $(FLOW_OUT)/reports/congestion.png: $(FLOW_OUT)/place.def flow/maps.py
 	$(PYTHON) flow/maps.py $(FLOW_OUT)/reports/congestion_map.csv max $@
 	$(PYTHON) flow/maps.py $(FLOW_OUT)/reports/density_map.csv density $(FLOW_OUT)/reports/density.png
 
-# The check runs on the placed design, then on a copy with one macro turned the wrong way, where it must fail.
+# The check runs on the placed design, then on a copy with one macro turned the wrong way and on a chain list with a
+# first stage ahead of a lockup latch, where it must fail.
 flow-check: $(FLOW_OUT)/place.def
 	$(PYTHON) tests/check_floorplan.py $(FLOW_OUT)/place.def flow/settings.tcl \
 		--chains $(FLOW_OUT)/chains.txt --pin-order $(FLOW_PIN_ORDER)
@@ -138,6 +139,10 @@ flow-check: $(FLOW_OUT)/place.def
 	! $(PYTHON) tests/check_floorplan.py $(FLOW_OUT)/flipped_macro.def flow/settings.tcl \
 		--chains $(FLOW_OUT)/chains.txt --pin-order $(FLOW_PIN_ORDER) > $(FLOW_OUT)/reports/flipped_macro.txt
 	grep -q "^FAIL payload wall" $(FLOW_OUT)/reports/flipped_macro.txt
+	sed -f tests/cases/chains_first_stage_lockup.sed $(FLOW_OUT)/chains.txt > $(FLOW_OUT)/first_stage_lockup.txt
+	! $(PYTHON) tests/check_floorplan.py $(FLOW_OUT)/place.def flow/settings.tcl \
+		--chains $(FLOW_OUT)/first_stage_lockup.txt --pin-order $(FLOW_PIN_ORDER) > $(FLOW_OUT)/reports/first_stage_lockup.txt
+	grep -q "^FAIL no synchronizer's first stage ahead of a lockup latch" $(FLOW_OUT)/reports/first_stage_lockup.txt
 
 flow-clean:
 	rm -rf $(FLOW_OUT)/*.odb $(FLOW_OUT)/*.def $(FLOW_OUT)/*.key $(FLOW_OUT)/reports $(FLOW_OUT)/logs
