@@ -30,6 +30,14 @@ repair_timing -setup -skip_last_gasp
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion.rpt
+
+# Setup repair sizes some drivers down and hangs long nets on small buffers, which breaks the libraries' slew limit
+# again; those nets are buffered once more, with a margin for the extracted wires, and only they are routed again.
+estimate_parasitics -global_routing
+repair_design -slew_margin $grt_slew_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion.rpt
 check_placement
 
 # ANTENNAS

@@ -51,6 +51,19 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Setup repair would otherwise take port buffers out or turn them into pairs of inverters.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+
 # REPAIR AND LEGALIZATION
 # Global placement leaves cells in the macro halos and between rows, so the cells are put on their sites here.
 estimate_parasitics -placement

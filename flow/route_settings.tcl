@@ -38,6 +38,7 @@ set macro_buffer_delay 35.0            ;# buffer and wire, first guess before th
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin 5.0
 set eco_setup_margin 8.0                ;# for the wires that the ECO routes again
+set grt_slew_margin 10                  ;# percent of the slew limit kept at global routing for the extracted wires
 set shift_balance_tolerance 20.0           ;# about half the smallest delay cell at the slow corner
 
 # ROUTING
