@@ -242,22 +242,36 @@ lists each one (section Open points).
        lanes' crossing of the queue-state band, where the router then failed to close.
      - The target scripts on route-5 (targets/README.rst).
    * - W-7
-     - Macro clock offset. The earliest macro comes 16.1 ps before its tree's mean register arrival
-       at SS, against 15 ps.
+     - Macro clock offset. The earliest macro comes 16.1 ps (route-5) and 15.8 ps (route-7) before
+       its tree's mean register arrival at SS, against 15 ps.
      - minor
      - Open, listed. Each macro buffer is aimed 3 ps early at placement; routing moves them by about
        10 ps either way.
      - The target scripts on route-5.
    * - W-8
-     - Data slew. Up to 147 pins at SS see more than the libraries' 320 ps after routing, on long
-       nets that no repair sees on extracted wires. Slew repair in the ECO mended most of them but
-       cost 26 ps of setup in one trial.
+     - Data slew. 146 pins at SS saw more than the libraries' 320 ps on route-5, on long nets that
+       setup repair hangs on small inverter pairs; 27 still do on route-7. Slew repair in the ECO
+       mended most of them but cost 26 ps and 92 ps of setup in two trials.
+     - moderate
+     - Open, listed. route-7 repairs slew once more at global routing, after the last setup repair.
+     - The sign-off electrical check on route-5 and in whole-3.
+   * - W-9
+     - The kit's DRC deck finds markers that the router's checker does not know. Those of whole-1
+       (``V*.M*.AUX.2``, ``M4.S.5``, ``M5.S.5``) are in rules that stock blocks break too and are not
+       judged; what remains is ``V0.M1.AUX.3`` at 3 places on route-7, where the router put two
+       M1-M2 vias 36 nm apart on one cell pin and joined them with M1 across the cell's own V0.
      - moderate
      - Open, listed.
-     - The sign-off electrical check on route-5.
-   * - W-9
-     - The kit's DRC deck finds via-width and short-parallel-run markers (``V*.M*.AUX.2``,
-       ``M4.S.5``, ``M5.S.5``) that the router's checker does not know.
-     - serious
-     - Open, listed. The cause in the router's via choice is not yet found.
-     - The sign-off DRC check of whole-1, 34 of 200 windows.
+     - The sign-off DRC check of drc-5 and whole-3, 200 windows of 1,000.
+   * - W-10
+     - Hold into the macros at FF. The address pin of one payload macro meets hold by 0.28 ps at
+       sign-off, where the flow reads it 5 ps better; the flow's hold margin is 5 ps.
+     - moderate
+     - Open: met, with no margin left.
+     - The sign-off slack check in whole-3.
+   * - W-11
+     - Clock skew. clk_core's registers spread over 61.7 ps at SS on route-7 (45.2 ps on route-5),
+       against the 60 ps target; the latest hang on a branch with one buffer level more.
+     - minor
+     - Open, listed.
+     - The target scripts on route-7.

@@ -174,3 +174,74 @@ CI run at that commit compares equal). This is the layout of the README's figure
   the RTL, in CI.
 - A trial of slew repair on extracted wires in the ECO (build/flow6) cut the cells over 320 ps of
   slew to a fifth but left setup at -25.8 ps after the reroute, so it was not taken.
+
+route-6
+=======
+
+Commit 42bb432, layout in build/flow6. Every data port gets a buffer after global placement
+(buffer_ports, and one at each scan output behind its gate), and each clock port one buffer after
+the tree, beside the port and its test mux. The ECO first also repaired slew on the extracted wires
+(284 slew misses found, 210 buffers): after the reroute the ECO's new nets were slower still, 334 pins
+stayed over the limit and setup fell from +15.5 to -76.8 ps with 4 router markers, so that repair
+was taken out again and the ECO rerun from the routed database.
+
+- Flow on extracted wires after the ECO: setup +15.5 ps, hold +7.8 ps, no router marker, 180,996
+  cells placed. Global-route estimates read -102.8 ps.
+- 15 ports still met logic without a buffer: setup repair had taken out the buffer of rsp_ready and
+  turned 14 input buffers of ing_data into pairs of inverters.
+- The whole run on this layout (whole-2 in signoff.rst) failed crossings: the scan order put the
+  first stage of a write-pointer synchronizer last before a lockup latch.
+
+route-7
+=======
+
+Commit e6257e1, layout in build/flow7. On route-6: the port buffers are kept out of setup repair's
+reach (dont_touch), the scan order keeps a synchronizer's first stage away from a lockup latch, and
+global routing repairs slew once more, with a 10% margin, after its second setup repair, which had
+sized drivers down and hung long nets on small inverter pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - hold cells added
+     - std cells
+   * - repair (placement estimates)
+     - +1.2
+     - 0
+     - +5.2
+     - 8,428
+     - 170,709
+   * - grt (global-route estimates)
+     - -75.5
+     - -700
+     - -23.1
+     - 6,665
+     - 179,389
+   * - after detailed routing, extracted
+     - -62.6
+     - -245
+     - +0.2
+     - none yet
+     - 179,389
+   * - final, after the ECO
+     - +10.0
+     - 0
+     - +5.7
+     - 14
+     - 179,403
+
+- Detailed routing and the ECO (38 nets) leave no router marker; no illegal macro, open supply pin or
+  unrouted net. Every port that switches meets a buffer (only VDD and VSS do not).
+- Slew over 320 ps at SS in the flow's reading: 65 pins after the ECO (route-6: 334; route-5: 231).
+  Global routing found 211 and then 216 slew misses and inserted 840 and 300 buffers.
+- Target scripts (``make targets TARGETS_LAYOUT=build/flow7/final.def``): clk_core 379.9-441.6 ps at
+  SS, skew 61.7 ps (limit 60, missed by 1.7 ps), mean register arrival 402.9 ps and the earliest macro
+  15.8 ps before it (limit 15); scan_clk 439.1-500.7 ps in shift; the PON trees 190.4-198.0 and
+  208.4-218.3 ps. The latest clk_core registers hang on a branch with one buffer level more than the
+  rest (clkbuf_7_113_0, a BUFx8 with one load). Clock slew at most 94.2 ps at SS and 86.8 ps at TT.
+- Hold buffers 3.71% of the standard-cell area (15,417 cells, 1,028.2 um2 of 27,695.9 um2), SLVT
+  5.61% of the cells, utilization 62.34%.

@@ -133,7 +133,7 @@ markers; the kit's DRC deck is in signoff.rst.
      - n/a
      - n/a
      - route.rst
-   * - route-5, the committed flow (the CI layout)
+   * - route-5
      - ea4239a
      - GDS, sign-off groups
      - +8.2
@@ -143,4 +143,26 @@ markers; the kit's DRC deck is in signoff.rst.
      - 0
      - 27,617
      - 176,731 placed
+     - route.rst, signoff.rst
+   * - route-6, port buffers
+     - 42bb432
+     - GDS, whole sign-off (stopped)
+     - +15.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 27,842
+     - 180,997 placed
+     - route.rst, signoff.rst
+   * - route-7, the committed flow (the CI layout)
+     - e6257e1
+     - GDS, whole sign-off
+     - +10.0
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 27,696
+     - 179,403 placed
      - route.rst, signoff.rst

@@ -87,3 +87,88 @@ early-5
 
 ``signoff run signoff/melospiza_dqe.toml --early build/flow5/place.def`` after the lockup hops were
 bounded: lock, placement, exceptions, constrained (19 of 19) and sdc (25 of 25) pass.
+
+drc-5
+=====
+
+``signoff run signoff/melospiza_dqe.toml -D layout=build/flow5 --only drc -j 8`` on route-5, alone
+on the machine: the deck ran on 200 of the die's 1,000 windows in 17 minutes (each window about half
+a gigabyte; whole-1's 3.5 minutes a window came from a machine that other runs shared)::
+
+    OPEN  drc          3 of 4 items passed, 1039 s
+            fail rule/V0.M1.AUX.3: 4 of 'V0 must exactly be the same width as M1 along the direction
+            perpendicular to the M1 length' at (364.51, 47.38), (325.31, 25.25), (355.73, 24.98) and 1 more
+            note: the deck ran on 200 of the die's 1000 windows; --seed draws others
+            note: 175351 markers lie in 19 rules that stock blocks break too, and are not judged
+
+The markers that whole-1 counted (the AUX.2 via rules and M4/M5.S.5) are among the rules that stock
+blocks break, and are not judged. At each of the four V0.M1.AUX.3 markers the router dropped two
+M1-M2 vias 36 nm apart on one pin of an OR2x2, AO21x1 or XOR2x2 cell and joined them with an M1
+patch that lies across the cell's own V0. The rule stands in signoff/pending.
+
+power-5
+=======
+
+``signoff run signoff/melospiza_dqe.toml -D layout=build/flow5 --only power,ir -j 4`` on route-5,
+with the workload run ``+test=workload +line_rate`` (both PON clocks at 6.43 ns from start to end)
+and the window from power_from_ns to power_to_ns (2,449.1 to 6,449.1 ns)::
+
+    power 6 of 7, ir 2 of 3: the only failures were the then pending rows for power and ir,
+    under which nothing failed any more
+    figures: power_mw=264.48 (macros 195.75, internal 160.90, switching 22.24, leakage 5.34,
+             clock 18.84) ir_drop_pct=1.53 ir_drop_mv=10.73
+
+The drop is static, with the supplies fed at their 23 pin shapes on M9 each, against 3% per rail.
+Macro power is what Liberty and the specification's macro powers give.
+
+whole-2, on route-6 (stopped)
+=============================
+
+``signoff run signoff/melospiza_dqe.toml -D layout=build/flow6 -j 8 --out build/signoff/whole2`` on
+route-6 (commit 42bb432), alone on the machine but for the route-7 flow. It was stopped after 36
+minutes, once route-7 had been built with the fixes for what it had shown, so that the whole run
+could be made on route-7. Printed by then::
+
+    PASS  lock, size, design, structure, placement, bench, grid, coverage, equiv, parasitics,
+          gatesim (24 of 24), slack (42 of 42), corners, macros, lvs (7 of 7), power, rtl, ir, mutants
+    FAIL  crossings    10 of 11: stage 1 of g_port[2].u_fifo.u_wptr_sync.meta[2] feeds
+                       g_port[2].u_fifo.u_wptr_sync.q[2] and scan_lockup_1
+    OPEN  electrical   6 of 13: slew over 320 ps on 219 pins at SS, 40 at TT, 17 at FF
+    OPEN  drc          3 of 4: rule/V0.M1.AUX.3, 5 markers (two at the same places as on route-5)
+
+The crossings failure came from the scan order: a first stage stood last before the lockup latch
+where a chain passes from clk_pon_a's tree on. The scan stage now swaps such a flop with the nearest
+earlier flop of its tree, and the floorplan check fails on it (seen on route-6's own chain list).
+
+whole-3, the whole run on route-7
+=================================
+
+``signoff run signoff/melospiza_dqe.toml -D layout=build/flow7 -j 8 --out build/signoff/whole3`` on
+route-7, the layout of commit e6257e1's flow, with the configuration and pending list of commit
+8011310; 69 minutes, alone on the machine (about 13 GB for the run itself, up to 30 GB with its
+tools). Every check ran::
+
+    PASS  lock 2/2, size 2/2, design 14/14, structure 7/7, placement 4/4, bench 18/18, grid 7/7,
+          coverage 7/7, crossings 11/11, equiv 6/6, rtl 7/7, gatesim 24/24, parasitics 3/3,
+          slack 42/42, corners 11/11, power 6/6, macros 15/15, ir 2/2, mutants 2/2, lvs 7/7,
+          exceptions 3/3, clocks 16/16, constrained 19/19, sdc 25/25, routing 5/5, goals 1/1
+    OPEN  electrical   9 of 13: slew over 320 ps on 27 pins at SS and 1 at TT in each mode
+                       (worst rebuffer3232/A, 509.8 ps); port buffers pass
+    OPEN  drc          3 of 4: rule/V0.M1.AUX.3, 3 markers at (289.77, 46.30), (370.34, 44.41),
+                       (323.60, 135.40); 174,557 markers in 17 rules that stock blocks break too
+    N/A   rebuilt, frozen, antenna, levels, faults
+    ERROR record       runs/signoff.csv has no row for melospiza_dqe: run once with --record
+    SIGNOFF FAIL melospiza_dqe (not signed off): 26 passed; failed: record; open: drc, electrical
+    figures: setup_slack_ns=0.034729 hold_slack_ns=0.000284 power_mw=265.19 cell_area_um2=27696
+             die_area_um2=96826 core_area_um2=95224 synth_cells=1.3799e+05 timed_endpoints=2.0764e+05
+
+Worst paths, setup and hold, in each mode:
+
+- setup func SS +34.7 ps, g_bank[0].u_bank.rd_data[251] to g_lane[0].u_lane.ce_data[251]; shift SS
+  +4,476 ps, from scan_lockup_0 into clk_pon_a's tree.
+- hold func and shift FF +0.28 ps, g_bank[4].u_bank.sram_addr[6] to the address pin addr_in[6] of
+  g_bank[4].u_bank.u_high.u_macro; hold SS +22.1 ps (func) and +21.1 ps (shift), TT +14.6 and +14.5 ps.
+
+The only failure is the record check, which needs a run with --record first; drc and electrical are
+open as listed. The macro address hold at FF is met by 0.28 ps only: the flow reads fast-corner hold
+5 ps better there than sign-off does.
