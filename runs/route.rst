@@ -195,7 +195,8 @@ was taken out again and the ECO rerun from the routed database.
 route-7
 =======
 
-Commit e6257e1, layout in build/flow7. On route-6: the port buffers are kept out of setup repair's
+Commit e6257e1, layout in build/flow7; the CI run at commit d0de6b8 built the same layout bit for bit
+(its final DEF compares equal). On route-6: the port buffers are kept out of setup repair's
 reach (dont_touch), the scan order keeps a synchronizer's first stage away from a lockup latch, and
 global routing repairs slew once more, with a 10% margin, after its second setup repair, which had
 sized drivers down and hung long nets on small inverter pairs.
