@@ -172,3 +172,20 @@ Worst paths, setup and hold, in each mode:
 The only failure is the record check, which needs a run with --record first; drc and electrical are
 open as listed. The macro address hold at FF is met by 0.28 ps only: the flow reads fast-corner hold
 5 ps better there than sign-off does.
+
+whole-4, the recorded whole run on route-7
+==========================================
+
+``signoff run signoff/melospiza_dqe.toml -D layout=build/flow7 -j 4 --record --out build/signoff/whole4``
+on route-7 with the configuration and pending list of commit d0de6b8, beside the CI run of that
+commit; 1 h 51 min. runs/signoff.csv is written by this run (``--record``) and is committed as it
+came; later runs compare their figures with it::
+
+    PASS  26 checks, as in whole-3 (slack 42/42, clocks 16/16, routing 5/5, lvs 7/7, power 6/6, ...)
+    OPEN  electrical   9 of 13: slew over 320 ps on 27 pins at SS and 1 at TT in each mode
+    OPEN  drc          3 of 4: rule/V0.M1.AUX.3, the same 3 markers as whole-3
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN melospiza_dqe (not signed off): 26 passed; open: drc, electrical; not applicable:
+          frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal whole-3's. Every failure of the whole run stands in signoff/pending.
