@@ -1,0 +1,1 @@
+/^  PIN ing_valid$/,/^  END ing_valid$/d
