@@ -147,3 +147,45 @@ flow-check: $(FLOW_OUT)/place.def
 flow-clean:
 	rm -rf $(FLOW_OUT)/*.odb $(FLOW_OUT)/*.def $(FLOW_OUT)/*.key $(FLOW_OUT)/reports $(FLOW_OUT)/logs
 
+# HAND-OFF VIEWS
+# Built afresh from the routed layout each time: abstract and netlists, each mode's flattened constraints, then
+# each corner's timing model of each mode in a session of its own, two sessions at a time.
+VIEWS_OUT ?= $(FLOW_OUT)/views
+VIEW_THREADS ?= 4
+VIEW_MODES ?= func shift
+VIEW_CORNERS ?= SS TT FF
+VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/melospiza_dqe_$(mode)_$(corner).lib))
+
+export VIEWS_OUT
+
+VIEW_RUN = $(PNR) -threads $(VIEW_THREADS) -no_splash -exit flow/$(1).tcl \
+	> $(FLOW_OUT)/logs/$(2).out 2>&1 || { tail -20 $(FLOW_OUT)/logs/$(2).out; exit 1; }
+
+.PHONY: flow-views view-sessions
+flow-views: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef $(FLOW_OUT)/melospiza_dqe.gds $(FLOW_PIN_ORDER)
+	rm -rf $(VIEWS_OUT) $(FLOW_OUT)/views_work
+	mkdir -p $(VIEWS_OUT) $(FLOW_OUT)/logs
+	cp $(FLOW_OUT)/melospiza_dqe.gds $(VIEWS_OUT)/melospiza_dqe.gds
+	$(PYTHON) flow/pin_order.py $(FLOW_OUT)/final.def $(FLOW_PIN_ORDER) $(VIEWS_OUT)/melospiza_dqe.pin_order.txt
+	$(MAKE) --no-print-directory -j 2 view-sessions
+
+view-sessions: $(VIEWS_OUT)/melospiza_dqe.lef $(VIEW_MODELS)
+
+$(VIEWS_OUT)/melospiza_dqe.lef:
+	$(call VIEW_RUN,views,views)
+
+$(VIEWS_OUT)/melospiza_dqe.%.sdc:
+	VIEW_MODE=$* $(call VIEW_RUN,view_constraints,views_constraints_$*)
+
+# The flow extracts once, with the kit's one set of rules, so every corner's parasitics are that extraction.
+$(VIEWS_OUT)/melospiza_dqe_SS.spef.gz:
+	gzip -c $(FLOW_OUT)/final.spef > $@.part
+	mv $@.part $@
+$(VIEWS_OUT)/melospiza_dqe_%.spef.gz: $(VIEWS_OUT)/melospiza_dqe_SS.spef.gz
+	cp $< $@
+
+define view_model
+$(VIEWS_OUT)/melospiza_dqe_$(1)_$(2).lib: $(VIEWS_OUT)/melospiza_dqe.$(1).sdc $(VIEWS_OUT)/melospiza_dqe_$(2).spef.gz
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(call VIEW_RUN,view_models,views_model_$(1)_$(2))
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
