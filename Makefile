@@ -71,10 +71,30 @@ targets:
 targets-cases:
 	$(PYTHON) targets/cases.py $(TARGETS_LAYOUT)
 
+# HAND-OFF VIEWS
+# The views are read back and held to each other, then the check runs again with one input's arcs taken out of a model
+# and with one pin taken out of the abstract, where it must fail.
+VIEW_CASES = $(FLOW_OUT)/views_cases
+
+.PHONY: views
+views: flow-views
+	$(PYTHON) tests/check_views.py $(VIEWS_OUT)
+	rm -rf $(VIEW_CASES)
+	mkdir -p $(VIEW_CASES)/missing_arc $(VIEW_CASES)/missing_pin
+	ln -s $(abspath $(VIEWS_OUT))/* $(VIEW_CASES)/missing_arc/
+	ln -s $(abspath $(VIEWS_OUT))/* $(VIEW_CASES)/missing_pin/
+	rm $(VIEW_CASES)/missing_arc/melospiza_dqe_func_SS.lib $(VIEW_CASES)/missing_pin/melospiza_dqe.lef
+	sed -f tests/cases/views_missing_arc.sed $(VIEWS_OUT)/melospiza_dqe_func_SS.lib > $(VIEW_CASES)/missing_arc/melospiza_dqe_func_SS.lib
+	sed -f tests/cases/views_missing_pin.sed $(VIEWS_OUT)/melospiza_dqe.lef > $(VIEW_CASES)/missing_pin/melospiza_dqe.lef
+	! $(PYTHON) tests/check_views.py $(VIEW_CASES)/missing_arc > $(VIEW_CASES)/missing_arc.txt
+	grep -q "^FAIL melospiza_dqe_func_SS.lib: ing_valid has no setup arc against clk_core" $(VIEW_CASES)/missing_arc.txt
+	! $(PYTHON) tests/check_views.py $(VIEW_CASES)/missing_pin > $(VIEW_CASES)/missing_pin.txt
+	grep -q "^FAIL melospiza_dqe.v: has 1 pins that the abstract lacks" $(VIEW_CASES)/missing_pin.txt
+
 # SIGN-OFF
 # Outside CI: everything from a clean checkout to GDS, the project's own checks and targets, then the whole
 # sign-off run. Every step runs even when an earlier one fails, so that the list of failures is complete.
-SIGNOFF_STEPS := route layout-check scan-check eq-layout targets targets-cases whole
+SIGNOFF_STEPS := route views layout-check scan-check eq-layout targets targets-cases whole
 
 whole:
 	$(SIGNOFF) run $(CONFIG) -j 2 --out $(SIGNOFF_OUT)/whole
