@@ -189,3 +189,72 @@ $(VIEWS_OUT)/melospiza_dqe_$(1)_$(2).lib: $(VIEWS_OUT)/melospiza_dqe.$(1).sdc $(
 	VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(call VIEW_RUN,view_models,views_model_$(1)_$(2))
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
+
+# HOLD
+# One timing session per corner and mode, two at a time with four threads each; the FF shift session also writes
+# the SDF for the scan shift simulation.
+HOLD_OUT ?= $(abspath build/hold)
+HOLD_DB ?= $(FLOW_OUT)/final.odb
+HOLD_SPEF ?= $(dir $(HOLD_DB))final.spef
+HOLD_CHAINS ?= $(dir $(HOLD_DB))chains.txt
+HOLD_THREADS ?= 4
+HOLD_SDF = $(HOLD_OUT)/FF.sdf
+HOLD_ARGS = --db $(HOLD_DB) --spef $(HOLD_SPEF) --chains $(HOLD_CHAINS)
+
+.PHONY: hold-report hold-cases hold-scan-sdf
+
+hold-report: $(HOLD_DB) $(FLOW_OUT)/final.def $(HOLD_SPEF)
+	@mkdir -p $(HOLD_OUT)
+	PNR="$(PNR)" $(PYTHON) hold/report.py $(HOLD_ARGS) --threads $(HOLD_THREADS) --sdf $(HOLD_SDF) \
+		--out $(HOLD_OUT) > $(HOLD_OUT)/report.out 2>&1; status=$$?; \
+	grep -E '^(session|FAIL|PASS|hold-cell)' $(HOLD_OUT)/report.out; exit $$status
+
+# The report is read again from copies of its session results, once with a garbled line and once with a hold cell
+# taken out, and must fail on each.
+hold-cases: hold-report tests/cases/hold_unparsed_line.sed tests/cases/hold_lost_cell.sed
+	@for case in unparsed_line lost_cell; do \
+	  rm -rf $(HOLD_OUT)/cases/$$case && mkdir -p $(HOLD_OUT)/cases/$$case/sessions && \
+	  cp -r $(HOLD_OUT)/sessions/main $(HOLD_OUT)/cases/$$case/sessions/main && \
+	  sed -i -f tests/cases/hold_$$case.sed $(HOLD_OUT)/cases/$$case/sessions/main/*.tsv || exit 1; \
+	  if PNR= $(PYTHON) hold/report.py $(HOLD_ARGS) --report-only --out $(HOLD_OUT)/cases/$$case \
+	      > $(HOLD_OUT)/cases/$$case.out 2>&1; then echo "HOLD FAIL: the $$case case passed"; exit 1; fi; \
+	done; \
+	grep -m1 '^FAIL .*unparsed line' $(HOLD_OUT)/cases/unparsed_line.out && \
+	grep -m1 '^FAIL the class totals' $(HOLD_OUT)/cases/lost_cell.out || { echo "HOLD FAIL: no FAIL line for a case"; exit 1; }
+
+# SCAN SHIFT WITH THE FF DELAYS
+# The kit's RVT models carry the specify blocks, and the LVT and SLVT cells get full copies of them, so that every
+# instance takes its delays and timing checks from the SDF. A run passes only with no timing-check violation.
+SIM ?= poppy
+HOLD_SIM_OUT = $(HOLD_OUT)/scan
+HOLD_CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+HOLD_SIM_SOURCES = $(abspath $(wildcard tb/kit/*.sv) $(wildcard tb/sram/*.sv)) $(HOLD_SIM_OUT)/vt_models.v \
+	$(HOLD_SIM_OUT)/netlist.v $(abspath tests/scan/scan_shift_tb.sv)
+
+# $(1): run name, $(2): SDF
+define hold_scan_run
+( { for model in $(HOLD_CELL_MODELS); do echo "-v $$model"; done; \
+    for source in $(HOLD_SIM_SOURCES); do echo $$source; done; echo "+incdir+$(HOLD_SIM_OUT)"; } > $(HOLD_SIM_OUT)/$(1).f; \
+  cd $(HOLD_SIM_OUT) && $(SIM) sim -f $(1).f --top scan_shift_tb --timescale 1ns/1ps --threads 2 --seed 1 \
+    -sdf min:scan_shift_tb.dut=$(2) -tchk_report $(1)_checks.txt +bits=256 +seed=1 > $(1).log 2>&1; \
+  echo $$? > $(HOLD_SIM_OUT)/$(1).status )
+endef
+
+hold-scan-sdf: hold-report $(HOLD_CHAINS) tests/cases/hold_sdf_short_hop.sed
+	@test -n "$(HOLD_CELL_MODELS)" || { echo "HOLD FAIL: no cell models under $(FLOW_HOME)"; exit 1; }
+	@mkdir -p $(HOLD_SIM_OUT)
+	SCAN_DB=$(HOLD_DB) SCAN_NETLIST=$(HOLD_SIM_OUT)/netlist.v $(PNR) -threads $(HOLD_THREADS) -no_splash -exit \
+		tools/scan/write_netlist.tcl > $(HOLD_SIM_OUT)/write_netlist.log 2>&1 || { tail -20 $(HOLD_SIM_OUT)/write_netlist.log; exit 1; }
+	$(PYTHON) tests/scan/chain_table.py $(HOLD_CHAINS) $(HOLD_SIM_OUT)/chains.svh --netlist $(HOLD_SIM_OUT)/netlist.v
+	$(PYTHON) hold/vt_models.py $(HOLD_SIM_OUT)/vt_models.v $(HOLD_CELL_MODELS)
+	sed -f tests/cases/hold_sdf_short_hop.sed $(HOLD_SDF) > $(HOLD_SIM_OUT)/short_hop.sdf
+	@! cmp -s $(HOLD_SDF) $(HOLD_SIM_OUT)/short_hop.sdf || { echo "HOLD FAIL: the hop to shorten is not in the SDF"; exit 1; }
+	$(call hold_scan_run,good,$(HOLD_SDF)) & $(call hold_scan_run,short_hop,$(HOLD_SIM_OUT)/short_hop.sdf) & wait
+	@grep -E '^(\[sdf\]|\[tchk\]|FAIL|SCAN)' $(HOLD_SIM_OUT)/good.log
+	@test "$$(cat $(HOLD_SIM_OUT)/good.status)" -eq 0 && grep -q '^SCAN PASS' $(HOLD_SIM_OUT)/good.log \
+		&& grep -q '^\[tchk\] .*: 0 violation' $(HOLD_SIM_OUT)/good.log \
+		|| { echo "HOLD FAIL: the scan shift with the FF delays failed"; exit 1; }
+	@chain=$$(sed -n 's/^# chain //p' tests/cases/hold_sdf_short_hop.sed); grep -E '^(FAIL|\[tchk\])' $(HOLD_SIM_OUT)/short_hop.log; \
+	test "$$(cat $(HOLD_SIM_OUT)/short_hop.status)" -ne 0 && grep -q "^FAIL chain $$chain:" $(HOLD_SIM_OUT)/short_hop.log \
+		|| { echo "HOLD FAIL: the shortened hop of chain $$chain was not found"; exit 1; }; \
+	echo "hold: the shortened hop of chain $$chain fails the scan shift"
