@@ -71,6 +71,12 @@ targets:
 targets-cases:
 	$(PYTHON) targets/cases.py $(TARGETS_LAYOUT)
 
+# HOLD
+# Hold slack by corner, mode and path class with the hold cells spent on each, the report's bad inputs, and the scan
+# shift through every chain with the FF delays of the routed layout.
+.PHONY: hold
+hold: hold-report hold-cases hold-scan-sdf
+
 # HAND-OFF VIEWS
 # The views are read back and held to each other, then the check runs again with one input's arcs taken out of a model
 # and with one pin taken out of the abstract, where it must fail.
@@ -94,7 +100,7 @@ views: flow-views
 # SIGN-OFF
 # Outside CI: everything from a clean checkout to GDS, the project's own checks and targets, then the whole
 # sign-off run. Every step runs even when an earlier one fails, so that the list of failures is complete.
-SIGNOFF_STEPS := route views layout-check scan-check eq-layout targets targets-cases whole
+SIGNOFF_STEPS := route views layout-check scan-check eq-layout targets targets-cases hold whole
 
 whole:
 	$(SIGNOFF) run $(CONFIG) -j 2 --out $(SIGNOFF_OUT)/whole
