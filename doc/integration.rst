@@ -7,6 +7,130 @@ asynchronous clocks. The rules below are what the chip must honour for the block
 interface description (Melospiza-DQE interface) states. Port budgets, formats and reset values are
 given there and in the Melospiza-DQE specification.
 
+Hand-off views
+==============
+
+The block is handed to chip integration as the views below. ``make views`` builds all of them from
+the routed layout in ``$(FLOW_OUT)/views`` (``build/flow/views`` by default) and then reads them
+back with ``tests/check_views.py``, which fails the target when they disagree. None of them is kept
+in the repository. The figures in this section are from route-7, where ``make views`` took 1 min 44 s
+and 1 min 58 s in two runs, with two layout sessions of four threads at a time and at most 3.1 GB in
+one session. Its check passed all 23,438 comparisons and failed, as it must, on both bad copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - corners and modes
+   * - layout
+     - ``melospiza_dqe.gds``
+     - none
+   * - abstract
+     - ``melospiza_dqe.lef``
+     - none
+   * - timing models
+     - ``melospiza_dqe_<mode>_<corner>.lib``
+     - SS, TT and FF, each for ``func`` and ``shift``
+   * - netlists
+     - ``melospiza_dqe.v``, ``melospiza_dqe_physical.v``
+     - none
+   * - parasitics
+     - ``melospiza_dqe_<corner>.spef.gz``
+     - SS, TT and FF, one extraction
+   * - constraints
+     - ``melospiza_dqe.<mode>.sdc``
+     - ``func`` and ``shift``
+   * - pin order
+     - ``melospiza_dqe.pin_order.txt``
+     - none
+
+How each view is made:
+
+* The GDS is the flow's merged GDS, copied. The SRAM macros of the kit have no layout, so their
+  cells are empty in it and the chip must place the memories' own layouts there.
+* The abstract is 492 x 196.8 um with 867 signal pins on M5 along the south edge and 37 on M4 along
+  the west edge. M1 to M7 are obstructed over the whole die except a notch that leaves one track
+  pitch (48 nm) around every pin on its own layer. The layout tool's abstract obstructs whole layers,
+  pins included, where a router can't reach the pins, so our script writes the obstructions instead.
+  M8 and M9 carry only the supply straps, and all of them are the ``VDD`` and ``VSS`` pins, which the
+  script checks before it writes the view. Implant layers and antenna data are left out.
+* Each timing model is written in a session of its own that holds only its corner's libraries and
+  its corner's parasitics. With several corners loaded the fast model would take the slow
+  clock-to-output times and hide hold at the top. The session reads the mode's flattened
+  constraints without their ``set_driving_cell`` lines, because the boundary's driving cell would
+  otherwise be counted into every arc.
+* The logical netlist leaves out taps, fill and decap, and is the same file as the flow's routed
+  netlist. The physical netlist keeps them, with every supply connection and ``VDD`` and ``VSS`` as
+  ports.
+* The flow extracts the routed layout once, with the kit's one set of extraction rules, so the three
+  parasitics files are copies of that extraction under each corner's name. The corners share it, as
+  they do in the sign-off run (whole-4 reads 443.1 pF of wire capacitance at SS, TT and FF alike).
+* Each mode's constraints are read on the routed layout with the flow's slow and fast corners and
+  written out flat. The written file sources nothing and names no path. It is read back into a new
+  mode and written again, and the two must be equal. The port budgets name, with ``-reference_pin``, the register
+  nearest the mean clock arrival of this layout, so the constraints belong to this netlist.
+* The pin order file lists every signal pin in the order of the interface description's pin order
+  tables (south edge west to east, then the west edge south to north), with its edge, layer and the
+  centre of its shape in um from the die's lower left corner, as read from the routed DEF.
+
+The check holds the abstract's pins, each model's pins, both netlists' ports and the pin order file
+to each other, with the same directions and, for the pin order file, the same edges, layers,
+positions and order along each edge. Every data input that a mode times against a clock must have
+setup and hold arcs against that clock's port in each of the mode's models, and every data output a
+clock-to-output arc. The ports that a mode leaves without a clock are listed in the check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - mode
+     - reason
+   * - ``rst_core_n``, ``rst_pon_a_n``, ``rst_pon_b_n``
+     - both
+     - asynchronous reset, bounded only by a wire delay of one core period
+   * - ``test_mode``
+     - both
+     - held at 0 in ``func`` and at 1 in ``shift``
+   * - ``scan_en``
+     - func
+     - held at 0
+   * - ``scan_in[15:0]``
+     - func
+     - held at 0, and reaches only unselected scan inputs
+   * - ``scan_clk``
+     - func
+     - held at 0, where it clocks nothing
+   * - ``scan_out[15:0]``
+     - func
+     - held low while ``test_mode`` is 0
+   * - ``clk_core``, ``clk_pon_a``, ``clk_pon_b``
+     - shift
+     - held at 0, shut out at the test clock muxes
+
+Using the models:
+
+* The arcs count from the clock ports, so they include the clock tree's insertion delay, which each
+  model also gives as its clock tree path. At SS the ingress inputs must be held 170 to 322 ps after
+  the ``clk_core`` edge at the port (an estimate, see below), because the tree reaches the registers
+  later than the data does.
+* The input setup and hold checks carry the block's 5% derate, and the clock-to-output arcs do not.
+  The chip should derate the models' delays as it derates any cell's.
+* The models leave out the exceptions that name ``-through`` or ``-to`` points. The reset-to-valid
+  arcs (``rst_core_n`` to ``ing_ready`` and ``rsp_valid``, each PON reset to its four
+  ``pon<p>_valid``) therefore stand in them as combinational arcs, although the block's constraints
+  cut these paths. The chip should cut them as well.
+* The SRAM macros have a typical view only, which serves every corner. The ``clk_core`` and
+  ``scan_clk`` trees drive the 40 macro clock pins, and their latest sinks are macros, so every figure
+  of these two clocks is an estimate.
+
+Not made:
+
+* Parasitics of each corner's own, since the kit has one set of extraction rules.
+* Models or constraints of capture on the functional clocks, which is not specified.
+* Power, noise or current-source models, SDF and a power intent file (the block has one supply).
+* The SRAM layouts in the GDS and antenna data in the abstract, as above.
+
 Streams from the traffic manager
 ================================
 
@@ -55,6 +179,39 @@ Clocks and resets
   logic combinationally, and the chip's reset distribution must meet the block's one-period bound on
   its reset inputs.
 
+Clock insertion as built
+========================
+
+Each clock enters through a buffer beside its pin and the test clock mux, and then its own tree.
+``scan_clk`` reaches all three trees through the muxes in ``shift``. The table gives the arrival at
+the register and macro clock pins, counted from the clock pin with the constraints' driving cell, at
+each corner on the flow's extraction of route-7 (layout targets run on route-7). The SRAM macros have
+a typical view only, so the ``clk_core`` and ``scan_clk`` rows, whose trees drive the 40 macros, are
+estimates at every corner.
+
+========== ===== ====== ========== ======== =========== ========
+clock      mode  corner sinks      mean ps  earliest ps latest ps
+========== ===== ====== ========== ======== =========== ========
+clk_core   func  SS     38,804     402.9    379.9       441.6
+clk_core   func  TT     38,804     303.1    283.5       334.5
+clk_core   func  FF     38,804     247.6    229.1       275.6
+clk_pon_a  func  SS     497        195.9    190.4       198.0
+clk_pon_a  func  TT     497        145.2    140.8       147.1
+clk_pon_a  func  FF     497        117.2    113.5       119.0
+clk_pon_b  func  SS     496        211.0    208.4       218.3
+clk_pon_b  func  TT     496        156.4    153.8       165.3
+clk_pon_b  func  FF     496        126.1    122.9       135.6
+scan_clk   shift SS     39,797     462.1    439.1       500.7
+scan_clk   shift TT     39,797     343.6    324.1       375.1
+scan_clk   shift FF     39,797     277.8    259.5       306.0
+========== ===== ====== ========== ======== =========== ========
+
+The mean is taken over the registers, and the earliest and latest include the macros. The
+specification's 380 ps at SS is met by both PON clocks and missed by ``clk_core`` (441.6 ps) and
+``scan_clk`` (500.7 ps), which stand in the block's open sign-off items. The port budgets of the
+constraints count from a register near the mean, so a chip that aligns its clocks at the block's
+pins must allow for these insertion delays, which the timing models carry as their clock tree paths.
+
 Two instances in a 16-port OLT
 ==============================
 
@@ -69,6 +226,21 @@ Two instances in a 16-port OLT
   drop limit of 3% per rail is measured from its own supply pins on M8 and M9, and the chip grid's drop
   up to those pins adds to it, so the chip must keep its share within the rest of the rail's budget.
 
+Supply pins
+===========
+
+``VDD`` and ``VSS`` are pins of the abstract on M8 and M9, and every strap on these layers is part of
+them. Each net has 23 vertical straps on M9 from 1.071 um to 195.489 um and 9 horizontal straps on
+M8 from 1.08 um to 490.914 um, all 1.6 um wide at a 21.6 um pitch. The first ``VSS`` strap lies at
+4.28 um and the first ``VDD`` strap at 7.48 um, on both layers. The chip grid should connect to the
+M9 straps, where the sign-off run feeds each net at its 23 straps.
+
+The static drop in the sign-off run whole-4 on route-7 is 1.53% (10.7 mV of the 0.7 V typical
+supply) on the worse rail, against the block's 3% per rail. It is an estimate, because 195.7 mW of
+the 265.2 mW behind it are the macros, whose power comes from their typical view scaled to the
+specification's macro powers. The chip grid's own drop up to the block's pins adds to this figure
+and must stay within the rest of the rail's budget (1.47% with this estimate).
+
 Scan and modes
 ==============
 
@@ -81,10 +253,3 @@ Scan and modes
   ``test_mode`` is 0.
 * Capture with ``scan_clk`` is timed within the shift mode, because ``scan_en`` is free there. No
   capture on the functional clocks is specified, and its paths are not timed.
-
-Hand-off views
-==============
-
-The block is delivered as GDS, LEF, Liberty per corner, the netlist, SPEF, one SDC per mode
-(``func`` and ``shift``) and the pin order file generated from the interface description's pin
-order tables.
