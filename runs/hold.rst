@@ -1,0 +1,129 @@
+=====================
+Hold report, route-7
+=====================
+
+The hold report of doc/hold.rst was built and run on route-7 (build/flow7, read only), with the
+report's output in build/hold and build/hold_gap. Every session reads one corner's libraries, runs
+with four threads, and at most two run at a time on the 15-core machine.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - wall time
+     - largest memory
+     - result
+   * - hold-1, first whole report
+     - ``PNR=... python3 hold/report.py --db build/flow7/final.odb --sdf build/hold/flow7_FF.sdf``
+     - 41 s
+     - 2.5 GB a session
+     - FAIL: class totals 1,028.1 um2 against the target script's 1,028.2 um2
+   * - hold-2, area written to 6 digits, parasitics before constraints
+     - as hold-1
+     - 49 s
+     - 2.5 GB a session
+     - PASS, 15,417 cells, 1,028.2 um2, 3.71%
+   * - hold-3, ``make hold`` on route-7
+     - ``make hold FLOW_OUT=$PWD/build/flow7 -o .../final.odb -o .../final.def -o .../final.spef``
+     - 3 min 56 s
+     - 3.7 GB (two simulations side by side)
+     - report PASS, both bad session results FAIL as they must, scan shift with FF delays PASS,
+       shortened hop FAIL on chain 3
+   * - hold-4, gap to the sign-off extraction
+     - hold-2 with ``--out build/hold_gap --compare-spef build/signoff/whole4/parasitics/SS.spef
+       --signoff-timing build/signoff/whole4/timing``
+     - 57 s for ten sessions
+     - 2.5 GB a session
+     - gap table of doc/hold.rst
+
+A session took 8 to 15 s: 1 to 2 s to read the database and libraries, 1 to 3 s for the parasitics
+(the sign-off extraction of 440 MB included), 5 to 9 s for the first timing update and about 2 s to
+write the 83,644 (``func``) or 123,751 (``shift``) endpoints. The scan shift with SDF took 3 min 50 s
+and 1.2 GB alone. The FF SDF is 490 MB.
+
+hold-1: two faults of the report
+================================
+
+The class totals missed the target script by 0.1 um2, because each hold cell's area was written with
+four decimals and 15,417 roundings added up. The session now writes six, and the totals agree within
+the target script's own rounding.
+
+The same run read -1.50 ps at TT in ``shift`` on three port-input endpoints
+(``u_ingress.slot_ctl[1][27]`` from ``ing_mty[0]`` the worst), where the sign-off run reads +15.05 ps.
+The constraints measure the port budgets from the mean clock arrival as they are read, and the session
+read them before the parasitics, so the reference register came from a tree without wires. The session
+now reads the parasitics first, as the sign-off run does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port input, worst (ps)
+     - SS shift
+     - TT shift
+     - FF shift
+   * - constraints before parasitics (hold-1)
+     - 21.19
+     - -1.50
+     - 2.08
+   * - parasitics before constraints (hold-2)
+     - 17.18
+     - 10.46
+     - 5.69
+   * - sign-off run, whole-4
+     - 21.06
+     - 15.05
+     - 8.80
+
+Note that the flow's own stages read their constraints before the extracted parasitics too, so the
+flow's port budgets rest on the same kind of reference.
+
+An early session was given a relative result path, wrote under its own working folder and ended with
+exit 0, leaving no result where the driver looked. The driver now passes absolute paths, removes an old result before a session starts and fails on a
+missing one, so a stopped session is never read as a pass.
+
+hold-3 and hold-4: figures
+==========================
+
+From ``build/hold/hold.txt`` (hold-3) and ``build/hold_gap/hold.txt`` (hold-4)::
+
+   hold-cell area 1028.2 um2, 3.71% of 27695.9 um2 (limit under 7%)
+   PASS hold-cell budget and class totals
+   FAIL .../cases/unparsed_line/sessions/main/SS_func.tsv:8: unparsed line 'end ...
+   FAIL the class totals (15416 cells, 1028.1 um2) do not add up to the hold-buffer target script's 15417 cells, 1028.2 um2
+   SCAN PASS: 16 chains, 256 bits each, 2 lockup latches in phase
+   [tchk] timing checks (report-only, unit 1ps): 0 violation(s) on 0 instance(s)
+   FAIL chain 3: 70 of 256 bits wrong, output follows scan_in[3] at no delay within 16 cycles of 2485
+   [tchk] timing checks (report-only, unit 1ps): 1138 violation(s) on 1 instance(s)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at FF
+     - flow's extraction
+     - sign-off extraction
+     - sign-off run (whole-4)
+   * - worst hold, ``func``
+     - +5.71 ps
+     - +0.33 ps
+     - +0.28 ps
+   * - worst scan hop, ``shift``
+     - +7.87 ps
+     - +7.84 ps
+     - +7.83 ps
+   * - worst ``scan_clk`` register path
+     - +18.54 ps
+     - +11.01 ps
+     - +13.46 ps
+
+No endpoint is below 0 in any session of hold-2 to hold-4.
+
+Not checked
+===========
+
+SS was not timed on the sign-off extraction, the scan shift ran with FF minimum delays only, and the
+margins that doc/hold.rst derives were not tried in a flow run. The port readings of the sign-off run
+stay above ours by 2 to 54 ps with the same extraction, for reasons we have not found.
