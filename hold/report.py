@@ -423,7 +423,7 @@ def main():
     out = []
     tsv = ["table\tcorner\tmode\tparasitics\tclass\tendpoints\tworst_ps\tviolating\tmean_tightest_ps"
            "\thold_cells\thold_area_um2\tworst_endpoint"]
-    out.append(f"Hold by corner, mode and path class")
+    out.append("Hold by corner, mode and path class")
     out.append(f"layout      {os.path.abspath(options.db)}")
     out.append(f"parasitics  {os.path.abspath(options.spef)}")
     out.append(f"chains      {os.path.abspath(options.chains)}")
@@ -451,6 +451,8 @@ def main():
                  f"{100.0 * target_area / standard_area:.2f}"))
     table(out, ("class", "cells", "area_um2", "percent_of_cells"), rows, "lrrr")
     out.append(f"standard cells {standard_cells}, {standard_area:.1f} um2 (without fill, decap and taps)")
+    cut = next(view.get("cut", []) for key, view in views.items() if key[0] == basis)
+    out.append(f"hold cells whose trace stopped at its limit before reaching every endpoint: {len(cut)}")
     out.append("")
 
     # CLASSES PER CORNER AND MODE
