@@ -379,7 +379,10 @@ The gap is small on the register paths of the functional clocks and on the scan 
 the macro inputs in the mean, and large in two places: at the tightest payload address pins (5.4 ps
 at FF, 6.7 ps at TT), and on the capture paths of ``shift`` (7.5 to 8.9 ps on register paths and
 first stages). The sign-off run reads the port paths 2 to 54 ps higher than our sessions do with its
-own extraction. We have not found why, so the port rows give no margin.
+own extraction. Both take the same reference register for each port budget (for ``pon6_data[0]`` in
+``shift``, the clock pin of ``g_port[7].u_fifo.g_word[5].stored[45]``), and our session puts the
+required time at that pin's early clock arrival (304 ps at FF). We have not found how the sign-off
+run takes the reference arrival, so the port rows give no margin.
 
 From the gap we set the flow's hold margins, which the flow does not apply yet:
 
