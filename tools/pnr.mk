@@ -10,7 +10,9 @@ FLOW_INTERFACE ?= doc/interface.rst
 FLOW_PIN_ORDER ?= $(FLOW_OUT)/pin_order.txt
 FLOW_HOME ?= /opt/orfs/flow
 
-export FLOW_OUT FLOW_NETLIST FLOW_SDC FLOW_PIN_ORDER FLOW_HOME
+FLOW_HOOKS ?= $(abspath tools/pnr_hooks.tcl)
+
+export FLOW_OUT FLOW_NETLIST FLOW_SDC FLOW_PIN_ORDER FLOW_HOME FLOW_HOOKS
 
 # The thread count is pinned, so that a stage repeats exactly.
 PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -exit flow/$(1).tcl \
@@ -91,7 +93,7 @@ $(FLOW_OUT)/route.odb $(FLOW_OUT)/route.def &: $(FLOW_OUT)/route.key
 	$(call PNR_RUN,route)
 
 $(FLOW_OUT)/eco.key: $(FLOW_OUT)/route.odb $(FLOW_SDC) FORCE
-	$(call flow_key,flow/eco.tcl flow/timing.tcl flow/route_settings.tcl $(FLOW_SETTINGS) $(FLOW_OUT)/route.odb $(FLOW_SDC))
+	$(call flow_key,flow/eco.tcl $(FLOW_HOOKS) flow/timing.tcl flow/route_settings.tcl $(FLOW_SETTINGS) $(FLOW_OUT)/route.odb $(FLOW_SDC))
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.key
 	$(call PNR_RUN,eco)
 
