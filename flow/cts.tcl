@@ -37,13 +37,15 @@ foreach clock $functional_clocks {
 detailed_placement
 
 # CLOCK TREES
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew -apply_ndr half
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew -apply_ndr half \
+  -max_slew $clock_leaf_slew -sink_clustering_size $clock_leaf_size
 
 # BUFFERS AHEAD OF THE TEST MUXES
-# The tree builder also buffers each functional clock port on its way to the two mux inputs that it drives. With the
-# mux beside its port that only adds insertion delay, so those buffers are taken out again.
+# The tree builder also buffers each clock port on its way to the mux inputs that it drives. With the muxes beside
+# their ports that only adds insertion delay, and on scan_clk it delayed the core mux to match the far PON muxes, so
+# those buffers are taken out again.
 set port_buffers {}
-foreach clock $functional_clocks {
+foreach clock [concat $functional_clocks $scan_clock] {
   set front [list [[$block findBTerm $clock] getNet]]
   while {[llength $front]} {
     set next {}
@@ -84,6 +86,36 @@ foreach clock [concat $functional_clocks $scan_clock] {
   insert_buffer -net [$net getName] -buffer_cell $clock_port_buffer -location [list $x $y] \
     -buffer_name ${clock}_port_buf -net_name ${clock}_port
 }
+
+# SCAN CLOCK FEED
+# scan_clk's pin sits beside clk_core's, but its buffer also drove the wire to the two PON muxes further east, which
+# made the core tree later in shift than in func. The PON muxes get a buffer of their own, and the core mux keeps a
+# short feed.
+proc first_input_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+}
+set core_mux [first_input_inst [[$block findBTerm clk_core] getNet]]
+if {[regexp {^BUF} [[$core_mux getMaster] getName]]} {
+  set core_mux [first_input_inst [[$core_mux findITerm Y] getNet]]
+}
+set scan_port_buffer [first_input_inst [[$block findBTerm $scan_clock] getNet]]
+set far_loads {}
+foreach iterm [[[$scan_port_buffer findITerm Y] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && $inst ne $core_mux} {
+    lappend far_loads [$inst getName]/[[$iterm getMTerm] getName]
+  }
+}
+lassign [$scan_port_buffer getLocation] x y
+set unit [$block getDbUnitsPerMicron]
+insert_buffer -load_pins $far_loads -buffer_cell $clock_port_buffer \
+  -location [list [expr {$x / double($unit) + 2.0}] [expr {$y / double($unit)}]] \
+  -buffer_name ${scan_clock}_pon_buf -net_name ${scan_clock}_pon
+puts "cts: $scan_clock feeds [llength $far_loads] PON mux inputs through a buffer of their own"
 detailed_placement
 
 # MACROS ON THE REGISTER TREE

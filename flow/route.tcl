@@ -10,7 +10,7 @@ set_parasitic_layers
 
 # DETAILED ROUTE
 file delete -force $report_dir/route_drc.rpt
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $route_bottom_layer -top_routing_layer M7 -verbose 1
 check_antennas -report_file $report_dir/route_antenna.txt
 
 set violations 0

@@ -20,9 +20,26 @@ proc corner_libs {corner} {
 }
 set fast_libs [corner_libs FF]
 
+# WIRES
+# Resistance in kohm/um, capacitance in fF/um (runs/rc_correlation.rst, route-7 against whole-4)
+set layer_rc {
+  M1 {3.1315e-02 1.4826e-01}
+  M2 {2.9683e-02 2.1917e-01}
+  M3 {3.1273e-02 1.6730e-01}
+  M4 {1.8030e-02 2.0800e-01}
+  M5 {1.8994e-02 1.9165e-01}
+  M6 {1.1876e-02 1.8907e-01}
+  M7 {1.2503e-02 1.7585e-01}
+}
+set via_rc {V1 1.7540e-02 V2 1.7830e-02 V3 1.7713e-02 V4 1.2217e-02 V5 1.2228e-02 V6 8.5992e-03}
+
 # CLOCK TREES
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
+# SLVT buffers, and leaves that may drive 48 registers at a 70 ps edge: with the tree builder's own aim of 37.5 ps
+# the core tree took 13 levels and reached the registers 460 ps after its root.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_leaf_slew 70.0
+set clock_leaf_size 48
 set clock_wire_layer M5
 set clock_max_skew 30.0
 set macro_clock_pin clk
@@ -36,12 +53,16 @@ set macro_buffer_delay 35.0            ;# buffer and wire, first guess before th
 
 # HOLD
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set hold_margin 5.0
+set hold_margin 10.0                  ;# whole-4 read the tightest macro input 5.4 ps under the flow's final figure
 set eco_setup_margin 8.0                ;# for the wires that the ECO routes again
-set grt_slew_margin 10                  ;# percent of the slew limit kept at global routing for the extracted wires
+set grt_slew_margin 15                  ;# percent of the slew limit kept at global routing: the 90th percentile of the extracted capacitance over the estimate on long nets
 set shift_balance_tolerance 20.0           ;# about half the smallest delay cell at the slow corner
 
 # ROUTING
+# Signals are routed from M2 up, and M1 is left to the cells' pins. Where the router also ran signals on M1, it joined
+# two M1-M2 vias on one pin by an M1 patch across the cell's own V0 (V0.M1.AUX.3), and its M1 wires were slow.
+set route_bottom_layer M2
+set signal_layers $route_bottom_layer-M7
 set route_adjustment 0.25
 # Each threshold voltage has its own implant, so every row gap takes fill of its neighbours' flavour.
 set fill_cells {}

@@ -16,6 +16,16 @@ proc set_parasitic_layers {} {
   global platform signal_layers clock_layers dont_use_cells
   source $platform/setRC.tcl
 
+  # Unit wire values measured against the sign-off extraction of a routed layout; the platform's give M1 no
+  # capacitance and M2 to M7 too little.
+  global layer_rc via_rc
+  dict for {layer values} $layer_rc {
+    set_layer_rc -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
+  }
+  dict for {via ohms} $via_rc {
+    set_layer_rc -via $via -resistance $ohms
+  }
+
   # The platform gives M8 and M9 no resistance, which stops the grid's drop analysis.
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
