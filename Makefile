@@ -103,7 +103,7 @@ views: flow-views
 SIGNOFF_STEPS := route views layout-check scan-check eq-layout targets targets-cases hold whole
 
 whole:
-	$(SIGNOFF) run $(CONFIG) -j 2 --out $(SIGNOFF_OUT)/whole
+	$(SIGNOFF) run $(CONFIG) -j 4 --record --out $(SIGNOFF_OUT)/whole
 
 signoff:
 	@passed=0; failed=0; \

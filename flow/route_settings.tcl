@@ -35,8 +35,9 @@ set via_rc {V1 1.7540e-02 V2 1.7830e-02 V3 1.7713e-02 V4 1.2217e-02 V5 1.2228e-0
 
 # CLOCK TREES
 # SLVT buffers, and leaves that may drive 48 registers at a 70 ps edge: with the tree builder's own aim of 37.5 ps
-# the core tree took 13 levels and reached the registers 460 ps after its root.
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# the core tree took 13 levels and reached the registers 460 ps after its root. BUFx4 and BUFx6f are left out, because
+# the routed clock wires load them far more than the tree builder's estimate, which spread the arrivals by 85 ps.
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_leaf_slew 70.0
 set clock_leaf_size 48
