@@ -34,13 +34,15 @@ set layer_rc {
 set via_rc {V1 1.7540e-02 V2 1.7830e-02 V3 1.7713e-02 V4 1.2217e-02 V5 1.2228e-02 V6 8.5992e-03}
 
 # CLOCK TREES
-# SLVT buffers, and leaves that may drive 48 registers at a 70 ps edge: with the tree builder's own aim of 37.5 ps
-# the core tree took 13 levels and reached the registers 460 ps after its root. BUFx4 and BUFx6f are left out, because
-# the routed clock wires load them far more than the tree builder's estimate, which spread the arrivals by 85 ps.
+# SLVT buffers, and leaves that may drive 48 registers at a 45 ps edge at SS: with the tree builder's own aim of
+# 37.5 ps the core tree took 13 levels and reached the registers 460 ps after its root, and at 70 ps the routed leaves
+# broke sign-off's 60 ps at the clock pins. BUFx4 and BUFx6f are left out, because the routed clock wires load them far
+# more than the tree builder's estimate.
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
-set clock_leaf_slew 70.0
+set clock_leaf_slew 45.0
 set clock_leaf_size 48
+set clock_pin_slew 55.0                 ;# at SS in the ECO; sign-off allows 60 ps at TT on ASAP7 clock pins
 set clock_wire_layer M5
 set clock_max_skew 30.0
 set macro_clock_pin clk
