@@ -261,17 +261,20 @@ lists each one (section Open points).
        judged; what remains is ``V0.M1.AUX.3`` at 3 places on route-7, where the router put two
        M1-M2 vias 36 nm apart on one cell pin and joined them with M1 across the cell's own V0.
      - moderate
-     - Open, listed.
-     - The sign-off DRC check of drc-5 and whole-3, 200 windows of 1,000.
+     - Closed on route-9: signals are routed from M2 up, and M1 is left to the cells' pins.
+     - The sign-off DRC check of drc-5 and whole-3, 200 windows of 1,000; drc-d1 on route-7's
+       placement with signals from M2, and the draws on route-9 in runs/drc.rst.
    * - W-10
      - Hold into the macros at FF. The address pin of one payload macro meets hold by 0.28 ps at
        sign-off, where the flow reads it 5 ps better; the flow's hold margin is 5 ps.
      - moderate
-     - Open: met, with no margin left.
-     - The sign-off slack check in whole-3.
+     - Closed from route-8: the flow's hold margin is 10 ps, set from the gap to the sign-off
+       extraction per path class; sign-off reads +8.14 ps on route-8.
+     - The sign-off slack check in whole-3 and se-8; the hold report's gap table.
    * - W-11
-     - Clock skew. clk_core's registers spread over 61.7 ps at SS on route-7 (45.2 ps on route-5),
-       against the 60 ps target; the latest hang on a branch with one buffer level more.
-     - minor
-     - Open, listed.
-     - The target scripts on route-7.
+     - Clock skew and insertion. clk_core's registers spread over 61.7 ps at SS on route-7 (45.2 ps on
+       route-5), against the 60 ps target, and came 441.6 ps after the pin against 380.
+     - moderate
+     - Closed on route-11: SLVT tree buffers from BUFx8 up, leaves at a 45 ps edge, scan_clk's own
+       tree removed, and slow leaves split in the ECO; skew 48.3 ps, insertion 349.0 ps.
+     - The target scripts on route-7 to route-11 (runs/clock.rst).

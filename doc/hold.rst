@@ -384,7 +384,7 @@ own extraction. Both take the same reference register for each port budget (for 
 required time at that pin's early clock arrival (304 ps at FF). We have not found how the sign-off
 run takes the reference arrival, so the port rows give no margin.
 
-From the gap we set the flow's hold margins, which the flow does not apply yet:
+From the gap we derive these hold margins for the flow:
 
 .. list-table::
    :header-rows: 1
@@ -402,9 +402,12 @@ From the gap we set the flow's hold margins, which the flow does not apply yet:
      - 2.7 ps
      - 5 ps, as now
 
-With these margins the flow's reading would cover the sign-off reading with about 1 ps to spare. We
-have not run the flow with them, so their cost in hold cells is not measured. The macro pins cost
-nothing in setup, as shown above, and the ``shift`` paths run at 100 MHz.
+With these margins the flow's reading would cover the sign-off reading with about 1 ps to spare.
+Hold repair takes one margin for every path, so the flow applies the largest, 10 ps, everywhere
+from route-8 on. On route-8 the sign-off run's slack check read +8.14 ps of hold (se-8), against
++0.28 ps on route-7 (whole-4), and on route-9 the hold cells took 3.90% of the standard-cell area
+against 3.71% on route-7. The macro pins cost nothing in setup, as shown above, and the ``shift``
+paths run at 100 MHz.
 
 Hold risks
 ==========

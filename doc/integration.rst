@@ -183,34 +183,35 @@ Clock insertion as built
 ========================
 
 Each clock enters through a buffer beside its pin and the test clock mux, and then its own tree.
-``scan_clk`` reaches all three trees through the muxes in ``shift``. The table gives the arrival at
-the register and macro clock pins, counted from the clock pin with the constraints' driving cell, at
-each corner on the flow's extraction of route-7 (layout targets run on route-7). The SRAM macros have
-a typical view only, so the ``clk_core`` and ``scan_clk`` rows, whose trees drive the 40 macros, are
+``scan_clk`` reaches all three trees through the muxes in ``shift``, with the core mux on a short feed
+and the two PON muxes on a buffer of their own. The table gives the arrival at the register and macro
+clock pins, counted from the clock pin with the constraints' driving cell, at each corner on the
+flow's extraction of route-11 (layout targets run on route-11, commit c54eeb6). The SRAM macros have a
+typical view only, so the ``clk_core`` and ``scan_clk`` rows, whose trees drive the 40 macros, are
 estimates at every corner.
 
 ========== ===== ====== ========== ======== =========== ========
 clock      mode  corner sinks      mean ps  earliest ps latest ps
 ========== ===== ====== ========== ======== =========== ========
-clk_core   func  SS     38,804     402.9    379.9       441.6
-clk_core   func  TT     38,804     303.1    283.5       334.5
-clk_core   func  FF     38,804     247.6    229.1       275.6
-clk_pon_a  func  SS     497        195.9    190.4       198.0
-clk_pon_a  func  TT     497        145.2    140.8       147.1
-clk_pon_a  func  FF     497        117.2    113.5       119.0
-clk_pon_b  func  SS     496        211.0    208.4       218.3
-clk_pon_b  func  TT     496        156.4    153.8       165.3
-clk_pon_b  func  FF     496        126.1    122.9       135.6
-scan_clk   shift SS     39,797     462.1    439.1       500.7
-scan_clk   shift TT     39,797     343.6    324.1       375.1
-scan_clk   shift FF     39,797     277.8    259.5       306.0
+clk_core   func  SS     38,804     320.4    306.1       349.0
+clk_core   func  TT     38,804     249.2    237.4       274.5
+clk_core   func  FF     38,804     212.0    200.8       235.7
+clk_pon_a  func  SS     497        172.0    169.2       175.4
+clk_pon_a  func  TT     497        132.2    130.3       135.2
+clk_pon_a  func  FF     497        111.4    109.4       114.4
+clk_pon_b  func  SS     496        195.6    192.6       198.0
+clk_pon_b  func  TT     496        152.2    149.5       154.3
+clk_pon_b  func  FF     496        129.4    126.8       131.3
+scan_clk   shift SS     39,797     320.1    301.0       348.9
+scan_clk   shift TT     39,797     248.6    229.8       274.2
+scan_clk   shift FF     39,797     211.0    186.9       235.2
 ========== ===== ====== ========== ======== =========== ========
 
-The mean is taken over the registers, and the earliest and latest include the macros. The
-specification's 380 ps at SS is met by both PON clocks and missed by ``clk_core`` (441.6 ps) and
-``scan_clk`` (500.7 ps), which stand in the block's open sign-off items. The port budgets of the
-constraints count from a register near the mean, so a chip that aligns its clocks at the block's
-pins must allow for these insertion delays, which the timing models carry as their clock tree paths.
+The mean is taken over the registers, and the earliest and latest include the macros. Every clock
+meets the specification's 380 ps at SS, and every domain's skew is within 60 ps at each corner. The
+port budgets of the constraints count from a register near the mean, so a chip that aligns its clocks
+at the block's pins must allow for these insertion delays, which the timing models carry as their
+clock tree paths.
 
 Two instances in a 16-port OLT
 ==============================

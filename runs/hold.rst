@@ -121,9 +121,40 @@ From ``build/hold/hold.txt`` (hold-3) and ``build/hold_gap/hold.txt`` (hold-4)::
 
 No endpoint is below 0 in any session of hold-2 to hold-4.
 
+Hold margin of the flow
+=======================
+
+The flow repaired hold to 5 ps on its own reading up to route-7, where the sign-off run read +0.28 ps
+at g_bank[4]'s payload address pin and the flow +5.7 ps. From the gap table the flow's margin is
+10 ps from route-8 on, the largest that a class asks for (8.9 ps on capture paths in ``shift``), since
+hold repair takes one margin for all paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - hold margin
+     - flow's hold slack after the ECO
+     - sign-off hold slack
+     - hold cells
+   * - route-7
+     - 5 ps
+     - +5.7 ps
+     - +0.28 ps (whole-4)
+     - 3.71%
+   * - route-8
+     - 10 ps
+     - +10.6 ps
+     - +8.14 ps (se-8)
+     - 4.07%
+   * - route-9
+     - 10 ps
+     - +11.5 ps
+     - in runs/signoff.rst
+     - 3.90%
+
 Not checked
 ===========
 
-SS was not timed on the sign-off extraction, the scan shift ran with FF minimum delays only, and the
-margins that doc/hold.rst derives were not tried in a flow run. The port readings of the sign-off run
+SS was not timed on the sign-off extraction, and the scan shift ran with FF minimum delays only. The port readings of the sign-off run
 stay above ours by 2 to 54 ps with the same extraction, for reasons we have not found.

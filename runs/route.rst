@@ -246,3 +246,149 @@ sized drivers down and hung long nets on small inverter pairs.
   rest (clkbuf_7_113_0, a BUFx8 with one load). Clock slew at most 94.2 ps at SS and 86.8 ps at TT.
 - Hold buffers 3.71% of the standard-cell area (15,417 cells, 1,028.2 um2 of 27,695.9 um2), SLVT
   5.61% of the cells, utilization 62.34%.
+
+route-8
+=======
+
+Commit d9b2029, layout in build/flow8, from route-7's placement (the placement's inputs did not
+change). The changes and their causes are in runs/clock.rst (the clock trees), runs/slew.rst (layer
+values, slew margin, repair on extracted wires), runs/drc.rst (signals from M2 up) and runs/hold.rst
+(hold margin of 10 ps). The ECO is now the router's own rounds of setup, hold and slew repair on
+extracted wires, each routed and extracted again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - hold cells added
+     - std cells
+   * - repair (placement estimates)
+     - +5.3
+     - 0
+     - +10.2
+     - 9,507
+     - 170,740
+   * - grt (global-route estimates)
+     - -168.2
+     - -11,021
+     - -26.0
+     - 6,292
+     - 180,995
+   * - after detailed routing, extracted
+     - -72.6
+     - -143
+     - -15.9
+     - none yet
+     - 180,995
+   * - final, after the ECO (two rounds)
+     - +9.2
+     - 0
+     - +10.6
+     - 17
+     - 181,018
+
+- No router marker, no slew or capacitance miss in the flow's reading after the ECO (9 before it).
+- The measured layer values make global routing read far worse than before (-168.2 ps against
+  -75.5 ps); the extracted wires read -72.6 ps, close to route-7's -62.6 ps.
+- Sign-off's slack and electrical checks on this layout (se-8): setup +9.97 ps, hold +8.14 ps,
+  no slew or capacitance miss at any corner in either mode.
+- Target scripts: skew 93.1 ps, insertion 393.0 ps, macro offset 22.3 ps (runs/clock.rst); hold
+  buffers 4.07%, SLVT 7.44%, utilization 62.34%.
+
+route-9
+=======
+
+Commit 0b4fd28, layout in build/flow9 (route-8's placement): the clock trees take no BUFx4 or
+BUFx6f. Its register clock pins broke sign-off's 60 ps at TT (runs/clock.rst), so ``make signoff``
+at this commit was stopped during routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - hold cells added
+     - std cells
+   * - repair (placement estimates)
+     - +13.7
+     - 0
+     - +11.7
+     - 9,811
+     - 171,015
+   * - grt (global-route estimates)
+     - -84.2
+     - -941
+     - +6.0
+     - 6,260
+     - 180,719
+   * - after detailed routing, extracted
+     - -123.8
+     - -596
+     - +6.5
+     - none yet
+     - 180,719
+   * - final, after the ECO (one round)
+     - +28.5
+     - 0
+     - +11.5
+     - 5
+     - 180,735
+
+- No router marker; the ECO's round repaired 31 pins at or over a limit and left none.
+- Target scripts: clk_core 324.2 to 391.7 ps at SS (skew 67.5 ps, insertion 391.7 ps), macro offset
+  14.2 ps, hold buffers 3.90%, SLVT 8.17% of the cells, utilization 62.35%, standard-cell area
+  27,703.4 um2.
+
+route-10 and route-11
+=====================
+
+route-10 (build/flow10, route-9's placement) aims the clock leaves at 45 ps at SS in place of 70.
+route-11 is route-10's routed database through the ECO of commit c54eeb6, which first gives two
+leaves with slow far registers a copy of their buffer (runs/clock.rst). route-11 is the layout that
+the committed flow builds from commit c54eeb6 on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - hold cells added
+     - std cells
+   * - repair (placement estimates)
+     - +2.7
+     - 0
+     - +10.1
+     - 7,109
+     - 168,361
+   * - grt (global-route estimates)
+     - -115.3
+     - -2,383
+     - -16.5
+     - 6,359
+     - 177,164
+   * - after detailed routing, extracted
+     - +18.5
+     - 0
+     - -10.8
+     - none yet
+     - 177,164
+   * - final, after the ECO (route-11, one round)
+     - +18.5
+     - 0
+     - +10.1
+     - 25
+     - 177,203
+
+- No router marker; the ECO's round repaired 18 pins at or over a limit and left none.
+- Sign-off's slack and electrical checks on route-10 (sce-10) pass: no slew or capacitance miss.
+- Target scripts on route-11: every clock target passes (skew 48.3 ps, insertion 349.0 ps, macro
+  offset 2.8 ps), hold buffers 3.26%, SLVT 7.66% of the cells, utilization 62.12%, standard-cell
+  area 27,485.0 um2 in 177,203 cells.
+

@@ -155,7 +155,7 @@ markers; the kit's DRC deck is in signoff.rst.
      - 27,842
      - 180,997 placed
      - route.rst, signoff.rst
-   * - route-7, the committed flow (the CI layout)
+   * - route-7
      - e6257e1
      - GDS, whole sign-off
      - +10.0
@@ -166,3 +166,36 @@ markers; the kit's DRC deck is in signoff.rst.
      - 27,696
      - 179,403 placed
      - route.rst, signoff.rst
+   * - route-8
+     - d9b2029
+     - GDS, sign-off slack and electrical
+     - +9.2
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 27,692
+     - 181,018 placed
+     - route.rst, clock.rst, slew.rst, drc.rst
+   * - route-9
+     - 0b4fd28
+     - GDS, target scripts
+     - +28.5
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 27,703
+     - 180,735 placed
+     - route.rst, clock.rst
+   * - route-11, the committed flow (the CI layout)
+     - c54eeb6
+     - GDS, whole sign-off
+     - +18.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 27,485
+     - 177,203 placed
+     - route.rst, clock.rst, signoff.rst
