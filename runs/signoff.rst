@@ -189,3 +189,50 @@ came; later runs compare their figures with it::
           frozen, antenna, rebuilt, levels, faults, record
 
 Its figures equal whole-3's. Every failure of the whole run stands in signoff/pending.
+
+drc-d1, signals routed from M2 up
+=================================
+
+``signoff run signoff/melospiza_dqe.toml --only drc -D layout=build/exp/d1 -j 4`` on route-7's
+placement routed with signals from M2 up (1,790 s, beside flow runs)::
+
+    FAIL  drc          3 of 4 items passed
+            fail pending/rule/V0.M1.AUX.3: nothing fails under the pending row
+                 melospiza_dqe:drc:rule/V0.M1.AUX.3: remove the row
+            note: the deck ran on 200 of the die's 1000 windows; --seed draws others
+            note: 176163 markers lie in 14 rules that stock blocks break too, and are not judged
+
+No V0.M1.AUX.3 marker is left, and the row left signoff/pending (runs/drc.rst).
+
+se-8, slack and electrical on route-8
+=====================================
+
+``signoff run signoff/melospiza_dqe.toml --only slack,electrical -D layout=build/flow8 -j 4``
+(1,248 s)::
+
+    FAIL  electrical   13 of 14: slew and capacitance pass in both modes at SS, TT and FF (worst
+                       slew rebuffer4984/A 308.7 ps at SS); the only failure is the pending row
+                       melospiza_dqe:electrical:slew/*, under which nothing fails: remove the row
+    PASS  slack        42 of 42
+    figures: setup_slack_ns=0.009974 hold_slack_ns=0.008143
+
+The slew row left signoff/pending (runs/slew.rst). Hold at sign-off is +8.14 ps against +0.28 ps on
+route-7.
+
+sce-10, clocks, slack and electrical on route-10
+================================================
+
+``signoff run signoff/melospiza_dqe.toml --only clocks,slack,electrical -D layout=build/flow10 -j 4``
+(the clocks check took 2,928 s beside two flow runs)::
+
+    PASS  electrical   13 of 13
+    PASS  slack        42 of 42
+    FAIL  clocks       14 of 16
+            fail slew/func/TT: 110.36 ps (at most 60), g_bank[4].u_bank.rd_data[179]$_DFF_P_/CLK;
+                 27 of 39757 pins over
+            fail slew/shift/TT: the same
+    figures: setup_slack_ns=0.045748 hold_slack_ns=0.004934
+
+The 27 pins are the ones that the clock target's sessions read over 60 ps at TT on route-10, 18 of them
+on one leaf (runs/clock.rst). route-11 gives that leaf and one other a second buffer in the ECO, and
+the target sessions then read 44.1 ps at the worst register clock pin at TT.
