@@ -250,7 +250,7 @@ hold-scan-sdf: hold-report $(HOLD_CHAINS) tests/cases/hold_sdf_short_hop.sed
 	$(PYTHON) tests/scan/chain_table.py $(HOLD_CHAINS) $(HOLD_SIM_OUT)/chains.svh --netlist $(HOLD_SIM_OUT)/netlist.v
 	$(PYTHON) hold/vt_models.py $(HOLD_SIM_OUT)/vt_models.v $(HOLD_CELL_MODELS)
 	sed -f tests/cases/hold_sdf_short_hop.sed $(HOLD_SDF) > $(HOLD_SIM_OUT)/short_hop.sdf
-	@! cmp -s $(HOLD_SDF) $(HOLD_SIM_OUT)/short_hop.sdf || { echo "HOLD FAIL: the hop to shorten is not in the SDF"; exit 1; }
+	@! cmp -s $(HOLD_SDF) $(HOLD_SIM_OUT)/short_hop.sdf || { echo "HOLD FAIL: the hop to clock late is not in the SDF"; exit 1; }
 	$(call hold_scan_run,good,$(HOLD_SDF)) & $(call hold_scan_run,short_hop,$(HOLD_SIM_OUT)/short_hop.sdf) & wait
 	@grep -E '^(\[sdf\]|\[tchk\]|FAIL|SCAN)' $(HOLD_SIM_OUT)/good.log
 	@test "$$(cat $(HOLD_SIM_OUT)/good.status)" -eq 0 && grep -q '^SCAN PASS' $(HOLD_SIM_OUT)/good.log \
@@ -258,5 +258,5 @@ hold-scan-sdf: hold-report $(HOLD_CHAINS) tests/cases/hold_sdf_short_hop.sed
 		|| { echo "HOLD FAIL: the scan shift with the FF delays failed"; exit 1; }
 	@chain=$$(sed -n 's/^# chain //p' tests/cases/hold_sdf_short_hop.sed); grep -E '^(FAIL|\[tchk\])' $(HOLD_SIM_OUT)/short_hop.log; \
 	test "$$(cat $(HOLD_SIM_OUT)/short_hop.status)" -ne 0 && grep -q "^FAIL chain $$chain:" $(HOLD_SIM_OUT)/short_hop.log \
-		|| { echo "HOLD FAIL: the shortened hop of chain $$chain was not found"; exit 1; }; \
-	echo "hold: the shortened hop of chain $$chain fails the scan shift"
+		|| { echo "HOLD FAIL: the late-clocked hop of chain $$chain did not fail the scan shift"; exit 1; }; \
+	echo "hold: the late-clocked hop of chain $$chain fails the scan shift"
