@@ -150,11 +150,53 @@ hold repair takes one margin for all paths.
    * - route-9
      - 10 ps
      - +11.5 ps
-     - in runs/signoff.rst
+     - not run
      - 3.90%
+   * - route-11
+     - 10 ps
+     - +10.1 ps
+     - in runs/signoff.rst (whole-5)
+     - 3.26%
 
 Not checked
 ===========
 
 SS was not timed on the sign-off extraction, and the scan shift ran with FF minimum delays only. The port readings of the sign-off run
 stay above ours by 2 to 54 ps with the same extraction, for reasons we have not found.
+
+route-11, in make signoff
+=========================
+
+``make signoff`` at commit c54eeb6 ran the hold report on route-11 in 34 s (six sessions). Worst hold
+slack on the flow's extraction: SS +27.91 ps, TT +18.34 ps, FF +10.14 ps (func) and +9.74 ps (shift),
+no endpoint below 0. Hold cells 13,687 (895.7 um2, 3.26%), the class totals equal to the target
+script's. The spend by class: scan hops within a tree 562.8 um2 (2.05%), payload data inputs 161.2 um2,
+queue-state data inputs 75.8 um2, synchronizer first stages 34.9 um2, the rest under 25 um2 each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tightest at FF
+     - hold (ps)
+     - setup at SS (ps)
+   * - g_bank[2].u_bank.u_high.u_macro/addr_in[7]
+     - +10.14
+     - +688.97
+   * - g_bank[7].u_bank.u_low.u_macro/wd_in[18]
+     - +10.24
+     - +676.89
+   * - scan hop g_port[6].u_fifo.mis_gray[14] to mis_bin[11]
+     - +10.31
+     - n/a
+   * - into a lockup latch (scan_lockup_0)
+     - +28.72
+     - n/a
+
+Both bad session results failed as they must. The scan shift with route-11's FF delays passed with no
+timing-check violation, but the bad SDF of route-7 (the launch flop of chain 3's tightest hop with no
+clock-to-output delay) no longer failed: on route-11 that hop's capture clock comes before its launch
+clock, so the early bit only broke a timing check, which the simulator reports and does not apply. The
+hold step of ``make signoff`` failed on it. The bad SDF now clocks the capture flop of that hop 800 ps
+late instead, and fails chain 3 on route-11 (139 of 256 bits wrong), while the good SDF still shifts
+clean (``make hold-scan-sdf`` on the same layout, commit caa9178).
+
