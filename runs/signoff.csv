@@ -2,16 +2,16 @@ name,figure,value
 melospiza_dqe,bench_lane_cycles_per_cell,6
 melospiza_dqe,bench_power_from_ns,7229.1
 melospiza_dqe,bench_power_to_ns,11229.1
-melospiza_dqe,cell_area_um2,27695.9
+melospiza_dqe,cell_area_um2,27485
 melospiza_dqe,core_area_um2,95223.7
 melospiza_dqe,die_area_um2,96825.6
 melospiza_dqe,excepted_endpoints,2336
 melospiza_dqe,exceptions,19
-melospiza_dqe,hold_slack_ns,0.000284
+melospiza_dqe,hold_slack_ns,0.007313
 melospiza_dqe,max_delays_ns,0.952
 melospiza_dqe,period_ns,0.952
-melospiza_dqe,power_mw,265.194
-melospiza_dqe,setup_slack_ns,0.034729
+melospiza_dqe,power_mw,264.455
+melospiza_dqe,setup_slack_ns,0.045843
 melospiza_dqe,synth_cells,137994
 melospiza_dqe,timed_endpoints,207645
-melospiza_dqe,wire_length_um,2.40789e+06
+melospiza_dqe,wire_length_um,2.40965e+06

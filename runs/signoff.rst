@@ -236,3 +236,51 @@ sce-10, clocks, slack and electrical on route-10
 The 27 pins are the ones that the clock target's sessions read over 60 ps at TT on route-10, 18 of them
 on one leaf (runs/clock.rst). route-11 gives that leaf and one other a second buffer in the ECO, and
 the target sessions then read 44.1 ps at the worst register clock pin at TT.
+
+whole-5, make signoff at commit c54eeb6 (route-11)
+==================================================
+
+``make signoff`` on a clean clone of commit c54eeb6 (build/ a link to an empty folder, the shared
+reference folder read-only beside it), beside the CI run of the same flow. The steps before the
+whole run: route (route-11, its final DEF equal to the CI run's), views (23,438 comparisons passed,
+both bad copies failed), layout-check, scan-check, eq-layout (equivalent), targets (every target met)
+and targets-cases passed. The hold step failed on its bad SDF case only, which no longer failed the
+scan shift on route-11 (runs/hold.rst); the case was replaced at commit caa9178 and fails as it must
+on the same layout. The first whole step was cut off within a minute by a full disk on the machine,
+and ``make whole`` ran again in the same checkout (``signoff run signoff/melospiza_dqe.toml -j 4
+--record``, 96 min 40 s, beside a CI run and a DRC draw)::
+
+    PASS  lock 2/2, size 2/2, design 14/14, structure 7/7, placement 4/4, equiv 6/6, bench 18/18,
+          crossings 11/11, lvs 7/7, coverage 7/7, grid 7/7, electrical 13/13, parasitics 3/3,
+          corners 11/11, slack 42/42, rtl 7/7, power 6/6, macros 15/15, ir 2/2, mutants, gatesim 24/24,
+          exceptions 3/3, constrained 19/19, clocks 16/16, sdc 25/25, routing 5/5, drc 3/3, goals 3/3
+    N/A   frozen, antenna, rebuilt, levels, faults
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS melospiza_dqe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: setup_slack_ns=0.045843 hold_slack_ns=0.007313 power_mw=264.46 cell_area_um2=27485
+             die_area_um2=96826 core_area_um2=95224 wire_length_um=2.4097e+06 synth_cells=1.3799e+05
+
+- setup func SS +45.8 ps (g_qstate[7]'s queue-state macro output to wb_fields[15]); TT +90.3 ps,
+  FF +98.7 ps; shift +4,496 ps at SS.
+- hold FF +7.31 ps into g_bank[7].u_bank.u_low.u_macro/wd_in[18] (func and shift); SS +28.0 ps and TT
+  +18.3 ps on a scan hop into g_lane[3].u_lane.lw_a[51]. route-7 read +0.28 ps at FF.
+- clocks: register clock-pin slew 42.7 ps at TT (limit 60), 0 of 923 core port registers beyond
+  22.6 ps of the mean (limit 47.6).
+- electrical: worst slew 305.4 ps at SS (rebuffer5177/A), capacitance 12.74 fF of 23.04.
+- drc: the deck's 200 windows of the default draw, no judged marker and no V0.M1.AUX.3.
+- ir: 1.53% on VDD and 1.52% on VSS (10.7 mV); power 264.5 mW on the line-rate workload at TT.
+
+runs/signoff.csv was written by this run and is committed as it came.
+
+drc-11-s1 and drc-11-s2, other draws of the deck on route-11
+=============================================================
+
+``signoff run signoff/melospiza_dqe.toml --only drc -D layout=BUILD/flow --seed 1 -j 3`` on the layout
+that ``make signoff`` built (2,221 s, beside the whole run)::
+
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 200 of the die's 1000 windows; --seed draws others
+            note: 178555 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The draw with ``--seed 2`` was started beside the whole run and stopped to let it finish; it is
+recorded below if it ran again.
