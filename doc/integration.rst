@@ -236,10 +236,10 @@ M8 from 1.08 um to 490.914 um, all 1.6 um wide at a 21.6 um pitch. The first ``V
 4.28 um and the first ``VDD`` strap at 7.48 um, on both layers. The chip grid should connect to the
 M9 straps, where the sign-off run feeds each net at its 23 straps.
 
-The static drop in the sign-off run whole-4 on route-7 is 1.53% (10.7 mV of the 0.7 V typical
-supply) on the worse rail, against the block's 3% per rail. It is an estimate, because 195.7 mW of
-the 265.2 mW behind it are the macros, whose power comes from their typical view scaled to the
-specification's macro powers. The chip grid's own drop up to the block's pins adds to this figure
+The static drop in the sign-off run whole-5 on route-11 is 1.53% (10.7 mV of the 0.7 V typical
+supply) on the worse rail, against the block's 3% per rail (1.53% on route-7 in whole-4 as well). It
+is an estimate, because about 196 mW of the 264.5 mW behind it are the macros, whose power comes from
+their typical view scaled to the specification's macro powers. The chip grid's own drop up to the block's pins adds to this figure
 and must stay within the rest of the rail's budget (1.47% with this estimate).
 
 Scan and modes
