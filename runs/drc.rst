@@ -1,6 +1,6 @@
-==================================
-Router DRC: V0.M1.AUX.3, route-8
-==================================
+===================================
+Router DRC: V0.M1.AUX.3, route-11
+===================================
 
 Before
 ======
@@ -51,3 +51,29 @@ After
 On drc-d1 the deck reported "nothing fails under the pending row", so the row for V0.M1.AUX.3 left
 the pending list. The same layout stages, from the same placement, also read setup +52.3 ps after
 the ECO where route-7 read +10.0 ps, because the M1 detours were gone.
+
+On route-11, the layout that the committed flow builds, the deck ran in three draws of 200 windows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - run
+     - V0.M1.AUX.3
+     - judged rules
+   * - default
+     - whole-5 (``make signoff`` at c54eeb6)
+     - 0
+     - pass (3 of 3)
+   * - ``--seed 1``
+     - drc-11-s1, 2,221 s
+     - 0
+     - pass (3 of 3)
+   * - ``--seed 2``
+     - drc-11-s2, 3,157 s
+     - 0
+     - pass (3 of 3)
+
+Each draw reports about 178,500 markers in 16 rules that stock blocks break too, which are not
+judged.
+

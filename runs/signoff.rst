@@ -282,5 +282,6 @@ that ``make signoff`` built (2,221 s, beside the whole run)::
             note: the deck ran on 200 of the die's 1000 windows; --seed draws others
             note: 178555 markers lie in 16 rules that stock blocks break too, and are not judged
 
-The draw with ``--seed 2`` was started beside the whole run and stopped to let it finish; it is
-recorded below if it ran again.
+The draw with ``--seed 2`` was stopped once beside the whole run to let it finish, and ran again
+beside the release run (3,157 s): ``PASS drc 3 of 3``, 175,254 markers in 14 rules that stock blocks
+break too, not judged.
