@@ -200,3 +200,12 @@ hold step of ``make signoff`` failed on it. The bad SDF now clocks the capture f
 late instead, and fails chain 3 on route-11 (139 of 256 bits wrong), while the good SDF still shifts
 clean (``make hold-scan-sdf`` on the same layout, commit caa9178).
 
+
+route-11, in make signoff at c153223
+====================================
+
+``make signoff`` on a clean checkout of commit c153223 rebuilt route-11 and ran the hold step in 41 s
+of sessions. Every figure above came out the same (SS +27.91 ps, TT +18.34 ps, FF +10.14 ps in func
+and +9.74 ps in shift, 13,687 hold cells of 895.7 um2), both bad session results failed, the scan
+shift with the FF delays passed with no timing-check violation, and the late-clocked hop failed
+chain 3 (139 of 256 bits wrong). The step passed (runs/signoff.rst, whole-6).

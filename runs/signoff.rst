@@ -285,3 +285,35 @@ that ``make signoff`` built (2,221 s, beside the whole run)::
 The draw with ``--seed 2`` was stopped once beside the whole run to let it finish, and ran again
 beside the release run (3,157 s): ``PASS drc 3 of 3``, 175,254 markers in 14 rules that stock blocks
 break too, not judged.
+
+whole-6, make signoff at commit c153223 (route-11)
+==================================================
+
+``make signoff`` on a clean clone of commit c153223 (build/ a link to an empty folder, the shared
+reference folder read-only beside it), beside a CI run of the same commit for its first 45 minutes.
+Every one of the nine steps passed, in 152 minutes::
+
+    route (route-11 again), views, layout-check, scan-check, eq-layout, targets, targets-cases,
+    hold, whole
+    signoff: 9 passed, 0 failed
+
+- hold: six sessions in 41 s, hold cells 13,687 (895.7 um2, 3.26%) with the class totals equal to
+  the target script's, both bad session results failed, the scan shift with the FF delays passed
+  with no timing-check violation, and the late-clocked hop of chain 3 failed the scan shift
+  (139 of 256 bits wrong).
+- targets: skew 48.3 ps (scan_clk, shift, FF), insertion 349.0 ps (clk_core, SS), macro early offset
+  2.8 ps, hold buffers 3.26%, SLVT 7.66%, utilization 62.12%, and each bad input failed.
+- whole (``signoff run signoff/melospiza_dqe.toml -j 4 --record``, about 110 minutes)::
+
+    PASS  lock 2/2, size 2/2, design 14/14, structure 7/7, crossings 11/11, bench 18/18,
+          coverage 7/7, equiv 6/6, placement 4/4, grid 7/7, lvs 7/7, rtl 7/7, power 6/6,
+          electrical 13/13, parasitics 3/3, gatesim 24/24, slack 42/42, corners 11/11, macros 15/15,
+          ir 2/2, exceptions 3/3, constrained 19/19, clocks 16/16, sdc 25/25, routing 5/5,
+          mutants 2/2, drc 3/3, goals 3/3
+    N/A   rebuilt, frozen, antenna, levels, faults, record
+    SIGNOFF PASS melospiza_dqe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure equals whole-5's, and the runs/signoff.csv that it wrote is the committed one, byte for
+byte: setup +45.8 ps (func, SS), hold +7.31 ps (FF, into g_bank[7].u_bank.u_low.u_macro/wd_in[18]),
+register clock-pin slew 42.7 ps at TT, worst data slew 305.4 ps at SS, drop 1.53% on VDD, power
+264.5 mW, 0 routing violations, and no judged DRC marker in the default draw.
