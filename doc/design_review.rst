@@ -185,8 +185,9 @@ in the second table.
 Known weaknesses
 ================
 
-These remain after the RTL was written and measured. None has a fix yet, and the specification
-lists each one (section Open points).
+These were found after the RTL was written and measured. W-1, W-2, W-3 and W-5 are properties of
+the RTL, open, and listed in the specification (section Open points), as is the size of W-4. W-4 and W-6 to W-11 came from
+the layout, and the status column gives the run that closed each one.
 
 .. list-table::
    :header-rows: 1
@@ -223,8 +224,10 @@ lists each one (section Open points).
      - The block has about 145,000 synthesized cells at ``LANES`` = 4, against the sign-off fit of
        about 110,000. ``LANES`` = 2 would still give about 139,000 and halve the lane rate per port.
      - serious
-     - Open. The first whole run was stopped by the out-of-memory killer after 2 h 17 min, with
-       other runs on the machine, and its DRC deck alone needs about 12 hours at this size.
+     - Closed in practice. The first whole run was stopped by the out-of-memory killer after 2 h
+       17 min, with other runs on the machine. With the deck at about half a gigabyte a window on a
+       machine of its own, the whole runs whole-5 and whole-6 finished in 97 and about 110 minutes at
+       four cores, at 177,203 placed cells.
      - The whole sign-off run whole-1 (runs/signoff.rst).
    * - W-5
      - The workload's first phase with other seeds. With ``+seed=3`` one lane gives 6.013 cycles per
@@ -238,22 +241,26 @@ lists each one (section Open points).
      - Clock insertion at SS. The core tree reaches its latest sink at 411.5 ps and scan_clk at
        452.2 ps, against 380 ps. The tree has about ten levels from the test mux at the south port.
      - moderate
-     - Open, listed. A double-width rule on the nets above the leaves took 17 ps off but crowded the
+     - Closed on route-11 (W-11): clk_core's latest register at 349.0 ps and scan_clk's at 348.9 ps
+       at SS. A double-width rule on the nets above the leaves had taken 17 ps off but crowded the
        lanes' crossing of the queue-state band, where the router then failed to close.
      - The target scripts on route-5 (targets/README.rst).
    * - W-7
      - Macro clock offset. The earliest macro comes 16.1 ps (route-5) and 15.8 ps (route-7) before
        its tree's mean register arrival at SS, against 15 ps.
      - minor
-     - Open, listed. Each macro buffer is aimed 3 ps early at placement; routing moves them by about
-       10 ps either way.
+     - Closed on route-11: the earliest macro comes 2.8 ps before the mean register arrival at SS.
+       Each macro buffer is aimed 3 ps early at placement, and routing moves them by about 10 ps
+       either way.
      - The target scripts on route-5.
    * - W-8
      - Data slew. 146 pins at SS saw more than the libraries' 320 ps on route-5, on long nets that
        setup repair hangs on small inverter pairs; 27 still do on route-7. Slew repair in the ECO
        mended most of them but cost 26 ps and 92 ps of setup in two trials.
      - moderate
-     - Open, listed. route-7 repairs slew once more at global routing, after the last setup repair.
+     - Closed from route-8: signals routed from M2, measured layer RC in the estimates, a 15% slew
+       margin and slew repair on extracted wires in the ECO. Sign-off reads no pin over 320 ps on
+       route-11 (worst 305.4 ps at SS, whole-6).
      - The sign-off electrical check on route-5 and in whole-3.
    * - W-9
      - The kit's DRC deck finds markers that the router's checker does not know. Those of whole-1

@@ -915,6 +915,10 @@ is hidden by the tests.
   read finds the SET_QUEUE's write-back done. That write-back ranks below the lane reads of the port.
   If lane reads hold it back longer, the GET_QUEUE can show the quantum and key from before the
   SET_QUEUE.
-* The block has about 145,000 synthesized cells, against the sign-off fit of about 110,000 on this
-  machine (section Planned size). The memory that the whole sign-off run needs at this size is a
-  risk for that run.
+* In the workload's first phase with ``+seed=3``, one lane gives 6.013 cycles per cell. An
+  enqueue's interlock holds the lane's early read until its slot, which then finds a packet linked
+  onto the head cell, so a descriptor re-read and the next read-ahead run back to back (about 10
+  cycles once in the window). The default seed gives 6.000.
+* The block has about 138,000 synthesized cells, against the sign-off fit of about 110,000 on this
+  machine (section Planned size). The whole sign-off run needs about 30 GB at this size and takes
+  about 100 minutes on four cores of a machine of its own.
