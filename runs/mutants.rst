@@ -73,3 +73,75 @@ seven trials.
 At the bench of this change the check caught 26 of 30 over all modules and 19 of 20 in control logic
 (11 minutes at four cores). Mutant 105 is caught by reset_core. The survivors left are 0, 9, 18, 25
 and 97, for the reasons given above.
+
+Reads of unwritten payload rows
+-------------------------------
+
+Every payload read is a lane read of a queued cell, and that cell's write is granted before its
+enqueue. The payload SRAM model now fails the run on a read of a row that has not been written since
+the start. It skips its first 16 clock edges, because the bank's chip enable register has no reset.
+With mutant 9 applied by hand to a copy of the RTL, all twelve runs fail 16 ns in, on a read of row 0
+by the low macro of bank 5. The bench took 97 s for its twelve runs, against 95 s before.
+
+On commit 4812510 the check caught 27 of 30 mutants over all modules and 19 of 20 in control logic
+(9.5 minutes at four cores). Mutant 9 is caught by the config run. The four survivors change only
+when a port of a bank serves its requesters.
+
+.. list-table:: Survivors left at 4812510
+   :header-rows: 1
+
+   * - mutant
+     - what it changes
+     - why no run fails
+   * - 0 (all)
+     - bank 4 grants an ingress write in a cycle in which a lane asks to read another row
+     - the lane read follows one cycle later, and neither the ports nor the macro pins show that it was waiting
+   * - 18 (all)
+     - a descriptor port's round-robin pick among the lanes grants none of them, and the lowest lane wins the next cycle
+     - descriptor reads run a slot ahead of their cells, so only timing moves, and the wasted cycle reads row 0, which a lane may also read
+   * - 25 (all)
+     - port 7's link write to bank 6 loses its round-robin turn to lower ports
+     - the link write is granted a few cycles later, which no port shows
+   * - 97 (control)
+     - bank 7 serves the lanes' frees in a fixed order
+     - the specification gives no order among frees, so a check that insisted on round-robin would be wrong
+
+The round-robin rules for link writes, descriptor reads and payload reads stand in the
+specification, section Link manager and banks, but only the arbiters' requests show whether they are
+kept. We tried a checker bound into the SRAM models, and sign-off's design check refused it as a bench
+that reaches inside the design. Gatesim also runs the same bench on flat netlists, where no internal
+signal keeps its name.
+
+The workload's throughput figure does not separate these mutants from the design either. Runs with
+the bench's seed set by hand give the worst lane's cycles a cell below.
+
+.. list-table:: Worst lane in the workload run, cycles a cell
+   :header-rows: 1
+
+   * - seed
+     - no mutant
+     - 0
+     - 18
+     - 25
+     - 97
+   * - 1
+     - 6.000
+     - 6.010
+     - 6.010
+     - 6.000
+     - 6.000
+   * - 2
+     - 5.999
+     - 6.001
+     - 5.999
+     - 5.999
+     - 5.999
+   * - 3
+     - 6.013
+     - 6.026
+     - 6.000
+     - 6.013
+     - 6.013
+
+Mutants 0 and 18 move the figure by no more than the seed does. Note that with seed 3 the design
+itself gives 6.013, above the goal of 6.0, while the run that sign-off judges uses seed 1.
