@@ -83,11 +83,17 @@ the start. It skips its first 16 clock edges, because the bank's chip enable reg
 With mutant 9 applied by hand to a copy of the RTL, all twelve runs fail 16 ns in, on a read of row 0
 by the low macro of bank 5. The bench took 97 s for its twelve runs, against 95 s before.
 
-On commit 4812510 the check caught 27 of 30 mutants over all modules and 19 of 20 in control logic
+On commit 7c2e5a8 the check caught 27 of 30 mutants over all modules and 19 of 20 in control logic
 (9.5 minutes at four cores). Mutant 9 is caught by the config run. The four survivors change only
 when a port of a bank serves its requesters.
 
-.. list-table:: Survivors left at 4812510
+The model is also read by the scan shift runs and by sign-off's gate-level simulation. On route-11's
+netlists of commit c153223 with this model, ``signoff run --only gatesim`` passed 24 of 24 (21
+minutes at three cores), and the scan shift on the routed netlist and the hold step's scan shift
+with FF delays passed, with the cut chain, the lockup latch of the wrong phase and the late-clocked
+hop each failing as before.
+
+.. list-table:: Survivors left at 7c2e5a8
    :header-rows: 1
 
    * - mutant
