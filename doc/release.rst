@@ -2,8 +2,9 @@
 Melospiza-DQE release 1.0
 ===========================
 
-Release 1.0 is the routed block of commit 3ac647d: the RTL frozen at commit d3186ce and the flow of
-commit c54eeb6 (route-11), with the documents and records up to 3ac647d.
+Release 1.0 is the routed block of commit c153223: the RTL frozen at commit d3186ce, the testbench
+of commit 3379298 and the flow of commit c54eeb6 (route-11), with the documents and records up to
+c153223. Its ``make signoff`` run is whole-6, and its release run release-1 (runs/signoff.rst).
 
 Contents
 ========
@@ -17,7 +18,7 @@ committed.
    * - item
      - where it comes from
    * - RTL and testbench
-     - rtl/, tb/ (frozen at d3186ce)
+     - rtl/ (frozen at d3186ce), tb/ (as of 3379298)
    * - constraints per mode
      - constraints/func.sdc and constraints/shift.sdc; standalone copies among the views
    * - synthesis, scan, floorplan, power grid, placement, clock tree, routing and ECO scripts
@@ -33,17 +34,39 @@ committed.
 What was run
 ============
 
-- ``make signoff`` on a clean checkout of commit c54eeb6 (the flow of this release): the layout
-  to GDS, ``make views`` (23,438 comparisons passed, both bad copies failed), the layout check against
-  the pending list, the scan shift on the routed netlist, the routed netlist's equivalence proof, the
-  target scripts and their bad inputs, and the hold report. Every step passed but the hold step,
-  whose bad SDF no longer failed the scan shift on route-11; the case was replaced at commit caa9178
-  and passes on the same layout (runs/hold.rst). The whole sign-off step was cut off by a full disk
-  and ran again as ``make whole`` in the same checkout: ``SIGNOFF PASS``, 28 checks passed (whole-5, runs/signoff.rst).
-- ``signoff run signoff/melospiza_dqe.toml --release -j 8`` at commit 3ac647d: was still running at the end of the session, with every check reported by then passing.
-- The kit's DRC deck in the whole run's default draw and in two other draws (``--seed 1`` and
-  ``--seed 2``): no judged marker in any of the three (runs/drc.rst).
-- CI (``make ci``) on a clean clone: 14 of 14 steps at commit 909603b in 37 minutes, building route-11 bit for bit.
+- ``make signoff`` on a clean checkout of commit c153223, with an empty build folder (whole-6): the
+  layout to GDS, ``make views`` (23,438 comparisons passed, both bad copies failed), the layout check
+  against the pending list, the scan shift on the routed netlist, the routed netlist's equivalence
+  proof, the target scripts and their bad inputs, the hold report with its bad inputs and the scan
+  shift with FF delays, and the whole sign-off run with ``--record``. All nine steps passed, and the
+  whole run ended ``SIGNOFF PASS`` with 28 checks passed. The runs/signoff.csv that it wrote is the
+  committed one.
+- ``signoff run signoff/melospiza_dqe.toml --release -j 8`` in the same checkout, with the pending
+  list empty (release-1): ``SIGNOFF PASS``, 29 checks passed and the record check among them, with
+  every figure within 2% of runs/signoff.csv.
+- The kit's DRC deck in the default draw and in two other draws (``--seed 1`` and ``--seed 2``) on
+  route-11: no judged marker in any of the three (runs/drc.rst).
+- CI (``make ci``) on a clean clone of commit c153223: 14 of 14 steps in 45 minutes, beside the
+  ``make signoff`` run.
+
+Listed misses
+=============
+
+Sign-off found none. These weaknesses stand in the records, each with its figure:
+
+- Visits of one or two cells cost 8.0 and 6.5 cycles per cell, and the workload with ``+seed=3``
+  gives 6.013 on one lane, against the goal of 6.0 that the default seed meets with 6.000
+  (the specification, section Open points).
+- With ``LANES`` = 4, packets of 1 to 4 bytes give each port 84% of line rate.
+- A GET_QUEUE can show the values from before a SET_QUEUE of the same queue when lane reads hold
+  back its write-back for more than 15 cycles.
+- Five mutants survive the testbench (26 of 30 caught over all modules, 19 of 20 in control logic,
+  against bars of 26 and 14). Their reasons are in runs/mutants.rst. A testbench check added after
+  the release, at commit 7c2e5a8, catches mutant 9.
+- The hold report reads port inputs and outputs 2 to 54 ps below the sign-off run, with the same
+  extraction, for a reason not found (runs/hold.rst).
+- The planned clk_core trunk and spine were not built. The tree builder's tree meets the insertion
+  target with 31 ps to spare (runs/clock.rst).
 
 What was not run
 ================

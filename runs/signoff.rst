@@ -317,3 +317,22 @@ Every figure equals whole-5's, and the runs/signoff.csv that it wrote is the com
 byte: setup +45.8 ps (func, SS), hold +7.31 ps (FF, into g_bank[7].u_bank.u_low.u_macro/wd_in[18]),
 register clock-pin slew 42.7 ps at TT, worst data slew 305.4 ps at SS, drop 1.53% on VDD, power
 264.5 mW, 0 routing violations, and no judged DRC marker in the default draw.
+
+release-1, the release run of commit c153223
+============================================
+
+``signoff run signoff/melospiza_dqe.toml --release -j 8 --out build/signoff/release`` in the same
+checkout as whole-6, on the layout and runs/signoff.csv that it left, with signoff/pending empty.
+It took 80 minutes, beside a CI run for most of them::
+
+    PASS  lock 2/2, size 2/2, placement 4/4, design 14/14, structure 7/7, bench 18/18, grid 7/7,
+          coverage 7/7, crossings 11/11, equiv 6/6, gatesim 24/24, lvs 7/7, macros 15/15,
+          electrical 13/13, parasitics 3/3, slack 42/42, corners 11/11, rtl 7/7, power 6/6,
+          mutants 2/2, drc 3/3, ir 2/2, exceptions 3/3, constrained 19/19, clocks 16/16, sdc 25/25,
+          routing 5/5, goals 3/3, record 18/18
+    N/A   rebuilt, frozen, antenna, levels, faults
+    SIGNOFF PASS melospiza_dqe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared all 16 figures with runs/signoff.csv, each within its 2%, and found none
+missing. report.json gives release = true and no check left out. This run makes release 1.0 of
+commit c153223.
