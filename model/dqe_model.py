@@ -156,6 +156,8 @@ class Dqe:
 
     def configure(self, op, port_index, onu, tag, value):
         """Apply one configuration operation; returns the answer words."""
+        # Each operation acts whole before the next, so a GET_QUEUE shows every SET_QUEUE before it
+        # whatever the lane does in between. Release 1.1 of the RTL gives the same answers.
         port = self.ports[port_index]
         queue = port.queues[onu]
         status = STATUS_DONE

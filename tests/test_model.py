@@ -200,6 +200,45 @@ class ConfigTest(unittest.TestCase):
         self.assertEqual(dqe.configure(m.OP_GET_PORT, 2, 0, 0x1A, 0),
                          [0x501A0000, m.RESET_FRAME_BYTES, 2048 << 16 | 256, 0])
 
+    def test_get_after_set_under_lane_traffic(self):
+        dqe = m.Dqe()
+        dqe.configure(m.OP_SET_FRAME, 0, 0, 0, 256)
+        dqe.configure(m.OP_SET_LIMIT, 0, 0, 0, 2048)
+        port = dqe.ports[0]
+        rng = random.Random(11)
+        ident = 0
+        met = set()
+        for pair in range(300):
+            for _ in range(3):
+                ident += 1
+                dqe.offer(packet(0, rng.randrange(16), rng.randint(1, 120), ident))
+            dqe.frame(0)
+
+            # the queue in its visit, the queue of a cut packet, or any queue
+            choices = [rng.randrange(128)]
+            if port.visit is not None:
+                choices.append(port.visit)
+            if port.cut is not None:
+                choices.append(port.cut.queue)
+            queue = rng.choice(choices)
+            if queue == port.visit:
+                met.add("visit")
+            if port.cut is not None and queue == port.cut.queue:
+                met.add("cut")
+            if not port.queues[queue].packets:
+                met.add("empty")
+            quantum = rng.randint(m.RESET_QUANTUM, 0xFFFF)
+            key = rng.randrange(4)
+            self.assertEqual(dqe.configure(m.OP_SET_QUEUE, 0, queue, pair, key << 16 | quantum)[0] >> 24 & 0xF,
+                             m.STATUS_DONE)
+
+            # lane traffic between the two operations in every other pair
+            if pair % 2:
+                dqe.frame(0)
+            answer = dqe.configure(m.OP_GET_QUEUE, 0, queue, pair, 0)
+            self.assertEqual(answer[2], key << 16 | quantum)
+        self.assertEqual(met, {"visit", "cut", "empty"})
+
     def test_admission(self):
         dqe = m.Dqe()
         results = [dqe.offer(packet(0, 1, 1024, ident)) for ident in range(10)]
