@@ -101,10 +101,11 @@ class Queue:
 
 
 class Cut:
-    def __init__(self, queue, packet, sent):
+    def __init__(self, queue, packet, sent, key):
         self.queue = queue
         self.packet = packet
         self.sent = sent
+        self.key = key
 
     @property
     def left(self):
@@ -261,6 +262,7 @@ class Dqe:
                 index = port.cut.queue
                 packet = port.cut.packet
                 sent = port.cut.sent
+                key = port.cut.key
             else:
                 index = self._choose(port)
                 if index is None:
@@ -270,6 +272,7 @@ class Dqe:
                     continue
                 packet = port.queues[index].packets[0]
                 sent = 0
+                key = port.queues[index].key
             left = packet.length - sent
             padded = round4(left)
             length = min(padded, space - 8) & ~3
@@ -291,9 +294,9 @@ class Dqe:
                 self.events["middle_fragment" if sent else "first_fragment"] += 1
             elif sent:
                 self.events["remainder_mod4_%d" % (pli % 4)] += 1
-            out += header(pli, queue.key, packet.pid, 1 if last else 0).to_bytes(8, "big")
+            out += header(pli, key, packet.pid, 1 if last else 0).to_bytes(8, "big")
             self._send(port, index, packet, sent, pli, out)
-            port.cut = None if last else Cut(index, packet, sent + pli)
+            port.cut = None if last else Cut(index, packet, sent + pli, key)
             space -= 8 + length
         assert len(out) == port.frame_bytes
         return bytes(out)

@@ -87,6 +87,16 @@ class FrameTest(unittest.TestCase):
                          [(44, 1, 0x101), (4, 1, m.IDLE_PID)])
         self.assertEqual(m.parse_frame(first)[0][1] + items[0][1], m.payload(1, 100))
 
+    def test_remainder_keeps_its_key(self):
+        self.dqe.offer(packet(0, 1, 100, 1))
+        self.dqe.offer(packet(0, 1, 20, 2))
+        first = self.dqe.frame(0)
+        self.dqe.configure(m.OP_SET_QUEUE, 0, 1, 0, 3 << 16 | 2048)
+        second, third = frames(self.dqe, 0, 2)
+        keys = [(f["pli"], f["key"], f["lf"]) for data in (first, second, third) for f, _ in m.parse_frame(data)
+                if f["pid"] != m.IDLE_PID]
+        self.assertEqual(keys, [(56, 0, 0), (44, 0, 1), (4, 3, 0), (16, 3, 1)])
+
     def test_never_four_bytes_left(self):
         self.dqe.offer(packet(0, 1, 52, 1))
         first, second = frames(self.dqe, 0, 2)
