@@ -123,8 +123,15 @@ in the second table.
        380 ps in RVT.
      - serious
      - Offset at most 15 ps at the slow corner, RVT launch registers into macro inputs, one hold
-       buffer per macro input budgeted (1.7%), an LVT tree with a trunk on M6 and M7.
-     - Skew, insertion and hold-buffer scripts after the first clock tree. Not yet run.
+       buffer per macro input budgeted (1.7%), an LVT tree with a trunk on M6 and M7. The trunk was
+       not built. The tree builder's own tree of SLVT buffers from ``BUFx8`` up, with leaves of up
+       to 48 registers at a 45 ps edge, reaches its latest sink at 349.0 ps at SS on route-11, and
+       the payload clock pins at 318.7 to 325.1 ps. A double-width rule on the nets above the leaves
+       (route-3) crowded the lanes' crossing of the queue-state band on M4 and M6, where the router
+       could not close (specification, section Clock trees).
+     - The layout target scripts on route-11 (run record Clock distribution, route-11): skew at most
+       48.3 ps (``scan_clk`` at FF), insertion 349.0 ps and macro offset 2.8 ps at SS. Hold buffers
+       3.26% of standard-cell area.
    * - DR-14
      - The east half of the middle band has 8,800 um2, less 5,778 um2 of macros, for about 1,900 um2
        of queue-state logic plus adders, search and buffers, which puts it at 70 to 80%.
@@ -241,9 +248,10 @@ the layout, and the status column gives the run that closed each one.
      - Clock insertion at SS. The core tree reaches its latest sink at 411.5 ps and scan_clk at
        452.2 ps, against 380 ps. The tree has about ten levels from the test mux at the south port.
      - moderate
-     - Closed on route-11 (W-11): clk_core's latest register at 349.0 ps and scan_clk's at 348.9 ps
-       at SS. A double-width rule on the nets above the leaves had taken 17 ps off but crowded the
-       lanes' crossing of the queue-state band, where the router then failed to close.
+     - Closed on route-11 (W-11): the latest sink of clk_core, the clock pin of bank 4's descriptor
+       macro, at 349.0 ps and of scan_clk at 348.9 ps at SS. A double-width rule on the nets above
+       the leaves had taken 17 ps off but crowded the lanes' crossing of the queue-state band, where
+       the router then failed to close.
      - The target scripts on route-5 (targets/README.rst).
    * - W-7
      - Macro clock offset. The earliest macro comes 16.1 ps (route-5) and 15.8 ps (route-7) before

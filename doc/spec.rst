@@ -508,11 +508,11 @@ clock            period      sinks
 ``scan_clk``     10 ns       every flop in shift mode, through the clock muxes
 ================ =========== ================================================================
 
-The four clocks are asynchronous to each other. A clock mux after each root selects ``scan_clk``
-while ``test_mode`` is 1 (``clk_core_g = test_mode ? scan_clk : clk_core``, and likewise for the two
-PON clocks). All flops are on the three muxed clocks. The only crossings are the FIFO pointers,
-the misalignment counts, the restart handshake and the reset status signals, each through a
-two-flop ``dqe_sync``.
+The four clocks are asynchronous to each other. A clock mux between each functional clock's pin and
+its tree selects ``scan_clk`` while ``test_mode`` is 1 (``clk_core_g = test_mode ? scan_clk :
+clk_core``, and likewise for the two PON clocks). All flops are on the three muxed clocks. The only
+crossings are the FIFO pointers, the misalignment counts, the restart handshake and the reset status
+signals, each through a two-flop ``dqe_sync``.
 
 Each domain has one asynchronous, active-low reset pin: ``rst_core_n``, ``rst_pon_a_n`` and
 ``rst_pon_b_n``. A two-flop synchronizer per domain asserts asynchronously and releases synchronously,
@@ -636,20 +636,118 @@ supply pins, at the workload's power plus the macros' 76 mW (16 x 3 + 8 x 1.5 + 
 Clock trees
 ===========
 
-================ ====================================================================
-tree             structure
-================ ====================================================================
-``clk_core``     root at the centre of the south edge, a trunk north to a spine under the payload wall
-``clk_pon_a``    root at the middle of ports 0-3's pins
-``clk_pon_b``    root at the middle of ports 4-7's pins
-``scan_clk``     reaches all flops through the three muxes, trees balanced to each other within 30 ps
-================ ====================================================================
-
 Insertion delay is at most 380 ps at the slow corner and skew at most 60 ps per domain at every
-corner, macro clock pins included. The payload clock pins are the farthest sinks, about 360 um of
-route from the root, so the tree uses LVT buffers and a trunk on M6 and M7 with a non-default rule.
-Macros hang on the register tree with an early offset of at most 15 ps at the slow corner (about 9 ps
-at the fast one), inside the skew budget.
+corner, macro clock pins included. Macros hang on the register tree of ``clk_core`` with an early
+offset of at most 15 ps at the slow corner, inside the skew budget. In ``shift`` the three trees are
+balanced to each other within 30 ps. This section describes the trees as built in route-11, the
+layout of release 1.0, as read from its database.
+
+Structure
+---------
+
+Each functional clock enters at its pin on the south edge through a buffer beside the pin
+(``BUFx6f``, LVT) and its test clock mux. Synthesis maps each mux to one ``OA222x2`` gate, which the
+tree builder makes SLVT, and the flow moves it beside the pin before the trees are built. The root
+buffer of each tree (``BUFx16f``, SLVT) sits next to the mux. Every tree buffer is an SLVT
+``BUFx8``, ``BUFx12f`` or ``BUFx16f``. A leaf drives at most 48 sinks and is sized for a 45 ps edge
+at the registers at SS.
+
+=================================== ============= ============= =============
+item                                ``clk_core``  ``clk_pon_a`` ``clk_pon_b``
+=================================== ============= ============= =============
+pin, x on the south edge            245.5 um      307.9 um      428.1 um
+tree buffers, root included         1,743         24            24
+``BUFx16f``, ``BUFx12f``, ``BUFx8`` 184, 605, 954 8, 13, 3      15, 8, 1
+buffer levels, root to sink         8 or 9        4             5
+leaf buffers                        1,426         19            16
+registers and lockup latches        38,764        497           496
+sinks of the largest leaf           48            41            43
+clock gates                         128           none          none
+macro clock pins                    40            none          none
+clock wire                          62.9 mm       1.3 mm        1.6 mm
+=================================== ============= ============= =============
+
+Counting the root, 34,283 registers and latches of ``clk_core`` are reached through eight buffers
+and 4,481 through nine. The 128 clock gates are the word gates of the port FIFOs' write sides, 16
+per port, instantiated as RVT ``ICGx1`` through ``dqe_icg``. The tree builder has sized them from
+``ICGx1`` to ``ICGx8DC`` in LVT and SLVT (102 are SLVT ``ICGx3``). Each gate sits five to seven
+buffers below the root and drives one to three more levels, so the 8,320 registers and one lockup
+latch behind the gates also pass eight buffers. The two leaves whose far registers saw more than 55
+ps at SS after routing got a copy of their buffer beside those registers in the ECO.
+
+Each of the 40 macro clock pins has a buffer of its own (``BUFx12f``, LVT) beside it. The macros are
+taken off the clock before the tree builder runs, because it would give them a separate and much
+earlier tree. Each macro buffer is then driven from the tree net, within 100 um and reached through
+buffers only, that brings its pin closest to 3 ps before the mean register arrival. No macro is
+behind a clock gate, and each is reached through seven tree buffers, root included, and its own.
+
+The PON trees have no clock gates and no macros. Their sinks are the read sides of their quad's four
+port FIFOs, the quad's reset synchronizer and reset status crossing, and in ``clk_pon_a`` the lockup
+latch where a chain leaves that tree.
+
+In ``clk_core``, clock nets above the leaves are routed on M4 to M7, which carry 98% of their wire
+(70% on M6 and M7). Leaf nets are routed with the signals from M2 up, and 91% of their wire is on M2
+to M4. The PON trees follow the same layer rule. The root net of ``clk_core`` runs about 60 um north
+on M7, from the root at the pin to the second level at (252, 63) um, just below the middle band's
+macros, and the next levels branch west and east on M6. The nets from the pin down to the outputs of
+the third level, about 0.46 mm of wire, carry the tree builder's non-default rule, which doubles the
+spacing at minimum width. The nets between each other pin and its tree, and the ``scan_clk`` feed,
+carry it too.
+
+Test clock and modes
+--------------------
+
+``scan_clk`` has no tree of its own. Its pin sits 1 um east of the ``clk_core`` pin, and the buffer
+beside it (``BUFx6f``, LVT) drives the ``scan_clk`` inputs of the core mux directly. It also drives
+a second ``BUFx6f`` 2 um away, whose wire runs about 180 um east on M6 to the two PON muxes, through
+three delay cells (``HB1xp67``) ahead of the ``clk_pon_a`` mux and one ahead of the ``clk_pon_b``
+mux. The flow adds these delay cells one at a time after the trees are built, until the mean
+register arrivals of the three trees in ``shift`` lie within 20 ps of each other at SS by its own
+estimate. In ``shift``, ``scan_clk`` thus reaches all 39,757 registers and latches, the 128 clock
+gates and the 40 macros through the three functional trees below the muxes.
+
+The muxes are written in the clock and reset module as ``clk_core_g = test_mode ? scan_clk :
+clk_core``, and likewise for the PON clocks. The timer passes both clocks through such a gate
+whatever ``test_mode`` holds, so the constraints of each mode make the selection. ``func`` holds
+``test_mode`` and ``scan_clk`` at 0, and ``shift`` holds ``test_mode`` at 1 and the three functional
+clocks at 0. The flow's own constraints leave ``test_mode`` free and declare ``scan_clk`` logically
+exclusive with the functional clocks, so that the flow times and repairs both modes at once.
+
+Insertion delay and skew
+------------------------
+
+The figures are those of the layout target scripts on route-11, with its extracted parasitics and
+without the on-chip-variation derates, counted from the clock pin with the constraints' driving
+cell. Insertion is the arrival at the latest sink and skew the latest less the earliest, macros
+included. The SS figures and the skews of ``clk_core`` and ``scan_clk`` are recorded in the run
+record Clock distribution, route-11. The others come from the same sessions, and the ``func``
+sessions at TT and FF repeated on the release layout gave the same results.
+
+============= ======= ============ ======== ============ ======== ============ ========
+clock         mode    insertion    skew     insertion    skew     insertion    skew
+                      SS (ps)      SS (ps)  TT (ps)      TT (ps)  FF (ps)      FF (ps)
+============= ======= ============ ======== ============ ======== ============ ========
+``clk_core``  func    349.0        42.9     274.5        37.1     235.7        34.8
+``clk_pon_a`` func    175.4        6.2      135.2        4.9      114.4        5.0
+``clk_pon_b`` func    198.0        5.4      154.3        4.7      131.3        4.5
+``scan_clk``  shift   348.9        47.9     274.2        44.4     235.2        48.3
+============= ======= ============ ======== ============ ======== ============ ========
+
+The macros' typical views serve every corner, so the ``clk_core`` and ``scan_clk`` rows are
+estimates. The latest sink of both is the clock pin of bank 4's descriptor macro in the middle band,
+at every corner. The latest registers of ``clk_core`` reach 345.4 ps at SS, just below the payload
+wall near x = 290 um, and the payload macros' clock pins reach 318.7 to 325.1 ps. The earliest macro
+comes 2.8 ps before the mean register arrival at SS, 4.7 ps at TT and 6.7 ps at FF. In ``shift`` the
+mean register arrivals of the three trees lie within 17.8 ps of each other at SS, 16.5 ps at TT and
+22.7 ps at FF. The worst register clock pin sees a 54.1 ps edge at SS and 44.1 ps at TT.
+
+The plan had a trunk of LVT buffers on M6 and M7 with a non-default rule from the ``clk_core`` pin
+north to a spine under the payload wall, because the payload clock pins, about 360 um of route from
+the root, would otherwise reach about 380 ps. It was not built. SLVT buffers from ``BUFx8`` up and
+leaves of up to 48 registers bring the latest sink to 349.0 ps without it, 31 ps inside the target.
+A double-width rule on every clock net above the leaves had taken about 17 ps off the core tree in
+route-3, but it crowded the lanes' crossing of the queue-state band on M4 and M6, where the router
+could not close (Melospiza-DQE design review, DR-13).
 
 Sizes and margins
 =================
