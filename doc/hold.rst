@@ -215,13 +215,13 @@ Gap to the sign-off reading
 ===========================
 
 The flow repairs hold to a margin of 5 ps on its own extraction, and the sign-off run extracts the
-layout again. We timed FF and TT in both modes twice with the same sessions, once with the flow's
-extraction and once with the sign-off extraction of route-7 (whole-4), and read the sign-off run's
-own slack beside them. With the sign-off extraction our sessions agree with the sign-off run within
-0.1 ps on the functional register paths, the scan hops and most macro classes (+0.33 ps against
-+0.28 ps at the tightest macro pin), and within 1.1 ps on the crossbar and the payload data and enable
-pins, so on these classes the gap is the extraction's. In ``shift`` the sign-off run reads the
-``scan_clk`` register paths and the first stages 2.3 to 2.5 ps higher than our sessions do.
+layout again. FF and TT were timed in both modes twice with the same sessions, once with the flow's
+extraction and once with the sign-off extraction of route-7 (whole-4), and the sign-off run's own
+slack was read beside them. With the sign-off extraction the report's sessions agree with the sign-off
+run within 0.1 ps on the functional register paths, the scan hops and most macro classes (+0.33 ps
+against +0.28 ps at the tightest macro pin), and within 1.1 ps on the crossbar and the payload data and
+enable pins, so on these classes the gap is the extraction's. In ``shift`` the sign-off run reads the
+``scan_clk`` register paths and the first stages 2.3 to 2.5 ps higher than the report's sessions do.
 
 In the table, the gap is the flow's reading less the sign-off extraction's, in ps. The worst gap
 compares the worst endpoints of a class, and the mean gap compares the means of the 100 tightest
@@ -378,13 +378,11 @@ endpoints of each reading. A positive gap means that the flow reads more hold sl
 The gap is small on the register paths of the functional clocks and on the scan hops, about 2 ps on
 the macro inputs in the mean, and large in two places: at the tightest payload address pins (5.4 ps
 at FF, 6.7 ps at TT), and on the capture paths of ``shift`` (7.5 to 8.9 ps on register paths and
-first stages). The sign-off run reads the port paths 2 to 54 ps higher than our sessions do with its
-own extraction. Both take the same reference register for each port budget (for ``pon6_data[0]`` in
-``shift``, the clock pin of ``g_port[7].u_fifo.g_word[5].stored[45]``), and our session puts the
-required time at that pin's early clock arrival (304 ps at FF). We have not found how the sign-off
-run takes the reference arrival, so the port rows give no margin.
+first stages). The port rows differ from the sign-off run by more than the extraction, because the
+two timers take different clock arrivals at the register that a port budget counts from. The section
+Port paths against the sign-off run below gives the cause and the figures of route-11.
 
-From the gap we derive these hold margins for the flow:
+From the gap these hold margins for the flow are derived:
 
 .. list-table::
    :header-rows: 1
@@ -409,6 +407,128 @@ from route-8 on. On route-8 the sign-off run's slack check read +8.14 ps of hold
 against 3.71% on route-7. The macro pins cost nothing in setup, as shown above, and the ``shift``
 paths run at 100 MHz.
 
+Port paths against the sign-off run
+-----------------------------------
+
+Every port budget counts from the clock pin of one register, the one nearest the mean arrival of the
+port's clock, which the constraints give as the reference pin of the port's input or output delay.
+The budgets themselves (0 ps for hold in both modes), the driving cell, the 10 fF load and the 5%
+derates are the same in the report's sessions and in the sign-off run. The two timers differ only in
+the arrival that they take at the reference pin:
+
+- At an input port both timers launch the hold path at the reference pin's early clock arrival.
+- At an output port the router's timer times the hold check as at a capturing register: against the
+  reference pin's late clock arrival, with the 5% late derate on the tree, less the reconvergence
+  credit for the part of the tree that the launching register shares with the reference register.
+- The sign-off run's timer (OpenROAD's static timer, as the command line in the run's timing folder
+  shows) takes the reference pin's arrival on the data path's own side, which for hold is the early
+  arrival, and gives no reconvergence credit.
+
+The report's output rows therefore read below the sign-off run by the reference register's spread
+between early and late arrival, less the credit. In ``shift`` most outputs are launched from another
+branch of the ``scan_clk`` tree than the reference register, so the credit is only 2 to 4 ps and the
+gap is about 33 ps at FF, 40 ps at TT and 51 ps at SS. In ``func`` the launching registers share
+most of their tree with the reference register, and the gap is 7 to 10 ps in the median. The
+worst output of route-11 at FF in ``shift``, timed on the sign-off extraction, shows it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``pon6_data[0]``, FF ``shift`` (ps)
+     - report's session
+     - sign-off run's timer
+   * - reference pin
+     - ``g_lane[1].u_lane.g_prefetch[0].u_prefetch.ent_second[15]$_DFFE_PP_/CLK``
+     - ``g_lane[1].u_lane.u_frag.part_data[1]$_DFFE_PP_/CLK``
+   * - data arrival time
+     - 253.689
+     - 253.651
+   * - clock arrival at the reference pin
+     - 230.979 (late)
+     - 195.784 (early)
+   * - clock uncertainty
+     - 8.000
+     - 8.000
+   * - clock reconvergence pessimism
+     - -2.093
+     - 0.000
+   * - data required time
+     - 236.887
+     - 203.784
+   * - slack
+     - 16.803
+     - 49.867
+
+The two timers choose different registers near the mean, whose early arrivals differ by 0.2 ps. The
+data arrival agrees within 0.04 ps. A report reading converts to the sign-off run's reference by
+adding its late arrival less the credit and taking away the early arrival of the sign-off run's
+reference pin. Over every output endpoint of route-11, timed on the sign-off extraction at each corner
+and mode, the converted reading agrees with the sign-off run within 0.6 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner and mode
+     - outputs
+     - report less sign-off, median (ps)
+     - report less sign-off, range (ps)
+     - converted less sign-off, range (ps)
+   * - SS ``func``
+     - 555
+     - -10.27
+     - -22.60 to -0.03
+     - -0.13 to +0.28
+   * - TT ``func``
+     - 555
+     - -7.96
+     - -17.36 to +0.13
+     - -0.16 to +0.22
+   * - FF ``func``
+     - 555
+     - -6.71
+     - -14.40 to +0.02
+     - -0.11 to +0.13
+   * - SS ``shift``
+     - 571
+     - -51.46
+     - -51.65 to -1.28
+     - -0.21 to +0.59
+   * - TT ``shift``
+     - 571
+     - -39.82
+     - -39.97 to -10.44
+     - -0.12 to +0.38
+   * - FF ``shift``
+     - 571
+     - -33.05
+     - -33.14 to -8.09
+     - -0.12 to +0.34
+
+At the inputs the reference is the same in both timers. On the sign-off extraction the worst port
+input of each corner and mode reads 1.3 to 1.9 ps below the sign-off run at FF and TT, and the median
+endpoint 1.0 to 2.1 ps below. On ``ing_mty[0]`` at FF in ``shift`` the launch agrees within 0.1 ps,
+and the capturing register's clock reads 1.8 ps later in the router's timer, almost all of it at the
+test clock mux ``_173961_`` (24.86 ps late, against 22.95 ps). Neither timer gives reconvergence credit
+between the reference pin and the capturing register, so the timers' difference at the mux stays in
+the slack. On register paths the mux lies on both clock paths, and the credit takes the difference
+out. A few inputs read up to 12 ps (FF) and
+17 ps (TT) lower, where the timers' cell delays differ after a slow edge (``AO32x1`` after the
+``pon7_ready`` buffer tree, 23.7 ps against 33.5 ps at a 34 ps slew). The register paths show such
+differences too (16% of their endpoints read more than 3 ps lower), so they are no matter of the port
+budgets.
+
+Neither reading is at fault, and the report and the constraints stay as they are. The sign-off run's
+reading judges hold, and the report's port output rows are a cautious bound below it. The flow's hold
+repair reads the outputs in the same way as the report, and route-11 has no hold cell on a port output
+path.
+
+Port paths carry the whole clock arrival rather than a difference of two, so the flow's extraction
+moves them further than register paths. In ``shift`` the stage into the delay cell that balances the
+``clk_pon_b`` tree reads 46.7 ps at FF on the flow's extraction and 54.7 ps on the sign-off extraction.
+With the flow's extraction the output rows read 5 to 62 ps below the sign-off run in the worst of the
+class, and single port inputs in ``shift`` read up to 40 ps above it (median 11 ps at FF), while the
+worst port input of each corner and mode stays within 1.6 ps of the sign-off run's.
+
 Hold risks
 ==========
 
@@ -430,7 +550,10 @@ The port inputs are tightest in ``shift``, where they carry the test budget from
 ``scan_clk``: ``u_ingress.slot_ctl[1][27]`` from ``ing_mty[0]`` reads +5.69 ps at FF and +10.46 ps at
 TT on the flow's extraction, and +8.80 ps in the sign-off run. In ``func`` the same endpoint reads
 +13.43 ps at FF. Route-7 spent 146 cells (11.8 um2) on port inputs. The port outputs read +9.71 ps at
-FF in ``shift`` (``pon6_data[0]``), against +57.48 ps in the sign-off run.
+FF in ``shift`` (``pon6_data[0]``), against +57.48 ps in the sign-off run, and +9.74 ps against
++49.70 ps on route-11. The report times a port output against the late arrival of the budget's
+reference register and the sign-off run against its early arrival (section Port paths against the
+sign-off run).
 
 Chains across four clocks
 -------------------------
@@ -480,10 +603,12 @@ What was run and what was not
 
 Run on route-7: the report at SS, TT and FF in both modes on the flow's extraction, the same at FF and
 TT on the sign-off extraction of whole-4, the report's two bad inputs, and the scan shift with the FF
-delays and its bad SDF. The records are in runs/hold.rst.
+delays and its bad SDF. Run on route-11: the report with the sign-off extraction of whole-6 at FF and
+TT, the report's sessions on every output path at all three corners on that extraction, and two
+OpenROAD sessions of single port paths at FF. The records are in runs/hold.rst.
 
-Not run: SS on the sign-off extraction, the scan shift with SS or TT delays, a simulation of capture
-in ``shift``, and a flow run with the margins above. The SDF simulation has no on-chip-variation
-derate, so it checks the chains' connectivity and the annotated delays, while the static report
-carries the 5% derates and the 8 ps uncertainty. The difference between our port readings and the
-sign-off run's is not explained.
+Not run: SS on the sign-off extraction (apart from the output paths of route-11), the scan shift with SS
+or TT delays, a simulation of capture in ``shift``, and a flow run with the margins above. The SDF
+simulation has no on-chip-variation derate, so it checks the chains' connectivity and the annotated
+delays, while the static report carries the 5% derates and the 8 ps uncertainty. Which table of
+``AO32x1`` each timer reads after a slow edge was not traced.

@@ -162,7 +162,9 @@ Not checked
 ===========
 
 SS was not timed on the sign-off extraction, and the scan shift ran with FF minimum delays only. The port readings of the sign-off run
-stay above ours by 2 to 54 ps with the same extraction, for reasons we have not found.
+stay above the report's with the same extraction, at the outputs by the early-to-late spread of the
+budget's reference register and at the inputs by about 2 ps. The cause was found on route-11 (section
+route-11, port paths against the sign-off run).
 
 route-11, in make signoff
 =========================
@@ -209,3 +211,184 @@ of sessions. Every figure above came out the same (SS +27.91 ps, TT +18.34 ps, F
 and +9.74 ps in shift, 13,687 hold cells of 895.7 um2), both bad session results failed, the scan
 shift with the FF delays passed with no timing-check violation, and the late-clocked hop failed
 chain 3 (139 of 256 bits wrong). The step passed (runs/signoff.rst, whole-6).
+
+
+route-11, port paths against the sign-off run
+=============================================
+
+The hold report of route-11 read its port output rows 5 to 62 ps below the sign-off run of whole-6,
+and 6 to 40 ps below with the sign-off extraction at FF and TT. These runs looked for the cause on
+the layout, extraction and sign-off timing folder of whole-6 (read only), with the report's output in
+build/hold_gap11 and the path queries in build/hold_ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what was timed
+     - wall time
+     - largest memory
+     - result
+   * - hold-5, report with the sign-off extraction
+     - ``python3 hold/report.py`` on route-11 with ``--out build/hold_gap11``, ``--compare-spef`` the
+       sign-off extraction and ``--signoff-timing`` whole-6's timing folder
+     - 1 min 46 s for ten sessions
+     - not measured
+     - PASS, gap table by class
+   * - hold-6, output paths in the report's sessions
+     - the report's order of reading (database, one corner's libraries, sign-off extraction,
+       constraints), ``report_checks -path_delay min`` to every output and ``report_arrival`` at the
+       sign-off run's reference pins, at SS, TT and FF in both modes
+     - 10 to 20 s a session
+     - 1.7 GB
+     - converted readings within 0.6 ps of the sign-off run
+   * - hold-7, the same endpoints in OpenROAD
+     - libraries, whole-6's exported layout and the sign-off extraction, then the constraints, in the
+       order of the sign-off run's timing script, at FF in ``shift`` and in ``func``
+     - 6 min a session
+     - 3.9 GB
+     - the sign-off run's slack on every path that was queried
+
+Cause
+-----
+
+The constraints give each port budget a reference pin, the clock pin of the register nearest the mean
+arrival of the port's clock. The router's timer checks hold at an output against that pin's late
+arrival, less the reconvergence credit for the tree that the launching register shares with it. The
+sign-off run's timer takes the pin's early arrival, the same one from which it launches the inputs,
+and gives no credit. The port budgets, the driving cell, the load, the derates and the parasitics
+play no part in the difference. The constraints that the report's session holds after reading
+(``write_sdc``) and the sign-off run's ``effective.sdc`` at FF in ``shift`` have the same 8 derates,
+333 driving cells, 571 loads, 650 input delays and 1,142 output delays with equal values, and no clock
+latency. They differ only in the reference pins, because each timer finds its own register nearest
+the mean. At FF in ``shift`` on the sign-off extraction, the report's session
+reads ``pon6_data[0]``::
+
+   230.979 ^ g_lane[1].u_lane.g_prefetch[0].u_prefetch.ent_second[15]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+     8.000  238.979   clock uncertainty
+    -2.093  236.887   clock reconvergence pessimism
+           -253.689   data arrival time
+             16.803   slack (MET)
+
+and OpenROAD, in the sign-off run's order, reads the same endpoint::
+
+   195.784 ^ g_lane[1].u_lane.u_frag.part_data[1]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+     8.000  203.784   clock uncertainty
+     0.000  203.784   clock reconvergence pessimism
+           -253.651   data arrival time
+             49.867   slack (MET)
+
+49.867 ps is the sign-off run's own figure for ``pon6_data[0]``. In the same session the input path
+from ``ing_mty[0]`` starts at the same time at that pin (``0.000  195.784 v input external delay``),
+and the report's session gives that pin ``(scan_clk ^) r 195.87:230.79``, its early and late
+arrivals. At FF in ``func``, ``ing_ready`` reads 69.039 ps in the report's session against the late
+231.288 ps at ``g_lane[0].u_lane.rb[1]$_DFFE_PP_/CLK`` with a credit of 20.381 ps, and 83.442 ps in
+OpenROAD against the early 196.396 ps at ``g_port[3].u_fifo.g_word[10].stored[54]$_DFF_P_/CLK``, again
+the sign-off run's figure.
+
+Figures
+-------
+
+A report reading converts to the sign-off run's reference by adding its late reference arrival less
+the credit and taking away the early arrival of the sign-off run's reference pin. Worst port output
+of each corner and mode, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner and mode
+     - report, flow's extraction
+     - report, sign-off extraction
+     - converted, sign-off extraction
+     - sign-off run (whole-6)
+   * - SS ``func``
+     - 117.72
+     - 115.33
+     - 125.59
+     - 125.60
+   * - TT ``func``
+     - 76.97
+     - 75.36
+     - 83.34
+     - 83.35
+   * - FF ``func``
+     - 53.21
+     - 51.98
+     - 58.69
+     - 58.70
+   * - SS ``shift``
+     - 60.69
+     - 70.64
+     - 122.18
+     - 122.17
+   * - TT ``shift``
+     - 30.90
+     - 38.41
+     - 78.25
+     - 78.26
+   * - FF ``shift``
+     - 9.74
+     - 16.64
+     - 49.66
+     - 49.70
+
+Over all 555 outputs in ``func`` and 571 in ``shift``, at every corner, the converted reading is within
+-0.21 to +0.59 ps of the sign-off run's.
+
+The inputs have the same reference in both timers, and their rows stay close. Worst port input of each
+corner and mode, in ps (SS was not timed on the sign-off extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner and mode
+     - report, flow's extraction
+     - report, sign-off extraction
+     - sign-off run (whole-6)
+   * - SS ``func``
+     - 58.26
+     -
+     - 58.51
+   * - SS ``shift``
+     - 56.16
+     -
+     - 56.68
+   * - TT ``func``
+     - 35.98
+     - 33.13
+     - 34.62
+   * - TT ``shift``
+     - 34.31
+     - 31.77
+     - 33.11
+   * - FF ``func``
+     - 21.46
+     - 18.84
+     - 20.17
+   * - FF ``shift``
+     - 17.61
+     - 14.17
+     - 16.04
+
+On the sign-off extraction the report reads the inputs up to 17.4 ps below the sign-off run and never
+more than 0.01 ps above it, 1.0 to 2.1 ps below in the median. About 1.8 ps of it is the test clock mux
+on the capturing register's clock path (``_173961_``, 24.86 ps late in the report's session against
+22.95 ps), which neither timer takes out with a reconvergence credit on a port path. The larger
+differences come from cell delays after slow edges, as on ``pon7_ready`` into
+``g_port[7].u_fifo.out_data[9]`` at FF in ``func`` (``_225655_``, ``AO32x1``, 23.69 ps against 33.54 ps,
+40.898 ps against 52.198 ps of slack). Register paths show such differences too (16% of their endpoints
+read more than 3 ps lower).
+
+The report and the constraints were left as they are, because the difference is one of reference
+between two timers and the report's reading is the lower. doc/hold.rst, section Port paths against
+the sign-off run, now gives the cause and the conversion.
+
+Not checked
+-----------
+
+The port inputs were not timed at SS on the sign-off extraction. Which ``AO32x1`` table each timer
+reads after a slow edge was not traced. With the flow's extraction the stage into the delay cell that
+balances the ``clk_pon_b`` tree in ``shift`` reads 46.7 ps at FF against 54.7 ps on the sign-off
+extraction, and single port inputs in ``shift`` read up to 40 ps above the sign-off run (median 11 ps
+at FF), while the worst of each corner and mode stays within 1.6 ps of it. The query scripts of
+hold-6 and hold-7 are not part of the repository.
