@@ -63,8 +63,10 @@ Sign-off found none. These weaknesses stand in the records, each with its figure
 - Five mutants survive the testbench (26 of 30 caught over all modules, 19 of 20 in control logic,
   against bars of 26 and 14). Their reasons are in runs/mutants.rst. A testbench check added after
   the release, at commit 7c2e5a8, catches mutant 9.
-- The hold report reads port inputs and outputs 2 to 54 ps below the sign-off run, with the same
-  extraction, for a reason not found (runs/hold.rst).
+- The hold report reads port outputs 6 to 40 ps below the sign-off run at FF and TT with the same
+  extraction, and port inputs about 2 ps below. The cause was found after the release: the router's
+  timer checks hold at an output against the late clock arrival of the budget's reference register,
+  and the sign-off run against its early arrival (runs/hold.rst).
 - The planned clk_core trunk and spine were not built. The tree builder's tree meets the insertion
   target with 31 ps to spare (runs/clock.rst).
 
