@@ -114,14 +114,19 @@ flow-constraints: $(FLOW_OUT)/final.odb
 # The standard cells' layouts are merged by the layout viewer's Python module; the fakeram macros have none.
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 GDS_PLATFORM = $(FLOW_HOME)/platforms/asap7
+# $(1): the folder of the routed layout
+define gds_merge
+$(GDS_PYTHON) flow/gds.py --lyt $(GDS_PLATFORM)/KLayout/asap7.lyt --def $(1)/final.def \
+	--lef $(GDS_PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(GDS_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(GDS_PLATFORM)/lef/fakeram_256x128.lef $(GDS_PLATFORM)/lef/fakeram7_256x34.lef $(GDS_PLATFORM)/lef/fakeram7_128x64.lef \
+	--gds $(GDS_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(GDS_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(GDS_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	--top melospiza_dqe --empty 'fakeram.*' --out $(1)/melospiza_dqe.part.gds > $(1)/logs/gds.out 2>&1 || { tail -20 $(1)/logs/gds.out; exit 1; }
+mv $(1)/melospiza_dqe.part.gds $(1)/melospiza_dqe.gds
+endef
+
 $(FLOW_OUT)/melospiza_dqe.gds: $(FLOW_OUT)/final.def flow/gds.py
-	$(GDS_PYTHON) flow/gds.py --lyt $(GDS_PLATFORM)/KLayout/asap7.lyt --def $(FLOW_OUT)/final.def \
-		--lef $(GDS_PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(GDS_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-		$(GDS_PLATFORM)/lef/fakeram_256x128.lef $(GDS_PLATFORM)/lef/fakeram7_256x34.lef $(GDS_PLATFORM)/lef/fakeram7_128x64.lef \
-		--gds $(GDS_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(GDS_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
-		$(GDS_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
-		--top melospiza_dqe --empty 'fakeram.*' --out $(FLOW_OUT)/melospiza_dqe.part.gds > $(FLOW_OUT)/logs/gds.out 2>&1 || { tail -20 $(FLOW_OUT)/logs/gds.out; exit 1; }
-	mv $(FLOW_OUT)/melospiza_dqe.part.gds $@
+	$(call gds_merge,$(FLOW_OUT))
 
 $(FLOW_OUT)/reports/final.png: $(FLOW_OUT)/final.def flow/picture.tcl
 	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(PICTURE) -no_splash -exit flow/picture.tcl > $(FLOW_OUT)/logs/picture_final.out 2>&1

@@ -2,14 +2,15 @@ GATESYN ?= gatesyn
 SYNTH_DIR ?= build/synth
 SYNTH_SDC ?= constraints/func.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/melospiza_dqe.v
-SYNTH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_DESIGN ?= design.json
+SYNTH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SYNTH_DESIGN)"))["files"]))')
 SYNTH_CONSTRAINTS := $(SYNTH_SDC) $(wildcard constraints/*.tcl)
 
 .PHONY: synth synth-count
 
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/kinds.txt
 
-$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_RTL) $(SYNTH_CONSTRAINTS) design.json
+$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_RTL) $(SYNTH_CONSTRAINTS) $(SYNTH_DESIGN)
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_RTL) 2> $(SYNTH_DIR)/synth.log
 

@@ -2,7 +2,7 @@
 # real folder behind build/ with every input copied one folder below.
 
 EQCHECK ?= eqcheck
-EQ_DIR := $(shell readlink -f build)/eq
+EQ_DIR ?= $(shell readlink -f build)/eq
 EQ_IN := $(EQ_DIR)/in
 EQ_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQ_VT := RVT LVT SLVT

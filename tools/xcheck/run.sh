@@ -5,7 +5,7 @@ work=${XCHECK_WORK:-$root/build/xcheck}
 mkdir -p "$work"
 cd "$work" || exit 2
 
-ls "$root"/rtl/*.sv "$root"/tb/sram/*.sv "$root"/tb/kit/*.sv "$root"/tools/xcheck/xcheck_tb.sv > files.f
+ls "${XCHECK_RTL:-$root/rtl}"/*.sv "$root"/tb/sram/*.sv "$root"/tb/kit/*.sv "$root"/tools/xcheck/xcheck_tb.sv > files.f
 
 poppy sim -f files.f --top tb --seed 1 > good.log 2>&1
 good=$?
