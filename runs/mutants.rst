@@ -114,9 +114,9 @@ hop each failing as before.
 
 The round-robin rules for link writes, descriptor reads and payload reads stand in the
 specification, section Link manager and banks, but only the arbiters' requests show whether they are
-kept. We tried a checker bound into the SRAM models, and sign-off's design check refused it as a bench
-that reaches inside the design. Gatesim also runs the same bench on flat netlists, where no internal
-signal keeps its name.
+kept. A checker bound into the SRAM models was tried, and sign-off's design check refused it as a
+bench that reaches inside the design. Gatesim also runs the same bench on flat netlists, where no
+internal signal keeps its name.
 
 The workload's throughput figure does not separate these mutants from the design either. Runs with
 the bench's seed set by hand give the worst lane's cycles a cell below.
@@ -151,3 +151,210 @@ the bench's seed set by hand give the worst lane's cycles a cell below.
 
 Mutants 0 and 18 move the figure by no more than the seed does. Note that with seed 3 the design
 itself gives 6.013, above the goal of 6.0, while the run that sign-off judges uses seed 1.
+
+Bank port arbitration
+---------------------
+
+The mutant check was run again on commit 3ffead8, whose bench is that of 7c2e5a8, with ``signoff run
+signoff/melospiza_dqe.toml --only mutants -j 4`` (634 s at four cores). The figures are unchanged::
+
+    PASS  mutants      2 of 2 items passed, 634 s
+    all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+    control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+Its notes name the exact change of each survivor.
+
+.. list-table:: Survivors at 3ffead8
+   :header-rows: 1
+
+   * - mutant
+     - place
+     - change
+   * - 0 (all)
+     - ``dqe_bank``, line 45, bank 4
+     - ``wr_avail`` is stuck at 1 in ``wr_req & wr_avail``. The bank grants the ingress write in a
+       cycle in which a lane asks to read another row, so the lane read follows a cycle later and
+       the write is never refused.
+   * - 18 (all)
+     - ``dqe_link``, line 165, descriptor port of bank 3
+     - Bit 0 of ``~dr_masked`` is inverted. A pick among lanes above the round-robin pointer grants
+       nothing and clears the pointer, so the lowest waiting lane is served one cycle later. The
+       wasted cycle reads row 0 for no one.
+   * - 25 (all)
+     - ``dqe_link``, line 161, link writes to bank 6
+     - Port 7's request is left out of the masked set (``lk_hit`` stuck at 0), so port 7 wins only
+       when no other port asks.
+   * - 97 (control)
+     - ``dqe_link``, line 181, bank 7
+     - The free pointer moves in every cycle, so the lanes' frees are served in a fixed order.
+
+Each of the first three was applied by hand to a copy of the RTL. The copies give the sign-off
+mutants' workload figures exactly (6.010 on lane 2 with mutant 0, on lanes 1 and 3 with mutant 18,
+and the design's figures with mutant 25). Lines printed by that copy located every lost cycle.
+
+Mutant 25 can never act. It needs two ports asking for link writes to one bank in the same cycle.
+Ingress presents only the head of its enqueue queue, so at most one enqueue is granted in a cycle,
+and the link request of an enqueue rises exactly three cycles after that grant. Link writes take a
+descriptor port before any other request, so each one is granted in its first cycle. A copy of the
+RTL with an assertion that no bank sees two link requests at once passed all twelve runs. A copy
+asserting that no link request is made at all failed the collide run, which shows that the assertion
+is evaluated. No test can catch this mutant.
+
+Mutants 0 and 18 meet their condition in every run. The table counts, in the design, the ingress
+writes of bank 4 that met a lane read of another row, and the cycles in which bank 3's descriptor
+port would have granted nothing with mutant 18.
+
+.. list-table:: Conditions of mutants 0 and 18 in the design's runs
+   :header-rows: 1
+
+   * - run
+     - bank 4 write meets a lane read
+     - bank 3 pick above the pointer
+     - four lanes ask one bank
+   * - workload
+     - 42
+     - 372
+     - 5
+   * - workload, line_rate
+     - 9
+     - 170
+     - 0
+   * - config
+     - 1
+     - 44
+     - 0
+   * - frag
+     - 0
+     - 41
+     - 0
+   * - collide
+     - 121
+     - 632
+     - 0
+   * - drr
+     - 0
+     - 95
+     - 0
+   * - stall
+     - 17
+     - 278
+     - 0
+   * - align
+     - 40
+     - 342
+     - 0
+   * - admission
+     - 7
+     - 110
+     - 0
+   * - reset_core
+     - 34
+     - 242
+     - 0
+   * - reset_pon
+     - 36
+     - 445
+     - 0
+   * - reset_all
+     - 55
+     - 334
+     - 0
+
+The delay of one cycle never reaches the ports. A slot needs its payload grant by its cycle 3, so
+that the cell step in cycle 4 sees the request cleared, and round robin among four lanes leaves a
+read at most three cycles of waiting. The write that mutant 0 lets in therefore stretches a slot
+only when all four lanes ask bank 4 in that very cycle. In the twelve runs four lanes met at one
+bank five times, never at bank 4. Descriptor reads run up to two words ahead of the head cell, and
+the prefetcher reads the next queue during the visit before, so the extra cycle of mutant 18 is
+absorbed the same way. Note that the specification, section Slot schedule, allows a bank grant as
+late as cycle 4. In the RTL the cell step reads the registered request, so a grant in cycle 4 would
+cost one cycle. That was read from the RTL and not seen in a run.
+
+In the workload run each of the two mutants loses about nine cycles on one or two lanes. In every
+case the lost cycles are a descriptor refetch followed by its look-ahead read, because the shifted
+timing lets a packet link onto a lane's head cell. The design shows the same stretch with the
+workload's seed 3 (specification, section Open points), and the specification allows it (section
+Slot schedule). A check of the figure would thus judge the traffic's timing, not the arbitration.
+
+The specification fixes the rate of a lane only where no enqueue meets a visit: one cell per six
+cycles for visits of three cells or more (section The six-cycle lane loop). A trial run of a copy of
+the bench checked that case with every queue loaded while the ports were held, the PON clocks at the
+core period, and the cells of each lane counted over 1,500 cycles. Over-long packets, whose cells
+are written and then returned by a segment free, kept the banks' write ports busy without an
+enqueue. The mutants gave the design's figures, apart from a quarter of a cell at a window's edge.
+
+.. list-table:: Worst lane with loaded queues, cycles a cell
+   :header-rows: 1
+
+   * - load of every port
+     - design
+     - 0
+     - 18
+   * - 60 queues of one 96-byte packet
+     - 6.000
+     - 6.000
+     - 6.000
+   * - the same, over-long packets during the window
+     - 6.000
+     - 6.000
+     - 6.000
+   * - 22 queues of one 256-byte packet, over-long packets during the window
+     - 6.006
+     - 6.006
+     - 6.000
+   * - 120 queues of one 32-byte packet
+     - 7.984
+     - 7.984
+     - 7.984
+
+The 6.006 is a quarter of a cell that the window's edge cut on one lane, and mutant 18 moved that
+edge by a cycle. Since the arbiters' orders reach the ports only through such timing, the bench was
+not changed, and no run was added.
+
+One busy port of a lane
+-----------------------
+
+The same trial runs found a slower case. When only one port of each lane has traffic, with the other
+waiting for its first frame start, the lane sends a cell every seven cycles. With two ports to a
+lane, each port owns one of the lane's two command entries, so at the end of a slot the busy port's
+entry still holds the command before, and the next slot starts a cycle late.
+
+.. list-table:: Worst lane with loaded queues, cycles a cell
+   :header-rows: 1
+
+   * - visit
+     - both ports of each lane loaded
+     - one port of each lane loaded
+   * - one cell (32 bytes)
+     - 7.984
+     - 19.42
+   * - two cells (64 bytes)
+     - 5.988
+     - 7.619
+   * - three cells (96 bytes)
+     - 6.000
+     - 6.993
+   * - eight cells (256 bytes)
+     - 6.000
+     - 7.009
+
+At line rate a port needs a cell about every 27 core cycles, so none of these limits a port. The
+figures matter where a lane drains a backlog on one port, and they are not in the specification's
+open points.
+
+.. list-table:: Survivors left at 3ffead8
+   :header-rows: 1
+
+   * - mutant
+     - why no run fails
+   * - 0 (all)
+     - the lane read follows one cycle later, which the slot absorbs unless all four lanes ask bank
+       4 in that cycle, and the spared retry of the write changes only the ingress's timing, for
+       which the specification gives no bound
+   * - 18 (all)
+     - a descriptor read at bank 3 is served one cycle later, which the read-ahead and the
+       prefetcher absorb
+   * - 25 (all)
+     - two link requests never meet, so the round robin among ports never chooses
+   * - 97 (control)
+     - the specification gives no order among frees
