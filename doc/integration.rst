@@ -52,7 +52,7 @@ How each view is made:
 * The abstract is 492 x 196.8 um with 867 signal pins on M5 along the south edge and 37 on M4 along
   the west edge. M1 to M7 are obstructed over the whole die except a notch that leaves one track
   pitch (48 nm) around every pin on its own layer. The layout tool's abstract obstructs whole layers,
-  pins included, where a router can't reach the pins, so our script writes the obstructions instead.
+  pins included, where a router can't reach the pins, so a flow script writes the obstructions instead.
   M8 and M9 carry only the supply straps, and all of them are the ``VDD`` and ``VSS`` pins, which the
   script checks before it writes the view. Implant layers and antenna data are left out.
 * Each timing model is written in a session of its own that holds only its corner's libraries and

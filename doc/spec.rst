@@ -4,9 +4,9 @@ Melospiza-DQE specification
 
 Melospiza-DQE is the downstream XGEM fragmentation and per-ONU dequeue engine for eight XGS-PON
 ports. It is one flat ASAP7 block with a 1.05 GHz core clock (952 ps). The traffic manager sends
-packets on a 256-bit stream, tagged with port, ONU and XGEM Port-ID. We cut each packet into 32-byte
-cells, store the cells in eight banks and link the packet onto one of 128 queues of its port (one
-queue per ONU). Four dequeue lanes, each serving two ports, visit the active queues by deficit
+packets on a 256-bit stream, tagged with port, ONU and XGEM Port-ID. The block cuts each packet into
+32-byte cells, stores the cells in eight banks and links the packet onto one of 128 queues of its port
+(one queue per ONU). Four dequeue lanes, each serving two ports, visit the active queues by deficit
 round-robin, build XGEM frames with their headers, fragment a packet at the end of a downstream
 frame and send the remainder first in the next one. Each port has an asynchronous FIFO into its PON
 clock and a 64-bit stream to the framer and FEC. Configuration packets travel in-band on the ingress
@@ -69,7 +69,7 @@ wrappers               ``dqe_sram_256x128``, ``dqe_sram_256x34``, ``dqe_sram_128
 All SRAMs of the block share one access timing. A request granted in cycle t loads the macro's
 input registers at the end of cycle t, the macro acts at the end of cycle t+1, and its read data,
 registered beside the macro, is usable in cycle t+3. A macro is single-port, and its accesses act in the
-order of their grants. We rely on that order in place of any bypass.
+order of their grants. The design relies on that order in place of any bypass.
 
 A request with a grant is held, with its payload, until the grant is high in the same cycle. A grant
 may depend combinationally on the request.
@@ -806,7 +806,7 @@ Hold-buffer budget
 ------------------
 
 Hold buffers are the cells that hold repair inserts and all delay cells (``HB*``), over all standard
-cells without fill, decap or taps. The limit is 7% of standard-cell area, and we plan 5%.
+cells without fill, decap or taps. The limit is 7% of standard-cell area, and 5% is planned.
 
 =========================================== ============ ==========================================
 share                                       planned      basis
@@ -864,7 +864,7 @@ A port has 67 pins (64 data, valid, ready, frame start). The south pins sit on M
 Planned size
 ------------
 
-We plan about 145,000 synthesized cells at ``LANES`` = 4, plus the 40 macros. The first estimate
+About 145,000 synthesized cells are planned at ``LANES`` = 4, plus the 40 macros. The first estimate
 was about 82,000, and ``LANES`` was to stay 8 only below about 100,000 synthesized cells, leaving
 room for scan and repair within the sign-off fit of about 110,000.
 
@@ -911,13 +911,13 @@ The lane was counted before its fragmenter was narrowed to 4-byte units. The fra
 the narrowed one.
 
 ``LANES`` = 2, below the range, would not bring the block under the 110,000-cell fit either (about
-139,000 cells) and would halve the lane rate per port, so we do not use it. The memory that the
+139,000 cells) and would halve the lane rate per port, so it is not used. The memory that the
 whole sign-off run needs at this size is an open point (section Open points).
 
 Model-checked protocol
 ======================
 
-Before the RTL of ``dqe_qstate`` and ``dqe_link``, we checked two Murphi models with Rumur (make
+Before the RTL of ``dqe_qstate`` and ``dqe_link``, two Murphi models were checked with Rumur (make
 model). Both check ownership (a cell is in exactly one of the free chain, a prefetch register, a
 packet of one queue, or in flight), data (each cell's word and next pointer), per-queue FIFO order
 and deadlock. Each model also runs with a deliberately wrong variant, chosen by its constant

@@ -199,7 +199,7 @@ What is left
 ============
 
 Every clock target passes on route-11. The specification's clock section plans a clk_core trunk from
-the south edge's centre to a spine under the payload wall on M6 and M7 with a non-default rule; we
-did not build it, since the tree builder's own tree meets insertion with 31 ps to spare once its
+the south edge's centre to a spine under the payload wall on M6 and M7 with a non-default rule. It
+was not built, since the tree builder's own tree meets insertion with 31 ps to spare once its
 leaves, buffers and scan feed were set as above. The latest registers are still those in the channels
 of the payload wall farthest from the root, and a trunk is where further insertion would come from.

@@ -2,7 +2,7 @@ RTL coverage
 ============
 
 The sign-off coverage check builds the RTL with line and branch coverage, runs all eleven testbench
-runs and needs 90% of the lines and 90% of the branches. We ran it at four cores with
+runs and needs 90% of the lines and 90% of the branches. It was run at four cores with
 ``signoff run signoff/melospiza_dqe.toml --only coverage``. The whole group takes about 2.4 minutes,
 most of it in the instrumented build, and the runs themselves take about 12 seconds together.
 

@@ -1,9 +1,9 @@
 Placement at full size
 ======================
 
-We took the synthesized netlist through floorplan, macro and pin placement, power grid, scan swap
-and stitching, and global placement with the layout stages of flow/, and timed the placed design at
-the slow corner with 5% derates, the SDC's uncertainty, scan flops and clock gates in. The target
+The synthesized netlist was taken through floorplan, macro and pin placement, power grid, scan swap
+and stitching, and global placement with the layout stages of flow/, and the placed design was timed
+at the slow corner with 5% derates, the SDC's uncertainty, scan flops and clock gates in. The target
 is a worst setup slack no worse than -48 ps (5% of 952 ps).
 
 First run, eight lanes
@@ -64,9 +64,9 @@ slack was about 60 ps, because synthesis relaxes the whole clock when one path m
 Outline and repair
 ------------------
 
-At four lanes the 520 x 208 um outline gave 53% at placement. We sized it again from the placed area
-(25,400 um2 of standard cells with scan flops, taps and repair, and 31,250 um2 of macros) to
-492 x 196.8 um, which gives 59.8% at placement and leaves about three points for the clock trees and
+At four lanes the 520 x 208 um outline gave 53% at placement. The outline was sized again from the
+placed area (25,400 um2 of standard cells with scan flops, taps and repair, and 31,250 um2 of macros)
+to 492 x 196.8 um, which gives 59.8% at placement and leaves about three points for the clock trees and
 hold buffers. Setup repair after placement (place-4) then closes every path, and the summary keeps
 the slack before repair (-198.4 ps) so that the RTL causes stay visible: the ingress admission
 compare and the lanes' planning logic. The admission compare lost its adder in d9f8a84, and place-5,

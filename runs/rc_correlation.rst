@@ -3,8 +3,8 @@ Wire RC of the flow against sign-off, route-7
 =============================================
 
 The whole sign-off run whole-4 found 27 pins over the libraries' 320 ps slew limit at SS on route-7
-(timing/func/SS/max_slew.rpt, worst rebuffer3232/A at 510 ps). We compared three views of the wires
-of that layout, net by net and layer by layer:
+(timing/func/SS/max_slew.rpt, worst rebuffer3232/A at 510 ps). Three views of the wires of that layout
+were compared, net by net and layer by layer:
 
 - the flow's extraction of route-7 (build/flow7/final.spef, written by the final stage),
 - the sign-off extraction of the same DEF (whole-4's SS parasitics, of which FF and TT are

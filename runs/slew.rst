@@ -35,7 +35,7 @@ Fix
 - The ECO repairs slew and capacitance on the extracted wires too, in rounds that are routed and
   extracted again and are taken back where timing loses. On route-8 its first round repaired 9 pins.
 
-We did not bound the wire length at design repair. Once the nets stayed off M1, the ECO's reading
+The wire length was not bounded at design repair. Once the nets stayed off M1, the ECO's reading
 found nine pins over the limit, and the ECO's rounds cleared them at no cost in setup.
 
 After

@@ -4,7 +4,7 @@ First synthesis count
 Commit: the units as first written, before their first commit; ``LANES = 4`` was set in
 commit 4db7160 from this count.
 
-We synthesized the first complete RTL at the slow corner (RVT and LVT, no SLVT) against the
+The first complete RTL was synthesized at the slow corner (RVT and LVT, no SLVT) against the
 functional constraints, with every register kept one for one and stored in its own polarity.
 The netlist has 174,280 cells, 41,129 of them flops, and 56,157 um2 of cell area, of which
 30,443 um2 are the 40 macros. The default ``LANES = 8`` was used.
