@@ -51,20 +51,33 @@ def covered(key, pending):
     return False
 
 
-def constraint_faults(report, log):
-    """Counts from check_setup, and constraints that matched nothing when the mode's SDC was read."""
+def constraint_faults(report, log, spare_cells):
+    """Counts from check_setup, and constraints that matched nothing when the mode's SDC was read.
+
+    The spare cells' flops have their clock pins tied low, so their unclocked pins are taken off the count
+    of unclocked register pins, by name from the report's list, and counted apart.
+    """
     faults = {}
+    spares = 0
+    current = None
     text = Path(report).read_text()
     for line in text.splitlines():
         match = re.match(r"\s*Warning: There (?:is|are) (\d+) (.+?)\.?$", line)
         if match:
-            faults[match.group(2)] = int(match.group(1))
+            current = match.group(2)
+            faults[current] = int(match.group(1))
+        elif current and current.startswith("unclocked register/latch pin") and line.startswith("  ") and spare_cells:
+            if fnmatch.fnmatchcase(line.strip().rpartition("/")[0], spare_cells):
+                faults[current] -= 1
+                spares += 1
+        else:
+            current = None
     unmatched = 0
     for line in Path(log).read_text().splitlines():
         if re.search(r"STA-\d+\].*(not found|matches nothing|does nothing|no .* match)", line):
             unmatched += 1
     faults["unmatched constraints"] = unmatched
-    return faults
+    return faults, spares
 
 
 def main():
@@ -73,6 +86,7 @@ def main():
     parser.add_argument("logs", help="the flow's log folder")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--spare-cells", default="", help="name pattern of the spare cells")
     args = parser.parse_args()
 
     reports = Path(args.reports)
@@ -89,7 +103,10 @@ def main():
         items.append(("negative_setup_slack_ps", max(0.0, -final["worst_setup_slack_ps"]), "slack:setup"))
         items.append(("negative_hold_slack_ps", max(0.0, -final["worst_hold_slack_ps"]), "slack:hold"))
         for mode in args.modes:
-            faults = constraint_faults(reports / f"constraints_{mode}.txt", logs / f"constraints_{mode}.out")
+            faults, spares = constraint_faults(reports / f"constraints_{mode}.txt", logs / f"constraints_{mode}.out",
+                                               args.spare_cells)
+            if spares:
+                print(f"{'listed':24s} {mode}: unclocked pins of spare flops, clock tied low {spares}")
             for name, count in faults.items():
                 key = "sdc" if name == "unmatched constraints" else "constrained"
                 items.append((f"{mode}: {name}", count, key))

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Builds the testbench in Verilator from design.json and runs the named runs (all by default)."""
+"""Builds the testbench in Verilator from design.json, or the design file that DESIGN names, and runs the named runs (all by default)."""
 import json
 import os
 import subprocess
@@ -7,9 +7,10 @@ import sys
 import time
 
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-design = json.load(open(os.path.join(root, "design.json")))
+design_file = os.environ.get("DESIGN", "design.json")
+design = json.load(open(os.path.join(root, design_file)))
 bench = design["bench"]
-out = os.path.join(root, "build", "sim")
+out = os.path.join(root, "build", "sim" if design_file == "design.json" else "sim_" + os.path.basename(os.path.dirname(design_file)))
 os.makedirs(out, exist_ok=True)
 
 # BUILD
