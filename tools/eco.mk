@@ -40,10 +40,9 @@ endif
 
 # CHECKS OF RELEASE 1.1
 # eco-NAME runs the target NAME on the ECO's layout, RTL and synthesis, each in a folder of its own under build/eco.
-# The ECO's routed files are taken as they are, so that no stage of release 1.0 runs in that folder.
+# LAYOUT_GIVEN has the ECO's routed files taken as they are, so that no stage of release 1.0 runs in that folder.
 ECO_SYNTH_DIR := $(ECO_OUT)/synth
-ECO_ROUTED := final.odb final.def final.v final.spef melospiza_dqe.gds
-ECO_MAKE = $(MAKE) --no-print-directory $(ECO_ROUTED:%=-o $(ECO_FLOW_OUT)/%) FLOW_OUT=$(ECO_FLOW_OUT) \
+ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_GIVEN=1 FLOW_OUT=$(ECO_FLOW_OUT) \
 	CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=$(ECO_OUT)/signoff HOLD_OUT=$(ECO_FLOW_OUT)/hold SCAN_OUT=$(ECO_FLOW_OUT)/scan \
 	EQ_DIR=$(shell readlink -f build)/eco/eq EQ_LAYOUT_NETLIST=$(ECO_OUT)/final.v SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	SYNTH_DESIGN=$(ECO_DESIGN) XCHECK_RTL=$(ECO_FLOW_OUT)/rtl XCHECK_WORK=$(ECO_FLOW_OUT)/xcheck
