@@ -14,7 +14,8 @@ define eco_key
 endef
 
 .PHONY: eco-route
-eco-route: $(ECO_FLOW_OUT)/final.odb $(ECO_FLOW_OUT)/melospiza_dqe.gds $(ECO_FLOW_OUT)/reports/final.png
+eco-route: $(ECO_FLOW_OUT)/final.odb $(ECO_FLOW_OUT)/melospiza_dqe.gds $(ECO_FLOW_OUT)/reports/final.png \
+	$(ECO_FLOW_OUT)/reports/eco.png
 
 # A check of release 1.1 runs this file again with the ECO's folder as the flow's, where these rules would clash.
 ifneq ($(ECO_FLOW_OUT),$(FLOW_OUT))
@@ -36,6 +37,10 @@ $(ECO_FLOW_OUT)/melospiza_dqe.gds: $(ECO_FLOW_OUT)/final.def flow/gds.py
 $(ECO_FLOW_OUT)/reports/final.png: $(ECO_FLOW_OUT)/final.def flow/picture.tcl
 	FLOW_OUT=$(ECO_FLOW_OUT) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(PICTURE) -no_splash -exit flow/picture.tcl \
 		> $(ECO_FLOW_OUT)/logs/picture_final.out 2>&1
+
+$(ECO_FLOW_OUT)/reports/eco.png: $(ECO_FLOW_OUT)/final.def eco/picture.tcl
+	FLOW_OUT=$(ECO_FLOW_OUT) QT_QPA_PLATFORM=offscreen $(PICTURE) -no_splash -exit eco/picture.tcl \
+		> $(ECO_FLOW_OUT)/logs/picture_eco.out 2>&1
 endif
 
 # CHECKS OF RELEASE 1.1
