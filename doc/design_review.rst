@@ -192,9 +192,10 @@ in the second table.
 Known weaknesses
 ================
 
-These were found after the RTL was written and measured. W-1, W-2, W-3 and W-5 are properties of
-the RTL, open, and listed in the specification (section Open points), as is the size of W-4. W-4 and W-6 to W-11 came from
-the layout, and the status column gives the run that closed each one.
+These were found after the RTL was written and measured. W-1, W-2 and W-5 are properties of the
+RTL, open, and listed in the specification (section Open points), as is the size of W-4. W-3 was
+found not to occur, and release 1.1 makes its rule hold by construction. W-4 and W-6 to W-11 came
+from the layout, and the status column gives the run that closed each one.
 
 .. list-table::
    :header-rows: 1
@@ -224,9 +225,14 @@ the layout, and the status column gives the run that closed each one.
        the SET_QUEUE's grant, but the write-back ranks below the port's lane reads. If they delay it
        longer, the answer shows the old quantum and key.
      - minor
-     - Open. The interface description states the outcome.
-     - ``+test=config``, SET_QUEUE then GET_QUEUE of one queue, where no lane reads delay the
-       write-back. Passes (commit d3186ce).
+     - Closed. The case does not occur in release 1.0: from the third cycle after the SET_QUEUE's
+       grant its write-back is pending, and a pending write-back ranks above every configuration
+       read, so the GET_QUEUE is read after it whatever the lane traffic. Release 1.1 has
+       configuration itself wait while a SET_QUEUE write-back is outstanding at any port, so the rule
+       no longer rests on the arbiter's ranks (the specification, section Queue-state pipeline).
+     - ``+test=workload``, third phase: 200 SET_QUEUE and GET_QUEUE pairs on one port while its lane
+       reads its queue state as often as it can. Passes on the RTL of release 1.0 and of release 1.1,
+       and in the gate-level simulation of the ECO's routed netlist (record Release 1.1 ECO).
    * - W-4
      - The block has about 145,000 synthesized cells at ``LANES`` = 4, against the sign-off fit of
        about 110,000. ``LANES`` = 2 would still give about 139,000 and halve the lane rate per port.

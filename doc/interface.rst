@@ -270,9 +270,7 @@ SET_LIMIT and packets of the port              Applies to the first data packet 
                                                Cells already held above a lowered limit are kept.
 GET_QUEUE and an enqueue or dequeue            The order is free. The answer shows the queue before or after each of them, never
                                                a mix within one operation, because A and B are read together.
-SET_QUEUE and a later GET_QUEUE of the queue   The GET_QUEUE is read at least 15 cycles after the SET_QUEUE's grant and shows the
-                                               new quantum and key. If lane reads delay the SET_QUEUE's write-back beyond that, it
-                                               can show the old ones (specification, section Open points).
+SET_QUEUE and a later GET_QUEUE of the queue   The GET_QUEUE shows the new quantum and key, whatever the lane traffic.
 GET_PORT and traffic                           The order is free. Each word holds a value that its counter had between the
                                                acceptance of the beat and the word's transfer.
 admission and a free in flight                 The order is free. A checker must accept either outcome for a packet whose

@@ -59,7 +59,8 @@ Sign-off found none. These weaknesses stand in the records, each with its figure
   (the specification, section Open points).
 - With ``LANES`` = 4, packets of 1 to 4 bytes give each port 84% of line rate.
 - A GET_QUEUE can show the values from before a SET_QUEUE of the same queue when lane reads hold
-  back its write-back for more than 15 cycles.
+  back its write-back for more than 15 cycles. Work for release 1.1 found that this case does not
+  occur: a pending write-back ranks above every configuration read (record Release 1.1 ECO).
 - Five mutants survive the testbench (26 of 30 caught over all modules, 19 of 20 in control logic,
   against bars of 26 and 14). Their reasons are in runs/mutants.rst. A testbench check added after
   the release, at commit 7c2e5a8, catches mutant 9.

@@ -272,7 +272,10 @@ SET_QUEUE
   B.quantum and B.key written as a read-modify-write.
 
 GET_QUEUE
-  Plain read of A and B.
+  Plain read of A and B. Configuration issues it no earlier than 15 cycles after the grant of a
+  SET_QUEUE, and not while a SET_QUEUE write-back is outstanding at any port, so that a GET_QUEUE
+  after a SET_QUEUE of the same queue shows the new quantum and key whatever the lane traffic. The
+  write-back ranks below the port's lane reads, which can hold it back past the 15 cycles.
 
 Lane read-modify-write
   The lane reads A and B of its queue, computes and writes both back. It may hold the write for as
@@ -640,7 +643,9 @@ Insertion delay is at most 380 ps at the slow corner and skew at most 60 ps per 
 corner, macro clock pins included. Macros hang on the register tree of ``clk_core`` with an early
 offset of at most 15 ps at the slow corner, inside the skew budget. In ``shift`` the three trees are
 balanced to each other within 30 ps. This section describes the trees as built in route-11, the
-layout of release 1.0, as read from its database.
+layout of release 1.0, as read from its database. Release 1.1's ECO adds no sink and leaves every
+tree cell and its place as it was (sign-off's frozen check, with the tied-off spare flops as its
+only exception).
 
 Structure
 ---------
@@ -1009,10 +1014,11 @@ is hidden by the tests.
 * With ``LANES`` = 4, packets of 1 to 4 bytes give each port 84% of line rate (section Bandwidth).
   That figure assumes visits of many such packets. Where each visit sends only one, the cost of
   one-cell visits comes on top.
-* Configuration issues a GET_QUEUE at least 15 cycles after the grant of a SET_QUEUE, so that the
-  read finds the SET_QUEUE's write-back done. That write-back ranks below the lane reads of the port.
-  If lane reads hold it back longer, the GET_QUEUE can show the quantum and key from before the
-  SET_QUEUE.
+* A lane with traffic on only one of its two ports sends a cell every seven cycles for visits of
+  three cells or more, and every 19.4 cycles for one-cell visits, because each port owns one of the
+  lane's two command entries and the busy port's entry still holds its last command at the end of a
+  slot. One port at line rate needs a cell about every 27 cycles, so this limits no single port
+  (record Mutant check, section One busy port of a lane).
 * In the workload's first phase with ``+seed=3``, one lane gives 6.013 cycles per cell. An
   enqueue's interlock holds the lane's early read until its slot, which then finds a packet linked
   onto the head cell, so a descriptor re-read and the next read-ahead run back to back (about 10

@@ -199,3 +199,14 @@ markers; the kit's DRC deck is in signoff.rst.
      - 27,485
      - 177,203 placed
      - route.rst, clock.rst, signoff.rst
+   * - eco-1, release 1.1's ECO on route-11
+     - 01667e7
+     - GDS, target scripts, whole sign-off
+     - +18.6
+     - 0
+     - +10.1
+     - n/a
+     - 0
+     - 27,550
+     - 178,139 placed
+     - eco.rst, signoff.rst
