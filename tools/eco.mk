@@ -47,7 +47,8 @@ endif
 # eco-NAME runs the target NAME on the ECO's layout, RTL and synthesis, each in a folder of its own under build/eco.
 # LAYOUT_GIVEN has the ECO's routed files taken as they are, so that no stage of release 1.0 runs in that folder.
 ECO_SYNTH_DIR := $(ECO_OUT)/synth
-ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_GIVEN=1 FLOW_OUT=$(ECO_FLOW_OUT) \
+ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_GIVEN=1 FLOW_OUT=$(ECO_FLOW_OUT) VIEWS_OUT=$(ECO_FLOW_OUT)/views \
+	FLOW_PIN_ORDER=$(ECO_FLOW_OUT)/pin_order.txt \
 	CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=$(ECO_OUT)/signoff HOLD_OUT=$(ECO_FLOW_OUT)/hold SCAN_OUT=$(ECO_FLOW_OUT)/scan \
 	EQ_DIR=$(shell readlink -f build)/eco/eq EQ_LAYOUT_NETLIST=$(ECO_OUT)/final.v SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	SYNTH_DESIGN=$(ECO_DESIGN) XCHECK_RTL=$(ECO_FLOW_OUT)/rtl XCHECK_WORK=$(ECO_FLOW_OUT)/xcheck
