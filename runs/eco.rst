@@ -124,3 +124,17 @@ nets rerouted 780; the pins, the pin order and the outline have no change. The c
 also resized two buffers on nets with a slew over the limit (``rebuffer3842`` from ``INVx4`` RVT to
 ``INVx1`` SLVT and ``load_slew27541`` from ``BUFx3`` RVT to ``BUFx2`` LVT). The nets rerouted are
 the 22 nets that the patch touched, the 14 new ones, the 640 tie nets and those of the repair.
+
+Sign-off
+========
+
+``make signoff`` at commit b4e4ec7 (whole-7, runs/signoff.rst) built route-11 and then eco-1 again
+from a clean clone, both byte for byte, passed its ten steps and ended ``SIGNOFF PASS
+melospiza_dqe-eco: 29 passed``. Its frozen check gave the figures above, its equiv check proved all
+39,756 next states equal to the 1.1 synthesis, and its gate-level simulation passed the twelve runs
+on the ECO's routed netlist, the workload's third phase among them. Setup on the sign-off extraction
+is +45.8 ps and hold +7.31 ps, as on route-11 in whole-6.
+
+Not done: no metal-only change was tried on the spare cells, and the spare cells' ties and open
+outputs were judged by the sign-off checks only as a whole layout (structure, LVS, DRC), not one by
+one.

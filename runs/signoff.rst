@@ -336,3 +336,45 @@ It took 80 minutes, beside a CI run for most of them::
 The record check compared all 16 figures with runs/signoff.csv, each within its 2%, and found none
 missing. report.json gives release = true and no check left out. This run makes release 1.0 of
 commit c153223.
+
+whole-7, make signoff of release 1.1 at commit b4e4ec7 (eco-1 on route-11)
+===========================================================================
+
+``make signoff`` on a clean clone of commit b4e4ec7 (build/ a link to an empty folder, the shared
+reference folder beside it), beside a CI run of the same commit for its first 52 minutes. It built
+route-11 again from the frozen RTL and flow, with a final.def equal byte for byte to release 1.0's,
+and then the ECO (eco-1 again, byte for byte). Every one of the ten steps passed, in 161 minutes::
+
+    route, eco-route, eco-views, eco-layout-check, eco-scan-check, eco-eq-layout, eco-targets,
+    eco-targets-cases, eco-hold, eco-whole
+    signoff: 10 passed, 0 failed
+
+- eco-views: 23,438 comparisons passed, and the copies with a missing arc and a missing pin failed.
+- eco-layout-check: 10 items, none failed, with 40 unclocked pins of spare flops counted apart in each
+  mode; the copies with an unrouted net and with an unclocked register of the design failed.
+- eco-eq-layout: the ECO's routed netlist against the 1.1 RTL, EQUIVALENT.
+- eco-targets: skew 48.3 ps (scan_clk, shift, FF), insertion 348.9 ps (clk_core, SS), macro early
+  offset 2.9 ps, hold buffers 3.25%, SLVT 7.62%, utilization 62.19%, and each bad input failed.
+- eco-hold: hold cells 13,687 (895.7 um2, 3.25%) with the class totals equal to the target script's,
+  both bad session results failed, the scan shift with the FF delays passed with no timing-check
+  violation, and the late-clocked hop of chain 3 failed it.
+- eco-whole (``signoff run signoff/melospiza_dqe_eco.toml -j 4 --record``, 111 minutes)::
+
+    PASS  lock 1/1, size 2/2, structure 7/7, design 14/14, placement 4/4, grid 7/7, crossings 11/11,
+          coverage 7/7, frozen 5/5, equiv 6/6, bench 18/18, lvs 7/7, power 6/6, electrical 13/13,
+          parasitics 3/3, slack 42/42, corners 11/11, rtl 7/7, ir 2/2, macros 15/15, gatesim 24/24,
+          exceptions 3/3, constrained 19/19, clocks 16/16, sdc 25/25, routing 5/5, drc 3/3,
+          mutants 2/2, goals 3/3
+    N/A   antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS melospiza_dqe-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Figures against whole-6 on route-11: setup +45.8 ps (func, SS, 45.826 against 45.843), hold +7.31 ps
+(FF, into g_bank[7].u_bank.u_low.u_macro/wd_in[18], unchanged), worst data slew 305.4 ps at SS,
+drop 1.53% on VDD, power 264.5 mW, wire 2,410,191 um against 2,409,650, 0 routing violations and no
+judged DRC marker in the default draw. The frozen check against route-11: cells added 936, removed 0,
+resized 2, moved 0, nets rerouted 780, with the clock trees (the 40 spare flops excepted), pins, pin
+order and outline unchanged. equiv proved all 39,756 registers' next states equal to the 1.1
+synthesis; rtl proved 39,732 and took the rest on its random runs; gatesim ran the twelve runs, the
+workload's new phase among them, on the ECO's routed netlist and passed. Mutants 27 of 30 and 19 of
+20, coverage 100% of lines and 99.87% of branches, on the 1.1 RTL. The run wrote the rows of
+melospiza_dqe-eco into runs/signoff.csv beside those of release 1.0.
