@@ -378,3 +378,22 @@ synthesis; rtl proved 39,732 and took the rest on its random runs; gatesim ran t
 workload's new phase among them, on the ECO's routed netlist and passed. Mutants 27 of 30 and 19 of
 20, coverage 100% of lines and 99.87% of branches, on the 1.1 RTL. The run wrote the rows of
 melospiza_dqe-eco into runs/signoff.csv beside those of release 1.0.
+
+release-2, the release run of release 1.1 at commit b4e4ec7
+===========================================================
+
+``signoff run signoff/melospiza_dqe_eco.toml --release -j 8 --out build/signoff/release`` in the same
+checkout as whole-7, on the layout and runs/signoff.csv that it left, with signoff/pending empty.
+It took 72 minutes, beside a CI run of commit 2452aae (16 of 16 steps in 55 minutes)::
+
+    PASS  lock 1/1, size 2/2, placement 4/4, structure 7/7, bench 18/18, design 14/14, grid 7/7,
+          coverage 7/7, crossings 11/11, frozen 5/5, equiv 6/6, electrical 13/13, parasitics 3/3,
+          slack 42/42, corners 11/11, lvs 7/7, gatesim 24/24, rtl 7/7, mutants 2/2, power 6/6,
+          macros 15/15, ir 2/2, drc 3/3, exceptions 3/3, constrained 19/19, clocks 16/16, sdc 25/25,
+          routing 5/5, goals 3/3, record 18/18
+    N/A   antenna, rebuilt, levels, faults
+    SIGNOFF PASS melospiza_dqe-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check compared the 16 figures of melospiza_dqe-eco with runs/signoff.csv, each within its
+2%. report.json gives release = true and no check left out. This run makes release 1.1 of commit
+b4e4ec7.
