@@ -32,6 +32,7 @@ module dqe_cfg (
   input  logic [7:0]        cq_valid,
   input  logic [7:0][63:0]  cq_a,
   input  logic [7:0][63:0]  cq_b,
+  input  logic [7:0]        cq_set_busy,
 
   // Responses
   output logic              rsp_valid,
@@ -56,7 +57,8 @@ module dqe_cfg (
   localparam logic [1:0] EN_READ = 2'd2;
   localparam logic [1:0] EN_ANSWER = 2'd3;
 
-  // A queue read waits this long after a quantum write, so that it finds the write-back done.
+  // A queue read waits this long after a quantum write. The guard then stays at 1 while a SET_QUEUE
+  // write-back is outstanding at any port, because lane reads rank above that write-back.
   localparam logic [3:0] WRITE_SETTLE = 4'd15;
 
   // CREDITS
@@ -189,7 +191,7 @@ module dqe_cfg (
       word_index <= '0;
       guard <= '0;
     end else begin
-      if (guard != 4'd0) begin
+      if (guard != 4'd0 && !(guard == 4'd1 && cq_set_busy != 8'd0)) begin
         guard <= guard - 4'd1;
       end
       case (en_state)
@@ -343,5 +345,6 @@ module dqe_cfg (
   assert property (@(posedge clk) disable iff (rst) !out_valid |-> store_count == 3'd0);
   assert property (@(posedge clk) disable iff (rst) credits <= 4'd8);
   assert property (@(posedge clk) disable iff (rst) credits >= reserve);
+  assert property (@(posedge clk) disable iff (rst) cq_req != 8'd0 && !cq_write |-> cq_set_busy == 8'd0);
 
 endmodule

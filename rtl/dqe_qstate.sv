@@ -46,7 +46,8 @@ module dqe_qstate (
   output logic         cq_grant,
   output logic         cq_valid,
   output logic [63:0]  cq_a,
-  output logic [63:0]  cq_b
+  output logic [63:0]  cq_b,
+  output logic         cq_set_busy
 );
 
   localparam logic [63:0] INIT_A = 64'h0080_0000_0000_0000;  // empty
@@ -178,6 +179,9 @@ module dqe_qstate (
   assign eq_grant = take_eq;
   assign dp_grant = take_dp;
   assign cq_grant = take_cq;
+
+  // A SET_QUEUE's write-back is outstanding
+  assign cq_set_busy = op_busy & op_set_queue;
 
   // LOCKS AND ACTIVE QUEUES
   always_ff @(posedge clk) begin

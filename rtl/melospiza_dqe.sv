@@ -175,6 +175,7 @@ module melospiza_dqe #(
   logic [7:0]             cq_valid;
   logic [7:0][63:0]       cq_a;
   logic [7:0][63:0]       cq_b;
+  logic [7:0]             cq_set_busy;
 
   logic                   ingress_ready;
   logic                   cfg_rsp_valid;
@@ -309,6 +310,7 @@ module melospiza_dqe #(
     .cq_valid       (cq_valid),
     .cq_a           (cq_a),
     .cq_b           (cq_b),
+    .cq_set_busy    (cq_set_busy),
     .rsp_valid      (cfg_rsp_valid),
     .rsp_data       (rsp_data),
     .rsp_last       (rsp_last),
@@ -424,7 +426,8 @@ module melospiza_dqe #(
       .cq_grant   (cq_grant[p]),
       .cq_valid   (cq_valid[p]),
       .cq_a       (cq_a[p]),
-      .cq_b       (cq_b[p])
+      .cq_b       (cq_b[p]),
+      .cq_set_busy (cq_set_busy[p])
     );
   end
 
