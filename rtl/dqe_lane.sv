@@ -181,6 +181,8 @@ module dqe_lane #(
   logic [PPL-1:0][10:0]  at_tail;
   logic [PPL-1:0][21:0]  at_fields;
   logic [PPL-1:0]        rf_pend;
+  logic [PPL-1:0]        hd_miss;           // the head advanced before its word arrived
+  logic [PPL-1:0]        hd_pend;           // and that word is on its way
   logic [PPL-1:0]        pk_on;             // packet in progress (cut context)
   logic [PPL-1:0]        pk_drop;
   logic [PPL-1:0]        fr_lf;
@@ -248,9 +250,9 @@ module dqe_lane #(
   logic [2:0][1:0]       dt_kind;
   logic [2:0]            dt_port;
   logic [2:0][1:0]       dt_gen;
-  logic                  fr_req_r;
-  logic [10:0]           fr_cell_r;
-  port_t                 fr_port_r;
+  logic [1:0]            fr_valid;          // two frees wait for the link manager
+  logic [1:0][10:0]      fr_cells;
+  port_t [1:0]           fr_ports;
 
   // COMMAND ENTRIES
   logic [CES-1:0]        ce_valid;
@@ -368,7 +370,7 @@ module dqe_lane #(
     pl.off = pk_off[pp];
     pl.lf = 1'b1;
 
-    if (!plan_en || f_load[pp] || act_s2[pp] || act_s3[pp]) begin
+    if (!plan_en || f_load[pp] || act_s2[pp] || act_s3[pp] || hd_miss[pp]) begin
       pl_ok = 1'b0;
     end else if (pk_drop[pp]) begin
       // drop the rest of the cut or unfinished packet
@@ -522,7 +524,7 @@ module dqe_lane #(
   logic                  emptied;
   logic                  refetch;
   logic                  adv;
-  logic                  need_la;
+  logic                  need_la;           // Port-ID bits of the second word
   logic                  post_rf;
   logic                  comp_go;
   logic [16:0]           deficit_base;
@@ -547,7 +549,7 @@ module dqe_lane #(
     emptied = x.cell_done && hd_w[c].nonext && tail_hit;
     refetch = x.cell_done && hd_w[c].nonext && !tail_hit;
     adv = x.cell_done && !emptied;
-    need_la = adv || (x.cmd && x.pkt_start && !hd_w[c].last);
+    need_la = x.cmd && x.pkt_start && !hd_w[c].last;
 
     // a word taken from tail fields is read again once a link shows; the look-ahead fetcher then
     // brings the word after it
@@ -556,7 +558,7 @@ module dqe_lane #(
     if (sl_on && ph == 3'd4) begin
       if (refetch) begin
         post_rf = !rf_pend[c] && !dr_req_r;
-      end else if (!(need_la && !la_valid[c]) && !(x.cell_done && fr_req_r) && rd_req_r == 8'd0) begin
+      end else if (!(need_la && !la_valid[c]) && !(x.cell_done && fr_valid[1]) && rd_req_r == 8'd0) begin
         // the payload read must be granted before its cell is freed
         comp_go = 1'b1;
       end
@@ -585,6 +587,7 @@ module dqe_lane #(
   // LOOK-AHEAD FETCHER
   // Word i+1 is fetched once word i is known, checked against the latest tail of the visit queue.
   // A read of a cell that was not the tail at that queue-state read sees its final word.
+  logic [PPL-1:0]        lf_want_h;
   logic [PPL-1:0]        lf_want_a;
   logic [PPL-1:0]        lf_want_b;
   logic [PPL-1:0][10:0]  lf_cell;
@@ -604,7 +607,7 @@ module dqe_lane #(
     rf_post = 1'b0;
     rf_port = port_t'(0);
     for (int j = 0; j < PPL; j++) begin
-      rf_want[j] = at_ok[j] && v_on[j] && !q_empty[j] && hd_w[j].nonext && at_tail[j] != hd_cell[j] && !rf_pend[j];
+      rf_want[j] = at_ok[j] && v_on[j] && !q_empty[j] && !hd_miss[j] && hd_w[j].nonext && at_tail[j] != hd_cell[j] && !rf_pend[j];
       if (rf_want[j] && !rf_post && !post_rf && !dr_req_r) begin
         rf_post = 1'b1;
         rf_port = port_t'(j);
@@ -616,13 +619,14 @@ module dqe_lane #(
     lf_post = 1'b0;
     lf_port = port_t'(0);
     for (int j = 0; j < PPL; j++) begin
-      lf_want_a[j] = at_ok[j] && v_on[j] && !q_empty[j] && !hd_w[j].nonext && !la_valid[j] && !la_pend[j];
-      lf_want_b[j] = at_ok[j] && v_on[j] && !q_empty[j] && la_valid[j] && !la_w[j].nonext && !lb_valid[j] && !lb_pend[j];
-      lf_cell[j] = lf_want_a[j] ? hd_w[j].next : la_w[j].next;
-      lf_hit[j] = lf_want_a[j] ? hd_w[j].next == at_tail[j] : la_w[j].next == at_tail[j];
+      lf_want_h[j] = at_ok[j] && v_on[j] && !q_empty[j] && hd_miss[j] && !hd_pend[j];
+      lf_want_a[j] = at_ok[j] && v_on[j] && !q_empty[j] && !hd_miss[j] && !hd_w[j].nonext && !la_valid[j] && !la_pend[j];
+      lf_want_b[j] = at_ok[j] && v_on[j] && !q_empty[j] && !hd_miss[j] && la_valid[j] && !la_w[j].nonext && !lb_valid[j] && !lb_pend[j];
+      lf_cell[j] = lf_want_h[j] ? hd_cell[j] : lf_want_a[j] ? hd_w[j].next : la_w[j].next;
+      lf_hit[j] = lf_cell[j] == at_tail[j];
     end
     for (int j = 0; j < PPL; j++) begin
-      if ((lf_want_a[j] || lf_want_b[j]) && !lf_hit[j] && !lf_post && !post_rf && !rf_post && !dr_req_r) begin
+      if ((lf_want_h[j] || lf_want_a[j] || lf_want_b[j]) && !lf_hit[j] && !lf_post && !post_rf && !rf_post && !dr_req_r) begin
         lf_post = 1'b1;
         lf_port = port_t'(j);
       end
@@ -765,6 +769,8 @@ module dqe_lane #(
       lb_pend <= '0;
       at_ok <= '0;
       rf_pend <= '0;
+      hd_miss <= '0;
+      hd_pend <= '0;
       pk_on <= '0;
       pk_drop <= '0;
       f_new <= '0;
@@ -802,6 +808,8 @@ module dqe_lane #(
             lb_valid[j] <= 1'b0;
             lb_pend[j] <= 1'b0;
             at_ok[j] <= 1'b0;
+            hd_miss[j] <= 1'b0;
+            hd_pend[j] <= 1'b0;
             la_gen[j] <= la_gen[j] + 2'd1;
           end
           if (pl_revisit) begin
@@ -844,9 +852,19 @@ module dqe_lane #(
           if (emptied) begin
             q_empty[j] <= 1'b1;
           end
-          if (adv) begin
+          if (adv && la_valid[j]) begin
             la_valid[j] <= lb_valid[j] || (lb_pend[j] && la_arrive[j]) || (lf_want_b[j] && lf_hit[j]);
             la_pend[j] <= (lb_pend[j] && !la_arrive[j]) || (lf_post && lf_port == port_t'(j));
+            lb_valid[j] <= 1'b0;
+            lb_pend[j] <= 1'b0;
+          end
+          // Without its word the head advances anyway, and the word is fetched before the port's next
+          // plan, so that a late look-ahead does not hold the slot.
+          if (adv && !la_valid[j]) begin
+            hd_miss[j] <= !(la_pend[j] && la_arrive[j]) && !(lf_want_a[j] && lf_hit[j]);
+            hd_pend[j] <= (la_pend[j] && !la_arrive[j]) || (lf_post && lf_port == port_t'(j));
+            la_valid[j] <= 1'b0;
+            la_pend[j] <= 1'b0;
             lb_valid[j] <= 1'b0;
             lb_pend[j] <= 1'b0;
           end
@@ -862,13 +880,17 @@ module dqe_lane #(
           at_ok[j] <= 1'b1;
         end
         if (!lf_shift[j] && !lf_switch[j]) begin
-          if (lf_want_a[j] && lf_hit[j]) begin
+          if (lf_want_h[j] && lf_hit[j]) begin
+            hd_miss[j] <= 1'b0;
+          end else if (lf_want_a[j] && lf_hit[j]) begin
             la_valid[j] <= 1'b1;
           end else if (lf_want_b[j] && lf_hit[j]) begin
             lb_valid[j] <= 1'b1;
           end
           if (lf_post && lf_port == port_t'(j)) begin
-            if (lf_want_a[j]) begin
+            if (lf_want_h[j]) begin
+              hd_pend[j] <= 1'b1;
+            end else if (lf_want_a[j]) begin
               la_pend[j] <= 1'b1;
             end else begin
               lb_pend[j] <= 1'b1;
@@ -876,7 +898,10 @@ module dqe_lane #(
           end
         end
         if (la_arrive[j] && !lf_switch[j] && !lf_shift[j]) begin
-          if (la_pend[j]) begin
+          if (hd_pend[j]) begin
+            hd_miss[j] <= 1'b0;
+            hd_pend[j] <= 1'b0;
+          end else if (la_pend[j]) begin
             la_valid[j] <= 1'b1;
             la_pend[j] <= 1'b0;
           end else begin
@@ -978,7 +1003,17 @@ module dqe_lane #(
           pk_pid[j] <= pid_new;
           pk_key[j] <= rb_key;
         end
-        if (adv) begin
+        if (adv && !la_valid[j]) begin
+          hd_cell[j] <= hd_w[j].next;
+          if (la_pend[j] && la_arrive[j]) begin
+            hd_len[j] <= word_len_m1(dr_w.last, dr_w.fields[21:11]);
+            hd_w[j] <= dr_w;
+          end else begin
+            hd_len[j] <= word_len_m1(1'b1, at_fields[j][21:11]);
+            hd_w[j] <= {1'b1, 11'd0, 1'b1, at_fields[j]};
+          end
+        end
+        if (adv && la_valid[j]) begin
           hd_cell[j] <= hd_w[j].next;
           hd_len[j] <= word_len_m1(la_w[j].last, la_w[j].fields[21:11]);
           hd_w[j] <= la_w[j];
@@ -1001,14 +1036,20 @@ module dqe_lane #(
         at_fields[j] <= lr_a[j][54:33];
       end
       if (!lf_shift[j] && !lf_switch[j]) begin
-        if (lf_want_a[j] && lf_hit[j]) begin
+        if (lf_want_h[j] && lf_hit[j]) begin
+          hd_len[j] <= word_len_m1(1'b1, at_fields[j][21:11]);
+          hd_w[j] <= {1'b1, 11'd0, 1'b1, at_fields[j]};
+        end else if (lf_want_a[j] && lf_hit[j]) begin
           la_w[j] <= {1'b1, 11'd0, 1'b1, at_fields[j]};
         end else if (lf_want_b[j] && lf_hit[j]) begin
           lb_w[j] <= {1'b1, 11'd0, 1'b1, at_fields[j]};
         end
       end
       if (la_arrive[j] && !lf_switch[j] && !lf_shift[j]) begin
-        if (la_pend[j]) begin
+        if (hd_pend[j]) begin
+          hd_len[j] <= word_len_m1(dr_w.last, dr_w.fields[21:11]);
+          hd_w[j] <= dr_w;
+        end else if (la_pend[j]) begin
           la_w[j] <= dr_w;
         end else begin
           lb_w[j] <= dr_w;
@@ -1124,7 +1165,7 @@ module dqe_lane #(
     dr_load_pf = 1'b0;
     dr_pf_port = port_t'(0);
     for (int j = 0; j < PPL; j++) begin
-      pf_word_allow[j] = !dr_req_r && !post_rf && !rf_post && !(|lf_want_a) && !(|lf_want_b);
+      pf_word_allow[j] = !dr_req_r && !post_rf && !rf_post && !(|lf_want_h) && !(|lf_want_a) && !(|lf_want_b);
       pf_word_take[j] = 1'b0;
     end
     for (int j = 0; j < PPL; j++) begin
@@ -1181,29 +1222,42 @@ module dqe_lane #(
   assign dr_cell = dr_cell_r;
 
   // FREES
+  // A second entry lets a cell step post its free while the last one still waits for its grant.
+  logic fr_push;
+  logic fr_pop;
+  logic fr_slot;
+
+  assign fr_push = comp_go && x.cell_done;
+  assign fr_pop = fr_valid[0] && fr_grant;
+  assign fr_slot = fr_pop ? fr_valid[1] : fr_valid[0];
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      fr_req_r <= 1'b0;
+      fr_valid <= 2'b00;
     end else begin
-      if (fr_req_r && fr_grant) begin
-        fr_req_r <= 1'b0;
+      if (fr_pop) begin
+        fr_valid <= {1'b0, fr_valid[1]};
       end
-      if (comp_go && x.cell_done) begin
-        fr_req_r <= 1'b1;
+      if (fr_push) begin
+        fr_valid[fr_slot] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (comp_go && x.cell_done) begin
-      fr_cell_r <= x.cellid;
-      fr_port_r <= c;
+    if (fr_pop) begin
+      fr_cells[0] <= fr_cells[1];
+      fr_ports[0] <= fr_ports[1];
+    end
+    if (fr_push) begin
+      fr_cells[fr_slot] <= x.cellid;
+      fr_ports[fr_slot] <= c;
     end
   end
 
-  assign fr_req = fr_req_r;
-  assign fr_cell = fr_cell_r;
-  assign fr_port = fr_port_r;
+  assign fr_req = fr_valid[0];
+  assign fr_cell = fr_cells[0];
+  assign fr_port = fr_ports[0];
 
   // COMMAND ENTRIES
   // Each port uses its two entries in turn, so a port's next slot never waits for the fragmenter to
@@ -1375,7 +1429,8 @@ module dqe_lane #(
   // requests held until granted; a restart withdraws the port's command
   assert property (@(posedge clk) disable iff (rst) !($past(rd_req_r) != 8'd0 && ($past(rd_req_r) & $past(rd_grant)) == 8'd0) || (rd_req_r == $past(rd_req_r) && rd_row_r == $past(rd_row_r)));
   assert property (@(posedge clk) disable iff (rst) !($past(dr_req_r) && !$past(dr_grant)) || (dr_req_r && dr_cell_r == $past(dr_cell_r)));
-  assert property (@(posedge clk) disable iff (rst) !($past(fr_req_r) && !$past(fr_grant)) || (fr_req_r && fr_cell_r == $past(fr_cell_r) && fr_port_r == $past(fr_port_r)));
+  assert property (@(posedge clk) disable iff (rst) !($past(fr_req) && !$past(fr_grant)) || (fr_req && fr_cell == $past(fr_cell) && fr_port == $past(fr_port)));
+  assert property (@(posedge clk) disable iff (rst) !(fr_push && fr_valid[1]));
   assert property (@(posedge clk) disable iff (rst || rs != '0) PPL > 1 || !($past(fc_valid) && !$past(fc_ready)) || (fc_valid && fc == $past(fc) && fc_port == $past(fc_port)));
   for (genvar j = 0; j < PPL; j++) begin : g_checks
     assert property (@(posedge clk) disable iff (rst) !($past(lr_req_r[j]) && !$past(lr_grant[j])) || (lr_req_r[j] && lr_rmw_r[j] == $past(lr_rmw_r[j]) && lr_queue_r[j] == $past(lr_queue_r[j])));
