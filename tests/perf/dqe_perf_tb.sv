@@ -1,0 +1,868 @@
+`timescale 1ns/1ps
+
+module dqe_perf_tb #(
+  parameter int LANES = 4
+);
+  import dqe_tb_pkg::PORTS;
+  import dqe_tb_pkg::QUEUES;
+  import dqe_tb_pkg::CELLS;
+  import dqe_tb_pkg::IDLE_PID;
+  import dqe_tb_pkg::OP_SET_FRAME;
+  import dqe_tb_pkg::OP_SET_LIMIT;
+  import dqe_tb_pkg::hec13;
+  import dqe_tb_pkg::payload_byte;
+  import dqe_tb_pkg::pid_of;
+  import dqe_tb_pkg::cells_of;
+  import dqe_tb_pkg::round4;
+
+  localparam int PORTS_PER_LANE = PORTS / LANES;
+  localparam int FRAME_BYTES = 262136;      // largest multiple of 8 that SET_FRAME takes
+  localparam int WINDOWS = 1000;            // windows averaged, each starting one cell later
+  localparam int WARM_CELLS = 200;
+  localparam int BACKLOG_CELLS = 16;
+  localparam real RESET_NS = 103.0;
+  localparam real SKEW_NS = 0.1;
+
+  // RUN CONTROL
+  string case_name;
+  string busy;
+  string figure_name;
+  int seed;
+  int window_cells;
+  int idle_pace;
+  real core_ns;
+  int errors;
+  string first_error;
+
+  // PORTS OF THE BLOCK
+  logic clk_core;
+  logic clk_pon_a;
+  logic clk_pon_b;
+  logic scan_clk;
+  logic rst_core_n;
+  logic rst_pon_a_n;
+  logic rst_pon_b_n;
+  logic ing_valid;
+  logic ing_ready;
+  logic [255:0] ing_data;
+  logic ing_sop;
+  logic ing_eop;
+  logic [4:0] ing_mty;
+  logic ing_cfg;
+  logic [2:0] ing_port;
+  logic [6:0] ing_onu;
+  logic [15:0] ing_pid;
+  logic rsp_valid;
+  logic [31:0] rsp_data;
+  logic rsp_last;
+  logic rsp_ready;
+  logic [63:0] pon_data [PORTS];
+  logic pon_valid [PORTS];
+  logic pon_ready [PORTS];
+  logic pon_fs [PORTS];
+  logic [15:0] scan_out;
+
+  // SAMPLES BEFORE EACH RISING EDGE
+  logic tick_core;
+  logic tick_pon [2];
+  logic seen_ing_valid;
+  logic seen_ing_ready;
+  logic seen_rsp_valid;
+  logic [31:0] seen_rsp_data;
+  logic [63:0] seen_pon_data [PORTS];
+  logic seen_pon_valid [PORTS];
+  logic seen_pon_ready [PORTS];
+
+  melospiza_dqe #(.LANES(LANES)) dut (
+    .clk_core(clk_core),
+    .clk_pon_a(clk_pon_a),
+    .clk_pon_b(clk_pon_b),
+    .scan_clk(scan_clk),
+    .rst_core_n(rst_core_n),
+    .rst_pon_a_n(rst_pon_a_n),
+    .rst_pon_b_n(rst_pon_b_n),
+    .ing_valid(ing_valid),
+    .ing_ready(ing_ready),
+    .ing_data(ing_data),
+    .ing_sop(ing_sop),
+    .ing_eop(ing_eop),
+    .ing_mty(ing_mty),
+    .ing_cfg(ing_cfg),
+    .ing_port(ing_port),
+    .ing_onu(ing_onu),
+    .ing_pid(ing_pid),
+    .rsp_valid(rsp_valid),
+    .rsp_data(rsp_data),
+    .rsp_last(rsp_last),
+    .rsp_ready(rsp_ready),
+    .pon0_data(pon_data[0]),
+    .pon0_valid(pon_valid[0]),
+    .pon0_ready(pon_ready[0]),
+    .pon0_fs(pon_fs[0]),
+    .pon1_data(pon_data[1]),
+    .pon1_valid(pon_valid[1]),
+    .pon1_ready(pon_ready[1]),
+    .pon1_fs(pon_fs[1]),
+    .pon2_data(pon_data[2]),
+    .pon2_valid(pon_valid[2]),
+    .pon2_ready(pon_ready[2]),
+    .pon2_fs(pon_fs[2]),
+    .pon3_data(pon_data[3]),
+    .pon3_valid(pon_valid[3]),
+    .pon3_ready(pon_ready[3]),
+    .pon3_fs(pon_fs[3]),
+    .pon4_data(pon_data[4]),
+    .pon4_valid(pon_valid[4]),
+    .pon4_ready(pon_ready[4]),
+    .pon4_fs(pon_fs[4]),
+    .pon5_data(pon_data[5]),
+    .pon5_valid(pon_valid[5]),
+    .pon5_ready(pon_ready[5]),
+    .pon5_fs(pon_fs[5]),
+    .pon6_data(pon_data[6]),
+    .pon6_valid(pon_valid[6]),
+    .pon6_ready(pon_ready[6]),
+    .pon6_fs(pon_fs[6]),
+    .pon7_data(pon_data[7]),
+    .pon7_valid(pon_valid[7]),
+    .pon7_ready(pon_ready[7]),
+    .pon7_fs(pon_fs[7]),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(16'b0),
+    .scan_out(scan_out)
+  );
+
+  // REPORTING
+  function automatic void fail(string text);
+    errors++;
+    if (errors == 1) first_error = text;
+    if (errors <= 20) $display("ERROR at %0.3f ns: %s", $realtime, text);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL %s", first_error);
+    end
+    $finish;
+  endtask
+
+  function automatic real now_cycles();
+    return $realtime / core_ns;
+  endfunction
+
+  // CASE SETTINGS
+  int length_min;
+  int length_max;
+  int queues_used;      // queues per measured port
+  int depth;            // packets kept in each of them
+  int visit_min;        // packets per visit that the case sets up
+  int visit_max;
+
+  function automatic void set_case();
+    case (case_name)
+      "one_cell": begin
+        length_min = 1;
+        length_max = 32;
+        queues_used = 128;
+        depth = 1;
+        visit_min = 1;
+        visit_max = 1;
+      end
+      "two_cell": begin
+        length_min = 33;
+        length_max = 64;
+        queues_used = 96;
+        depth = 1;
+        visit_min = 1;
+        visit_max = 1;
+      end
+      // Quantum 2,048 with 100-byte packets ends every visit on the deficit after 20 or 21 packets,
+      // as long as the queue holds more than that at the visit start.
+      "many_100B": begin
+        length_min = 100;
+        length_max = 100;
+        queues_used = 2;
+        depth = 24;
+        visit_min = 20;
+        visit_max = 21;
+      end
+      "many_32B": begin
+        length_min = 32;
+        length_max = 32;
+        queues_used = 3;
+        depth = 72;
+        visit_min = 64;
+        visit_max = 64;
+      end
+      default: fail({"unknown case ", case_name});
+    endcase
+  endfunction
+
+  function automatic int lane_of(int p);
+    return p / PORTS_PER_LANE;
+  endfunction
+
+  // EXPECTED PACKETS
+  typedef struct {
+    int ident;
+    int length;
+  } entry_t;
+
+  entry_t expq [PORTS][QUEUES][$];
+  int held [PORTS];             // cells queued or in flight, freed when the packet is seen whole
+  int held_total;
+  int next_ident;
+
+  // INGRESS DRIVER
+  typedef struct {
+    bit cfg;
+    int port;
+    int onu;
+    int length;
+    int ident;
+    int op;
+    logic [31:0] value;
+  } item_t;
+
+  item_t ing_items [$];
+  bit ing_busy;
+  int answers_due;
+
+  function automatic logic [255:0] beat_data(item_t item, int beat);
+    logic [255:0] data;
+    for (int i = 0; i < 8; i++) data[32 * i +: 32] = $urandom;
+    if (item.cfg) begin
+      data[3:0] = item.op[3:0];
+      data[15:8] = 8'(item.port);
+      data[63:32] = item.value;
+    end else begin
+      for (int k = 0; k < 32; k++) begin
+        if (32 * beat + k < item.length) data[8 * k +: 8] = payload_byte(item.ident, 32 * beat + k);
+      end
+    end
+    return data;
+  endfunction
+
+  task automatic idle_ingress();
+    ing_valid <= 0;
+    ing_sop <= 0;
+    ing_eop <= 0;
+    ing_cfg <= 0;
+  endtask
+
+  task automatic send_item(item_t item);
+    int beats;
+    beats = item.cfg ? 1 : cells_of(item.length);
+    for (int beat = 0; beat < beats; beat++) begin
+      ing_valid <= 1;
+      ing_sop <= (beat == 0);
+      ing_eop <= (beat == beats - 1);
+      ing_data <= beat_data(item, beat);
+      ing_mty <= (beat == beats - 1 && !item.cfg) ? 5'(32 * beats - item.length) : 5'($urandom);
+      ing_cfg <= (beat == 0) ? item.cfg : 1'($urandom);
+      ing_port <= (beat == 0) ? item.port[2:0] : 3'($urandom);
+      ing_onu <= (beat == 0) ? item.onu[6:0] : 7'($urandom);
+      ing_pid <= (beat == 0) ? pid_of(item.port, item.onu) : 16'($urandom);
+      do @(posedge tick_core);
+      while (!(seen_ing_ready === 1'b1 && seen_ing_valid === 1'b1));
+    end
+    idle_ingress();
+  endtask
+
+  task automatic ingress_process();
+    item_t item;
+    forever begin
+      while (ing_items.size() == 0) @(posedge tick_core);
+      item = ing_items[0];
+      ing_busy = 1;
+      send_item(item);
+      void'(ing_items.pop_front());
+      ing_busy = 0;
+    end
+  endtask
+
+  task automatic send_config(int op, int p, logic [31:0] value);
+    item_t item;
+    item.cfg = 1;
+    item.port = p;
+    item.onu = 0;
+    item.op = op;
+    item.value = value;
+    ing_items.push_back(item);
+    answers_due++;
+  endtask
+
+  // The packet's cells count as held from the moment it is queued for the driver, so that the
+  // admission margin below never depends on the driver's progress.
+  function automatic void send_packet(int p, int q, int length);
+    item_t item;
+    entry_t entry;
+    next_ident = (next_ident == 65535) ? 1 : next_ident + 1;
+    item.cfg = 0;
+    item.port = p;
+    item.onu = q;
+    item.length = length;
+    item.ident = next_ident;
+    ing_items.push_back(item);
+    entry.ident = item.ident;
+    entry.length = length;
+    expq[p][q].push_back(entry);
+    held[p] += cells_of(length);
+    held_total += cells_of(length);
+  endfunction
+
+  // RESPONSES
+  always @(posedge tick_core) begin
+    if (seen_rsp_valid === 1'b1) begin
+      if (answers_due == 0) fail($sformatf("response word %08h with no answer due", seen_rsp_data));
+      else if (seen_rsp_data[27:24] != 0) fail($sformatf("configuration refused: %08h", seen_rsp_data));
+      answers_due--;
+    end
+  end
+
+  task automatic wait_answers();
+    real start;
+    start = $realtime;
+    while ((ing_items.size() > 0 || answers_due > 0) && $realtime - start < 5000.0) @(posedge tick_core);
+    if (answers_due > 0) fail($sformatf("%0d answers missing", answers_due));
+  endtask
+
+  // FEEDER
+  // Ports take turns, and each port tops up its emptiest queue, so that visits keep the case's length.
+  // The queue whose packets the port is sending is left alone, and so is the next one near the end of a
+  // visit, because an enqueue onto the visited queue stalls the lane on the queue-state interlock.
+  bit feed_mask [PORTS];
+  int feed_port;
+  int feed_queue [PORTS];
+  int sending_queue [PORTS];
+  int sending_packets [PORTS];
+
+  function automatic int emptiest_queue(int p);
+    int best;
+    best = -1;
+    for (int i = 0; i < queues_used; i++) begin
+      int q;
+      q = (feed_queue[p] + i) % queues_used;
+      if (depth > 1 && q == sending_queue[p]) continue;
+      if (depth > 1 && q == (sending_queue[p] + 1) % queues_used && sending_packets[p] >= visit_min - 2) continue;
+      if (expq[p][q].size() < depth && (best < 0 || expq[p][q].size() < expq[p][best].size())) best = q;
+      if (depth == 1 && best >= 0) break;
+    end
+    return best;
+  endfunction
+
+  task automatic feeder();
+    forever begin
+      @(posedge tick_core);
+      if (ing_items.size() > 1) continue;
+      for (int i = 0; i < PORTS; i++) begin
+        int p;
+        int q;
+        int length;
+        p = (feed_port + i) % PORTS;
+        if (!feed_mask[p]) continue;
+        q = emptiest_queue(p);
+        if (q < 0) continue;
+        length = $urandom_range(length_max, length_min);
+        if (CELLS - held_total < 64 + 16 + cells_of(length)) break;
+        send_packet(p, q, length);
+        feed_queue[p] = (q + 1) % queues_used;
+        feed_port = (p + 1) % PORTS;
+        break;
+      end
+    end
+  endtask
+
+  function automatic bit filled(int p);
+    for (int q = 0; q < queues_used; q++) if (expq[p][q].size() < depth) return 0;
+    return 1;
+  endfunction
+
+  // FRAMER
+  // The framer of a measured port takes a word every cycle and starts the next frame as soon as the
+  // last word of a frame is taken, so that the port FIFO never holds the lane back. The other port of
+  // a measured lane takes a word every idle_pace cycles (7 is about its line rate), or none at all
+  // with 0, so that its idle frames load the lane as they would in service.
+  bit fr_on [PORTS];
+  bit fr_kick [PORTS];
+  int fr_pace [PORTS];          // cycles a word, 1 for the core rate
+  int fr_wait [PORTS];
+  int fr_taken [PORTS];
+  int frames [PORTS];
+
+  // PON MONITOR
+  bit hdr_half [PORTS];
+  logic [31:0] hdr_high [PORTS];
+  int xg_left [PORTS];
+  int xg_pli [PORTS];
+  int xg_got [PORTS];
+  bit xg_idle [PORTS];
+  bit xg_lf [PORTS];
+  int cur_queue [PORTS];        // queue of the packet being received, -1 when none
+  int cur_offset [PORTS];       // payload bytes of it received so far
+  int idles [PORTS];
+
+  // MEASUREMENT
+  // A cell counts when its last byte leaves the port. The figure of a lane is the mean over WINDOWS
+  // windows of window_cells cells, each starting one cell after the other, so that the few cycles by
+  // which a cell's words move against its slot average out of the third decimal.
+  bit measured [PORTS];
+  bit lane_measured [LANES];
+  int lane_cells [LANES];
+  real cell_time [LANES][$];
+  bit win_open [LANES];
+  bit win_done [LANES];
+  int win_idles [PORTS];
+  int win_frames [PORTS];
+  int visit_pid [PORTS];
+  int visit_packets [PORTS];
+  bit visit_counted [PORTS];    // the visit began inside a window
+  int visits [PORTS];
+  int visits_shaped [PORTS];
+  int win_cycles;
+  int win_beats;
+  int win_waits;
+  bit backlog_short;
+  int backlog_port;
+  int backlog_cells;
+  real backlog_ns;
+
+  function automatic void cell_seen(int p);
+    int lane;
+    lane = lane_of(p);
+    if (!measured[p] || win_done[lane]) return;
+    lane_cells[lane]++;
+    if (lane_cells[lane] > WARM_CELLS) begin
+      cell_time[lane].push_back(now_cycles());
+      win_open[lane] = 1;
+    end
+    if (cell_time[lane].size() == window_cells + WINDOWS) begin
+      win_open[lane] = 0;
+      win_done[lane] = 1;
+    end
+  endfunction
+
+  function automatic void packet_seen(int p, int q);
+    int lane;
+    int pid;
+    lane = lane_of(p);
+    pid = pid_of(p, q);
+    if (!measured[p]) return;
+
+    // Visits: runs of packets of one queue
+    if (pid != visit_pid[p]) begin
+      if (visit_counted[p] && win_open[lane]) begin
+        visits[p]++;
+        if (visit_packets[p] >= visit_min && visit_packets[p] <= visit_max) visits_shaped[p]++;
+      end
+      visit_pid[p] = pid;
+      visit_packets[p] = 0;
+      visit_counted[p] = win_open[lane];
+    end
+    visit_packets[p]++;
+  endfunction
+
+  function automatic void packet_end(int p);
+    int q;
+    entry_t head;
+    q = cur_queue[p];
+    head = expq[p][q].pop_front();
+    if (cur_offset[p] != head.length) begin
+      fail($sformatf("port %0d queue %0d: packet %0d of %0d bytes ended after %0d", p, q, head.ident, head.length,
+                     cur_offset[p]));
+    end
+    held[p] -= cells_of(head.length);
+    held_total -= cells_of(head.length);
+    sending_packets[p]++;
+    cur_queue[p] = -1;
+    packet_seen(p, q);
+  endfunction
+
+  function automatic void check_header(int p, logic [63:0] word);
+    int pid;
+    int q;
+    xg_pli[p] = word[63:50];
+    pid = word[47:32];
+    xg_lf[p] = word[13];
+    xg_idle[p] = (pid == IDLE_PID);
+    xg_got[p] = 0;
+    xg_left[p] = round4(xg_pli[p]);
+    if (word[12:0] !== hec13(word[63:13])) fail($sformatf("port %0d: header %016h has a wrong HEC", p, word));
+    if (xg_idle[p]) begin
+      if (measured[p] && win_open[lane_of(p)]) win_idles[p]++;
+      idles[p]++;
+      return;
+    end
+    q = pid[12:6];
+    if (pid != pid_of(p, q)) fail($sformatf("port %0d: Port-ID %04h belongs to no queue of the port", p, pid));
+    if (cur_queue[p] >= 0 && cur_queue[p] != q) fail($sformatf("port %0d: queue %0d cut in by queue %0d", p, cur_queue[p], q));
+    if (expq[p][q].size() == 0) begin
+      fail($sformatf("port %0d queue %0d: packet that was never sent", p, q));
+      xg_idle[p] = 1;
+      return;
+    end
+    if (cur_queue[p] < 0) cur_offset[p] = 0;
+    if (q != sending_queue[p]) sending_packets[p] = 0;
+    cur_queue[p] = q;
+    sending_queue[p] = q;
+    if (xg_left[p] == 0 && xg_lf[p]) packet_end(p);
+  endfunction
+
+  function automatic void parse_unit(int p, logic [31:0] unit);
+    int q;
+    int ident;
+    int length;
+    logic [7:0] value;
+    if (xg_left[p] == 0) begin
+      if (!hdr_half[p]) begin
+        hdr_high[p] = unit;
+        hdr_half[p] = 1;
+      end else begin
+        hdr_half[p] = 0;
+        check_header(p, {hdr_high[p], unit});
+      end
+      return;
+    end
+    q = cur_queue[p];
+    ident = (xg_idle[p] || q < 0) ? 0 : expq[p][q][0].ident;
+    length = (xg_idle[p] || q < 0) ? 0 : expq[p][q][0].length;
+    for (int i = 0; i < 4; i++) begin
+      value = unit[31 - 8 * i -: 8];
+      if (!xg_idle[p] && xg_got[p] < xg_pli[p]) begin
+        if (value !== payload_byte(ident, cur_offset[p])) begin
+          fail($sformatf("port %0d queue %0d: byte %0d is %02h, expected %02h", p, q, cur_offset[p], value,
+                         payload_byte(ident, cur_offset[p])));
+        end
+        if (cur_offset[p] % 32 == 31 || cur_offset[p] == length - 1) cell_seen(p);
+        cur_offset[p]++;
+      end else if (value !== 8'h00) begin
+        fail($sformatf("port %0d: padding byte %02h", p, value));
+      end
+      xg_got[p]++;
+    end
+    xg_left[p] -= 4;
+    if (xg_left[p] == 0 && !xg_idle[p] && xg_lf[p]) packet_end(p);
+  endfunction
+
+  task automatic port_process(int p);
+    bit fs_next;
+    forever begin
+      @(posedge tick_pon[p / 4]);
+      if (seen_pon_valid[p] === 1'b1 && seen_pon_ready[p] === 1'b1) begin
+        parse_unit(p, seen_pon_data[p][63:32]);
+        parse_unit(p, seen_pon_data[p][31:0]);
+        fr_taken[p]++;
+      end
+      if (!fr_on[p]) begin
+        pon_ready[p] <= 0;
+        pon_fs[p] <= 0;
+        continue;
+      end
+      fs_next = fr_kick[p] || fr_taken[p] == FRAME_BYTES / 8;
+      if (fs_next) begin
+        fr_kick[p] = 0;
+        fr_taken[p] = 0;
+        frames[p]++;
+        if (measured[p] && win_open[lane_of(p)]) win_frames[p]++;
+      end
+      fr_wait[p] = (fr_wait[p] + 1) % fr_pace[p];
+      pon_fs[p] <= fs_next;
+      pon_ready[p] <= !fs_next && fr_wait[p] == 0;
+    end
+  endtask
+
+  // Every measured port must keep a backlog while any window is open.
+  always @(posedge tick_core) begin
+    bit any_open;
+    any_open = 0;
+    for (int l = 0; l < LANES; l++) if (win_open[l]) any_open = 1;
+    if (any_open) begin
+      win_cycles++;
+      if (seen_ing_valid === 1'b1 && seen_ing_ready === 1'b1) win_beats++;
+      if (seen_ing_valid === 1'b1 && seen_ing_ready !== 1'b1) win_waits++;
+    end
+    if (any_open && !backlog_short) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (measured[p] && held[p] < BACKLOG_CELLS) begin
+          backlog_short = 1;
+          backlog_port = p;
+          backlog_cells = held[p];
+          backlog_ns = $realtime;
+          break;
+        end
+      end
+    end
+  end
+
+  // CLOCKS AND RESETS
+  task automatic clock_core();
+    clk_core = 0;
+    tick_core = 0;
+    forever begin
+      #(core_ns / 2.0);
+      seen_ing_valid = ing_valid;
+      seen_ing_ready = ing_ready;
+      seen_rsp_valid = rsp_valid;
+      seen_rsp_data = rsp_data;
+      clk_core = 1;
+      #(SKEW_NS);
+      tick_core = 1;
+      #(core_ns / 2.0 - SKEW_NS);
+      clk_core = 0;
+      tick_core = 0;
+    end
+  endtask
+
+  // Both PON clocks run at the core period, each with its own phase, so that the FIFOs never limit a lane.
+  task automatic clock_pon(int quad);
+    tick_pon[quad] = 0;
+    #(0.37 + 1.3 * quad);
+    forever begin
+      #(core_ns / 2.0);
+      for (int p = 4 * quad; p < 4 * quad + 4; p++) begin
+        seen_pon_data[p] = pon_data[p];
+        seen_pon_valid[p] = pon_valid[p];
+        seen_pon_ready[p] = pon_ready[p];
+      end
+      if (quad == 0) clk_pon_a = 1;
+      else clk_pon_b = 1;
+      #(SKEW_NS);
+      tick_pon[quad] = 1;
+      #(core_ns / 2.0 - SKEW_NS);
+      if (quad == 0) clk_pon_a = 0;
+      else clk_pon_b = 0;
+      tick_pon[quad] = 0;
+    end
+  endtask
+
+  // PHASES
+  // One phase measures the lanes of the ports in its mask. The framers of the other ports of those
+  // lanes run too, so that an idle port sends idle frames as it would in service.
+  task automatic run_phase(int mask, output real worst);
+    real start;
+    real limit;
+    bit all_done;
+    worst = 0.0;
+    for (int p = 0; p < PORTS; p++) begin
+      measured[p] = mask[p];
+      feed_mask[p] = mask[p];
+      win_idles[p] = 0;
+      win_frames[p] = 0;
+      visits[p] = 0;
+      visits_shaped[p] = 0;
+      visit_pid[p] = -1;
+      visit_counted[p] = 0;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      lane_measured[l] = 0;
+      lane_cells[l] = 0;
+      cell_time[l].delete();
+      win_open[l] = 0;
+      win_done[l] = 0;
+    end
+    for (int p = 0; p < PORTS; p++) if (mask[p]) lane_measured[lane_of(p)] = 1;
+    backlog_short = 0;
+    win_cycles = 0;
+    win_beats = 0;
+    win_waits = 0;
+
+    // Fill the queues before the framers start
+    start = $realtime;
+    forever begin
+      int ready_ports;
+      ready_ports = 0;
+      for (int p = 0; p < PORTS; p++) if (!mask[p] || filled(p)) ready_ports++;
+      if (ready_ports == PORTS || CELLS - held_total < 64 + 16 + 2 * cells_of(length_max)) break;
+      if ($realtime - start > 20000.0) begin
+        fail("the queues did not fill");
+        break;
+      end
+      @(posedge tick_core);
+    end
+    $display("NOTE %0.1f ns: %0d cells queued, framers start", $realtime, held_total);
+    for (int p = 0; p < PORTS; p++) begin
+      if (lane_measured[lane_of(p)] && !fr_on[p]) begin
+        fr_pace[p] = mask[p] ? 1 : idle_pace;
+        fr_kick[p] = idle_pace > 0 || mask[p];
+        fr_on[p] = idle_pace > 0 || mask[p];
+      end
+    end
+
+    // Wait for every measured lane's window
+    limit = $realtime + core_ns * (WARM_CELLS + window_cells + WINDOWS) * 40.0;
+    do begin
+      @(posedge tick_core);
+      all_done = 1;
+      for (int l = 0; l < LANES; l++) if (lane_measured[l] && !win_done[l]) all_done = 0;
+    end while (!all_done && $realtime < limit);
+    for (int p = 0; p < PORTS; p++) feed_mask[p] = 0;
+    $display("NOTE ingress over %0d cycles of open windows: %0d beats taken, %0d cycles waiting on ing_ready",
+             win_cycles, win_beats, win_waits);
+
+    if (backlog_short) begin
+      fail($sformatf("port %0d ran out of backlog at %0.1f ns with %0d cells held", backlog_port, backlog_ns,
+                     backlog_cells));
+    end
+    for (int l = 0; l < LANES; l++) begin
+      real figure;
+      real span;
+      real shortest;
+      real longest;
+      if (!lane_measured[l]) continue;
+      if (!win_done[l]) begin
+        fail($sformatf("lane %0d: window short, %0d of %0d cells", l, cell_time[l].size(), window_cells + WINDOWS));
+        continue;
+      end
+      span = 0.0;
+      shortest = 1.0e9;
+      longest = 0.0;
+      for (int i = 0; i < WINDOWS; i++) begin
+        real cycles;
+        cycles = cell_time[l][i + window_cells] - cell_time[l][i];
+        span += cycles;
+        if (cycles < shortest) shortest = cycles;
+        if (cycles > longest) longest = cycles;
+      end
+      figure = span / WINDOWS / window_cells;
+      $display("NOTE lane %0d: %0d cells in %0.1f to %0.1f cycles, %0.4f cycles a cell", l, window_cells, shortest,
+               longest, figure);
+      if (figure > worst) worst = figure;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (!mask[p]) continue;
+      $display("NOTE port %0d: %0d visits, %0d of them of %0d to %0d packets, %0d idle frames, %0d frame starts",
+               p, visits[p], visits_shaped[p], visit_min, visit_max, win_idles[p], win_frames[p]);
+      if (visits[p] == 0 || visits_shaped[p] < 0.95 * visits[p]) begin
+        fail($sformatf("port %0d: only %0d of %0d visits had %0d to %0d packets", p, visits_shaped[p], visits[p],
+                       visit_min, visit_max));
+      end
+      if (win_idles[p] > 0) fail($sformatf("port %0d: %0d idle frames inside the window", p, win_idles[p]));
+      if (win_frames[p] > 0) fail($sformatf("port %0d: a frame started inside the window", p));
+    end
+
+    // Drain before the next phase
+    start = $realtime;
+    while ($realtime - start < 60000.0) begin
+      int left;
+      left = 0;
+      for (int p = 0; p < PORTS; p++) if (mask[p]) left += held[p];
+      if (left == 0) break;
+      @(posedge tick_core);
+    end
+  endtask
+
+  // START
+  initial begin
+    real worst;
+    real phase_worst;
+    int masks [$];
+    errors = 0;
+    next_ident = 0;
+    held_total = 0;
+    answers_due = 0;
+    feed_port = 0;
+    if (!$value$plusargs("case=%s", case_name)) case_name = "one_cell";
+    if (!$value$plusargs("busy=%s", busy)) busy = "both";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("window=%d", window_cells)) window_cells = 4000;
+    if (!$value$plusargs("idle_pace=%d", idle_pace)) idle_pace = 7;
+    if (window_cells < 2000) fail("a window holds at least 2,000 cells");
+    if (!$value$plusargs("period_ns=%f", core_ns)) core_ns = 0.952;
+    void'($urandom(seed));
+    set_case();
+    figure_name = (LANES == 8) ? $sformatf("%s_l8", case_name) : $sformatf("%s_%s_l%0d", case_name, busy, LANES);
+    clk_pon_a = 0;
+    clk_pon_b = 0;
+    scan_clk = 0;
+    rst_core_n = 0;
+    rst_pon_a_n = 0;
+    rst_pon_b_n = 0;
+    rsp_ready = 1;
+    idle_ingress();
+    for (int p = 0; p < PORTS; p++) begin
+      held[p] = 0;
+      fr_on[p] = 0;
+      fr_kick[p] = 0;
+      fr_taken[p] = 0;
+      fr_pace[p] = 1;
+      fr_wait[p] = 0;
+      frames[p] = 0;
+      pon_ready[p] = 0;
+      pon_fs[p] = 0;
+      hdr_half[p] = 0;
+      xg_left[p] = 0;
+      cur_queue[p] = -1;
+      sending_queue[p] = -1;
+      sending_packets[p] = 0;
+      idles[p] = 0;
+      measured[p] = 0;
+      feed_mask[p] = 0;
+      feed_queue[p] = 0;
+    end
+    fork
+      clock_core();
+      clock_pon(0);
+      clock_pon(1);
+      forever #5.0 scan_clk = ~scan_clk;
+      ingress_process();
+      feeder();
+    join_none
+    for (int p = 0; p < PORTS; p++) begin
+      fork
+        automatic int port = p;
+        port_process(port);
+      join_none
+    end
+    $display("NOTE case %s, %0d lanes, busy %s, seed %0d, window %0d cells, idle port a word every %0d cycles",
+             case_name, LANES, busy, seed, window_cells, idle_pace);
+
+    // Core first, so that the first frame of every port takes the configured length
+    #(RESET_NS + 0.3);
+    rst_core_n = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      send_config(OP_SET_LIMIT, p, CELLS);
+      send_config(OP_SET_FRAME, p, FRAME_BYTES);
+    end
+    wait_answers();
+    rst_pon_a_n = 1;
+    rst_pon_b_n = 1;
+    #(100.0);
+
+    // Eight lanes at one cell in six cycles need 1.33 cells a cycle, more than the one beat a cycle
+    // that ingress takes. Two lanes are measured at a time, one in each quad, because four lanes with
+    // one-cell packets already leave ingress waiting on the enqueues and the queues thin out.
+    if (LANES == 8) begin
+      if (busy != "both") fail("with eight lanes every lane has one port: use +busy=both");
+      masks.push_back(8'h11);
+      masks.push_back(8'h22);
+      masks.push_back(8'h44);
+      masks.push_back(8'h88);
+    end else if (busy == "both") begin
+      masks.push_back(8'hFF);
+    end else if (busy == "one") begin
+      masks.push_back(8'h55);
+    end else begin
+      fail({"unknown busy setting ", busy});
+    end
+    worst = 0.0;
+    foreach (masks[i]) begin
+      $display("NOTE %0.1f ns: phase %0d, ports %02h", $realtime, i + 1, masks[i]);
+      run_phase(masks[i], phase_worst);
+      if (phase_worst > worst) worst = phase_worst;
+    end
+    if (worst > 0.0) $display("FIGURE %s %0.3f", figure_name, worst);
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    #(2000000.0);
+    fail("watchdog: the run did not finish in time");
+    finish_run();
+  end
+
+endmodule
