@@ -1,0 +1,38 @@
+# Lane throughput runs in the simulator, one log and exit status per row of tests/perf/cases.txt, included by the
+# top Makefile. PERF_RTL names another folder that holds the design's files under their own names.
+PERF_RTL ?= rtl
+PERF_OUT ?= build/perf
+PERF_CASES := tests/perf/cases.txt
+PERF_JOBS ?= 4
+PERF_THREADS ?= 1
+PERF_NAMES := $(shell awk '!/^\#/ && NF { print $$1 }' $(PERF_CASES))
+
+PERF_BENCH_FILES := tb/dqe_tb_pkg.sv tb/sram/fakeram_256x128.sv tb/sram/fakeram7_256x34.sv tb/sram/fakeram7_128x64.sv \
+	tb/kit/ICGx1_ASAP7_75t_R.sv tests/perf/dqe_perf_tb.sv
+
+.PHONY: perf-sim perf-files $(PERF_NAMES:%=perf-run-%)
+
+perf-sim:
+	rm -rf $(PERF_OUT)
+	mkdir -p $(PERF_OUT)
+	$(MAKE) --no-print-directory perf-files
+	$(MAKE) --no-print-directory -j $(PERF_JOBS) $(PERF_NAMES:%=perf-run-%)
+
+# Both file lists take the design's files from design.json, moved to PERF_RTL, and the locked bench's own list.
+perf-files:
+	$(PYTHON) -c 'import json, os; d = json.load(open("design.json")); \
+	  rtl = [os.path.join("$(PERF_RTL)", os.path.basename(f)) for f in d["files"]]; \
+	  open("$(PERF_OUT)/perf.f", "w").write("\n".join(rtl + "$(PERF_BENCH_FILES)".split()) + "\n"); \
+	  open("$(PERF_OUT)/locked.f", "w").write("\n".join(rtl + d["bench"]["files"]) + "\n"); \
+	  open("$(PERF_OUT)/rtl.txt", "w").write(os.path.abspath("$(PERF_RTL)") + "\n")'
+
+# A row runs from the project's root with one thread; its exit status goes beside its log, and a failed run stops
+# nothing, so that every row has a log for the figures.
+perf_row = $(shell awk '$$1 == "$(1)" { print $$$(2) }' $(PERF_CASES))
+perf_args = $(shell awk '$$1 == "$(1)" { for (i = 5; i <= NF; i++) printf "%s ", $$i }' $(PERF_CASES))
+
+$(PERF_NAMES:%=perf-run-%): perf-run-%:
+	poppy sim -f $(PERF_OUT)/$(call perf_row,$*,2).f \
+	  --top $(if $(filter locked,$(call perf_row,$*,2)),melospiza_dqe_tb,dqe_perf_tb) \
+	  --timescale 1ns/1ps --threads $(PERF_THREADS) $(if $(filter perf,$(call perf_row,$*,2)),-G LANES=$(call perf_row,$*,3)) \
+	  $(call perf_args,$*) > $(PERF_OUT)/$*.log 2>&1; echo $$? > $(PERF_OUT)/$*.rc
