@@ -18,6 +18,7 @@ include tools/equivalence/equivalence.mk
 include tools/xcheck/xcheck.mk
 include tools/scan/scan.mk
 include tools/eco.mk
+include tools/perf/perf.mk
 
 .PHONY: ci bench coverage mutants early model model-test floorplan-check place route layout-check scan-check signoff whole
 
@@ -37,6 +38,25 @@ model-test:
 # Murphi models of the link protocol and the queue-state pipeline (outside CI)
 model:
 	bash model/murphi/run.sh
+
+# LANE THROUGHPUT
+# Every row of tests/perf/cases.txt runs in the simulator, and each figure is held to 6.0 cycles a cell unless its case
+# is listed in tests/perf/open.txt. The checker must also fail on a figures file with one case above the limit and one
+# missing.
+PERF_CHECK = $(PYTHON) tests/perf/check.py --cases tests/perf/cases.txt --open tests/perf/open.txt
+
+.PHONY: perf perf-cases
+perf:
+	-$(MAKE) --no-print-directory perf-sim
+	$(PYTHON) tests/perf/figures.py tests/perf/cases.txt $(PERF_OUT) > $(PERF_OUT)/figures.txt
+	$(PERF_CHECK) $(PERF_OUT)/figures.txt
+
+perf-cases:
+	mkdir -p build/perf_cases
+	! $(PERF_CHECK) tests/cases/perf_bad_figures.txt > build/perf_cases/bad.out
+	grep -q "^FAIL many_32B_l8: 6.412 cycles a cell, above 6.0" build/perf_cases/bad.out
+	grep -q "^FAIL two_cell_l8: missing" build/perf_cases/bad.out
+	grep -q "^perf: 17 cases, 2 failures" build/perf_cases/bad.out
 
 # LAYOUT THROUGH PLACEMENT
 place: flow-place
@@ -155,7 +175,7 @@ signoff signoff-1.0:
 
 # CONTINUOUS INTEGRATION
 CI_STEPS := eco-bench eco-coverage eco-mutants model-test synth eco-synth eco-eq place early floorplan-check route eco-route \
-	eco-layout-check eco-scan-check eco-eq-layout eco-xcheck
+	eco-layout-check eco-scan-check eco-eq-layout eco-xcheck perf perf-cases
 
 ci:
 	@passed=0; failed=0; \

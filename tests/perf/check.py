@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import sys
+
+LIMIT = 6.0
+
+
+def case_names(path):
+    names = []
+    for line in pathlib.Path(path).read_text().splitlines():
+        fields = line.split()
+        if fields and not fields[0].startswith("#"):
+            names.append(fields[0])
+    return names
+
+
+def open_cases(path):
+    rows = {}
+    problems = []
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        fields = line.split(maxsplit=1)
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) < 2:
+            problems.append(f"{path}:{number}: {fields[0]} has no reason")
+        rows[fields[0]] = fields[1] if len(fields) > 1 else ""
+    return rows, problems
+
+
+def read_figures(path, names):
+    results = {}
+    problems = []
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) < 3 or fields[0] not in ("FIGURE", "ERROR"):
+            problems.append(f"{path}:{number}: unparsed line '{line}'")
+            continue
+        name = fields[1]
+        if name not in names:
+            problems.append(f"{path}:{number}: unknown case {name}")
+            continue
+        if name in results:
+            problems.append(f"{path}:{number}: {name} given twice")
+            continue
+        if fields[0] == "ERROR":
+            results[name] = (None, " ".join(fields[2:]))
+            continue
+        if len(fields) != 3:
+            problems.append(f"{path}:{number}: unparsed line '{line}'")
+            continue
+        try:
+            results[name] = (float(fields[2]), fields[2])
+        except ValueError:
+            problems.append(f"{path}:{number}: unparsed figure '{fields[2]}'")
+    return results, problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds every lane throughput figure to its limit.")
+    parser.add_argument("figures", help="lines 'FIGURE case value' or 'ERROR case reason'")
+    parser.add_argument("--cases", default="tests/perf/cases.txt")
+    parser.add_argument("--open", default="tests/perf/open.txt")
+    args = parser.parse_args()
+
+    names = case_names(args.cases)
+    opened, problems = open_cases(args.open)
+    results, unparsed = read_figures(args.figures, names)
+    problems += unparsed
+    for name in opened:
+        if name not in names:
+            problems.append(f"{args.open}: {name} is no case")
+
+    failed = len(problems)
+    for text in problems:
+        print(f"FAIL {text}")
+    for name in names:
+        value, text = results.get(name, (None, "missing"))
+        if value is not None and value <= LIMIT:
+            if name in opened:
+                print(f"FAIL {name}: {text} cycles a cell meets the limit, so its open row must go")
+                failed += 1
+            else:
+                print(f"PASS {name}: {text} cycles a cell")
+            continue
+        verdict = f"{text} cycles a cell, above {LIMIT}" if value is not None else text
+        if name in opened:
+            print(f"OPEN {name}: {verdict} ({opened[name]})")
+        else:
+            print(f"FAIL {name}: {verdict}")
+            failed += 1
+    print(f"perf: {len(names)} cases, {failed} failures")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
