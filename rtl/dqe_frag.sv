@@ -39,7 +39,6 @@ module dqe_frag #(
   // The step counters count halves from the current word: halves left in the command, halves of
   // the partial word and header still ahead, and halves up to the end of the cell bytes.
   logic                 cmd_valid;
-  logic                 cmd_wait;       // HEC still being computed
   logic                 cmd_begin;      // first word
   logic [4:0]           cmd_left;
   logic [1:0]           cmd_head_left;
@@ -87,9 +86,9 @@ module dqe_frag #(
   logic [1:0]           word_body;
   logic [1:0][3:1]      word_keep;
 
-  assign cmd_done = ~cmd_wait & (cmd_left[4:2] == 3'd0) & ~(cmd_left[1] & cmd_left[0]);
+  assign cmd_done = (cmd_left[4:2] == 3'd0) & ~(cmd_left[1] & cmd_left[0]);
   assign cmd_free = ~cmd_valid | cmd_done;
-  assign cmd_step = cmd_valid & ~cmd_wait;
+  assign cmd_step = cmd_valid;
 
   // Room for six words beyond those still in flight
   always_comb begin
@@ -119,12 +118,9 @@ module dqe_frag #(
   always_ff @(posedge clk) begin
     if (rst) begin
       cmd_valid <= 1'b0;
-      cmd_wait <= 1'b0;
     end else if (load) begin
       cmd_valid <= 1'b1;
-      cmd_wait <= fc_hdr & ~prefix;
     end else begin
-      cmd_wait <= 1'b0;
       if (cmd_valid & (cmd_done | drop[cmd_port])) begin
         cmd_valid <= 1'b0;
       end
@@ -196,15 +192,17 @@ module dqe_frag #(
   end
 
   // HEC
-  // Computed from the registered header fields in a cycle of its own. A command whose header
-  // starts its first word waits one cycle for it.
+  // Computed from the lane's command and captured with it, so that a header that starts the first
+  // word costs no cycle.
   dqe_hec u_hec (
-    .head ({cmd_pli, cmd_key, cmd_pid, 18'b0, cmd_lf}),
+    .head ({fc_pli, fc_key, fc_pid, 18'b0, fc_lf}),
     .hec  (head_hec)
   );
 
   always_ff @(posedge clk) begin
-    cmd_hec <= head_hec;
+    if (capture) begin
+      cmd_hec <= head_hec;
+    end
   end
 
   // WORD ASSEMBLY

@@ -56,11 +56,6 @@ module dqe_lane #(
   // TYPES
   typedef logic [0:0] port_t;
 
-  // Each served port has two command entries, used in turn.
-  localparam int CES = 2 * PPL;
-  localparam int CE_BITS = PPL > 1 ? 2 : 1;
-  typedef logic [CE_BITS-1:0] ce_t;
-
   typedef struct packed {
     logic        nonext;                    // taken from tail fields, next unknown
     logic [10:0] next;
@@ -216,7 +211,7 @@ module dqe_lane #(
   port_t                 sl_port;
   logic [2:0]            ph;
   logic                  sl_cmd;            // slot owns a command entry
-  ce_t                   sl_ce;
+  logic                  sl_ce;
   logic [PPL-1:0]        got_lr;
   logic [PPL-1:0]        got_a;
   logic [PPL-1:0]        rq_on;             // the RMW read of the port's action is requested
@@ -239,8 +234,8 @@ module dqe_lane #(
   logic [7:0]            rd_req_r;
   logic [7:0]            rd_row_r;
   logic [2:0]            rt_valid;
-  ce_t [2:0]             rt_ce;
-  ce_t                   rd_ce_r;           // command entry of the pending read
+  logic [2:0]            rt_ce;
+  logic                  rd_ce_r;           // command entry of the pending read
   logic                  dr_req_r;
   logic [10:0]           dr_cell_r;
   logic [1:0]            dr_kind_r;
@@ -255,21 +250,19 @@ module dqe_lane #(
   port_t [1:0]           fr_ports;
 
   // COMMAND ENTRIES
-  logic [CES-1:0]        ce_valid;
-  logic [CES-1:0]        ce_loaded;
-  logic [CES-1:0]        ce_void;
-  logic [CES-1:0]        ce_need;
-  logic [CES-1:0]        ce_got;
-  cmd_t [CES-1:0]        ce_cmd;
-  logic [CES-1:0][255:0] ce_data;
-  logic [PPL-1:0]        ce_wr;             // per port: entry of its next command
-  logic [PPL-1:0]        ce_rd;             // per port: entry of its oldest command
-  port_t                 ce_show_port;
-  ce_t                   ce_head;           // entry shown to the fragmenter
+  logic [1:0]            ce_valid;
+  logic [1:0]            ce_loaded;
+  logic [1:0]            ce_void;
+  logic [1:0]            ce_need;
+  logic [1:0]            ce_got;
+  logic [1:0]            ce_port;
+  cmd_t [1:0]            ce_cmd;
+  logic [1:0][255:0]     ce_data;
+  logic                  ce_wr;
+  logic                  ce_rd;
   logic [PPL-1:0]        ce_open;           // the port may take a command entry
-  port_t                 ce_at_port;
-  ce_t                   ce_at;             // entry of this cycle's allocation
-  ce_t                   ce_start_at;       // entry of a starting slot
+  logic                  ce_at;             // entry of this cycle's allocation
+  logic                  ce_start_at;       // entry of a starting slot
 
   // PREFETCH OUTPUTS
   logic [PPL-1:0]        pf_read_want;
@@ -669,7 +662,7 @@ module dqe_lane #(
       rq_on <= '0;
       sl_cmd <= 1'b0;
       sl_port <= port_t'(0);
-      sl_ce <= '0;
+      sl_ce <= 1'b0;
       last_port <= port_t'(0);
     end else begin
       for (int j = 0; j < PPL; j++) begin
@@ -1260,56 +1253,43 @@ module dqe_lane #(
   assign fr_port = fr_ports[0];
 
   // COMMAND ENTRIES
-  // Each port uses its two entries in turn, so a port's next slot never waits for the fragmenter to
-  // take its last command. With two ports the fragmenter is offered the other port's oldest entry
-  // whenever the shown one cannot go, so a command that waits for room at a port held before its
-  // frame start never holds back the other port.
+  // One port uses the two entries in turn. With two ports each port owns one entry, and the
+  // fragmenter is offered the other entry whenever the shown one cannot go, so a command that
+  // waits for room at a port held before its frame start never holds back the other port.
   logic ce_alloc;
   logic ce_pop;
   logic ce_show;
   logic ce_other;
   logic ce_turn;
-  port_t ce_other_port;
-  ce_t  ce_other_head;
-
-  function automatic ce_t ce_entry(input port_t port, input logic turn);
-    ce_entry = PPL == 1 ? ce_t'(turn) : ce_t'({port, turn});
-  endfunction
 
   always_comb begin
     for (int j = 0; j < PPL; j++) begin
-      ce_open[j] = !ce_valid[ce_entry(port_t'(j), ce_wr[j])];
+      ce_open[j] = PPL == 1 ? !ce_valid[ce_wr] : !ce_valid[j];
     end
-    ce_start_at = ce_entry(start_port, ce_wr[start_port]);
-    ce_at_port = idle_take ? pp : start_port;
-    ce_at = ce_entry(ce_at_port, ce_wr[ce_at_port]);
-    ce_head = ce_entry(ce_show_port, ce_rd[ce_show_port]);
-    ce_other_port = port_t'(PPL > 1 ? !ce_show_port : 1'b0);
-    ce_other_head = ce_entry(ce_other_port, ce_rd[ce_other_port]);
+    ce_start_at = PPL == 1 ? ce_wr : 1'(start_port);
+    ce_at = PPL == 1 ? ce_wr : (idle_take ? 1'(pp) : 1'(start_port));
   end
 
   assign ce_alloc = (start && sa.cmd && !sa_rs) || idle_take;
-  assign ce_show = ce_valid[ce_head] && ce_loaded[ce_head] && (!ce_need[ce_head] || ce_got[ce_head]);
-  assign fc_valid = ce_show && !ce_void[ce_head] && !rs[ce_show_port];
-  assign ce_pop = ce_show && (fc_ready || ce_void[ce_head] || rs[ce_show_port]);
-  assign ce_other = PPL > 1 && (ce_valid[ce_other_head] || (ce_alloc && ce_at_port == ce_other_port));
-  assign ce_turn = ce_other && (ce_pop || !ce_show || !room[ce_show_port]);
+  assign ce_show = ce_valid[ce_rd] && ce_loaded[ce_rd] && (!ce_need[ce_rd] || ce_got[ce_rd]);
+  assign fc_valid = ce_show && !ce_void[ce_rd] && !rs[ce_port[ce_rd]];
+  assign ce_pop = ce_show && (fc_ready || ce_void[ce_rd] || rs[ce_port[ce_rd]]);
+  assign ce_other = ce_valid[!ce_rd] || (ce_alloc && ce_at != ce_rd);
+  assign ce_turn = PPL == 1 ? ce_pop : ce_other && (ce_pop || !ce_show || !room[ce_port[ce_rd]]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ce_valid <= '0;
-      ce_loaded <= '0;
-      ce_got <= '0;
-      ce_wr <= '0;
-      ce_rd <= '0;
-      ce_show_port <= port_t'(0);
+      ce_valid <= 2'b00;
+      ce_loaded <= 2'b00;
+      ce_got <= 2'b00;
+      ce_wr <= 1'b0;
+      ce_rd <= 1'b0;
     end else begin
       if (ce_pop) begin
-        ce_valid[ce_head] <= 1'b0;
-        ce_rd[ce_show_port] <= !ce_rd[ce_show_port];
+        ce_valid[ce_rd] <= 1'b0;
       end
       if (ce_turn) begin
-        ce_show_port <= !ce_show_port;
+        ce_rd <= !ce_rd;
       end
       if (ce_alloc) begin
         ce_valid[ce_at] <= 1'b1;
@@ -1317,7 +1297,10 @@ module dqe_lane #(
         ce_void[ce_at] <= 1'b0;
         ce_got[ce_at] <= 1'b0;
         ce_need[ce_at] <= !idle_take && sa.read;
-        ce_wr[ce_at_port] <= !ce_wr[ce_at_port];
+        ce_port[ce_at] <= idle_take ? pp : start_port;
+        if (PPL == 1) begin
+          ce_wr <= !ce_wr;
+        end
       end
       if (rt_valid[2] && |rd_valid) begin
         ce_got[rt_ce[2]] <= 1'b1;
@@ -1338,9 +1321,9 @@ module dqe_lane #(
     end
   end
 
-  assign fc = ce_cmd[ce_head];
-  assign fc_port = ce_show_port;
-  assign fc_cell = ce_data[ce_head];
+  assign fc = ce_cmd[ce_rd];
+  assign fc_port = ce_port[ce_rd];
+  assign fc_cell = ce_data[ce_rd];
 
   // PREFETCH ENGINES
   for (genvar j = 0; j < PPL; j++) begin : g_prefetch
