@@ -56,6 +56,11 @@ module dqe_lane #(
   // TYPES
   typedef logic [0:0] port_t;
 
+  // Command entries: two used in turn by one port, a pool of three shared by two ports.
+  localparam int CES = PPL > 1 ? 3 : 2;
+  localparam int CE_BITS = PPL > 1 ? 2 : 1;
+  typedef logic [CE_BITS-1:0] ce_t;
+
   typedef struct packed {
     logic        nonext;                    // taken from tail fields, next unknown
     logic [10:0] next;
@@ -211,7 +216,7 @@ module dqe_lane #(
   port_t                 sl_port;
   logic [2:0]            ph;
   logic                  sl_cmd;            // slot owns a command entry
-  logic                  sl_ce;
+  ce_t                   sl_ce;
   logic [PPL-1:0]        got_lr;
   logic [PPL-1:0]        got_a;
   logic [PPL-1:0]        rq_on;             // the RMW read of the port's action is requested
@@ -234,8 +239,8 @@ module dqe_lane #(
   logic [7:0]            rd_req_r;
   logic [7:0]            rd_row_r;
   logic [2:0]            rt_valid;
-  logic [2:0]            rt_ce;
-  logic                  rd_ce_r;           // command entry of the pending read
+  ce_t [2:0]             rt_ce;
+  ce_t                   rd_ce_r;           // command entry of the pending read
   logic                  dr_req_r;
   logic [10:0]           dr_cell_r;
   logic [1:0]            dr_kind_r;
@@ -250,19 +255,22 @@ module dqe_lane #(
   port_t [1:0]           fr_ports;
 
   // COMMAND ENTRIES
-  logic [1:0]            ce_valid;
-  logic [1:0]            ce_loaded;
-  logic [1:0]            ce_void;
-  logic [1:0]            ce_need;
-  logic [1:0]            ce_got;
-  logic [1:0]            ce_port;
-  cmd_t [1:0]            ce_cmd;
-  logic [1:0][255:0]     ce_data;
-  logic                  ce_wr;
-  logic                  ce_rd;
+  logic [CES-1:0]        ce_valid;
+  logic [CES-1:0]        ce_loaded;
+  logic [CES-1:0]        ce_void;
+  logic [CES-1:0]        ce_need;
+  logic [CES-1:0]        ce_got;
+  port_t [CES-1:0]       ce_port;
+  cmd_t [CES-1:0]        ce_cmd;
+  logic [CES-1:0][255:0] ce_data;
+  logic [PPL-1:0][1:0]   ce_count;          // per port: commands held, at most two
+  ce_t [PPL-1:0]         ce_first;          // per port: entry of its oldest command
+  ce_t [PPL-1:0]         ce_second;
+  port_t                 ce_show_port;
+  ce_t                   ce_rd;             // entry shown to the fragmenter
   logic [PPL-1:0]        ce_open;           // the port may take a command entry
-  logic                  ce_at;             // entry of this cycle's allocation
-  logic                  ce_start_at;       // entry of a starting slot
+  ce_t                   ce_at;             // entry of this cycle's allocation
+  ce_t                   ce_start_at;       // entry of a starting slot
 
   // PREFETCH OUTPUTS
   logic [PPL-1:0]        pf_read_want;
@@ -476,7 +484,9 @@ module dqe_lane #(
 
     sa = start_plan ? pl : act[start_port];
     sa_rs = rs[start_port];
-    idle_take = pl_ok && pl_idle && room[pp] && ce_open[pp] && !(start && sa.cmd && !sa_rs);
+    // An idle frame waits for its port's last command to leave, so that it never holds a pool entry
+    // that a busy port needs.
+    idle_take = pl_ok && pl_idle && room[pp] && ce_open[pp] && ce_count[pp] == 2'd0 && !(start && sa.cmd && !sa_rs);
     take_plan = pl_ok && (pl_idle ? idle_take : start_plan || !act_valid[pp]);
     store_plan = take_plan && !start_plan && !pl_idle;
 
@@ -662,7 +672,7 @@ module dqe_lane #(
       rq_on <= '0;
       sl_cmd <= 1'b0;
       sl_port <= port_t'(0);
-      sl_ce <= 1'b0;
+      sl_ce <= '0;
       last_port <= port_t'(0);
     end else begin
       for (int j = 0; j < PPL; j++) begin
@@ -1253,43 +1263,68 @@ module dqe_lane #(
   assign fr_port = fr_ports[0];
 
   // COMMAND ENTRIES
-  // One port uses the two entries in turn. With two ports each port owns one entry, and the
-  // fragmenter is offered the other entry whenever the shown one cannot go, so a command that
-  // waits for room at a port held before its frame start never holds back the other port.
-  logic ce_alloc;
-  logic ce_pop;
-  logic ce_show;
-  logic ce_other;
-  logic ce_turn;
+  // Each port keeps its commands in order in up to two entries of the pool, so that a busy port's
+  // next slot never waits for the fragmenter to take its last command. With two ports the pool has
+  // one entry more than a port may hold, and the fragmenter is offered the other port's oldest
+  // command whenever the shown one cannot go, so a command that waits for room at a port held
+  // before its frame start never holds back the other port.
+  logic  ce_alloc;
+  logic  ce_pop;
+  logic  ce_show;
+  logic  ce_other;
+  logic  ce_turn;
+  logic  ce_free;
+  ce_t   ce_free_at;
+  port_t ce_at_port;
+  port_t ce_other_port;
 
   always_comb begin
-    for (int j = 0; j < PPL; j++) begin
-      ce_open[j] = PPL == 1 ? !ce_valid[ce_wr] : !ce_valid[j];
+    // The entry that the fragmenter takes in this cycle can be given again at once.
+    ce_free = ce_pop;
+    ce_free_at = ce_rd;
+    for (int e = CES - 1; e >= 0; e--) begin
+      if (!ce_valid[e]) begin
+        ce_free = 1'b1;
+        ce_free_at = ce_t'(e);
+      end
     end
-    ce_start_at = PPL == 1 ? ce_wr : 1'(start_port);
-    ce_at = PPL == 1 ? ce_wr : (idle_take ? 1'(pp) : 1'(start_port));
+    for (int j = 0; j < PPL; j++) begin
+      ce_open[j] = ce_free && (ce_count[j] != 2'd2 || (ce_pop && ce_show_port == port_t'(j)));
+    end
+    ce_start_at = ce_free_at;
+    ce_at = ce_free_at;
+    ce_at_port = idle_take ? pp : start_port;
+    ce_other_port = port_t'(PPL > 1 ? !ce_show_port : 1'b0);
   end
 
+  assign ce_rd = ce_first[ce_show_port];
   assign ce_alloc = (start && sa.cmd && !sa_rs) || idle_take;
-  assign ce_show = ce_valid[ce_rd] && ce_loaded[ce_rd] && (!ce_need[ce_rd] || ce_got[ce_rd]);
-  assign fc_valid = ce_show && !ce_void[ce_rd] && !rs[ce_port[ce_rd]];
-  assign ce_pop = ce_show && (fc_ready || ce_void[ce_rd] || rs[ce_port[ce_rd]]);
-  assign ce_other = ce_valid[!ce_rd] || (ce_alloc && ce_at != ce_rd);
-  assign ce_turn = PPL == 1 ? ce_pop : ce_other && (ce_pop || !ce_show || !room[ce_port[ce_rd]]);
+  assign ce_show = ce_count[ce_show_port] != 2'd0 && ce_loaded[ce_rd] && (!ce_need[ce_rd] || ce_got[ce_rd]);
+  assign fc_valid = ce_show && !ce_void[ce_rd] && !rs[ce_show_port];
+  assign ce_pop = ce_show && (fc_ready || ce_void[ce_rd] || rs[ce_show_port]);
+  assign ce_other = PPL > 1 && (ce_count[ce_other_port] != 2'd0 || (ce_alloc && ce_at_port == ce_other_port));
+  assign ce_turn = ce_other && (ce_pop || !ce_show || !room[ce_show_port]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ce_valid <= 2'b00;
-      ce_loaded <= 2'b00;
-      ce_got <= 2'b00;
-      ce_wr <= 1'b0;
-      ce_rd <= 1'b0;
+      ce_valid <= '0;
+      ce_loaded <= '0;
+      ce_got <= '0;
+      ce_count <= '0;
+      ce_show_port <= port_t'(0);
     end else begin
       if (ce_pop) begin
         ce_valid[ce_rd] <= 1'b0;
       end
       if (ce_turn) begin
-        ce_rd <= !ce_rd;
+        ce_show_port <= ce_other_port;
+      end
+      for (int j = 0; j < PPL; j++) begin
+        if (ce_pop && ce_show_port == port_t'(j) && !(ce_alloc && ce_at_port == port_t'(j))) begin
+          ce_count[j] <= ce_count[j] - 2'd1;
+        end else if (ce_alloc && ce_at_port == port_t'(j) && !(ce_pop && ce_show_port == port_t'(j))) begin
+          ce_count[j] <= ce_count[j] + 2'd1;
+        end
       end
       if (ce_alloc) begin
         ce_valid[ce_at] <= 1'b1;
@@ -1297,10 +1332,7 @@ module dqe_lane #(
         ce_void[ce_at] <= 1'b0;
         ce_got[ce_at] <= 1'b0;
         ce_need[ce_at] <= !idle_take && sa.read;
-        ce_port[ce_at] <= idle_take ? pp : start_port;
-        if (PPL == 1) begin
-          ce_wr <= !ce_wr;
-        end
+        ce_port[ce_at] <= ce_at_port;
       end
       if (rt_valid[2] && |rd_valid) begin
         ce_got[rt_ce[2]] <= 1'b1;
@@ -1308,6 +1340,22 @@ module dqe_lane #(
       if (comp_go && sl_cmd) begin
         ce_loaded[sl_ce] <= 1'b1;
         ce_void[sl_ce] <= rs[c];
+      end
+    end
+  end
+
+  // PORT ORDER
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < PPL; j++) begin
+      if (ce_pop && ce_show_port == port_t'(j)) begin
+        ce_first[j] <= ce_second[j];
+      end
+      if (ce_alloc && ce_at_port == port_t'(j)) begin
+        if (ce_count[j] == 2'd0 || (ce_count[j] == 2'd1 && ce_pop && ce_show_port == port_t'(j))) begin
+          ce_first[j] <= ce_at;
+        end else begin
+          ce_second[j] <= ce_at;
+        end
       end
     end
   end
@@ -1322,7 +1370,7 @@ module dqe_lane #(
   end
 
   assign fc = ce_cmd[ce_rd];
-  assign fc_port = ce_port[ce_rd];
+  assign fc_port = ce_show_port;
   assign fc_cell = ce_data[ce_rd];
 
   // PREFETCH ENGINES
@@ -1407,7 +1455,8 @@ module dqe_lane #(
   assert property (@(posedge clk) disable iff (rst) !comp_go || x.cellid == hd_cell[c]);
   assert property (@(posedge clk) disable iff (rst) rt_valid[2] == (|rd_valid));
   assert property (@(posedge clk) disable iff (rst) dt_valid[2] == dr_valid);
-  assert property (@(posedge clk) disable iff (rst) !(ce_alloc && ce_valid[ce_at]));
+  assert property (@(posedge clk) disable iff (rst) !(ce_alloc && ce_valid[ce_at] && !(ce_pop && ce_at == ce_rd)));
+  assert property (@(posedge clk) disable iff (rst) ce_count[ce_show_port] == 2'd0 || (ce_valid[ce_rd] && ce_port[ce_rd] == ce_show_port));
 
   // requests held until granted; a restart withdraws the port's command
   assert property (@(posedge clk) disable iff (rst) !($past(rd_req_r) != 8'd0 && ($past(rd_req_r) & $past(rd_grant)) == 8'd0) || (rd_req_r == $past(rd_req_r) && rd_row_r == $past(rd_row_r)));
