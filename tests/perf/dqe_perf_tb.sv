@@ -844,7 +844,8 @@ module dqe_perf_tb #(
     end else if (busy == "both") begin
       masks.push_back(8'hFF);
     end else if (busy == "one") begin
-      masks.push_back(8'h55);
+      masks.push_back(8'h11);
+      masks.push_back(8'h44);
     end else begin
       fail({"unknown busy setting ", busy});
     end
