@@ -64,6 +64,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+source [file join [file dirname [info script]] spares.tcl]
+
 # REPAIR AND LEGALIZATION
 # Global placement leaves cells in the macro halos and between rows, so the cells are put on their sites here.
 estimate_parasitics -placement
@@ -157,6 +159,7 @@ puts $summary [format "macro_area_um2 %.1f" $macro_area]
 puts $summary [format "utilization_pct %.2f" $utilization]
 puts $summary "scan_en_tree_cells $tree_cells"
 puts $summary "scan_en_tree_levels $tree_levels"
+puts $summary "spare_groups $spare_groups"
 dict for {net drop} $drops {
   puts $summary [format "early_ir_drop_%s_pct %.2f" $net [expr {100.0 * $drop / $supply_volts}]]
 }
