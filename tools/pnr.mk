@@ -66,7 +66,7 @@ $(FLOW_OUT)/scan.odb: $(FLOW_OUT)/scan.key
 	$(call PNR_RUN,scan)
 
 $(FLOW_OUT)/place.key: $(FLOW_OUT)/scan.odb $(FLOW_SDC) FORCE
-	$(call flow_key,flow/place.tcl $(FLOW_SETTINGS) $(FLOW_OUT)/scan.odb $(FLOW_SDC))
+	$(call flow_key,flow/place.tcl flow/spares.tcl $(FLOW_SETTINGS) $(FLOW_OUT)/scan.odb $(FLOW_SDC))
 $(FLOW_OUT)/place.odb $(FLOW_OUT)/place.def &: $(FLOW_OUT)/place.key
 	$(call PNR_RUN,place)
 
