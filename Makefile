@@ -4,9 +4,6 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
 CONFIG := signoff/melospiza_dqe.toml
-ECO_CONFIG := signoff/melospiza_dqe_eco.toml
-ECO_OUT := build/eco
-ECO_DESIGN := $(ECO_OUT)/design.json
 SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff
 PYTHON ?= python3
@@ -17,7 +14,6 @@ include tools/pnr.mk
 include tools/equivalence/equivalence.mk
 include tools/xcheck/xcheck.mk
 include tools/scan/scan.mk
-include tools/eco.mk
 
 .PHONY: ci bench coverage mutants early model model-test floorplan-check place route layout-check scan-check signoff whole
 
@@ -51,8 +47,8 @@ route: flow-final flow-gds
 
 # Each sign-off mode's constraints are checked on the routed layout, then the layout's counts are held against the
 # pending list, and once more against a copy of the reports with an unrouted net, where the check must fail.
-# The spare cells of the ECO have flops whose clock pins are tied low; their pins are counted apart, and a register of
-# the design that loses its clock must still fail.
+# The spare flops have their clock pins tied low; their pins are counted apart, and a register of the design that
+# loses its clock must still fail.
 SPARE_CELLS := spare_*
 LAYOUT_CHECK = $(PYTHON) tests/check_layout.py --spare-cells '$(SPARE_CELLS)'
 
@@ -112,40 +108,17 @@ views: flow-views
 	! $(PYTHON) tests/check_views.py $(VIEW_CASES)/missing_pin > $(VIEW_CASES)/missing_pin.txt
 	grep -q "^FAIL melospiza_dqe.v: has 1 pins that the abstract lacks" $(VIEW_CASES)/missing_pin.txt
 
-# RELEASE 1.1
-# The frozen RTL and flow build release 1.0. Release 1.1 is its RTL with eco/rtl.patch applied to a copy under
-# build/eco, and a design file that names that copy.
-.PHONY: eco-rtl
-eco-rtl: $(ECO_DESIGN)
-
-$(ECO_DESIGN): design.json eco/rtl.patch $(wildcard rtl/*.sv)
-	rm -rf $(ECO_OUT)/rtl
-	mkdir -p $(ECO_OUT)
-	cp -r rtl $(ECO_OUT)/rtl
-	patch -p1 -s -d $(ECO_OUT) < eco/rtl.patch
-	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
-	  d["files"] = [f.replace("rtl/", "$(ECO_OUT)/rtl/", 1) for f in d["files"]]; \
-	  json.dump(d, sys.stdout, indent=2)' > $@
-
-.PHONY: eco-synth
-eco-synth: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_OUT)/synth SYNTH_DESIGN=$(ECO_DESIGN)
-
 # SIGN-OFF
-# Outside CI: release 1.0's layout from a clean checkout, the ECO of release 1.1 on it to GDS, the project's own checks
-# and targets on the ECO's layout, then its whole sign-off run. signoff-1.0 runs the same steps on release 1.0. Every
-# step runs even when an earlier one fails, so that the list of failures is complete.
-SIGNOFF_STEPS := route eco-route eco-views eco-layout-check eco-scan-check eco-eq-layout eco-targets eco-targets-cases \
-	eco-hold eco-whole
-SIGNOFF_1_0_STEPS := route views layout-check scan-check eq-layout targets targets-cases hold whole
+# Outside CI: the layout from a clean checkout to GDS, the project's own checks and targets on it, then the whole
+# sign-off run. Every step runs even when an earlier one fails, so that the list of failures is complete.
+SIGNOFF_STEPS := route views layout-check scan-check eq-layout targets targets-cases hold whole
 
 whole:
 	$(SIGNOFF) run $(CONFIG) -j 4 --record --out $(SIGNOFF_OUT)/whole
 
-.PHONY: signoff-1.0
-signoff signoff-1.0:
+signoff:
 	@passed=0; failed=0; \
-	for step in $(if $(filter signoff-1.0,$@),$(SIGNOFF_1_0_STEPS),$(SIGNOFF_STEPS)); do \
+	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
@@ -154,8 +127,10 @@ signoff signoff-1.0:
 	test $$failed -eq 0
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := eco-bench eco-coverage eco-mutants model-test synth eco-synth eco-eq place early floorplan-check route eco-route \
-	eco-layout-check eco-scan-check eco-eq-layout eco-xcheck
+CI_STEPS := bench coverage mutants model-test
+CI_STEPS += synth eq
+CI_STEPS += place early floorplan-check
+CI_STEPS += route layout-check scan-check eq-layout xcheck
 
 ci:
 	@passed=0; failed=0; \

@@ -1,7 +1,7 @@
 include = ["signoff/melospiza_dqe.limits.toml", "signoff/melospiza_dqe.common.toml"]
 design = "design.json"
 
-# Release 1.0. The layout folder; another pass is judged with -D layout=build/OTHER.
+# The layout folder; another pass is judged with -D layout=build/OTHER.
 [vars]
 layout = "build/flow"
 
@@ -9,3 +9,4 @@ layout = "build/flow"
 synth = "build/synth/melospiza_dqe.v"
 def = "$layout/final.def"
 gds = "$layout/melospiza_dqe.gds"
+
