@@ -37,9 +37,6 @@ flow-final: $(FLOW_OUT)/final.odb $(FLOW_OUT)/reports/final.png
 flow-gds: $(FLOW_OUT)/melospiza_dqe.gds
 flow-place: $(FLOW_OUT)/place.def $(FLOW_OUT)/reports/layout.png $(FLOW_OUT)/reports/congestion.png
 
-# A check of another layout sets LAYOUT_GIVEN, so that its folder's routed files are taken as they are and no stage
-# runs there.
-ifeq ($(LAYOUT_GIVEN),)
 $(FLOW_OUT)/floorplan.key: $(FLOW_NETLIST) FORCE
 	$(call flow_key,flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_NETLIST))
 $(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/floorplan.key
@@ -99,7 +96,6 @@ $(FLOW_OUT)/final.key: $(FLOW_OUT)/eco.odb $(FLOW_SDC) FORCE
 	$(call flow_key,flow/final.tcl flow/timing.tcl flow/route_settings.tcl $(FLOW_SETTINGS) $(FLOW_OUT)/eco.odb $(FLOW_SDC))
 $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v $(FLOW_OUT)/final.spef &: $(FLOW_OUT)/final.key
 	$(call PNR_RUN,final)
-endif
 
 $(FLOW_OUT)/pin_order.key: $(FLOW_INTERFACE) FORCE
 	$(call flow_key,flow/pins.py $(FLOW_INTERFACE))
