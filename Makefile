@@ -109,9 +109,16 @@ views: flow-views
 	grep -q "^FAIL melospiza_dqe.v: has 1 pins that the abstract lacks" $(VIEW_CASES)/missing_pin.txt
 
 # SIGN-OFF
-# Outside CI: the layout from a clean checkout to GDS, the project's own checks and targets on it, then the whole
-# sign-off run. Every step runs even when an earlier one fails, so that the list of failures is complete.
-SIGNOFF_STEPS := route views layout-check scan-check eq-layout targets targets-cases hold whole
+# Outside CI: the layout from a clean checkout to GDS, the project's own checks and targets on it, the floorplan held
+# to release 1.1's, then the whole sign-off run. Every step runs even when an earlier one fails, so that the list of
+# failures is complete.
+SIGNOFF_STEPS := route views layout-check scan-check eq-layout targets targets-cases hold frozen whole
+
+# The outline, the pins with their order and the 40 macro places must stay those of release 1.1, whose floorplan
+# signoff/floorplan_1_1.def holds. The whole run makes the same comparison.
+.PHONY: frozen
+frozen: flow-final
+	$(SIGNOFF) run $(CONFIG) --only frozen --out $(SIGNOFF_OUT)/frozen
 
 whole:
 	$(SIGNOFF) run $(CONFIG) -j 4 --record --out $(SIGNOFF_OUT)/whole
