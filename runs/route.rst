@@ -392,3 +392,128 @@ the committed flow builds from commit c54eeb6 on.
   offset 2.8 ps), hold buffers 3.26%, SLVT 7.66% of the cells, utilization 62.12%, standard-cell
   area 27,485.0 um2 in 177,203 cells.
 
+
+flow12-1
+========
+
+Commit 33d3835, layout in build/flow: the full flow of release 1.2 from synthesis to GDS on the RTL
+of da3c207 (release 1.1's configuration rule in rtl/), on the fixed floorplan of release 1.1. The
+40 spare groups are now placed by the placement stage after global placement (flow/spares.tcl), so
+that detailed placement legalizes them and the main route joins their 640 ties. ``make route`` took
+16 minutes at eight threads, synthesis included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - hold cells added
+     - std cells
+   * - repair (placement estimates)
+     - +12.5
+     - 0
+     - +12.8
+     - 9,244
+     - 170,445
+   * - grt (global-route estimates)
+     - -107.4
+     - -406
+     - +5.5
+     - 6,422
+     - 178,850
+   * - after detailed routing, extracted
+     - -14.4
+     - -14
+     - +1.6
+     - none yet
+     - 178,850
+   * - final, after the ECO (one round)
+     - +2.9
+     - 0
+     - +10.4
+     - 6
+     - 178,861
+
+The worst setup path is a payload read, from ``g_bank[1].u_bank.u_high.u_macro/rd_out[12]`` to
+``g_bank[1].u_bank.rd_data[140]``, whose register global placement put at (367.7, 60.2) um, about
+240 um from the macro (route-11 had it 125 um away)::
+
+    1   84.4   44.0  239.8  595.4 ^ g_bank[1].u_bank.u_high.u_macro/rd_out[12] (fakeram_256x128)
+               58.6  613.2 1208.6 ^ g_bank[1].u_bank.rd_data[140]$_DFF_P_/D (SDFHx2_ASAP7_75t_SL)
+                              2.9   slack (MET)
+
+The slack before placement repair also fell, from -56.1 ps at route-11 to -115.4 ps. The cause was
+not traced further. The routed ECO split five clock leaves with slow far registers (two at route-11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-11 (release 1.0)
+     - eco-1 (release 1.1)
+     - flow12-1
+   * - setup slack, flow's reading on extracted wires
+     - +18.5 ps
+     - +18.6 ps
+     - +2.9 ps
+   * - hold slack, flow's reading on extracted wires
+     - +10.1 ps
+     - +10.1 ps
+     - +10.4 ps
+   * - standard cells, with clock trees and hold cells
+     - 177,203
+     - 178,139
+     - 178,861
+   * - standard-cell area
+     - 27,485.0 um2
+     - 27,549.9 um2
+     - 27,640.2 um2
+   * - utilization, target scripts
+     - 62.12%
+     - 62.19%
+     - 62.28%
+   * - hold buffers over standard-cell area
+     - 3.26%
+     - 3.25% (13,687 cells)
+     - 3.72% (15,947 cells)
+   * - SLVT share of cells
+     - 7.66%
+     - 7.62%
+     - 7.17%
+   * - worst clock skew, every corner
+     - 48.3 ps
+     - 48.3 ps (scan_clk, FF)
+     - 50.1 ps (scan_clk, FF)
+   * - clock insertion at SS
+     - 349.0 ps
+     - 348.9 ps
+     - 341.3 ps (scan_clk)
+   * - early offset of the macros at SS
+     - 2.8 ps
+     - 2.9 ps
+     - 7.1 ps
+   * - worst slew in the clock trees, for information
+     - not recorded
+     - 86.2 ps (clk_core, TT)
+     - 98.1 ps (scan_clk, TT, at a shift balance buffer)
+   * - router markers
+     - 0
+     - 0
+     - 0
+
+- Layout check: 10 items, none failed. The 40 spare flops' clock pins are listed apart in each mode
+  (clock tied low), and the target scripts see 40 register clock pins with no clock in every
+  session, so the spare flops are not clock sinks. The bad copies with an unrouted net and with an
+  unclocked register failed as they must.
+- Scan shift on the routed netlist: 16 chains of 2,484 or 2,485 flops, 256 bits each, ``SCAN
+  PASS``. The cut chain and the lockup latch of the wrong phase failed as they must.
+- Spare cells: 280 gates and flops and 640 ties in the routed DEF, all placed, each inside its
+  group's 50 um square. The flow's placement checks passed in the placement, repair and global-route stages.
+- Sign-off's frozen check against release 1.1's floorplan (``make frozen``): pins, pin order,
+  outline and placement 0 changes each, so the 40 macros kept their places.
+- The routed netlist proves equal to the RTL (``make eq-layout``, exit 0), spare flops included.
+
+Not run: the hand-off views, the hold report, the target scripts' bad cases and the whole sign-off.
+Sign-off's clock slew limit (60 ps at TT on clock pins) was therefore not judged on this layout.

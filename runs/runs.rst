@@ -210,3 +210,14 @@ markers; the kit's DRC deck is in signoff.rst.
      - 27,550
      - 178,139 placed
      - eco.rst, signoff.rst
+   * - flow12-1, release 1.2's full flow with the spare cells in placement
+     - 33d3835
+     - GDS, layout and scan checks, target scripts, frozen check
+     - +2.9
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 27,640
+     - 178,861 placed
+     - route.rst
