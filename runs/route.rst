@@ -514,6 +514,9 @@ not traced further. The routed ECO split five clock leaves with slow far registe
 - Sign-off's frozen check against release 1.1's floorplan (``make frozen``): pins, pin order,
   outline and placement 0 changes each, so the 40 macros kept their places.
 - The routed netlist proves equal to the RTL (``make eq-layout``, exit 0), spare flops included.
+- The floorplan check on the placed design passes, and sign-off's early run on it (``make early``)
+  passes its placement, exceptions, constrained and sdc checks.
 
 Not run: the hand-off views, the hold report, the target scripts' bad cases and the whole sign-off.
-Sign-off's clock slew limit (60 ps at TT on clock pins) was therefore not judged on this layout.
+The worst slew at a register or macro clock pin in the target scripts' TT sessions is 45.5 ps
+(44.2 ps on eco-1), under sign-off's 60 ps at TT, but sign-off itself has not judged this layout.
