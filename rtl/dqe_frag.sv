@@ -17,7 +17,8 @@ module dqe_frag #(
   input  logic [15:0]          fc_pid,
   input  logic                 fc_lf,
   input  logic [5:0]           fc_len,
-  input  logic [255:0]         fc_cell,
+  output logic                 fc_end,         // the command being written ends
+  input  logic [255:0]         run_cell,       // cell of the command being written
   input  logic [4:0]           fc_off,
   input  logic                 fc_pad,
   input  logic [5:0]           fc_zero,
@@ -57,7 +58,6 @@ module dqe_frag #(
   logic [15:0]          cmd_pid;
   logic                 cmd_lf;
   logic [12:0]          cmd_hec;
-  logic [255:0]         cmd_cell;
 
   // PER PORT STATE
   logic [PPL-1:0]        tail_half;     // partial half after every accepted command
@@ -89,6 +89,7 @@ module dqe_frag #(
   assign cmd_done = (cmd_left[4:2] == 3'd0) & ~(cmd_left[1] & cmd_left[0]);
   assign cmd_free = ~cmd_valid | cmd_done;
   assign cmd_step = cmd_valid;
+  assign fc_end = cmd_valid & (cmd_done | drop[cmd_port]);
 
   // Room for six words beyond those still in flight
   always_comb begin
@@ -177,7 +178,6 @@ module dqe_frag #(
       cmd_key <= fc_key;
       cmd_pid <= fc_pid;
       cmd_lf <= fc_lf;
-      cmd_cell <= fc_cell;
     end
   end
 
@@ -215,7 +215,7 @@ module dqe_frag #(
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       for (int k = 0; k < 4; k++) begin
-        cell_halves_in[i][31 - 8*k -: 8] = cmd_cell[32*i + 8*k +: 8];
+        cell_halves_in[i][31 - 8*k -: 8] = run_cell[32*i + 8*k +: 8];
       end
     end
     for (int h = 0; h < 2; h++) begin

@@ -56,10 +56,8 @@ module dqe_lane #(
   // TYPES
   typedef logic [0:0] port_t;
 
-  // Command entries: two used in turn by one port, a pool of three shared by two ports.
-  localparam int CES = PPL > 1 ? 3 : 2;
-  localparam int CE_BITS = PPL > 1 ? 2 : 1;
-  typedef logic [CE_BITS-1:0] ce_t;
+  localparam int CES = 3;                   // command entries
+  typedef logic [1:0] ce_t;
 
   typedef struct packed {
     logic        nonext;                    // taken from tail fields, next unknown
@@ -263,6 +261,12 @@ module dqe_lane #(
   port_t [CES-1:0]       ce_port;
   cmd_t [CES-1:0]        ce_cmd;
   logic [CES-1:0][255:0] ce_data;
+  ce_t                   ce_act;            // entry of the command that the fragmenter writes
+  logic                  ce_act_on;
+  logic [PPL-1:0]        id_valid;          // per port: an idle frame, ahead of its data commands
+  logic [PPL-1:0]        id_first;
+  logic [PPL-1:0][13:0]  id_pli;
+  logic [PPL-1:0][5:0]   id_zero;
   logic [PPL-1:0][1:0]   ce_count;          // per port: commands held, at most two
   ce_t [PPL-1:0]         ce_first;          // per port: entry of its oldest command
   ce_t [PPL-1:0]         ce_second;
@@ -298,7 +302,8 @@ module dqe_lane #(
   logic                  fc_ready;
   port_t                 fc_port;
   cmd_t                  fc;
-  logic [255:0]          fc_cell;
+  logic                  fc_end;
+  logic [255:0]          run_cell;
   logic [PPL-1:0]        drop;
 
   // PLANNER
@@ -446,7 +451,6 @@ module dqe_lane #(
   logic                  store_plan;
   logic                  pl_idle;
   logic                  idle_take;
-  cmd_t                  idle_cmd;
 
   function automatic logic startable(input logic cmd, input logic read, input logic lr_busy, input logic port_room, input logic port_open, input logic early_on);
     startable = !lr_busy && (port_room || early_on) && (!cmd || port_open) && (!read || rd_req_r == 8'd0);
@@ -486,20 +490,10 @@ module dqe_lane #(
     sa_rs = rs[start_port];
     // An idle frame waits for its port's last command to leave, so that it never holds a pool entry
     // that a busy port needs.
-    idle_take = pl_ok && pl_idle && room[pp] && ce_open[pp] && ce_count[pp] == 2'd0 && !(start && sa.cmd && !sa_rs);
+    idle_take = pl_ok && pl_idle && room[pp] && !id_valid[pp] && ce_count[pp] == 2'd0;
     take_plan = pl_ok && (pl_idle ? idle_take : start_plan || !act_valid[pp]);
     store_plan = take_plan && !start_plan && !pl_idle;
 
-    idle_cmd.first = pl.first;
-    idle_cmd.hdr = 1'b1;
-    idle_cmd.pli = pl.pli;
-    idle_cmd.key = 2'd0;
-    idle_cmd.pid = 16'hFFFF;
-    idle_cmd.lf = 1'b1;
-    idle_cmd.len = 6'd0;
-    idle_cmd.off = 5'd0;
-    idle_cmd.pad = 1'b1;
-    idle_cmd.zero = pl.zero;
   end
 
   always_ff @(posedge clk) begin
@@ -1263,13 +1257,18 @@ module dqe_lane #(
   assign fr_port = fr_ports[0];
 
   // COMMAND ENTRIES
-  // Each port keeps its commands in order in up to two entries of the pool, so that a busy port's
-  // next slot never waits for the fragmenter to take its last command. With two ports the pool has
-  // one entry more than a port may hold, and the fragmenter is offered the other port's oldest
-  // command whenever the shown one cannot go, so a command that waits for room at a port held
-  // before its frame start never holds back the other port.
+  // An entry holds a command that carries a cell from its slot's start until the fragmenter has
+  // written its last word, because the fragmenter reads the cell from the entry. A port keeps its
+  // commands in order and may have two that the fragmenter has not taken, so that a busy port's
+  // next slot never waits for its last command to be taken. An idle frame waits in a register of its
+  // port, ahead of any later command of that port. The fragmenter is offered the other port's oldest
+  // command whenever the shown one cannot go, so a command that waits for room at a port held before
+  // its frame start never holds back the other port.
   logic  ce_alloc;
   logic  ce_pop;
+  logic  ce_pop_data;
+  logic  ce_pop_idle;
+  logic  ce_take;
   logic  ce_show;
   logic  ce_other;
   logic  ce_turn;
@@ -1278,10 +1277,10 @@ module dqe_lane #(
   port_t ce_at_port;
   port_t ce_other_port;
 
+  // The entry whose command ends in this cycle can be given again at once.
   always_comb begin
-    // The entry that the fragmenter takes in this cycle can be given again at once.
-    ce_free = ce_pop;
-    ce_free_at = ce_rd;
+    ce_free = fc_end && ce_act_on;
+    ce_free_at = ce_act;
     for (int e = CES - 1; e >= 0; e--) begin
       if (!ce_valid[e]) begin
         ce_free = 1'b1;
@@ -1289,20 +1288,23 @@ module dqe_lane #(
       end
     end
     for (int j = 0; j < PPL; j++) begin
-      ce_open[j] = ce_free && (ce_count[j] != 2'd2 || (ce_pop && ce_show_port == port_t'(j)));
+      ce_open[j] = ce_free && (ce_count[j] != 2'd2 || (ce_pop_data && ce_show_port == port_t'(j)));
     end
     ce_start_at = ce_free_at;
     ce_at = ce_free_at;
-    ce_at_port = idle_take ? pp : start_port;
+    ce_at_port = start_port;
     ce_other_port = port_t'(PPL > 1 ? !ce_show_port : 1'b0);
   end
 
   assign ce_rd = ce_first[ce_show_port];
-  assign ce_alloc = (start && sa.cmd && !sa_rs) || idle_take;
-  assign ce_show = ce_count[ce_show_port] != 2'd0 && ce_loaded[ce_rd] && (!ce_need[ce_rd] || ce_got[ce_rd]);
-  assign fc_valid = ce_show && !ce_void[ce_rd] && !rs[ce_show_port];
-  assign ce_pop = ce_show && (fc_ready || ce_void[ce_rd] || rs[ce_show_port]);
-  assign ce_other = PPL > 1 && (ce_count[ce_other_port] != 2'd0 || (ce_alloc && ce_at_port == ce_other_port));
+  assign ce_alloc = start && sa.cmd && !sa_rs;
+  assign ce_show = id_valid[ce_show_port] || (ce_count[ce_show_port] != 2'd0 && ce_loaded[ce_rd] && (!ce_need[ce_rd] || ce_got[ce_rd]));
+  assign fc_valid = ce_show && (id_valid[ce_show_port] || !ce_void[ce_rd]) && !rs[ce_show_port];
+  assign ce_take = fc_valid && fc_ready;
+  assign ce_pop = ce_show && (fc_ready || (!id_valid[ce_show_port] && ce_void[ce_rd]) || rs[ce_show_port]);
+  assign ce_pop_idle = ce_pop && id_valid[ce_show_port];
+  assign ce_pop_data = ce_pop && !id_valid[ce_show_port];
+  assign ce_other = PPL > 1 && (id_valid[ce_other_port] || ce_count[ce_other_port] != 2'd0 || (ce_alloc && ce_at_port == ce_other_port) || (idle_take && pp == ce_other_port));
   assign ce_turn = ce_other && (ce_pop || !ce_show || !room[ce_show_port]);
 
   always_ff @(posedge clk) begin
@@ -1311,27 +1313,43 @@ module dqe_lane #(
       ce_loaded <= '0;
       ce_got <= '0;
       ce_count <= '0;
+      ce_act_on <= 1'b0;
+      id_valid <= '0;
       ce_show_port <= port_t'(0);
     end else begin
-      if (ce_pop) begin
+      if (fc_end && ce_act_on) begin
+        ce_valid[ce_act] <= 1'b0;
+        ce_act_on <= 1'b0;
+      end
+      if (ce_pop_data && !ce_take) begin
         ce_valid[ce_rd] <= 1'b0;
+      end
+      if (ce_take) begin
+        ce_act <= ce_rd;
+        ce_act_on <= !id_valid[ce_show_port];
       end
       if (ce_turn) begin
         ce_show_port <= ce_other_port;
       end
       for (int j = 0; j < PPL; j++) begin
-        if (ce_pop && ce_show_port == port_t'(j) && !(ce_alloc && ce_at_port == port_t'(j))) begin
+        if (ce_pop_data && ce_show_port == port_t'(j) && !(ce_alloc && ce_at_port == port_t'(j))) begin
           ce_count[j] <= ce_count[j] - 2'd1;
-        end else if (ce_alloc && ce_at_port == port_t'(j) && !(ce_pop && ce_show_port == port_t'(j))) begin
+        end else if (ce_alloc && ce_at_port == port_t'(j) && !(ce_pop_data && ce_show_port == port_t'(j))) begin
           ce_count[j] <= ce_count[j] + 2'd1;
+        end
+        if (ce_pop_idle && ce_show_port == port_t'(j)) begin
+          id_valid[j] <= 1'b0;
+        end
+        if (idle_take && pp == port_t'(j)) begin
+          id_valid[j] <= 1'b1;
         end
       end
       if (ce_alloc) begin
         ce_valid[ce_at] <= 1'b1;
-        ce_loaded[ce_at] <= idle_take;
+        ce_loaded[ce_at] <= 1'b0;
         ce_void[ce_at] <= 1'b0;
         ce_got[ce_at] <= 1'b0;
-        ce_need[ce_at] <= !idle_take && sa.read;
+        ce_need[ce_at] <= sa.read;
         ce_port[ce_at] <= ce_at_port;
       end
       if (rt_valid[2] && |rd_valid) begin
@@ -1347,11 +1365,11 @@ module dqe_lane #(
   // PORT ORDER
   always_ff @(posedge clk) begin
     for (int j = 0; j < PPL; j++) begin
-      if (ce_pop && ce_show_port == port_t'(j)) begin
+      if (ce_pop_data && ce_show_port == port_t'(j)) begin
         ce_first[j] <= ce_second[j];
       end
       if (ce_alloc && ce_at_port == port_t'(j)) begin
-        if (ce_count[j] == 2'd0 || (ce_count[j] == 2'd1 && ce_pop && ce_show_port == port_t'(j))) begin
+        if (ce_count[j] == 2'd0 || (ce_count[j] == 2'd1 && ce_pop_data && ce_show_port == port_t'(j))) begin
           ce_first[j] <= ce_at;
         end else begin
           ce_second[j] <= ce_at;
@@ -1364,14 +1382,33 @@ module dqe_lane #(
     if (comp_go && sl_cmd) begin
       ce_cmd[sl_ce] <= cmd_new;
     end
-    if (idle_take) begin
-      ce_cmd[ce_at] <= idle_cmd;
+    for (int j = 0; j < PPL; j++) begin
+      if (idle_take && pp == port_t'(j)) begin
+        id_first[j] <= pl.first;
+        id_pli[j] <= pl.pli;
+        id_zero[j] <= pl.zero;
+      end
     end
   end
 
-  assign fc = ce_cmd[ce_rd];
+  always_comb begin
+    fc = ce_cmd[ce_rd];
+    if (id_valid[ce_show_port]) begin
+      fc.first = id_first[ce_show_port];
+      fc.hdr = 1'b1;
+      fc.pli = id_pli[ce_show_port];
+      fc.key = 2'd0;
+      fc.pid = 16'hFFFF;
+      fc.lf = 1'b1;
+      fc.len = 6'd0;
+      fc.off = 5'd0;
+      fc.pad = 1'b1;
+      fc.zero = id_zero[ce_show_port];
+    end
+  end
+
   assign fc_port = ce_show_port;
-  assign fc_cell = ce_data[ce_rd];
+  assign run_cell = ce_data[ce_act];
 
   // PREFETCH ENGINES
   for (genvar j = 0; j < PPL; j++) begin : g_prefetch
@@ -1436,7 +1473,8 @@ module dqe_lane #(
     .fc_pid   (fc.pid),
     .fc_lf    (fc.lf),
     .fc_len   (fc.len),
-    .fc_cell  (fc_cell),
+    .fc_end   (fc_end),
+    .run_cell (run_cell),
     .fc_off   (fc.off),
     .fc_pad   (fc.pad),
     .fc_zero  (fc.zero),
@@ -1455,7 +1493,9 @@ module dqe_lane #(
   assert property (@(posedge clk) disable iff (rst) !comp_go || x.cellid == hd_cell[c]);
   assert property (@(posedge clk) disable iff (rst) rt_valid[2] == (|rd_valid));
   assert property (@(posedge clk) disable iff (rst) dt_valid[2] == dr_valid);
-  assert property (@(posedge clk) disable iff (rst) !(ce_alloc && ce_valid[ce_at] && !(ce_pop && ce_at == ce_rd)));
+  assert property (@(posedge clk) disable iff (rst) !(ce_alloc && ce_valid[ce_at] && !(fc_end && ce_act_on && ce_at == ce_act)));
+  assert property (@(posedge clk) disable iff (rst) !(idle_take && id_valid[pp]));
+  assert property (@(posedge clk) disable iff (rst) !ce_act_on || ce_valid[ce_act]);
   assert property (@(posedge clk) disable iff (rst) ce_count[ce_show_port] == 2'd0 || (ce_valid[ce_rd] && ce_port[ce_rd] == ce_show_port));
 
   // requests held until granted; a restart withdraws the port's command
