@@ -9,6 +9,7 @@ module dqe_perf_tb #(
   import dqe_tb_pkg::IDLE_PID;
   import dqe_tb_pkg::OP_SET_FRAME;
   import dqe_tb_pkg::OP_SET_LIMIT;
+  import dqe_tb_pkg::OP_SET_QUEUE;
   import dqe_tb_pkg::hec13;
   import dqe_tb_pkg::payload_byte;
   import dqe_tb_pkg::pid_of;
@@ -22,6 +23,11 @@ module dqe_perf_tb #(
   localparam int BACKLOG_CELLS = 16;
   localparam real RESET_NS = 103.0;
   localparam real SKEW_NS = 0.1;
+  localparam int KEY_PORT = 0;
+  localparam int KEY_QUANTUM = 65535;       // largest quantum, for visits of several hundred packets
+  localparam int KEY_FRAME = 264;           // a cut in nearly every frame
+  localparam int KEY_CHANGES = 200;
+  localparam int KEY_PACE = 3;              // cycles a word at the key port's framer
 
   // RUN CONTROL
   string case_name;
@@ -159,6 +165,7 @@ module dqe_perf_tb #(
   int length_max;
   int queues_used;      // queues per measured port
   int depth;            // packets kept in each of them
+  bit feed_visited;     // top up the queue that is being sent
   int visit_min;        // packets per visit that the case sets up
   int visit_max;
 
@@ -198,6 +205,16 @@ module dqe_perf_tb #(
         visit_min = 64;
         visit_max = 64;
       end
+      // One queue with a quantum of 65,535 keeps one long visit going while it is topped up.
+      "key": begin
+        length_min = 33;
+        length_max = 160;
+        queues_used = 1;
+        depth = 300;
+        visit_min = 1;
+        visit_max = 1000;
+        feed_visited = 1;
+      end
       default: fail({"unknown case ", case_name});
     endcase
   endfunction
@@ -216,6 +233,18 @@ module dqe_perf_tb #(
   int held [PORTS];             // cells queued or in flight, freed when the packet is seen whole
   int held_total;
   int next_ident;
+
+  // KEY CHANGES
+  // Each SET_QUEUE of the key case keeps the time its beat was taken and the time of its answer. The
+  // next one is sent only after that answer, so at most one is in flight.
+  typedef struct {
+    int key;
+    real request;
+    real response;
+  } key_op_t;
+
+  key_op_t key_ops [$];
+  int key_due [$];
 
   // INGRESS DRIVER
   typedef struct {
@@ -270,6 +299,7 @@ module dqe_perf_tb #(
       do @(posedge tick_core);
       while (!(seen_ing_ready === 1'b1 && seen_ing_valid === 1'b1));
     end
+    if (item.cfg && item.op == OP_SET_QUEUE) key_ops[item.ident].request = $realtime;
     idle_ingress();
   endtask
 
@@ -315,11 +345,32 @@ module dqe_perf_tb #(
     held_total += cells_of(length);
   endfunction
 
+  task automatic send_key(int key);
+    item_t item;
+    key_op_t op;
+    op.key = key;
+    op.request = -1.0;
+    op.response = -1.0;
+    key_ops.push_back(op);
+    key_due.push_back(key_ops.size() - 1);
+    item.cfg = 1;
+    item.port = KEY_PORT;
+    item.onu = 0;
+    item.op = OP_SET_QUEUE;
+    item.ident = key_ops.size() - 1;
+    item.value = {14'd0, 2'(key), 16'(KEY_QUANTUM)};
+    ing_items.push_back(item);
+    answers_due++;
+  endtask
+
   // RESPONSES
   always @(posedge tick_core) begin
     if (seen_rsp_valid === 1'b1) begin
       if (answers_due == 0) fail($sformatf("response word %08h with no answer due", seen_rsp_data));
       else if (seen_rsp_data[27:24] != 0) fail($sformatf("configuration refused: %08h", seen_rsp_data));
+      if (seen_rsp_data[31:28] == 4'(OP_SET_QUEUE) && key_due.size() > 0) begin
+        key_ops[key_due.pop_front()].response = $realtime;
+      end
       answers_due--;
     end
   end
@@ -347,8 +398,8 @@ module dqe_perf_tb #(
     for (int i = 0; i < queues_used; i++) begin
       int q;
       q = (feed_queue[p] + i) % queues_used;
-      if (depth > 1 && q == sending_queue[p]) continue;
-      if (depth > 1 && q == (sending_queue[p] + 1) % queues_used && sending_packets[p] >= visit_min - 2) continue;
+      if (depth > 1 && !feed_visited && q == sending_queue[p]) continue;
+      if (depth > 1 && !feed_visited && q == (sending_queue[p] + 1) % queues_used && sending_packets[p] >= visit_min - 2) continue;
       if (expq[p][q].size() < depth && (best < 0 || expq[p][q].size() < expq[p][best].size())) best = q;
       if (depth == 1 && best >= 0) break;
     end
@@ -392,7 +443,84 @@ module dqe_perf_tb #(
   int fr_pace [PORTS];          // cycles a word, 1 for the core rate
   int fr_wait [PORTS];
   int fr_taken [PORTS];
+  int fr_words [PORTS];         // words of the port's frames
   int frames [PORTS];
+
+  // KEY CHECK
+  // The lane's cell step gives the time at which a fragment was sent. Its queue-state read came before
+  // it and holds the queue until the write-back after it, so a step after a SET_QUEUE's answer has read
+  // the new key, and a step before the SET_QUEUE's beat has read the old one.
+  typedef struct {
+    real at;
+    logic [15:0] pid;
+  } step_t;
+
+  bit track_steps [PORTS];
+  step_t steps [PORTS][$];
+  int pkt_key [PORTS];
+  real pkt_first_at [PORTS];
+  int key_packets;
+  int key_strict;
+  int key_either;
+  int key_cut;
+  int key_cut_across;
+
+  function automatic void check_key(int p, logic [15:0] pid, int key, bit first);
+    step_t step;
+    int old_key;
+    int new_key;
+    int op_index;
+    if (steps[p].size() == 0) begin
+      fail($sformatf("key check: port %0d: header of Port-ID %04h with no cell step of the lane", p, pid));
+      return;
+    end
+    step = steps[p].pop_front();
+    if (step.pid !== pid) begin
+      fail($sformatf("key check: port %0d: header of Port-ID %04h where the lane sent %04h", p, pid, step.pid));
+      return;
+    end
+
+    // Fragments after the first
+    if (!first) begin
+      key_cut++;
+      if (key_ops.size() > 0 && key_ops[$].request >= 0.0 && key_ops[$].request < step.at &&
+          (key_ops[$].response < 0.0 || key_ops[$].response > pkt_first_at[p])) begin
+        key_cut_across++;
+      end
+      if (key != pkt_key[p]) begin
+        fail($sformatf("key check: port %0d: fragment sent at %0.1f ns has key %0d, its packet's first fragment %0d",
+                       p, step.at, key, pkt_key[p]));
+      end
+      return;
+    end
+
+    // First fragments
+    key_packets++;
+    pkt_key[p] = key;
+    pkt_first_at[p] = step.at;
+    old_key = 0;
+    new_key = -1;
+    op_index = -1;
+    foreach (key_ops[i]) begin
+      if (key_ops[i].response >= 0.0 && key_ops[i].response < step.at) begin
+        old_key = key_ops[i].key;
+      end else if (key_ops[i].request >= 0.0 && key_ops[i].request < step.at) begin
+        new_key = key_ops[i].key;
+        op_index = i;
+      end
+    end
+    if (new_key < 0) key_strict++;
+    else key_either++;
+    if (key != old_key && key != new_key) begin
+      if (new_key < 0) begin
+        fail($sformatf("key check: port %0d: packet sent at %0.1f ns has key %0d, the queue's key was %0d", p, step.at,
+                       key, old_key));
+      end else begin
+        fail($sformatf("key check: port %0d: packet sent at %0.1f ns during SET_QUEUE %0d has key %0d, not %0d or %0d",
+                       p, step.at, op_index, key, old_key, new_key));
+      end
+    end
+  endfunction
 
   // PON MONITOR
   bit hdr_half [PORTS];
@@ -505,6 +633,7 @@ module dqe_perf_tb #(
       xg_idle[p] = 1;
       return;
     end
+    if (track_steps[p]) check_key(p, pid, word[49:48], cur_queue[p] < 0);
     if (cur_queue[p] < 0) cur_offset[p] = 0;
     if (q != sending_queue[p]) sending_packets[p] = 0;
     cur_queue[p] = q;
@@ -562,7 +691,7 @@ module dqe_perf_tb #(
         pon_fs[p] <= 0;
         continue;
       end
-      fs_next = fr_kick[p] || fr_taken[p] == FRAME_BYTES / 8;
+      fs_next = fr_kick[p] || fr_taken[p] == fr_words[p];
       if (fs_next) begin
         fr_kick[p] = 0;
         fr_taken[p] = 0;
@@ -637,6 +766,110 @@ module dqe_perf_tb #(
       else clk_pon_b = 0;
       tick_pon[quad] = 0;
     end
+  endtask
+
+  // BANK GRANT PROBE
+  // Per lane, slots are counted by the slot cycle in which their payload read was granted, together with
+  // the cycles that the cell step spent waiting for that grant. The cell steps of the key case's port
+  // are taken here too.
+  int grant_cycle [LANES][8];
+  int step_waits [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_probe
+    always @(negedge clk_core) begin
+      int port;
+      if (rst_core_n === 1'b1) begin
+        if ((dut.g_lane[l].u_lane.rd_req_r & dut.g_lane[l].u_lane.rd_grant) != 8'd0) begin
+          grant_cycle[l][dut.g_lane[l].u_lane.ph]++;
+        end
+        if (dut.g_lane[l].u_lane.sl_on && dut.g_lane[l].u_lane.ph == 3'd4 && dut.g_lane[l].u_lane.rd_req_r != 8'd0) begin
+          step_waits[l]++;
+        end
+        port = l * PORTS_PER_LANE + int'(dut.g_lane[l].u_lane.c);
+        if (dut.g_lane[l].u_lane.comp_go && dut.g_lane[l].u_lane.sl_cmd && dut.g_lane[l].u_lane.x.cmd &&
+            dut.g_lane[l].u_lane.x.hdr && track_steps[port]) begin
+          steps[port].push_back('{$realtime, dut.g_lane[l].u_lane.cmd_new.pid});
+        end
+      end
+    end
+  end
+
+  function automatic void print_probe();
+    for (int l = 0; l < LANES; l++) begin
+      $display("NOTE lane %0d: bank grants in slot cycles 0-5: %0d %0d %0d %0d %0d %0d, cell step waited %0d cycles for a grant",
+               l, grant_cycle[l][0], grant_cycle[l][1], grant_cycle[l][2], grant_cycle[l][3], grant_cycle[l][4],
+               grant_cycle[l][5], step_waits[l]);
+    end
+  endfunction
+
+  // KEY CASE
+  task automatic wait_config();
+    real start;
+    start = $realtime;
+    while (answers_due > 0 && $realtime - start < 50000.0) @(posedge tick_core);
+    if (answers_due > 0) fail($sformatf("%0d answers missing", answers_due));
+  endtask
+
+  task automatic run_key();
+    real start;
+    real shortest;
+    real longest;
+    int key;
+    int first_port;
+    track_steps[KEY_PORT] = 1;
+    feed_mask[KEY_PORT] = 1;
+
+    // Fill the queue before the framers start
+    start = $realtime;
+    while (!filled(KEY_PORT) && CELLS - held_total >= 64 + 16 + 2 * cells_of(length_max)) begin
+      if ($realtime - start > 40000.0) begin
+        fail("the queue did not fill");
+        break;
+      end
+      @(posedge tick_core);
+    end
+    $display("NOTE %0.1f ns: %0d cells queued, framers start", $realtime, held_total);
+    first_port = lane_of(KEY_PORT) * PORTS_PER_LANE;
+    for (int p = first_port; p < first_port + PORTS_PER_LANE; p++) begin
+      fr_pace[p] = (p == KEY_PORT) ? KEY_PACE : idle_pace;
+      fr_kick[p] = p == KEY_PORT || idle_pace > 0;
+      fr_on[p] = p == KEY_PORT || idle_pace > 0;
+    end
+
+    // Key changes, a few cycles to a few packets apart. The framer takes a word every KEY_PACE cycles,
+    // so that the lane waits for room between slots and a SET_QUEUE can reach the queue between two
+    // fragments of a cut packet. Enqueues wait while a SET_QUEUE is in flight, because they take the
+    // queue ahead of it.
+    key = 0;
+    for (int i = 0; i < KEY_CHANGES; i++) begin
+      repeat ($urandom_range(100, 0)) @(posedge tick_core);
+      key = (key + 1) % 4;
+      feed_mask[KEY_PORT] = 0;
+      send_key(key);
+      wait_config();
+      feed_mask[KEY_PORT] = 1;
+    end
+    feed_mask[KEY_PORT] = 0;
+
+    // Drain
+    start = $realtime;
+    while (held[KEY_PORT] > 0 && $realtime - start < 200000.0) @(posedge tick_core);
+    if (held[KEY_PORT] > 0) fail($sformatf("key check: %0d cells of port %0d never left", held[KEY_PORT], KEY_PORT));
+    $display("NOTE key changes: %0d, packets: %0d, %0d with one key allowed and %0d sent during a SET_QUEUE", key_ops.size(),
+             key_packets, key_strict, key_either);
+    $display("NOTE later fragments: %0d, %0d of them with a SET_QUEUE in flight since their packet's first fragment",
+             key_cut, key_cut_across);
+    if (key_cut_across == 0) fail("key check: no SET_QUEUE fell between two fragments of a packet");
+    shortest = 1.0e9;
+    longest = 0.0;
+    foreach (key_ops[i]) begin
+      real cycles;
+      cycles = (key_ops[i].response - key_ops[i].request) / core_ns;
+      if (cycles < shortest) shortest = cycles;
+      if (cycles > longest) longest = cycles;
+    end
+    $display("NOTE SET_QUEUE answered %0.0f to %0.0f cycles after its beat", shortest, longest);
+    $display("FIGURE %s %0d", figure_name, key_packets);
   endtask
 
   // PHASES
@@ -775,6 +1008,7 @@ module dqe_perf_tb #(
     void'($urandom(seed));
     set_case();
     figure_name = (LANES == 8) ? $sformatf("%s_l8", case_name) : $sformatf("%s_%s_l%0d", case_name, busy, LANES);
+    if (case_name == "key") figure_name = "key_packets_checked";
     clk_pon_a = 0;
     clk_pon_b = 0;
     scan_clk = 0;
@@ -802,7 +1036,17 @@ module dqe_perf_tb #(
       measured[p] = 0;
       feed_mask[p] = 0;
       feed_queue[p] = 0;
+      track_steps[p] = 0;
     end
+    for (int l = 0; l < LANES; l++) begin
+      step_waits[l] = 0;
+      for (int k = 0; k < 8; k++) grant_cycle[l][k] = 0;
+    end
+    key_packets = 0;
+    key_strict = 0;
+    key_either = 0;
+    key_cut = 0;
+    key_cut_across = 0;
     fork
       clock_core();
       clock_pon(0);
@@ -825,8 +1069,10 @@ module dqe_perf_tb #(
     rst_core_n = 1;
     for (int p = 0; p < PORTS; p++) begin
       send_config(OP_SET_LIMIT, p, CELLS);
-      send_config(OP_SET_FRAME, p, FRAME_BYTES);
+      fr_words[p] = (case_name == "key" && p == KEY_PORT) ? KEY_FRAME / 8 : FRAME_BYTES / 8;
+      send_config(OP_SET_FRAME, p, fr_words[p] * 8);
     end
+    if (case_name == "key") send_key(0);
     wait_answers();
     rst_pon_a_n = 1;
     rst_pon_b_n = 1;
@@ -835,8 +1081,14 @@ module dqe_perf_tb #(
     // Eight lanes at one cell in six cycles need 1.33 cells a cycle, more than the one beat a cycle
     // that ingress takes. Two lanes are measured at a time, one in each quad, because four lanes with
     // one-cell packets already leave ingress waiting on the enqueues and the queues thin out.
-    if (LANES == 8) begin
-      if (busy != "both") fail("with eight lanes every lane has one port: use +busy=both");
+    if (case_name == "key") begin
+      $display("NOTE %0.1f ns: key changes on port %0d queue 0", $realtime, KEY_PORT);
+      run_key();
+    end else if (LANES == 8 && busy == "all") begin
+      // every lane at once, beyond what ingress can feed, for the bank grant probe
+      masks.push_back(8'hFF);
+    end else if (LANES == 8) begin
+      if (busy != "both") fail("with eight lanes every lane has one port: use +busy=both or +busy=all");
       masks.push_back(8'h11);
       masks.push_back(8'h22);
       masks.push_back(8'h44);
@@ -856,6 +1108,7 @@ module dqe_perf_tb #(
       if (phase_worst > worst) worst = phase_worst;
     end
     if (worst > 0.0) $display("FIGURE %s %0.3f", figure_name, worst);
+    print_probe();
     finish_run();
   end
 
@@ -863,6 +1116,7 @@ module dqe_perf_tb #(
   initial begin
     #(2000000.0);
     fail("watchdog: the run did not finish in time");
+    print_probe();
     finish_run();
   end
 
