@@ -4,15 +4,16 @@ import pathlib
 import sys
 
 LIMIT = 6.0
+MIN_CHECKED = 500         # packets that a checking case must see
 
 
-def case_names(path):
-    names = []
+def case_figures(path):
+    figures = {}
     for line in pathlib.Path(path).read_text().splitlines():
         fields = line.split()
         if fields and not fields[0].startswith("#"):
-            names.append(fields[0])
-    return names
+            figures[fields[0]] = fields[3] if len(fields) > 3 else ""
+    return figures
 
 
 def open_cases(path):
@@ -30,17 +31,23 @@ def open_cases(path):
 
 def read_figures(path, names):
     results = {}
+    accepted = {}
     problems = []
     for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
         fields = line.split()
         if not fields or fields[0].startswith("#"):
             continue
-        if len(fields) < 3 or fields[0] not in ("FIGURE", "ERROR"):
+        if len(fields) < 3 or fields[0] not in ("FIGURE", "ERROR", "KNOWN"):
             problems.append(f"{path}:{number}: unparsed line '{line}'")
             continue
         name = fields[1]
         if name not in names:
             problems.append(f"{path}:{number}: unknown case {name}")
+            continue
+        if fields[0] == "KNOWN":
+            if name in accepted:
+                problems.append(f"{path}:{number}: {name} accepted twice")
+            accepted[name] = " ".join(fields[2:])
             continue
         if name in results:
             problems.append(f"{path}:{number}: {name} given twice")
@@ -55,7 +62,7 @@ def read_figures(path, names):
             results[name] = (float(fields[2]), fields[2])
         except ValueError:
             problems.append(f"{path}:{number}: unparsed figure '{fields[2]}'")
-    return results, problems
+    return results, accepted, problems
 
 
 def main():
@@ -65,9 +72,10 @@ def main():
     parser.add_argument("--open", default="tests/perf/open.txt")
     args = parser.parse_args()
 
-    names = case_names(args.cases)
+    figures = case_figures(args.cases)
+    names = list(figures)
     opened, problems = open_cases(args.open)
-    results, unparsed = read_figures(args.figures, names)
+    results, accepted, unparsed = read_figures(args.figures, names)
     problems += unparsed
     for name in opened:
         if name not in names:
@@ -78,6 +86,19 @@ def main():
         print(f"FAIL {text}")
     for name in names:
         value, text = results.get(name, (None, "missing"))
+        if name in accepted:
+            print(f"KNOWN {name}: failure accepted, {accepted[name]}")
+
+        # Checking cases give a count of packets instead of cycles a cell
+        if figures[name].endswith("_checked"):
+            if value is not None and value >= MIN_CHECKED:
+                print(f"PASS {name}: {text} packets checked")
+                continue
+            verdict = f"{text} packets checked, fewer than {MIN_CHECKED}" if value is not None else text
+            print(f"FAIL {name}: {verdict}")
+            failed += 1
+            continue
+
         if value is not None and value <= LIMIT:
             if name in opened:
                 print(f"FAIL {name}: {text} cycles a cell meets the limit, so its open row must go")
