@@ -37,14 +37,17 @@ model:
 
 # LANE THROUGHPUT
 # Every row of tests/perf/cases.txt runs in the simulator, and each figure is held to 6.0 cycles a cell unless its case
-# is listed in tests/perf/open.txt. The checker must also fail on a figures file with one case above the limit and one
-# missing.
+# is listed in tests/perf/open.txt. A run may fail only with the exact line that tests/perf/known_failures.txt gives for
+# its case, and its figure is still judged. The checkers must also fail on a figures file with one case above the
+# limit, one missing and a key check of too few packets, and on logs with a failure that is not listed.
 PERF_CHECK = $(PYTHON) tests/perf/check.py --cases tests/perf/cases.txt --open tests/perf/open.txt
+PERF_KNOWN = tests/cases/perf_known
 
-.PHONY: perf perf-cases
+.PHONY: perf perf-cases perf-key-bad
 perf:
 	-$(MAKE) --no-print-directory perf-sim
-	$(PYTHON) tests/perf/figures.py tests/perf/cases.txt $(PERF_OUT) > $(PERF_OUT)/figures.txt
+	$(PYTHON) tests/perf/figures.py tests/perf/cases.txt $(PERF_OUT) --known tests/perf/known_failures.txt \
+	  > $(PERF_OUT)/figures.txt
 	$(PERF_CHECK) $(PERF_OUT)/figures.txt
 
 perf-cases:
@@ -52,7 +55,35 @@ perf-cases:
 	! $(PERF_CHECK) tests/cases/perf_bad_figures.txt > build/perf_cases/bad.out
 	grep -q "^FAIL many_32B_l8: 6.412 cycles a cell, above 6.0" build/perf_cases/bad.out
 	grep -q "^FAIL two_cell_l8: missing" build/perf_cases/bad.out
-	grep -q "^perf: 17 cases, 2 failures" build/perf_cases/bad.out
+	grep -q "^FAIL key_l4: 120 packets checked, fewer than" build/perf_cases/bad.out
+	grep -q "^perf: 18 cases, 3 failures" build/perf_cases/bad.out
+	$(PYTHON) tests/perf/figures.py $(PERF_KNOWN)/cases.txt $(PERF_KNOWN) --known $(PERF_KNOWN)/known.txt \
+	  > build/perf_cases/known_figures.txt
+	! $(PYTHON) tests/perf/check.py --cases $(PERF_KNOWN)/cases.txt --open /dev/null build/perf_cases/known_figures.txt \
+	  > build/perf_cases/known.out
+	grep -q "^KNOWN listed_failure: failure accepted" build/perf_cases/known.out
+	grep -q "^PASS listed_failure: 6.00 cycles a cell" build/perf_cases/known.out
+	grep -q "^FAIL other_failure: .*not the listed failure" build/perf_cases/known.out
+	grep -q "^FAIL no_figure: 0 lines FIGURE" build/perf_cases/known.out
+	grep -q "^FAIL unlisted_case: BENCH FAIL watchdog" build/perf_cases/known.out
+	grep -q "^perf: 4 cases, 3 failures" build/perf_cases/known.out
+
+# The key case must fail on copies of the RTL whose fragments take the key index in every slot, or only at a visit
+# start. Each sed script must change the copy.
+KEY_BAD := key_every_slot key_visit_start
+KEY_BAD_OUT := build/perf_key_bad
+
+perf-key-bad:
+	rm -rf $(KEY_BAD_OUT)
+	$(MAKE) --no-print-directory -j 2 $(KEY_BAD:%=perf-key-bad-%)
+
+$(KEY_BAD:%=perf-key-bad-%): perf-key-bad-%:
+	mkdir -p $(KEY_BAD_OUT)/$*
+	cp -r rtl $(KEY_BAD_OUT)/$*/rtl
+	sed -i -f tests/cases/$*.sed $(KEY_BAD_OUT)/$*/rtl/dqe_lane.sv
+	! cmp -s rtl/dqe_lane.sv $(KEY_BAD_OUT)/$*/rtl/dqe_lane.sv
+	$(MAKE) --no-print-directory perf-files perf-run-key_l4 PERF_RTL=$(KEY_BAD_OUT)/$*/rtl PERF_OUT=$(KEY_BAD_OUT)/$*
+	grep -q "^BENCH FAIL key check: " $(KEY_BAD_OUT)/$*/key_l4.log
 
 # LAYOUT THROUGH PLACEMENT
 place: flow-place
@@ -154,7 +185,7 @@ signoff:
 	test $$failed -eq 0
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := bench coverage mutants model-test perf perf-cases
+CI_STEPS := bench coverage mutants model-test perf perf-cases perf-key-bad
 CI_STEPS += synth eq
 CI_STEPS += place early floorplan-check
 CI_STEPS += route layout-check scan-check eq-layout xcheck
