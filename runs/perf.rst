@@ -140,3 +140,126 @@ Not checked
   because ingress cannot feed them.
 * The bench was run only in the simulator and not in Verilator.
 * The workload's figure has two decimals, so the limit check cannot tell 6.004 from 6.000.
+
+Lane throughput, release 1.2 lane (perf-2)
+==========================================
+
+Run perf-2 is ``make perf`` at commit 2ba5073 on rtl/, which holds the lane of release 1.2 (command
+entry pool, free queue, HEC captured with the command). The run took 32 s of wall time, with four
+runs side by side on one simulator thread each. ``make perf-cases`` and ``make perf-key-bad`` passed
+at the same commit. Every figure below is from perf-2 unless it names perf-1.
+
+Results
+-------
+
+================== ======== ======== =====================================================
+case               perf-1   perf-2   note
+================== ======== ======== =====================================================
+one_cell_both_l4   6.000    6.000
+two_cell_both_l4   6.000    6.000
+many_100B_both_l4  6.001    6.000    lane 0 no longer loses 5 cycles in 24,000
+many_32B_both_l4   6.000    6.000
+one_cell_one_l4    8.205    6.000
+two_cell_one_l4    8.337    6.000
+many_100B_one_l4   8.077    6.000
+many_32B_one_l4    8.485    6.000
+one_cell_l8        6.000    6.000
+two_cell_l8        6.000    6.000
+many_100B_l8       6.000    6.000
+many_32B_l8        6.000    6.000
+key_l4             none     652      packets checked, pass
+workload_seed1     6.02     6.00     worst lane 0, 6.004, known failure accepted
+workload_seed2     6.01     6.00     worst lane 1, 6.000, known failure accepted
+workload_seed3     6.00     6.00     worst lane 2, 5.999, known failure accepted
+workload_seed4     6.00     6.00     worst lane 2, 5.999, known failure accepted
+workload_seed5     6.00     6.00     worst lane 2, 5.999, known failure accepted
+================== ======== ======== =====================================================
+
+The workload now prints its phase-1 figure and then ends with ``BENCH FAIL watchdog: the run did
+not finish in time`` in phase 3, which is an open item of the sign-off. The check accepts that
+exact line for the five seeds, because tests/perf/known_failures.txt lists it with its reason, and
+still holds the figure to 6.0::
+
+    KNOWN workload_seed1: failure accepted, BENCH FAIL watchdog: the run did not finish in time (...)
+    PASS workload_seed1: 6.00 cycles a cell
+
+Any other failure line, a failure of an unlisted case, a missing figure or a listed case that
+passes fails the check. ``make perf-cases`` shows this on committed logs in tests/cases/perf_known.
+
+Key index
+---------
+
+The key case (``+case=key``, ``LANES`` = 4) keeps one queue of port 0 topped up with packets of 33
+to 160 bytes at a quantum of 65,535, so one visit lasts several hundred packets. Frames of 264
+bytes cut a packet in nearly every frame. The bench sends 200 SET_QUEUE operations, each with the
+next key index, 0 to 100 cycles after the previous answer. It decodes the key of every XGEM header
+at the port and pairs each header with the lane's cell step that sent it, which is the time it uses
+for the rules below. The cell step follows the slot's queue-state read, and the interlock holds the
+queue until the write-back, so this time orders the header against the operation. The rules are
+the RTL's, which apply the key from the next packet start:
+
+* every later fragment of a packet has the key of its first fragment,
+* a packet whose first fragment is sent after the answer of a SET_QUEUE has the new key,
+* a packet sent before the SET_QUEUE's beat has the old key, and one sent in between may have
+  either.
+
+Run perf-2 passes with 652 packets, 563 of them with one key allowed and 89 sent while a SET_QUEUE
+was in flight. Of 244 later fragments, 57 had a SET_QUEUE in flight since their packet's first
+fragment. ``make perf-key-bad`` runs the case on two copies of rtl/ made by sed scripts in
+tests/cases, and both fail:
+
+================= ==================================================== ===================================================================================
+copy              change                                               first failure
+================= ==================================================== ===================================================================================
+key_every_slot    ``cmd_new.key = rb_key`` in every slot               ``fragment sent at 1953.5 ns has key 1, its packet's first fragment 0``
+key_visit_start   key read only at a visit start (two lines)           ``packet sent at 1968.7 ns has key 0, the queue's key was 1``
+================= ==================================================== ===================================================================================
+
+Two settings were needed to make the case work. The key port's framer takes a word every three
+cycles, so that the lane waits for FIFO room between slots and a SET_QUEUE can reach the queue
+between two fragments of a cut packet. With the framer at the core rate, the every-slot copy
+passed. Enqueues onto the queue also wait while a SET_QUEUE is in flight. In a trial that kept
+them going, a SET_QUEUE was answered only after up to 200 us, because the queue-state arbiter
+serves ENQ ahead of configuration and the lane holds the queue's lock in nearly every cycle. With
+enqueues paused but the framer at the core rate, answers still took up to 3,259 cycles. In perf-2
+they take 5 to 40 cycles. The interface states no bound on that time, and the starvation was not
+pursued further.
+
+Bank grant probe
+----------------
+
+Every case of the perf bench now counts, per lane, the slots by the slot cycle in which their
+payload read was granted, and the cycles in which the cell step (cycle 4) waited with the read
+still pending. The request goes out at the slot start, so the count by cycle is also the grant
+delay whenever cycle 0 is not stretched by the queue-state interlock.
+
+================================ ================================== ==========
+case                             grants in cycles 0/1/2/3/4/5       step waits
+================================ ================================== ==========
+many_100B_both_l4, lane 3        3239 / 1203 / 486 / 520 / 0 / 0    0
+many_100B_both_l4, lane 2        3314 / 1214 / 768 / 152 / 0 / 0    0
+two_cell_both_l4, lane 3         4278 / 1305 / 1 / 0 / 0 / 0        0
+many_32B_both_l4, lane 0         5494 / 30 / 0 / 0 / 0 / 0          0
+``_one`` and ``_l8`` cases       all in cycle 0                     0
+many_100B, eight lanes at once   up to 4 in cycle 3, none later     0
+================================ ================================== ==========
+
+The last row is a side run at ``LANES`` = 8 with ``+busy=all``, which keeps every lane busy. It
+fails its backlog check, because ingress cannot feed eight lanes, and gives no figure. Four lanes
+that request one bank are served within four cycles by its round robin, so with ``LANES`` = 4 a
+grant can come no later than cycle 3. In no run did a grant fall in cycle 4, and the cell step
+never waited for a grant. The claim that a grant in cycle 4 costs no cycle is therefore neither
+confirmed nor refuted by a run. The RTL shows that the cell step requires ``rd_req_r`` to be clear,
+and ``rd_req_r`` clears in the cycle after the grant, so a grant in cycle 4 would cost one cycle.
+A grant in cycle 3 or earlier costs none, and that is all that was seen.
+
+Not checked
+-----------
+
+* No run produced a bank grant in cycle 4, so its cost was not measured.
+* The key case runs on one queue of one port, at ``LANES`` = 4 only, and with enqueues paused while
+  a SET_QUEUE is in flight. A SET_QUEUE that meets a refetch or a PON reset was not tried.
+* The quantum written with each key is the same, so the new quantum's start at a visit was not
+  checked.
+* The workload's phase 3 still does not finish, and what it checks was not run to its end.
+* The bench was run only in the simulator and not in Verilator.
