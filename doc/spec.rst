@@ -55,10 +55,11 @@ unit                   function
 ``dqe_qstate`` (x8)    queue-state macros A and B of one port, the read-modify-write pipeline with its
                        interlock, the 128-bit active bitmap, the initialization sweep
 ``dqe_lane`` (x LANES) deficit round-robin, the six-cycle cell loop, frame space and the cut context per
-                       served port, the 8:1 crossbar read port; it contains ``dqe_lane_prefetch`` (the
-                       look-ahead of the next two active queues) and ``dqe_frag``
-``dqe_frag``           packs XGEM headers and payload into 64-bit words at 4-byte granularity, computes
-                       the HEC (``dqe_hec``), writes idle frames
+                       served port, the 8:1 crossbar read port and three command entries; it contains
+                       ``dqe_lane_prefetch`` (the look-ahead of the next two active queues) and ``dqe_frag``
+``dqe_frag``           packs XGEM headers and payload into 64-bit words at 4-byte granularity, reading
+                       each cell from its command entry, computes the HEC (``dqe_hec``), writes idle
+                       frames
 ``dqe_port_fifo`` (x8) Gray-coded asynchronous FIFO of 16 words, PON-side output, frame alignment,
                        misalignment count, restart handshake
 ``dqe_clkrst``         test clock muxes, reset synchronizers, reset status crossings
@@ -295,7 +296,8 @@ most the deficit, and the deficit is charged the packet's whole length when its 
 sent. The visit ends when the queue empties, which sets the deficit to 0, or when the next packet is
 longer than the deficit, which keeps the deficit in B. Because the quantum is at least 2,048, the
 first packet of every visit is eligible. A new quantum written by SET_QUEUE applies from the queue's
-next visit start.
+next visit start, and a new key index from its next packet start (Melospiza-DQE interface, section
+Where requests meet).
 
 The order of visits is fixed when the prefetcher picks the next queue, during the visit before it.
 A queue that becomes active after that pick waits for the next round, even if its index lies
@@ -314,26 +316,53 @@ A lane starts at most one queue-state read-modify-write per cell, one every six 
 one cell per slot. The read, update and write-back of one queue fit in those six cycles. In one
 cycle the lane compares the remaining bytes with the deficit, and the header plus remaining bytes
 with the frame space, and selects the fragment length and the LF bit. The cell is read through the
-crossbar, A and B are written back, and the sent cell is freed.
+crossbar into a command entry, A and B are written back, and the sent cell is freed.
 
 Descriptor reads run ahead of the head cell by up to two words, and the lane holds the word of the
 head cell before its slot. Each read-ahead word is checked against the latest tail that the lane has
 seen. During a visit the prefetcher searches the registered active bitmap in one cycle, then reads
 A and B and the head's first and second descriptor words of the next two active queues. Visits of
-three cells or more keep six cycles a cell across the queue switch, which covers visits that end on
-the deficit with 100-byte packets. Visits of one or two cells cost more, because the prefetcher
-handles one queue at a time (section Open points).
+one cell, of two cells and longer ones keep six cycles a cell across the queue switch, as do visits
+that end on the deficit with 100-byte packets (lane throughput bench, run perf-3).
 
 A word taken from A.tail_fields, because the head was the tail when it was fetched, has no next
-pointer. When the lane sends that cell and the A it has just read shows a different tail, a packet
-was linked since. The lane then reads the descriptor again before its write-back and before it frees
-the cell. The link write was granted before the ENQ wrote A, and the lane's read of A came after
-that write. The refetch is therefore granted after the link write and returns its word. A prefetched copy
-needs no other update, because only the lane moves a queue's head and a link changes only the tail's
-word.
+pointer. As soon as a queue-state read of the visited queue shows a later tail, a packet was linked
+since, and the lane reads the descriptor again. If the lane sends that cell before the refetch has
+returned, the cell step waits for it, and the write-back and the free come after it. The link write
+was granted before the ENQ wrote A, and the lane's read of A came after that write. The refetch is
+therefore granted after the link write and returns its word. A prefetched copy needs no other
+update, because only the lane moves a queue's head and a link changes only the tail's word.
+
+When the cell step advances the head before the look-ahead word of the new head has arrived, the slot
+does not wait. The head's word is fetched, or taken from A.tail_fields when the new head is the
+queue's tail, before the port's next plan, and the port is not planned until the word is there. The
+cell step still waits for the look-ahead word at the first cell of a packet of two or more cells,
+because Port-ID[15:11] is in the second word, and for a refetch as above.
 
 A cell is freed, to ``dqe_link`` and from the port's held cells, when its last byte has been sent,
 and A.head advances then. A cut inside a cell keeps the cell, which is read again in the next frame.
+Two frees of a lane can wait for the link manager's grant, so a cell step never waits for the grant
+of the free before it. A cell step waits only while both are taken.
+
+Command entries
+---------------
+
+Each lane has a pool of three command entries, at ``LANES`` = 4 and 8 alike. A slot whose command
+carries a cell takes an entry when it starts. The bank read delivers the cell into the entry, the
+cell step writes the command, and the entry stays taken until the fragmenter has written the
+command's last word, because the fragmenter reads the cell from the entry and keeps no copy of its
+own. The entry whose command ends is given again in the same cycle.
+
+A port keeps its commands in order and may hold two that the fragmenter has not yet taken, so a busy
+port's next slot never waits for its last command to be taken. An idle frame takes no entry. It waits
+in a register of its port, ahead of that port's later commands, and is planned only when the port
+has no command waiting. With two ports the fragmenter is offered the other port's oldest command
+whenever the one shown cannot go, for example while the shown port's FIFO lacks room before its frame
+start.
+
+The pool stores three cells, as many as release 1.1 held in its two entries and the fragmenter's
+copy. Synthesis at commit aec4c87 gives an area of 52,288 um2, against 51,897 um2 for the RTL of
+release 1.1.
 
 Slot schedule
 -------------
@@ -348,21 +377,25 @@ plan      The one-cycle compare: remaining bytes against the deficit, header plu
           against the frame space, fragment length and LF. It loads the request registers for cycle 0.
           This is cycle 5 of the previous slot, or any idle cycle.
 0         Read of A and B presented, waiting here for the grant, and the bank read requested. The
-          slot's byte counts are worked out.
+          slot's command entry is taken. The slot's byte counts are worked out.
 1         Packet and fragment counters, frame space and frame wrap updated. ``frame_bytes`` is latched
           here when the previous frame closes.
 2         Nothing of its own, while the macro reads A and B.
 3         A and B arrive and are captured. The cell arrives 3 cycles after its bank grant and goes
-          through the 8:1 select into a cell buffer. A bank grant as late as cycle 4 costs no cycle.
-4         Cell step: the tail check (the queue empties, or a refetch when a word taken from
-          tail_fields now has a link), the deficit update, the write-back values, the head advance.
-          The fragmenter command is loaded, and the free is posted once the bank read was granted.
-5         Write-back of A and B, the free, the command to the fragmenter, and the plan of the next
-          slot.
+          through the 8:1 select into the slot's command entry.
+          A bank grant as late as cycle 4 costs no cycle.
+4         Cell step, once the bank read has been granted: the tail check (the queue empties, or a
+          refetch when a word taken from tail_fields now has a link), the deficit update, the
+          write-back values and the head advance, which goes on without the new head's word. The
+          command is written into the slot's entry, and the free goes into a free register.
+5         Write-back of A and B, the free request to the link manager, the command offered to the
+          fragmenter in its port's order, and the plan of the next slot.
 ========= ==========================================================================================
 
 An interlock stall, when an ENQ is in flight on the visited queue, holds cycle 0 and stretches that
-slot. A descriptor refetch holds the write-back in the same way.
+slot. A descriptor refetch, the look-ahead word at the first cell of a packet of two or more cells,
+and two frees still waiting for their grant each hold the cell step and the write-back in the same
+way.
 
 Frame filling
 =============
@@ -429,7 +462,7 @@ Fragmenter commands
 
 The lane gives its fragmenter at most one command a cycle. A command names the served port and can
 start a frame (its first word gets the flag), begin with an XGEM header, take up to 32 payload
-bytes of the cell buffer from a byte offset, and pad the payload with zeros to a multiple of 4 as
+bytes of its entry's cell from a byte offset, and pad the payload with zeros to a multiple of 4 as
 the last command of a fragment. An idle frame is one command with its header and 0 to 40 zero
 bytes. A command thus carries at most 48 bytes (six words), and it is accepted only while the
 port's FIFO can take all of them. The fragmenter writes at most one word a cycle per port.
@@ -441,9 +474,11 @@ The commands are restricted as follows, and assertions check it:
 * the zero bytes of an idle frame are a multiple of 4,
 * a command never carries both payload bytes and zero bytes.
 
-The HEC is computed from registered header fields in a cycle of its own. A command whose header
-starts a word therefore waits one cycle more. During a restart of a port the lane holds the
-fragmenter's drop input for that port, and the fragmenter discards the port's partial word.
+The HEC is computed from the lane's command as the fragmenter takes it, and is captured with the
+command, so a header that starts the command's first word costs no cycle. Release 1.1 computed it in
+a cycle of its own, and a 40-byte XGEM frame (a header and a whole cell) took six cycles. During a
+restart of a port the lane holds the fragmenter's drop input for that port, and the fragmenter
+discards the port's partial word.
 
 Port FIFO and frame alignment
 =============================
@@ -1005,24 +1040,25 @@ Open points
 ===========
 
 These are known weaknesses of the design as it stands. Each one is listed with its figure, and none
-is hidden by the tests.
+is hidden by the tests. The lane throughput bench gives 6.000 cycles per cell in all twelve of its
+cases on this RTL (run perf-3), so the slow one-cell and two-cell visits and the lane with one busy
+port of earlier releases are closed (Melospiza-DQE design review, W-1 and W-12 to W-28).
 
-* Visits of one or two cells cost 8.0 and 6.5 cycles per cell, measured in the lane's own
-  testbench, because the prefetcher handles one queue at a time. Visits of three cells or more reach
-  6.0, and 100-byte packets at quantum 2,048 give 6.000. Traffic in which most visits send one or
-  two cells therefore misses the goal of 6.0 cycles per cell.
 * With ``LANES`` = 4, packets of 1 to 4 bytes give each port 84% of line rate (section Bandwidth).
-  That figure assumes visits of many such packets. Where each visit sends only one, the cost of
-  one-cell visits comes on top.
-* A lane with traffic on only one of its two ports sends a cell every seven cycles for visits of
-  three cells or more, and every 19.4 cycles for one-cell visits, because each port owns one of the
-  lane's two command entries and the busy port's entry still holds its last command at the end of a
-  slot. One port at line rate needs a cell about every 27 cycles, so this limits no single port
-  (record Mutant check, section One busy port of a lane).
-* In the workload's first phase with ``+seed=3``, one lane gives 6.013 cycles per cell. An
-  enqueue's interlock holds the lane's early read until its slot, which then finds a packet linked
-  onto the head cell, so a descriptor re-read and the next read-ahead run back to back (about 10
-  cycles once in the window). The default seed gives 6.000.
+* The workload run of the testbench fails in its third phase, on the watchdog. The phase waits
+  until port 0 holds 84 cells while port 1 is stalled, and the testbench feeds port 0 one-cell
+  packets one at a time as ingress takes them. The lane now sends such packets as fast as they are
+  enqueued (about one every 6 cycles, since the enqueues and the lane share the port's queue-state
+  macros), so port 0 never builds up and the phase never starts its queue writes. The wait rests
+  on the lane being slower than ingress, not on a specified order or latency. Phases 1 and 2 pass
+  and give the throughput and power figures. Sign-off's coverage and mutant checks measure only
+  when every run of the testbench passes, so neither can run while this one fails, and the SET_QUEUE
+  then GET_QUEUE pairs of the phase are not exercised on this RTL. All three stand in the sign-off
+  pending list.
+* The cell step still waits for the refetch of a head word that was taken from the tail fields
+  when the queue-state read shows a later tail, about four cycles each time. In the workload's first
+  phase with ``+seed=1`` under the simulator, the worst lane gives 6.004 cycles per cell (run
+  perf-3), which the testbench's two-decimal figure prints as 6.00.
 * The block has about 138,000 synthesized cells, against the sign-off fit of about 110,000 on this
   machine (section Planned size). The whole sign-off run needs about 30 GB at this size and takes
   about 100 minutes on four cores of a machine of its own.
