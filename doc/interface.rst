@@ -139,7 +139,9 @@ op   name         words action                                                  
 6-15              1     unknown, status 2, nothing done
 ==== ============ ===== ======================================================================== ===========================================
 
-Only the value bits named above count. A refused or unknown operation changes nothing.
+Only the value bits named above count. A refused or unknown operation changes nothing. A new
+quantum applies from the queue's next visit start, and a new key index from the queue's next packet
+start (section Where requests meet).
 
 Reset values
 ------------
@@ -262,8 +264,11 @@ enqueue and dequeue of one queue               Ordered by the queue-state interl
                                                their first beats whichever is granted first, and none is lost or sent twice.
 two packets for one queue                      Sent in the order of their first beats.
 drop and enqueue of one queue                  Ordered by the interlock. drops and cells_queued both count each packet.
-SET_QUEUE and a lane visit of the queue        Ordered by the interlock. The new quantum and key apply from the queue's next
-                                               visit start, and a fragment in flight keeps its key index.
+SET_QUEUE and a lane visit of the queue        Ordered by the interlock. The new quantum applies from the queue's next visit
+                                               start. The new key index applies from the queue's next packet start, the first
+                                               fragment of the next packet sent after the SET_QUEUE's write-back, also within
+                                               the visit in progress. Every fragment of a packet carries its first fragment's
+                                               key index, also across a frame cut.
 SET_FRAME and the port's frames                Takes effect at the port's next frame start. The current frame keeps its length.
 SET_LIMIT and packets of the port              Applies to the first data packet whose first beat follows the operation's beat.
                                                Data first beats wait while a SET_LIMIT is queued and for one cycle after it.
