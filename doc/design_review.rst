@@ -9,8 +9,9 @@ fix below is part of the Melospiza-DQE specification, and no requirement was eas
 
 The testbench runs are named by their plusarg (``+test=NAME``). The Murphi models run with make model,
 and each of them is also run with the wrong variant that shows its case failing. A row whose test has not yet run says so; the
-testbench runs pass at commit d3186ce. The known weaknesses that remain after the RTL are listed
-in the second table.
+testbench runs pass at commit d3186ce. On the RTL of release 1.2 every run passes except the
+workload, which fails in its third phase (W-29). The known weaknesses that remain after the RTL are
+listed in the second table.
 
 .. list-table::
    :header-rows: 1
@@ -27,17 +28,21 @@ in the second table.
        slot per visit (6.08 cycles per cell).
      - serious
      - The first word holds the whole length and Port-ID[10:0], the second Port-ID[15:11]. The lane
-       prefetches A and the first words of the next two active queues. The lane's own testbench gives
-       6.000 cycles per cell with these packets. Visits of one or two cells stay open (W-1).
+       prefetches A and the first words of the next two active queues. The lane throughput bench
+       gives 6.001 cycles per cell with these packets at ``LANES`` = 4 and 6.000 at ``LANES`` = 8 on
+       the logic of release 1.1 (run perf-1), and 6.000 in both on the RTL of release 1.2 (run
+       perf-3).
      - ``+test=workload`` (figure at most 6.0 with these packets in its first phase) and
-       ``+test=drr``. Passes (commit d3186ce).
+       ``+test=drr``. Passes (commit d3186ce). The bench cases of 100-byte packets (W-14, W-18 and
+       W-22).
    * - DR-2
      - A 2,048-byte packet meets 104 bytes of frame space. Cells 0 to 2 go out and are freed, and
        with them the only copies of its Port-ID and length.
      - serious
      - One cut context per port (queue, Port-ID, bytes left, offset in the cell, key index). The
        remainder goes first in the next frame, and the deficit is charged at the first fragment.
-     - ``+test=frag``, every cell offset, remainder header and HEC against the model. Passes (commit d3186ce).
+     - ``+test=frag``, every cell offset, remainder header and HEC against the model. Passes (commit
+       d3186ce).
    * - DR-3
      - The lane is on tail cell t when a 3-cell packet's last beat arrives. The new tail reached the
        lane before the link write of t was granted, so the lane read t's old free-chain pointer and
@@ -57,7 +62,8 @@ in the second table.
      - ``ing_ready`` is a register. A configuration beat reserves credits for its whole answer, and
        all beats wait once fewer than 4 credits remain. The integration notes require that
        ``rsp_ready`` never waits on ``ing_ready``.
-     - ``+test=config``, ``rsp_ready`` stalls with reads and data interleaved. Passes (commit d3186ce).
+     - ``+test=config``, ``rsp_ready`` stalls with reads and data interleaved. Passes (commit
+       d3186ce).
    * - DR-5
      - With ``LANES`` = 4, packets of 1 to 4 bytes give one 12-byte XGEM frame per slot for two ports,
        1.0 byte a cycle per port against 1.185 needed (84%).
@@ -93,7 +99,8 @@ in the second table.
      - serious
      - After any discard, a restart and the other side's reset, the port waits for a flagged word at a
        frame start. With ``LANES`` = 4 the lane skips a waiting port.
-     - ``+test=align``, early and late frame starts, then steady frames without misalignment. Passes (commit d3186ce).
+     - ``+test=align``, early and late frame starts, then steady frames without misalignment. Passes
+       (commit d3186ce).
    * - DR-10
      - With ``scan_en`` held at 1 in shift mode, its tree into the scan-enable pins is not timed,
        and no edge is timed through a clock gate whose test enable is held at 1, so those chain hops
@@ -116,7 +123,8 @@ in the second table.
      - serious
      - The fragmenters sit beside their lanes in the centre, so only 66 wires per port run east
        (about 2,200 in all).
-     - Global-route congestion map at placement (runs place-1 to place-4): no overflow, peak routing demand of a 10 um bin 0.97.
+     - Global-route congestion map at placement (runs place-1 to place-4): no overflow, peak routing
+       demand of a 10 um bin 0.97.
    * - DR-13
      - A 40 ps early macro offset leaves 20 ps of the 60 ps skew for 25,000 flops, shrinks to about
        24 ps at the fast corner where macro hold binds, and the far payload clock pins reach about
@@ -192,10 +200,15 @@ in the second table.
 Known weaknesses
 ================
 
-These were found after the RTL was written and measured. W-1, W-2 and W-5 are properties of the
-RTL, open, and listed in the specification (section Open points), as is the size of W-4. W-3 was
-found not to occur, and release 1.1 makes its rule hold by construction. W-4 and W-6 to W-11 came
-from the layout, and the status column gives the run that closed each one.
+These were found after the RTL was written and measured. W-2 and W-29 are properties of the RTL,
+open, and listed in the specification (section Open points), as is the size of W-4. W-1 and W-5
+were found on the RTL of release 1.0 and are closed by run perf-3 on the RTL of release 1.2. W-12 to
+W-28 are the cases of the lane throughput bench, each with its figure on the logic of release 1.1
+(run perf-1) and on the RTL of release 1.2 (run perf-3). A bench figure is the worst lane's cycles
+per cell, the mean over 1,000 windows of 4,000 cells, and the goal is at most 6.0. A workload
+figure is the testbench's own, to two decimals, with the worst lane's third decimal beside it. W-3
+was found not to occur, and release 1.1 makes its rule hold by construction. W-4 and W-6 to W-11
+came from the layout, and the status column gives the run that closed each one.
 
 .. list-table::
    :header-rows: 1
@@ -207,16 +220,17 @@ from the layout, and the status column gives the run that closed each one.
      - status
      - covered by
    * - W-1
-     - Queues that each hold one or two cells. Visits of one cell cost 8.0 cycles per cell and
-       visits of two cells 6.5, because the prefetcher handles one queue at a time. Visits of three
-       cells or more reach 6.0.
+     - Queues that each hold one or two cells. The documents of releases 1.0 and 1.1 gave 8.0 cycles
+       per cell for one-cell visits and 6.5 for two-cell visits, from a lane testbench that is not in
+       the repository.
      - minor
-     - Open. At 8.0 cycles per cell a lane still gives 33.6 Gb/s against 19.9 Gb/s for its two
-       ports, for packets that fill their cells.
-     - The lane's own testbench. ``+test=workload`` measures the goal with longer visits.
+     - Closed by run perf-3. Run perf-1 reproduced neither figure on the logic of release 1.1 and
+       gave 6.000 for both with both ports of a lane busy and at ``LANES`` = 8. Run perf-3 gives
+       6.000 for both on the RTL of release 1.2, also with one busy port a lane (W-12, W-13, W-16,
+       W-17, W-20 and W-21).
+     - ``make perf``, the one-cell and two-cell cases.
    * - W-2
-     - With ``LANES`` = 4, packets of 1 to 4 bytes give each port 84% of line rate (DR-5). Where each
-       visit sends only one such packet, the cost of W-1 comes on top.
+     - With ``LANES`` = 4, packets of 1 to 4 bytes give each port 84% of line rate (DR-5).
      - minor
      - Open, listed with its figure.
      - Arithmetic only.
@@ -232,7 +246,8 @@ from the layout, and the status column gives the run that closed each one.
        no longer rests on the arbiter's ranks (the specification, section Queue-state pipeline).
      - ``+test=workload``, third phase: 200 SET_QUEUE and GET_QUEUE pairs on one port while its lane
        reads its queue state as often as it can. Passes on the RTL of release 1.0 and of release 1.1,
-       and in the gate-level simulation of the ECO's routed netlist (record Release 1.1 ECO).
+       and in the gate-level simulation of the ECO's routed netlist (record Release 1.1 ECO). On the
+       RTL of release 1.2 the phase stops before its queue writes (W-29), so the pairs are not run.
    * - W-4
      - The block has about 145,000 synthesized cells at ``LANES`` = 4, against the sign-off fit of
        about 110,000. ``LANES`` = 2 would still give about 139,000 and halve the lane rate per port.
@@ -243,13 +258,18 @@ from the layout, and the status column gives the run that closed each one.
        four cores, at 177,203 placed cells.
      - The whole sign-off run whole-1 (runs/signoff.rst).
    * - W-5
-     - The workload's first phase with other seeds. With ``+seed=3`` one lane gives 6.013 cycles per
-       cell: an enqueue's interlock holds the lane's early read until its slot, which then finds a
-       packet linked onto the head cell, so a descriptor re-read and the next read-ahead run back to
-       back (about 10 cycles once in the window).
+     - The workload's first phase with other seeds. With ``+seed=3`` one lane gave 6.013 cycles per
+       cell in a run by hand: an enqueue's interlock holds the lane's early read until
+       its slot, which then finds a packet linked onto the head cell, so a descriptor refetch and
+       the next read-ahead run back to back (about 10 cycles once in the window).
      - minor
-     - Open. Letting the cell step go on while the read-ahead word is in flight would hide it.
-     - ``+test=workload +seed=3``, run by hand; the committed run uses the default seed.
+     - Closed by run perf-3. Under the simulator the seeds draw other traffic: run perf-1 gave 6.00
+       at seed 3 but 6.02 and 6.01 at seeds 1 and 2, from a free waiting for its grant and from a
+       refetch followed by a look-ahead read. Release 1.2 keeps two frees waiting and lets the head
+       advance before its look-ahead word, and run perf-3 gives 6.00 at seeds 1 to 5 (W-24 to
+       W-28). A late refetch still holds the cell step for about four cycles (specification,
+       section Open points).
+     - ``make perf``, the workload at seeds 1 to 5.
    * - W-6
      - Clock insertion at SS. The core tree reaches its latest sink at 411.5 ps and scan_clk at
        452.2 ps, against 380 ps. The tree has about ten levels from the test mux at the south port.
@@ -299,3 +319,108 @@ from the layout, and the status column gives the run that closed each one.
      - Closed on route-11: SLVT tree buffers from BUFx8 up, leaves at a 45 ps edge, scan_clk's own
        tree removed, and slow leaves split in the ECO; skew 48.3 ps, insertion 349.0 ps.
      - The target scripts on route-7 to route-11 (runs/clock.rst).
+   * - W-12
+     - Lane throughput bench, case one_cell_both_l4: one-cell visits (packets of 1 to 32 bytes, one
+       a queue on 128 queues), both ports of every lane busy, ``LANES`` = 4.
+     - none, met at perf-1
+     - Closed by run perf-3: 6.000 (run perf-1: 6.000).
+     - ``make perf``, case one_cell_both_l4.
+   * - W-13
+     - Lane throughput bench, case two_cell_both_l4: two-cell visits (packets of 33 to 64 bytes, one
+       a queue on 96 queues), both ports of every lane busy, ``LANES`` = 4.
+     - none, met at perf-1
+     - Closed by run perf-3: 6.000 (run perf-1: 6.000).
+     - ``make perf``, case two_cell_both_l4.
+   * - W-14
+     - Lane throughput bench, case many_100B_both_l4: 100-byte packets at quantum 2,048 on two
+       queues, visits that end on the deficit, both ports of every lane busy, ``LANES`` = 4.
+     - minor
+     - Closed by run perf-3: 6.000 (run perf-1: 6.001).
+     - ``make perf``, case many_100B_both_l4.
+   * - W-15
+     - Lane throughput bench, case many_32B_both_l4: long visits of 32-byte packets on three queues,
+       both ports of every lane busy, ``LANES`` = 4.
+     - none, met at perf-1
+     - Closed by run perf-3: 6.000 (run perf-1: 6.000).
+     - ``make perf``, case many_32B_both_l4.
+   * - W-16
+     - Lane throughput bench, case one_cell_one_l4: one-cell visits, one port of every lane busy and
+       its neighbour idle at line rate, ``LANES`` = 4.
+     - minor
+     - Closed by run perf-3: 6.000 (run perf-1: 8.205).
+     - ``make perf``, case one_cell_one_l4.
+   * - W-17
+     - Lane throughput bench, case two_cell_one_l4: two-cell visits, one port of every lane busy and
+       its neighbour idle at line rate, ``LANES`` = 4.
+     - minor
+     - Closed by run perf-3: 6.000 (run perf-1: 8.337).
+     - ``make perf``, case two_cell_one_l4.
+   * - W-18
+     - Lane throughput bench, case many_100B_one_l4: 100-byte packets at quantum 2,048, one port of
+       every lane busy and its neighbour idle at line rate, ``LANES`` = 4.
+     - minor
+     - Closed by run perf-3: 6.000 (run perf-1: 8.077).
+     - ``make perf``, case many_100B_one_l4.
+   * - W-19
+     - Lane throughput bench, case many_32B_one_l4: long visits of 32-byte packets, one port of
+       every lane busy and its neighbour idle at line rate, ``LANES`` = 4.
+     - minor
+     - Closed by run perf-3: 6.000 (run perf-1: 8.485).
+     - ``make perf``, case many_32B_one_l4.
+   * - W-20
+     - Lane throughput bench, case one_cell_l8: one-cell visits, ``LANES`` = 8.
+     - none, met at perf-1
+     - Closed by run perf-3: 6.000 (run perf-1: 6.000).
+     - ``make perf``, case one_cell_l8.
+   * - W-21
+     - Lane throughput bench, case two_cell_l8: two-cell visits, ``LANES`` = 8.
+     - none, met at perf-1
+     - Closed by run perf-3: 6.000 (run perf-1: 6.000).
+     - ``make perf``, case two_cell_l8.
+   * - W-22
+     - Lane throughput bench, case many_100B_l8: 100-byte packets at quantum 2,048, ``LANES`` = 8.
+     - none, met at perf-1
+     - Closed by run perf-3: 6.000 (run perf-1: 6.000).
+     - ``make perf``, case many_100B_l8.
+   * - W-23
+     - Lane throughput bench, case many_32B_l8: long visits of 32-byte packets, ``LANES`` = 8.
+     - none, met at perf-1
+     - Closed by run perf-3: 6.000 (run perf-1: 6.000).
+     - ``make perf``, case many_32B_l8.
+   * - W-24
+     - The testbench's workload, first phase, ``+seed=1``, ``LANES`` = 4, under the simulator.
+     - minor
+     - Closed by run perf-3: 6.00, worst lane 6.004 (run perf-1: 6.02, worst lane 6.015).
+     - ``make perf``, case workload_seed1.
+   * - W-25
+     - The testbench's workload, first phase, ``+seed=2``, ``LANES`` = 4, under the simulator.
+     - minor
+     - Closed by run perf-3: 6.00, worst lane 6.000 (run perf-1: 6.01, worst lane 6.010).
+     - ``make perf``, case workload_seed2.
+   * - W-26
+     - The testbench's workload, first phase, ``+seed=3``, ``LANES`` = 4, under the simulator.
+     - none, met at perf-1
+     - Closed by run perf-3: 6.00, worst lane 5.999 (run perf-1: 6.00, worst lane 5.999).
+     - ``make perf``, case workload_seed3.
+   * - W-27
+     - The testbench's workload, first phase, ``+seed=4``, ``LANES`` = 4, under the simulator.
+     - minor
+     - Closed by run perf-3: 6.00, worst lane 5.999 (run perf-1: 6.00, worst lane 6.001).
+     - ``make perf``, case workload_seed4.
+   * - W-28
+     - The testbench's workload, first phase, ``+seed=5``, ``LANES`` = 4, under the simulator.
+     - minor
+     - Closed by run perf-3: 6.00, worst lane 5.999 (run perf-1: 6.00, worst lane 6.002).
+     - ``make perf``, case workload_seed5.
+   * - W-29
+     - The testbench's workload, third phase, on the RTL of release 1.2. The phase waits until port 0
+       holds 84 cells while port 1 is stalled, and the testbench feeds port 0 one-cell packets one
+       at a time as ingress takes them. The lane now sends them as fast as they are enqueued, so
+       port 0 never builds up, the phase never starts its queue writes, and the run ends on the
+       watchdog. Phases 1 and 2 pass and give the figures.
+     - moderate
+     - Open, in the sign-off pending list. The wait rests on the lane being slower than ingress,
+       not on a specified order or latency, and the testbench is locked. Sign-off's coverage and
+       mutant checks need every run to pass, so neither can run, and W-3's pairs are not run.
+     - ``+test=workload`` in sign-off's bench check on the RTL of release 1.2, where 17 of its 18
+       items pass.
