@@ -12,8 +12,8 @@ below is from route-7 (build/flow7) unless it names another run.
 How hold is measured
 ====================
 
-``make eco-hold`` runs the report on release 1.1's layout and ``make hold`` on release 1.0's. Each
-runs ``hold/report.py``, which starts one timing session of the layout tool per corner
+``make hold`` runs the report on the flow's routed layout in ``build/flow``. It runs
+``hold/report.py``, which starts one timing session of the layout tool per corner
 and mode (SS, TT and FF, each in ``func`` and ``shift``), two at a time with four threads each. Each
 session reads the routed database, only its own corner's libraries and the sign-off mode's constraints
 (``constraints/func.sdc`` or ``constraints/shift.sdc``). A session that holds several corners would

@@ -10,11 +10,10 @@ given there and in the Melospiza-DQE specification.
 Hand-off views
 ==============
 
-The block is handed to chip integration as the views below. ``make eco-views`` builds all of them
-from release 1.1's routed layout in ``build/eco/views`` (``make views`` from release 1.0's in
-``build/flow/views``) and then reads them back with ``tests/check_views.py``, which fails the target
-when they disagree. None of them is kept
-in the repository. The figures in this section are from route-7, where ``make views`` took 1 min 44 s
+The block is handed to chip integration as the views below. ``make views`` builds all of them from
+the flow's routed layout in ``build/flow/views`` and then reads them back with
+``tests/check_views.py``, which fails the target when they disagree. None of them is kept in the
+repository. The figures in this section are from route-7, where ``make views`` took 1 min 44 s
 and 1 min 58 s in two runs, with two layout sessions of four threads at a time and at most 3.1 GB in
 one session. Its check passed all 23,438 comparisons and failed, as it must, on both bad copies.
 
@@ -259,7 +258,7 @@ Scan and modes
 Spare cells
 ===========
 
-Release 1.1 has 40 groups of spare cells for later changes in metal only, one near the centre of each
+The block has 40 groups of spare cells for later changes in metal only, one near the centre of each
 50 x 50 um square of the core that has standard-cell rows. Each group holds an ``INVx2``, a
 ``BUFx2``, a ``NAND2x1``, a ``NOR2x1``, an ``AOI22x1``, an ``OAI22x1`` and a ``DFFHQNx1``, all RVT,
 named ``spare_<column>_<row>_<kind>`` (``spare_3_1_nand2``, say). Every input pin is tied low by a
@@ -268,3 +267,6 @@ spare flops' clock pins are tied low, so a timing tool lists 40 unclocked regist
 spare, and they are no sinks of the clock trees. A change that uses a spare cell cuts its tie's net
 and routes the new connections.
 
+The flow places the groups itself, after global placement and before the clock trees, so that
+detailed placement legalizes them with the other cells and the main route joins their ties.
+Release 1.1 had the same groups, placed by its ECO on the routed layout of release 1.0.
