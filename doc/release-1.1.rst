@@ -33,6 +33,12 @@ order and the outline unchanged. Setup and hold on the flow's extraction went fr
 How each release is built
 =========================
 
+The targets, files and configurations named in this note (``make signoff-1.0``, ``make eco-route``,
+``make eco-views`` and the other ``eco-*`` targets, eco/, tools/eco.mk and
+signoff/melospiza_dqe_eco.toml) are those of commit b4e4ec7, as in the table below. Later commits
+no longer have them, and each release is now built with ``make signoff`` on a clean checkout of its
+own commit (c153223 for release 1.0).
+
 ========= ============ ================================================================================
 release   commit       build and check
 ========= ============ ================================================================================
