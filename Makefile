@@ -28,6 +28,27 @@ coverage:
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants -j 4
 
+# Coverage and mutants need every bench run to pass. While a run is pending, both are also measured on the runs that
+# pass, with copies of the design file and configuration that leave it out. These figures are a record of that
+# measurement, not a sign-off.
+PENDING_RUNS := +test=workload
+PASSING_OUT := build/passing
+
+.PHONY: coverage-passing mutants-passing passing-config
+passing-config:
+	mkdir -p $(PASSING_OUT)
+	$(PYTHON) -c 'import json; d = json.load(open("design.json")); \
+	  d["bench"]["plusargs"] = [p for p in d["bench"]["plusargs"] if p not in "$(PENDING_RUNS)".split(",")]; \
+	  json.dump(d, open("$(PASSING_OUT)/design.json", "w"), indent=2)'
+	sed 's|^design = "design.json"|design = "$(PASSING_OUT)/design.json"|' $(CONFIG) > $(PASSING_OUT)/melospiza_dqe.toml
+	grep -q '^design = "$(PASSING_OUT)/design.json"' $(PASSING_OUT)/melospiza_dqe.toml
+
+coverage-passing: passing-config
+	$(SIGNOFF) run $(PASSING_OUT)/melospiza_dqe.toml --only coverage --out $(SIGNOFF_OUT)/coverage_passing -j 4
+
+mutants-passing: passing-config
+	$(SIGNOFF) run $(PASSING_OUT)/melospiza_dqe.toml --only mutants --out $(SIGNOFF_OUT)/mutants_passing -j 4
+
 model-test:
 	$(PYTHON) -m pytest -q tests
 
