@@ -263,3 +263,43 @@ Not checked
   checked.
 * The workload's phase 3 still does not finish, and what it checks was not run to its end.
 * The bench was run only in the simulator and not in Verilator.
+
+Lane throughput, release 1.2 RTL (perf-3)
+=========================================
+
+Run perf-3 is ``make perf`` at commit 6dfa5e1, whose rtl/ is the RTL of release 1.2 (commit
+aec4c87: the three command entries hold their cell until the fragmenter has written it, the
+fragmenter keeps no copy, and idle frames wait in a register of their port). perf-2 ran on the
+commit before, where a third entry stood beside the fragmenter's own copy of the cell. The figures
+are the same as perf-2's in every case: 6.000 in the twelve throughput cases, 652 packets in the key
+case, and 6.00 for the workload at seeds 1 to 5 (worst lanes 6.004, 6.000, 5.999, 5.999, 5.999),
+each of the five ending with the accepted phase-3 failure. ``make perf-cases`` and ``make
+perf-key-bad`` passed at the same commit.
+
+The 6.004 of seed 1 is one re-read of a head word that was taken from the tail fields. An enqueue's
+interlock held the port's early queue-state read until its slot, which then showed a packet linked
+onto the head cell, and the cell step waited four cycles for the re-read (seen with a monitor of the
+slot starts in the simulator, not committed).
+
+Bank grants
+-----------
+
+The probe counts, per lane, the slot cycle in which the slot's payload read was granted, and the
+cycles in which the cell step waited for it. In perf-3 no grant came later than cycle 3, and no cell
+step waited:
+
+================== =========================================== =================
+case               grants in slot cycles 0, 1, 2, 3 (lane 0)   cell step waits
+================== =========================================== =================
+one_cell_both_l4   5033, 423, 0, 0                              0
+two_cell_both_l4   4680, 902, 0, 0                              0
+many_100B_both_l4  3560, 1280, 459, 145                         0
+many_32B_both_l4   5494, 30, 0, 0                               0
+one_cell_one_l4    5326, 0, 0, 0                                0
+many_32B_l8        5356, 0, 0, 0                                0
+================== =========================================== =================
+
+With ``LANES`` = 4 a bank's round robin serves the four lanes within four cycles, so a grant can
+come no later than cycle 3. The specification's claim that a grant as late as cycle 4 costs no
+cycle is therefore never exercised, and reading the RTL it is one cycle optimistic: the cell step in
+cycle 4 waits until the request register has cleared, which happens in the cycle after the grant.
