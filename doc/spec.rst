@@ -383,7 +383,9 @@ plan      The one-cycle compare: remaining bytes against the deficit, header plu
 2         Nothing of its own, while the macro reads A and B.
 3         A and B arrive and are captured. The cell arrives 3 cycles after its bank grant and goes
           through the 8:1 select into the slot's command entry.
-          A bank grant as late as cycle 4 costs no cycle.
+          A bank grant as late as cycle 3 costs no cycle, and one in cycle 4 would cost one, because
+          the cell step waits for the request to clear. A bank serves the four lanes round robin, so
+          no grant comes after cycle 3 (run perf-3).
 4         Cell step, once the bank read has been granted: the tail check (the queue empties, or a
           refetch when a word taken from tail_fields now has a link), the deficit update, the
           write-back values and the head advance, which goes on without the new head's word. The
