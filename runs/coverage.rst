@@ -73,3 +73,24 @@ Not covered
 The saturation of the 16-bit misalignment count in ``dqe_port_fifo`` is still missed. It needs
 65,535 misalignments on one port, each a full restart of several hundred nanoseconds, which is far
 beyond the time the runs may take. It is not excluded, because an input can reach it.
+
+Release 1.2, the runs that pass (coverage-passing-1)
+====================================================
+
+Sign-off's coverage check cannot run on release 1.2, because it measures only when every bench run
+passes and the workload run fails in its phase 3 (listed in signoff/pending). ``make
+coverage-passing`` runs the same check with a copy of the design file that leaves that run out and
+a copy of the configuration that names it. Run coverage-passing-1 is that check at commit 04a5391
+(release 1.2's RTL), made by hand with files equal to those the target writes, on the eleven runs
+that pass:
+
+============ ========= ===================
+measure      limit     coverage-passing-1
+============ ========= ===================
+lines        90%       99.6% (1,741 of 1,748)
+branches     90%       99.15% (818 of 825)
+============ ========= ===================
+
+The four exclusions above each matched their points again. The run ends ``SIGNOFF FAIL`` only
+because the pending row for coverage has nothing failing under it in this copy, which is expected.
+The workload's own contribution to coverage is not measured.

@@ -358,3 +358,41 @@ open points.
      - two link requests never meet, so the round robin among ports never chooses
    * - 97 (control)
      - the specification gives no order among frees
+
+Release 1.2, the runs that pass (mutants-passing-1)
+===================================================
+
+Sign-off's mutant check cannot run on release 1.2 either, since every run must pass with no mutant
+on. ``make mutants-passing`` runs it on the eleven runs that pass, as for coverage. Run
+mutants-passing-1, at commit 04a5391 by hand with files equal to those the target writes, took 902 s
+with three jobs:
+
+============ ========= ===================
+draw         bar       mutants-passing-1
+============ ========= ===================
+all          26 of 30  26 of 30
+control      14 of 20  18 of 20 (1 more proved equivalent)
+============ ========= ===================
+
+The bars are met without the workload run, but with no margin in the draw over all modules. The
+survivors are listed misses, each waiting for a better test:
+
+.. list-table:: Survivors of mutants-passing-1
+   :header-rows: 1
+
+   * - mutant
+     - why no run of the eleven fails
+   * - 0 (all)
+     - as at release 1.1, a one-cycle delay of bank 4's write that no run times
+   * - 4 (all)
+     - a prefetch word read may be posted while another descriptor read waits, and none of the
+       eleven runs makes that change an output (whether the workload run would is not known)
+   * - 18 (all)
+     - as at release 1.1, a descriptor read at bank 3 one cycle later
+   * - 27 (all)
+     - release 1.1's mutant 25 under a new number: two link requests never meet
+   * - 97 (control)
+     - as at release 1.1, no order among frees is specified
+   * - 110 (control)
+     - lane 1's shown command port keeps its value through a reset, which changes only which
+       port's command the fragmenter is offered first after the reset
