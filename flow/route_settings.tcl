@@ -60,6 +60,10 @@ set hold_margin 10.0                  ;# whole-4 read the tightest macro input 5
 set eco_setup_margin 8.0                ;# for the wires that the ECO routes again
 set grt_slew_margin 15                  ;# percent of the slew limit kept at global routing: the 90th percentile of the extracted capacitance over the estimate on long nets
 set shift_balance_tolerance 20.0           ;# about half the smallest delay cell at the slow corner
+# A tree still more than a few picoseconds short after the delay cells takes one small buffer, because the delay cells
+# slow down less than the clock buffers from the slow to the fast corner, and a short tree reads earliest at FF.
+set shift_balance_fine_cell BUFx2_ASAP7_75t_R
+set shift_balance_fine_tolerance 4.0
 
 # ROUTING
 # Signals are routed from M2 up, and M1 is left to the cells' pins. Where the router also ran signals on M1, it joined

@@ -176,21 +176,28 @@ proc first_load {net} {
 }
 
 proc balance_shift_trees {} {
-  global functional_clocks delay_cells shift_balance_tolerance
+  global functional_clocks delay_cells shift_balance_tolerance shift_balance_fine_cell shift_balance_fine_tolerance
   set block [ord::get_db_block]
   set scan_net [[$block findBTerm scan_clk] getNet]
   set step_cell [lindex $delay_cells 0]
   unset_dont_use $step_cell
   set added 0
   set scan_pins {}
+  set fine 0
   for {set round 0} {$round < 40} {incr round} {
     set means [shift_means]
     puts "shift balance, round $round: $means"
-    set longest [tcl::mathfunc::max {*}[dict values $means]]
+    # The fine step aims at the longest tree as it stood after the delay cells, and never delays that tree.
+    if {!$fine} {
+      set longest [tcl::mathfunc::max {*}[dict values $means]]
+    }
     set moved 0
     foreach clock $functional_clocks {
       set gap [expr {$longest - [dict get $means $clock]}]
-      if {$gap < $shift_balance_tolerance} {
+      if {$gap < ($fine ? $shift_balance_fine_tolerance : $shift_balance_tolerance)} {
+        continue
+      }
+      if {$fine && [dict exists $scan_pins fine_$clock]} {
         continue
       }
 
@@ -226,14 +233,20 @@ proc balance_shift_trees {} {
         lappend loads [$mux getName]/$pin
       }
       lassign [[$mux findITerm [lindex [dict get $scan_pins $clock] 0]] getAvgXY] found x y
-      insert_buffer -buffer_cell $step_cell -load_pins $loads \
+      insert_buffer -buffer_cell [expr {$fine ? $shift_balance_fine_cell : $step_cell}] -load_pins $loads \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
         -buffer_name shift_balance_${clock}_$round -net_name shift_balance_${clock}_$round
+      if {$fine} {
+        dict set scan_pins fine_$clock 1
+      }
       incr added
       set moved 1
     }
-    if {!$moved} {
+    if {!$moved && $fine} {
       break
+    }
+    if {!$moved} {
+      set fine 1
     }
     estimate_parasitics -placement
   }
