@@ -520,3 +520,95 @@ not traced further. The routed ECO split five clock leaves with slow far registe
 Not run: the hand-off views, the hold report, the target scripts' bad cases and the whole sign-off.
 The worst slew at a register or macro clock pin in the target scripts' TT sessions is 45.5 ps
 (44.2 ps on eco-1), under sign-off's 60 ps at TT, but sign-off itself has not judged this layout.
+
+flow12-2 to flow12-5, release 1.2's RTL
+=======================================
+
+The same flow on the RTL of release 1.2, layout in build/flow, each run at eight threads.
+
+- flow12-2 ran the RTL of commit ff9d97b, where a third command entry stood beside the
+  fragmenter's own copy of the cell. Placement read 61.55% utilization against 60.57% for
+  flow12-1, which pointed to about 63.3% on the routed layout, above the band of 62 +- 1%. The run
+  was stopped in detailed routing, and the RTL was changed so that the fragmenter reads the cell from
+  the entry (commit aec4c87, synthesis 52,288 um2 against 52,685).
+- flow12-3 ran commit 04a5391 to GDS: setup +18.6 ps and hold +6.6 ps on the flow's extraction,
+  utilization 62.79%, and every target met except scan_clk's skew in shift at FF, 61.1 ps against
+  60. Its earliest register was a clk_pon_b synchronizer at 195.6 ps, 20.8 ps before the earliest
+  clk_core register, while the shift balance had left clk_pon_b's mean 5.4 ps short of clk_core's at
+  the slow corner. The delay cells slow down less than the clock buffers from the slow to the fast
+  corner, so a tree left short at SS reads earlier still at FF.
+- flow12-4 added a fine step to the shift balance: one BUFx2 on the scan_clk side of a tree still 4
+  ps or more short. It aimed at the longest tree of each round, so once clk_pon_b had its buffer and
+  stood 12 ps above clk_core, clk_core and clk_pon_a took one too, and every shift insertion rose by
+  about 27 ps. It was stopped after the repair stage.
+- flow12-5 (commit 51621a3) aims the fine step at the longest tree as it stood after the delay
+  cells, so only clk_pon_b took a BUFx2 (7 balance cells in all). It is release 1.2's layout.
+
+The main route of flow12-5 ended with 94 markers after its eight rounds, and the routed ECO stage
+cleared them (22, 8, 2, then 0 in its passes, no marker left by the window repair). Setup at global
+route read -119.0 ps, on a payload read into a lane's command entry, as in flow12-1 and flow12-2::
+
+    g_bank[3].u_bank.rd_data[135]$_DFF_P_/QN -> six rebuffer inverters -> g_lane[0].u_lane.ce_data[647]
+
+After detailed routing and the ECO the worst setup path is an input budget, ``ing_cfg`` to
+``u_cfg.credits[3]``, at +40.3 ps, and the worst hold path ``ing_sop`` to
+``u_ingress.slot_ctl[1][33]`` at +9.9 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eco-1 (release 1.1)
+     - flow12-1
+     - flow12-3
+     - flow12-5 (release 1.2)
+   * - setup slack, flow's reading on extracted wires
+     - +18.6 ps
+     - +2.9 ps
+     - +18.6 ps
+     - +40.3 ps
+   * - hold slack, same reading
+     - +10.1 ps
+     - +10.4 ps
+     - +6.6 ps
+     - +9.9 ps
+   * - standard cells
+     - 178,139
+     - 178,861
+     - 181,769
+     - 182,201
+   * - standard-cell area
+     - 27,550 um2
+     - 27,640 um2
+     - 28,119 um2
+     - 28,192 um2
+   * - utilization (target scripts)
+     - 62.19%
+     - 62.28%
+     - 62.79%
+     - 62.86%
+   * - scan_clk skew in shift, FF
+     - 48.3 ps
+     - 50.1 ps
+     - 61.1 ps
+     - 59.4 ps
+   * - insertion at SS (target scripts)
+     - 348.9 ps
+     - 341.3 ps
+     - 372.4 ps
+     - 372.8 ps
+   * - hold cells, share of standard-cell area
+     - 3.25%
+     - 3.72%
+     - 3.71%
+     - 3.81%
+   * - SLVT share
+     - 7.62%
+     - 7.17%
+     - 8.19%
+     - 8.60%
+
+The skew of flow12-5 meets its limit by 0.6 ps. Its earliest register is now ``scan_lockup_1`` of
+clk_pon_a's tree at 198.2 ps, whose mean the balance left 2.2 ps short of clk_core's, under the fine
+step's 4 ps. Insertion rose by about 31 ps from flow12-1, with about 510 more registers than at release 1.1.
+The cause was not traced.

@@ -221,3 +221,25 @@ markers; the kit's DRC deck is in signoff.rst.
      - 27,640
      - 178,861 placed
      - route.rst
+   * - flow12-3, release 1.2's RTL, first full run
+     - 04a5391
+     - GDS, target scripts (skew 61.1 ps failed)
+     - +18.6
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 28,119
+     - 181,769 placed
+     - route.rst
+   * - flow12-5, release 1.2's layout
+     - 51621a3
+     - GDS, target scripts
+     - +40.3
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 28,192
+     - 182,201 placed
+     - route.rst, perf.rst
