@@ -1061,6 +1061,14 @@ port of earlier releases are closed (Melospiza-DQE design review, W-1 and W-12 t
   when the queue-state read shows a later tail, about four cycles each time. In the workload's first
   phase with ``+seed=1`` under the simulator, the worst lane gives 6.004 cycles per cell (run
   perf-3), which the testbench's two-decimal figure prints as 6.00.
+* A SET_QUEUE can wait a long time for its answer while its queue is visited and enqueued. The
+  queue-state arbiter serves ENQ ahead of configuration, and the lane holds the visited queue's
+  lock in nearly every cycle, so with enqueues onto that queue going on one SET_QUEUE was answered
+  only after about 200 us (key case of the lane throughput bench, in a trial with its enqueues left
+  on; run perf-2 records it). The interface gives no bound for this latency.
+* Coverage and mutants measured on the eleven runs that pass (runs coverage-passing-1 and
+  mutants-passing-1) reach 99.6% of lines, 99.15% of branches, 26 of 30 mutants over all modules
+  (the bar, with no margin) and 18 of 20 in control logic.
 * The block has about 138,000 synthesized cells, against the sign-off fit of about 110,000 on this
   machine (section Planned size). The whole sign-off run needs about 30 GB at this size and takes
   about 100 minutes on four cores of a machine of its own.
