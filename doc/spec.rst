@@ -679,10 +679,11 @@ Clock trees
 Insertion delay is at most 380 ps at the slow corner and skew at most 60 ps per domain at every
 corner, macro clock pins included. Macros hang on the register tree of ``clk_core`` with an early
 offset of at most 15 ps at the slow corner, inside the skew budget. In ``shift`` the three trees are
-balanced to each other within 30 ps. This section describes the trees as built in route-11, the
-layout of release 1.0, as read from its database. Release 1.1's ECO adds no sink and leaves every
-tree cell and its place as it was (sign-off's frozen check, with the tied-off spare flops as its
-only exception).
+balanced to each other within 30 ps. This section describes the trees as built in the layout of
+release 1.2, which ``make signoff`` at commit 51621a3 rebuilt from a clean checkout (run whole-8).
+Its routed DEF is the same file, byte for byte, as that of the development run flow12-5. The counts
+below are read from whole-8's routed DEF, and the timing figures are those of its layout target
+scripts.
 
 Structure
 ---------
@@ -690,62 +691,76 @@ Structure
 Each functional clock enters at its pin on the south edge through a buffer beside the pin
 (``BUFx6f``, LVT) and its test clock mux. Synthesis maps each mux to one ``OA222x2`` gate, which the
 tree builder makes SLVT, and the flow moves it beside the pin before the trees are built. The root
-buffer of each tree (``BUFx16f``, SLVT) sits next to the mux. Every tree buffer is an SLVT
-``BUFx8``, ``BUFx12f`` or ``BUFx16f``. A leaf drives at most 48 sinks and is sized for a 45 ps edge
-at the registers at SS.
+buffer of each tree sits next to the mux. Every tree buffer is an SLVT ``BUFx8``, ``BUFx12f`` or
+``BUFx16f``. A leaf drives at most 48 sinks and is sized for a 45 ps edge at the registers at SS.
 
-=================================== ============= ============= =============
-item                                ``clk_core``  ``clk_pon_a`` ``clk_pon_b``
-=================================== ============= ============= =============
-pin, x on the south edge            245.5 um      307.9 um      428.1 um
-tree buffers, root included         1,743         24            24
-``BUFx16f``, ``BUFx12f``, ``BUFx8`` 184, 605, 954 8, 13, 3      15, 8, 1
-buffer levels, root to sink         8 or 9        4             5
-leaf buffers                        1,426         19            16
-registers and lockup latches        38,764        497           496
-sinks of the largest leaf           48            41            43
-clock gates                         128           none          none
-macro clock pins                    40            none          none
-clock wire                          62.9 mm       1.3 mm        1.6 mm
-=================================== ============= ============= =============
+=================================== ================ ============= =============
+item (whole-8)                      ``clk_core``     ``clk_pon_a`` ``clk_pon_b``
+=================================== ================ ============= =============
+pin, x on the south edge            245.5 um         307.9 um      428.1 um
+root buffer                         ``BUFx16f``      ``BUFx16f``   ``BUFx12f``
+tree buffers, root included         2,009            38            23
+``BUFx16f``, ``BUFx12f``, ``BUFx8`` 164, 153, 1,692  34, 4, 0      9, 14, 0
+buffer levels, root to sink         8 to 11          4             3
+leaf buffers                        1,595            29            19
+registers and lockup latches        39,272           497           496
+sinks of the largest leaf           48               23            40
+clock gates                         128              none          none
+macro clock pins                    40               none          none
+clock wire                          69.3 mm          1.45 mm       1.24 mm
+=================================== ================ ============= =============
 
-Counting the root, 34,283 registers and latches of ``clk_core`` are reached through eight buffers
-and 4,481 through nine. The 128 clock gates are the word gates of the port FIFOs' write sides, 16
-per port, instantiated as RVT ``ICGx1`` through ``dqe_icg``. The tree builder has sized them from
-``ICGx1`` to ``ICGx8DC`` in LVT and SLVT (102 are SLVT ``ICGx3``). Each gate sits five to seven
-buffers below the root and drives one to three more levels, so the 8,320 registers and one lockup
-latch behind the gates also pass eight buffers. The two leaves whose far registers saw more than 55
-ps at SS after routing got a copy of their buffer beside those registers in the ECO.
+Counting the root, the registers and latches of ``clk_core`` are reached through eight buffers
+(29,405 of them), nine (6,975), ten (2,502) or eleven (390). The 128 clock gates are the word gates
+of the port FIFOs' write sides, 16 per port, instantiated as RVT ``ICGx1`` through ``dqe_icg``. The
+tree builder has sized them from ``ICGx1`` to ``ICGx8DC``, and 71 of them are SLVT, 54 LVT and 3 RVT
+(39 are SLVT ``ICGx3``). Each gate sits five to nine buffers below the root, root included. The
+three leaves whose far registers saw more than 55 ps at SS after routing got a copy of their buffer
+beside those registers in the ECO.
 
 Each of the 40 macro clock pins has a buffer of its own (``BUFx12f``, LVT) beside it. The macros are
 taken off the clock before the tree builder runs, because it would give them a separate and much
 earlier tree. Each macro buffer is then driven from the tree net, within 100 um and reached through
 buffers only, that brings its pin closest to 3 ps before the mean register arrival. No macro is
-behind a clock gate, and each is reached through seven tree buffers, root included, and its own.
+behind a clock gate. Counting the root, 27 macros are reached through seven tree buffers and their
+own, 11 through eight and 2 through nine.
 
 The PON trees have no clock gates and no macros. Their sinks are the read sides of their quad's four
 port FIFOs, the quad's reset synchronizer and reset status crossing, and in ``clk_pon_a`` the lockup
 latch where a chain leaves that tree.
 
-In ``clk_core``, clock nets above the leaves are routed on M4 to M7, which carry 98% of their wire
-(70% on M6 and M7). Leaf nets are routed with the signals from M2 up, and 91% of their wire is on M2
-to M4. The PON trees follow the same layer rule. The root net of ``clk_core`` runs about 60 um north
-on M7, from the root at the pin to the second level at (252, 63) um, just below the middle band's
-macros, and the next levels branch west and east on M6. The nets from the pin down to the outputs of
-the third level, about 0.46 mm of wire, carry the tree builder's non-default rule, which doubles the
-spacing at minimum width. The nets between each other pin and its tree, and the ``scan_clk`` feed,
-carry it too.
+In ``clk_core``, clock nets above the leaves are routed on M4 to M7, which carry 99% of their wire
+(69% on M6 and M7). Leaf nets are routed with the signals from M2 up, and 93% of their wire is on M2
+to M4. The PON trees follow the same layer rule. The root of ``clk_core`` stands at (230, 1) um
+beside the mux, and its net reaches the second level at (263, 63) um in the middle band, from which
+the third level branches west and east. The nets from the pin down to the outputs of the third
+level, and three output nets of the fourth, about 1.0 mm of wire, carry the tree
+builder's non-default rule, which doubles the spacing at minimum width. The nets between each other
+pin and its tree's root, and the ``scan_clk`` feed, carry it too.
 
 Test clock and modes
 --------------------
 
 ``scan_clk`` has no tree of its own. Its pin sits 1 um east of the ``clk_core`` pin, and the buffer
 beside it (``BUFx6f``, LVT) drives the ``scan_clk`` inputs of the core mux directly. It also drives
-a second ``BUFx6f`` 2 um away, whose wire runs about 180 um east on M6 to the two PON muxes, through
-three delay cells (``HB1xp67``) ahead of the ``clk_pon_a`` mux and one ahead of the ``clk_pon_b``
-mux. The flow adds these delay cells one at a time after the trees are built, until the mean
-register arrivals of the three trees in ``shift`` lie within 20 ps of each other at SS by its own
-estimate. In ``shift``, ``scan_clk`` thus reaches all 39,757 registers and latches, the 128 clock
+a second ``BUFx6f`` 2 um away, whose wire runs east to the two PON muxes at x = 308 um and 428 um.
+Ahead of each PON mux its ``scan_clk`` side passes the shift balance cells, all RVT:
+
+================ ================================ =====================================
+mux              balance cells (whole-8)           placed at
+================ ================================ =====================================
+``clk_pon_a``    three ``HB1xp67``                 x = 307.9 to 308.3 um, beside the mux
+``clk_pon_b``    three ``HB1xp67``, one ``BUFx2``  x = 427.6 to 427.8 um, beside the mux
+================ ================================ =====================================
+
+The flow adds them after the trees are built, from its own estimate of the mean register arrival of
+each tree in ``shift`` at SS. A tree 20 ps or more short of the longest takes one delay cell a
+round. Then a tree still 4 ps or more short of the longest tree, as it stood after the delay cells,
+takes one ``BUFx2``, because the delay cells slow down less than the clock buffers from SS to FF and
+a tree left short at SS reads earlier still at FF. In whole-8 the estimate started at 388.6 ps for
+``clk_core`` and 295.1 ps for both PON trees. Three rounds of delay cells brought ``clk_pon_a`` to
+386.4 ps and ``clk_pon_b`` to 383.2 ps, and ``clk_pon_b``, 5.4 ps short, then took the ``BUFx2``
+(400.7 ps). In ``shift``, ``scan_clk`` thus reaches all 40,265 registers and latches, the 128 clock
 gates and the 40 macros through the three functional trees below the muxes.
 
 The muxes are written in the clock and reset module as ``clk_core_g = test_mode ? scan_clk :
@@ -758,38 +773,42 @@ exclusive with the functional clocks, so that the flow times and repairs both mo
 Insertion delay and skew
 ------------------------
 
-The figures are those of the layout target scripts on route-11, with its extracted parasitics and
-without the on-chip-variation derates, counted from the clock pin with the constraints' driving
+The figures are those of the layout target scripts in whole-8, with the flow's extracted parasitics
+and without the on-chip-variation derates, counted from the clock pin with the constraints' driving
 cell. Insertion is the arrival at the latest sink and skew the latest less the earliest, macros
-included. The SS figures and the skews of ``clk_core`` and ``scan_clk`` are recorded in the run
-record Clock distribution, route-11. The others come from the same sessions, and the ``func``
-sessions at TT and FF repeated on the release layout gave the same results.
+included.
 
 ============= ======= ============ ======== ============ ======== ============ ========
 clock         mode    insertion    skew     insertion    skew     insertion    skew
                       SS (ps)      SS (ps)  TT (ps)      TT (ps)  FF (ps)      FF (ps)
 ============= ======= ============ ======== ============ ======== ============ ========
-``clk_core``  func    349.0        42.9     274.5        37.1     235.7        34.8
-``clk_pon_a`` func    175.4        6.2      135.2        4.9      114.4        5.0
-``clk_pon_b`` func    198.0        5.4      154.3        4.7      131.3        4.5
-``scan_clk``  shift   348.9        47.9     274.2        44.4     235.2        48.3
+``clk_core``  func    372.7        49.2     297.4        43.6     257.9        41.1
+``clk_pon_a`` func    183.5        9.8      144.1        7.8      123.4        6.9
+``clk_pon_b`` func    160.6        3.8      121.9        3.1      101.3        3.0
+``scan_clk``  shift   372.8        49.2     297.2        53.2     257.5        59.4
 ============= ======= ============ ======== ============ ======== ============ ========
 
 The macros' typical views serve every corner, so the ``clk_core`` and ``scan_clk`` rows are
-estimates. The latest sink of both is the clock pin of bank 4's descriptor macro in the middle band,
-at every corner. The latest registers of ``clk_core`` reach 345.4 ps at SS, just below the payload
-wall near x = 290 um, and the payload macros' clock pins reach 318.7 to 325.1 ps. The earliest macro
-comes 2.8 ps before the mean register arrival at SS, 4.7 ps at TT and 6.7 ps at FF. In ``shift`` the
-mean register arrivals of the three trees lie within 17.8 ps of each other at SS, 16.5 ps at TT and
-22.7 ps at FF. The worst register clock pin sees a 54.1 ps edge at SS and 44.1 ps at TT.
+estimates. The latest sink of both is a register of port 3's queue-state column in the middle band
+(``g_qstate[3].u_qstate.sram_wd_a[27]``), at every corner. The macros' clock pins reach 328.9 to
+357.2 ps at SS, the payload macros 334.9 to 351.9 ps. The earliest macro comes 12.3 ps before the
+mean register arrival at SS, 10.4 ps at TT and 9.6 ps at FF. In ``shift`` the mean register arrivals
+of the three trees, read from the same sessions, lie within 6.4 ps of each other at SS, 16.7 ps at
+TT and 28.0 ps at FF. The worst register clock pin sees a 53.9 ps edge at SS and 44.4 ps at TT.
+
+The skew of ``scan_clk`` at FF meets its limit by 0.6 ps. Its earliest sink is ``scan_lockup_1``,
+the lockup latch in ``clk_pon_a``'s tree, at 198.2 ps, because that tree's mean stood 2.2 ps short
+of ``clk_core``'s in the flow's estimate, under the 4 ps at which the balance adds a ``BUFx2``. The
+balance, its steps and the runs that led to it are recorded in the run record Clock trees, routing
+and GDS, section flow12-2 to flow12-5.
 
 The plan had a trunk of LVT buffers on M6 and M7 with a non-default rule from the ``clk_core`` pin
 north to a spine under the payload wall, because the payload clock pins, about 360 um of route from
 the root, would otherwise reach about 380 ps. It was not built. SLVT buffers from ``BUFx8`` up and
-leaves of up to 48 registers bring the latest sink to 349.0 ps without it, 31 ps inside the target.
-A double-width rule on every clock net above the leaves had taken about 17 ps off the core tree in
-route-3, but it crowded the lanes' crossing of the queue-state band on M4 and M6, where the router
-could not close (Melospiza-DQE design review, DR-13).
+leaves of up to 48 registers bring the latest sink to 372.8 ps in whole-8 without it, 7.2 ps inside
+the target. A double-width rule on every clock net above the leaves had taken about 17 ps off the
+core tree in route-3, but it crowded the lanes' crossing of the queue-state band on M4 and M6, where
+the router could not close (Melospiza-DQE design review, DR-13).
 
 Sizes and margins
 =================
