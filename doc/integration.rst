@@ -13,9 +13,11 @@ Hand-off views
 The block is handed to chip integration as the views below. ``make views`` builds all of them from
 the flow's routed layout in ``build/flow/views`` and then reads them back with
 ``tests/check_views.py``, which fails the target when they disagree. None of them is kept in the
-repository. The figures in this section are from route-7, where ``make views`` took 1 min 44 s
-and 1 min 58 s in two runs, with two layout sessions of four threads at a time and at most 3.1 GB in
-one session. Its check passed all 23,438 comparisons and failed, as it must, on both bad copies.
+repository. The figures in this section are from whole-8, ``make signoff`` of release 1.2 at
+commit 51621a3 on a clean checkout, whose layout is that of the development run flow12-5. Its views
+step wrote every view within about 1.5 minutes of the routed GDS (by the files' times), with two
+layout sessions of four threads at a time. Its check passed all 23,438 comparisons and failed, as it
+must, on both bad copies.
 
 .. list-table::
    :header-rows: 1
@@ -111,9 +113,9 @@ clock-to-output arc. The ports that a mode leaves without a clock are listed in 
 Using the models:
 
 * The arcs count from the clock ports, so they include the clock tree's insertion delay, which each
-  model also gives as its clock tree path. At SS the ingress inputs must be held 170 to 322 ps after
-  the ``clk_core`` edge at the port (an estimate, see below), because the tree reaches the registers
-  later than the data does.
+  model also gives as its clock tree path. In whole-8's ``func`` model at SS the hold arcs of the
+  ingress inputs ask for 75.8 to 298.8 ps after the ``clk_core`` edge at the port over their tables
+  (an estimate, see below), because the tree reaches the registers later than the data does.
 * The input setup and hold checks carry the block's 5% derate, and the clock-to-output arcs do not.
   The chip should derate the models' delays as it derates any cell's.
 * The models leave out the exceptions that name ``-through`` or ``-to`` points. The reset-to-valid
@@ -184,34 +186,37 @@ Clock insertion as built
 
 Each clock enters through a buffer beside its pin and the test clock mux, and then its own tree.
 ``scan_clk`` reaches all three trees through the muxes in ``shift``, with the core mux on a short feed
-and the two PON muxes on a buffer of their own. The table gives the arrival at the register and macro
-clock pins, counted from the clock pin with the constraints' driving cell, at each corner on the
-flow's extraction of route-11 (layout targets run on route-11, commit c54eeb6). The SRAM macros have a
-typical view only, so the ``clk_core`` and ``scan_clk`` rows, whose trees drive the 40 macros, are
-estimates at every corner.
+and the two PON muxes on a buffer of their own and the shift balance cells (Melospiza-DQE
+specification, section Clock trees). The table gives the arrival at the register and macro clock
+pins, counted from the clock pin with the constraints' driving cell, at each corner on the flow's
+extraction, as the layout target scripts of whole-8 read them. The SRAM macros have a typical view
+only, so the ``clk_core`` and ``scan_clk`` rows, whose trees drive the 40 macros, are estimates at
+every corner.
 
 ========== ===== ====== ========== ======== =========== ========
 clock      mode  corner sinks      mean ps  earliest ps latest ps
 ========== ===== ====== ========== ======== =========== ========
-clk_core   func  SS     38,804     320.4    306.1       349.0
-clk_core   func  TT     38,804     249.2    237.4       274.5
-clk_core   func  FF     38,804     212.0    200.8       235.7
-clk_pon_a  func  SS     497        172.0    169.2       175.4
-clk_pon_a  func  TT     497        132.2    130.3       135.2
-clk_pon_a  func  FF     497        111.4    109.4       114.4
-clk_pon_b  func  SS     496        195.6    192.6       198.0
-clk_pon_b  func  TT     496        152.2    149.5       154.3
-clk_pon_b  func  FF     496        129.4    126.8       131.3
-scan_clk   shift SS     39,797     320.1    301.0       348.9
-scan_clk   shift TT     39,797     248.6    229.8       274.2
-scan_clk   shift FF     39,797     211.0    186.9       235.2
+clk_core   func  SS     39,312     341.2    323.6       372.7
+clk_core   func  TT     39,312     267.4    253.9       297.4
+clk_core   func  FF     39,312     228.4    216.9       257.9
+clk_pon_a  func  SS     497        182.0    173.8       183.5
+clk_pon_a  func  TT     497        142.8    136.3       144.1
+clk_pon_a  func  FF     497        122.1    116.5       123.4
+clk_pon_b  func  SS     496        158.5    156.8       160.6
+clk_pon_b  func  TT     496        120.1    118.8       121.9
+clk_pon_b  func  FF     496        99.6     98.3        101.3
+scan_clk   shift SS     40,305     341.2    323.7       372.8
+scan_clk   shift TT     40,305     266.7    244.0       297.2
+scan_clk   shift FF     40,305     227.4    198.2       257.5
 ========== ===== ====== ========== ======== =========== ========
 
 The mean is taken over the registers, and the earliest and latest include the macros. Every clock
-meets the specification's 380 ps at SS, and every domain's skew is within 60 ps at each corner. The
-port budgets of the constraints count from a register near the mean, so a chip that aligns its clocks
-at the block's pins must allow for these insertion delays, which the timing models carry as their
-clock tree paths.
+meets the specification's 380 ps at SS, and every domain's skew is within 60 ps at each corner, with
+``scan_clk`` at FF closest to the limit (59.4 ps). The port budgets of the constraints count from a
+register near the mean, so a chip that aligns its clocks at the block's pins must allow for these
+insertion delays, which the timing models carry as their clock tree paths. Release 1.0's layout
+(route-11) reached 349.0 ps at SS on ``clk_core``, so the release 1.2 models carry about 24 ps more
+insertion on that clock.
 
 Two instances in a 16-port OLT
 ==============================
@@ -231,16 +236,17 @@ Supply pins
 ===========
 
 ``VDD`` and ``VSS`` are pins of the abstract on M8 and M9, and every strap on these layers is part of
-them. Each net has 23 vertical straps on M9 from 1.071 um to 195.489 um and 9 horizontal straps on
-M8 from 1.08 um to 490.914 um, all 1.6 um wide at a 21.6 um pitch. The first ``VSS`` strap lies at
-4.28 um and the first ``VDD`` strap at 7.48 um, on both layers. The chip grid should connect to the
-M9 straps, where the sign-off run feeds each net at its 23 straps.
+them. In whole-8's abstract each net has 23 vertical straps on M9 from 1.071 um to 195.489 um and 9
+horizontal straps on M8 from 1.08 um to 490.914 um, all 1.6 um wide at a 21.6 um pitch. The first
+``VSS`` strap lies at 4.28 um and the first ``VDD`` strap at 7.48 um, on both layers. The chip grid
+should connect to the M9 straps, where the sign-off run feeds each net at its 23 straps.
 
-The static drop in the sign-off run whole-5 on route-11 is 1.53% (10.7 mV of the 0.7 V typical
-supply) on the worse rail, against the block's 3% per rail (1.53% on route-7 in whole-4 as well). It
-is an estimate, because about 196 mW of the 264.5 mW behind it are the macros, whose power comes from
-their typical view scaled to the specification's macro powers. The chip grid's own drop up to the block's pins adds to this figure
-and must stay within the rest of the rail's budget (1.47% with this estimate).
+The static drop in the sign-off run whole-5 on route-11, the layout of release 1.0, is 1.53% (10.7 mV
+of the 0.7 V typical supply) on the worse rail, against the block's 3% per rail (1.53% on route-7 in
+whole-4 as well). It is an estimate, because about 196 mW of the 264.5 mW behind it are the macros,
+whose power comes from their typical view scaled to the specification's macro powers. The chip grid's
+own drop up to the block's pins adds to this figure and must stay within the rest of the rail's
+budget (1.47% with this estimate).
 
 Scan and modes
 ==============
