@@ -203,3 +203,72 @@ the south edge's centre to a spine under the payload wall on M6 and M7 with a no
 was not built, since the tree builder's own tree meets insertion with 31 ps to spare once its
 leaves, buffers and scan feed were set as above. The latest registers are still those in the channels
 of the payload wall farthest from the root, and a trunk is where further insertion would come from.
+
+Release 1.2, whole-8
+====================
+
+Release 1.2 builds the trees again with the full flow on its own RTL, on release 1.1's floorplan
+(run record Clock trees, routing and GDS, sections flow12-1 and flow12-2 to flow12-5). ``make
+signoff`` on a clean checkout of commit 51621a3 (whole-8) rebuilt the routed DEF of flow12-5 byte
+for byte, and its layout target scripts read::
+
+   TARGET  clock_skew          59.4ps(scan_clk/shift/FF)   <=60ps       PASS
+   TARGET  clock_insertion     372.8ps(scan_clk/shift/SS)  <=380ps@SS   PASS
+   TARGET  macro_early_offset  12.3ps(clk_core/func/SS)    <=15ps@SS    PASS
+
+The skew of ``scan_clk`` at FF was the one target that flow12-3 missed (61.1 ps). The shift balance
+had left ``clk_pon_b`` 5.4 ps short of ``clk_core`` at SS, under the 20 ps that takes a delay cell,
+and the delay cells slow down less than the clock buffers from SS to FF, so that tree's
+synchronizers came first at FF.
+The balance now gives a tree still 4 ps or more short one ``BUFx2`` on its ``scan_clk`` side, aimed
+at the longest tree as it stood after the delay cells. In whole-8 only ``clk_pon_b`` took one, and
+the skew is 59.4 ps with ``scan_lockup_1`` of ``clk_pon_a``'s tree the earliest sink (198.2 ps).
+That tree stood 2.2 ps short in the flow's estimate, under the 4 ps step, so the margin is thin.
+
+Insertion rose by 23.9 ps against eco-1. The core tree has 508 more registers, 266 more buffers
+and up to eleven buffer levels where release 1.0 and 1.1 had eight or nine. Its latest sink is now a
+register of port 3's queue-state column (``g_qstate[3].u_qstate.sram_wd_a[27]``, 372.7 ps at SS) and
+no longer bank 4's descriptor macro. The cause of the deeper tree was not traced. The earliest macros
+are the descriptor macros of the middle band (``u_link.g_bank[3].u_desc.u_macro`` at 328.9 ps against
+a mean of 341.2 ps), 12.3 ps early, where eco-1 had 2.9 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, target scripts unless noted
+     - eco-1 (release 1.1)
+     - whole-8 (release 1.2)
+   * - worst skew, every corner
+     - 48.3 ps (``scan_clk``, FF)
+     - 59.4 ps (``scan_clk``, FF)
+   * - ``clk_core`` skew at SS
+     - 42.9 ps
+     - 49.2 ps
+   * - insertion at SS
+     - 348.9 ps
+     - 372.8 ps (``scan_clk``), 372.7 ps (``clk_core``)
+   * - early offset of the macros at SS
+     - 2.9 ps
+     - 12.3 ps
+   * - ``clk_core`` registers and latches, tree buffers (routed DEF)
+     - 38,764 and 1,743 (route-11's trees, kept by the ECO)
+     - 39,272 and 2,009
+   * - shift balance cells (routed DEF)
+     - four ``HB1xp67``
+     - six ``HB1xp67`` and one ``BUFx2``
+   * - worst slew at a register clock pin, TT
+     - 44.2 ps
+     - 44.4 ps
+   * - worst slew in the trees, for information
+     - 86.2 ps (``clk_core``, TT)
+     - 91.1 ps (``clk_core``, TT)
+   * - hold buffers over standard-cell area
+     - 3.25%
+     - 3.81%
+   * - SLVT share of cells
+     - 7.62%
+     - 8.60%
+
+Every clock target passes on whole-8. The figures rest on the typical-only views of the SRAM
+macros and are estimates for ``clk_core`` and ``scan_clk``. Sign-off's own clock checks on this
+layout belong to whole-8's whole step, which had not finished when this record was written.
