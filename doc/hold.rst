@@ -5,9 +5,12 @@ Hold plan and its result
 Melospiza-DQE has four clocks, 40 SRAM macros and 16 scan chains, and its hold must be clean at SS,
 TT and FF in both modes. Hold repair inserts buffers and delay cells, whose area is limited to 7% of
 standard-cell area (Melospiza-DQE specification, section Hold-buffer budget). This note gives the
-budget per path class, what route-7 spent on each class, how far the flow's reading of hold stands
-from the sign-off reading, and the three hold risks of the design with their figures. Every figure
-below is from route-7 (build/flow7) unless it names another run.
+budget per path class, what the layout of release 1.2 spent on each class, how far the flow's reading
+of hold stands from the sign-off reading, and the three hold risks of the design with their figures.
+The figures of release 1.2 are from whole-8, ``make signoff`` of release 1.2 on a clean checkout of
+commit 51621a3, whose layout is that of the development run flow12-5. The gap to the sign-off reading
+was measured on route-7 and route-11, layouts of release 1.0, and those figures name their runs.
+Release 1.1's layout (eco-1) kept route-11's 13,687 hold cells.
 
 How hold is measured
 ====================
@@ -56,52 +59,65 @@ Hold cells are the cells named ``hold<N>``, the cells in the flow's records
 is followed forward along its nets, through any combinational cell, to the register, macro or port
 pins that it feeds. A cell that feeds several endpoints is counted once, in the class of the endpoint
 with the least hold slack at FF over both modes. On route-7, 426 cells feed more than one endpoint and
-127 of them feed endpoints of two classes. The four delay cells that balance the trees in shift feed
-clock pins and form a class of their own.
+127 of them feed endpoints of two classes. The delay cells that balance the trees in shift (six in
+whole-8) feed clock pins and form a class of their own. The ``BUFx2`` that the balance may add beside
+them is no hold cell.
 
 Budget and spending
 ===================
 
-The plan of the specification gives shares of standard-cell area. Route-7 has 179,403 standard cells
-of 27,695.9 um2, so the shares give the budgets below, and 553.9 um2 up to the limit stays in reserve.
+The plan of the specification gives shares of standard-cell area. Whole-8's layout has 182,201
+standard cells of 28,191.7 um2, so the shares give the budgets below, and 563.8 um2 up to the limit
+stays in reserve. Release 1.1's spending is that of eco-1 in its own ``make signoff`` (whole-7), on
+27,549.9 um2 of standard cells.
 
 .. list-table::
    :header-rows: 1
 
    * - share of the plan
      - classes of the report
-     - budget
-     - spent on route-7
+     - budget (whole-8)
+     - spent on whole-8
+     - spent on eco-1 (whole-7)
    * - macro inputs, 2.0%
      - register to macro, every kind and pin
-     - 553.9 um2
-     - 3,550 cells, 295.9 um2 (1.07%)
+     - 563.8 um2
+     - 3,226 cells, 256.8 um2 (0.91%)
+     - 3,280 cells, 269.6 um2 (0.98%)
    * - scan chains, 1.5%
      - scan hop within a tree, lockup latch hop
-     - 415.4 um2
-     - 10,567 cells, 629.1 um2 (2.27%)
+     - 422.9 um2
+     - 12,526 cells, 748.1 um2 (2.65%)
+     - 9,542 cells, 562.8 um2 (2.04%)
    * - capture paths between trees in shift, and the rest, 1.5%
      - register to register (every clock), synchronizer first stage, ports, the trees' delay cells
-     - 415.4 um2
-     - 1,300 cells, 103.3 um2 (0.37%)
+     - 422.9 um2
+     - 998 cells, 69.1 um2 (0.25%)
+     - 865 cells, 63.2 um2 (0.23%)
    * - total, limit 7%
      -
-     - 1,384.8 um2 planned
-     - 15,417 cells, 1,028.2 um2 (3.71%)
+     - 1,409.6 um2 planned
+     - 16,750 cells, 1,073.9 um2 (3.81%)
+     - 13,687 cells, 895.7 um2 (3.25%)
 
-The class totals equal the target script's 15,417 cells and 1,028.2 um2. Within the rest, the
-synchronizer first stages take 566 cells (47.9 um2), ``clk_core`` register paths 551 cells (41.3 um2),
-port inputs 146 cells (11.8 um2) and ``scan_clk`` capture paths 32 cells (2.0 um2). The payload data
-pins (``wd_in`` of ``fakeram_256x128``) take 2,234 cells (189.8 um2), the most of the macro classes.
+On whole-8 the class totals equal the target script's 16,750 cells and 1,073.9 um2. Within the rest,
+the synchronizer first stages take 458 cells (34.9 um2), ``clk_core`` register paths 402 cells
+(24.5 um2), port inputs 126 cells (9.0 um2), ``scan_clk`` capture paths 6 cells (0.35 um2) and the
+shift balance 6 delay cells (0.35 um2). The payload data pins (``wd_in`` of ``fakeram_256x128``)
+take 2,006 cells (164.5 um2), the most of the macro classes.
 
-The chains spend half again their share, but the total stays at 3.71%, well under the plan's 5%,
-because the macro inputs spend about half of theirs.
+The chains spend 1.8 times their share, but the total stays at 3.81%, under the plan's 5%, because
+the macro inputs spend under half of theirs. Against eco-1 the hold cells grew by 3,063 cells and
+178.2 um2. The scan hops took 2,984 cells and 185.3 um2 more, on 508 more scan flops (40,257
+against 39,749), and ``clk_core`` register paths 200 cells more. The queue-state data pins took 113
+fewer and the port inputs 57 fewer. The cause of the growth in the scan hops was not traced.
 
-Hold slack on route-7
+Hold slack on whole-8
 =====================
 
 The flow's extraction gives the worst hold slack in ps below, per corner and mode. No endpoint is
-below 0 at any corner.
+below 0 at any corner. A class can be empty at one corner, because an endpoint's class follows its
+worst path there (the crossbar at TT).
 
 .. list-table::
    :header-rows: 1
@@ -114,66 +130,99 @@ below 0 at any corner.
      - FF func
      - FF shift
    * - register to register ``clk_core``
-     - 43.7
+     - 45.39
      -
-     - 30.5
+     - 32.99
      -
-     - 20.5
+     - 10.34
      -
    * - register to register ``scan_clk``
      -
-     - 42.0
+     - 45.39
      -
-     - 27.8
+     - 32.99
      -
-     - 18.5
+     - 10.34
    * - crossbar bank to lane
-     - 140.1
-     - 140.1
-     - 100.4
-     - 100.4
-     - 74.9
-     - 74.9
+     - 168.02
+     - 168.02
+     - none
+     - none
+     - 99.76
+     - 99.76
    * - register to ``fakeram_256x128`` address
-     - 70.6
-     - 70.6
-     - 29.6
-     - 29.6
-     - 5.7
-     - 5.7
+     - 74.38
+     - 74.38
+     - 33.54
+     - 33.54
+     - 10.55
+     - 10.55
+   * - register to ``fakeram_256x128`` data
+     - 102.53
+     - 102.53
+     - 48.76
+     - 48.76
+     - 16.00
+     - 16.00
    * - register to ``fakeram7_256x34`` data
-     - 83.0
-     - 83.0
-     - 36.0
-     - 36.0
-     - 9.4
-     - 9.4
+     - 98.28
+     - 98.28
+     - 47.91
+     - 47.91
+     - 16.07
+     - 16.07
+   * - register to ``fakeram7_128x64`` data
+     - 91.42
+     - 91.42
+     - 41.67
+     - 41.67
+     - 13.13
+     - 13.13
    * - scan hop within a tree
-     - 22.1
-     - 22.1
-     - 14.9
-     - 14.9
-     - 7.9
-     - 7.9
+     - 26.62
+     - 26.62
+     - 18.19
+     - 18.19
+     - 10.53
+     - 10.53
+   * - lockup latch hop
+     - 72.93
+     - 72.93
+     - 42.19
+     - 42.19
+     - 28.26
+     - 28.26
    * - synchronizer first stage
      -
-     - 81.1
+     - 47.94
      -
-     - 53.2
+     - 39.06
      -
-     - 35.7
+     - 23.01
    * - port input
-     - 32.7
-     - 17.2
-     - 20.6
-     - 10.5
-     - 13.4
-     - 5.7
+     - 37.39
+     - 34.38
+     - 23.69
+     - 21.47
+     - 12.66
+     - 10.70
+   * - port output
+     - 116.77
+     - 66.42
+     - 79.76
+     - 28.14
+     - 55.45
+     - 0.70
 
 The whole table of every class and corner is ``build/hold/hold.txt`` (with ``hold.tsv`` beside it).
+Against eco-1 in whole-7, the worst slack at SS fell from 27.91 to 26.62 ps and at TT from 18.34 to
+18.19 ps. At FF in ``func`` it rose from 10.14 to 10.34 ps. At FF in ``shift`` the port outputs fell
+from 9.22 to 0.70 ps, the port inputs from 17.10 to 10.70 ps and the ``scan_clk`` register paths from
+18.74 to 10.34 ps.
 
-The ten macro input pins with the least hold slack at FF are the address pins of bank 4 and bank 2.
-Their setup slack at SS is over 600 ps, so a delay cell on any of them costs nothing in setup.
+The ten macro input pins with the least hold slack at FF in whole-8 are address pins of banks 1 to
+4 and one data pin of port 1's queue-state macro B. Their setup slack at SS is over 640 ps, so a
+delay cell on any of them costs nothing in setup.
 
 .. list-table::
    :header-rows: 1
@@ -181,44 +230,45 @@ Their setup slack at SS is over 600 ps, so a delay cell on any of them costs not
    * - macro input pin
      - hold at FF, func (ps)
      - setup at SS, func (ps)
-   * - ``g_bank[4].u_bank.u_low.u_macro/addr_in[3]``
-     - 5.71
-     - 699.7
+   * - ``g_bank[1].u_bank.u_low.u_macro/addr_in[2]``
+     - 10.55
+     - 690.35
    * - ``g_bank[4].u_bank.u_high.u_macro/addr_in[6]``
-     - 5.71
-     - 631.1
-   * - ``g_bank[4].u_bank.u_low.u_macro/addr_in[7]``
-     - 6.00
-     - 699.0
-   * - ``g_bank[2].u_bank.u_high.u_macro/addr_in[3]``
-     - 6.24
-     - 685.3
-   * - ``g_bank[4].u_bank.u_low.u_macro/addr_in[4]``
-     - 6.70
-     - 697.5
-   * - ``g_bank[4].u_bank.u_low.u_macro/addr_in[0]``
-     - 6.70
-     - 697.9
+     - 11.56
+     - 667.10
+   * - ``g_bank[3].u_bank.u_high.u_macro/addr_in[7]``
+     - 11.96
+     - 688.29
+   * - ``g_bank[4].u_bank.u_low.u_macro/addr_in[6]``
+     - 12.27
+     - 666.25
    * - ``g_bank[2].u_bank.u_high.u_macro/addr_in[0]``
-     - 6.72
-     - 687.6
-   * - ``g_bank[4].u_bank.u_low.u_macro/addr_in[2]``
-     - 6.77
-     - 697.5
-   * - ``g_bank[4].u_bank.u_low.u_macro/addr_in[1]``
-     - 7.04
-     - 696.4
-   * - ``g_bank[4].u_bank.u_low.u_macro/addr_in[5]``
-     - 7.09
-     - 696.4
+     - 12.61
+     - 683.30
+   * - ``g_bank[3].u_bank.u_low.u_macro/addr_in[7]``
+     - 12.80
+     - 687.31
+   * - ``g_bank[3].u_bank.u_high.u_macro/addr_in[0]``
+     - 13.02
+     - 685.12
+   * - ``g_qstate[1].u_qstate.u_state_b.u_macro/wd_in[48]``
+     - 13.13
+     - 646.57
+   * - ``g_bank[4].u_bank.u_high.u_macro/addr_in[1]``
+     - 13.15
+     - 662.89
+   * - ``g_bank[4].u_bank.u_high.u_macro/addr_in[7]``
+     - 13.42
+     - 662.55
 
 Gap to the sign-off reading
 ===========================
 
-The flow repairs hold to a margin of 5 ps on its own extraction, and the sign-off run extracts the
-layout again. FF and TT were timed in both modes twice with the same sessions, once with the flow's
-extraction and once with the sign-off extraction of route-7 (whole-4), and the sign-off run's own
-slack was read beside them. With the sign-off extraction the report's sessions agree with the sign-off
+The flow repaired hold to a margin of 5 ps on its own extraction up to route-7, and the sign-off run
+extracts the layout again. The gap below was measured on route-7, a layout of release 1.0, and has
+not been measured on release 1.2's layout. FF and TT were timed in both modes twice with the same
+sessions, once with the flow's extraction and once with the sign-off extraction of route-7
+(whole-4), and the sign-off run's own slack was read beside them. With the sign-off extraction the report's sessions agree with the sign-off
 run within 0.1 ps on the functional register paths, the scan hops and most macro classes (+0.33 ps
 against +0.28 ps at the tightest macro pin), and within 1.1 ps on the crossbar and the payload data and
 enable pins, so on these classes the gap is the extraction's. In ``shift`` the sign-off run reads the
@@ -408,6 +458,39 @@ from route-8 on. On route-8 the sign-off run's slack check read +8.14 ps of hold
 against 3.71% on route-7. The macro pins cost nothing in setup, as shown above, and the ``shift``
 paths run at 100 MHz.
 
+The flow's reading on whole-8
+-----------------------------
+
+Whole-8's flow reads its worst hold path at +9.9 ps at the fast corner, from ``ing_sop`` to
+``u_ingress.slot_ctl[1][33]``. On the same extraction the report's sessions read the flow's tightest
+register, scan and macro paths within 0.05 ps of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint (whole-8)
+     - flow, fast corner (ps)
+     - report, FF (ps)
+   * - ``u_ingress.slot_ctl[1][33]`` from ``ing_sop``
+     - 9.9
+     - 12.66 (``func``), 10.70 (``shift``)
+   * - ``g_lane[2].u_lane.lb_w[47]``
+     - 10.3
+     - 10.34
+   * - scan hop into ``g_lane[0].u_lane.lw_a[25]``
+     - 10.5
+     - 10.53
+   * - ``g_bank[1].u_bank.u_low.u_macro/addr_in[2]``
+     - 10.6
+     - 10.55
+
+The port input reads 0.8 to 2.8 ps higher in the report. The flow times both modes at once with its
+own constraints, and the cause of this difference was not traced. The port output ``pon7_data[16]``
+reads +0.70 ps at FF in ``shift``, the lowest figure of any session, while the flow reads no hold
+path below +9.9 ps. The report times an output against the late arrival of the budget's reference
+register (section Port paths against the sign-off run), so its output rows are a bound below the
+sign-off reading. Whole-8's sign-off reading of the outputs is not part of this note.
+
 Port paths against the sign-off run
 -----------------------------------
 
@@ -519,9 +602,11 @@ differences too (16% of their endpoints read more than 3 ps lower), so they are 
 budgets.
 
 Neither reading is at fault, and the report and the constraints stay as they are. The sign-off run's
-reading judges hold, and the report's port output rows are a cautious bound below it. The flow's hold
-repair reads the outputs in the same way as the report, and route-11 has no hold cell on a port output
-path.
+reading judges hold, and the report's port output rows are a cautious bound below it. On route-11 the
+flow's hold repair read the outputs in the same way as the report and put no hold cell on a port
+output path. Whole-8 has no hold cell on a port output path either, although its report reads
+``pon7_data[16]`` at +0.70 ps at FF in ``shift`` and its flow no path below +9.9 ps (section The
+flow's reading on whole-8).
 
 Port paths carry the whole clock arrival rather than a difference of two, so the flow's extraction
 moves them further than register paths. In ``shift`` the stage into the delay cell that balances the
@@ -536,80 +621,89 @@ Hold risks
 Short register-to-macro paths beside long ones in the crossbar
 ---------------------------------------------------------------
 
-The crossbar's own bank-to-lane paths are far from hold (74.9 ps at FF, no hold cell). The short paths
-are the address registers in each bank tile, which sit beside their macro. In the sign-off run's
-worst path at FF the macro's clock pin is reached 27 ps after the launching register's. The worst is
-``g_bank[4].u_bank.u_low.u_macro/addr_in[3]`` at +5.71 ps at FF on the flow's extraction, and the
-sign-off run reads ``g_bank[4].u_bank.u_high.u_macro/addr_in[6]`` at +0.28 ps. Route-7 spent 3,550
-cells (295.9 um2, 1.07%) on macro inputs, about half their share, and the same pins keep over 600 ps
-of setup slack at SS. This is the tightest class of the design at sign-off.
+The crossbar's own bank-to-lane paths are far from hold (+99.76 ps at FF in whole-8, no hold cell).
+The short paths are the address registers in each bank tile, which sit beside their macro. The worst
+in whole-8 is ``g_bank[1].u_bank.u_low.u_macro/addr_in[2]`` at +10.55 ps at FF on the flow's
+extraction, with +690.35 ps of setup slack at SS. Whole-8 spent 3,226 cells (256.8 um2, 0.91%) on
+macro inputs, under half their share. On route-7 this class was the tightest of the design at
+sign-off, where whole-4 read +0.28 ps at ``g_bank[4].u_bank.u_high.u_macro/addr_in[6]`` and the flow
++5.71 ps, which set the flow's margin of 10 ps.
 
 Short paths near the crowded south pins
 ---------------------------------------
 
-The port inputs are tightest in ``shift``, where they carry the test budget from the mean arrival of
-``scan_clk``: ``u_ingress.slot_ctl[1][27]`` from ``ing_mty[0]`` reads +5.69 ps at FF and +10.46 ps at
-TT on the flow's extraction, and +8.80 ps in the sign-off run. In ``func`` the same endpoint reads
-+13.43 ps at FF. Route-7 spent 146 cells (11.8 um2) on port inputs. The port outputs read +9.71 ps at
-FF in ``shift`` (``pon6_data[0]``), against +57.48 ps in the sign-off run, and +9.74 ps against
-+49.70 ps on route-11. The report times a port output against the late arrival of the budget's
-reference register and the sign-off run against its early arrival (section Port paths against the
-sign-off run).
+The port inputs are tightest at FF. In whole-8 ``u_ingress.slot_ctl[1][33]`` from ``ing_sop`` reads
++12.66 ps in ``func`` and +10.70 ps in ``shift``, and ``u_ingress.slot_data[1][40]`` reads +21.47 ps
+at TT in ``shift``. Whole-8 spent 126 cells (9.0 um2) on port inputs. The port outputs read +0.70 ps
+at FF in ``shift`` (``pon7_data[16]``), against +9.22 ps on eco-1 (whole-7). The report times a port
+output against the late arrival of the budget's reference register and the sign-off run against its
+early arrival, which on route-11 put the sign-off run's reading of the outputs about 33 ps higher at FF
+in ``shift`` (section Port paths against the sign-off run).
 
 Chains across four clocks
 -------------------------
 
-The 16 chains hold 39,749 flops and 2 lockup latches, which gives 39,767 hops with ``scan_in`` and
-``scan_out``. At FF in ``shift``, with the 8.00 ps hold uncertainty that ``constraints/shift.sdc``
-sets on ``scan_clk`` (read from the worst hop's path), no hop is below 0:
+The 16 chains of whole-8 hold 40,257 flops and 2 lockup latches, which gives 40,275 hops with
+``scan_in`` and ``scan_out``. At FF in ``shift``, with the 8.00 ps hold uncertainty that
+``constraints/shift.sdc`` sets on ``scan_clk`` (read from the worst hop's path), no hop is below 0:
 
 .. list-table::
    :header-rows: 1
 
-   * - hop
+   * - hop (whole-8)
      - count
      - worst slack at FF (ps)
    * - from ``scan_in``
      - 16
-     - 33.78
+     - 31.80
    * - within a tree
-     - 39,731
-     - 7.87
+     - 40,239
+     - 10.53
    * - into a lockup latch
      - 2
-     - 28.13
+     - 28.26
    * - out of a lockup latch
      - 2
-     - 4,994.33
+     - 4,982.46
    * - to ``scan_out``
      - 16
-     - 79.26
+     - 89.11
 
-The worst hop is ``g_qstate[5].u_qstate.stage2_cfg`` to ``u_cfg.opq[3][18]`` in chain 3. The chains
-spent 10,567 cells (629.1 um2, 2.27%), the largest class, so sharing leaf buffers between neighbours
-did not spare the hops from hold repair. The capture paths between the trees in ``shift`` are the risk of
-the sign-off reading: the first stages read 35.69 ps on the flow's extraction and 29.95 ps in the
-sign-off run, and ``scan_clk`` register paths 18.54 ps against 13.46 ps.
+The worst hop is ``g_bank[2].u_bank.rd_data[18]`` to ``g_lane[0].u_lane.lw_a[25]`` in chain 4. The
+chains spent 12,526 cells (748.1 um2, 2.65%), the largest class, so sharing leaf buffers between
+neighbours did not spare the hops from hold repair. The capture paths between the trees in ``shift``
+are the risk of the sign-off reading. In whole-8 the first stages read +23.01 ps at FF and the
+``scan_clk`` register paths +10.34 ps on the flow's extraction. On route-7 the same classes read
++35.69 ps and +18.54 ps on the flow's extraction against +29.95 ps and +13.46 ps in the sign-off run
+(whole-4).
 
 The simulator reads SDF, so ``make hold`` also writes the FF delays of the routed database (from the
 FF ``shift`` session) and runs the scan shift simulation of the routed netlist with them, minimum
 values, timing checks on. The kit models only its RVT cells, so each LVT and SLVT cell takes a copy of
-the RVT model with its specify block, and every one of the 179,422 instances of the SDF was annotated.
-All 16 chains shift 256 bits with no timing-check violation. On a copy of the SDF in which the
-launching flop of the worst hop has no clock-to-output delay, the new bit reaches the next flop within
-a picosecond of its clock edge, its setup check fires 1,138 times, and chain 3 fails.
+the RVT model with its specify block. In whole-8 every one of the 181,580 instances of the SDF was
+annotated, and all 16 chains shift 256 bits with no timing-check violation. A copy of the SDF clocks
+the flop ``u_cfg.opq[3][18]`` 800 ps late, so that it takes the bit that its neighbour launches on the
+same edge, and its chain must fail. In whole-8 that flop sits at position 777 of chain 5, and chain 5
+fails (124 of 256 bits wrong). The case still names chain 3, where the flop sat on route-11 and eco-1,
+so the hold step of whole-8 failed on the case and not on the layout.
 
 What was run and what was not
 =============================
 
-Run on route-7: the report at SS, TT and FF in both modes on the flow's extraction, the same at FF and
-TT on the sign-off extraction of whole-4, the report's two bad inputs, and the scan shift with the FF
-delays and its bad SDF. Run on route-11: the report with the sign-off extraction of whole-6 at FF and
-TT, the report's sessions on every output path at all three corners on that extraction, and two
-OpenROAD sessions of single port paths at FF. The records are in runs/hold.rst.
+Run on whole-8 (``make signoff`` of release 1.2 at commit 51621a3): the report at SS, TT and FF in
+both modes on the flow's extraction, the report's two bad inputs, which failed as they must, and the
+scan shift with the FF delays and its bad SDF. The hold step failed only on the bad SDF's chain
+number, as described above. Run on route-7: the report at SS, TT and FF in both modes on the flow's
+extraction, the same at FF and TT on the sign-off extraction of whole-4, the report's two bad inputs,
+and the scan shift with the FF delays and its bad SDF. Run on route-11: the report with the sign-off
+extraction of whole-6 at FF and TT, the report's sessions on every output path at all three corners
+on that extraction, and two OpenROAD sessions of single port paths at FF. The records are in the run
+record Hold report, route-7.
 
-Not run: SS on the sign-off extraction (apart from the output paths of route-11), the scan shift with SS
-or TT delays, a simulation of capture in ``shift``, and a flow run with the margins above. The SDF
-simulation has no on-chip-variation derate, so it checks the chains' connectivity and the annotated
-delays, while the static report carries the 5% derates and the 8 ps uncertainty. Which table of
-``AO32x1`` each timer reads after a slow edge was not traced.
+Not run on whole-8: the report on the sign-off extraction, so the gap table and the conversion of the
+port outputs are those of route-7 and route-11, and whole-8's own sign-off reading of hold is not in
+this note. Not run on any layout: SS on the sign-off extraction (apart from the output paths of
+route-11), the scan shift with SS or TT delays, a simulation of capture in ``shift``, and a flow run
+with the margins above. The SDF simulation has no on-chip-variation derate, so it checks the chains'
+connectivity and the annotated delays, while the static report carries the 5% derates and the 8 ps
+uncertainty. Which table of ``AO32x1`` each timer reads after a slow edge was not traced.
