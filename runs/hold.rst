@@ -392,3 +392,79 @@ balances the ``clk_pon_b`` tree in ``shift`` reads 46.7 ps at FF against 54.7 ps
 extraction, and single port inputs in ``shift`` read up to 40 ps above the sign-off run (median 11 ps
 at FF), while the worst of each corner and mode stays within 1.6 ps of it. The query scripts of
 hold-6 and hold-7 are not part of the repository.
+
+
+whole-8, make signoff of release 1.2 at 51621a3
+===============================================
+
+``make signoff`` on a clean checkout of commit 51621a3 (whole-8) rebuilt the layout of flow12-5 byte
+for byte and ran the hold step on it. The six sessions took 40 s. From the console log::
+
+   hold-cell area 1073.9 um2, 3.81% of 28191.7 um2 (limit under 7%); run time 40 s
+   PASS hold-cell budget and class totals
+   FAIL .../cases/unparsed_line/sessions/main/SS_func.tsv:8: unparsed line 'end ...
+   FAIL the class totals (16749 cells, 1073.9 um2) do not add up to the hold-buffer target script's 16750 cells, 1073.9 um2
+   SCAN PASS: 16 chains, 256 bits each, 2 lockup latches in phase
+   FAIL chain 5: 124 of 256 bits wrong, output follows scan_in[5] by 2515 cycles
+   HOLD FAIL: the late-clocked hop of chain 3 did not fail the scan shift
+
+Worst hold slack on the flow's extraction: SS +26.62 ps, TT +18.19 ps, FF +10.34 ps in ``func`` and
++0.70 ps in ``shift``, no endpoint below 0. The lowest figure is the port output ``pon7_data[16]``,
+which the report times against the late arrival of its budget's reference register. The scan shift
+with whole-8's FF delays passed with no timing-check violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eco-1, release 1.1 (whole-7)
+     - whole-8, release 1.2
+   * - worst hold at SS, TT (ps)
+     - +27.91, +18.34
+     - +26.62, +18.19
+   * - worst hold at FF, ``func`` (ps)
+     - +10.14 (payload address pin)
+     - +10.34 (``clk_core`` register path)
+   * - worst port output, FF ``shift`` (ps)
+     - +9.22 (``pon6_data[0]``)
+     - +0.70 (``pon7_data[16]``)
+   * - worst port input, FF ``shift`` (ps)
+     - +17.10
+     - +10.70
+   * - worst scan hop, FF ``shift`` (ps)
+     - +10.31
+     - +10.53
+   * - hold cells
+     - 13,687, 895.7 um2 (3.25%)
+     - 16,750, 1,073.9 um2 (3.81%)
+   * - scan hops within a tree
+     - 9,542 cells, 562.8 um2
+     - 12,526 cells, 748.1 um2
+   * - payload and queue-state data pins
+     - 1,944 and 916 cells
+     - 2,006 and 803 cells
+   * - ``clk_core`` register paths, port inputs
+     - 202 and 183 cells
+     - 402 and 126 cells
+
+The growth of the scan hops comes with 508 more scan flops (40,257 against 39,749). Its cause was
+not traced further.
+
+Failed: the bad SDF case
+------------------------
+
+The hold step failed on its bad SDF case. The case clocks ``u_cfg.opq[3][18]`` 800 ps late and
+expects chain 3 to fail, which held on route-11 and eco-1. The flow of release 1.2 stitches the
+chains anew, and in whole-8 that flop is at position 777 of chain 5, so chain 5 failed (124 of 256
+bits wrong) and chain 3 shifted clean. The layout is not at fault, and the good SDF passed. The fix is
+to take the chain of the late-clocked flop from the layout's chain table rather than from a number
+written in tests/cases/hold_sdf_short_hop.sed. Until then ``make signoff`` fails at its hold step on
+release 1.2's layout.
+
+Not checked
+-----------
+
+The report was not run on the sign-off extraction of whole-8, and whole-8's own sign-off reading of
+hold (its whole step) is not in this record. The port output ``pon7_data[16]`` reads +0.70 ps in the
+report, while the flow reads no hold path below +9.9 ps. The sign-off run's reading of it was not
+compared.
