@@ -10,7 +10,7 @@ of hold stands from the sign-off reading, and the three hold risks of the design
 The figures of release 1.2 are from whole-8, ``make signoff`` of release 1.2 on a clean checkout of
 commit 51621a3, whose layout is that of the development run flow12-5. The gap to the sign-off reading
 was measured on route-7 and route-11, layouts of release 1.0, and those figures name their runs.
-Release 1.1's layout (eco-1) kept route-11's 13,687 hold cells.
+Release 1.1's layout (eco-1) had 13,687 hold cells, as many as route-11.
 
 How hold is measured
 ====================
@@ -463,7 +463,7 @@ The flow's reading on whole-8
 
 Whole-8's flow reads its worst hold path at +9.9 ps at the fast corner, from ``ing_sop`` to
 ``u_ingress.slot_ctl[1][33]``. On the same extraction the report's sessions read the flow's tightest
-register, scan and macro paths within 0.05 ps of it:
+register, scan and macro paths within 0.05 ps of the flow:
 
 .. list-table::
    :header-rows: 1
