@@ -456,10 +456,11 @@ Failed: the bad SDF case
 The hold step failed on its bad SDF case. The case clocks ``u_cfg.opq[3][18]`` 800 ps late and
 expects chain 3 to fail, which held on route-11 and eco-1. The flow of release 1.2 stitches the
 chains anew, and in whole-8 that flop is at position 777 of chain 5, so chain 5 failed (124 of 256
-bits wrong) and chain 3 shifted clean. The layout is not at fault, and the good SDF passed. The fix is
-to take the chain of the late-clocked flop from the layout's chain table rather than from a number
-written in tests/cases/hold_sdf_short_hop.sed. Until then ``make signoff`` fails at its hold step on
-release 1.2's layout.
+bits wrong) and chain 3 shifted clean. The layout is not at fault, and the good SDF passed. Commit
+68525b0 names chain 5 in tests/cases/hold_sdf_short_hop.sed, and ``make hold`` at that commit on
+flow12-5 (the same final.def) then passed: the same report, the good SDF with no timing-check
+violation, and ``hold: the late-clocked hop of chain 5 fails the scan shift``. The case still names
+its chain by hand, so a layout that stitches the chains anew needs it checked again.
 
 Not checked
 -----------
