@@ -4,8 +4,10 @@ Melospiza-DQE release 1.2
 
 Release 1.2 builds the layout again with the full flow from the RTL in rtl/, on release 1.1's
 floorplan, instead of changing a routed database. Its lane keeps six cycles a cell in every case of
-the lane throughput bench (run perf-3). Release 1.2 is not signed off. Its ``make signoff`` run has not been
-made, and the layout figures of its RTL are not final.
+the lane throughput bench (run perf-3). Release 1.2 is not signed off. ``make signoff`` at commit
+51621a3 (whole-8) met every layout target and passed every sign-off check that the testbench's
+workload run does not reach, but that run fails in its third phase, so the release cannot end
+``SIGNOFF PASS`` with the locked testbench as it is.
 
 What changed
 ============
@@ -56,24 +58,28 @@ What was run
   and 6.02 and 6.01 at seeds 1 and 2 (Melospiza-DQE design review, W-12 to W-28).
 - Sign-off's bench check on the RTL of release 1.2: 17 of its 18 items pass. The workload run fails
   in its third phase on the watchdog, and phases 1 and 2 pass (specification, section Open points).
-- The full flow on release 1.1's logic (run flow12-1, commit 33d3835, the RTL of commit da3c207),
-  with the spare cells placed by the flow: GDS with +2.9 ps setup and +10.4 ps hold on the flow's
-  extraction, no router marker, 62.28% utilization and hold buffers at 3.72% of standard-cell area.
-  Its layout check, scan shift on the routed netlist, frozen check against release 1.1's floorplan,
-  equivalence proof of the routed netlist, floorplan check and early sign-off run pass (run record
-  Clock trees, routing and GDS, section flow12-1).
+- The full flow on release 1.1's logic (run flow12-1) and on release 1.2's RTL (flow12-2 to
+  flow12-5; run record Clock trees, routing and GDS). flow12-5 is release 1.2's layout: +40.3 ps setup
+  and +9.9 ps hold on the flow's extraction, no router marker after the routed ECO stage, 62.86%
+  utilization, scan_clk skew 59.4 ps at FF, insertion 372.8 ps at SS, hold buffers 3.81%.
+- ``make signoff`` on a clean checkout of 51621a3 (whole-8, 136 minutes): the route rebuilt
+  flow12-5 byte for byte; views, layout check, scan shift, routed-netlist proof, target scripts and
+  their bad inputs, and the frozen check against release 1.1's floorplan passed. The hold step's
+  report and its FF-delay scan shift passed, but the step failed on a bad case that still named
+  chain 3, and passed once commit 68525b0 named chain 5. The whole run ended ``SIGNOFF FAIL`` with
+  24 checks passed: bench, coverage and mutants open, gatesim's two workload items and the lane goal
+  failed, both listed as pending afterwards (sign-off runs record, whole-8). Setup +60.5 ps and
+  hold +8.83 ps on sign-off's reading, 264.2 mW, 1.52% drop.
+- Coverage and mutants on the eleven runs that pass (coverage-passing-1, mutants-passing-1): 99.6%
+  of lines, 99.15% of branches, 26 of 30 and 18 of 20 mutants.
+- CI on clean clones of 51621a3 (17 steps in 38 minutes) and 785840e (17 steps in 37 minutes).
 
 What was not run
 ================
 
-- The flow on the RTL of release 1.2, so no layout figure of this release is final.
-- On flow12-1: the hand-off views, the hold report, the target scripts' bad cases and the whole
-  sign-off run.
-- Sign-off's coverage and mutant checks, which measure only when every run of the testbench passes.
-  They stand in the pending list with the workload run.
+- The whole sign-off run again at a commit with the gatesim and goal rows in the pending list, so
+  the verdict OPEN that they would give was not seen.
+- ``signoff run --release``, whose bars allow nothing open.
 - The third phase of the workload, with its SET_QUEUE and GET_QUEUE pairs (design review, W-3 and
   W-29).
-- ``make signoff`` on a clean checkout of a release 1.2 commit.
-
-The sign-off figures of release 1.2 will come from that ``make signoff`` run, recorded in the
-sign-off runs record and the run table, and the README's table of targets will take them from it.
+- ``make signoff`` of releases 1.0 and 1.1 from their own commits; their records stand.
