@@ -72,7 +72,8 @@ What was run
   hold +8.83 ps on sign-off's reading, 264.2 mW, 1.52% drop.
 - Coverage and mutants on the eleven runs that pass (coverage-passing-1, mutants-passing-1): 99.6%
   of lines, 99.15% of branches, 26 of 30 and 18 of 20 mutants.
-- CI on clean clones of 51621a3 (17 steps in 38 minutes) and 785840e (17 steps in 37 minutes).
+- CI on clean clones of 51621a3 (17 steps in 38 minutes), 785840e (37 minutes) and 8c47ca3 (34
+  minutes), each passing all 17 steps.
 
 What was not run
 ================
