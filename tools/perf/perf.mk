@@ -36,3 +36,19 @@ $(PERF_NAMES:%=perf-run-%): perf-run-%:
 	  --top $(if $(filter locked,$(call perf_row,$*,2)),melospiza_dqe_tb,dqe_perf_tb) \
 	  --timescale 1ns/1ps --threads $(PERF_THREADS) $(if $(filter perf,$(call perf_row,$*,2)),-G LANES=$(call perf_row,$*,3)) \
 	  $(call perf_args,$*) > $(PERF_OUT)/$*.log 2>&1; echo $$? > $(PERF_OUT)/$*.rc
+
+# The enqueue probe (tests/perf/enqueue_probe.sv) bound into the locked bench's workload run, one log a seed.
+PROBE_SEEDS ?= 1 2 3 4 5
+PROBE_OUT ?= build/perf_probe
+
+.PHONY: perf-probe-sim $(PROBE_SEEDS:%=perf-probe-seed-%)
+perf-probe-sim:
+	rm -rf $(PROBE_OUT)
+	mkdir -p $(PROBE_OUT)
+	$(MAKE) --no-print-directory perf-files PERF_OUT=$(PROBE_OUT)
+	$(MAKE) --no-print-directory -j $(PERF_JOBS) $(PROBE_SEEDS:%=perf-probe-seed-%)
+
+$(PROBE_SEEDS:%=perf-probe-seed-%): perf-probe-seed-%:
+	poppy sim -f $(PROBE_OUT)/locked.f tests/perf/enqueue_probe.sv --top melospiza_dqe_tb --timescale 1ns/1ps \
+	  --threads $(PERF_THREADS) +test=workload +seed=$* > $(PROBE_OUT)/workload_seed$*.log 2>&1; \
+	  echo $$? > $(PROBE_OUT)/workload_seed$*.rc
