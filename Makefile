@@ -106,6 +106,15 @@ $(KEY_BAD:%=perf-key-bad-%): perf-key-bad-%:
 	$(MAKE) --no-print-directory perf-files perf-run-key_l4 PERF_RTL=$(KEY_BAD_OUT)/$*/rtl PERF_OUT=$(KEY_BAD_OUT)/$*
 	grep -q "^BENCH FAIL key check: " $(KEY_BAD_OUT)/$*/key_l4.log
 
+# The enqueue probe counts what port 0's queue-state pipeline does in each cycle of the workload run's third phase,
+# at seeds 1 to 5, on rtl/ or on the copy that PERF_RTL names. It prints figures and judges nothing: a record for
+# runs/perf.rst, outside CI. A seed's line "PROBE stops" means that the phase had not ended after PROBE_CYCLES cycles.
+.PHONY: perf-probe
+perf-probe:
+	$(MAKE) --no-print-directory perf-probe-sim
+	grep -H "^FIGURE probe_\|^PROBE phase 3 ends\|^PROBE stops\|^BENCH" $(PROBE_OUT)/workload_seed*.log > $(PROBE_OUT)/figures.txt
+	cat $(PROBE_OUT)/figures.txt
+
 # LAYOUT THROUGH PLACEMENT
 place: flow-place
 
