@@ -3,7 +3,8 @@
 // nothing. From the phase's start it counts, each core cycle, what the pipeline of port 0 did: a lane read (with or
 // without its lock), a lane write-back, an enqueue's read, an operation's write-back, or nothing. It prints a line
 // every 2,000 cycles and, at the phase's end or after PROBE_CYCLES cycles, the FIGURE lines of the run. The cycle
-// counts come from the grants, so one enqueue is one packet and one lane lock-read is one cell sent from port 0.
+// counts come from the grants, so one enqueue is one packet. Port 0's cells are the bench's own count of payload
+// cells seen on the port.
 module enqueue_probe #(parameter int PROBE_CYCLES = 40000);
   `define PROBE_Q melospiza_dqe_tb.dut.g_qstate[0].u_qstate
 
@@ -19,6 +20,11 @@ module enqueue_probe #(parameter int PROBE_CYCLES = 40000);
   longint enq_waiting = 0;      // cycles with an enqueue request from ingress
   longint enq_waiting_idle = 0; // of those, cycles with no operation in flight
   longint beats = 0;
+  // The figures of the run leave out the first SETTLE cycles, in which port 0 sends the cells that it held at the
+  // phase's start. The enqueue and cell rates that follow are those of the pipeline's steady state.
+  localparam int SETTLE = 4000;
+  longint enq_late = 0;         // ENQ or DROP reads after SETTLE
+  real cells_start = 0.0;       // the bench's count of payload cells seen on port 0 at SETTLE
   int held_min = 1 << 30;
   int held_max = 0;             // in the current 2,000 cycles
   int held_late_max = 0;        // after the first 2,000 cycles, once port 0's earlier backlog is sent
@@ -26,9 +32,11 @@ module enqueue_probe #(parameter int PROBE_CYCLES = 40000);
   bit done = 0;
 
   task automatic report();
+    real cells;
     $display("FIGURE probe_cycles %0d", cycles);
-    $display("FIGURE probe_enqueue_cycles %0.3f", enq_reads == 0 ? 0.0 : real'(cycles) / real'(enq_reads));
-    $display("FIGURE probe_lane_cycles_per_cell %0.3f", lane_locks == 0 ? 0.0 : real'(cycles) / real'(lane_locks));
+    $display("FIGURE probe_enqueue_cycles %0.3f", enq_late == 0 ? 0.0 : real'(cycles - SETTLE) / real'(enq_late));
+    cells = melospiza_dqe_tb.cell_count[0] - cells_start;
+    $display("FIGURE probe_port0_cycles_per_cell %0.3f", cells == 0.0 ? 0.0 : real'(cycles - SETTLE) / cells);
     $display("FIGURE probe_held_max %0d", held_late_max);
     $display("FIGURE probe_set_queue %0d", set_reads);
     $display("FIGURE probe_pipeline_idle_pct %0.1f", 100.0 * real'(idle) / real'(cycles));
@@ -47,6 +55,8 @@ module enqueue_probe #(parameter int PROBE_CYCLES = 40000);
         done = 1;
       end else if (on) begin
         cycles++;
+        if (cycles == SETTLE) cells_start = melospiza_dqe_tb.cell_count[0];
+        if ((`PROBE_Q.take_eq || `PROBE_Q.take_dp) && cycles > SETTLE) enq_late++;
         if (`PROBE_Q.take_eq || `PROBE_Q.take_dp) enq_reads++;
         else if (`PROBE_Q.take_cq && `PROBE_Q.cq_write) set_reads++;
         else if (`PROBE_Q.take_op) op_writes++;
