@@ -39,6 +39,7 @@ module enqueue_probe #(parameter int PROBE_CYCLES = 40000);
     $display("FIGURE probe_port0_cycles_per_cell %0.3f", cells == 0.0 ? 0.0 : real'(cycles - SETTLE) / cells);
     $display("FIGURE probe_held_max %0d", held_late_max);
     $display("FIGURE probe_set_queue %0d", set_reads);
+    $display("FIGURE probe_get_queue %0d", cfg_reads);
     $display("FIGURE probe_pipeline_idle_pct %0.1f", 100.0 * real'(idle) / real'(cycles));
     $display("FIGURE probe_enqueue_waiting_pct %0.1f", 100.0 * real'(enq_waiting) / real'(cycles));
   endtask
