@@ -303,3 +303,107 @@ With ``LANES`` = 4 a bank's round robin serves the four lanes within four cycles
 come no later than cycle 3. The specification's claim that a grant as late as cycle 4 costs no
 cycle is therefore never exercised, and reading the RTL it is one cycle optimistic: the cell step in
 cycle 4 waits until the request register has cleared, which happens in the cycle after the grant.
+
+Enqueue probe and the workload's third phase (probe-1 to probe-5, perf-4 to perf-6)
+=====================================================================================
+
+The workload run of the testbench fails in its third phase on release 1.2's RTL (perf-3). The
+phase stalls port 1 and feeds port 0 one-cell packets, one at a time as ingress takes them, into
+112 of its queues while it holds fewer than 112 cells. It sends a SET_QUEUE and GET_QUEUE pair in
+place of every sixteenth packet, but only if port 0 then holds at least 84 cells, and it ends after
+200 pairs. ``make perf-probe`` (tests/perf/enqueue_probe.sv, bound into the testbench's top)
+counts what port 0's queue-state pipeline does in each core cycle of that phase, from its start
+until it ends or for 40,000 cycles. Its rates leave out the first 4,000 cycles, in which port 0
+sends what it held when the phase began. The enqueue figure is cycles per ENQ read granted, the
+port 0 figure cycles per payload cell in the testbench's own count at the port.
+
+Runs, all at commit 2da9c72 with ``LANES`` = 4: probe-1 on rtl/ (release 1.2); probe-2 on the
+rtl/ of commit da3c207, the logic of release 1.1; probe-3 to probe-5 on copies of rtl/ with one of
+the queue-state variants below (``PERF_RTL`` names the copy). perf-4 to perf-6 are ``make
+perf-sim`` of the lane throughput bench on the same three copies.
+
+========== ============ ======================= ======================= ============= ===========
+run        logic        enqueue, cycles         port 0, cycles a cell   pairs run     phase 3
+========== ============ ======================= ======================= ============= ===========
+probe-1    release 1.2  6.000 to 6.003          6.000 to 6.002          0 to 35       not ended
+probe-2    release 1.1  7.040 to 8.053          7.046 to 8.043          200           ends
+probe-3    variant A    5.999 to 6.014          6.000 to 6.002          8 to 49       not ended
+probe-4    variant B    6.000 to 6.011          6.000 to 6.002          3 to 45       not ended
+probe-5    variant C    6.209 to 6.214          6.199 to 6.202          200           ends
+========== ============ ======================= ======================= ============= ===========
+
+Ranges are over seeds 1 to 5. "Not ended" means that the phase had not ended after 40,000 cycles,
+and the testbench's watchdog ends such a run later. In every run the enqueue rate equals the cell
+rate, because held cells are bounded: the phase passes exactly when both are slower than six
+cycles, so that the cells that a slow lane leaves behind build up to the testbench's 84. In
+probe-1 port 0 holds 81 to 86 cells after the first 4,000 cycles (59 at seed 3, 103 at seed 4), and
+the pairs run only when the sixteenth packet happens to meet 84.
+
+Where the cycles go, probe-1 at seed 1, all 40,000 cycles of the phase (one cell and one enqueue per
+six cycles are 6,667 of each):
+
+* lane: 6,663 reads with the lock, 6,429 prefetch reads without it, 6,663 write-backs;
+* ingress and configuration: 6,499 ENQ reads, 117 SET_QUEUE reads, 6,616 write-backs, 8 GET_QUEUE
+  reads;
+* idle: 7,005 cycles, while an ENQ request waited in 39,048 cycles, 13,075 of them with no
+  operation in flight.
+
+The lane uses three cycles of every six on port 0's pipeline: its read with the lock, a prefetch
+read two cycles later, and its write-back five cycles after the read. An ENQ needs its read, its
+data two cycles later, and its write-back after that, and the next ENQ may read only after the
+write-back, since one operation is in flight at a time. With the lane's cycles fixed, three cycles
+of each six are free, and walking them from any start the enqueue reads settle at one a frame: a
+read in the second cycle writes in the fifth, the next read waits for the lane's write-back and
+lock read and falls in the second cycle again, and the other two starts come back to a read in the
+fourth or fifth cycle every six. One enqueue at a time therefore cannot run faster than one per
+frame, which is the cell rate, and most idle cycles are those in which the one operation in flight
+waits for its data. Variants A and B each remove one delay, and neither changes the rate:
+
+* Variant A writes an operation back in the cycle its read data arrives, when it needs no link
+  write (the queue was empty, or a DROP or SET_QUEUE), from the SRAM outputs instead of the
+  write-back registers::
+
+      -  assign op_write = op_ready & ~link_wait;
+      +  assign direct = stage2_op & ~(op_enq & ~sram_rd_a[55]);
+      +  assign op_write = (op_ready & ~link_wait) | direct;
+      -  assign op_a = {8'd0, wb_empty, wb_fields, wb_frag, wb_tail, wb_head};
+      -  assign op_b = {1'b0, wb_drops, wb_cells, wb_key, wb_quantum, wb_deficit};
+      +  assign op_a = direct ? {8'd0, new_empty, new_fields, new_frag, new_tail, new_head}
+      +                       : {8'd0, wb_empty, wb_fields, wb_frag, wb_tail, wb_head};
+      +  assign op_b = direct ? {1'b0, new_drops, new_cells, new_key, new_quantum, sram_rd_b[16:0]}
+      +                       : {1'b0, wb_drops, wb_cells, wb_key, wb_quantum, wb_deficit};
+
+* Variant B serves a waiting write-back or ENQ ahead of a lane read without the lock (the
+  prefetch), and a lane read with the lock as before::
+
+      -  assign take_lr = init_done & ~lw_req & lr_ok;
+      -  assign take_op = init_done & ~lw_req & ~lr_ok & op_write;
+      +  assign lr_win = lr_ok & (lr_rmw | ~(op_write | eq_ok));
+      +  assign take_lr = init_done & ~lw_req & lr_win;
+      +  assign take_op = init_done & ~lw_req & ~lr_win & op_write;
+
+  with ``lr_win`` for ``lr_ok`` in the other four grants and in the address choice.
+
+* Variant C is both. Its enqueues land in the prefetch's cycle, so they pass the lane: phase 3
+  ends at all five seeds, and the whole workload run passes. But the lane then waits for its
+  prefetch, and that costs the one-busy-port cases the target:
+
+================== ========= ========= ============== ==========
+case               perf-3    perf-4 A  perf-5 B       perf-6 C
+================== ========= ========= ============== ==========
+one_cell_one_l4    6.000     6.000     6.000          7.142
+one_cell_l8        6.000     6.000     6.000          7.240
+other ten cases    6.000     6.000     6.000          6.000
+key_l4             652       655       652            655
+workload, phase 1  6.00 x5   6.00 x5   6.01, 6.00 x4  6.00 x5
+================== ========= ========= ============== ==========
+
+In probe-5 port 0 runs at 6.2 cycles a cell, which is why its cells build up. The phase can
+therefore pass with the lane at six cycles only if port 0's enqueues run faster than one per
+frame, which needs a second operation in flight in the pipeline: a second set of request
+registers (queue, cells, first and last cell, fields, quantum, key: 78 bits) and of read data or
+write-back registers (119 bits) in each of the eight ports. As scan flops (SDFHx1, 0.3645 um2)
+that is about 1,580 flops and 580 um2 before any multiplexer, against 133 um2 left below the
+specification's utilization ceiling of 63% (62.86% of 95,224 um2 of core in whole-8); 119 bits
+alone would be 350 um2. That is an estimate from the register count, not a synthesis. None of the
+three variants is in rtl/, and no synthesis or layout was run on them.
