@@ -413,11 +413,14 @@ came from the layout, and the status column gives the run that closed each one.
      - Closed by run perf-3: 6.00, worst lane 5.999 (run perf-1: 6.00, worst lane 6.002).
      - ``make perf``, case workload_seed5.
    * - W-29
-     - The testbench's workload, third phase, on the RTL of release 1.2. The phase waits until port 0
-       holds 84 cells while port 1 is stalled, and the testbench feeds port 0 one-cell packets one
-       at a time as ingress takes them. The lane now sends them as fast as they are enqueued, so
-       port 0 never builds up, the phase never starts its queue writes, and the run ends on the
-       watchdog. Phases 1 and 2 pass and give the figures.
+     - The testbench's workload, third phase, on the RTL of release 1.2. The phase sends a queue
+       write only when port 0 holds 84 cells, while port 1 is stalled and the testbench feeds port 0
+       one-cell packets one at a time as ingress takes them. The lane now sends them as fast as they
+       are enqueued (6.00 cycles each in the steady state, run probe-1), so port 0 holds 81 to 86
+       cells, the phase runs 0 to 35 of its 200 pairs in 40,000 cycles, and the run ends on the
+       watchdog. Phases 1 and 2 pass and give the figures. Two queue-state variants that enqueue
+       sooner leave the rate unchanged, and both together pass the phase only by slowing the
+       one-busy-port lanes to 7.14 and 7.24 cycles (probe-3 to probe-5, perf-4 to perf-6).
      - moderate
      - Open, in the sign-off pending list. The wait rests on the lane being slower than ingress,
        not on a specified order or latency, and the testbench is locked. Sign-off's coverage and

@@ -70,6 +70,16 @@ What was run
   24 checks passed: bench, coverage and mutants open, gatesim's two workload items and the lane goal
   failed, both listed as pending afterwards (sign-off runs record, whole-8). Setup +60.5 ps and
   hold +8.83 ps on sign-off's reading, 264.2 mW, 1.52% drop.
+- The enqueue probe in the workload's third phase (``make perf-probe``, runs probe-1 to probe-5,
+  Lane throughput record): on release 1.2's RTL port 0's enqueues and cells both run at 6.00 cycles
+  in the steady state, so its backlog stays at 81 to 86 cells and the phase runs 0 to 35 of its 200
+  pairs in 40,000 cycles; on release 1.1's logic both run at 7.0 to 8.1 cycles and the phase ends.
+  Two queue-state variants that enqueue sooner (a write-back from the SRAM output, and enqueues
+  ahead of the lane's prefetch) keep the 6.00; both together pass the phase but slow the
+  one-busy-port lanes to 7.14 and 7.24 cycles (perf-4 to perf-6). None of them is in rtl/.
+- Sign-off's lock check on clean checkouts of release 1.1 (b4e4ec7: ``LOCK PASS``, no locked file
+  changed) and release 1.0 (c153223: ``LOCK FAIL``, since the testbench and one SRAM model changed
+  for release 1.1 after it).
 - Coverage and mutants on the eleven runs that pass (coverage-passing-1, mutants-passing-1): 99.6%
   of lines, 99.15% of branches, 26 of 30 and 18 of 20 mutants.
 - CI on clean clones of 51621a3 (17 steps in 38 minutes), 785840e (37 minutes) and 8c47ca3 (34
@@ -81,6 +91,6 @@ What was not run
 - The whole sign-off run again at a commit with the gatesim and goal rows in the pending list, so
   the verdict OPEN that they would give was not seen.
 - ``signoff run --release``, whose bars allow nothing open.
-- The third phase of the workload, with its SET_QUEUE and GET_QUEUE pairs (design review, W-3 and
-  W-29).
+- The third phase of the workload to its end: 0 to 35 of its 200 SET_QUEUE and GET_QUEUE pairs
+  run in its first 40,000 cycles (design review, W-3 and W-29).
 - ``make signoff`` of releases 1.0 and 1.1 from their own commits; their records stand.

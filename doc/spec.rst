@@ -247,7 +247,9 @@ A lane write is granted in the cycle it is requested, and it is requested only f
 lane holds locked. Each port has one ENQ, DROP or SET_QUEUE in flight at a time, from its read grant
 to its write grant, and the next one waits even when it is for another queue. One port therefore
 takes at most one ENQ every 4 cycles, or every 5 when a link write is needed, and ingress waits
-behind it.
+behind it. While the port's lane sends a cell every six cycles it takes three of those cycles (a
+read with the lock, a prefetch read and a write-back), and the ENQs then settle at one every six
+cycles as well, the lane's own rate (lane throughput bench, enqueue probe, run probe-1).
 
 The queue-state interlock replaces forwarding. A read-modify-write read (lane, ENQ, DROP, SET_QUEUE)
 of queue q is not granted while another read-modify-write of q is in flight, that is, read granted
@@ -1066,12 +1068,19 @@ cases on this RTL (run perf-3), so the slow one-cell and two-cell visits and the
 port of earlier releases are closed (Melospiza-DQE design review, W-1 and W-12 to W-28).
 
 * With ``LANES`` = 4, packets of 1 to 4 bytes give each port 84% of line rate (section Bandwidth).
-* The workload run of the testbench fails in its third phase, on the watchdog. The phase waits
-  until port 0 holds 84 cells while port 1 is stalled, and the testbench feeds port 0 one-cell
-  packets one at a time as ingress takes them. The lane now sends such packets as fast as they are
-  enqueued (about one every 6 cycles, since the enqueues and the lane share the port's queue-state
-  macros), so port 0 never builds up and the phase never starts its queue writes. The wait rests
-  on the lane being slower than ingress, not on a specified order or latency. Phases 1 and 2 pass
+* The workload run of the testbench fails in its third phase, on the watchdog. The phase sends a
+  queue write only when port 0 holds 84 cells, while port 1 is stalled and the testbench feeds port
+  0 one-cell packets one at a time as ingress takes them. The lane now sends such packets as fast
+  as they are enqueued: both run at 6.00 cycles in the steady state, so port 0 holds 81 to 86 cells
+  and the phase runs 0 to 35 of its 200 pairs in 40,000 cycles (run probe-1). The lane takes three
+  of every six cycles of the port's queue-state pipeline, and with one ENQ or configuration
+  operation in flight at a time the enqueues settle at one per six cycles too. Writing back from
+  the SRAM output, or serving enqueues ahead of the lane's prefetch reads, leaves that rate as it is;
+  both together pass the phase only by slowing the lane to 7.14 and 7.24 cycles in the one-busy-port
+  cases (runs probe-3 to probe-5 and perf-4 to perf-6). Enqueues faster than the lane need a second
+  operation in flight, estimated at about 580 um2 of registers against 133 um2 left under the
+  utilization ceiling. The wait rests on the lane being slower than ingress, not on a specified
+  order or latency. Phases 1 and 2 pass
   and give the throughput and power figures. Sign-off's coverage and mutant checks measure only
   when every run of the testbench passes, so neither can run while this one fails, and the SET_QUEUE
   then GET_QUEUE pairs of the phase are not exercised on this RTL. gatesim's workload items on both
