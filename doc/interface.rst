@@ -87,6 +87,11 @@ Byte k of the packet is byte k mod 32 of beat k div 32.
 * while the three-beat buffer behind the pins holds more than one beat, because a bank, the
   descriptor port, a port's enqueue or drop, or a queued SET_LIMIT holds beats back.
 
+A port takes one enqueue at a time, at most one every four cycles (five with a link write), and one
+every six cycles while its lane sends a cell every six cycles. A run of one-cell packets for one
+port is therefore accepted no faster than that port's lane sends them (Melospiza-DQE
+specification, section Queue-state pipeline).
+
 A data packet's first beat waits inside the block while a SET_LIMIT is queued and for one cycle
 after it (section Where requests meet). That is the only case in which data waits with response
 credits available.
