@@ -5,9 +5,10 @@ Melospiza-DQE release 1.2
 Release 1.2 builds the layout again with the full flow from the RTL in rtl/, on release 1.1's
 floorplan, instead of changing a routed database. Its lane keeps six cycles a cell in every case of
 the lane throughput bench (run perf-3). Release 1.2 is not signed off. ``make signoff`` at commit
-51621a3 (whole-8) met every layout target and passed every sign-off check that the testbench's
-workload run does not reach, but that run fails in its third phase, so the release cannot end
-``SIGNOFF PASS`` with the locked testbench as it is.
+076b9f9 (whole-9) met every layout target and passed every sign-off check that the testbench's
+workload run does not reach, and ended ``SIGNOFF OPEN``, with every item not met on the pending
+list. That run fails in its third phase, so the release cannot end ``SIGNOFF PASS`` with the locked
+testbench as it is.
 
 What changed
 ============
@@ -80,6 +81,10 @@ What was run
 - Sign-off's lock check on clean checkouts of release 1.1 (b4e4ec7: ``LOCK PASS``, no locked file
   changed) and release 1.0 (c153223: ``LOCK FAIL``, since the testbench and one SRAM model changed
   for release 1.1 after it).
+- ``make signoff`` on a clean checkout of 076b9f9 (whole-9, 137 minutes), with all of the pending
+  rows: all ten steps passed, the route rebuilt flow12-5 with the same final DEF, and the whole
+  run ended ``SIGNOFF OPEN`` with 24 checks passed and bench, coverage, mutants, gatesim and the lane
+  goal open, every figure equal to whole-8's (sign-off runs record, whole-9).
 - Coverage and mutants on the eleven runs that pass (coverage-passing-1, mutants-passing-1): 99.6%
   of lines, 99.15% of branches, 26 of 30 and 18 of 20 mutants.
 - CI on clean clones of 51621a3 (17 steps in 38 minutes), 785840e (37 minutes) and 8c47ca3 (34
@@ -88,8 +93,6 @@ What was run
 What was not run
 ================
 
-- The whole sign-off run again at a commit with the gatesim and goal rows in the pending list, so
-  the verdict OPEN that they would give was not seen.
 - ``signoff run --release``, whose bars allow nothing open.
 - The third phase of the workload to its end: 0 to 35 of its 200 SET_QUEUE and GET_QUEUE pairs
   run in its first 40,000 cycles (design review, W-3 and W-29).

@@ -1080,12 +1080,13 @@ port of earlier releases are closed (Melospiza-DQE design review, W-1 and W-12 t
   cases (runs probe-3 to probe-5 and perf-4 to perf-6). Enqueues faster than the lane need a second
   operation in flight, estimated at about 580 um2 of registers against 133 um2 left under the
   utilization ceiling. The wait rests on the lane being slower than ingress, not on a specified
-  order or latency. Phases 1 and 2 pass
-  and give the throughput and power figures. Sign-off's coverage and mutant checks measure only
-  when every run of the testbench passes, so neither can run while this one fails, and the SET_QUEUE
-  then GET_QUEUE pairs of the phase are not exercised on this RTL. gatesim's workload items on both
+  order or latency. Phases 1 and 2 pass and give the throughput and power figures. Sign-off's
+  coverage and mutant checks measure only when every run of the testbench passes, so neither can
+  run while this one fails, and only a few of the phase's SET_QUEUE then GET_QUEUE pairs run on this
+  RTL. gatesim's workload items on both
   netlists fail the same way, and sign-off takes the lane goal's figure only from a passing run. All
-  of these stand in the sign-off pending list (sign-off run whole-8).
+  of these stand in the sign-off pending list, and the whole sign-off run ends ``SIGNOFF OPEN``
+  (sign-off run whole-9).
 * The cell step still waits for the refetch of a head word that was taken from the tail fields
   when the queue-state read shows a later tail, about four cycles each time. In the workload's first
   phase with ``+seed=1`` under the simulator, the worst lane gives 6.004 cycles per cell (run

@@ -495,3 +495,35 @@ working tree, with the pending rows for gatesim and the lane goal in place (22 m
 gatesim's two workload items now stand open, as listed. The goals check could not be judged in this
 partial run, because the die area comes from checks that ``--only`` left out, so whether the lane
 goal's row turns that item open was not seen. A whole run at this commit was not made.
+
+whole-9, ``make signoff`` at commit 076b9f9
+============================================
+
+``make signoff`` on a clean clone of commit 076b9f9, with a read-only copy of the reference folder
+beside it, in 137 minutes (all ten steps passed). 076b9f9 holds every pending row of release 1.2,
+and its RTL, flow, constraints and sign-off configuration are those of whole-8's commit 51621a3
+apart from the hold step's bad case (68525b0) and the pending rows. The route rebuilt flow12-5: the
+final DEF is identical, and the GDS differs only in the dates of 331 library and structure records
+out of 35,180,000 (a record-by-record comparison).
+
+- route, views, layout-check, scan-check, eq-layout, targets, targets-cases: passed, with the same
+  figures as whole-8.
+- hold: passed, its bad SDF case now failing on chain 5 as it must
+  (``hold: the late-clocked hop of chain 5 fails the scan shift``).
+- frozen: 4 of 4.
+- whole (``signoff run signoff/melospiza_dqe.toml -j 4 --record``, 91 minutes)::
+
+    PASS  lock 3/3, size 2/2, structure 7/7, design 14/14, frozen 4/4, crossings 11/11, equiv 6/6,
+          grid 7/7, lvs 7/7, placement 4/4, electrical 13/13, parasitics 3/3, slack 42/42,
+          corners 11/11, rtl 7/7, macros 15/15, power 6/6, ir 2/2, exceptions 3/3, constrained 19/19,
+          clocks 16/16, sdc 25/25, routing 5/5, drc 3/3
+    OPEN  coverage 1/2, bench 17/18, mutants 0/1, gatesim 22/24, goals 2/3
+    SIGNOFF OPEN melospiza_dqe (not signed off): 24 passed; open: bench, coverage, mutants, gatesim,
+          goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Every item that is not met is on the pending list, so the verdict is OPEN: the workload run, its two
+gatesim items, coverage and mutants (which need every run to pass) and the lane goal, which found no
+figure because sign-off takes it only from a passing run. The goal's row turns that item open, which
+open-1 could not show. Figures are whole-8's to the last digit (setup +60.459 ps, hold +8.834 ps,
+264.16 mW, 28,192 um2 of standard cells, 139,314 synthesized cells), and the melospiza_dqe rows that
+``--record`` wrote to runs/signoff.csv are the committed ones, unchanged.
