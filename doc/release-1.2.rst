@@ -85,6 +85,10 @@ What was run
   rows: all ten steps passed, the route rebuilt flow12-5 with the same final DEF, and the whole
   run ended ``SIGNOFF OPEN`` with 24 checks passed and bench, coverage, mutants, gatesim and the lane
   goal open, every figure equal to whole-8's (sign-off runs record, whole-9).
+- ``signoff run --release`` on whole-9's checkout and build (release-3, 87 minutes): ``SIGNOFF
+  FAIL``, 25 checks passed, the record check among them; bench and gatesim failed on the workload
+  run, and coverage, mutants and the lane goal could not be judged, because the release bars take no
+  pending row.
 - Coverage and mutants on the eleven runs that pass (coverage-passing-1, mutants-passing-1): 99.6%
   of lines, 99.15% of branches, 26 of 30 and 18 of 20 mutants.
 - CI on clean clones of 51621a3 (17 steps in 38 minutes), 785840e (37 minutes) and 8c47ca3 (34
@@ -93,7 +97,6 @@ What was run
 What was not run
 ================
 
-- ``signoff run --release``, whose bars allow nothing open.
 - The third phase of the workload to its end: 0 to 35 of its 200 SET_QUEUE and GET_QUEUE pairs
   run in its first 40,000 cycles (design review, W-3 and W-29).
 - ``make signoff`` of releases 1.0 and 1.1 from their own commits; their records stand.

@@ -527,3 +527,24 @@ figure because sign-off takes it only from a passing run. The goal's row turns t
 open-1 could not show. Figures are whole-8's to the last digit (setup +60.459 ps, hold +8.834 ps,
 264.16 mW, 28,192 um2 of standard cells, 139,314 synthesized cells), and the melospiza_dqe rows that
 ``--record`` wrote to runs/signoff.csv are the committed ones, unchanged.
+
+release-3, ``signoff run --release`` on whole-9's checkout
+==========================================================
+
+``signoff run signoff/melospiza_dqe.toml -j 4 --release --out build/signoff/release`` in the clean
+checkout of 076b9f9 that whole-9 built, on its build (87 minutes). The release bars take no pending
+row, so every open item of whole-9 fails or cannot be judged::
+
+    PASS  lock 3/3, size 2/2, structure 7/7, design 14/14, grid 7/7, placement 4/4, crossings 11/11,
+          frozen 4/4, equiv 6/6, lvs 7/7, parasitics 3/3, electrical 13/13, rtl 7/7, slack 42/42,
+          corners 11/11, macros 15/15, power 6/6, ir 2/2, exceptions 3/3, constrained 19/19,
+          clocks 16/16, sdc 25/25, routing 5/5, drc 3/3, record 17/17
+    FAIL  bench 17/18 (run/test=workload), gatesim 22/24 (synth/ and final/test=workload)
+    ERROR coverage 1/2, mutants 0/1 (the workload run does not pass), goals 2/3
+          (bench_lane_cycles_per_cell: measured by no run)
+    SIGNOFF FAIL melospiza_dqe (not signed off): 25 passed; failed: bench, coverage, mutants,
+          gatesim, goals; not applicable: antenna, rebuilt, levels, faults
+
+Every failure is the workload run's watchdog in phase 3 (``ERROR at 120001.000 ns: watchdog: the
+run did not finish in time``) or follows from it. The record check compared the 17 committed rows
+of runs/signoff.csv with the run's figures and passed. Release 1.2 is therefore not released.
