@@ -78,6 +78,9 @@ What was run
   Two queue-state variants that enqueue sooner (a write-back from the SRAM output, and enqueues
   ahead of the lane's prefetch) keep the 6.00; both together pass the phase but slow the
   one-busy-port lanes to 7.14 and 7.24 cycles (perf-4 to perf-6). None of them is in rtl/.
+- ``make signoff`` of release 1.1 on a clean checkout of b4e4ec7 (whole-10): nine steps passed with
+  whole-7's figures; its whole step, killed once for memory when it overlapped release-3, passed
+  when run again alone, ``SIGNOFF PASS`` with the lock check's two items.
 - Sign-off's lock check on clean checkouts of release 1.1 (b4e4ec7: ``LOCK PASS``, no locked file
   changed) and release 1.0 (c153223: ``LOCK FAIL``, since the testbench and one SRAM model changed
   for release 1.1 after it).
@@ -99,4 +102,6 @@ What was not run
 
 - The third phase of the workload to its end: 0 to 35 of its 200 SET_QUEUE and GET_QUEUE pairs
   run in its first 40,000 cycles (design review, W-3 and W-29).
-- ``make signoff`` of releases 1.0 and 1.1 from their own commits; their records stand.
+- ``make signoff`` of release 1.0 from its own commit: its lock check fails now that the testbench
+  is locked (tb/ changed for release 1.1), so it cannot pass; its records stand. Release 1.1's
+  ``signoff run --release`` was not repeated.

@@ -548,3 +548,30 @@ row, so every open item of whole-9 fails or cannot be judged::
 Every failure is the workload run's watchdog in phase 3 (``ERROR at 120001.000 ns: watchdog: the
 run did not finish in time``) or follows from it. The record check compared the 17 committed rows
 of runs/signoff.csv with the run's figures and passed. Release 1.2 is therefore not released.
+
+whole-10, ``make signoff`` of release 1.1 at commit b4e4ec7, again
+==================================================================
+
+``make signoff`` on a clean clone of b4e4ec7 with a read-only copy of the reference folder beside
+it, to show that release 1.1 still builds and signs off from its own commit now that the testbench
+is locked. The first nine steps passed in 51 minutes with the figures of whole-7 (skew 48.3 ps,
+insertion 348.9 ps, macro early offset 2.9 ps, hold buffers 3.25%, SLVT 7.62%, utilization 62.19%;
+both equivalence proofs EQUIVALENT; every bad input failed). Its eco-whole step was started while
+release-3 was running, since this rebuild reached it sooner than expected, and with two whole runs
+at once the machine ran out of memory and killed the step (``make[2]: *** [Makefile:143: whole]
+Killed``). ``make eco-whole`` was then run again alone in the same checkout (93 minutes)::
+
+    PASS  lock 2/2, design 14/14, size 2/2, structure 7/7, placement 4/4, equiv 6/6, crossings 11/11,
+          frozen 5/5, grid 7/7, bench 18/18, coverage 7/7, lvs 7/7, rtl 7/7, electrical 13/13,
+          parasitics 3/3, slack 42/42, corners 11/11, power 6/6, ir 2/2, macros 15/15, gatesim 24/24,
+          exceptions 3/3, constrained 19/19, clocks 16/16, sdc 25/25, routing 5/5, mutants 2/2,
+          drc 3/3, goals 3/3
+    SIGNOFF PASS melospiza_dqe-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The lock check now has two items, the locked testbench among them, and passes. Every figure equals
+whole-7's (setup +45.826 ps, hold +7.313 ps, 264.46 mW, 27,550 um2, lane 6.00 from the workload
+run), and the melospiza_dqe-eco rows that ``--record`` wrote are those committed in runs/signoff.csv.
+``signoff run --release`` was not repeated for release 1.1. Release 1.0, commit c153223, was not
+rebuilt: sign-off's lock check on a clean clone of it fails (``LOCK FAIL``: tb/melospiza_dqe_tb.sv
+and tb/sram/fakeram_256x128.sv changed for release 1.1 after it), so its whole run can no longer
+pass.
