@@ -52,3 +52,18 @@ $(PROBE_SEEDS:%=perf-probe-seed-%): perf-probe-seed-%:
 	poppy sim -f $(PROBE_OUT)/locked.f tests/perf/enqueue_probe.sv --top melospiza_dqe_tb --timescale 1ns/1ps \
 	  --threads $(PERF_THREADS) +test=workload +seed=$* > $(PROBE_OUT)/workload_seed$*.log 2>&1; \
 	  echo $$? > $(PROBE_OUT)/workload_seed$*.rc
+
+# The command-hold check of dqe_lane, run on a copy of the RTL whose lane drops a command that the fragmenter
+# has not taken. The run must stop on that check's line.
+HOLD_BAD_OUT := build/perf_hold_bad
+
+.PHONY: perf-hold-bad
+perf-hold-bad:
+	rm -rf $(HOLD_BAD_OUT)
+	mkdir -p $(HOLD_BAD_OUT)
+	cp -r rtl $(HOLD_BAD_OUT)/rtl
+	sed -i -f tests/cases/command_hold_bad.sed $(HOLD_BAD_OUT)/rtl/dqe_lane.sv
+	! cmp -s rtl/dqe_lane.sv $(HOLD_BAD_OUT)/rtl/dqe_lane.sv
+	$(MAKE) --no-print-directory perf-files perf-run-one_cell_one_l4 PERF_RTL=$(HOLD_BAD_OUT)/rtl PERF_OUT=$(HOLD_BAD_OUT)
+	line=$$(grep -n 'fc_held_on && fc_port' $(HOLD_BAD_OUT)/rtl/dqe_lane.sv | cut -d: -f1); \
+	  test -n "$$line" && grep -q "dqe_lane.sv:$$line: \[ProcAssertFail\] concurrent assertion failed" $(HOLD_BAD_OUT)/one_cell_one_l4.log
