@@ -103,7 +103,7 @@ module dqe_qstate (
   assign lk_word = {op_first, 1'b1, link_fields};
 
   // SELECTION
-  // Fixed priority: initialization, lane write, lane read, pending write-back, ENQ, DROP, configuration.
+  // Fixed priority: initialization, lane write, lane read, pending write-back, SET_QUEUE, ENQ, DROP, GET_QUEUE.
   logic [127:0] lock;                  // RMW read granted, write not yet granted
   logic         lock_set;              // last cycle's grant locks the queue in sram_addr
   logic         lock_clear;            // last cycle's write unlocks it
@@ -112,6 +112,7 @@ module dqe_qstate (
   logic         eq_ok;
   logic         dp_ok;
   logic         cq_ok;
+  logic         cs_ok;                 // SET_QUEUE can take the port
   logic         take_init;
   logic         take_lw;
   logic         take_lr;
@@ -137,10 +138,13 @@ module dqe_qstate (
     return (lock[queue] & ~(lock_clear & recent)) | (lock_set & recent);
   endfunction
 
+  // A SET_QUEUE whose queue is free goes ahead of ENQ and DROP, because the next DROP of a flood
+  // would otherwise take the port in the very cycle in which the operation in flight ends.
   assign lr_ok = lr_req & (~lr_rmw | ~locked(lr_queue));
-  assign eq_ok = eq_req & ~op_busy & ~locked(eq_queue);
-  assign dp_ok = dp_req & ~op_busy & ~locked(dp_queue);
   assign cq_ok = cq_req & (~cq_write | (~op_busy & ~locked(cq_queue)));
+  assign cs_ok = cq_ok & cq_write;
+  assign eq_ok = eq_req & ~op_busy & ~locked(eq_queue) & ~cs_ok;
+  assign dp_ok = dp_req & ~op_busy & ~locked(dp_queue) & ~cs_ok;
 
   assign take_init = ~init_done;
   assign take_lw = init_done & lw_req;

@@ -25,7 +25,7 @@ type
     quantum: boolean;
   end;
 
-  -- listed in arbitration priority, highest first
+  -- listed in arbitration priority, highest first, except that a SET_QUEUE read goes ahead of ENQ and DROP
   client_t: enum { LANE_WRITE, LANE_RMW, LANE_PLAIN, ENQUEUE, DROP, CONFIG };
 
   access_t: record
@@ -453,6 +453,17 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       grant.write := false;
       grant.queue := lane.ahead.queue;
       lane.ahead.state := ENTRY_PLAIN_WAIT;
+      done := true;
+    end;
+
+    -- A SET_QUEUE whose queue is free reads ahead of ENQ and DROP
+    if !done & config.step = STEP_READ & config.write & (!locked[config.queue] | WRONG_VARIANT = 1) then
+      grant.valid := true;
+      grant.client := CONFIG;
+      grant.write := false;
+      grant.queue := config.queue;
+      locked[config.queue] := true;
+      config.step := STEP_WAIT;
       done := true;
     end;
 
