@@ -106,6 +106,9 @@ $(KEY_BAD:%=perf-key-bad-%): perf-key-bad-%:
 	$(MAKE) --no-print-directory perf-files perf-run-key_l4 PERF_RTL=$(KEY_BAD_OUT)/$*/rtl PERF_OUT=$(KEY_BAD_OUT)/$*
 	grep -q "^BENCH FAIL key check: " $(KEY_BAD_OUT)/$*/key_l4.log
 
+# The command-hold check of the lane must fail on a copy of the RTL that drops a command the fragmenter has not
+# taken (perf-hold-bad, tests/cases/command_hold_bad.sed).
+
 # The enqueue probe counts what port 0's queue-state pipeline does in each cycle of the workload run's third phase,
 # at seeds 1 to 5, on rtl/ or on the copy that PERF_RTL names. It prints figures and judges nothing: a record for
 # runs/perf.rst, outside CI. A seed's line "PROBE stops" means that the phase had not ended after PROBE_CYCLES cycles.
@@ -215,7 +218,7 @@ signoff:
 	test $$failed -eq 0
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := bench coverage mutants model-test perf perf-cases perf-key-bad
+CI_STEPS := bench coverage mutants model-test perf perf-cases perf-key-bad perf-hold-bad
 CI_STEPS += synth eq
 CI_STEPS += place early floorplan-check
 CI_STEPS += route layout-check scan-check eq-layout xcheck

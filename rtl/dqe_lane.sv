@@ -1505,6 +1505,23 @@ module dqe_lane #(
   assert property (@(posedge clk) disable iff (rst) !(fr_push && fr_valid[1]));
   assert property (@(posedge clk) disable iff (rst || rs != '0) PPL > 1 || !($past(fc_valid) && !$past(fc_ready)) || (fc_valid && fc == $past(fc) && fc_port == $past(fc_port)));
   for (genvar j = 0; j < PPL; j++) begin : g_checks
+    logic  fc_held_on;
+    cmd_t  fc_held;
+
+    // A command of port j that was offered and not taken must come back unchanged the next time
+    // port j is shown, unless a restart of port j withdraws it.
+    always_ff @(posedge clk) begin
+      if (rst || rs[j]) begin
+        fc_held_on <= 1'b0;
+      end else if (fc_port == port_t'(j)) begin
+        fc_held_on <= fc_valid && !fc_ready;
+      end
+      if (fc_valid && !fc_ready && fc_port == port_t'(j)) begin
+        fc_held <= fc;
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (rst || rs[j]) !(fc_held_on && fc_port == port_t'(j)) || (fc_valid && fc == fc_held));
     assert property (@(posedge clk) disable iff (rst) !($past(lr_req_r[j]) && !$past(lr_grant[j])) || (lr_req_r[j] && lr_rmw_r[j] == $past(lr_rmw_r[j]) && lr_queue_r[j] == $past(lr_queue_r[j])));
     assert property (@(posedge clk) disable iff (rst) !(lw_req_r[j] && lr_req_r[j] && lr_rmw_r[j]));
   end

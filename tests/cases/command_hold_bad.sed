@@ -1,0 +1,1 @@
+s/^  assign ce_pop = ce_show && (fc_ready || /  assign ce_pop = ce_show \&\& (fc_valid || /
