@@ -152,7 +152,10 @@ Framer and frame start
 
 * ``frame_bytes`` must be agreed with the framer. The framer takes exactly ``frame_bytes`` / 8 words
   between two ``pon<p>_fs`` pulses. The reset value is 135,424 bytes. A different value is written by
-  SET_FRAME before traffic starts and takes effect at the port's next frame start.
+  SET_FRAME before traffic starts and then followed by a PON reset of the port's quad, because a new
+  value applies from the first frame after the port's next restart. Without that reset the first
+  frame after a core reset has the reset length. A SET_FRAME during traffic takes effect at a frame
+  that the framer cannot tell.
 * ``pon<p>_fs`` is a one-cycle pulse in the cycle before the framer takes a frame's first word, once
   per 125 us, with the 2.9 ns input budget on the PON clock.
 * A framer frame longer than ``frame_bytes`` costs nothing, because the port waits with valid low for
@@ -173,8 +176,10 @@ Clocks and resets
 * Each reset must last at least 103 ns with the clocks running. That is 16 cycles of every clock that
   it clears (for ``rst_core_n`` both PON clocks as well, and for ``rst_pon_a_n`` and ``rst_pon_b_n``
   ``clk_core`` as well). A reset given while a clock is stopped may leave a FIFO pointer uncleared.
-* Each reset may be asserted alone at any time. A PON reset affects only the four ports of its quad,
-  and each of them loses at most the packet that it was sending. A core reset loses all queued
+* Each reset may be asserted alone at any time. A PON reset affects only the four ports of its quad.
+  Each of them loses the packet that it was sending or had cut and the packets whose words are in its
+  FIFO, the FIFO's output register or its command entries, all from the heads of its queues (up to 17
+  packets when packets are 1 to 64 bytes long). A core reset loses all queued
   packets, returns the configuration to its reset values and clears the misalignment counts.
 * No port transfers while the logic behind it is in reset, because the reset pins gate
   ``ing_ready``, ``rsp_valid`` and ``pon<p>_valid`` directly. The reset pins therefore reach the port

@@ -137,7 +137,7 @@ op   name         words action                                                  
 ==== ============ ===== ======================================================================== ===========================================
 0    NOP          1     none
 1    SET_QUEUE    1     quantum = value[15:0], key index = value[17:16] of queue (port, onu)     value[15:0] < 2,048
-2    SET_FRAME    1     frame_bytes of the port = value[17:0], from the port's next frame start  value[17:0] not a multiple of 8, or below 64
+2    SET_FRAME    1     frame_bytes of the port = value[17:0], from the port's next restart      value[17:0] not a multiple of 8, or below 64
 3    SET_LIMIT    1     cell limit of the port = value[11:0]                                     value[11:0] = 0 or above 2,048
 4    GET_QUEUE    4     read queue (port, onu)
 5    GET_PORT     4     read the port's counters
@@ -206,7 +206,7 @@ empty                1     queue            the queue holds no packet
 fragment_offset      11    queue            payload bytes of the head packet already sent (0 when none)
 port_cells           12    port             cells allocated to the port and not yet freed
 frame_bytes          18    port             the value last set by SET_FRAME, even before it takes effect
-free_cells           12    block            free cells in all banks, up to one cycle late after a free (never too many)
+free_cells           12    block            free cells in all banks, three or more cycles late after a free (never too many)
 cell_limit           12    port             as set by SET_LIMIT
 misalignments        16    port             misaligned frame starts (section PON ports), saturating at 0xFFFF
 ==================== ===== ================ ===================================================================
@@ -274,7 +274,12 @@ SET_QUEUE and a lane visit of the queue        Ordered by the interlock. The new
                                                fragment of the next packet sent after the SET_QUEUE's write-back, also within
                                                the visit in progress. Every fragment of a packet carries its first fragment's
                                                key index, also across a frame cut.
-SET_FRAME and the port's frames                Takes effect at the port's next frame start. The current frame keeps its length.
+SET_FRAME and the port's frames                Applies from the first frame after the port's next restart, which a PON reset
+                                               of its quad or a misalignment causes. During traffic the lane takes the value
+                                               when it plans the XGEM frame that closes its current frame, up to a full FIFO
+                                               and two commands ahead of the framer, so the new length comes at a frame that the
+                                               framer cannot tell. A new value is therefore written before traffic and
+                                               followed by a PON reset of the port's quad.
 SET_LIMIT and packets of the port              Applies to the first data packet whose first beat follows the operation's beat.
                                                Data first beats wait while a SET_LIMIT is queued and for one cycle after it.
                                                Cells already held above a lowered limit are kept.

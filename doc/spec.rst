@@ -593,7 +593,9 @@ raises restart_req for each of the quad's ports and holds their write pointers a
 release restart_req stays high, and writes are ignored, until the lane raises restart_stop. The
 FIFO's free-word count reads 0 to the lane during that hold. The lane drops the cut or unfinished
 packet of each such port, as in a restart, and resumes with a new frame when restart_req falls.
-Queues, other packets, configuration and the other quad are not affected.
+The packets whose words are in the port's FIFO, the FIFO's output register or the port's command
+entries are lost as well, all from the heads of the port's queues (up to 17 packets when packets are 1 to 64
+bytes long). The packets still queued, configuration and the other quad are not affected.
 
 All resets together
 -------------------
