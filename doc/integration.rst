@@ -157,7 +157,8 @@ Framer and frame start
   frame after a core reset has the reset length. A SET_FRAME during traffic takes effect at a frame
   that the framer cannot tell.
 * ``pon<p>_fs`` is a one-cycle pulse in the cycle before the framer takes a frame's first word, once
-  per 125 us, with the 2.9 ns input budget on the PON clock.
+  per 125 us, with the 2.9 ns input budget on the PON clock. ``pon<p>_ready`` may be low in the cycle
+  after the pulse, and the port then keeps the frame's first word until it is taken.
 * A framer frame longer than ``frame_bytes`` costs nothing, because the port waits with valid low for
   the rest of it. A shorter one, or a frame start at any other time, is a misalignment. The port then drops
   the packet that was being sent, counts the event (GET_PORT, word 3) and realigns at the next frame

@@ -50,6 +50,9 @@ port                                dir  width clock        meaning
 
 Ports 0-3 use ``clk_pon_a`` and ``rst_pon_a_n``, and ports 4-7 use ``clk_pon_b`` and ``rst_pon_b_n``.
 
+``rsp_valid``, ``rsp_data`` and ``rsp_last``, like ``pon<p>_valid`` and ``pon<p>_data``, stay steady
+until the word is taken, unless a reset or, on a PON port, a misalignment withdraws the word.
+
 Port timing
 -----------
 
@@ -76,6 +79,9 @@ A packet is a run of beats from a beat with ``ing_sop`` to a beat with ``ing_eop
 packet). Its length is 32 * (beats - 1) + (32 - ``ing_mty``) bytes. The tag fields ``ing_cfg``,
 ``ing_port``, ``ing_onu`` and ``ing_pid`` count only on the first beat, and ``ing_mty`` only on the last.
 Byte k of the packet is byte k mod 32 of beat k div 32.
+
+Ingress takes at most one beat a cycle. One-beat data packets sent to the eight ports in turn are
+taken at about 0.70 a cycle.
 
 ``ing_ready`` is low in the following cases:
 
@@ -112,6 +118,8 @@ Otherwise the whole packet is taken from the stream and dropped, and the drops c
 beat, the rest of it is taken and discarded up to ``ing_eop``, and the queue's drops counter is
 incremented. A packet takes ceil(length / 32) cells. ``port_cells`` counts the cells allocated to the
 port and not yet freed, and a cell is freed when its last byte has been written toward the port FIFO.
+A port whose framer takes no words, with its FIFO full of idle frames, frees none of its cells when
+the top module's parameter ``LANES`` is 4 (the default) and at most two when it is 8.
 
 An admitted packet is sent on port ``ing_port`` as one or more XGEM frames with Port-ID ``ing_pid`` and
 the key index of its queue. The packets of one queue leave in the order of their first beats.
@@ -211,8 +219,10 @@ cell_limit           12    port             as set by SET_LIMIT
 misalignments        16    port             misaligned frame starts (section PON ports), saturating at 0xFFFF
 ==================== ===== ================ ===================================================================
 
-The misalignment count is cleared in one step by a reset, so GET_PORT can return a wrong value for
-about 3 core cycles around a PON or core reset.
+The misalignment count is cleared in one step by a reset. GET_PORT returns a right count if its beat
+is accepted 20 or more core cycles after the port's ``rst_pon_x_n`` falls, or if its last word is
+taken before that fall. A core reset never makes it return a wrong count, because the count is
+cleared while the core is still in reset.
 
 Response flow
 =============
@@ -237,11 +247,13 @@ word. The header, HEC, padding, fragmentation and idle frames are specified in t
 specification, sections XGEM header and HEC, Frame filling and Idle frames.
 
 The framer pulses ``pon<p>_fs`` for one cycle in the cycle before it takes a frame's first word, and
-it takes ``frame_bytes`` / 8 words per frame. After a reset, a restart or the other side's reset, the
-port holds ``pon<p>_valid`` low until a frame's first word is waiting and ``pon<p>_fs`` comes, and
-presents that word from the next cycle. Within a frame the port presents the frame's words in order
-and holds the next frame's first word back until the next ``pon<p>_fs``. If the framer's frame is
-longer than ``frame_bytes``, the port waits with valid low for the rest of it.
+it takes ``frame_bytes`` / 8 words per frame. It may hold ``pon<p>_ready`` low in the cycle after the
+pulse, and the port then keeps the frame's first word until it is taken. After a reset, a restart or
+the other side's reset, the port holds ``pon<p>_valid`` low until a frame's first word is waiting and
+``pon<p>_fs`` comes, and presents that word from the next cycle. A ``pon<p>_fs`` that comes then with
+no frame's first word waiting is ignored. Within a frame the port presents the frame's words in
+order and holds the next frame's first word back until the next ``pon<p>_fs``. If the framer's frame
+is longer than ``frame_bytes``, the port waits with valid low for the rest of it.
 
 A ``pon<p>_fs`` that finds no word waiting is not a misalignment. The port holds the frame start
 until the next word arrives and presents that word from the next cycle if it is a frame's first
@@ -256,8 +268,10 @@ sent or was cut, and waits for a new frame and the next ``pon<p>_fs``. Queued pa
 
 The order of packets from different queues of one port follows the round-robin of the
 specification, section Deficit round-robin, and depends on when each packet was enqueued relative to
-the lane's visits. With all queues backlogged before the port's first frame, it is fully given by
-that section.
+the lane's visits. The lane picks the next queues as soon as they are active, also while the port
+waits for its first frame, so the first visits follow the order in which the queues became active.
+With all queues backlogged, the order of that section holds at the latest from the third visit that
+starts after the last of them became active.
 
 Where requests meet
 ===================

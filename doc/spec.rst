@@ -161,10 +161,10 @@ admitted is taken from the stream and dropped whole, and a DROP operation increm
 drops counter. Each port has at most one DROP pending, and a packet to be dropped waits at its first beat
 while its port still has one.
 
-Each accepted beat gets a cell. The bank is chosen per cell among the banks that have a prefetched
-free cell and can take the payload write in this cycle, round-robin from the bank after the last one
-used. The port's held-cell count rises by one per allocated cell and falls by one per cell that the
-lane of that port frees.
+Each beat of an admitted data packet, up to its 64th, gets a cell. The bank is chosen per cell among
+the banks that have a prefetched free cell and can take the payload write in this cycle, round-robin
+from the bank after the last one used. The port's held-cell count rises by one per allocated cell and
+falls by one per cell that the lane of that port frees.
 
 The banks lie up to 400 um from ingress, so the choice is made from each bank's write availability
 as registered in the previous cycle, and the write leaves ingress from registers: one 256-bit beat,
@@ -309,7 +309,11 @@ deficit grows by the quantum once more.
 With ``LANES`` = 4 each lane serves two ports, and its slots alternate between them. A port with no
 planned action, or with fewer than 8 free words in its FIFO, is skipped, and the slot goes to the
 other port. A port that waits for its restart is skipped in the same way. All per-port state
-(round-robin pointer, visit, frame space, cut context, prefetch) is kept per served port.
+(round-robin pointer, visit, frame space, cut context, prefetch) is kept per served port. A port
+whose framer takes no words from a core reset on has its FIFO filled with idle frames before any
+packet arrives, so no cell of its packets leaves. With ``LANES`` = 8 the FIFO's room is not checked
+before a slot, so the lane plans such a port's cells into its command entries behind the idle
+frames, and up to two cells leave.
 
 The six-cycle lane loop
 =======================
@@ -535,8 +539,10 @@ charged. A visit in progress continues after the dropped packet. A packet cut ac
 frame is thus lost whole, and no remainder with LF = 1 goes out without its first fragment.
 
 The misalignment count crosses into ``clk_core`` Gray-coded through ``dqe_sync`` for GET_PORT. A
-reset clears it in one step, which the Gray code does not cover, so the value read in the core can
-be wrong for about 3 core cycles around a reset.
+reset clears it in one step, which the Gray code does not cover. A PON reset clears it at the first
+or second PON clock edge after ``rst_pon_x_n`` falls, and the crossing and the core register behind
+it add three core cycles, so the value read in the core can be wrong until 20 core cycles after the
+fall. A core reset clears it within 30 ns, while the core is still held in reset.
 
 Clocks and resets
 =================
@@ -828,6 +834,7 @@ XGEM space per port                         135,424 bytes per 125 us = 8.67 Gb/s
 lane rate                                   32 bytes per 6 x 0.952 ns = 44.8 Gb/s
 lane margin                                 2.25 x two ports (``LANES`` = 4), 4.5 x one port (``LANES`` = 8)
 ingress at line rate, eight ports           79.6 Gb/s = 0.30 cells a cycle (bursts of one a cycle)
+ingress of one-beat packets, eight ports    about 0.70 packets a cycle, the ports fed in turn
 payload reads, four lanes at full rate      4 / 6 = 0.67 a cycle over 8 banks (1.33 with ``LANES`` = 8)
 queue-state accesses per port               one read and one write per cell per 6 cycles (0.33), plus
                                             prefetch reads and two per enqueue
@@ -836,7 +843,10 @@ queue-state accesses per port               one read and one write per cell per 
 With ``LANES`` = 4, packets of 1 to 4 bytes make one 12-byte XGEM frame per slot, and the slots
 alternate between two ports. That is 1.0 byte a cycle per port against the 1.185 that the line rate
 needs, so such packets give each port 84% of line rate. The design keeps this case and lists it
-(section Open points, and Melospiza-DQE design review, DR-5).
+(section Open points, and Melospiza-DQE design review, DR-5). With ``LANES`` = 8 the lane sends 2.0
+bytes a cycle of such packets, but ingress takes one-beat packets for the eight ports at about 0.70
+a cycle, which is 1.05 bytes a cycle per port. Such packets then reach about 89% of line rate, and
+99.7% when the queues hold a backlog.
 
 Memory sizes
 ------------
@@ -1069,7 +1079,8 @@ is hidden by the tests. The lane throughput bench gives 6.000 cycles per cell in
 cases on this RTL (run perf-3), so the slow one-cell and two-cell visits and the lane with one busy
 port of earlier releases are closed (Melospiza-DQE design review, W-1 and W-12 to W-28).
 
-* With ``LANES`` = 4, packets of 1 to 4 bytes give each port 84% of line rate (section Bandwidth).
+* With ``LANES`` = 4, packets of 1 to 4 bytes give each port 84% of line rate, and with ``LANES`` = 8
+  about 89%, limited by ingress (section Bandwidth).
 * The workload run of the testbench fails in its third phase, on the watchdog. The phase sends a
   queue write only when port 0 holds 84 cells, while port 1 is stalled and the testbench feeds port
   0 one-cell packets one at a time as ingress takes them. The lane now sends such packets as fast
