@@ -161,7 +161,7 @@ Framer and frame start
   after the pulse, and the port then keeps the frame's first word until it is taken.
 * A framer frame longer than ``frame_bytes`` costs nothing, because the port waits with valid low for
   the rest of it. A shorter one, or a frame start at any other time, is a misalignment. The port then drops
-  the packet that was being sent, counts the event (GET_PORT, word 3) and realigns at the next frame
+  the packet that was being sent and those in its FIFO and command entries, counts the event (GET_PORT, word 3) and realigns at the next frame
   start. A frame start that finds the port's FIFO empty is held until the next word arrives, and it
   is a misalignment only if that word is not a frame's first word. A framer that reads as fast as
   the block writes thus loses nothing at frame ends.

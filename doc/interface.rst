@@ -263,8 +263,9 @@ word. Each of these is a misalignment:
 * a second ``pon<p>_fs`` before any word has arrived,
 * a word that arrives after a held frame start and is not a frame's first word.
 
-The port then counts the misalignment, discards the FIFO's words, drops the packet that was being
-sent or was cut, and waits for a new frame and the next ``pon<p>_fs``. Queued packets are kept.
+The port then counts the misalignment and restarts. It loses the packet that was being sent or was
+cut and the packets whose words are in its FIFO, the FIFO's output register or its command entries,
+and waits for a new frame and the next ``pon<p>_fs``. Packets still queued are kept.
 
 The order of packets from different queues of one port follows the round-robin of the
 specification, section Deficit round-robin, and depends on when each packet was enqueued relative to
@@ -311,9 +312,10 @@ core reset and an ingress beat                 No beat transfers while ``rst_cor
                                                After the reset, beats up to the next ``ing_sop`` are discarded.
 core reset and an answer                       No word transfers while ``rst_core_n`` is low. An answer being sent is cut and
                                                never completed, and answers not yet sent are lost.
-PON reset and a PON word                       No word transfers while the port's ``rst_pon_x_n`` is low. The cut or unfinished
-                                               packet of each port of the quad is dropped whole, and the port restarts with a
-                                               new frame.
+PON reset and a PON word                       No word transfers while the port's ``rst_pon_x_n`` is low. Each port of the quad
+                                               drops its cut or unfinished packet whole, with the packets whose words are in its
+                                               FIFO, the FIFO's output register or its command entries, and restarts with a new
+                                               frame.
 core reset and PON ports                       Each port holds ``pon<p>_valid`` low from the synchronized core reset until a new
                                                frame waits and ``pon<p>_fs`` comes. Its misalignment count is cleared.
 lane read and ingress write of one bank row    The waiting write is served first. Not visible at the ports.
