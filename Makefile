@@ -58,9 +58,10 @@ model:
 
 # LANE THROUGHPUT
 # Every row of tests/perf/cases.txt runs in the simulator, and each figure is held to 6.0 cycles a cell unless its case
-# is listed in tests/perf/open.txt. A run may fail only with the exact line that tests/perf/known_failures.txt gives for
-# its case, and its figure is still judged. The checkers must also fail on a figures file with one case above the
-# limit, one missing and a key check of too few packets, and on logs with a failure that is not listed.
+# is listed in tests/perf/open.txt. A longest wait for an answer is held to the +bound of its row instead. A run may fail
+# only with the exact line that tests/perf/known_failures.txt gives for its case, and its figure is still judged. The
+# checkers must also fail on a figures file with one case above the limit, one missing, a key check of too few packets
+# and a late answer, and on logs with a failure that is not listed.
 PERF_CHECK = $(PYTHON) tests/perf/check.py --cases tests/perf/cases.txt --open tests/perf/open.txt
 PERF_KNOWN = tests/cases/perf_known
 
@@ -77,7 +78,9 @@ perf-cases:
 	grep -q "^FAIL many_32B_l8: 6.412 cycles a cell, above 6.0" build/perf_cases/bad.out
 	grep -q "^FAIL two_cell_l8: missing" build/perf_cases/bad.out
 	grep -q "^FAIL key_l4: 120 packets checked, fewer than" build/perf_cases/bad.out
-	grep -q "^perf: 18 cases, 3 failures" build/perf_cases/bad.out
+	grep -q "^FAIL set_queue_flood_l4: 250 cycles, above the bound of 200" build/perf_cases/bad.out
+	grep -q "^PASS set_queue_flood_l8: 12 cycles, within the bound of 200" build/perf_cases/bad.out
+	grep -q "^perf: 20 cases, 4 failures" build/perf_cases/bad.out
 	$(PYTHON) tests/perf/figures.py $(PERF_KNOWN)/cases.txt $(PERF_KNOWN) --known $(PERF_KNOWN)/known.txt \
 	  > build/perf_cases/known_figures.txt
 	! $(PYTHON) tests/perf/check.py --cases $(PERF_KNOWN)/cases.txt --open /dev/null build/perf_cases/known_figures.txt \

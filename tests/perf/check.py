@@ -9,11 +9,15 @@ MIN_CHECKED = 500         # packets that a checking case must see
 
 def case_figures(path):
     figures = {}
+    bounds = {}
     for line in pathlib.Path(path).read_text().splitlines():
         fields = line.split()
         if fields and not fields[0].startswith("#"):
             figures[fields[0]] = fields[3] if len(fields) > 3 else ""
-    return figures
+            for argument in fields[4:]:
+                if argument.startswith("+bound="):
+                    bounds[fields[0]] = argument[len("+bound="):]
+    return figures, bounds
 
 
 def open_cases(path):
@@ -72,7 +76,7 @@ def main():
     parser.add_argument("--open", default="tests/perf/open.txt")
     args = parser.parse_args()
 
-    figures = case_figures(args.cases)
+    figures, bounds = case_figures(args.cases)
     names = list(figures)
     opened, problems = open_cases(args.open)
     results, accepted, unparsed = read_figures(args.figures, names)
@@ -95,6 +99,22 @@ def main():
                 print(f"PASS {name}: {text} packets checked")
                 continue
             verdict = f"{text} packets checked, fewer than {MIN_CHECKED}" if value is not None else text
+            print(f"FAIL {name}: {verdict}")
+            failed += 1
+            continue
+
+        # Waiting cases give the longest wait for an answer, held to the bound of their row
+        if figures[name].endswith("_wait_cycles"):
+            try:
+                bound = int(bounds[name])
+            except (KeyError, ValueError):
+                print(f"FAIL {name}: no bound +bound=N in {args.cases}")
+                failed += 1
+                continue
+            if value is not None and value <= bound:
+                print(f"PASS {name}: {text} cycles, within the bound of {bound}")
+                continue
+            verdict = f"{text} cycles, above the bound of {bound}" if value is not None else text
             print(f"FAIL {name}: {verdict}")
             failed += 1
             continue

@@ -10,6 +10,8 @@ module dqe_perf_tb #(
   import dqe_tb_pkg::OP_SET_FRAME;
   import dqe_tb_pkg::OP_SET_LIMIT;
   import dqe_tb_pkg::OP_SET_QUEUE;
+  import dqe_tb_pkg::OP_GET_QUEUE;
+  import dqe_tb_pkg::OP_GET_PORT;
   import dqe_tb_pkg::hec13;
   import dqe_tb_pkg::payload_byte;
   import dqe_tb_pkg::pid_of;
@@ -28,6 +30,9 @@ module dqe_perf_tb #(
   localparam int KEY_FRAME = 264;           // a cut in nearly every frame
   localparam int KEY_CHANGES = 200;
   localparam int KEY_PACE = 3;              // cycles a word at the key port's framer
+  localparam int FLOOD_PORT = 4;
+  localparam int FLOOD_QUEUE = 9;
+  localparam int FLOOD_TRIES = 80;          // 64 SET_QUEUE, 8 GET_QUEUE, 8 GET_PORT
 
   // RUN CONTROL
   string case_name;
@@ -75,6 +80,7 @@ module dqe_perf_tb #(
   logic seen_ing_ready;
   logic seen_rsp_valid;
   logic [31:0] seen_rsp_data;
+  logic seen_rsp_last;
   logic [63:0] seen_pon_data [PORTS];
   logic seen_pon_valid [PORTS];
   logic seen_pon_ready [PORTS];
@@ -215,6 +221,14 @@ module dqe_perf_tb #(
         visit_max = 1000;
         feed_visited = 1;
       end
+      "set_queue_flood": begin
+        length_min = 1;
+        length_max = 32;
+        queues_used = 1;
+        depth = 1;
+        visit_min = 1;
+        visit_max = 1;
+      end
       default: fail({"unknown case ", case_name});
     endcase
   endfunction
@@ -254,19 +268,23 @@ module dqe_perf_tb #(
     int length;
     int ident;
     int op;
+    int tag;
+    int gap;              // idle cycles before the first beat
     logic [31:0] value;
   } item_t;
 
   item_t ing_items [$];
   bit ing_busy;
   int answers_due;
+  int config_beats;
+  real config_taken;    // core cycles, last configuration beat
 
   function automatic logic [255:0] beat_data(item_t item, int beat);
     logic [255:0] data;
     for (int i = 0; i < 8; i++) data[32 * i +: 32] = $urandom;
     if (item.cfg) begin
       data[3:0] = item.op[3:0];
-      data[15:8] = 8'(item.port);
+      data[15:8] = 8'(item.tag);
       data[63:32] = item.value;
     end else begin
       for (int k = 0; k < 32; k++) begin
@@ -286,6 +304,7 @@ module dqe_perf_tb #(
   task automatic send_item(item_t item);
     int beats;
     beats = item.cfg ? 1 : cells_of(item.length);
+    repeat (item.gap) @(posedge tick_core);
     for (int beat = 0; beat < beats; beat++) begin
       ing_valid <= 1;
       ing_sop <= (beat == 0);
@@ -299,7 +318,11 @@ module dqe_perf_tb #(
       do @(posedge tick_core);
       while (!(seen_ing_ready === 1'b1 && seen_ing_valid === 1'b1));
     end
-    if (item.cfg && item.op == OP_SET_QUEUE) key_ops[item.ident].request = $realtime;
+    if (item.cfg && item.op == OP_SET_QUEUE && case_name == "key") key_ops[item.ident].request = $realtime;
+    if (item.cfg) begin
+      config_beats++;
+      config_taken = now_cycles();
+    end
     idle_ingress();
   endtask
 
@@ -321,6 +344,8 @@ module dqe_perf_tb #(
     item.port = p;
     item.onu = 0;
     item.op = op;
+    item.tag = p;
+    item.gap = 0;
     item.value = value;
     ing_items.push_back(item);
     answers_due++;
@@ -337,6 +362,7 @@ module dqe_perf_tb #(
     item.onu = q;
     item.length = length;
     item.ident = next_ident;
+    item.gap = 0;
     ing_items.push_back(item);
     entry.ident = item.ident;
     entry.length = length;
@@ -357,6 +383,8 @@ module dqe_perf_tb #(
     item.port = KEY_PORT;
     item.onu = 0;
     item.op = OP_SET_QUEUE;
+    item.tag = KEY_PORT;
+    item.gap = 0;
     item.ident = key_ops.size() - 1;
     item.value = {14'd0, 2'(key), 16'(KEY_QUANTUM)};
     ing_items.push_back(item);
@@ -364,14 +392,33 @@ module dqe_perf_tb #(
   endtask
 
   // RESPONSES
+  // Every answer is kept with the time of its first word, in core cycles.
+  typedef struct {
+    logic [31:0] words [4];
+    int count;
+    real at;
+  } answer_t;
+
+  answer_t answers [$];
+  answer_t answer;
+
   always @(posedge tick_core) begin
     if (seen_rsp_valid === 1'b1) begin
-      if (answers_due == 0) fail($sformatf("response word %08h with no answer due", seen_rsp_data));
-      else if (seen_rsp_data[27:24] != 0) fail($sformatf("configuration refused: %08h", seen_rsp_data));
-      if (seen_rsp_data[31:28] == 4'(OP_SET_QUEUE) && key_due.size() > 0) begin
-        key_ops[key_due.pop_front()].response = $realtime;
+      if (answer.count == 0) begin
+        answer.at = now_cycles();
+        if (answers_due == 0) fail($sformatf("response word %08h with no answer due", seen_rsp_data));
+        else if (seen_rsp_data[27:24] != 0) fail($sformatf("configuration refused: %08h", seen_rsp_data));
+        if (seen_rsp_data[31:28] == 4'(OP_SET_QUEUE) && key_due.size() > 0) begin
+          key_ops[key_due.pop_front()].response = $realtime;
+        end
       end
-      answers_due--;
+      if (answer.count < 4) answer.words[answer.count] = seen_rsp_data;
+      answer.count++;
+      if (seen_rsp_last === 1'b1) begin
+        answers.push_back(answer);
+        answer.count = 0;
+        answers_due--;
+      end
     end
   end
 
@@ -737,6 +784,7 @@ module dqe_perf_tb #(
       seen_ing_ready = ing_ready;
       seen_rsp_valid = rsp_valid;
       seen_rsp_data = rsp_data;
+      seen_rsp_last = rsp_last;
       clk_core = 1;
       #(SKEW_NS);
       tick_core = 1;
@@ -872,6 +920,177 @@ module dqe_perf_tb #(
     $display("FIGURE %s %0d", figure_name, key_packets);
   endtask
 
+  // CONFIGURATION UNDER DROPS
+  // The flood port's cell limit is 1, so every data packet of it is dropped at its first beat. While
+  // such packets keep coming, each try puts one configuration beat among them and waits for its
+  // answer, which must come within answer_bound cycles of the beat.
+  bit flood_on;
+  int flood_beats;          // largest beats a packet
+  int flood_idle;           // idle cycles in every 100
+  int flood_sent [QUEUES];  // packets of the flood port whose beats are queued, per queue
+  int answer_bound;
+
+  task automatic flood_feeder();
+    item_t item;
+    forever begin
+      @(posedge tick_core);
+      if (!flood_on || ing_items.size() > 2) continue;
+      item.cfg = 0;
+      item.port = FLOOD_PORT;
+      item.onu = $urandom_range(QUEUES - 1);
+      item.length = $urandom_range(32 * flood_beats, (flood_beats > 1) ? 33 : 1);
+      item.ident = 0;
+      item.tag = 0;
+      item.gap = 0;
+      while ($urandom_range(99) < flood_idle) item.gap++;
+      ing_items.push_back(item);
+      flood_sent[item.onu]++;
+    end
+  endtask
+
+  function automatic void check_word(int tried, string name, int index, logic [31:0] word, logic [31:0] expected);
+    if (word !== expected) fail($sformatf("try %0d: %s word %0d is %08h, expected %08h", tried, name, index, word, expected));
+  endfunction
+
+  task automatic run_flood();
+    int op;
+    int tag;
+    int offset;
+    int late;
+    int waited;
+    int longest [int];
+    int drops_low;
+    int drops_high;
+    logic [31:0] setting;
+    logic [31:0] value;
+    real start;
+    answer_t reply;
+    string name;
+    if (!$value$plusargs("bound=%d", answer_bound)) fail("the case needs +bound, the longest wait for an answer");
+    fork
+      flood_feeder();
+    join_none
+    foreach (flood_sent[q]) flood_sent[q] = 0;
+    send_config(OP_SET_LIMIT, FLOOD_PORT, 1);
+    wait_answers();
+    answers.delete();
+    setting = 32'h0000_0800;
+    late = 0;
+    longest[OP_SET_QUEUE] = 0;
+    longest[OP_GET_QUEUE] = 0;
+    longest[OP_GET_PORT] = 0;
+
+    for (int tried = 0; tried < FLOOD_TRIES; tried++) begin
+
+      // Traffic of the try
+      case ((tried / 5) % 4)
+        2: begin
+          flood_beats = 3;
+          flood_idle = 0;
+        end
+        3: begin
+          flood_beats = 1;
+          flood_idle = 30;
+        end
+        default: begin
+          flood_beats = 1;
+          flood_idle = 0;
+        end
+      endcase
+      if (tried % 5 < 4) begin
+        op = OP_SET_QUEUE;
+        value = {14'd0, 2'((tried + 1) % 4), 16'h1000 + 16'(16 * tried)};
+      end else begin
+        op = ((tried / 5) % 2 == 0) ? OP_GET_QUEUE : OP_GET_PORT;
+        value = 32'(tried);
+      end
+      tag = tried % 256;
+      drops_low = flood_sent[FLOOD_QUEUE];
+
+      // Flood, then the operation among it
+      flood_on = 1;
+      offset = $urandom_range(80, 20);
+      repeat (offset) @(posedge tick_core);
+      drops_high = flood_sent[FLOOD_QUEUE];
+      begin
+        item_t item;
+        item.cfg = 1;
+        item.port = FLOOD_PORT;
+        item.onu = FLOOD_QUEUE;
+        item.op = op;
+        item.tag = tag;
+        item.gap = 0;
+        item.ident = 0;
+        item.value = value;
+        ing_items.push_back(item);
+        answers_due++;
+      end
+      begin
+        int taken_before;
+        taken_before = config_beats;
+        start = $realtime;
+        while (config_beats == taken_before && $realtime - start < 20000.0) @(posedge tick_core);
+        if (config_beats == taken_before) begin
+          fail($sformatf("try %0d: the configuration beat was never taken", tried));
+          break;
+        end
+      end
+
+      // The flood goes on until the answer or ten bounds after the beat
+      while (answers.size() == 0 && now_cycles() - config_taken < 10 * answer_bound) @(posedge tick_core);
+      flood_on = 0;
+      start = $realtime;
+      while (answers.size() == 0 && $realtime - start < 5000.0) @(posedge tick_core);
+      if (answers.size() == 0) begin
+        fail($sformatf("try %0d: op %0d never answered", tried, op));
+        break;
+      end
+      while (answers[0].count < ((op == OP_SET_QUEUE) ? 1 : 4) && $realtime - start < 5000.0) @(posedge tick_core);
+      reply = answers.pop_front();
+
+      // Wait and content
+      waited = $rtoi(reply.at - config_taken + 0.5);
+      if (waited > longest[op]) longest[op] = waited;
+      name = (op == OP_SET_QUEUE) ? "SET_QUEUE" : ((op == OP_GET_QUEUE) ? "GET_QUEUE" : "GET_PORT");
+      if (waited > answer_bound) begin
+        late++;
+        $display("NOTE try %0d: %s answered %0d cycles after its beat, %0d beats a packet, %0d%% idle", tried, name,
+                 waited, flood_beats, flood_idle);
+        fail($sformatf("try %0d: %s answered %0d cycles after its beat, above the bound of %0d", tried, name, waited,
+                       answer_bound));
+      end
+      if (reply.count != ((op == OP_SET_QUEUE) ? 1 : 4)) begin
+        fail($sformatf("try %0d: %s answer of %0d words", tried, name, reply.count));
+      end else if (op == OP_SET_QUEUE) begin
+        check_word(tried, name, 0, reply.words[0], {4'(op), 4'd0, 8'(tag), 16'd0});
+        setting = value;
+      end else if (op == OP_GET_QUEUE) begin
+        check_word(tried, name, 0, reply.words[0], {4'(op), 4'd0, 8'(tag), 16'd0});
+        check_word(tried, name, 1, reply.words[1], 32'd0);
+        check_word(tried, name, 2, reply.words[2], setting);
+        check_word(tried, name, 3, {16'd0, reply.words[3][15:0]}, 32'h0000_8000);
+        if (reply.words[3][31:16] < drops_low || reply.words[3][31:16] > drops_high) begin
+          fail($sformatf("try %0d: GET_QUEUE shows %0d drops, expected %0d to %0d", tried, reply.words[3][31:16],
+                         drops_low, drops_high));
+        end
+      end else begin
+        check_word(tried, name, 0, reply.words[0], {4'(op), 4'd0, 8'(tag), 16'd0});
+        check_word(tried, name, 1, reply.words[1], 32'(fr_words[FLOOD_PORT] * 8));
+        check_word(tried, name, 2, reply.words[2], {4'd0, 12'(CELLS), 4'd0, 12'd1});
+        check_word(tried, name, 3, reply.words[3], 32'd0);
+      end
+
+      // Settle before the next try
+      wait_answers();
+      repeat (64) @(posedge tick_core);
+    end
+
+    $display("NOTE %0d tries on port %0d queue %0d, %0d answers above %0d cycles; longest waits: SET_QUEUE %0d, GET_QUEUE %0d, GET_PORT %0d",
+             FLOOD_TRIES, FLOOD_PORT, FLOOD_QUEUE, late, answer_bound, longest[OP_SET_QUEUE], longest[OP_GET_QUEUE],
+             longest[OP_GET_PORT]);
+    $display("FIGURE %s %0d", figure_name, longest[OP_SET_QUEUE]);
+  endtask
+
   // PHASES
   // One phase measures the lanes of the ports in its mask. The framers of the other ports of those
   // lanes run too, so that an idle port sends idle frames as it would in service.
@@ -997,6 +1216,9 @@ module dqe_perf_tb #(
     next_ident = 0;
     held_total = 0;
     answers_due = 0;
+    answer.count = 0;
+    config_beats = 0;
+    flood_on = 0;
     feed_port = 0;
     if (!$value$plusargs("case=%s", case_name)) case_name = "one_cell";
     if (!$value$plusargs("busy=%s", busy)) busy = "both";
@@ -1009,6 +1231,7 @@ module dqe_perf_tb #(
     set_case();
     figure_name = (LANES == 8) ? $sformatf("%s_l8", case_name) : $sformatf("%s_%s_l%0d", case_name, busy, LANES);
     if (case_name == "key") figure_name = "key_packets_checked";
+    if (case_name == "set_queue_flood") figure_name = "set_queue_wait_cycles";
     clk_pon_a = 0;
     clk_pon_b = 0;
     scan_clk = 0;
@@ -1084,6 +1307,9 @@ module dqe_perf_tb #(
     if (case_name == "key") begin
       $display("NOTE %0.1f ns: key changes on port %0d queue 0", $realtime, KEY_PORT);
       run_key();
+    end else if (case_name == "set_queue_flood") begin
+      $display("NOTE %0.1f ns: configuration among dropped packets of port %0d", $realtime, FLOOD_PORT);
+      run_flood();
     end else if (LANES == 8 && busy == "all") begin
       // every lane at once, beyond what ingress can feed, for the bank grant probe
       masks.push_back(8'hFF);
