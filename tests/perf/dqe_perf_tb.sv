@@ -39,6 +39,7 @@ module dqe_perf_tb #(
   string busy;
   string figure_name;
   int seed;
+  int busy_ports;       // measured ports with +busy=ports
   int window_cells;
   int idle_pace;
   real core_ns;
@@ -171,7 +172,9 @@ module dqe_perf_tb #(
   int length_max;
   int queues_used;      // queues per measured port
   int depth;            // packets kept in each of them
+  int depth_min;        // with feed_rule ring, packets put in each queue
   bit feed_visited;     // top up the queue that is being sent
+  string feed_rule;     // emptiest, ring or last
   int visit_min;        // packets per visit that the case sets up
   int visit_max;
 
@@ -228,6 +231,39 @@ module dqe_perf_tb #(
         depth = 1;
         visit_min = 1;
         visit_max = 1;
+      end
+      // Each new packet goes to the queue half the ring ahead of the one being sent.
+      "ring_one": begin
+        length_min = 32;
+        length_max = 32;
+        queues_used = 128;
+        depth_min = 1;
+        depth = 1;
+        visit_min = 1;
+        visit_max = 1;
+        feed_rule = "ring";
+      end
+      "ring_many": begin
+        length_min = 32;
+        length_max = 32;
+        queues_used = 128;
+        depth_min = 1;
+        depth = 4;
+        visit_min = 1;
+        visit_max = 4;
+        feed_rule = "ring";
+      end
+      // Each new packet goes to the queue of the packet last sent. A visit ends on the deficit after
+      // 20 or 21 packets, or earlier when its enqueues fall behind.
+      "last_100B": begin
+        length_min = 100;
+        length_max = 100;
+        queues_used = 2;
+        depth = 20;
+        visit_min = 1;
+        visit_max = 21;
+        feed_visited = 1;
+        feed_rule = "last";
       end
       default: fail({"unknown case ", case_name});
     endcase
@@ -430,7 +466,8 @@ module dqe_perf_tb #(
   endtask
 
   // FEEDER
-  // Ports take turns, and each port tops up its emptiest queue, so that visits keep the case's length.
+  // Ports take turns, and each port tops up its emptiest queue, so that visits keep the case's length,
+  // unless the case sets another feed rule.
   // The queue whose packets the port is sending is left alone, and so is the next one near the end of a
   // visit, because an enqueue onto the visited queue stalls the lane on the queue-state interlock.
   bit feed_mask [PORTS];
@@ -438,6 +475,33 @@ module dqe_perf_tb #(
   int feed_queue [PORTS];
   int sending_queue [PORTS];
   int sending_packets [PORTS];
+
+  int ring_next [PORTS];
+  int ring_left [PORTS];
+
+  // Queue half the ring ahead of the one being sent, or -1 when it is not yet reached
+  function automatic int ring_queue(int p);
+    int sent;
+    int ahead;
+    sent = (sending_queue[p] < 0) ? queues_used - 1 : sending_queue[p];
+    ahead = (ring_next[p] - sent + queues_used) % queues_used;
+    return (ahead <= queues_used / 2) ? ring_next[p] : -1;
+  endfunction
+
+  function automatic void ring_step(int p);
+    ring_left[p]--;
+    if (ring_left[p] > 0) return;
+    ring_next[p] = (ring_next[p] + 1) % queues_used;
+    ring_left[p] = $urandom_range(depth, depth_min);
+  endfunction
+
+  function automatic int next_queue(int p);
+    int q;
+    q = sending_queue[p];
+    if (feed_rule == "ring") return ring_queue(p);
+    if (feed_rule == "last" && q >= 0) return (expq[p][q].size() < depth) ? q : -1;
+    return emptiest_queue(p);
+  endfunction
 
   function automatic int emptiest_queue(int p);
     int best;
@@ -463,11 +527,12 @@ module dqe_perf_tb #(
         int length;
         p = (feed_port + i) % PORTS;
         if (!feed_mask[p]) continue;
-        q = emptiest_queue(p);
+        q = next_queue(p);
         if (q < 0) continue;
         length = $urandom_range(length_max, length_min);
         if (CELLS - held_total < 64 + 16 + cells_of(length)) break;
         send_packet(p, q, length);
+        if (feed_rule == "ring") ring_step(p);
         feed_queue[p] = (q + 1) % queues_used;
         feed_port = (p + 1) % PORTS;
         break;
@@ -476,6 +541,7 @@ module dqe_perf_tb #(
   endtask
 
   function automatic bit filled(int p);
+    if (feed_rule == "ring") return ring_queue(p) < 0;
     for (int q = 0; q < queues_used; q++) if (expq[p][q].size() < depth) return 0;
     return 1;
   endfunction
@@ -1222,6 +1288,8 @@ module dqe_perf_tb #(
     feed_port = 0;
     if (!$value$plusargs("case=%s", case_name)) case_name = "one_cell";
     if (!$value$plusargs("busy=%s", busy)) busy = "both";
+    if (!$value$plusargs("ports=%h", busy_ports)) busy_ports = 0;
+    if (busy == "ports" && (busy_ports <= 0 || busy_ports > 255)) fail("+busy=ports needs +ports=HEX, a mask of ports");
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("window=%d", window_cells)) window_cells = 4000;
     if (!$value$plusargs("idle_pace=%d", idle_pace)) idle_pace = 7;
@@ -1230,6 +1298,7 @@ module dqe_perf_tb #(
     void'($urandom(seed));
     set_case();
     figure_name = (LANES == 8) ? $sformatf("%s_l8", case_name) : $sformatf("%s_%s_l%0d", case_name, busy, LANES);
+    if (busy == "ports") figure_name = $sformatf("%s_ports%02h_l%0d", case_name, busy_ports, LANES);
     if (case_name == "key") figure_name = "key_packets_checked";
     if (case_name == "set_queue_flood") figure_name = "set_queue_wait_cycles";
     clk_pon_a = 0;
@@ -1260,6 +1329,8 @@ module dqe_perf_tb #(
       feed_mask[p] = 0;
       feed_queue[p] = 0;
       track_steps[p] = 0;
+      ring_next[p] = 0;
+      if (feed_rule == "ring") ring_left[p] = $urandom_range(depth, depth_min);
     end
     for (int l = 0; l < LANES; l++) begin
       step_waits[l] = 0;
@@ -1310,6 +1381,8 @@ module dqe_perf_tb #(
     end else if (case_name == "set_queue_flood") begin
       $display("NOTE %0.1f ns: configuration among dropped packets of port %0d", $realtime, FLOOD_PORT);
       run_flood();
+    end else if (busy == "ports") begin
+      masks.push_back(busy_ports);
     end else if (LANES == 8 && busy == "all") begin
       // every lane at once, beyond what ingress can feed, for the bank grant probe
       masks.push_back(8'hFF);
