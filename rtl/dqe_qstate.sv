@@ -67,8 +67,14 @@ module dqe_qstate (
   end
 
   // INGRESS AND CONFIGURATION OPERATION
-  // One ENQ, DROP or SET_QUEUE is in flight at a time, from its read grant to its write grant.
+  // One ENQ, DROP or SET_QUEUE is in flight at a time, from its read grant to its write grant. An ENQ
+  // or SET_QUEUE onto the queue that the lane holds rides on the lane instead: it is merged into the
+  // lane's next write-back of the queue. An ENQ first takes the tail from a lane read of the queue and
+  // waits for its link write.
   logic         op_busy;
+  logic         ride;                  // operation waits for the lane's write-back of its queue
+  logic         ride_read;             // tail taken from a lane read
+  logic         ride_merge;            // this lane write carries the ENQ
   logic         op_ready;              // write-back computed
   logic         link_wait;             // link write requested, not yet granted
   logic         op_enq;
@@ -98,12 +104,14 @@ module dqe_qstate (
   // An operation computes its write-back from the SRAM output into registers of its own, because the
   // read register sits toward the lanes and configuration. The link request then leaves from registers.
   assign op_write = op_ready & ~link_wait;
+  assign ride_merge = lw_req & ride & (op_set_queue | (ride_read & ~link_wait)) & (lw_queue == op_queue);
   assign lk_req = link_wait;
   assign lk_cell = link_cell;
   assign lk_word = {op_first, 1'b1, link_fields};
 
   // SELECTION
-  // Fixed priority: initialization, lane write, lane read, pending write-back, SET_QUEUE, ENQ, DROP, GET_QUEUE.
+  // Fixed priority: initialization, lane write, lane read, pending write-back, riding operation whose queue
+  // the lane has let go, SET_QUEUE, ENQ, DROP, GET_QUEUE.
   logic [127:0] lock;                  // RMW read granted, write not yet granted
   logic         lock_set;              // last cycle's grant locks the queue in sram_addr
   logic         lock_clear;            // last cycle's write unlocks it
@@ -112,7 +120,13 @@ module dqe_qstate (
   logic         eq_ok;
   logic         dp_ok;
   logic         cq_ok;
-  logic         cs_ok;                 // SET_QUEUE can take the port
+  logic         config_first;          // SET_QUEUE waits and no operation is in flight
+  logic         enq_first;             // ENQ waits and goes next
+  logic         er_ok;                 // ENQ onto a queue that the lane holds
+  logic         sr_ok;                 // SET_QUEUE onto a queue that the lane holds
+  logic         rb_ok;                 // riding ENQ whose queue the lane has let go
+  logic         take_ride;
+  logic         take_rb;
   logic         take_init;
   logic         take_lw;
   logic         take_lr;
@@ -138,29 +152,37 @@ module dqe_qstate (
     return (lock[queue] & ~(lock_clear & recent)) | (lock_set & recent);
   endfunction
 
-  // A SET_QUEUE whose queue is free goes ahead of ENQ and DROP, because the next DROP of a flood
-  // would otherwise take the port in the very cycle in which the operation in flight ends.
+  // A SET_QUEUE goes ahead of ENQ and DROP, because the next DROP of a flood would otherwise take the
+  // port in the very cycle in which the operation in flight ends. An ENQ goes ahead of a DROP.
   assign lr_ok = lr_req & (~lr_rmw | ~locked(lr_queue));
   assign cq_ok = cq_req & (~cq_write | (~op_busy & ~locked(cq_queue)));
-  assign cs_ok = cq_ok & cq_write;
-  assign eq_ok = eq_req & ~op_busy & ~locked(eq_queue) & ~cs_ok;
-  assign dp_ok = dp_req & ~op_busy & ~locked(dp_queue) & ~cs_ok;
+  assign config_first = cq_req & cq_write & ~op_busy;
+  assign enq_first = eq_req & ~op_busy & ~config_first;
+  assign sr_ok = config_first & locked(cq_queue);
+  assign eq_ok = enq_first & ~locked(eq_queue);
+  assign er_ok = enq_first & locked(eq_queue);
+  assign dp_ok = dp_req & ~op_busy & ~config_first & ~eq_req & ~locked(dp_queue);
+  assign rb_ok = ride & ~locked(op_queue);
 
   assign take_init = ~init_done;
   assign take_lw = init_done & lw_req;
   assign take_lr = init_done & ~lw_req & lr_ok;
   assign take_op = init_done & ~lw_req & ~lr_ok & op_write;
+  assign take_rb = init_done & ~lw_req & ~lr_ok & ~op_write & rb_ok;
   assign take_eq = init_done & ~lw_req & ~lr_ok & ~op_write & eq_ok;
-  assign take_dp = init_done & ~lw_req & ~lr_ok & ~op_write & ~eq_ok & dp_ok;
-  assign take_cq = init_done & ~lw_req & ~lr_ok & ~op_write & ~eq_ok & ~dp_ok & cq_ok;
+  assign take_dp = init_done & ~lw_req & ~lr_ok & ~op_write & dp_ok;
+  assign take_cq = init_done & ~lw_req & ~lr_ok & ~op_write & ~rb_ok & ~enq_first & ~dp_ok & cq_ok;
 
-  assign take_rmw = (take_lr & lr_rmw) | take_eq | take_dp | (take_cq & cq_write);
+  // A riding operation takes no macro cycle when it is accepted.
+  assign take_ride = init_done & (er_ok | sr_ok);
+
+  assign take_rmw = (take_lr & lr_rmw) | take_rb | take_eq | take_dp | (take_cq & cq_write);
   assign take_write = take_init | take_lw | take_op;
-  assign take_any = take_write | take_lr | take_eq | take_dp | take_cq;
+  assign take_any = take_write | take_lr | take_rb | take_eq | take_dp | take_cq;
 
   // The SRAM input registers load in every cycle. The lane read's lock lookup arrives last, so it
   // only picks between the lane queue and a choice already made among the rest.
-  assign op_next_queue = eq_ok ? eq_queue : (dp_ok ? dp_queue : cq_queue);
+  assign op_next_queue = enq_first ? eq_queue : (dp_ok ? dp_queue : cq_queue);
 
   always_comb begin
     if (!init_done) begin
@@ -169,20 +191,20 @@ module dqe_qstate (
       take_queue = lw_queue;
     end else if (lr_ok) begin
       take_queue = lr_queue;
-    end else if (op_write) begin
+    end else if (op_write || rb_ok) begin
       take_queue = op_queue;
     end else begin
       take_queue = op_next_queue;
     end
   end
 
-  assign take_a = !init_done ? INIT_A : (lw_req ? lw_a : op_a);
-  assign take_b = !init_done ? INIT_B : (lw_req ? lw_b : op_b);
+  assign take_a = !init_done ? INIT_A : (lw_req ? (ride_merge ? ride_a : lw_a) : op_a);
+  assign take_b = !init_done ? INIT_B : (lw_req ? (ride_merge ? ride_b : lw_b) : op_b);
 
   assign lr_grant = take_lr;
-  assign eq_grant = take_eq;
+  assign eq_grant = take_eq | (take_ride & er_ok);
   assign dp_grant = take_dp;
-  assign cq_grant = take_cq;
+  assign cq_grant = take_cq | (take_ride & sr_ok);
 
   // A SET_QUEUE's write-back is outstanding
   assign cq_set_busy = op_busy & op_set_queue;
@@ -206,7 +228,7 @@ module dqe_qstate (
       if (take_op && op_enq) begin
         active[op_queue] <= 1'b1;
       end
-      if (take_lw && lw_a[55]) begin
+      if (take_lw && lw_a[55] && !(ride_merge && op_enq)) begin
         active[lw_queue] <= 1'b0;
       end
     end
@@ -256,6 +278,7 @@ module dqe_qstate (
   logic         stage2_lane;
   logic         stage2_cfg;
   logic         stage2_op;
+  logic         stage2_hit;            // a lane read of the riding ENQ's queue
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -265,12 +288,14 @@ module dqe_qstate (
       stage2_lane <= 1'b0;
       stage2_cfg <= 1'b0;
       stage2_op <= 1'b0;
+      stage2_hit <= 1'b0;
       lr_valid <= 1'b0;
       cq_valid <= 1'b0;
     end else begin
       stage1_lane <= take_lr;
       stage1_cfg <= take_cq & ~cq_write;
-      stage1_op <= take_eq | take_dp | (take_cq & cq_write);
+      stage1_op <= take_rb | take_eq | take_dp | (take_cq & cq_write);
+      stage2_hit <= stage1_lane && sram_addr == (op_busy ? op_queue : op_next_queue);
       stage2_lane <= stage1_lane;
       stage2_cfg <= stage1_cfg;
       stage2_op <= stage1_op;
@@ -297,9 +322,19 @@ module dqe_qstate (
       op_busy <= 1'b0;
       op_ready <= 1'b0;
       link_wait <= 1'b0;
+      ride <= 1'b0;
+      ride_read <= 1'b0;
     end else begin
       if (take_eq || take_dp || (take_cq && cq_write)) begin
         op_busy <= 1'b1;
+      end
+      if (take_ride) begin
+        op_busy <= 1'b1;
+        ride <= 1'b1;
+      end
+      if (ride && op_enq && !ride_read && stage2_lane && stage2_hit) begin
+        ride_read <= 1'b1;
+        link_wait <= ~sram_rd_a[55];
       end
       if (stage2_op) begin
         op_ready <= 1'b1;
@@ -308,9 +343,16 @@ module dqe_qstate (
       if (lk_req && lk_grant) begin
         link_wait <= 1'b0;
       end
-      if (take_op) begin
+      if (take_rb) begin
+        ride <= 1'b0;
+        ride_read <= 1'b0;
+        link_wait <= 1'b0;
+      end
+      if (take_op || ride_merge) begin
         op_busy <= 1'b0;
         op_ready <= 1'b0;
+        ride <= 1'b0;
+        ride_read <= 1'b0;
       end
     end
   end
@@ -360,6 +402,29 @@ module dqe_qstate (
   end
 
   assign op_a = {8'd0, wb_empty, wb_fields, wb_frag, wb_tail, wb_head};
+
+  // Lane write-back with a riding operation. A queue that the lane has just emptied restarts at the
+  // new packet of an ENQ.
+  logic [63:0] ride_a;
+  logic [63:0] ride_b;
+  logic [7:0]  ride_low;
+  logic [4:0]  ride_high;
+
+  assign ride_low = {1'b0, lw_b[41:35]} + {1'b0, op_cells};
+  assign ride_high = ride_low[7] ? lw_b[46:42] + 5'd1 : lw_b[46:42];
+
+  always_comb begin
+    if (op_set_queue) begin
+      ride_a = lw_a;
+      ride_b = {lw_b[63:35], wb_key, wb_quantum, lw_b[16:0]};
+    end else if (lw_a[55]) begin
+      ride_a = {8'd0, 1'b0, wb_fields, 11'd0, wb_tail, op_first};
+      ride_b = {lw_b[63:47], ride_high, ride_low[6:0], lw_b[34:0]};
+    end else begin
+      ride_a = {lw_a[63:56], 1'b0, wb_fields, lw_a[32:22], wb_tail, lw_a[10:0]};
+      ride_b = {lw_b[63:47], ride_high, ride_low[6:0], lw_b[34:0]};
+    end
+  end
   assign op_b = {1'b0, wb_drops, wb_cells, wb_key, wb_quantum, wb_deficit};
 
   // While no operation is in flight, the operation registers follow the request that would be taken,
@@ -367,14 +432,19 @@ module dqe_qstate (
   always_ff @(posedge clk) begin
     if (!op_busy) begin
       op_queue <= op_next_queue;
-      op_enq <= eq_ok;
-      op_set_queue <= ~eq_ok & ~dp_ok;
+      op_enq <= enq_first;
+      op_set_queue <= ~enq_first & ~dp_ok;
       op_first <= eq_first;
       op_cells <= eq_cells;
       wb_tail <= eq_last;
       wb_fields <= eq_fields;
       wb_quantum <= cq_quantum;
       wb_key <= cq_key;
+    end
+
+    if (ride && op_enq && !ride_read && stage2_lane && stage2_hit) begin
+      link_cell <= sram_rd_a[21:11];
+      link_fields <= sram_rd_a[54:33];
     end
 
     // Write-back from the SRAM output
@@ -396,12 +466,15 @@ module dqe_qstate (
 
   // CHECKS
   assert property (@(posedge clk) disable iff (rst) !lw_req || (init_done && lock[lw_queue] && !(lock_clear && sram_addr == lw_queue)));
-  assert property (@(posedge clk) disable iff (rst) !lw_req || !(op_busy && op_queue == lw_queue));
+  assert property (@(posedge clk) disable iff (rst) !lw_req || !(op_busy && !ride && op_queue == lw_queue));
   assert property (@(posedge clk) disable iff (rst) !lw_req || !(lock_set && sram_addr == lw_queue));
   assert property (@(posedge clk) disable iff (rst) !take_rmw || !(lock[take_queue] && !(lock_clear && sram_addr == take_queue)));
   assert property (@(posedge clk) disable iff (rst) !take_rmw || !(lock_set && sram_addr == take_queue));
   assert property (@(posedge clk) disable iff (rst) !stage2_op || (op_busy && !op_ready));
-  assert property (@(posedge clk) disable iff (rst) !link_wait || (op_ready && op_enq));
+  assert property (@(posedge clk) disable iff (rst) !link_wait || ((op_ready || ride_read) && op_enq));
+  assert property (@(posedge clk) disable iff (rst) !ride || (op_busy && !op_ready && (op_enq || op_set_queue)));
+  assert property (@(posedge clk) disable iff (rst) !ride_read || (ride && op_enq));
+  assert property (@(posedge clk) disable iff (rst) !(take_ride && (take_eq || take_dp || take_cq)));
   assert property (@(posedge clk) disable iff (rst) !take_op || op_busy);
 
 endmodule
