@@ -78,8 +78,8 @@ perf-cases:
 	grep -q "^FAIL many_32B_l8: 6.412 cycles a cell, above 6.0" build/perf_cases/bad.out
 	grep -q "^FAIL two_cell_l8: missing" build/perf_cases/bad.out
 	grep -q "^FAIL key_l4: 120 packets checked, fewer than" build/perf_cases/bad.out
-	grep -q "^FAIL set_queue_flood_l4: 250 cycles, above the bound of 200" build/perf_cases/bad.out
-	grep -q "^PASS set_queue_flood_l8: 12 cycles, within the bound of 200" build/perf_cases/bad.out
+	grep -q "^FAIL set_queue_flood_l4: 250 cycles, above the bound of 100" build/perf_cases/bad.out
+	grep -q "^PASS set_queue_flood_l8: 12 cycles, within the bound of 100" build/perf_cases/bad.out
 	grep -q "^perf: 25 cases, 4 failures" build/perf_cases/bad.out
 	$(PYTHON) tests/perf/figures.py $(PERF_KNOWN)/cases.txt $(PERF_KNOWN) --known $(PERF_KNOWN)/known.txt \
 	  > build/perf_cases/known_figures.txt
