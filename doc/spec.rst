@@ -239,13 +239,17 @@ both or one write of both per cycle. The operations, highest priority first, are
 #. lane write,
 #. lane read, read-modify-write or plain (prefetch),
 #. the pending write-back of an ENQ, DROP or SET_QUEUE,
+#. the read of a riding ENQ or SET_QUEUE whose queue the lane has let go (see below),
+#. SET_QUEUE, as a read-modify-write,
 #. ENQ,
 #. DROP,
-#. configuration (SET_QUEUE as a read-modify-write, GET_QUEUE as a plain read).
+#. GET_QUEUE, as a plain read.
 
 A lane write is granted in the cycle it is requested, and it is requested only for a queue that the
 lane holds locked. Each port has one ENQ, DROP or SET_QUEUE in flight at a time, from its read grant
-to its write grant, and the next one waits even when it is for another queue. One port therefore
+to its write grant, and the next one waits even when it is for another queue. A waiting SET_QUEUE
+goes ahead of every ENQ and DROP that has not started, so it waits for at most the one operation in
+flight. One port therefore
 takes at most one ENQ every 4 cycles, or every 5 when a link write is needed, and ingress waits
 behind it. While the port's lane sends a cell every six cycles it takes three of those cycles (a
 read with the lock, a prefetch read and a write-back), and the ENQs then settle at one every six
@@ -253,7 +257,9 @@ cycles as well, the lane's own rate (lane throughput bench, enqueue probe, run p
 
 The queue-state interlock replaces forwarding. A read-modify-write read (lane, ENQ, DROP, SET_QUEUE)
 of queue q is not granted while another read-modify-write of q is in flight, that is, read granted
-and write not yet granted. A locked request is skipped by the arbiter, and the next request in
+and write not yet granted. An ENQ or SET_QUEUE of a queue that the lane holds does not wait for it.
+It rides on the lane, as described below, because the lane holds its visited queue from each slot's
+read to its write and the next slot's read follows at once. A locked request is skipped by the arbiter, and the next request in
 priority order takes the cycle. Otherwise a lane read waiting on a lock would hold the port while the
 ENQ that holds the lock waits for a cycle to write. The write of a read-modify-write is granted no
 earlier than cycle t+3 for a read granted in cycle t. Plain reads are never locked. With no
@@ -272,7 +278,19 @@ DROP
   B.drops += 1, saturating at 0xFFFF.
 
 SET_QUEUE
-  B.quantum and B.key written as a read-modify-write.
+  B.quantum and B.key written as a read-modify-write. Configuration answers it once that write is
+  done.
+
+Riding ENQ or SET_QUEUE
+  An ENQ or SET_QUEUE whose queue the lane holds is accepted at once, without an access, and counts
+  as the port's operation in flight. An ENQ takes A.tail, A.tail_fields and A.empty from the next
+  lane read of the queue whose data comes back after the acceptance, and requests its link write
+  from them. When the link write is granted, or at once for a SET_QUEUE, the operation is merged into
+  the lane's next write of the queue. The written A takes tail = last and the new tail fields, and B
+  adds the cell count, or for a SET_QUEUE takes the new quantum and key. If the lane's write marks
+  the queue empty, the merged A restarts the queue at the new packet as an ENQ onto an empty queue
+  does, and active[q] stays set. If the lane lets go of the queue before the merge, the operation
+  makes its own read-modify-write. DROP does not ride and waits for the lock.
 
 GET_QUEUE
   Plain read of A and B. Configuration issues it no earlier than 15 cycles after the grant of a
@@ -1075,9 +1093,22 @@ Open points
 ===========
 
 These are known weaknesses of the design as it stands. Each one is listed with its figure, and none
-is hidden by the tests. The lane throughput bench gives 6.000 cycles per cell in all twelve of its
-cases on this RTL (run perf-3), so the slow one-cell and two-cell visits and the lane with one busy
-port of earlier releases are closed (Melospiza-DQE design review, W-1 and W-12 to W-28).
+is hidden by the tests. The lane throughput bench gives 6.000 cycles per cell in 15 of its 17 lane
+cases on this RTL, the two cases below excepted (run perf-9), so the slow one-cell and two-cell
+visits and the lane with one busy port of earlier releases are closed (Melospiza-DQE design review,
+W-1 and W-12 to W-28).
+
+* One busy port a lane, with visits of one to four one-cell packets (32-byte packets, one to four a
+  queue over 128 queues, each new packet for a queue half the ring away from the queue being sent),
+  gives 6.132 cycles per cell at ``LANES`` = 8 and 6.129 at ``LANES`` = 4 with ports 0 and 2 busy
+  (run perf-9). The lane waits for its prefetcher after short visits. The prefetcher keeps two
+  entries and fetches one queue at a time, about 5 cycles for a queue of one packet and about 15 for
+  one of three or more (queue-state read, head word, second word, each about four cycles). With one
+  busy port the other port's slots no longer hide that wait. Fetching the queue-state read of the
+  next entry while the words of the last are fetched gave 6.127 at ``LANES`` = 4 for about 140 um2
+  more synthesized area (run perf-10), and entries without the second word slowed every lane (run
+  perf-11). A third entry gives 6.001 but adds about 460 um2 of synthesized area, which the
+  utilization ceiling does not leave (run perf-12). Both cases stand in tests/perf/open.txt.
 
 * With ``LANES`` = 4, packets of 1 to 4 bytes give each port 84% of line rate, and with ``LANES`` = 8
   about 89%, limited by ingress (section Bandwidth).
@@ -1104,11 +1135,6 @@ port of earlier releases are closed (Melospiza-DQE design review, W-1 and W-12 t
   when the queue-state read shows a later tail, about four cycles each time. In the workload's first
   phase with ``+seed=1`` under the simulator, the worst lane gives 6.004 cycles per cell (run
   perf-3), which the testbench's two-decimal figure prints as 6.00.
-* A SET_QUEUE can wait a long time for its answer while its queue is visited and enqueued. The
-  queue-state arbiter serves ENQ ahead of configuration, and the lane holds the visited queue's
-  lock in nearly every cycle, so with enqueues onto that queue going on one SET_QUEUE was answered
-  only after about 200 us (key case of the lane throughput bench, in a trial with its enqueues left
-  on; run perf-2 records it). The interface gives no bound for this latency.
 * Coverage and mutants measured on the eleven runs that pass (runs coverage-passing-1 and
   mutants-passing-1) reach 99.6% of lines, 99.15% of branches, 26 of 30 mutants over all modules
   (the bar, with no margin) and 18 of 20 in control logic.
