@@ -407,3 +407,78 @@ that is about 1,580 flops and 580 um2 before any multiplexer, against 133 um2 le
 specification's utilization ceiling of 63% (62.86% of 95,224 um2 of core in whole-8); 119 bits
 alone would be 350 um2. That is an estimate from the register count, not a synthesis. None of the
 three variants is in rtl/, and no synthesis or layout was run on them.
+
+SET_QUEUE among drops, enqueues onto the visited queue and short visits (perf-7 to perf-12)
+============================================================================================
+
+Seven rows joined the lane throughput bench (``make perf``):
+
+* ``set_queue_flood_l4`` and ``_l8``: after SET_LIMIT 1 on port 4, one-beat data packets of port 4
+  with ``ing_valid`` held high, so each is dropped at its first beat, and among them 64 SET_QUEUE
+  and 16 GET_QUEUE or GET_PORT tries on queue 9, also with two- and three-beat packets and idle
+  cycles. The figure is the longest SET_QUEUE wait from its beat to its answer, held to the
+  row's ``+bound`` (100 cycles, the interface's bound).
+* ``ring_one_ports07_l8`` and ``ring_many_ports07_l8``: ports 0 to 2 busy at ``LANES`` = 8, 32-byte
+  packets over 128 queues, one or one to four packets a queue, each new packet for a queue half the
+  ring away from the queue being sent. ``ring_many_ports05_l4`` is the latter with ports 0 and 2
+  busy at ``LANES`` = 4, one busy port a lane.
+* ``last_100B_ports05_l4`` and ``last_100B_ports01_l8``: 100-byte packets on queues 0 and 1 of the
+  busy ports, each new packet for the queue of the packet last sent, so enqueues land on the
+  visited queue.
+
+The new rows keep the bench's largest frame. With ``frame_bytes`` at its reset value a frame cut
+falls inside every window, and its extra slot alone gives 6.0015 on ``ring_one``.
+
+============================ ======= ======= ======= ======= ======= =======
+row                          perf-7  perf-8  perf-9  perf-10 perf-11 perf-12
+============================ ======= ======= ======= ======= ======= =======
+set_queue_flood_l4, _l8      2,030   10      14      10      10      14
+ring_one_ports07_l8          6.000   6.000   6.000   6.000   6.000   6.000
+ring_many_ports07_l8         6.132   6.132   6.132   6.158 b 6.850   6.001
+ring_many_ports05_l4         6.129   6.129   6.129   6.127   6.832   6.001
+last_100B_ports05_l4         6.516   6.516   6.000   6.000   6.609   6.000
+last_100B_ports01_l8         6.857   6.857   6.000   6.000   7.036   6.000
+the twelve earlier rows      6.000   6.000   6.000   6.000   a       6.000
+key_l4 packets checked       639     639     626     635     639     626
+workload, phase 1, seeds 1-5 6.00    6.00    6.00    6.00    6.02    6.00
+============================ ======= ======= ======= ======= ======= =======
+
+a: many_100B_both_l4 6.014, many_100B_one_l4 6.061, many_32B_one_l4 6.063, many_100B_l8 6.061,
+many_32B_l8 6.062. b: the run also ran out of backlog (port 2 held 15 cells at 24,017 ns).
+
+* perf-7 is release 1.2's RTL (commit 0bc2077) with the new rows. Every SET_QUEUE of the flood
+  waited until the flood stopped, ten bounds after its beat; GET_QUEUE and GET_PORT were answered
+  within 14 cycles. The queue-state arbiter served configuration last, with one ENQ, DROP or
+  SET_QUEUE in flight a port, and the next DROP was requested in the very cycle in which the
+  operation in flight ended. ``ring_one`` gave 6.000 here, with three lanes busy and with each of
+  four sets of three ports.
+* perf-8 is commit 6f012c2 with the new rows: a SET_QUEUE whose queue is free goes ahead of ENQ and
+  DROP, and the fragmenter-command hold check of dqe_lane is stated per port.
+* perf-9 is commit ab6402e. An ENQ or SET_QUEUE onto the queue that the lane holds now rides on
+  the lane's write-back (doc/spec.rst, Queue-state pipeline). Before it, the ENQ waited for the
+  end of the visit, the visit drained the queue, and the lane stood until the ENQ had written and
+  the queue was fetched again. The flood's longest wait rose from 10 to 14 cycles because a
+  SET_QUEUE is now answered after its write-back. The key case answered its SET_QUEUEs onto the
+  visited queue 7 to 20 cycles after their beats.
+* perf-10 to perf-12 tried to speed up the prefetcher for ``ring_many``, where the lane waited for
+  its next entry in 2.3% of the cycles of lane 0, mostly while the head entry's second word was
+  being fetched. None is in rtl/.
+
+  - perf-10 (with an earlier form of the ride that carried ENQ only) split the prefetcher into a
+    queue-state stage and a descriptor-word stage, so that the next entry's read is made while the
+    words of the last are fetched, and showed an entry in the cycle after a pop. It gave 6.127 at
+    ``LANES`` = 4, and its ``LANES`` = 8 run ran out of backlog. Synthesis counted 22,050 um2 of
+    standard cells against 21,906 without it (+144). Without the ride it also failed
+    ``many_32B_l8``, whose feeder then enqueued onto the visited queue.
+  - perf-11 (on commit 6f012c2's logic) marked an entry ready after its head word, leaving the
+    second word to the lane's own look-ahead. Every many-packet row slowed.
+  - perf-12 gave the prefetcher a third entry. Synthesis counted 22,432 um2 against 21,969 for
+    commit ab6402e (+463), which the utilization ceiling does not leave, since release 1.2's
+    layout left about 133 um2 below 63% (runs/route.rst).
+
+  Both ``ring_many`` rows therefore stand in tests/perf/open.txt with their perf-9 figures.
+
+A case of packets of 1 to 4 bytes with enqueues going on, at ``LANES`` = 4 with both ports busy,
+PON clocks of 6.40 and 6.46 ns, 16,384-byte frames and at least 8 admitted packets waiting on the
+judged port, gave 1.000 byte a cycle for the worst port in each trial on release 1.2's RTL, so the
+cost of the head-word refetch was not seen there. That bench was not committed.
