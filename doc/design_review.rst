@@ -427,3 +427,37 @@ came from the layout, and the status column gives the run that closed each one.
        mutant checks need every run to pass, so neither can run, and W-3's pairs are not run.
      - ``+test=workload`` in sign-off's bench check on the RTL of release 1.2, where 17 of its 18
        items pass.
+   * - W-30
+     - A SET_QUEUE among data packets of its port that are all dropped (SET_LIMIT 1, ``ing_valid``
+       held high). The queue-state arbiter served configuration last, and the next DROP was
+       requested in the very cycle in which the operation in flight ended, so the SET_QUEUE waited
+       until the data stopped (2,030 cycles and more, run perf-7).
+     - serious
+     - Closed by commit 4c8e1ff: a SET_QUEUE goes ahead of every ENQ and DROP not yet started. The
+       longest wait is 14 cycles (run perf-9), and the interface bounds it at 100.
+     - ``make perf``, rows set_queue_flood_l4 and set_queue_flood_l8.
+   * - W-31
+     - Enqueues onto the queue being sent, one busy port a lane (100-byte packets on two queues,
+       each new packet for the queue last sent). The ENQ waited on the lane's lock until the visit
+       drained the queue, every later enqueue of every port waited behind it, and the lane then
+       stood until the queue was fetched again: 6.516 cycles a cell at ``LANES`` = 4 and 6.857 at
+       ``LANES`` = 8 (run perf-7).
+     - moderate
+     - Closed by commit ab6402e: such an ENQ, and a SET_QUEUE, rides on the lane's write-back of
+       the queue. Both rows give 6.000 (run perf-9).
+     - ``make perf``, rows last_100B_ports05_l4 and last_100B_ports01_l8.
+   * - W-32
+     - Visits of one to four one-cell packets with one busy port a lane (ring of 128 queues, each
+       new packet half the ring away). The lane waits for its two-entry prefetcher after short
+       visits: 6.132 cycles a cell at ``LANES`` = 8 and 6.129 at ``LANES`` = 4 (run perf-9).
+     - minor
+     - Open. A third prefetch entry gives 6.001 but needs about 460 um2 that the utilization ceiling
+       does not leave, and two other prefetcher changes did not help (runs perf-10 to perf-12).
+     - ``make perf``, rows ring_many_ports07_l8 and ring_many_ports05_l4, listed in
+       tests/perf/open.txt.
+   * - W-33
+     - The fragmenter-command hold check of dqe_lane began with ``PPL > 1 ||``, so in the delivered
+       build (``LANES`` = 4) it held whatever the lane did.
+     - minor
+     - Closed by commit 6f012c2: the check is stated per port, and the ``PPL`` = 1 form is kept.
+     - ``make perf-hold-bad``, where a copy of the RTL that drops an untaken command stops on it.
