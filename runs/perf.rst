@@ -330,7 +330,12 @@ probe-2    release 1.1  7.040 to 8.053          7.046 to 8.043          200     
 probe-3    variant A    5.999 to 6.014          6.000 to 6.002          8 to 49       not ended
 probe-4    variant B    6.000 to 6.011          6.000 to 6.002          3 to 45       not ended
 probe-5    variant C    6.209 to 6.214          6.199 to 6.202          200           ends
+probe-6    ab6402e      5.999 to 6.002          6.000 to 6.001          2 to 20       not ended
 ========== ============ ======================= ======================= ============= ===========
+
+probe-6 is ``make perf-probe`` at commit 9f75c67 on rtl/, with configuration ahead of ENQ and DROP
+and the riding operations of perf-9. Port 0 held at most 83 to 92 cells, and the phase stays as in
+probe-1.
 
 Ranges are over seeds 1 to 5. "Not ended" means that the phase had not ended after 40,000 cycles,
 and the testbench's watchdog ends such a run later. In every run the enqueue rate equals the cell
