@@ -4,6 +4,11 @@
 --   2  no refetch of a word taken from tail_fields after a link
 --   3  a locked read-modify-write read holds the arbiter instead of being skipped
 --   4  an enqueue writes its queue state before its link write is granted
+--   5  a riding enqueue is merged before its link write is granted
+--   6  a riding enqueue merged onto an emptied queue keeps the old head
+--   7  a riding enqueue merged onto an emptied queue clears the active bit
+--   8  a free goes ahead of a pending link write of the same cell
+--   9  configuration answers a riding SET_QUEUE at its accept
 const
   WRONG_VARIANT: 0;
   CELLS: 4;
@@ -25,8 +30,8 @@ type
     quantum: boolean;
   end;
 
-  -- listed in arbitration priority, highest first, except that a SET_QUEUE read goes ahead of ENQ and DROP
-  client_t: enum { LANE_WRITE, LANE_RMW, LANE_PLAIN, ENQUEUE, DROP, CONFIG };
+  -- CONFIG is SET_QUEUE, QUERY is GET_QUEUE
+  client_t: enum { LANE_WRITE, LANE_RMW, LANE_PLAIN, ENQUEUE, DROP, CONFIG, QUERY };
 
   access_t: record
     valid: boolean;
@@ -46,7 +51,7 @@ type
     next: cell_t;
   end;
 
-  step_t: enum { STEP_IDLE, STEP_READ, STEP_WAIT, STEP_LINK, STEP_WRITE };
+  step_t: enum { STEP_IDLE, STEP_READ, STEP_WAIT, STEP_LINK, STEP_WRITE, STEP_RIDE };
 
   -- lane copy of a head cell's next pointer
   entry_t: record
@@ -73,12 +78,13 @@ var
   dstage1: daccess_t;
   dstage2: daccess_t;
   dstage3: daccess_t;
-  link: record pending: boolean; queue: queue_t; cell: cell_t; next: cell_t; end;
+  link: record pending: boolean; ride: boolean; queue: queue_t; cell: cell_t; next: cell_t; end;
 
   -- OPERATIONS
-  enqueue: record step: step_t; queue: queue_t; cell: cell_t; row: row_t; end;
+  enqueue: record step: step_t; queue: queue_t; cell: cell_t; row: row_t; ride_read: boolean; end;
   dropper: record step: step_t; queue: queue_t; row: row_t; end;
-  config: record step: step_t; write: boolean; queue: queue_t; row: row_t; end;
+  config: record step: step_t; queue: queue_t; row: row_t; end;
+  query: record step: step_t; queue: queue_t; end;
 
   -- LANE
   lane: record
@@ -157,6 +163,27 @@ begin
   end;
 end;
 
+-- lock as the arbiter sees it
+function held(q: queue_t): boolean;
+begin
+  return locked[q] & WRONG_VARIANT != 1;
+end;
+
+-- an ENQ, DROP or SET_QUEUE between its read grant and its write
+function op_busy(): boolean;
+begin
+  return (enqueue.step != STEP_IDLE & enqueue.step != STEP_READ)
+    | (dropper.step != STEP_IDLE & dropper.step != STEP_READ)
+    | (config.step != STEP_IDLE & config.step != STEP_READ);
+end;
+
+-- the word of c points to next, or its write is on the port
+function linked(c: cell_t; next: cell_t): boolean;
+begin
+  return (!isundefined(desc[c]) & desc[c] = next)
+    | (dstage1.valid & dstage1.write & dstage1.cell = c & !isundefined(dstage1.next) & dstage1.next = next);
+end;
+
 procedure fifo_push(q: queue_t; c: cell_t);
 begin
   assert owner[c] = OWN_INGRESS "enqueued cell not held by ingress";
@@ -197,7 +224,9 @@ begin
       if d.empty then
         enqueue.step := STEP_WRITE;
       else
+        assert !link.pending "link requested twice";
         link.pending := true;
+        link.ride := false;
         link.queue := q;
         link.cell := d.tail;
         link.next := enqueue.cell;
@@ -207,13 +236,12 @@ begin
       dropper.row := d;
       dropper.step := STEP_WRITE;
     case CONFIG:
-      if config.write then
-        config.row := d;
-        config.step := STEP_WRITE;
-      else
-        undefine config;
-        config.step := STEP_IDLE;
-      end;
+      config.row := d;
+      config.step := STEP_WRITE;
+    case QUERY:
+      assert d.quantum = ghost_quantum[q] "GET_QUEUE shows an old quantum";
+      undefine query;
+      query.step := STEP_IDLE;
     else
       error "read data for a write";
     end;
@@ -325,6 +353,8 @@ begin
   dropper.step := STEP_IDLE;
   undefine config;
   config.step := STEP_IDLE;
+  undefine query;
+  query.step := STEP_IDLE;
   undefine lane;
   lane.step := LANE_IDLE;
   lane.visit := false;
@@ -342,16 +372,28 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
   rule "cycle"
     (inject != INJECT_ENQUEUE | (enqueue.step = STEP_IDLE & !link.pending & exists c: cell_t do owner[c] = OWN_FREE end))
     & (inject != INJECT_DROP | dropper.step = STEP_IDLE)
-    & ((inject != INJECT_SET & inject != INJECT_GET) | config.step = STEP_IDLE)
+    & (inject != INJECT_SET | (config.step = STEP_IDLE & query.step = STEP_IDLE))
+    & (inject != INJECT_GET | (query.step = STEP_IDLE
+        & (config.step = STEP_IDLE | (WRONG_VARIANT = 9 & config.step = STEP_RIDE))))
     & (inject != INJECT_PREFETCH | (lane.ahead.state = ENTRY_NONE & lane.visit & active[q] & q != lane.queue))
     & (!link_ok | link.pending)
     & (!go | lane.step = LANE_IDLE | lane.step = LANE_HOLD)
     & (!leave | lane.step = LANE_SENT | (lane.step = LANE_HOLD & go))
   ==>
   var grant: access_t; dgrant: daccess_t; done: boolean; dq: queue_t; c: cell_t; found: boolean;
+      n: count_t; busy: boolean; config_first: boolean; enqueue_first: boolean; set_ride: boolean;
+      enqueue_ride: boolean; drop_ok: boolean; fallback: boolean; cancel: boolean; merged: boolean;
+      pickup: boolean; pickup_row: row_t;
   begin
     deliver();
     lane_compute(go);
+
+    -- LANE READ FOR A RIDING ENQUEUE
+    -- Only a read whose macro output comes after the accept counts, so the
+    -- ride must have been accepted in an earlier cycle.
+    pickup := enqueue.step = STEP_RIDE & !enqueue.ride_read & stage2.valid & !stage2.write
+      & (stage2.client = LANE_RMW | stage2.client = LANE_PLAIN) & stage2.queue = enqueue.queue;
+    if pickup then pickup_row := stage2.data; end;
 
     -- NEW REQUESTS
     switch inject
@@ -370,12 +412,10 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       dropper.queue := q;
     case INJECT_SET:
       config.step := STEP_READ;
-      config.write := true;
       config.queue := q;
     case INJECT_GET:
-      config.step := STEP_READ;
-      config.write := false;
-      config.queue := q;
+      query.step := STEP_READ;
+      query.queue := q;
     case INJECT_PREFETCH:
       lane.ahead.state := ENTRY_PLAIN;
       lane.ahead.queue := q;
@@ -394,32 +434,81 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
 
     -- QUEUE-STATE ARBITER
     -- A read-modify-write read of a locked queue is skipped, so a lower
-    -- operation takes the cycle and the lock can be released.
+    -- operation takes the cycle and the lock can be released. The requests
+    -- are judged on the locks at the start of the cycle.
+    busy := op_busy();
+    config_first := config.step = STEP_READ & !busy;
+    enqueue_first := enqueue.step = STEP_READ & !busy & !config_first;
+    set_ride := config_first & held(config.queue);
+    enqueue_ride := enqueue_first & held(enqueue.queue);
+    drop_ok := dropper.step = STEP_READ & !busy & !config_first & enqueue.step != STEP_READ
+      & !held(dropper.queue);
+    fallback := (enqueue.step = STEP_RIDE & !held(enqueue.queue))
+      | (config.step = STEP_RIDE & !held(config.queue));
+    cancel := false;
+
     undefine grant;
     grant.valid := false;
     done := false;
 
+    -- lane write, carrying a riding operation
     if lane.step = LANE_SENT then
+      dq := lane.queue;
       grant.valid := true;
       grant.client := LANE_WRITE;
       grant.write := true;
-      grant.queue := lane.queue;
+      grant.queue := dq;
       grant.data := lane.out;
-      locked[lane.queue] := false;
+      locked[dq] := false;
+      merged := false;
+
+      if enqueue.step = STEP_RIDE & enqueue.queue = dq & enqueue.ride_read
+         & (!link.pending | WRONG_VARIANT = 5) then
+        if lane.last_in_queue then
+          cover "an enqueue restarts the queue that the lane emptied" true;
+          grant.data.head := (WRONG_VARIANT = 6) ? lane.row.head : enqueue.cell;
+          grant.data.empty := false;
+        else
+          cover "an enqueue rides on the lane's write-back" true;
+        end;
+        grant.data.tail := enqueue.cell;
+        grant.data.cells := lane.out.cells + 1;
+        fifo_push(dq, enqueue.cell);
+
+        n := fifo[dq].count;
+        assert grant.data.cells = n "merged write miscounts the cells";
+        assert grant.data.head = fifo[dq].cell[0] & grant.data.tail = fifo[dq].cell[n-1]
+          "merged write loses a packet";
+        if n > 1 then
+          assert linked(fifo[dq].cell[n-2], enqueue.cell) "merged write before its link";
+        end;
+
+        merged := true;
+        undefine enqueue;
+        enqueue.step := STEP_IDLE;
+      elsif config.step = STEP_RIDE & config.queue = dq then
+        cover "a SET_QUEUE rides on the lane's write-back" true;
+        grant.data.quantum := !lane.out.quantum;
+        ghost_quantum[dq] := !ghost_quantum[dq];
+        undefine config;
+        config.step := STEP_IDLE;
+      end;
+
       if lane.last_in_queue then
-        active[lane.queue] := false;
+        -- the queue restarted by a merged enqueue stays active
+        if !merged | WRONG_VARIANT = 7 then active[dq] := false; end;
         lane.visit := false;
       elsif leave then
         lane.visit := false;
       elsif lane.next_head = lane.row.tail then
         lane.head.state := ENTRY_READY;
-        lane.head.queue := lane.queue;
+        lane.head.queue := dq;
         lane.head.cell := lane.next_head;
         undefine lane.head.next;
         lane.head.no_next := true;
       else
         lane.head.state := ENTRY_READ;
-        lane.head.queue := lane.queue;
+        lane.head.queue := dq;
         lane.head.cell := lane.next_head;
       end;
       undefine lane.row;
@@ -431,8 +520,9 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       done := true;
     end;
 
+    -- lane reads
     if !done & lane.step = LANE_READ then
-      if !locked[lane.queue] | WRONG_VARIANT = 1 then
+      if !held(lane.queue) then
         cover "the lane reads right after an enqueue wrote its queue" stage1.valid & stage1.write & stage1.client = ENQUEUE & stage1.queue = lane.queue;
         grant.valid := true;
         grant.client := LANE_RMW;
@@ -456,17 +546,7 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       done := true;
     end;
 
-    -- A SET_QUEUE whose queue is free reads ahead of ENQ and DROP
-    if !done & config.step = STEP_READ & config.write & (!locked[config.queue] | WRONG_VARIANT = 1) then
-      grant.valid := true;
-      grant.client := CONFIG;
-      grant.write := false;
-      grant.queue := config.queue;
-      locked[config.queue] := true;
-      config.step := STEP_WAIT;
-      done := true;
-    end;
-
+    -- pending write-back
     if !done & enqueue.step = STEP_WRITE then
       dq := enqueue.queue;
       grant.valid := true;
@@ -486,19 +566,6 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       undefine enqueue;
       enqueue.step := STEP_IDLE;
       done := true;
-    elsif !done & enqueue.step = STEP_READ then
-      if !locked[enqueue.queue] | WRONG_VARIANT = 1 then
-        cover "an enqueue reads right after the lane emptied its queue" stage1.valid & stage1.client = LANE_WRITE & stage1.queue = enqueue.queue & stage1.data.empty;
-        grant.valid := true;
-        grant.client := ENQUEUE;
-        grant.write := false;
-        grant.queue := enqueue.queue;
-        locked[enqueue.queue] := true;
-        enqueue.step := STEP_WAIT;
-        done := true;
-      elsif WRONG_VARIANT = 3 then
-        done := true;
-      end;
     end;
 
     if !done & dropper.step = STEP_WRITE then
@@ -514,18 +581,6 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       undefine dropper;
       dropper.step := STEP_IDLE;
       done := true;
-    elsif !done & dropper.step = STEP_READ then
-      if !locked[dropper.queue] | WRONG_VARIANT = 1 then
-        grant.valid := true;
-        grant.client := DROP;
-        grant.write := false;
-        grant.queue := dropper.queue;
-        locked[dropper.queue] := true;
-        dropper.step := STEP_WAIT;
-        done := true;
-      elsif WRONG_VARIANT = 3 then
-        done := true;
-      end;
     end;
 
     if !done & config.step = STEP_WRITE then
@@ -541,34 +596,106 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       undefine config;
       config.step := STEP_IDLE;
       done := true;
-    elsif !done & config.step = STEP_READ then
-      if !config.write | !locked[config.queue] | WRONG_VARIANT = 1 then
-        grant.valid := true;
+    end;
+
+    -- riding operation whose queue the lane has let go
+    if !done & fallback then
+      grant.valid := true;
+      grant.write := false;
+      if enqueue.step = STEP_RIDE then
+        cover "a riding enqueue makes its own read" true;
+        cover "a riding enqueue makes its own read with its link pending" link.pending;
+        dq := enqueue.queue;
+        grant.client := ENQUEUE;
+        enqueue.step := STEP_WAIT;
+        undefine enqueue.ride_read;
+        cancel := true;
+      else
+        cover "a riding SET_QUEUE makes its own read" true;
+        dq := config.queue;
         grant.client := CONFIG;
-        grant.write := false;
-        grant.queue := config.queue;
-        if config.write then locked[config.queue] := true; end;
         config.step := STEP_WAIT;
-        done := true;
       end;
+      grant.queue := dq;
+      locked[dq] := true;
+      done := true;
+    end;
+
+    -- SET_QUEUE, then ENQ, then DROP, then GET_QUEUE
+    if !done & config_first & !set_ride then
+      grant.valid := true;
+      grant.client := CONFIG;
+      grant.write := false;
+      grant.queue := config.queue;
+      locked[config.queue] := true;
+      config.step := STEP_WAIT;
+      done := true;
+    elsif !done & enqueue_first & !enqueue_ride then
+      cover "an enqueue reads right after the lane emptied its queue" stage1.valid & stage1.client = LANE_WRITE & stage1.queue = enqueue.queue & stage1.data.empty;
+      grant.valid := true;
+      grant.client := ENQUEUE;
+      grant.write := false;
+      grant.queue := enqueue.queue;
+      locked[enqueue.queue] := true;
+      enqueue.step := STEP_WAIT;
+      done := true;
+    elsif !done & drop_ok then
+      grant.valid := true;
+      grant.client := DROP;
+      grant.write := false;
+      grant.queue := dropper.queue;
+      locked[dropper.queue] := true;
+      dropper.step := STEP_WAIT;
+      done := true;
+    elsif !done & WRONG_VARIANT = 3 & dropper.step = STEP_READ & !busy & !config_first
+          & enqueue.step != STEP_READ & held(dropper.queue) then
+      done := true;
+    elsif !done & !enqueue_first & query.step = STEP_READ then
+      grant.valid := true;
+      grant.client := QUERY;
+      grant.write := false;
+      grant.queue := query.queue;
+      query.step := STEP_WAIT;
+      done := true;
+    end;
+
+    -- RIDE ACCEPT
+    -- An ENQ or SET_QUEUE whose queue the lane holds is accepted without a
+    -- macro cycle and waits for the lane's next write-back of the queue.
+    if set_ride then
+      config.step := STEP_RIDE;
+    end;
+    if enqueue_ride then
+      cover "an enqueue rides from the cycle of the lane's write-back" grant.valid & grant.client = LANE_WRITE & grant.queue = enqueue.queue;
+      enqueue.step := STEP_RIDE;
+      enqueue.ride_read := false;
     end;
 
     -- Deadlock: requests wait, the arbiter grants nothing, and no access,
     -- link or lane computation is in flight that could release a lock.
     assert grant.valid | stage1.valid | stage2.valid | stage3.valid | link.pending
-      | lane.step = LANE_HOLD | lane.step = LANE_SENT
+      | lane.step = LANE_HOLD | lane.step = LANE_SENT | set_ride | enqueue_ride
       | !(lane.step = LANE_READ | enqueue.step = STEP_READ | enqueue.step = STEP_WRITE
-          | dropper.step = STEP_READ | dropper.step = STEP_WRITE
-          | config.step = STEP_READ | config.step = STEP_WRITE)
+          | enqueue.step = STEP_RIDE | dropper.step = STEP_READ | dropper.step = STEP_WRITE
+          | config.step = STEP_READ | config.step = STEP_WRITE | config.step = STEP_RIDE
+          | query.step = STEP_READ)
       "requests wait and nothing moves";
 
     -- DESCRIPTOR PORT: link write, then lane reads, then the free
+    -- A free never passes a pending link write of its own cell, because both
+    -- go to the cell's bank and link writes rank above pushes there.
     undefine dgrant;
     dgrant.valid := false;
     if link.pending & link_ok then
       cover "a link lands on the tail the lane holds" lane.head.state = ENTRY_READY & lane.head.no_next & lane.head.cell = link.cell;
-      assert owner[link.cell] = OWN_QUEUE "link write on a cell that no queue holds";
-      assert owner_queue[link.cell] = link.queue "link write on a cell of another queue";
+      if owner[link.cell] = OWN_FREEING then
+        -- a ride's link on a cell that the lane has sent, overwritten by its free
+        cover "a riding link write lands on a cell that the lane has sent" true;
+        assert link.ride "link write on a sent cell outside a ride";
+      else
+        assert owner[link.cell] = OWN_QUEUE "link write on a cell that no queue holds";
+        assert owner_queue[link.cell] = link.queue "link write on a cell of another queue";
+      end;
       dgrant.valid := true;
       dgrant.write := true;
       dgrant.cell := link.cell;
@@ -588,7 +715,8 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       dgrant.reader := READ_AHEAD;
       dgrant.cell := lane.ahead.cell;
       lane.ahead.state := ENTRY_READ_WAIT;
-    elsif lane.free_pending then
+    elsif lane.free_pending
+          & !(link.pending & link.cell = lane.free_cell & WRONG_VARIANT != 8) then
       c := lane.free_cell;
       assert owner[c] = OWN_FREEING "freed cell is not in flight from the lane";
       owner[c] := OWN_FREE;
@@ -598,6 +726,26 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       undefine dgrant.next;
       lane.free_pending := false;
       undefine lane.free_cell;
+    end;
+
+    -- a fallback read withdraws a link request not yet granted
+    if cancel & link.pending then
+      undefine link;
+      link.pending := false;
+    end;
+
+    -- riding enqueue takes the tail and requests its link
+    if pickup & enqueue.step = STEP_RIDE then
+      enqueue.ride_read := true;
+      if !pickup_row.empty then
+        cover "a riding enqueue requests its link" true;
+        assert !link.pending "link requested twice";
+        link.pending := true;
+        link.ride := true;
+        link.queue := enqueue.queue;
+        link.cell := pickup_row.tail;
+        link.next := enqueue.cell;
+      end;
     end;
 
     -- CLOCK EDGE
@@ -635,3 +783,30 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
     dstage1 := dgrant;
   end;
 end;
+
+-- INVARIANTS
+
+invariant "every queued packet is linked"
+  forall q: queue_t do
+    forall i: position_t do
+      i + 1 < fifo[q].count
+        -> (!isundefined(desc[fifo[q].cell[i]]) & desc[fifo[q].cell[i]] = fifo[q].cell[i+1])
+    end
+  end;
+
+invariant "a queue with packets is active"
+  forall q: queue_t do
+    fifo[q].count > 0 -> active[q]
+  end;
+
+-- A write on its way to the macro runs ahead of the row
+invariant "queue state holds every packet"
+  forall q: queue_t do
+    (stage1.valid & stage1.write & stage1.queue = q)
+    | (sram[q].cells = fifo[q].count
+       & sram[q].empty = (fifo[q].count = 0)
+       & sram[q].drops = ghost_drops[q]
+       & sram[q].quantum = ghost_quantum[q]
+       & (fifo[q].count > 0
+          -> (sram[q].head = fifo[q].cell[0] & sram[q].tail = fifo[q].cell[fifo[q].count - 1])))
+  end;
