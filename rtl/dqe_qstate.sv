@@ -68,13 +68,15 @@ module dqe_qstate (
 
   // INGRESS AND CONFIGURATION OPERATION
   // One ENQ, DROP or SET_QUEUE is in flight at a time, from its read grant to its write grant. An ENQ
-  // or SET_QUEUE onto the queue that the lane holds rides on the lane instead: it is merged into the
-  // lane's next write-back of the queue. An ENQ first takes the tail from a lane read of the queue and
-  // waits for its link write.
+  // or SET_QUEUE onto the queue that the lane holds rides on the lane instead. The lane's next
+  // read-modify-write read of the queue returns the row with the operation applied, and the lane's
+  // write-back then stores it. A riding ENQ requests its link write from that read, and lane reads of
+  // the old tail's word wait behind it, since link writes rank first at the descriptor banks.
   logic         op_busy;
-  logic         ride;                  // operation waits for the lane's write-back of its queue
-  logic         ride_read;             // tail taken from a lane read
-  logic         ride_merge;            // this lane write carries the ENQ
+  logic         ride;                  // operation waits to ride on a lane read of its queue
+  logic         ride_sub;              // a lane read carried it; the lane's write-back is due
+  logic         ride_written;          // that write-back is done
+  logic         ride_done;
   logic         op_ready;              // write-back computed
   logic         link_wait;             // link write requested, not yet granted
   logic         op_enq;
@@ -98,13 +100,24 @@ module dqe_qstate (
   logic [10:0]  link_cell;
   logic [21:0]  link_fields;
 
+  // Row with the operation applied, from the SRAM output
+  logic [10:0]  new_head;
+  logic [10:0]  new_frag;
+  logic [10:0]  new_tail;
+  logic [21:0]  new_fields;
+  logic         new_empty;
+  logic [15:0]  new_quantum;
+  logic [1:0]   new_key;
+  logic [11:0]  new_cells;
+  logic [15:0]  new_drops;
+
   logic [63:0]  read_a;
   logic [63:0]  read_b;
 
   // An operation computes its write-back from the SRAM output into registers of its own, because the
   // read register sits toward the lanes and configuration. The link request then leaves from registers.
   assign op_write = op_ready & ~link_wait;
-  assign ride_merge = lw_req & ride & (op_set_queue | (ride_read & ~link_wait)) & (lw_queue == op_queue);
+  assign ride_done = ride & ride_sub & ~link_wait & (ride_written | (lw_req & (lw_queue == op_queue)));
   assign lk_req = link_wait;
   assign lk_cell = link_cell;
   assign lk_word = {op_first, 1'b1, link_fields};
@@ -162,7 +175,7 @@ module dqe_qstate (
   assign eq_ok = enq_first & ~locked(eq_queue);
   assign er_ok = enq_first & locked(eq_queue);
   assign dp_ok = dp_req & ~op_busy & ~config_first & ~eq_req & ~locked(dp_queue);
-  assign rb_ok = ride & ~locked(op_queue);
+  assign rb_ok = ride & ~ride_sub & ~locked(op_queue);
 
   assign take_init = ~init_done;
   assign take_lw = init_done & lw_req;
@@ -198,8 +211,8 @@ module dqe_qstate (
     end
   end
 
-  assign take_a = !init_done ? INIT_A : (lw_req ? (ride_merge ? ride_a : lw_a) : op_a);
-  assign take_b = !init_done ? INIT_B : (lw_req ? (ride_merge ? ride_b : lw_b) : op_b);
+  assign take_a = !init_done ? INIT_A : (lw_req ? lw_a : op_a);
+  assign take_b = !init_done ? INIT_B : (lw_req ? lw_b : op_b);
 
   assign lr_grant = take_lr;
   assign eq_grant = take_eq | (take_ride & er_ok);
@@ -228,7 +241,7 @@ module dqe_qstate (
       if (take_op && op_enq) begin
         active[op_queue] <= 1'b1;
       end
-      if (take_lw && lw_a[55] && !(ride_merge && op_enq)) begin
+      if (take_lw && lw_a[55]) begin
         active[lw_queue] <= 1'b0;
       end
     end
@@ -278,7 +291,9 @@ module dqe_qstate (
   logic         stage2_lane;
   logic         stage2_cfg;
   logic         stage2_op;
-  logic         stage2_hit;            // a lane read of the riding ENQ's queue
+  logic         stage1_rmw;
+  logic         stage2_hit;            // a lane read-modify-write read of the riding operation's queue
+  logic         ride_carry;            // this lane read carries the riding operation
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -288,6 +303,7 @@ module dqe_qstate (
       stage2_lane <= 1'b0;
       stage2_cfg <= 1'b0;
       stage2_op <= 1'b0;
+      stage1_rmw <= 1'b0;
       stage2_hit <= 1'b0;
       lr_valid <= 1'b0;
       cq_valid <= 1'b0;
@@ -295,7 +311,8 @@ module dqe_qstate (
       stage1_lane <= take_lr;
       stage1_cfg <= take_cq & ~cq_write;
       stage1_op <= take_rb | take_eq | take_dp | (take_cq & cq_write);
-      stage2_hit <= stage1_lane && sram_addr == (op_busy ? op_queue : op_next_queue);
+      stage1_rmw <= take_lr & lr_rmw;
+      stage2_hit <= stage1_rmw && sram_addr == (op_busy ? op_queue : op_next_queue);
       stage2_lane <= stage1_lane;
       stage2_cfg <= stage1_cfg;
       stage2_op <= stage1_op;
@@ -304,10 +321,19 @@ module dqe_qstate (
     end
   end
 
+  // An ENQ rides only on a read that finds its queue holding packets, since the lane then keeps the queue
+  // and its head. A riding operation changes the tail, its fields, the cell count, quantum and key.
+  assign ride_carry = ride & ~ride_sub & stage2_hit & (op_set_queue | ~sram_rd_a[55]);
+
   always_ff @(posedge clk) begin
     if (stage2_lane || stage2_cfg) begin
       read_a <= sram_rd_a;
       read_b <= sram_rd_b;
+      if (ride_carry) begin
+        read_a[54:33] <= new_fields;
+        read_a[21:11] <= new_tail;
+        read_b[46:17] <= {new_cells, new_key, new_quantum};
+      end
     end
   end
 
@@ -323,7 +349,8 @@ module dqe_qstate (
       op_ready <= 1'b0;
       link_wait <= 1'b0;
       ride <= 1'b0;
-      ride_read <= 1'b0;
+      ride_sub <= 1'b0;
+      ride_written <= 1'b0;
     end else begin
       if (take_eq || take_dp || (take_cq && cq_write)) begin
         op_busy <= 1'b1;
@@ -332,9 +359,12 @@ module dqe_qstate (
         op_busy <= 1'b1;
         ride <= 1'b1;
       end
-      if (ride && op_enq && !ride_read && stage2_lane && stage2_hit) begin
-        ride_read <= 1'b1;
-        link_wait <= ~sram_rd_a[55];
+      if (ride_carry) begin
+        ride_sub <= 1'b1;
+        link_wait <= op_enq;
+      end
+      if (ride_sub && lw_req && lw_queue == op_queue) begin
+        ride_written <= 1'b1;
       end
       if (stage2_op) begin
         op_ready <= 1'b1;
@@ -345,28 +375,18 @@ module dqe_qstate (
       end
       if (take_rb) begin
         ride <= 1'b0;
-        ride_read <= 1'b0;
-        link_wait <= 1'b0;
       end
-      if (take_op || ride_merge) begin
+      if (take_op || ride_done) begin
         op_busy <= 1'b0;
         op_ready <= 1'b0;
         ride <= 1'b0;
-        ride_read <= 1'b0;
+        ride_sub <= 1'b0;
+        ride_written <= 1'b0;
       end
     end
   end
 
   // OPERATION DATA
-  logic [10:0] new_head;
-  logic [10:0] new_frag;
-  logic [10:0] new_tail;
-  logic [21:0] new_fields;
-  logic        new_empty;
-  logic [15:0] new_quantum;
-  logic [1:0]  new_key;
-  logic [11:0] new_cells;
-  logic [15:0] new_drops;
   logic        fill_empty;             // ENQ onto an empty queue
   logic [6:0]  cells_add;
   logic        drops_add;
@@ -402,29 +422,6 @@ module dqe_qstate (
   end
 
   assign op_a = {8'd0, wb_empty, wb_fields, wb_frag, wb_tail, wb_head};
-
-  // Lane write-back with a riding operation. A queue that the lane has just emptied restarts at the
-  // new packet of an ENQ.
-  logic [63:0] ride_a;
-  logic [63:0] ride_b;
-  logic [7:0]  ride_low;
-  logic [4:0]  ride_high;
-
-  assign ride_low = {1'b0, lw_b[41:35]} + {1'b0, op_cells};
-  assign ride_high = ride_low[7] ? lw_b[46:42] + 5'd1 : lw_b[46:42];
-
-  always_comb begin
-    if (op_set_queue) begin
-      ride_a = lw_a;
-      ride_b = {lw_b[63:35], wb_key, wb_quantum, lw_b[16:0]};
-    end else if (lw_a[55]) begin
-      ride_a = {8'd0, 1'b0, wb_fields, 11'd0, wb_tail, op_first};
-      ride_b = {lw_b[63:47], ride_high, ride_low[6:0], lw_b[34:0]};
-    end else begin
-      ride_a = {lw_a[63:56], 1'b0, wb_fields, lw_a[32:22], wb_tail, lw_a[10:0]};
-      ride_b = {lw_b[63:47], ride_high, ride_low[6:0], lw_b[34:0]};
-    end
-  end
   assign op_b = {1'b0, wb_drops, wb_cells, wb_key, wb_quantum, wb_deficit};
 
   // While no operation is in flight, the operation registers follow the request that would be taken,
@@ -442,7 +439,7 @@ module dqe_qstate (
       wb_key <= cq_key;
     end
 
-    if (ride && op_enq && !ride_read && stage2_lane && stage2_hit) begin
+    if (ride_carry) begin
       link_cell <= sram_rd_a[21:11];
       link_fields <= sram_rd_a[54:33];
     end
@@ -471,9 +468,12 @@ module dqe_qstate (
   assert property (@(posedge clk) disable iff (rst) !take_rmw || !(lock[take_queue] && !(lock_clear && sram_addr == take_queue)));
   assert property (@(posedge clk) disable iff (rst) !take_rmw || !(lock_set && sram_addr == take_queue));
   assert property (@(posedge clk) disable iff (rst) !stage2_op || (op_busy && !op_ready));
-  assert property (@(posedge clk) disable iff (rst) !link_wait || ((op_ready || ride_read) && op_enq));
+  assert property (@(posedge clk) disable iff (rst) !link_wait || ((op_ready || ride_sub) && op_enq));
   assert property (@(posedge clk) disable iff (rst) !ride || (op_busy && !op_ready && (op_enq || op_set_queue)));
-  assert property (@(posedge clk) disable iff (rst) !ride_read || (ride && op_enq));
+  assert property (@(posedge clk) disable iff (rst) !ride_sub || ride);
+  assert property (@(posedge clk) disable iff (rst) !ride_written || ride_sub);
+  assert property (@(posedge clk) disable iff (rst) !ride_carry || stage2_lane);
+  assert property (@(posedge clk) disable iff (rst) !(take_lw && lw_a[55] && ride_sub && !ride_written && op_enq && lw_queue == op_queue));
   assert property (@(posedge clk) disable iff (rst) !(take_ride && (take_eq || take_dp || take_cq)));
   assert property (@(posedge clk) disable iff (rst) !take_op || op_busy);
 
