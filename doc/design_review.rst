@@ -443,7 +443,7 @@ came from the layout, and the status column gives the run that closed each one.
        stood until the queue was fetched again: 6.516 cycles a cell at ``LANES`` = 4 and 6.857 at
        ``LANES`` = 8 (run perf-7).
      - moderate
-     - Closed by commit ab6402e: such an ENQ, and a SET_QUEUE, rides on the lane's write-back of
+     - Closed by commits ab6402e and 6a81c52: such an ENQ, and a SET_QUEUE, rides on the lane's read of
        the queue. Both rows give 6.000 (run perf-9).
      - ``make perf``, rows last_100B_ports05_l4 and last_100B_ports01_l8.
    * - W-32

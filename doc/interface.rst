@@ -285,17 +285,17 @@ Where requests meet
 ============================================== =================================================================================
 requests                                       outcome
 ============================================== =================================================================================
-enqueue and dequeue of one queue               Ordered by the queue-state interlock, or merged into the lane's write-back of a
+enqueue and dequeue of one queue               Ordered by the queue-state interlock, or applied to the lane's next read of a
                                                queue that it is sending. The queue's packets leave in the order of their first
                                                beats whichever comes first, and none is lost or sent twice.
 two packets for one queue                      Sent in the order of their first beats.
 drop and enqueue of one queue                  Ordered by the interlock. drops and cells_queued both count each packet.
-SET_QUEUE and a lane visit of the queue        Merged into the lane's next write-back of the queue. The new quantum applies
-                                               from the queue's next visit start. The new key index applies from the queue's
-                                               next packet start after the write-back, also within the visit in progress, and
-                                               at the latest from the first packet whose first fragment is sent after the
-                                               answer. Every fragment of a packet carries its first fragment's key index, also
-                                               across a frame cut.
+SET_QUEUE and a lane visit of the queue        Applied to the lane's next read of the queue. The new quantum applies
+                                               from the queue's next visit start. The new key index applies from the packet
+                                               that starts in the lane slot of that read, also within the visit in progress,
+                                               so never before the beat and at the latest from the first packet whose first
+                                               fragment is sent after the answer. Every fragment of a packet carries its first
+                                               fragment's key index, also across a frame cut.
 SET_FRAME and the port's frames                Applies from the first frame after the port's next restart, which a PON reset
                                                of its quad or a misalignment causes. During traffic the lane takes the value
                                                when it plans the XGEM frame that closes its current frame, up to a full FIFO

@@ -283,14 +283,15 @@ SET_QUEUE
 
 Riding ENQ or SET_QUEUE
   An ENQ or SET_QUEUE whose queue the lane holds is accepted at once, without an access, and counts
-  as the port's operation in flight. An ENQ takes A.tail, A.tail_fields and A.empty from the next
-  lane read of the queue whose data comes back after the acceptance, and requests its link write
-  from them. When the link write is granted, or at once for a SET_QUEUE, the operation is merged into
-  the lane's next write of the queue. The written A takes tail = last and the new tail fields, and B
-  adds the cell count, or for a SET_QUEUE takes the new quantum and key. If the lane's write marks
-  the queue empty, the merged A restarts the queue at the new packet as an ENQ onto an empty queue
-  does, and active[q] stays set. If the lane lets go of the queue before the merge, the operation
-  makes its own read-modify-write. DROP does not ride and waits for the lock.
+  as the port's operation in flight. It is applied to the lane's next read-modify-write read of the
+  queue whose data comes back after the acceptance. The read register then holds A.tail = last with
+  the new tail fields and B.cells plus the count, or for a SET_QUEUE the new quantum and key, and the
+  lane's write-back stores them. An ENQ rides only on a read that finds the queue holding packets, so
+  the head stays the lane's, and that read also gives the old tail for its link write. The lane may
+  see the new tail at once and read the old tail's word, but a lane read waits while a link write to
+  its bank is pending, so it reads the link. The operation ends with the lane's write-back and, for
+  an ENQ, its link grant. If the lane lets go of the queue before a read has carried the operation,
+  the operation makes its own read-modify-write. DROP does not ride and waits for the lock.
 
 GET_QUEUE
   Plain read of A and B. Configuration issues it no earlier than 15 cycles after the grant of a
