@@ -4,10 +4,10 @@
 --   2  no refetch of a word taken from tail_fields after a link
 --   3  a locked read-modify-write read holds the arbiter instead of being skipped
 --   4  an enqueue writes its queue state before its link write is granted
---   5  a riding enqueue is merged before its link write is granted
---   6  a riding enqueue merged onto an emptied queue keeps the old head
---   7  a riding enqueue merged onto an emptied queue clears the active bit
---   8  a free goes ahead of a pending link write of the same cell
+--   5  a lane descriptor read overtakes the pending link write of its word
+--   6  a riding operation still makes its own read after a lane read carried it
+--   7  a riding operation ends without waiting for the lane's write-back
+--   8  an enqueue rides on a lane read whose data has left the macro
 --   9  configuration answers a riding SET_QUEUE at its accept
 const
   WRONG_VARIANT: 0;
@@ -81,9 +81,9 @@ var
   link: record pending: boolean; ride: boolean; queue: queue_t; cell: cell_t; next: cell_t; end;
 
   -- OPERATIONS
-  enqueue: record step: step_t; queue: queue_t; cell: cell_t; row: row_t; ride_read: boolean; end;
+  enqueue: record step: step_t; queue: queue_t; cell: cell_t; row: row_t; carried: boolean; written: boolean; end;
   dropper: record step: step_t; queue: queue_t; row: row_t; end;
-  config: record step: step_t; queue: queue_t; row: row_t; end;
+  config: record step: step_t; queue: queue_t; row: row_t; carried: boolean; end;
   query: record step: step_t; queue: queue_t; end;
 
   -- LANE
@@ -107,6 +107,7 @@ var
   fifo: array [queue_t] of record count: count_t; cell: array [position_t] of cell_t; end;
   ghost_drops: array [queue_t] of boolean;
   ghost_quantum: array [queue_t] of boolean;
+  unwritten: array [queue_t] of boolean;  -- lane holds a carried enqueue
 
 -- FUNCTIONS
 
@@ -184,6 +185,27 @@ begin
     | (dstage1.valid & dstage1.write & dstage1.cell = c & !isundefined(dstage1.next) & dstage1.next = next);
 end;
 
+-- a carried enqueue's link may still be on its way
+function chained(c: cell_t; next: cell_t): boolean;
+begin
+  return linked(c, next) | (link.pending & link.ride & link.cell = c & link.next = next);
+end;
+
+-- packets that the stored row holds
+function kept(q: queue_t): count_t;
+begin
+  if unwritten[q] then
+    return fifo[q].count - 1;
+  end;
+  return fifo[q].count;
+end;
+
+-- lane reads wait behind a link write at its bank
+function behind_link(c: cell_t): boolean;
+begin
+  return link.pending & link.cell = c & WRONG_VARIANT != 5;
+end;
+
 procedure fifo_push(q: queue_t; c: cell_t);
 begin
   assert owner[c] = OWN_INGRESS "enqueued cell not held by ingress";
@@ -196,7 +218,7 @@ end;
 -- STEP 1: READ DATA OF THIS CYCLE
 
 procedure deliver();
-var d: row_t; q: queue_t;
+var d: row_t; q: queue_t; n: count_t;
 begin
   if stage3.valid then
     d := stage3.data;
@@ -206,6 +228,13 @@ begin
       assert lane.step = LANE_WAIT "lane data without a read";
       lane.row := d;
       assert !d.empty "lane visits an empty queue";
+      n := fifo[q].count;
+      assert d.cells = n "lane read lost an update of its packets";
+      if n > 0 then
+        assert d.head = fifo[q].cell[0] & d.tail = fifo[q].cell[n-1] "lane read lost an update of its packets";
+      end;
+      assert d.quantum = (ghost_quantum[q] != (config.step = STEP_RIDE & config.carried & config.queue = q))
+        "lane read lost an update of the quantum";
       if lane.head.state = ENTRY_NONE & lane.ahead.state = ENTRY_READY & lane.ahead.queue = q then
         lane.head := lane.ahead;
         clear_entry(lane.ahead);
@@ -333,6 +362,7 @@ begin
     fifo[q].count := 0;
     ghost_drops[q] := false;
     ghost_quantum[q] := false;
+    unwritten[q] := false;
   end;
   for c: cell_t do
     undefine desc[c];
@@ -382,18 +412,60 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
   ==>
   var grant: access_t; dgrant: daccess_t; done: boolean; dq: queue_t; c: cell_t; found: boolean;
       n: count_t; busy: boolean; config_first: boolean; enqueue_first: boolean; set_ride: boolean;
-      enqueue_ride: boolean; drop_ok: boolean; fallback: boolean; cancel: boolean; merged: boolean;
-      pickup: boolean; pickup_row: row_t;
+      enqueue_ride: boolean; drop_ok: boolean; fallback: boolean; lane_write: boolean;
+      enqueue_end: boolean; config_end: boolean; carry: boolean; link_queue: queue_t;
+      link_cell: cell_t; link_next: cell_t;
   begin
     deliver();
     lane_compute(go);
 
-    -- LANE READ FOR A RIDING ENQUEUE
-    -- Only a read whose macro output comes after the accept counts, so the
-    -- ride must have been accepted in an earlier cycle.
-    pickup := enqueue.step = STEP_RIDE & !enqueue.ride_read & stage2.valid & !stage2.write
-      & (stage2.client = LANE_RMW | stage2.client = LANE_PLAIN) & stage2.queue = enqueue.queue;
-    if pickup then pickup_row := stage2.data; end;
+    -- RIDE END
+    -- Judged on the state at the start of the cycle and applied after the
+    -- arbiter, so the port takes its next operation one cycle later.
+    lane_write := lane.step = LANE_SENT;
+    enqueue_end := enqueue.step = STEP_RIDE & enqueue.carried & !link.pending
+      & (enqueue.written | (lane_write & lane.queue = enqueue.queue) | WRONG_VARIANT = 7);
+    config_end := config.step = STEP_RIDE & config.carried
+      & ((lane_write & lane.queue = config.queue) | WRONG_VARIANT = 7);
+
+    -- RIDE ON A LANE READ
+    -- The first read-modify-write read of the queue whose macro output comes
+    -- after the accept returns the row with the operation applied. The
+    -- stored row only changes with the lane's write-back.
+    carry := false;
+    if stage2.valid & !stage2.write & stage2.client = LANE_RMW then
+      dq := stage2.queue;
+      if enqueue.step = STEP_RIDE & !enqueue.carried & enqueue.queue = dq & !stage2.data.empty
+         & WRONG_VARIANT != 8 then
+        cover "a lane read carries an enqueue" true;
+        carry := true;
+        link_queue := dq;
+        link_cell := stage2.data.tail;
+        link_next := enqueue.cell;
+        stage2.data.tail := enqueue.cell;
+        stage2.data.cells := stage2.data.cells + 1;
+        fifo_push(dq, enqueue.cell);
+        unwritten[dq] := true;
+        enqueue.carried := true;
+      elsif config.step = STEP_RIDE & !config.carried & config.queue = dq then
+        cover "a lane read carries a SET_QUEUE" true;
+        stage2.data.quantum := !stage2.data.quantum;
+        config.carried := true;
+      end;
+    end;
+    -- judged one stage late, on the read data register
+    if WRONG_VARIANT = 8 & stage3.valid & !stage3.write & stage3.client = LANE_RMW then
+      dq := stage3.queue;
+      if enqueue.step = STEP_RIDE & !enqueue.carried & enqueue.queue = dq & !stage3.data.empty then
+        carry := true;
+        link_queue := dq;
+        link_cell := stage3.data.tail;
+        link_next := enqueue.cell;
+        fifo_push(dq, enqueue.cell);
+        unwritten[dq] := true;
+        enqueue.carried := true;
+      end;
+    end;
 
     -- NEW REQUESTS
     switch inject
@@ -443,16 +515,16 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
     enqueue_ride := enqueue_first & held(enqueue.queue);
     drop_ok := dropper.step = STEP_READ & !busy & !config_first & enqueue.step != STEP_READ
       & !held(dropper.queue);
-    fallback := (enqueue.step = STEP_RIDE & !held(enqueue.queue))
-      | (config.step = STEP_RIDE & !held(config.queue));
-    cancel := false;
+    fallback := (enqueue.step = STEP_RIDE & !enqueue_end & (!enqueue.carried | WRONG_VARIANT = 6)
+                 & !held(enqueue.queue))
+      | (config.step = STEP_RIDE & !config_end & (!config.carried | WRONG_VARIANT = 6) & !held(config.queue));
 
     undefine grant;
     grant.valid := false;
     done := false;
 
-    -- lane write, carrying a riding operation
-    if lane.step = LANE_SENT then
+    -- lane write
+    if lane_write then
       dq := lane.queue;
       grant.valid := true;
       grant.client := LANE_WRITE;
@@ -460,43 +532,26 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       grant.queue := dq;
       grant.data := lane.out;
       locked[dq] := false;
-      merged := false;
 
-      if enqueue.step = STEP_RIDE & enqueue.queue = dq & enqueue.ride_read
-         & (!link.pending | WRONG_VARIANT = 5) then
-        if lane.last_in_queue then
-          cover "an enqueue restarts the queue that the lane emptied" true;
-          grant.data.head := (WRONG_VARIANT = 6) ? lane.row.head : enqueue.cell;
-          grant.data.empty := false;
-        else
-          cover "an enqueue rides on the lane's write-back" true;
-        end;
-        grant.data.tail := enqueue.cell;
-        grant.data.cells := lane.out.cells + 1;
-        fifo_push(dq, enqueue.cell);
-
+      -- write-back after a carried enqueue
+      if unwritten[dq] then
+        cover "the lane writes a carried enqueue back before its link" link.pending;
+        cover "the lane ends its visit on a carried enqueue" leave;
         n := fifo[dq].count;
-        assert grant.data.cells = n "merged write miscounts the cells";
-        assert grant.data.head = fifo[dq].cell[0] & grant.data.tail = fifo[dq].cell[n-1]
-          "merged write loses a packet";
-        if n > 1 then
-          assert linked(fifo[dq].cell[n-2], enqueue.cell) "merged write before its link";
+        assert !grant.data.empty "lane write after a carried enqueue empties the queue";
+        assert grant.data.cells = n "lane write after a carried enqueue loses a packet";
+        if n > 0 then
+          assert grant.data.head = fifo[dq].cell[0] & grant.data.tail = fifo[dq].cell[n-1]
+            "lane write after a carried enqueue loses a packet";
         end;
-
-        merged := true;
-        undefine enqueue;
-        enqueue.step := STEP_IDLE;
-      elsif config.step = STEP_RIDE & config.queue = dq then
-        cover "a SET_QUEUE rides on the lane's write-back" true;
-        grant.data.quantum := !lane.out.quantum;
-        ghost_quantum[dq] := !ghost_quantum[dq];
-        undefine config;
-        config.step := STEP_IDLE;
+        unwritten[dq] := false;
+      end;
+      if enqueue.step = STEP_RIDE & enqueue.carried & enqueue.queue = dq then
+        enqueue.written := true;
       end;
 
       if lane.last_in_queue then
-        -- the queue restarted by a merged enqueue stays active
-        if !merged | WRONG_VARIANT = 7 then active[dq] := false; end;
+        active[dq] := false;
         lane.visit := false;
       elsif leave then
         lane.visit := false;
@@ -604,17 +659,17 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       grant.write := false;
       if enqueue.step = STEP_RIDE then
         cover "a riding enqueue makes its own read" true;
-        cover "a riding enqueue makes its own read with its link pending" link.pending;
         dq := enqueue.queue;
         grant.client := ENQUEUE;
         enqueue.step := STEP_WAIT;
-        undefine enqueue.ride_read;
-        cancel := true;
+        undefine enqueue.carried;
+        undefine enqueue.written;
       else
         cover "a riding SET_QUEUE makes its own read" true;
         dq := config.queue;
         grant.client := CONFIG;
         config.step := STEP_WAIT;
+        undefine config.carried;
       end;
       grant.queue := dq;
       locked[dq] := true;
@@ -661,20 +716,42 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
 
     -- RIDE ACCEPT
     -- An ENQ or SET_QUEUE whose queue the lane holds is accepted without a
-    -- macro cycle and waits for the lane's next write-back of the queue.
+    -- macro cycle and waits for the lane's next read of the queue.
     if set_ride then
+      cover "a SET_QUEUE rides on the read that locked its queue" stage1.valid & stage1.client = LANE_RMW & stage1.queue = config.queue;
       config.step := STEP_RIDE;
+      config.carried := false;
     end;
     if enqueue_ride then
       cover "an enqueue rides from the cycle of the lane's write-back" grant.valid & grant.client = LANE_WRITE & grant.queue = enqueue.queue;
+      cover "an enqueue rides on the read that locked its queue" stage1.valid & stage1.client = LANE_RMW & stage1.queue = enqueue.queue;
       enqueue.step := STEP_RIDE;
-      enqueue.ride_read := false;
+      enqueue.carried := false;
+      enqueue.written := false;
+    end;
+
+    -- A SET_QUEUE is answered when it ends, so its quantum must be on its
+    -- way to the macro by then.
+    if config_end then
+      dq := config.queue;
+      assert grant.valid & grant.write & grant.queue = dq & grant.data.quantum = !ghost_quantum[dq]
+        "SET_QUEUE answered before its write-back";
+      ghost_quantum[dq] := !ghost_quantum[dq];
+      undefine config;
+      config.step := STEP_IDLE;
+    end;
+    if enqueue_end then
+      cover "a carried enqueue waits for its link after the write-back" enqueue.written;
+      undefine enqueue;
+      enqueue.step := STEP_IDLE;
     end;
 
     -- Deadlock: requests wait, the arbiter grants nothing, and no access,
-    -- link or lane computation is in flight that could release a lock.
+    -- link, ride end or lane computation is in flight that could release
+    -- a lock or the port.
     assert grant.valid | stage1.valid | stage2.valid | stage3.valid | link.pending
       | lane.step = LANE_HOLD | lane.step = LANE_SENT | set_ride | enqueue_ride
+      | enqueue_end | config_end
       | !(lane.step = LANE_READ | enqueue.step = STEP_READ | enqueue.step = STEP_WRITE
           | enqueue.step = STEP_RIDE | dropper.step = STEP_READ | dropper.step = STEP_WRITE
           | config.step = STEP_READ | config.step = STEP_WRITE | config.step = STEP_RIDE
@@ -682,20 +759,17 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       "requests wait and nothing moves";
 
     -- DESCRIPTOR PORT: link write, then lane reads, then the free
-    -- A free never passes a pending link write of its own cell, because both
-    -- go to the cell's bank and link writes rank above pushes there.
+    -- A lane read or a free never passes a pending link write of its own
+    -- cell, because both go to the cell's bank and link writes rank first.
     undefine dgrant;
     dgrant.valid := false;
+    cover "a lane read waits behind the link write of its word"
+      link.pending & !link_ok & lane.head.state = ENTRY_READ & lane.head.cell = link.cell;
     if link.pending & link_ok then
-      cover "a link lands on the tail the lane holds" lane.head.state = ENTRY_READY & lane.head.no_next & lane.head.cell = link.cell;
-      if owner[link.cell] = OWN_FREEING then
-        -- a ride's link on a cell that the lane has sent, overwritten by its free
-        cover "a riding link write lands on a cell that the lane has sent" true;
-        assert link.ride "link write on a sent cell outside a ride";
-      else
-        assert owner[link.cell] = OWN_QUEUE "link write on a cell that no queue holds";
-        assert owner_queue[link.cell] = link.queue "link write on a cell of another queue";
-      end;
+      cover "a link write goes ahead of the lane's read of its word" lane.head.state = ENTRY_READ & lane.head.cell = link.cell;
+      cover "a carried enqueue's link goes ahead of the lane's write" unwritten[link.queue];
+      assert owner[link.cell] = OWN_QUEUE "link write on a cell that no queue holds";
+      assert owner_queue[link.cell] = link.queue "link write on a cell of another queue";
       dgrant.valid := true;
       dgrant.write := true;
       dgrant.cell := link.cell;
@@ -703,20 +777,21 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       undefine link;
       link.pending := false;
       if enqueue.step = STEP_LINK then enqueue.step := STEP_WRITE; end;
-    elsif lane.head.state = ENTRY_READ then
+    elsif lane.head.state = ENTRY_READ & !behind_link(lane.head.cell) then
+      assert !(link.pending & link.cell = lane.head.cell) "lane reads a descriptor word before its link write";
       dgrant.valid := true;
       dgrant.write := false;
       dgrant.reader := READ_HEAD;
       dgrant.cell := lane.head.cell;
       lane.head.state := ENTRY_READ_WAIT;
-    elsif lane.ahead.state = ENTRY_READ then
+    elsif lane.ahead.state = ENTRY_READ & !behind_link(lane.ahead.cell) then
+      assert !(link.pending & link.cell = lane.ahead.cell) "lane reads a descriptor word before its link write";
       dgrant.valid := true;
       dgrant.write := false;
       dgrant.reader := READ_AHEAD;
       dgrant.cell := lane.ahead.cell;
       lane.ahead.state := ENTRY_READ_WAIT;
-    elsif lane.free_pending
-          & !(link.pending & link.cell = lane.free_cell & WRONG_VARIANT != 8) then
+    elsif lane.free_pending & !(link.pending & link.cell = lane.free_cell) then
       c := lane.free_cell;
       assert owner[c] = OWN_FREEING "freed cell is not in flight from the lane";
       owner[c] := OWN_FREE;
@@ -728,24 +803,14 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       undefine lane.free_cell;
     end;
 
-    -- a fallback read withdraws a link request not yet granted
-    if cancel & link.pending then
-      undefine link;
-      link.pending := false;
-    end;
-
-    -- riding enqueue takes the tail and requests its link
-    if pickup & enqueue.step = STEP_RIDE then
-      enqueue.ride_read := true;
-      if !pickup_row.empty then
-        cover "a riding enqueue requests its link" true;
-        assert !link.pending "link requested twice";
-        link.pending := true;
-        link.ride := true;
-        link.queue := enqueue.queue;
-        link.cell := pickup_row.tail;
-        link.next := enqueue.cell;
-      end;
+    -- carried enqueue links the old tail
+    if carry then
+      assert !link.pending "link requested twice";
+      link.pending := true;
+      link.ride := true;
+      link.queue := link_queue;
+      link.cell := link_cell;
+      link.next := link_next;
     end;
 
     -- CLOCK EDGE
@@ -789,8 +854,7 @@ end;
 invariant "every queued packet is linked"
   forall q: queue_t do
     forall i: position_t do
-      i + 1 < fifo[q].count
-        -> (!isundefined(desc[fifo[q].cell[i]]) & desc[fifo[q].cell[i]] = fifo[q].cell[i+1])
+      i + 1 < fifo[q].count -> chained(fifo[q].cell[i], fifo[q].cell[i+1])
     end
   end;
 
@@ -799,14 +863,15 @@ invariant "a queue with packets is active"
     fifo[q].count > 0 -> active[q]
   end;
 
--- A write on its way to the macro runs ahead of the row
+-- A write on its way to the macro runs ahead of the row, and a carried
+-- enqueue is stored with the lane's write-back.
 invariant "queue state holds every packet"
   forall q: queue_t do
     (stage1.valid & stage1.write & stage1.queue = q)
-    | (sram[q].cells = fifo[q].count
-       & sram[q].empty = (fifo[q].count = 0)
+    | (sram[q].cells = kept(q)
+       & sram[q].empty = (kept(q) = 0)
        & sram[q].drops = ghost_drops[q]
        & sram[q].quantum = ghost_quantum[q]
-       & (fifo[q].count > 0
-          -> (sram[q].head = fifo[q].cell[0] & sram[q].tail = fifo[q].cell[fifo[q].count - 1])))
+       & (kept(q) > 0
+          -> (sram[q].head = fifo[q].cell[0] & sram[q].tail = fifo[q].cell[kept(q) - 1])))
   end;
