@@ -1028,8 +1028,8 @@ Queue-state pipeline model
   The pipeline of one port cycle by cycle, with the macro's grant, act and data cycles, the lock
   table, the active bitmap, the lane (read-modify-write, held write, refetch, read-ahead and
   prefetch), one ENQ, DROP or SET_QUEUE in flight with its link write, the riding ENQ and SET_QUEUE
-  with their fall-back, GET_QUEUE and the descriptor port. It explores 2,456,403 states in 46 seconds
-  on four threads (``make model`` at commit 4987837).
+  with their fall-back, GET_QUEUE and the descriptor port. It explores 2,518,497 states in 51 seconds
+  on four threads (``make model`` at commit cb98dc0).
 
 =============== ======================================================= =========================================
 wrong variant   fault                                                   caught as
@@ -1038,14 +1038,14 @@ messages 1      interlock off                                           link wri
 messages 2      no refetch of a tail word after a link                  the lane follows a word with no next pointer
 messages 3      ENQ writes A before its link write is granted            a queue whose tail word is not written
 messages 4      ENQ requested before the descriptor writes are granted   a queue whose first word lacks its length
-pipeline 1      interlock off                                           a drop count lost to a whole-row write-back
+pipeline 1      interlock off                                           a lane read that lost an update of the quantum
 pipeline 2      no refetch of a prefetched tail word                    the lane follows a word with no next pointer
 pipeline 3      a locked read holds the arbiter                         requests wait and nothing moves
 pipeline 4      ENQ writes A before its link write is granted            a queued packet whose link is not written
-pipeline 5      a riding ENQ merged before its link write is granted     merged write before its link
-pipeline 6      a merged restart keeps the old head                      merged write loses a packet
-pipeline 7      a merged restart clears the active bit                   a queue with packets that is not active
-pipeline 8      a free passes the pending link write of its cell         link write on a cell that no queue holds
+pipeline 5      a lane descriptor read passes a pending link write       a descriptor word read before its link
+pipeline 6      a carried ride still makes its own read-modify-write     a link requested twice
+pipeline 7      a ride ends before the lane's write-back                 SET_QUEUE answered before its write-back
+pipeline 8      an ENQ carried by a read already past the macro          the lane and the queue disagree on the tail
 pipeline 9      SET_QUEUE answered when it is accepted                   GET_QUEUE shows an old quantum
 =============== ======================================================= =========================================
 
@@ -1064,10 +1064,10 @@ The models settled these points, which the sections above state:
 * The enqueue waits for all descriptor writes of the packet, the rewrite of the first word included,
   and a segment free waits for them as well.
 * A lane free can be granted before or after the lane's write-back. Both orders are safe.
-* An ENQ or SET_QUEUE may ride on the lane's write-back of the queue that the lane holds. A riding
-  ENQ's link write may land on the cell that the lane has just sent, when the lane empties the queue
-  and the ride falls back. The free of that cell waits behind it, because both go to the cell's bank
-  and link writes rank above pushes there.
+* An ENQ or SET_QUEUE may ride on the lane's read of the queue that the lane holds. The lane may see
+  the new tail at once, and its read of the old tail's word waits behind the pending link write,
+  because link writes rank first at the cell's bank. The lane cannot send the old tail before it has
+  read that link, so a free never meets a pending link of its own cell.
 
 What the models leave out:
 
@@ -1086,9 +1086,9 @@ What the models leave out:
 Each counterexample of wrong variants 1 to 4 of either model is a testbench case (Melospiza-DQE
 design review). Variants 5 to 9 of the pipeline model have no testbench case of their own. The lane
 throughput bench's rows with enqueues onto the visited queue and its key case drive riding ENQs and
-SET_QUEUEs. A freed cell can also go straight back to a prefetch register without a push, which the
-model does not have. Its late link write is then still granted before any later descriptor write of
-that bank, since link writes rank above those too, but this rests on that argument alone.
+SET_QUEUEs. Two faults could not be shown by the model, since it never reaches them: an ENQ carried
+by a read that finds its queue empty (the lane never starts a read-modify-write of an empty queue),
+and a free that passes the pending link of its own cell.
 
 Verification
 ============

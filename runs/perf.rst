@@ -465,6 +465,10 @@ many_32B_l8 6.062. b: the run also ran out of backlog (port 2 held 15 cells at 2
   the queue was fetched again. The flood's longest wait rose from 10 to 14 cycles because a
   SET_QUEUE is now answered after its write-back. The key case answered its SET_QUEUEs onto the
   visited queue 7 to 20 cycles after their beats.
+* perf-13 is commit 6a81c52, where the riding operation is applied to the lane's read of the queue
+  instead of being merged into its write-back, because that merge cost the layout its clock skew
+  (runs/route.rst, flow12-7). Every figure equals perf-9's, except 632 packets checked in the key
+  case, whose SET_QUEUEs onto the visited queue were answered 9 to 20 cycles after their beats.
 * perf-10 to perf-12 tried to speed up the prefetcher for ``ring_many``, where the lane waited for
   its next entry in 2.3% of the cycles of lane 0, mostly while the head entry's second word was
   being fetched. None is in rtl/.
