@@ -321,9 +321,9 @@ module dqe_qstate (
     end
   end
 
-  // An ENQ rides only on a read that finds its queue holding packets, since the lane then keeps the queue
-  // and its head. A riding operation changes the tail, its fields, the cell count, quantum and key.
-  assign ride_carry = ride & ~ride_sub & stage2_hit & (op_set_queue | ~sram_rd_a[55]);
+  // The lane reads only a queue that holds packets, so a riding ENQ keeps the head. A riding operation
+  // changes the tail, its fields, the cell count, quantum and key.
+  assign ride_carry = ride & ~ride_sub & stage2_hit;
 
   always_ff @(posedge clk) begin
     if (stage2_lane || stage2_cfg) begin
@@ -473,6 +473,7 @@ module dqe_qstate (
   assert property (@(posedge clk) disable iff (rst) !ride_sub || ride);
   assert property (@(posedge clk) disable iff (rst) !ride_written || ride_sub);
   assert property (@(posedge clk) disable iff (rst) !ride_carry || stage2_lane);
+  assert property (@(posedge clk) disable iff (rst) !(ride_carry && op_enq && sram_rd_a[55]));
   assert property (@(posedge clk) disable iff (rst) !(take_lw && lw_a[55] && ride_sub && !ride_written && op_enq && lw_queue == op_queue));
   assert property (@(posedge clk) disable iff (rst) !(take_ride && (take_eq || take_dp || take_cq)));
   assert property (@(posedge clk) disable iff (rst) !take_op || op_busy);
