@@ -46,7 +46,7 @@ set clock_pin_slew 55.0                 ;# at SS in the ECO; sign-off allows 60 
 set clock_wire_layer M5
 set clock_max_skew 30.0
 set macro_clock_pin clk
-set macro_early_aim 3.0               ;# the limit on the early offset is 15 ps, and routing moves macros by about 10
+set macro_early_aim -2.0              ;# aim late: the routed layouts put the macros 10 to 14 ps earlier than aimed, against a 15 ps limit
 set macro_leaf_reach 100.0
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set scan_clock scan_clk
