@@ -94,3 +94,25 @@ branches     90%       99.15% (818 of 825)
 The four exclusions above each matched their points again. The run ends ``SIGNOFF FAIL`` only
 because the pending row for coverage has nothing failing under it in this copy, which is expected.
 The workload's own contribution to coverage is not measured.
+
+Release 1.2 with the riding operations (coverage-passing-2)
+===========================================================
+
+Run coverage-passing-2 is ``make coverage-passing`` at commit 2bf6ba6, whose RTL adds configuration
+ahead of ENQ and DROP, the riding ENQ and SET_QUEUE of dqe_qstate and the per-port command-hold
+check of dqe_lane (130 s at four jobs):
+
+============ ========= =================== ===================
+measure      limit     coverage-passing-1  coverage-passing-2
+============ ========= =================== ===================
+lines        90%       99.6% (1,741/1,748) 99.44% (1,772/1,782)
+branches     90%       99.15% (818/825)    98.93% (831/840)
+============ ========= =================== ===================
+
+No line or branch of dqe_qstate is left unreached, so the eleven runs reach every line and branch of
+the riding operations. The nine branches not reached are in dqe_lane's look-ahead words (lines 558,
+880, 1005 and 1036), dqe_frag's command capture (148, 163) and dqe_port_fifo's frame-start hold and
+saturating misalignment count (251, 262, 328); the ten lines include dqe_lane's 1005 to 1007 and
+1036.
+The run ends ``SIGNOFF FAIL`` only because the pending row for coverage has nothing failing under it
+in this copy, as in coverage-passing-1.
