@@ -1153,8 +1153,8 @@ W-1 and W-12 to W-28).
   perf-3), which the testbench's two-decimal figure prints as 6.00. With packets of 1 to 4 bytes and
   enqueues going on, where nearly every packet shows a later tail, a trial at ``LANES`` = 4 with both
   ports busy, PON clocks of 6.40 and 6.46 ns and 16,384-byte frames gave the worst port 1.000 byte a
-  cycle, the figure of section Bandwidth, so the refetch cost no throughput there (run record ==============================================).
-  That trial bench is not kept.
+  cycle, the figure of section Bandwidth, so the refetch cost no throughput there (lane throughput
+  run record, with runs perf-7 to perf-12). That trial bench is not kept.
 * Coverage and mutants measured on the eleven runs that pass (runs coverage-passing-1 and
   mutants-passing-1) reach 99.6% of lines, 99.15% of branches, 26 of 30 mutants over all modules
   (the bar, with no margin) and 18 of 20 in control logic.
