@@ -80,6 +80,7 @@ perf-cases:
 	grep -q "^FAIL key_l4: 120 packets checked, fewer than" build/perf_cases/bad.out
 	grep -q "^FAIL set_queue_flood_l4: 250 cycles, above the bound of 100" build/perf_cases/bad.out
 	grep -q "^PASS set_queue_flood_l8: 12 cycles, within the bound of 100" build/perf_cases/bad.out
+	grep -q "^OPEN ring_many_ports07_l8: 6.132 cycles a cell, above 6.0" build/perf_cases/bad.out
 	grep -q "^perf: 25 cases, 4 failures" build/perf_cases/bad.out
 	$(PYTHON) tests/perf/figures.py $(PERF_KNOWN)/cases.txt $(PERF_KNOWN) --known $(PERF_KNOWN)/known.txt \
 	  > build/perf_cases/known_figures.txt
