@@ -396,3 +396,40 @@ survivors are listed misses, each waiting for a better test:
    * - 110 (control)
      - lane 1's shown command port keeps its value through a reset, which changes only which
        port's command the fragmenter is offered first after the reset
+
+Release 1.2 with the riding operations (mutants-passing-2)
+==========================================================
+
+Run mutants-passing-2 is ``make mutants-passing`` at commit 2bf6ba6 (634 s at four jobs), on the
+eleven runs that pass, with the RTL that adds configuration ahead of ENQ and DROP, the riding ENQ and
+SET_QUEUE of dqe_qstate and the per-port command-hold check of dqe_lane:
+
+============ ========= =================== ===================
+draw         bar       mutants-passing-1   mutants-passing-2
+============ ========= =================== ===================
+all          26 of 30  26 of 30            27 of 30
+control      14 of 20  18 of 20            18 of 20 (1 more proved equivalent)
+============ ========= =================== ===================
+
+The draw changed with the RTL. The survivors are listed misses, each waiting for a better test:
+
+.. list-table:: Survivors of mutants-passing-2
+   :header-rows: 1
+
+   * - mutant
+     - why no run of the eleven fails
+   * - 0 (all)
+     - as in mutants-passing-1, a one-cycle delay of bank 4's write that no run times
+   * - 18 (all)
+     - as in mutants-passing-1, a descriptor read at bank 3 one cycle later
+   * - 27 (all)
+     - as in mutants-passing-1, two link requests never meet
+   * - 97 (control)
+     - as in mutants-passing-1, no order among frees is specified
+   * - 102 (control)
+     - a riding operation of port 2 ends one cycle after the lane's write-back of its queue instead
+       of with it, which delays that port's next ENQ, DROP or SET_QUEUE by one cycle and no run
+       times it
+
+The run ends ``SIGNOFF FAIL`` only because the pending row for mutants has nothing failing under it
+in this copy, as in mutants-passing-1.
