@@ -434,7 +434,8 @@ came from the layout, and the status column gives the run that closed each one.
        until the data stopped (2,030 cycles and more, run perf-7).
      - serious
      - Closed by commit 4c8e1ff: a SET_QUEUE goes ahead of every ENQ and DROP not yet started. The
-       longest wait is 14 cycles (run perf-9), and the interface bounds it at 100.
+       longest wait is 10 cycles (run perf-14), and the interface bounds it at 100 for a queue that
+       the lane is not sending.
      - ``make perf``, rows set_queue_flood_l4 and set_queue_flood_l8.
    * - W-31
      - Enqueues onto the queue being sent, one busy port a lane (100-byte packets on two queues,
@@ -443,9 +444,11 @@ came from the layout, and the status column gives the run that closed each one.
        stood until the queue was fetched again: 6.516 cycles a cell at ``LANES`` = 4 and 6.857 at
        ``LANES`` = 8 (run perf-7).
      - moderate
-     - Closed by commits ab6402e and 6a81c52: such an ENQ, and a SET_QUEUE, rides on the lane's read of
-       the queue. Both rows give 6.000 (run perf-9).
-     - ``make perf``, rows last_100B_ports05_l4 and last_100B_ports01_l8.
+     - Open. Riding such an ENQ, and a SET_QUEUE, on the lane's write-back or read gave 6.000 in both
+       rows (runs perf-9 and perf-13), but its three routed layouts exceeded the utilization ceiling
+       (63.12% to 63.31%, runs flow12-7 to flow12-9), so it was taken out again (commit da1479d).
+     - ``make perf``, rows last_100B_ports05_l4 and last_100B_ports01_l8, listed in
+       tests/perf/open.txt.
    * - W-32
      - Visits of one to four one-cell packets with one busy port a lane (ring of 128 queues, each
        new packet half the ring away). The lane waits for its two-entry prefetcher after short

@@ -239,7 +239,6 @@ both or one write of both per cycle. The operations, highest priority first, are
 #. lane write,
 #. lane read, read-modify-write or plain (prefetch),
 #. the pending write-back of an ENQ, DROP or SET_QUEUE,
-#. the read of a riding ENQ or SET_QUEUE whose queue the lane has let go (see below),
 #. SET_QUEUE, as a read-modify-write,
 #. ENQ,
 #. DROP,
@@ -249,7 +248,7 @@ A lane write is granted in the cycle it is requested, and it is requested only f
 lane holds locked. Each port has one ENQ, DROP or SET_QUEUE in flight at a time, from its read grant
 to its write grant, and the next one waits even when it is for another queue. A waiting SET_QUEUE
 goes ahead of every ENQ and DROP that has not started, so it waits for at most the one operation in
-flight. One port therefore
+flight and for the lock of its queue. One port therefore
 takes at most one ENQ every 4 cycles, or every 5 when a link write is needed, and ingress waits
 behind it. While the port's lane sends a cell every six cycles it takes three of those cycles (a
 read with the lock, a prefetch read and a write-back), and the ENQs then settle at one every six
@@ -257,9 +256,7 @@ cycles as well, the lane's own rate (lane throughput bench, enqueue probe, run p
 
 The queue-state interlock replaces forwarding. A read-modify-write read (lane, ENQ, DROP, SET_QUEUE)
 of queue q is not granted while another read-modify-write of q is in flight, that is, read granted
-and write not yet granted. An ENQ or SET_QUEUE of a queue that the lane holds does not wait for it.
-It rides on the lane, as described below, because the lane holds its visited queue from each slot's
-read to its write and the next slot's read follows at once. A locked request is skipped by the arbiter, and the next request in
+and write not yet granted. A locked request is skipped by the arbiter, and the next request in
 priority order takes the cycle. Otherwise a lane read waiting on a lock would hold the port while the
 ENQ that holds the lock waits for a cycle to write. The write of a read-modify-write is granted no
 earlier than cycle t+3 for a read granted in cycle t. Plain reads are never locked. With no
@@ -278,20 +275,7 @@ DROP
   B.drops += 1, saturating at 0xFFFF.
 
 SET_QUEUE
-  B.quantum and B.key written as a read-modify-write. Configuration answers it once that write is
-  done.
-
-Riding ENQ or SET_QUEUE
-  An ENQ or SET_QUEUE whose queue the lane holds is accepted at once, without an access, and counts
-  as the port's operation in flight. It is applied to the lane's next read-modify-write read of the
-  queue whose data comes back after the acceptance. The read register then holds A.tail = last with
-  the new tail fields and B.cells plus the count, or for a SET_QUEUE the new quantum and key, and the
-  lane's write-back stores them. An ENQ rides only on a read that finds the queue holding packets, so
-  the head stays the lane's, and that read also gives the old tail for its link write. The lane may
-  see the new tail at once and read the old tail's word, but a lane read waits while a link write to
-  its bank is pending, so it reads the link. The operation ends with the lane's write-back and, for
-  an ENQ, its link grant. If the lane lets go of the queue before a read has carried the operation,
-  the operation makes its own read-modify-write. DROP does not ride and waits for the lock.
+  B.quantum and B.key written as a read-modify-write.
 
 GET_QUEUE
   Plain read of A and B. Configuration issues it no earlier than 15 cycles after the grant of a
@@ -1027,9 +1011,9 @@ Message model
 Queue-state pipeline model
   The pipeline of one port cycle by cycle, with the macro's grant, act and data cycles, the lock
   table, the active bitmap, the lane (read-modify-write, held write, refetch, read-ahead and
-  prefetch), one ENQ, DROP or SET_QUEUE in flight with its link write, the riding ENQ and SET_QUEUE
-  with their fall-back, GET_QUEUE and the descriptor port. It explores 2,518,497 states in 51 seconds
-  on four threads (``make model`` at commit cb98dc0).
+  prefetch), ENQ with its link write, DROP, SET_QUEUE, GET_QUEUE and the descriptor port, with a
+  SET_QUEUE read granted ahead of ENQ and DROP reads. It explores 2,732,640 states in 35 seconds on
+  four threads (``make model`` at commit da1479d).
 
 =============== ======================================================= =========================================
 wrong variant   fault                                                   caught as
@@ -1038,15 +1022,10 @@ messages 1      interlock off                                           link wri
 messages 2      no refetch of a tail word after a link                  the lane follows a word with no next pointer
 messages 3      ENQ writes A before its link write is granted            a queue whose tail word is not written
 messages 4      ENQ requested before the descriptor writes are granted   a queue whose first word lacks its length
-pipeline 1      interlock off                                           a lane read that lost an update of the quantum
+pipeline 1      interlock off                                           a drop count lost to a whole-row write-back
 pipeline 2      no refetch of a prefetched tail word                    the lane follows a word with no next pointer
 pipeline 3      a locked read holds the arbiter                         requests wait and nothing moves
-pipeline 4      ENQ writes A before its link write is granted            a queued packet whose link is not written
-pipeline 5      a lane descriptor read passes a pending link write       a descriptor word read before its link
-pipeline 6      a carried ride still makes its own read-modify-write     a link requested twice
-pipeline 7      a ride ends before the lane's write-back                 SET_QUEUE answered before its write-back
-pipeline 8      an ENQ carried by a read already past the macro          the lane and the queue disagree on the tail
-pipeline 9      SET_QUEUE answered when it is accepted                   GET_QUEUE shows an old quantum
+pipeline 4      ENQ writes A before its link write is granted            the lane reads a word never written
 =============== ======================================================= =========================================
 
 The models settled these points, which the sections above state:
@@ -1064,10 +1043,6 @@ The models settled these points, which the sections above state:
 * The enqueue waits for all descriptor writes of the packet, the rewrite of the first word included,
   and a segment free waits for them as well.
 * A lane free can be granted before or after the lane's write-back. Both orders are safe.
-* An ENQ or SET_QUEUE may ride on the lane's read of the queue that the lane holds. The lane may see
-  the new tail at once, and its read of the old tail's word waits behind the pending link write,
-  because link writes rank first at the cell's bank. The lane cannot send the old tail before it has
-  read that link, so a free never meets a pending link of its own cell.
 
 What the models leave out:
 
@@ -1083,12 +1058,7 @@ What the models leave out:
   grants nothing and no access, link or lane computation is in flight), because Rumur's liveness
   proof did not finish on 2.7 million states.
 
-Each counterexample of wrong variants 1 to 4 of either model is a testbench case (Melospiza-DQE
-design review). Variants 5 to 9 of the pipeline model have no testbench case of their own. The lane
-throughput bench's rows with enqueues onto the visited queue and its key case drive riding ENQs and
-SET_QUEUEs. Two faults could not be shown by the model, since it never reaches them: an ENQ carried
-by a read that finds its queue empty (the lane never starts a read-modify-write of an empty queue),
-and a free that passes the pending link of its own cell.
+Each counterexample of a wrong variant is a testbench case (Melospiza-DQE design review).
 
 Verification
 ============
@@ -1109,15 +1079,15 @@ Open points
 ===========
 
 These are known weaknesses of the design as it stands. Each one is listed with its figure, and none
-is hidden by the tests. The lane throughput bench gives 6.000 cycles per cell in 15 of its 17 lane
-cases on this RTL, the two cases below excepted (run perf-9), so the slow one-cell and two-cell
-visits and the lane with one busy port of earlier releases are closed (Melospiza-DQE design review,
-W-1 and W-12 to W-28).
+is hidden by the tests. The lane throughput bench gives 6.000 cycles per cell in 13 of its 17 lane
+cases on this RTL, the four cases of the first two points below excepted (run perf-14), so the slow
+one-cell and two-cell visits and the lane with one busy port of earlier releases are closed
+(Melospiza-DQE design review, W-1 and W-12 to W-28).
 
 * One busy port a lane, with visits of one to four one-cell packets (32-byte packets, one to four a
   queue over 128 queues, each new packet for a queue half the ring away from the queue being sent),
   gives 6.132 cycles per cell at ``LANES`` = 8 and 6.129 at ``LANES`` = 4 with ports 0 and 2 busy
-  (run perf-9). The lane waits for its prefetcher after short visits. The prefetcher keeps two
+  (run perf-14). The lane waits for its prefetcher after short visits. The prefetcher keeps two
   entries and fetches one queue at a time, about 5 cycles for a queue of one packet and about 15 for
   one of three or more (queue-state read, head word, second word, each about four cycles). With one
   busy port the other port's slots no longer hide that wait. Fetching the queue-state read of the
@@ -1125,6 +1095,18 @@ W-1 and W-12 to W-28).
   more synthesized area (run perf-10), and entries without the second word slowed every lane (run
   perf-11). A third entry gives 6.001 but adds about 460 um2 of synthesized area, which the
   utilization ceiling does not leave (run perf-12). Both cases stand in tests/perf/open.txt.
+* Enqueues onto the queue being sent, with one busy port a lane (100-byte packets on two queues, each
+  new packet for the queue last sent), give 6.516 cycles per cell at ``LANES`` = 4 with ports 0 and 2
+  busy and 6.857 at ``LANES`` = 8 with port 0 busy (run perf-14). The lane holds its visited queue
+  from each slot's read to its write and reads it again at once, so the ENQ waits until the visit has
+  drained the queue, every later enqueue waits behind it in ingress, and the lane then stands until
+  the queue is fetched again. Riding the ENQ and SET_QUEUE on the lane's write-back, or on its read,
+  gave 6.000 in both cases (runs perf-9 and perf-13), but each of the three routed layouts of it
+  exceeded the utilization ceiling, at 63.12%, 63.09% and 63.31% (runs flow12-7 to flow12-9), so it
+  was taken out again. Both cases stand in tests/perf/open.txt.
+* A SET_QUEUE of a queue that the lane is sending waits until the lane stops sending that queue,
+  because lane reads rank above configuration and the lane reads its queue again right after each
+  write. The interface bounds the wait only for a queue that is not being sent.
 
 * With ``LANES`` = 4, packets of 1 to 4 bytes give each port 84% of line rate, and with ``LANES`` = 8
   about 89%, limited by ingress (section Bandwidth).
