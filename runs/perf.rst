@@ -486,6 +486,12 @@ many_32B_l8 6.062. b: the run also ran out of backlog (port 2 held 15 cells at 2
     layout left about 133 um2 below 63% (runs/route.rst).
 
   Both ``ring_many`` rows therefore stand in tests/perf/open.txt with their perf-9 figures.
+* perf-14 is commit 6ffacd6, where the riding operations are taken out again (commit da1479d),
+  because every routed layout with them exceeded the utilization ceiling (runs/route.rst, flow12-7
+  to flow12-9). Every figure equals perf-8's: the flood rows 10 cycles, the key case 639 packets
+  with its SET_QUEUEs answered 5 to 36 cycles after their beats, ``ring_many`` 6.132 and 6.129, and
+  ``last_100B`` 6.516 and 6.857. tests/perf/open.txt lists these four rows, so ``make perf`` passes
+  with them open.
 
 A case of packets of 1 to 4 bytes with enqueues going on, at ``LANES`` = 4 with both ports busy,
 PON clocks of 6.40 and 6.46 ns, 16,384-byte frames and at least 8 admitted packets waiting on the
