@@ -612,3 +612,92 @@ The skew of flow12-5 meets its limit by 0.6 ps. Its earliest register is now ``s
 clk_pon_a's tree at 198.2 ps, whose mean the balance left 2.2 ps short of clk_core's, under the fine
 step's 4 ps. Insertion rose by about 31 ps from flow12-1, with about 510 more registers than at release 1.1.
 The cause was not traced.
+
+flow12-6 to flow12-9, configuration ahead of ENQ and DROP, and the riding operations
+====================================================================================
+
+``make route`` on the RTL fixes of this round, on release 1.1's floorplan and with the flow of
+flow12-5, followed by ``make targets``:
+
+- flow12-6: commit 6f012c2 (a SET_QUEUE ahead of ENQ and DROP, the per-port command-hold check).
+  Built twice, once in a working tree and once on a clean checkout, with the same figures.
+- flow12-7: commit ab6402e, an ENQ or SET_QUEUE onto the queue that the lane holds merged into the
+  lane's write-back.
+- flow12-8: commit 6a81c52, the same operations applied to the lane's read of the queue instead.
+- flow12-9: commit 2bf6ba6, with the read multiplexer's late select removed (a3c707f) and the macro
+  clock pins aimed 2 ps late instead of 3 ps early. This is the route step of ``make signoff``
+  (whole-11), which was stopped after its target scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow12-5
+     - flow12-6
+     - flow12-7
+     - flow12-8
+     - flow12-9
+   * - setup, hold (ps, flow's reading)
+     - +40.3, +9.9
+     - +23.4, +6.1
+     - +49.8, +7.9
+     - +14.4, +9.0
+     - +14.5, +7.3
+   * - standard-cell area
+     - 28,192 um2
+     - 28,017 um2
+     - 28,436 um2
+     - 28,408 um2
+     - 28,613 um2
+   * - utilization (limit 62% within one point)
+     - 62.86%
+     - 62.68%
+     - 63.12%
+     - 63.09%
+     - 63.31%
+   * - worst skew, every corner (limit 60 ps)
+     - 59.4 ps
+     - 72.6 ps (clk_core, func, SS)
+     - 117.5 ps (scan_clk, shift, SS)
+     - 57.4 ps (scan_clk, shift, FF)
+     - 94.3 ps (scan_clk, shift, FF)
+   * - insertion at SS (limit 380 ps)
+     - 372.8 ps
+     - 395.0 ps
+     - 421.6 ps
+     - 385.1 ps
+     - 411.2 ps
+   * - early offset of the macros at SS (limit 15 ps)
+     - 12.3 ps
+     - 14.0 ps
+     - 6.1 ps
+     - 17.0 ps
+     - 13.2 ps
+   * - hold buffers over standard-cell area
+     - 3.81%
+     - 3.50%
+     - 3.80%
+     - 3.53%
+     - 4.06%
+
+Every riding layout exceeds the utilization ceiling. Against flow12-6, flow12-9 has 344 um2 more
+logic, 183 um2 more hold buffers (2,641 cells), 65 um2 more clock buffers and 78 um2 more rebuffering
+(from the cell names and LEF sizes of both routed DEFs). The hold buffers sit on the new short paths
+from the operation registers into the read registers, and the logic on the read multiplexers and the
+arbitration. In flow12-7 the critical path ran from ``op_cells`` through a ripple of full adders to
+``sram_wd_b`` (+49.8 ps), and the tree builder clocked 184 registers of that merge (``lw_a``,
+``sram_wd_b``, ``wb_fields``) more than 60 ps after the mean, which is the skew of 117.5 ps. flow12-8
+moved the merge to the read register, which cleared that skew, and synthesis then built its
+multiplexers from AO32 cells for a late select on the macro's empty flag (17,721 against 16,052),
+which a3c707f removed. The riding operations were taken out again at commit da1479d, and the
+enqueues onto the visited queue are an open point of the specification.
+
+The clock targets are not met on any of these layouts. flow12-6, with only the small RTL change of
+6f012c2, reads 72.6 ps of skew and 395.0 ps of insertion, where flow12-5 met both by 0.6 ps and 7.2
+ps. The core tree's latest registers are those in the payload wall's channels far from the root,
+behind up to eleven buffer levels with 36 to 51 ps a level on the upper ones (flow12-8, bank 5's
+``rd_data[19]``: 344.5 ps of clock latency at the flow's slow corner, 68.8 ps of it up to the root
+buffer's output, through the port buffer and the test multiplexer). The trunk that
+the specification plans for clk_core was never built, and the tree builder's own tree leaves the
+targets to the run's placement. The macro aim of flow12-9 brought the early offset back under its
+limit (13.2 ps against 17.0 ps in flow12-8).
