@@ -243,3 +243,47 @@ markers; the kit's DRC deck is in signoff.rst.
      - 28,192
      - 182,201 placed
      - route.rst, perf.rst
+   * - flow12-6, configuration ahead of ENQ and DROP
+     - 6f012c2
+     - GDS, target scripts
+     - +23.4
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 28,017
+     - 180,177
+     - route.rst
+   * - flow12-7, ENQ and SET_QUEUE merged into the lane's write-back
+     - ab6402e
+     - GDS, target scripts
+     - +49.8
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 28,436
+     - not kept
+     - route.rst
+   * - flow12-8, ENQ and SET_QUEUE applied to the lane's read
+     - 6a81c52
+     - GDS, target scripts
+     - +14.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 28,408
+     - not kept
+     - route.rst
+   * - flow12-9, whole-11's route step
+     - 2bf6ba6
+     - GDS, target scripts
+     - +14.5
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 28,613
+     - 186,511
+     - route.rst
