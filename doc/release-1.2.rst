@@ -35,6 +35,22 @@ RTL:
 The specification (sections The six-cycle lane loop, Fragmenter commands and Open points) describes
 the lane as it now is.
 
+RTL fixes after whole-9:
+
+- A SET_QUEUE goes ahead of every ENQ and DROP of its port that has not started (commit 4c8e1ff).
+  Before, a SET_QUEUE among data packets that were all dropped waited until the data stopped, since
+  the next DROP took the port in the very cycle in which the operation in flight ended (design
+  review, W-30). The interface now bounds its answer at 100 core cycles for a queue that the lane is
+  not sending.
+- The lane's fragmenter-command hold check is stated per port (commit 6f012c2). Its earlier form was
+  true whatever the lane did at ``LANES`` = 4 (W-33).
+- Riding an ENQ or SET_QUEUE onto the queue that the lane holds, on the lane's write-back or on its
+  read (commits ab6402e, 6a81c52 and a3c707f), gave 6.000 cycles a cell with enqueues onto the visited
+  queue, but every routed layout of it exceeded the utilization ceiling, so it was taken out again
+  (commit da1479d). That case and the short visits with one busy port are open points (W-31, W-32).
+- The macro clock pins are aimed 2 ps after the mean register arrival instead of 3 ps before it
+  (commit 2bf6ba6), since the routed layouts put them 10 to 14 ps earlier than aimed.
+
 Flow and checks:
 
 - ``make route`` runs the full flow from rtl/ on release 1.1's floorplan. The ECO of release 1.1
@@ -96,6 +112,21 @@ What was run
   of lines, 99.15% of branches, 26 of 30 and 18 of 20 mutants.
 - CI on clean clones of 51621a3 (17 steps in 38 minutes), 785840e (37 minutes) and 8c47ca3 (34
   minutes), each passing all 17 steps.
+
+- The lane throughput bench with seven new rows (runs perf-7 to perf-14): the SET_QUEUE among
+  dropped packets (2,030 cycles and more before 4c8e1ff, 10 after), one busy port a lane with short
+  visits (6.132 and 6.129, open) and with enqueues onto the visited queue (6.516 and 6.857, open),
+  and three prefetcher trials for the short visits, none kept.
+- ``make perf-probe`` on the riding RTL (probe-6): the third phase of the workload stays as in
+  probe-1.
+- The layouts flow12-6 to flow12-9 (run record Clock trees, routing and GDS): none meets the clock
+  skew and insertion targets, and the three with riding operations exceed the utilization ceiling.
+- The Murphi models with the arbitration of 4c8e1ff: ``MODEL PASS`` (2,732,640 states on the
+  pipeline model). The ride was also modeled, at the write-back and at the read, and passed both
+  times before it was taken out.
+- Coverage and mutants on the eleven passing runs at commit 2bf6ba6, with the ride
+  (coverage-passing-2, mutants-passing-2), and at commit 6ffacd6 without it (coverage-passing-3,
+  mutants-passing-3).
 
 What was not run
 ================

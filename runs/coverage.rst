@@ -116,3 +116,11 @@ saturating misalignment count (251, 262, 328); the ten lines include dqe_lane's 
 1036.
 The run ends ``SIGNOFF FAIL`` only because the pending row for coverage has nothing failing under it
 in this copy, as in coverage-passing-1.
+
+Without the riding operations (coverage-passing-3)
+==================================================
+
+The riding operations were taken out again at commit da1479d. Run coverage-passing-3 is ``make
+coverage-passing`` at commit 6ffacd6, whose RTL is that of 6f012c2 (configuration ahead of ENQ and
+DROP, the per-port command-hold check): 99.60% of lines (1,748 of 1,755) and 99.16% of branches (823
+of 830), 144 s at four jobs. The run ends ``SIGNOFF FAIL`` only on the pending row, as above.
