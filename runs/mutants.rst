@@ -433,3 +433,20 @@ The draw changed with the RTL. The survivors are listed misses, each waiting for
 
 The run ends ``SIGNOFF FAIL`` only because the pending row for mutants has nothing failing under it
 in this copy, as in mutants-passing-1.
+
+Without the riding operations (mutants-passing-3)
+=================================================
+
+Run mutants-passing-3 is ``make mutants-passing`` at commit 6ffacd6 (653 s at four jobs), after the
+riding operations were taken out again (commit da1479d):
+
+============ ========= =================== =================== ===================
+draw         bar       mutants-passing-1   mutants-passing-2   mutants-passing-3
+============ ========= =================== =================== ===================
+all          26 of 30  26 of 30            27 of 30            26 of 30
+control      14 of 20  18 of 20            18 of 20            19 of 20
+============ ========= =================== =================== ===================
+
+One more mutant was proved equivalent in the control draw of each run. The survivors are 0, 4, 18
+and 27 over all modules and 97 in control logic, each as in mutants-passing-1. The bar over all
+modules is met with no margin again.
