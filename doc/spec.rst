@@ -1137,9 +1137,9 @@ one-cell and two-cell visits and the lane with one busy port of earlier releases
   ports busy, PON clocks of 6.40 and 6.46 ns and 16,384-byte frames gave the worst port 1.000 byte a
   cycle, the figure of section Bandwidth, so the refetch cost no throughput there (lane throughput
   run record, with runs perf-7 to perf-12). That trial bench is not kept.
-* Coverage and mutants measured on the eleven runs that pass (runs coverage-passing-1 and
-  mutants-passing-1) reach 99.6% of lines, 99.15% of branches, 26 of 30 mutants over all modules
-  (the bar, with no margin) and 18 of 20 in control logic.
+* Coverage and mutants measured on the eleven runs that pass (runs coverage-passing-3 and
+  mutants-passing-3) reach 99.60% of lines, 99.16% of branches, 26 of 30 mutants over all modules
+  (the bar, with no margin) and 19 of 20 in control logic.
 * The block has about 138,000 synthesized cells, against the sign-off fit of about 110,000 on this
   machine (section Planned size). The whole sign-off run needs about 30 GB at this size and takes
   about 100 minutes on four cores of a machine of its own.
