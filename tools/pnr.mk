@@ -261,7 +261,10 @@ hold-scan-sdf: hold-report $(HOLD_CHAINS) tests/cases/hold_sdf_short_hop.sed
 	@test "$$(cat $(HOLD_SIM_OUT)/good.status)" -eq 0 && grep -q '^SCAN PASS' $(HOLD_SIM_OUT)/good.log \
 		&& grep -q '^\[tchk\] .*: 0 violation' $(HOLD_SIM_OUT)/good.log \
 		|| { echo "HOLD FAIL: the scan shift with the FF delays failed"; exit 1; }
-	@chain=$$(sed -n 's/^# chain //p' tests/cases/hold_sdf_short_hop.sed); grep -E '^(FAIL|\[tchk\])' $(HOLD_SIM_OUT)/short_hop.log; \
+	@chain=$$(awk 'FNR == NR { if ($$1 == "#" && $$2 == "flop") flop = $$3; next } /^chain / { c = $$2 } \
+		flop != "" && index($$0, " " flop " ") { print c; exit }' tests/cases/hold_sdf_short_hop.sed $(HOLD_CHAINS)); \
+	test -n "$$chain" || { echo "HOLD FAIL: the flop of the late-clocked hop is in no chain"; exit 1; }; \
+	grep -E '^(FAIL|\[tchk\])' $(HOLD_SIM_OUT)/short_hop.log; \
 	test "$$(cat $(HOLD_SIM_OUT)/short_hop.status)" -ne 0 && grep -q "^FAIL chain $$chain:" $(HOLD_SIM_OUT)/short_hop.log \
 		|| { echo "HOLD FAIL: the late-clocked hop of chain $$chain did not fail the scan shift"; exit 1; }; \
 	echo "hold: the late-clocked hop of chain $$chain fails the scan shift"
