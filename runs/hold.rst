@@ -469,3 +469,50 @@ The report was not run on the sign-off extraction of whole-8, and whole-8's own 
 hold (its whole step) is not in this record. The port output ``pon7_data[16]`` reads +0.70 ps in the
 report, while the flow reads no hold path below +9.9 ps. The sign-off run's reading of it was not
 compared.
+
+whole-12, release 1.2 with configuration ahead of ENQ and DROP
+==============================================================
+
+``make signoff`` on a clean checkout of commit 6ffacd6 (whole-12) built flow12-10, whose hold step
+failed on its bad SDF case again: ``u_cfg.opq[3][18]``, clocked 800 ps late, now sits in chain 0,
+and chain 0 failed (135 of 256 bits wrong) while the case expected chain 5. The report itself and the
+good SDF passed. Commit c088ccb looks the chain up in the layout's chain table instead, and
+tests/cases/hold_sdf_short_hop.sed names the flop. ``make hold`` with those two files on whole-12's
+checkout and layout then passed in 3 min 39 s: the same report, the good SDF with no timing-check
+violation, and ``hold: the late-clocked hop of chain 0 fails the scan shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - whole-8, flow12-5
+     - whole-12, flow12-10
+   * - worst hold at SS, TT (ps)
+     - +26.62, +18.19
+     - +27.25, +17.54
+   * - worst hold at FF, ``func`` (ps)
+     - +10.34
+     - +10.32 (scan hop)
+   * - worst port output, FF ``shift`` (ps)
+     - +0.70 (``pon7_data[16]``)
+     - **-19.31** (``pon7_data[17]``, 55 of 571 outputs below 0)
+   * - worst port input, FF ``shift`` (ps)
+     - +10.70
+     - +31.58
+   * - worst scan hop, FF ``shift`` (ps)
+     - +10.53
+     - +10.32
+   * - hold cells
+     - 16,750, 1,073.9 um2 (3.81%)
+     - 16,975, 1,145.1 um2 (4.05%)
+   * - scan hops within a tree
+     - 12,526 cells, 748.1 um2
+     - 10,679 cells, 640.4 um2
+   * - payload and queue-state data pins
+     - 2,006 and 803 cells
+     - 2,957 and 1,100 cells
+
+The port outputs at FF in ``shift`` carry the test budget of the shift constraints (output delay 0
+against scan_clk), and the report times them against the late arrival of the budget's reference
+register. They read 19.31 ps below 0 here, where whole-8 read +0.70 ps, and the flow reads no
+hold path below +10.3 ps. Sign-off's own reading of hold is whole-12's whole step (runs/signoff.rst).
