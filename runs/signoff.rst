@@ -575,3 +575,12 @@ run), and the melospiza_dqe-eco rows that ``--record`` wrote are those committed
 rebuilt: sign-off's lock check on a clean clone of it fails (``LOCK FAIL``: tb/melospiza_dqe_tb.sv
 and tb/sram/fakeram_256x128.sv changed for release 1.1 after it), so its whole run can no longer
 pass.
+
+whole-11, ``make signoff`` at commit 2bf6ba6, stopped
+======================================================
+
+``make signoff`` on a clean clone of 2bf6ba6, whose RTL rode an ENQ or SET_QUEUE onto the queue that
+the lane holds on the lane's read. Its route step built flow12-9, and views, layout-check, scan-check
+and eq-layout passed, but its target scripts read 63.31% utilization, 94.3 ps of skew and 411.2 ps of
+insertion (runs/route.rst). The run was stopped there, before its hold, frozen and whole steps, and
+the riding operations were taken out again (commit da1479d), so no sign-off figure comes from it.
