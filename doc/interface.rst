@@ -81,7 +81,7 @@ packet). Its length is 32 * (beats - 1) + (32 - ``ing_mty``) bytes. The tag fiel
 Byte k of the packet is byte k mod 32 of beat k div 32.
 
 Ingress takes at most one beat a cycle. One-beat data packets sent to the eight ports in turn are
-taken at about 0.70 a cycle.
+taken at about 0.73 a cycle with ``LANES`` = 8 (lane throughput bench, run perf-15).
 
 ``ing_ready`` is low in the following cases:
 

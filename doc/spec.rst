@@ -837,7 +837,7 @@ XGEM space per port                         135,424 bytes per 125 us = 8.67 Gb/s
 lane rate                                   32 bytes per 6 x 0.952 ns = 44.8 Gb/s
 lane margin                                 2.25 x two ports (``LANES`` = 4), 4.5 x one port (``LANES`` = 8)
 ingress at line rate, eight ports           79.6 Gb/s = 0.30 cells a cycle (bursts of one a cycle)
-ingress of one-beat packets, eight ports    about 0.70 packets a cycle, the ports fed in turn
+ingress of one-beat packets, eight ports    about 0.73 packets a cycle, the ports fed in turn (perf-15)
 payload reads, four lanes at full rate      4 / 6 = 0.67 a cycle over 8 banks (1.33 with ``LANES`` = 8)
 queue-state accesses per port               one read and one write per cell per 6 cycles (0.33), plus
                                             prefetch reads and two per enqueue
@@ -847,9 +847,9 @@ With ``LANES`` = 4, packets of 1 to 4 bytes make one 12-byte XGEM frame per slot
 alternate between two ports. That is 1.0 byte a cycle per port against the 1.185 that the line rate
 needs, so such packets give each port 84% of line rate. The design keeps this case and lists it
 (section Open points, and Melospiza-DQE design review, DR-5). With ``LANES`` = 8 the lane sends 2.0
-bytes a cycle of such packets, but ingress takes one-beat packets for the eight ports at about 0.70
-a cycle, which is 1.05 bytes a cycle per port. Such packets then reach about 89% of line rate, and
-99.7% when the queues hold a backlog.
+bytes a cycle of such packets, but ingress takes one-beat packets for the eight ports at about 0.73
+a cycle (run perf-15), which is 1.09 bytes a cycle per port. Such packets then reach about 92% of
+line rate.
 
 Memory sizes
 ------------
@@ -1109,7 +1109,7 @@ one-cell and two-cell visits and the lane with one busy port of earlier releases
   write. The interface bounds the wait only for a queue that is not being sent.
 
 * With ``LANES`` = 4, packets of 1 to 4 bytes give each port 84% of line rate, and with ``LANES`` = 8
-  about 89%, limited by ingress (section Bandwidth).
+  about 92%, limited by ingress (section Bandwidth).
 * The workload run of the testbench fails in its third phase, on the watchdog. The phase sends a
   queue write only when port 0 holds 84 cells, while port 1 is stalled and the testbench feeds port
   0 one-cell packets one at a time as ingress takes them. The lane now sends such packets as fast

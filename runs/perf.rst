@@ -497,3 +497,16 @@ A case of packets of 1 to 4 bytes with enqueues going on, at ``LANES`` = 4 with 
 PON clocks of 6.40 and 6.46 ns, 16,384-byte frames and at least 8 admitted packets waiting on the
 judged port, gave 1.000 byte a cycle for the worst port in each trial on release 1.2's RTL, so the
 cost of the head-word refetch was not seen there. That bench was not committed.
+
+Ingress of one-beat packets over eight ports (perf-15)
+======================================================
+
+perf-15 is the lane throughput bench's one-cell case with every port busy at ``LANES`` = 8
+(``+case=one_cell +busy=all``, the bank grant probe's setting, which is no row of cases.txt) at
+commit 63f139d, run by hand: the feeder sends one-beat packets of 1 to 32 bytes to the eight ports in
+turn. Ingress took 40,007 beats in 55,072 cycles of open windows, 0.726 a cycle, and waited on
+``ing_ready`` in 15,065 of them, and every lane gave 11.00 cycles a cell, since the enqueues cannot
+keep eight lanes busy. Packets of 1 to 4 bytes make one 12-byte XGEM frame each, so one-beat packets
+at that rate carry 1.09 bytes a cycle to each port, about 92% of the 1.185 that the line rate needs.
+The same case at ``LANES`` = 4 with both ports of each lane busy took 20,002 beats in 30,003 cycles
+and gave 6.000.
