@@ -476,7 +476,7 @@ whole-12, release 1.2 with configuration ahead of ENQ and DROP
 ``make signoff`` on a clean checkout of commit 6ffacd6 (whole-12) built flow12-10, whose hold step
 failed on its bad SDF case again: ``u_cfg.opq[3][18]``, clocked 800 ps late, now sits in chain 0,
 and chain 0 failed (135 of 256 bits wrong) while the case expected chain 5. The report itself and the
-good SDF passed. Commit c088ccb looks the chain up in the layout's chain table instead, and
+good SDF passed. Commit dfc08a0 looks the chain up in the layout's chain table instead, and
 tests/cases/hold_sdf_short_hop.sed names the flop. ``make hold`` with those two files on whole-12's
 checkout and layout then passed in 3 min 39 s: the same report, the good SDF with no timing-check
 violation, and ``hold: the late-clocked hop of chain 0 fails the scan shift``.
