@@ -56,10 +56,8 @@ The patch was derived from the RTL change by hand and checked three ways.
   reset synchronizer, which eco/netlist_patch.pins names. The old next-state net drives the last
   OR gate, which drives the guard flop's D pin in its place.
 * The ECO's routed netlist proves equal to the 1.1 RTL in the project's own proof (``make
-  eco-eq-layout``, 1 min), and the 1.1 synthesis proves equal to the 1.1 RTL (``make eco-eq``)::
-
-      [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
-      assuming inputs held at constants: scan_en=0; ...
+  eco-eq-layout``, 1 min), and the 1.1 synthesis proves equal to the 1.1 RTL (``make eco-eq``).
+  Both verdicts are EQUIVALENT with exit status 0, with ``scan_en`` held at 0.
 
   The same proof of release 1.0's routed netlist against the 1.1 RTL ends with no answer (exit 2),
   which fails.
