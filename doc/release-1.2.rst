@@ -3,12 +3,14 @@ Melospiza-DQE release 1.2
 ===========================
 
 Release 1.2 builds the layout again with the full flow from the RTL in rtl/, on release 1.1's
-floorplan, instead of changing a routed database. Its lane keeps six cycles a cell in every case of
-the lane throughput bench (run perf-3). Release 1.2 is not signed off. ``make signoff`` at commit
-076b9f9 (whole-9) met every layout target and passed every sign-off check that the testbench's
-workload run does not reach, and ended ``SIGNOFF OPEN``, with every item not met on the pending
-list. That run fails in its third phase, so the release cannot end ``SIGNOFF PASS`` with the locked
-testbench as it is.
+floorplan, instead of changing a routed database. Its lane keeps six cycles a cell in 13 of the 17
+lane rows of the lane throughput bench; the four others, with one busy port a lane, are open points
+(run perf-14). Release 1.2 is not signed off. ``make signoff`` at commit 6ffacd6 (whole-12) built
+its layout on the RTL with a SET_QUEUE ahead of ENQ and DROP, which misses the clock skew, insertion
+and macro offset targets, and its whole run ended ``SIGNOFF OPEN`` with 23 checks passed and every
+open item on the pending list. The testbench's workload run fails in its third phase, so
+the release cannot end ``SIGNOFF PASS`` with the locked testbench as it is. Before the two RTL
+fixes, whole-9 at commit 076b9f9 met every layout target and ended ``SIGNOFF OPEN``.
 
 What changed
 ============
@@ -127,6 +129,16 @@ What was run
 - Coverage and mutants on the eleven passing runs at commit 2bf6ba6, with the ride
   (coverage-passing-2, mutants-passing-2), and at commit 6ffacd6 without it (coverage-passing-3,
   mutants-passing-3).
+- The ingress rate of one-beat packets over eight ports at ``LANES`` = 8 (perf-15): 0.726 a cycle.
+- ``make signoff`` on a clean checkout of 6ffacd6 (whole-12, 129 minutes): route, views, layout
+  check, scan shift, routed-netlist proof, the target scripts' bad inputs and the frozen check
+  passed; the target scripts failed on the clock skew (91.0 ps), insertion (412.4 ps) and macro
+  offset (20.5 ps), now listed, and the hold step on its bad case, which passed when run again after
+  commit dfc08a0. The whole run ended ``SIGNOFF OPEN`` with 23 checks passed: +35.6 ps setup and
+  +7.79 ps hold on sign-off's reading, 263.5 mW, 1.61% drop; bench, coverage, mutants, gatesim and
+  the lane goal open as before (sign-off runs record, whole-12).
+- CI on a clean clone of 5b69ffb, whose code equals that of 6ffacd6 with the records of this round:
+  18 steps in 37 minutes, all passing.
 
 What was not run
 ================

@@ -584,3 +584,52 @@ the lane holds on the lane's read. Its route step built flow12-9, and views, lay
 and eq-layout passed, but its target scripts read 63.31% utilization, 94.3 ps of skew and 411.2 ps of
 insertion (runs/route.rst). The run was stopped there, before its hold, frozen and whole steps, and
 the riding operations were taken out again (commit da1479d), so no sign-off figure comes from it.
+
+whole-12, ``make signoff`` at commit 6ffacd6
+============================================
+
+``make signoff`` on a clean clone of 6ffacd6, whose RTL is release 1.2's with a SET_QUEUE ahead of
+ENQ and DROP and the per-port command-hold check, 129 minutes. The clone had no reference folder
+beside it, so the lock check was not applicable; ``signoff lock`` in the working tree gave ``LOCK
+PASS``. Its steps::
+
+    route, views (23,438 items), layout-check (10 items), scan-check, eq-layout (EQUIVALENT),
+    targets-cases, frozen: passed
+    targets: failed, clock_skew 91.0 ps, clock_insertion 412.4 ps, macro_early_offset 20.5 ps
+             (utilization 62.95%, hold buffers 4.05%, SLVT 7.82% passed)
+    hold: failed on its bad SDF case's chain; passed when run again after commit dfc08a0
+    signoff: 8 passed, 2 failed
+
+The whole step::
+
+    PASS  size 2/2, design 14/14, structure 7/7, frozen 4/4, placement 4/4, equiv 6/6,
+          crossings 11/11, lvs 7/7, grid 7/7, electrical 13/13, parasitics 3/3, slack 42/42,
+          corners 11/11, power 6/6, macros 15/15, rtl 7/7, ir 2/2, constrained 19/19,
+          exceptions 3/3, clocks 16/16, sdc 25/25, routing 5/5, drc 3/3
+    OPEN  bench 17/18, coverage 1/2, mutants 0/1, gatesim 22/24, goals 2/3
+    SIGNOFF OPEN melospiza_dqe (not signed off): 23 passed; open: bench, coverage, mutants,
+          gatesim, goals; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Sign-off reads +35.6 ps of setup (func, SS) and +7.79 ps of hold (FF), 263.5 mW, 1.61% of static
+drop, 139,111 synthesized cells, 28,270.7 um2 of standard cells and no router or judged DRC marker.
+Its own clock checks pass; the project's clock targets, which are tighter, are listed in
+signoff/pending. runs/signoff.csv is the file that ``--record`` wrote in this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - whole-8 (flow12-5)
+     - whole-12 (flow12-10)
+   * - setup, hold (sign-off)
+     - +60.5 ps, +8.83 ps
+     - +35.6 ps, +7.79 ps
+   * - power, static drop
+     - 264.2 mW, 1.52%
+     - 263.5 mW, 1.61%
+   * - standard-cell area, utilization
+     - 28,192 um2, 62.86%
+     - 28,271 um2, 62.95%
+   * - clock skew, insertion, macro early offset (target scripts)
+     - 59.4, 372.8, 12.3 ps
+     - 91.0, 412.4, 20.5 ps
