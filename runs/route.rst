@@ -692,6 +692,14 @@ multiplexers from AO32 cells for a late select on the macro's empty flag (17,721
 which a3c707f removed. The riding operations were taken out again at commit da1479d, and the
 enqueues onto the visited queue are an open point of the specification.
 
+flow12-10 is the route step of whole-12 at commit 6ffacd6, the RTL of flow12-6 with the macro aim
+of flow12-9: +16.2 ps setup and +10.3 ps hold on the flow's reading, 28,271 um2, 62.95% utilization,
+4.05% hold buffers, 7.82% SLVT, and no router marker after the main route. Its target scripts read
+91.0 ps of skew (clk_core, func, SS), 412.4 ps of insertion (bank 3's low payload macro) and a macro
+early offset of 20.5 ps (bank 7's descriptor macro). The macros' clock pins reach 20.5 ps before to
+53.9 ps after the mean register arrival of 358.5 ps at SS, while the tree stage had placed them within
+16 ps of its aim on placement estimates, and the registers alone reach 321.4 to 400.4 ps.
+
 The clock targets are not met on any of these layouts. flow12-6, with only the small RTL change of
 6f012c2, reads 72.6 ps of skew and 395.0 ps of insertion, where flow12-5 met both by 0.6 ps and 7.2
 ps. The core tree's latest registers are those in the payload wall's channels far from the root,

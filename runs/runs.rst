@@ -287,3 +287,14 @@ markers; the kit's DRC deck is in signoff.rst.
      - 28,613
      - 186,511
      - route.rst
+   * - flow12-10, release 1.2's layout, whole-12's route step
+     - 6ffacd6
+     - GDS, target scripts, whole sign-off
+     - +16.2
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 28,271
+     - 183,759
+     - route.rst, signoff.rst
