@@ -1140,6 +1140,11 @@ one-cell and two-cell visits and the lane with one busy port of earlier releases
 * Coverage and mutants measured on the eleven runs that pass (runs coverage-passing-3 and
   mutants-passing-3) reach 99.60% of lines, 99.16% of branches, 26 of 30 mutants over all modules
   (the bar, with no margin) and 19 of 20 in control logic.
+* The routed layout of this RTL (flow12-10, built by whole-12) misses three clock targets: skew
+  91.0 ps against 60, insertion 412.4 ps against 380 and the macros' early offset 20.5 ps against
+  15. The macros' feeds are picked at the tree stage on placement estimates and land 20.5 ps early to
+  53.9 ps late against the mean register arrival, and the registers alone spread 79 ps. The clk_core
+  trunk of section Clock trees was never built. flow12-5 met all three with 0.6 to 7.2 ps to spare.
 * The block has about 138,000 synthesized cells, against the sign-off fit of about 110,000 on this
   machine (section Planned size). The whole sign-off run needs about 30 GB at this size and takes
   about 100 minutes on four cores of a machine of its own.
