@@ -6,6 +6,7 @@ module dqe_perf_tb #(
   import dqe_tb_pkg::PORTS;
   import dqe_tb_pkg::QUEUES;
   import dqe_tb_pkg::CELLS;
+  import dqe_tb_pkg::RESET_FRAME;
   import dqe_tb_pkg::IDLE_PID;
   import dqe_tb_pkg::OP_SET_FRAME;
   import dqe_tb_pkg::OP_SET_LIMIT;
@@ -33,6 +34,18 @@ module dqe_perf_tb #(
   localparam int FLOOD_PORT = 4;
   localparam int FLOOD_QUEUE = 9;
   localparam int FLOOD_TRIES = 80;          // 64 SET_QUEUE, 8 GET_QUEUE, 8 GET_PORT
+  localparam int WAIT_CELLS = 160;          // traffic manager's ceiling a busy port
+  localparam int OFFER_TRIES = 8;
+  localparam int FEW_PACKETS = 4;           // fewest packets waiting at a busy port in the window
+  localparam int IDLE_CHANCE = 148;         // per mille, one word per 6.75 cycles
+  localparam int TRAFFIC_CYCLES = 600;
+  localparam int CELL_WINDOW = 6000;
+  localparam int TINY_PRELOAD = 237;        // packets a port before the framers start
+  localparam int TINY_SETTLE = 20000;       // cycles from the framers' start to the byte windows
+  localparam int BYTE_WINDOW = 4000;
+  localparam int TINY_FRAME = 16384;
+  localparam real TINY_PON_NS [2] = '{6.40, 6.46};
+  localparam real TINY_RESET_NS = 110.0;    // 16 cycles of the slower PON clock
 
   // RUN CONTROL
   string case_name;
@@ -43,6 +56,8 @@ module dqe_perf_tb #(
   int window_cells;
   int idle_pace;
   real core_ns;
+  real pon_ns [2];
+  bit window_run;       // one window of core cycles, the traffic manager's own rules
   int errors;
   string first_error;
 
@@ -265,6 +280,26 @@ module dqe_perf_tb #(
         feed_visited = 1;
         feed_rule = "last";
       end
+      // Window cases (section WINDOW CASES). A queue of short_visit keeps up to +depth packets.
+      "short_visit": begin
+        length_min = 32;
+        length_max = 32;
+        queues_used = QUEUES;
+        if (!$value$plusargs("depth=%d", depth)) depth = 1;
+        window_run = 1;
+      end
+      "last_queue": begin
+        length_min = 100;
+        length_max = 100;
+        queues_used = 2;
+        window_run = 1;
+      end
+      "tiny": begin
+        length_min = 1;
+        length_max = 4;
+        queues_used = 8;
+        window_run = 1;
+      end
       default: fail({"unknown case ", case_name});
     endcase
   endfunction
@@ -310,6 +345,7 @@ module dqe_perf_tb #(
   } item_t;
 
   item_t ing_items [$];
+  int taken_packets [PORTS];    // data packets whose last beat was taken
   bit ing_busy;
   int answers_due;
   int config_beats;
@@ -354,6 +390,7 @@ module dqe_perf_tb #(
       do @(posedge tick_core);
       while (!(seen_ing_ready === 1'b1 && seen_ing_valid === 1'b1));
     end
+    if (!item.cfg) taken_packets[item.port]++;
     if (item.cfg && item.op == OP_SET_QUEUE && case_name == "key") key_ops[item.ident].request = $realtime;
     if (item.cfg) begin
       config_beats++;
@@ -390,6 +427,10 @@ module dqe_perf_tb #(
   // The packet's cells count as held from the moment it is queued for the driver, so that the
   // admission margin below never depends on the driver's progress.
   function automatic void send_packet(int p, int q, int length);
+    ing_items.push_back(packet_item(p, q, length));
+  endfunction
+
+  function automatic item_t packet_item(int p, int q, int length);
     item_t item;
     entry_t entry;
     next_ident = (next_ident == 65535) ? 1 : next_ident + 1;
@@ -399,12 +440,12 @@ module dqe_perf_tb #(
     item.length = length;
     item.ident = next_ident;
     item.gap = 0;
-    ing_items.push_back(item);
     entry.ident = item.ident;
     entry.length = length;
     expq[p][q].push_back(entry);
     held[p] += cells_of(length);
     held_total += cells_of(length);
+    return item;
   endfunction
 
   task automatic send_key(int key);
@@ -554,6 +595,7 @@ module dqe_perf_tb #(
   bit fr_on [PORTS];
   bit fr_kick [PORTS];
   int fr_pace [PORTS];          // cycles a word, 1 for the core rate
+  int fr_chance [PORTS];        // per mille chance of a word in a cycle, in place of the pace
   int fr_wait [PORTS];
   int fr_taken [PORTS];
   int fr_words [PORTS];         // words of the port's frames
@@ -646,6 +688,9 @@ module dqe_perf_tb #(
   int cur_queue [PORTS];        // queue of the packet being received, -1 when none
   int cur_offset [PORTS];       // payload bytes of it received so far
   int idles [PORTS];
+  int started_packets [PORTS];  // packets whose first header has left
+  int sent_queue [PORTS];       // queue of the last packet that left whole
+  int data_bytes [PORTS];       // bytes of data XGEM frames, header and padding included
 
   // MEASUREMENT
   // A cell counts when its last byte leaves the port. The figure of a lane is the mean over WINDOWS
@@ -675,6 +720,10 @@ module dqe_perf_tb #(
   function automatic void cell_seen(int p);
     int lane;
     lane = lane_of(p);
+    if (window_run) begin
+      window_cell(p);
+      return;
+    end
     if (!measured[p] || win_done[lane]) return;
     lane_cells[lane]++;
     if (lane_cells[lane] > WARM_CELLS) begin
@@ -712,6 +761,7 @@ module dqe_perf_tb #(
     entry_t head;
     q = cur_queue[p];
     head = expq[p][q].pop_front();
+    sent_queue[p] = q;
     if (cur_offset[p] != head.length) begin
       fail($sformatf("port %0d queue %0d: packet %0d of %0d bytes ended after %0d", p, q, head.ident, head.length,
                      cur_offset[p]));
@@ -746,6 +796,8 @@ module dqe_perf_tb #(
       xg_idle[p] = 1;
       return;
     end
+    data_bytes[p] += 8;
+    if (cur_queue[p] < 0) started_packets[p]++;
     if (track_steps[p]) check_key(p, pid, word[49:48], cur_queue[p] < 0);
     if (cur_queue[p] < 0) cur_offset[p] = 0;
     if (q != sending_queue[p]) sending_packets[p] = 0;
@@ -786,12 +838,14 @@ module dqe_perf_tb #(
       end
       xg_got[p]++;
     end
+    if (!xg_idle[p]) data_bytes[p] += 4;
     xg_left[p] -= 4;
     if (xg_left[p] == 0 && !xg_idle[p] && xg_lf[p]) packet_end(p);
   endfunction
 
   task automatic port_process(int p);
     bit fs_next;
+    bit take;
     forever begin
       @(posedge tick_pon[p / 4]);
       if (seen_pon_valid[p] === 1'b1 && seen_pon_ready[p] === 1'b1) begin
@@ -812,8 +866,9 @@ module dqe_perf_tb #(
         if (measured[p] && win_open[lane_of(p)]) win_frames[p]++;
       end
       fr_wait[p] = (fr_wait[p] + 1) % fr_pace[p];
+      take = (fr_chance[p] > 0) ? $urandom_range(999) < fr_chance[p] : fr_wait[p] == 0;
       pon_fs[p] <= fs_next;
-      pon_ready[p] <= !fs_next && fr_wait[p] == 0;
+      pon_ready[p] <= !fs_next && take;
     end
   endtask
 
@@ -861,11 +916,12 @@ module dqe_perf_tb #(
   endtask
 
   // Both PON clocks run at the core period, each with its own phase, so that the FIFOs never limit a lane.
+  // The tiny case runs them at the rated clock instead.
   task automatic clock_pon(int quad);
     tick_pon[quad] = 0;
     #(0.37 + 1.3 * quad);
     forever begin
-      #(core_ns / 2.0);
+      #(pon_ns[quad] / 2.0);
       for (int p = 4 * quad; p < 4 * quad + 4; p++) begin
         seen_pon_data[p] = pon_data[p];
         seen_pon_valid[p] = pon_valid[p];
@@ -875,7 +931,7 @@ module dqe_perf_tb #(
       else clk_pon_b = 1;
       #(SKEW_NS);
       tick_pon[quad] = 1;
-      #(core_ns / 2.0 - SKEW_NS);
+      #(pon_ns[quad] / 2.0 - SKEW_NS);
       if (quad == 0) clk_pon_a = 0;
       else clk_pon_b = 0;
       tick_pon[quad] = 0;
@@ -1157,6 +1213,222 @@ module dqe_perf_tb #(
     $display("FIGURE %s %0d", figure_name, longest[OP_SET_QUEUE]);
   endtask
 
+  // WINDOW CASES
+  // These cases measure lanes over one window of core cycles, each with a traffic manager rule of its
+  // own. Busy ports' framers take every word, the other framers a word in a cycle with a chance of
+  // 0.148, a port's line rate at the rated PON clock. SET_LIMIT is 2,048 on every port. In short_visit
+  // and last_queue, frame_bytes keeps its reset value, so no frame starts in the window, and after
+  // TRAFFIC_CYCLES of traffic the cycles of a window of CELL_WINDOW are divided by the whole cells that
+  // left the busy ports of each lane in it. A packet is waiting from its last beat's transfer until its
+  // first header leaves the port, and a busy port with fewer than FEW_PACKETS waiting at any time of the
+  // window fails the run.
+  //
+  // The tiny case gives the worst port's bytes a cycle, counting data XGEM frames whole (header, payload
+  // and padding, 12 bytes for a packet of 1 to 4 bytes). It is the mean over windows of BYTE_WINDOW
+  // cycles that start in each of the BYTE_WINDOW cycles after TINY_SETTLE, so that the words' crossing
+  // into the PON clock does not move the third decimal.
+  bit busy_port [PORTS];
+  int depth_of [PORTS][QUEUES];     // most packets a queue keeps
+  int offer_port;
+  int tiny_offered [PORTS];
+  real framers_at;                  // core cycles
+  real check_from;
+  real check_to;
+  int window_cells_of [LANES];
+  int byte_trace [PORTS][$];
+  int fewest [PORTS];
+  bit few_seen;
+  int offer_beats;
+  int offer_waits;
+
+  function automatic bit in_window();
+    return now_cycles() >= check_from && now_cycles() < check_to;
+  endfunction
+
+  function automatic void window_cell(int p);
+    if (busy_port[p] && in_window()) window_cells_of[lane_of(p)]++;
+  endfunction
+
+  // Queue of the port's next packet, or -1 when the port gets none in this turn
+  function automatic int offer_queue(int p);
+    int sent;
+    int q;
+    sent = sent_queue[p];
+    if (case_name == "tiny") begin
+      tiny_offered[p]++;
+      return (tiny_offered[p] - 1) % queues_used;
+    end
+    if (held[p] >= WAIT_CELLS || sent < 0) return -1;
+    if (case_name == "last_queue") return sent;
+
+    // short_visit: half the ring ahead of the queue last sent, onto a queue below its depth
+    for (int i = 0; i < OFFER_TRIES; i++) begin
+      q = (sent + QUEUES / 2 + $urandom_range(31)) % QUEUES;
+      if (expq[p][q].size() < depth_of[p][q]) return q;
+    end
+    return -1;
+  endfunction
+
+  // Busy ports in turn
+  function automatic bit next_offer(output item_t item);
+    for (int i = 0; i < PORTS; i++) begin
+      int p;
+      int q;
+      p = (offer_port + i) % PORTS;
+      if (!busy_port[p]) continue;
+      q = offer_queue(p);
+      if (q < 0) continue;
+      item = packet_item(p, q, $urandom_range(length_max, length_min));
+      offer_port = (p + 1) % PORTS;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // ing_valid stays high while the traffic manager has a packet
+  task automatic offer_process();
+    item_t item;
+    forever begin
+      if (next_offer(item)) send_item(item);
+      else @(posedge tick_core);
+    end
+  endtask
+
+  task automatic preload();
+    case (case_name)
+      "tiny": begin
+        item_t item;
+        for (int i = 0; i < TINY_PRELOAD * PORTS; i++) if (next_offer(item)) send_item(item);
+      end
+      "last_queue": begin
+        for (int q = 0; q < queues_used; q++) begin
+          for (int p = 0; p < PORTS; p++) begin
+            if (busy_port[p]) repeat ($urandom_range(12, 4)) send_item(packet_item(p, q, length_max));
+          end
+        end
+      end
+      default: begin
+        for (int q = 0; q < QUEUES; q++) begin
+          for (int p = 0; p < PORTS; p++) begin
+            if (busy_port[p]) repeat (depth_of[p][q]) send_item(packet_item(p, q, length_max));
+          end
+        end
+      end
+    endcase
+  endtask
+
+  always @(posedge tick_core) begin
+    if (window_run && in_window()) begin
+      if (seen_ing_valid === 1'b1 && seen_ing_ready === 1'b1) offer_beats++;
+      if (seen_ing_valid === 1'b1 && seen_ing_ready !== 1'b1) offer_waits++;
+      for (int p = 0; p < PORTS; p++) begin
+        int waiting;
+        if (!busy_port[p]) continue;
+        if (case_name == "tiny") byte_trace[p].push_back(data_bytes[p]);
+        waiting = taken_packets[p] - started_packets[p];
+        if (waiting < fewest[p]) fewest[p] = waiting;
+        if (waiting < FEW_PACKETS && !few_seen) begin
+          few_seen = 1;
+          fail($sformatf("port %0d had %0d packets waiting at cycle %0.0f of the window, fewer than %0d", p, waiting,
+                         now_cycles() - check_from, FEW_PACKETS));
+        end
+      end
+    end
+  end
+
+  task automatic run_window();
+    real worst;
+
+    // Configuration, then a PON reset for a new frame_bytes
+    rst_pon_a_n = 1;
+    rst_pon_b_n = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      send_config(OP_SET_LIMIT, p, CELLS);
+      fr_words[p] = RESET_FRAME / 8;
+      if (case_name == "tiny") begin
+        send_config(OP_SET_FRAME, p, TINY_FRAME);
+        fr_words[p] = TINY_FRAME / 8;
+      end
+    end
+    wait_answers();
+    if (case_name == "tiny") begin
+      rst_pon_a_n = 0;
+      rst_pon_b_n = 0;
+      #(TINY_RESET_NS);
+      rst_pon_a_n = 1;
+      rst_pon_b_n = 1;
+    end
+    #(100.0);
+
+    // Queues filled before the framers start
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 0; q < QUEUES; q++) depth_of[p][q] = (case_name == "short_visit") ? $urandom_range(depth, 1) : 0;
+    end
+    preload();
+    repeat (400) @(posedge tick_core);
+    $display("NOTE %0.1f ns: %0d cells queued, framers start", $realtime, held_total);
+    framers_at = now_cycles();
+    check_from = framers_at + ((case_name == "tiny") ? TINY_SETTLE : TRAFFIC_CYCLES);
+    check_to = check_from + ((case_name == "tiny") ? 2 * BYTE_WINDOW : CELL_WINDOW);
+    for (int p = 0; p < PORTS; p++) begin
+      fr_pace[p] = 1;
+      fr_chance[p] = busy_port[p] ? 0 : IDLE_CHANCE;
+      fr_kick[p] = 1;
+      fr_on[p] = 1;
+    end
+    fork
+      offer_process();
+    join_none
+    while (now_cycles() < check_to + 1.0) @(posedge tick_core);
+
+    // Figures
+    $display("NOTE window of %0.0f cycles from cycle %0.0f after the framers' start: %0d beats taken, %0d cycles waiting on ing_ready",
+             check_to - check_from, check_from - framers_at, offer_beats, offer_waits);
+    worst = 0.0;
+    for (int l = 0; l < LANES; l++) begin
+      bit lane_busy;
+      real figure;
+      lane_busy = 0;
+      for (int p = 0; p < PORTS; p++) if (busy_port[p] && lane_of(p) == l) lane_busy = 1;
+      if (!lane_busy) continue;
+      if (window_cells_of[l] == 0) begin
+        fail($sformatf("lane %0d: no cell left its busy ports in the window", l));
+        continue;
+      end
+      figure = (check_to - check_from) / window_cells_of[l];
+      $display("NOTE lane %0d: %0d cells in %0.0f cycles, %0.3f cycles a cell", l, window_cells_of[l],
+               check_to - check_from, figure);
+      if (figure > worst) worst = figure;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (busy_port[p]) $display("NOTE port %0d: at least %0d packets waiting in the window", p, fewest[p]);
+    end
+    if (case_name == "tiny") begin
+      worst = 1.0e9;
+      for (int p = 0; p < PORTS; p++) begin
+        real sum;
+        int count;
+        real figure;
+        if (!busy_port[p]) continue;
+        sum = 0.0;
+        count = 0;
+        for (int j = 0; j + BYTE_WINDOW < byte_trace[p].size(); j++) begin
+          sum += byte_trace[p][j + BYTE_WINDOW] - byte_trace[p][j];
+          count++;
+        end
+        if (count == 0) begin
+          fail($sformatf("port %0d: no byte window", p));
+          continue;
+        end
+        figure = sum / count / BYTE_WINDOW;
+        $display("NOTE port %0d: %0.4f bytes a cycle, the mean of %0d windows of %0d cycles", p, figure, count,
+                 BYTE_WINDOW);
+        if (figure < worst) worst = figure;
+      end
+    end
+    if (errors == 0) $display("FIGURE %s %0.3f", figure_name, worst);
+  endtask
+
   // PHASES
   // One phase measures the lanes of the ports in its mask. The framers of the other ports of those
   // lanes run too, so that an idle port sends idle frames as it would in service.
@@ -1297,10 +1569,13 @@ module dqe_perf_tb #(
     if (!$value$plusargs("period_ns=%f", core_ns)) core_ns = 0.952;
     void'($urandom(seed));
     set_case();
+    pon_ns[0] = (case_name == "tiny") ? TINY_PON_NS[0] : core_ns;
+    pon_ns[1] = (case_name == "tiny") ? TINY_PON_NS[1] : core_ns;
     figure_name = (LANES == 8) ? $sformatf("%s_l8", case_name) : $sformatf("%s_%s_l%0d", case_name, busy, LANES);
     if (busy == "ports") figure_name = $sformatf("%s_ports%02h_l%0d", case_name, busy_ports, LANES);
     if (case_name == "key") figure_name = "key_packets_checked";
     if (case_name == "set_queue_flood") figure_name = "set_queue_wait_cycles";
+    if (window_run) figure_name = (case_name == "tiny") ? "port_bytes_a_cycle" : "window_cycles_per_cell";
     clk_pon_a = 0;
     clk_pon_b = 0;
     scan_clk = 0;
@@ -1315,6 +1590,7 @@ module dqe_perf_tb #(
       fr_kick[p] = 0;
       fr_taken[p] = 0;
       fr_pace[p] = 1;
+      fr_chance[p] = 0;
       fr_wait[p] = 0;
       frames[p] = 0;
       pon_ready[p] = 0;
@@ -1331,8 +1607,22 @@ module dqe_perf_tb #(
       track_steps[p] = 0;
       ring_next[p] = 0;
       if (feed_rule == "ring") ring_left[p] = $urandom_range(depth, depth_min);
+      busy_port[p] = (case_name == "tiny") || busy_ports[p];
+      taken_packets[p] = 0;
+      started_packets[p] = 0;
+      data_bytes[p] = 0;
+      tiny_offered[p] = 0;
+      sent_queue[p] = -1;
+      fewest[p] = 1 << 30;
     end
+    offer_port = 0;
+    few_seen = 0;
+    offer_beats = 0;
+    offer_waits = 0;
+    check_from = 1.0e12;
+    check_to = 1.0e12;
     for (int l = 0; l < LANES; l++) begin
+      window_cells_of[l] = 0;
       step_waits[l] = 0;
       for (int k = 0; k < 8; k++) grant_cycle[l][k] = 0;
     end
@@ -1355,12 +1645,21 @@ module dqe_perf_tb #(
         port_process(port);
       join_none
     end
-    $display("NOTE case %s, %0d lanes, busy %s, seed %0d, window %0d cells, idle port a word every %0d cycles",
-             case_name, LANES, busy, seed, window_cells, idle_pace);
+    if (window_run) begin
+      $display("NOTE case %s, %0d lanes, busy ports %02h, seed %0d", case_name, LANES, (case_name == "tiny") ? 8'hFF :
+               busy_ports, seed);
+    end else begin
+      $display("NOTE case %s, %0d lanes, busy %s, seed %0d, window %0d cells, idle port a word every %0d cycles",
+               case_name, LANES, busy, seed, window_cells, idle_pace);
+    end
 
     // Core first, so that the first frame of every port takes the configured length
     #(RESET_NS + 0.3);
     rst_core_n = 1;
+    if (window_run) begin
+      run_window();
+      finish_run();
+    end
     for (int p = 0; p < PORTS; p++) begin
       send_config(OP_SET_LIMIT, p, CELLS);
       fr_words[p] = (case_name == "key" && p == KEY_PORT) ? KEY_FRAME / 8 : FRAME_BYTES / 8;
