@@ -10,6 +10,7 @@ MIN_CHECKED = 500         # packets that a checking case must see
 def case_figures(path):
     figures = {}
     bounds = {}
+    floors = {}
     for line in pathlib.Path(path).read_text().splitlines():
         fields = line.split()
         if fields and not fields[0].startswith("#"):
@@ -17,7 +18,9 @@ def case_figures(path):
             for argument in fields[4:]:
                 if argument.startswith("+bound="):
                     bounds[fields[0]] = argument[len("+bound="):]
-    return figures, bounds
+                if argument.startswith("+floor="):
+                    floors[fields[0]] = argument[len("+floor="):]
+    return figures, bounds, floors
 
 
 def open_cases(path):
@@ -76,7 +79,7 @@ def main():
     parser.add_argument("--open", default="tests/perf/open.txt")
     args = parser.parse_args()
 
-    figures, bounds = case_figures(args.cases)
+    figures, bounds, floors = case_figures(args.cases)
     names = list(figures)
     opened, problems = open_cases(args.open)
     results, accepted, unparsed = read_figures(args.figures, names)
@@ -115,6 +118,22 @@ def main():
                 print(f"PASS {name}: {text} cycles, within the bound of {bound}")
                 continue
             verdict = f"{text} cycles, above the bound of {bound}" if value is not None else text
+            print(f"FAIL {name}: {verdict}")
+            failed += 1
+            continue
+
+        # Byte cases give the worst port's bytes a cycle, held to at least the floor of their row
+        if figures[name].endswith("_bytes_a_cycle"):
+            try:
+                floor = float(floors[name])
+            except (KeyError, ValueError):
+                print(f"FAIL {name}: no floor +floor=X in {args.cases}")
+                failed += 1
+                continue
+            if value is not None and value >= floor:
+                print(f"PASS {name}: {text} bytes a cycle, at least {floors[name]}")
+                continue
+            verdict = f"{text} bytes a cycle, below {floors[name]}" if value is not None else text
             print(f"FAIL {name}: {verdict}")
             failed += 1
             continue
