@@ -204,17 +204,19 @@ module dqe_cfg (
             end
           end
         end
+        // A SET_QUEUE is answered once its write-back is done, so that a fragment sent after the
+        // answer carries the new key even when the write-back rides on the lane's.
         EN_REQUEST: begin
           if (queue_grant) begin
             cq_req <= '0;
-            en_state <= cq_write ? EN_ANSWER : EN_READ;
+            en_state <= EN_READ;
             if (cq_write) begin
               guard <= WRITE_SETTLE;
             end
           end
         end
         EN_READ: begin
-          if (read_back) begin
+          if (cq_write ? !cq_set_busy[en_port] : read_back) begin
             en_state <= EN_ANSWER;
           end
         end

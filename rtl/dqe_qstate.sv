@@ -36,6 +36,9 @@ module dqe_qstate (
   output logic [10:0]  lk_cell,
   output logic [33:0]  lk_word,
   input  logic         lk_grant,
+  output logic         ln_valid,             // the last link write, for words taken from tail fields
+  output logic [10:0]  ln_cell,
+  output logic [10:0]  ln_next,
 
   // Configuration
   input  logic         cq_req,
@@ -67,8 +70,16 @@ module dqe_qstate (
   end
 
   // INGRESS AND CONFIGURATION OPERATION
-  // One ENQ, DROP or SET_QUEUE is in flight at a time, from its read grant to its write grant.
+  // One ENQ, DROP or SET_QUEUE is in flight at a time, from its read grant to its write grant. An ENQ
+  // or SET_QUEUE onto the queue that the lane holds rides on the lane instead. The lane's next
+  // read-modify-write read of the queue returns the row with the operation applied, and the lane's
+  // write-back then stores it. A riding ENQ requests its link write from that read, and lane reads of
+  // the old tail's word wait behind it, since link writes rank first at the descriptor banks.
   logic         op_busy;
+  logic         ride;                  // operation waits to ride on a lane read of its queue
+  logic         ride_sub;              // a lane read carried it; the lane's write-back is due
+  logic         ride_written;          // that write-back is done
+  logic         ride_done;
   logic         op_ready;              // write-back computed
   logic         link_wait;             // link write requested, not yet granted
   logic         op_enq;
@@ -92,27 +103,46 @@ module dqe_qstate (
   logic [10:0]  link_cell;
   logic [21:0]  link_fields;
 
+  // Row with the operation applied, from the SRAM output
+  logic [10:0]  new_head;
+  logic [10:0]  new_frag;
+  logic [10:0]  new_tail;
+  logic [21:0]  new_fields;
+  logic         new_empty;
+  logic [15:0]  new_quantum;
+  logic [1:0]   new_key;
+  logic [11:0]  new_cells;
+  logic [15:0]  new_drops;
+
   logic [63:0]  read_a;
   logic [63:0]  read_b;
 
   // An operation computes its write-back from the SRAM output into registers of its own, because the
   // read register sits toward the lanes and configuration. The link request then leaves from registers.
   assign op_write = op_ready & ~link_wait;
+  assign ride_done = ride & ride_sub & ~link_wait & (ride_written | (lw_req & (lw_queue == op_queue)));
   assign lk_req = link_wait;
   assign lk_cell = link_cell;
   assign lk_word = {op_first, 1'b1, link_fields};
 
   // SELECTION
-  // Fixed priority: initialization, lane write, lane read, pending write-back, SET_QUEUE, ENQ, DROP, GET_QUEUE.
-  logic [127:0] lock;                  // RMW read granted, write not yet granted
-  logic         lock_set;              // last cycle's grant locks the queue in sram_addr
-  logic         lock_clear;            // last cycle's write unlocks it
+  // Fixed priority: initialization, lane write, lane read, pending write-back, riding operation whose queue
+  // the lane has let go, SET_QUEUE, ENQ, DROP, GET_QUEUE.
+  logic         lane_lock;             // lane RMW read granted, write not yet granted
+  logic [6:0]   lane_lock_queue;
+  logic         op_lock;               // operation's RMW read granted, write not yet granted
   logic [6:0]   sram_addr;
   logic         lr_ok;
   logic         eq_ok;
   logic         dp_ok;
   logic         cq_ok;
-  logic         cs_ok;                 // SET_QUEUE can take the port
+  logic         config_first;          // SET_QUEUE waits and no operation is in flight
+  logic         enq_first;             // ENQ waits and goes next
+  logic         er_ok;                 // ENQ onto a queue that the lane holds
+  logic         sr_ok;                 // SET_QUEUE onto a queue that the lane holds
+  logic         rb_ok;                 // riding ENQ whose queue the lane has let go
+  logic         take_ride;
+  logic         take_rb;
   logic         take_init;
   logic         take_lw;
   logic         take_lr;
@@ -130,37 +160,43 @@ module dqe_qstate (
   logic [63:0]  op_a;
   logic [63:0]  op_b;
 
-  // The lock vector takes each grant one cycle late, from the SRAM address register, so a lookup
-  // corrects the stored bit for last cycle's grant.
+  // The lane has at most one read-modify-write in flight on a port, and so has the operation, so each lock
+  // is a queue register rather than a bit a queue.
   function automatic logic locked(input logic [6:0] queue);
-    logic recent;
-    recent = sram_addr == queue;
-    return (lock[queue] & ~(lock_clear & recent)) | (lock_set & recent);
+    return (lane_lock & (lane_lock_queue == queue)) | (op_lock & (op_queue == queue));
   endfunction
 
-  // A SET_QUEUE whose queue is free goes ahead of ENQ and DROP, because the next DROP of a flood
-  // would otherwise take the port in the very cycle in which the operation in flight ends.
+  // A SET_QUEUE goes ahead of ENQ and DROP, because the next DROP of a flood would otherwise take the
+  // port in the very cycle in which the operation in flight ends. An ENQ goes ahead of a DROP.
   assign lr_ok = lr_req & (~lr_rmw | ~locked(lr_queue));
   assign cq_ok = cq_req & (~cq_write | (~op_busy & ~locked(cq_queue)));
-  assign cs_ok = cq_ok & cq_write;
-  assign eq_ok = eq_req & ~op_busy & ~locked(eq_queue) & ~cs_ok;
-  assign dp_ok = dp_req & ~op_busy & ~locked(dp_queue) & ~cs_ok;
+  assign config_first = cq_req & cq_write & ~op_busy;
+  assign enq_first = eq_req & ~op_busy & ~config_first;
+  assign sr_ok = config_first & locked(cq_queue);
+  assign eq_ok = enq_first & ~locked(eq_queue);
+  assign er_ok = enq_first & locked(eq_queue);
+  assign dp_ok = dp_req & ~op_busy & ~config_first & ~eq_req & ~locked(dp_queue);
+  assign rb_ok = ride & ~ride_sub & ~locked(op_queue);
 
   assign take_init = ~init_done;
   assign take_lw = init_done & lw_req;
   assign take_lr = init_done & ~lw_req & lr_ok;
   assign take_op = init_done & ~lw_req & ~lr_ok & op_write;
+  assign take_rb = init_done & ~lw_req & ~lr_ok & ~op_write & rb_ok;
   assign take_eq = init_done & ~lw_req & ~lr_ok & ~op_write & eq_ok;
-  assign take_dp = init_done & ~lw_req & ~lr_ok & ~op_write & ~eq_ok & dp_ok;
-  assign take_cq = init_done & ~lw_req & ~lr_ok & ~op_write & ~eq_ok & ~dp_ok & cq_ok;
+  assign take_dp = init_done & ~lw_req & ~lr_ok & ~op_write & dp_ok;
+  assign take_cq = init_done & ~lw_req & ~lr_ok & ~op_write & ~rb_ok & ~enq_first & ~dp_ok & cq_ok;
 
-  assign take_rmw = (take_lr & lr_rmw) | take_eq | take_dp | (take_cq & cq_write);
+  // A riding operation takes no macro cycle when it is accepted.
+  assign take_ride = init_done & (er_ok | sr_ok);
+
+  assign take_rmw = (take_lr & lr_rmw) | take_rb | take_eq | take_dp | (take_cq & cq_write);
   assign take_write = take_init | take_lw | take_op;
-  assign take_any = take_write | take_lr | take_eq | take_dp | take_cq;
+  assign take_any = take_write | take_lr | take_rb | take_eq | take_dp | take_cq;
 
   // The SRAM input registers load in every cycle. The lane read's lock lookup arrives last, so it
   // only picks between the lane queue and a choice already made among the rest.
-  assign op_next_queue = eq_ok ? eq_queue : (dp_ok ? dp_queue : cq_queue);
+  assign op_next_queue = enq_first ? eq_queue : (dp_ok ? dp_queue : cq_queue);
 
   always_comb begin
     if (!init_done) begin
@@ -169,7 +205,7 @@ module dqe_qstate (
       take_queue = lw_queue;
     end else if (lr_ok) begin
       take_queue = lr_queue;
-    end else if (op_write) begin
+    end else if (op_write || rb_ok) begin
       take_queue = op_queue;
     end else begin
       take_queue = op_next_queue;
@@ -180,9 +216,9 @@ module dqe_qstate (
   assign take_b = !init_done ? INIT_B : (lw_req ? lw_b : op_b);
 
   assign lr_grant = take_lr;
-  assign eq_grant = take_eq;
+  assign eq_grant = take_eq | (take_ride & er_ok);
   assign dp_grant = take_dp;
-  assign cq_grant = take_cq;
+  assign cq_grant = take_cq | (take_ride & sr_ok);
 
   // A SET_QUEUE's write-back is outstanding
   assign cq_set_busy = op_busy & op_set_queue;
@@ -190,18 +226,19 @@ module dqe_qstate (
   // LOCKS AND ACTIVE QUEUES
   always_ff @(posedge clk) begin
     if (rst) begin
-      lock_set <= 1'b0;
-      lock_clear <= 1'b0;
-      lock <= '0;
+      lane_lock <= 1'b0;
+      op_lock <= 1'b0;
       active <= '0;
     end else begin
-      lock_set <= take_rmw;
-      lock_clear <= take_lw | take_op;
-      if (lock_set) begin
-        lock[sram_addr] <= 1'b1;
+      if (take_lr && lr_rmw) begin
+        lane_lock <= 1'b1;
+      end else if (take_lw) begin
+        lane_lock <= 1'b0;
       end
-      if (lock_clear) begin
-        lock[sram_addr] <= 1'b0;
+      if (take_rb || take_eq || take_dp || (take_cq && cq_write)) begin
+        op_lock <= 1'b1;
+      end else if (take_op) begin
+        op_lock <= 1'b0;
       end
       if (take_op && op_enq) begin
         active[op_queue] <= 1'b1;
@@ -209,6 +246,12 @@ module dqe_qstate (
       if (take_lw && lw_a[55]) begin
         active[lw_queue] <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_lr && lr_rmw) begin
+      lane_lock_queue <= lr_queue;
     end
   end
 
@@ -256,6 +299,9 @@ module dqe_qstate (
   logic         stage2_lane;
   logic         stage2_cfg;
   logic         stage2_op;
+  logic         stage1_rmw;
+  logic         stage2_hit;            // a lane read-modify-write read of the riding operation's queue
+  logic         ride_carry;            // this lane read carries the riding operation
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -265,12 +311,16 @@ module dqe_qstate (
       stage2_lane <= 1'b0;
       stage2_cfg <= 1'b0;
       stage2_op <= 1'b0;
+      stage1_rmw <= 1'b0;
+      stage2_hit <= 1'b0;
       lr_valid <= 1'b0;
       cq_valid <= 1'b0;
     end else begin
       stage1_lane <= take_lr;
       stage1_cfg <= take_cq & ~cq_write;
-      stage1_op <= take_eq | take_dp | (take_cq & cq_write);
+      stage1_op <= take_rb | take_eq | take_dp | (take_cq & cq_write);
+      stage1_rmw <= take_lr & lr_rmw;
+      stage2_hit <= stage1_rmw && sram_addr == (op_busy ? op_queue : op_next_queue);
       stage2_lane <= stage1_lane;
       stage2_cfg <= stage1_cfg;
       stage2_op <= stage1_op;
@@ -279,10 +329,19 @@ module dqe_qstate (
     end
   end
 
+  // The lane reads only a queue that holds packets, so a riding ENQ keeps the head. A riding operation
+  // changes the tail, its fields, the cell count, quantum and key.
+  assign ride_carry = ride & ~ride_sub & stage2_hit;
+
   always_ff @(posedge clk) begin
     if (stage2_lane || stage2_cfg) begin
       read_a <= sram_rd_a;
       read_b <= sram_rd_b;
+      if (ride_carry) begin
+        read_a[54:33] <= new_fields;
+        read_a[21:11] <= new_tail;
+        read_b[46:17] <= {new_cells, new_key, new_quantum};
+      end
     end
   end
 
@@ -297,9 +356,23 @@ module dqe_qstate (
       op_busy <= 1'b0;
       op_ready <= 1'b0;
       link_wait <= 1'b0;
+      ride <= 1'b0;
+      ride_sub <= 1'b0;
+      ride_written <= 1'b0;
     end else begin
       if (take_eq || take_dp || (take_cq && cq_write)) begin
         op_busy <= 1'b1;
+      end
+      if (take_ride) begin
+        op_busy <= 1'b1;
+        ride <= 1'b1;
+      end
+      if (ride_carry) begin
+        ride_sub <= 1'b1;
+        link_wait <= op_enq;
+      end
+      if (ride_sub && lw_req && lw_queue == op_queue) begin
+        ride_written <= 1'b1;
       end
       if (stage2_op) begin
         op_ready <= 1'b1;
@@ -308,23 +381,20 @@ module dqe_qstate (
       if (lk_req && lk_grant) begin
         link_wait <= 1'b0;
       end
-      if (take_op) begin
+      if (take_rb) begin
+        ride <= 1'b0;
+      end
+      if (take_op || ride_done) begin
         op_busy <= 1'b0;
         op_ready <= 1'b0;
+        ride <= 1'b0;
+        ride_sub <= 1'b0;
+        ride_written <= 1'b0;
       end
     end
   end
 
   // OPERATION DATA
-  logic [10:0] new_head;
-  logic [10:0] new_frag;
-  logic [10:0] new_tail;
-  logic [21:0] new_fields;
-  logic        new_empty;
-  logic [15:0] new_quantum;
-  logic [1:0]  new_key;
-  logic [11:0] new_cells;
-  logic [15:0] new_drops;
   logic        fill_empty;             // ENQ onto an empty queue
   logic [6:0]  cells_add;
   logic        drops_add;
@@ -367,14 +437,19 @@ module dqe_qstate (
   always_ff @(posedge clk) begin
     if (!op_busy) begin
       op_queue <= op_next_queue;
-      op_enq <= eq_ok;
-      op_set_queue <= ~eq_ok & ~dp_ok;
+      op_enq <= enq_first;
+      op_set_queue <= ~enq_first & ~dp_ok;
       op_first <= eq_first;
       op_cells <= eq_cells;
       wb_tail <= eq_last;
       wb_fields <= eq_fields;
       wb_quantum <= cq_quantum;
       wb_key <= cq_key;
+    end
+
+    if (ride_carry) begin
+      link_cell <= sram_rd_a[21:11];
+      link_fields <= sram_rd_a[54:33];
     end
 
     // Write-back from the SRAM output
@@ -394,14 +469,51 @@ module dqe_qstate (
     end
   end
 
+  // LAST LINK
+  // A link stays shown to the lanes from its grant until a later operation reloads the link cell, or four cycles
+  // after its own operation ends. A lane read that raced the operation can still show the old tail until then.
+  logic [1:0]  ln_age;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ln_valid <= 1'b0;
+      ln_age <= 2'd0;
+    end else if (lk_req && lk_grant) begin
+      ln_valid <= 1'b1;
+      ln_age <= 2'd0;
+    end else if (stage2_op || ride_carry) begin
+      ln_valid <= 1'b0;
+    end else if (ln_valid && !op_busy) begin
+      ln_age <= ln_age + 2'd1;
+      if (ln_age == 2'd3) begin
+        ln_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lk_req && lk_grant) begin
+      ln_next <= op_first;
+    end
+  end
+
+  assign ln_cell = link_cell;
+
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) !lw_req || (init_done && lock[lw_queue] && !(lock_clear && sram_addr == lw_queue)));
-  assert property (@(posedge clk) disable iff (rst) !lw_req || !(op_busy && op_queue == lw_queue));
-  assert property (@(posedge clk) disable iff (rst) !lw_req || !(lock_set && sram_addr == lw_queue));
-  assert property (@(posedge clk) disable iff (rst) !take_rmw || !(lock[take_queue] && !(lock_clear && sram_addr == take_queue)));
-  assert property (@(posedge clk) disable iff (rst) !take_rmw || !(lock_set && sram_addr == take_queue));
+  assert property (@(posedge clk) disable iff (rst) !lw_req || (init_done && lane_lock && lane_lock_queue == lw_queue));
+  assert property (@(posedge clk) disable iff (rst) !lw_req || !(op_busy && !ride && op_queue == lw_queue));
+  assert property (@(posedge clk) disable iff (rst) !take_rmw || !((lane_lock && lane_lock_queue == take_queue) || (op_lock && op_queue == take_queue)));
+  assert property (@(posedge clk) disable iff (rst) !(take_lr && lr_rmw && lane_lock));
+  assert property (@(posedge clk) disable iff (rst) !((take_rb || take_eq || take_dp || (take_cq && cq_write)) && op_lock));
   assert property (@(posedge clk) disable iff (rst) !stage2_op || (op_busy && !op_ready));
-  assert property (@(posedge clk) disable iff (rst) !link_wait || (op_ready && op_enq));
+  assert property (@(posedge clk) disable iff (rst) !link_wait || ((op_ready || ride_sub) && op_enq));
+  assert property (@(posedge clk) disable iff (rst) !ride || (op_busy && !op_ready && (op_enq || op_set_queue)));
+  assert property (@(posedge clk) disable iff (rst) !ride_sub || ride);
+  assert property (@(posedge clk) disable iff (rst) !ride_written || ride_sub);
+  assert property (@(posedge clk) disable iff (rst) !ride_carry || stage2_lane);
+  assert property (@(posedge clk) disable iff (rst) !(ride_carry && op_enq && sram_rd_a[55]));
+  assert property (@(posedge clk) disable iff (rst) !(take_lw && lw_a[55] && ride_sub && !ride_written && op_enq && lw_queue == op_queue));
+  assert property (@(posedge clk) disable iff (rst) !(take_ride && (take_eq || take_dp || take_cq)));
   assert property (@(posedge clk) disable iff (rst) !take_op || op_busy);
 
 endmodule

@@ -4,6 +4,11 @@
 --   2  no refetch of a word taken from tail_fields after a link
 --   3  a locked read-modify-write read holds the arbiter instead of being skipped
 --   4  an enqueue writes its queue state before its link write is granted
+--   5  a lane descriptor read overtakes the pending link write of its word
+--   6  a riding operation still makes its own read after a lane read carried it
+--   7  a riding operation ends without waiting for the lane's write-back
+--   8  an enqueue rides on a lane read whose data has left the macro
+--   9  configuration answers a riding SET_QUEUE at its accept
 const
   WRONG_VARIANT: 0;
   CELLS: 4;
@@ -25,8 +30,8 @@ type
     quantum: boolean;
   end;
 
-  -- listed in arbitration priority, highest first, except that a SET_QUEUE read goes ahead of ENQ and DROP
-  client_t: enum { LANE_WRITE, LANE_RMW, LANE_PLAIN, ENQUEUE, DROP, CONFIG };
+  -- CONFIG is SET_QUEUE, QUERY is GET_QUEUE
+  client_t: enum { LANE_WRITE, LANE_RMW, LANE_PLAIN, ENQUEUE, DROP, CONFIG, QUERY };
 
   access_t: record
     valid: boolean;
@@ -46,7 +51,7 @@ type
     next: cell_t;
   end;
 
-  step_t: enum { STEP_IDLE, STEP_READ, STEP_WAIT, STEP_LINK, STEP_WRITE };
+  step_t: enum { STEP_IDLE, STEP_READ, STEP_WAIT, STEP_LINK, STEP_WRITE, STEP_RIDE };
 
   -- lane copy of a head cell's next pointer
   entry_t: record
@@ -73,12 +78,13 @@ var
   dstage1: daccess_t;
   dstage2: daccess_t;
   dstage3: daccess_t;
-  link: record pending: boolean; queue: queue_t; cell: cell_t; next: cell_t; end;
+  link: record pending: boolean; ride: boolean; queue: queue_t; cell: cell_t; next: cell_t; end;
 
   -- OPERATIONS
-  enqueue: record step: step_t; queue: queue_t; cell: cell_t; row: row_t; end;
+  enqueue: record step: step_t; queue: queue_t; cell: cell_t; row: row_t; carried: boolean; written: boolean; end;
   dropper: record step: step_t; queue: queue_t; row: row_t; end;
-  config: record step: step_t; write: boolean; queue: queue_t; row: row_t; end;
+  config: record step: step_t; queue: queue_t; row: row_t; carried: boolean; end;
+  query: record step: step_t; queue: queue_t; end;
 
   -- LANE
   lane: record
@@ -101,6 +107,7 @@ var
   fifo: array [queue_t] of record count: count_t; cell: array [position_t] of cell_t; end;
   ghost_drops: array [queue_t] of boolean;
   ghost_quantum: array [queue_t] of boolean;
+  unwritten: array [queue_t] of boolean;  -- lane holds a carried enqueue
 
 -- FUNCTIONS
 
@@ -157,6 +164,48 @@ begin
   end;
 end;
 
+-- lock as the arbiter sees it
+function held(q: queue_t): boolean;
+begin
+  return locked[q] & WRONG_VARIANT != 1;
+end;
+
+-- an ENQ, DROP or SET_QUEUE between its read grant and its write
+function op_busy(): boolean;
+begin
+  return (enqueue.step != STEP_IDLE & enqueue.step != STEP_READ)
+    | (dropper.step != STEP_IDLE & dropper.step != STEP_READ)
+    | (config.step != STEP_IDLE & config.step != STEP_READ);
+end;
+
+-- the word of c points to next, or its write is on the port
+function linked(c: cell_t; next: cell_t): boolean;
+begin
+  return (!isundefined(desc[c]) & desc[c] = next)
+    | (dstage1.valid & dstage1.write & dstage1.cell = c & !isundefined(dstage1.next) & dstage1.next = next);
+end;
+
+-- a carried enqueue's link may still be on its way
+function chained(c: cell_t; next: cell_t): boolean;
+begin
+  return linked(c, next) | (link.pending & link.ride & link.cell = c & link.next = next);
+end;
+
+-- packets that the stored row holds
+function kept(q: queue_t): count_t;
+begin
+  if unwritten[q] then
+    return fifo[q].count - 1;
+  end;
+  return fifo[q].count;
+end;
+
+-- lane reads wait behind a link write at its bank
+function behind_link(c: cell_t): boolean;
+begin
+  return link.pending & link.cell = c & WRONG_VARIANT != 5;
+end;
+
 procedure fifo_push(q: queue_t; c: cell_t);
 begin
   assert owner[c] = OWN_INGRESS "enqueued cell not held by ingress";
@@ -169,7 +218,7 @@ end;
 -- STEP 1: READ DATA OF THIS CYCLE
 
 procedure deliver();
-var d: row_t; q: queue_t;
+var d: row_t; q: queue_t; n: count_t;
 begin
   if stage3.valid then
     d := stage3.data;
@@ -179,6 +228,13 @@ begin
       assert lane.step = LANE_WAIT "lane data without a read";
       lane.row := d;
       assert !d.empty "lane visits an empty queue";
+      n := fifo[q].count;
+      assert d.cells = n "lane read lost an update of its packets";
+      if n > 0 then
+        assert d.head = fifo[q].cell[0] & d.tail = fifo[q].cell[n-1] "lane read lost an update of its packets";
+      end;
+      assert d.quantum = (ghost_quantum[q] != (config.step = STEP_RIDE & config.carried & config.queue = q))
+        "lane read lost an update of the quantum";
       if lane.head.state = ENTRY_NONE & lane.ahead.state = ENTRY_READY & lane.ahead.queue = q then
         lane.head := lane.ahead;
         clear_entry(lane.ahead);
@@ -197,7 +253,9 @@ begin
       if d.empty then
         enqueue.step := STEP_WRITE;
       else
+        assert !link.pending "link requested twice";
         link.pending := true;
+        link.ride := false;
         link.queue := q;
         link.cell := d.tail;
         link.next := enqueue.cell;
@@ -207,13 +265,12 @@ begin
       dropper.row := d;
       dropper.step := STEP_WRITE;
     case CONFIG:
-      if config.write then
-        config.row := d;
-        config.step := STEP_WRITE;
-      else
-        undefine config;
-        config.step := STEP_IDLE;
-      end;
+      config.row := d;
+      config.step := STEP_WRITE;
+    case QUERY:
+      assert d.quantum = ghost_quantum[q] "GET_QUEUE shows an old quantum";
+      undefine query;
+      query.step := STEP_IDLE;
     else
       error "read data for a write";
     end;
@@ -305,6 +362,7 @@ begin
     fifo[q].count := 0;
     ghost_drops[q] := false;
     ghost_quantum[q] := false;
+    unwritten[q] := false;
   end;
   for c: cell_t do
     undefine desc[c];
@@ -325,6 +383,8 @@ begin
   dropper.step := STEP_IDLE;
   undefine config;
   config.step := STEP_IDLE;
+  undefine query;
+  query.step := STEP_IDLE;
   undefine lane;
   lane.step := LANE_IDLE;
   lane.visit := false;
@@ -342,16 +402,70 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
   rule "cycle"
     (inject != INJECT_ENQUEUE | (enqueue.step = STEP_IDLE & !link.pending & exists c: cell_t do owner[c] = OWN_FREE end))
     & (inject != INJECT_DROP | dropper.step = STEP_IDLE)
-    & ((inject != INJECT_SET & inject != INJECT_GET) | config.step = STEP_IDLE)
+    & (inject != INJECT_SET | (config.step = STEP_IDLE & query.step = STEP_IDLE))
+    & (inject != INJECT_GET | (query.step = STEP_IDLE
+        & (config.step = STEP_IDLE | (WRONG_VARIANT = 9 & config.step = STEP_RIDE))))
     & (inject != INJECT_PREFETCH | (lane.ahead.state = ENTRY_NONE & lane.visit & active[q] & q != lane.queue))
     & (!link_ok | link.pending)
     & (!go | lane.step = LANE_IDLE | lane.step = LANE_HOLD)
     & (!leave | lane.step = LANE_SENT | (lane.step = LANE_HOLD & go))
   ==>
   var grant: access_t; dgrant: daccess_t; done: boolean; dq: queue_t; c: cell_t; found: boolean;
+      n: count_t; busy: boolean; config_first: boolean; enqueue_first: boolean; set_ride: boolean;
+      enqueue_ride: boolean; drop_ok: boolean; fallback: boolean; lane_write: boolean;
+      enqueue_end: boolean; config_end: boolean; carry: boolean; link_queue: queue_t;
+      link_cell: cell_t; link_next: cell_t;
   begin
     deliver();
     lane_compute(go);
+
+    -- RIDE END
+    -- Judged on the state at the start of the cycle and applied after the
+    -- arbiter, so the port takes its next operation one cycle later.
+    lane_write := lane.step = LANE_SENT;
+    enqueue_end := enqueue.step = STEP_RIDE & enqueue.carried & !link.pending
+      & (enqueue.written | (lane_write & lane.queue = enqueue.queue) | WRONG_VARIANT = 7);
+    config_end := config.step = STEP_RIDE & config.carried
+      & ((lane_write & lane.queue = config.queue) | WRONG_VARIANT = 7);
+
+    -- RIDE ON A LANE READ
+    -- The first read-modify-write read of the queue whose macro output comes
+    -- after the accept returns the row with the operation applied. The
+    -- stored row only changes with the lane's write-back.
+    carry := false;
+    if stage2.valid & !stage2.write & stage2.client = LANE_RMW then
+      dq := stage2.queue;
+      if enqueue.step = STEP_RIDE & !enqueue.carried & enqueue.queue = dq & !stage2.data.empty
+         & WRONG_VARIANT != 8 then
+        cover "a lane read carries an enqueue" true;
+        carry := true;
+        link_queue := dq;
+        link_cell := stage2.data.tail;
+        link_next := enqueue.cell;
+        stage2.data.tail := enqueue.cell;
+        stage2.data.cells := stage2.data.cells + 1;
+        fifo_push(dq, enqueue.cell);
+        unwritten[dq] := true;
+        enqueue.carried := true;
+      elsif config.step = STEP_RIDE & !config.carried & config.queue = dq then
+        cover "a lane read carries a SET_QUEUE" true;
+        stage2.data.quantum := !stage2.data.quantum;
+        config.carried := true;
+      end;
+    end;
+    -- judged one stage late, on the read data register
+    if WRONG_VARIANT = 8 & stage3.valid & !stage3.write & stage3.client = LANE_RMW then
+      dq := stage3.queue;
+      if enqueue.step = STEP_RIDE & !enqueue.carried & enqueue.queue = dq & !stage3.data.empty then
+        carry := true;
+        link_queue := dq;
+        link_cell := stage3.data.tail;
+        link_next := enqueue.cell;
+        fifo_push(dq, enqueue.cell);
+        unwritten[dq] := true;
+        enqueue.carried := true;
+      end;
+    end;
 
     -- NEW REQUESTS
     switch inject
@@ -370,12 +484,10 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       dropper.queue := q;
     case INJECT_SET:
       config.step := STEP_READ;
-      config.write := true;
       config.queue := q;
     case INJECT_GET:
-      config.step := STEP_READ;
-      config.write := false;
-      config.queue := q;
+      query.step := STEP_READ;
+      query.queue := q;
     case INJECT_PREFETCH:
       lane.ahead.state := ENTRY_PLAIN;
       lane.ahead.queue := q;
@@ -394,32 +506,64 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
 
     -- QUEUE-STATE ARBITER
     -- A read-modify-write read of a locked queue is skipped, so a lower
-    -- operation takes the cycle and the lock can be released.
+    -- operation takes the cycle and the lock can be released. The requests
+    -- are judged on the locks at the start of the cycle.
+    busy := op_busy();
+    config_first := config.step = STEP_READ & !busy;
+    enqueue_first := enqueue.step = STEP_READ & !busy & !config_first;
+    set_ride := config_first & held(config.queue);
+    enqueue_ride := enqueue_first & held(enqueue.queue);
+    drop_ok := dropper.step = STEP_READ & !busy & !config_first & enqueue.step != STEP_READ
+      & !held(dropper.queue);
+    fallback := (enqueue.step = STEP_RIDE & !enqueue_end & (!enqueue.carried | WRONG_VARIANT = 6)
+                 & !held(enqueue.queue))
+      | (config.step = STEP_RIDE & !config_end & (!config.carried | WRONG_VARIANT = 6) & !held(config.queue));
+
     undefine grant;
     grant.valid := false;
     done := false;
 
-    if lane.step = LANE_SENT then
+    -- lane write
+    if lane_write then
+      dq := lane.queue;
       grant.valid := true;
       grant.client := LANE_WRITE;
       grant.write := true;
-      grant.queue := lane.queue;
+      grant.queue := dq;
       grant.data := lane.out;
-      locked[lane.queue] := false;
+      locked[dq] := false;
+
+      -- write-back after a carried enqueue
+      if unwritten[dq] then
+        cover "the lane writes a carried enqueue back before its link" link.pending;
+        cover "the lane ends its visit on a carried enqueue" leave;
+        n := fifo[dq].count;
+        assert !grant.data.empty "lane write after a carried enqueue empties the queue";
+        assert grant.data.cells = n "lane write after a carried enqueue loses a packet";
+        if n > 0 then
+          assert grant.data.head = fifo[dq].cell[0] & grant.data.tail = fifo[dq].cell[n-1]
+            "lane write after a carried enqueue loses a packet";
+        end;
+        unwritten[dq] := false;
+      end;
+      if enqueue.step = STEP_RIDE & enqueue.carried & enqueue.queue = dq then
+        enqueue.written := true;
+      end;
+
       if lane.last_in_queue then
-        active[lane.queue] := false;
+        active[dq] := false;
         lane.visit := false;
       elsif leave then
         lane.visit := false;
       elsif lane.next_head = lane.row.tail then
         lane.head.state := ENTRY_READY;
-        lane.head.queue := lane.queue;
+        lane.head.queue := dq;
         lane.head.cell := lane.next_head;
         undefine lane.head.next;
         lane.head.no_next := true;
       else
         lane.head.state := ENTRY_READ;
-        lane.head.queue := lane.queue;
+        lane.head.queue := dq;
         lane.head.cell := lane.next_head;
       end;
       undefine lane.row;
@@ -431,8 +575,9 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       done := true;
     end;
 
+    -- lane reads
     if !done & lane.step = LANE_READ then
-      if !locked[lane.queue] | WRONG_VARIANT = 1 then
+      if !held(lane.queue) then
         cover "the lane reads right after an enqueue wrote its queue" stage1.valid & stage1.write & stage1.client = ENQUEUE & stage1.queue = lane.queue;
         grant.valid := true;
         grant.client := LANE_RMW;
@@ -456,17 +601,7 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       done := true;
     end;
 
-    -- A SET_QUEUE whose queue is free reads ahead of ENQ and DROP
-    if !done & config.step = STEP_READ & config.write & (!locked[config.queue] | WRONG_VARIANT = 1) then
-      grant.valid := true;
-      grant.client := CONFIG;
-      grant.write := false;
-      grant.queue := config.queue;
-      locked[config.queue] := true;
-      config.step := STEP_WAIT;
-      done := true;
-    end;
-
+    -- pending write-back
     if !done & enqueue.step = STEP_WRITE then
       dq := enqueue.queue;
       grant.valid := true;
@@ -486,19 +621,6 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       undefine enqueue;
       enqueue.step := STEP_IDLE;
       done := true;
-    elsif !done & enqueue.step = STEP_READ then
-      if !locked[enqueue.queue] | WRONG_VARIANT = 1 then
-        cover "an enqueue reads right after the lane emptied its queue" stage1.valid & stage1.client = LANE_WRITE & stage1.queue = enqueue.queue & stage1.data.empty;
-        grant.valid := true;
-        grant.client := ENQUEUE;
-        grant.write := false;
-        grant.queue := enqueue.queue;
-        locked[enqueue.queue] := true;
-        enqueue.step := STEP_WAIT;
-        done := true;
-      elsif WRONG_VARIANT = 3 then
-        done := true;
-      end;
     end;
 
     if !done & dropper.step = STEP_WRITE then
@@ -514,18 +636,6 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       undefine dropper;
       dropper.step := STEP_IDLE;
       done := true;
-    elsif !done & dropper.step = STEP_READ then
-      if !locked[dropper.queue] | WRONG_VARIANT = 1 then
-        grant.valid := true;
-        grant.client := DROP;
-        grant.write := false;
-        grant.queue := dropper.queue;
-        locked[dropper.queue] := true;
-        dropper.step := STEP_WAIT;
-        done := true;
-      elsif WRONG_VARIANT = 3 then
-        done := true;
-      end;
     end;
 
     if !done & config.step = STEP_WRITE then
@@ -541,32 +651,123 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       undefine config;
       config.step := STEP_IDLE;
       done := true;
-    elsif !done & config.step = STEP_READ then
-      if !config.write | !locked[config.queue] | WRONG_VARIANT = 1 then
-        grant.valid := true;
+    end;
+
+    -- riding operation whose queue the lane has let go
+    if !done & fallback then
+      grant.valid := true;
+      grant.write := false;
+      if enqueue.step = STEP_RIDE then
+        cover "a riding enqueue makes its own read" true;
+        dq := enqueue.queue;
+        grant.client := ENQUEUE;
+        enqueue.step := STEP_WAIT;
+        undefine enqueue.carried;
+        undefine enqueue.written;
+      else
+        cover "a riding SET_QUEUE makes its own read" true;
+        dq := config.queue;
         grant.client := CONFIG;
-        grant.write := false;
-        grant.queue := config.queue;
-        if config.write then locked[config.queue] := true; end;
         config.step := STEP_WAIT;
-        done := true;
+        undefine config.carried;
       end;
+      grant.queue := dq;
+      locked[dq] := true;
+      done := true;
+    end;
+
+    -- SET_QUEUE, then ENQ, then DROP, then GET_QUEUE
+    if !done & config_first & !set_ride then
+      grant.valid := true;
+      grant.client := CONFIG;
+      grant.write := false;
+      grant.queue := config.queue;
+      locked[config.queue] := true;
+      config.step := STEP_WAIT;
+      done := true;
+    elsif !done & enqueue_first & !enqueue_ride then
+      cover "an enqueue reads right after the lane emptied its queue" stage1.valid & stage1.client = LANE_WRITE & stage1.queue = enqueue.queue & stage1.data.empty;
+      grant.valid := true;
+      grant.client := ENQUEUE;
+      grant.write := false;
+      grant.queue := enqueue.queue;
+      locked[enqueue.queue] := true;
+      enqueue.step := STEP_WAIT;
+      done := true;
+    elsif !done & drop_ok then
+      grant.valid := true;
+      grant.client := DROP;
+      grant.write := false;
+      grant.queue := dropper.queue;
+      locked[dropper.queue] := true;
+      dropper.step := STEP_WAIT;
+      done := true;
+    elsif !done & WRONG_VARIANT = 3 & dropper.step = STEP_READ & !busy & !config_first
+          & enqueue.step != STEP_READ & held(dropper.queue) then
+      done := true;
+    elsif !done & !enqueue_first & query.step = STEP_READ then
+      grant.valid := true;
+      grant.client := QUERY;
+      grant.write := false;
+      grant.queue := query.queue;
+      query.step := STEP_WAIT;
+      done := true;
+    end;
+
+    -- RIDE ACCEPT
+    -- An ENQ or SET_QUEUE whose queue the lane holds is accepted without a
+    -- macro cycle and waits for the lane's next read of the queue.
+    if set_ride then
+      cover "a SET_QUEUE rides on the read that locked its queue" stage1.valid & stage1.client = LANE_RMW & stage1.queue = config.queue;
+      config.step := STEP_RIDE;
+      config.carried := false;
+    end;
+    if enqueue_ride then
+      cover "an enqueue rides from the cycle of the lane's write-back" grant.valid & grant.client = LANE_WRITE & grant.queue = enqueue.queue;
+      cover "an enqueue rides on the read that locked its queue" stage1.valid & stage1.client = LANE_RMW & stage1.queue = enqueue.queue;
+      enqueue.step := STEP_RIDE;
+      enqueue.carried := false;
+      enqueue.written := false;
+    end;
+
+    -- A SET_QUEUE is answered when it ends, so its quantum must be on its
+    -- way to the macro by then.
+    if config_end then
+      dq := config.queue;
+      assert grant.valid & grant.write & grant.queue = dq & grant.data.quantum = !ghost_quantum[dq]
+        "SET_QUEUE answered before its write-back";
+      ghost_quantum[dq] := !ghost_quantum[dq];
+      undefine config;
+      config.step := STEP_IDLE;
+    end;
+    if enqueue_end then
+      cover "a carried enqueue waits for its link after the write-back" enqueue.written;
+      undefine enqueue;
+      enqueue.step := STEP_IDLE;
     end;
 
     -- Deadlock: requests wait, the arbiter grants nothing, and no access,
-    -- link or lane computation is in flight that could release a lock.
+    -- link, ride end or lane computation is in flight that could release
+    -- a lock or the port.
     assert grant.valid | stage1.valid | stage2.valid | stage3.valid | link.pending
-      | lane.step = LANE_HOLD | lane.step = LANE_SENT
+      | lane.step = LANE_HOLD | lane.step = LANE_SENT | set_ride | enqueue_ride
+      | enqueue_end | config_end
       | !(lane.step = LANE_READ | enqueue.step = STEP_READ | enqueue.step = STEP_WRITE
-          | dropper.step = STEP_READ | dropper.step = STEP_WRITE
-          | config.step = STEP_READ | config.step = STEP_WRITE)
+          | enqueue.step = STEP_RIDE | dropper.step = STEP_READ | dropper.step = STEP_WRITE
+          | config.step = STEP_READ | config.step = STEP_WRITE | config.step = STEP_RIDE
+          | query.step = STEP_READ)
       "requests wait and nothing moves";
 
     -- DESCRIPTOR PORT: link write, then lane reads, then the free
+    -- A lane read or a free never passes a pending link write of its own
+    -- cell, because both go to the cell's bank and link writes rank first.
     undefine dgrant;
     dgrant.valid := false;
+    cover "a lane read waits behind the link write of its word"
+      link.pending & !link_ok & lane.head.state = ENTRY_READ & lane.head.cell = link.cell;
     if link.pending & link_ok then
-      cover "a link lands on the tail the lane holds" lane.head.state = ENTRY_READY & lane.head.no_next & lane.head.cell = link.cell;
+      cover "a link write goes ahead of the lane's read of its word" lane.head.state = ENTRY_READ & lane.head.cell = link.cell;
+      cover "a carried enqueue's link goes ahead of the lane's write" unwritten[link.queue];
       assert owner[link.cell] = OWN_QUEUE "link write on a cell that no queue holds";
       assert owner_queue[link.cell] = link.queue "link write on a cell of another queue";
       dgrant.valid := true;
@@ -576,19 +777,21 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       undefine link;
       link.pending := false;
       if enqueue.step = STEP_LINK then enqueue.step := STEP_WRITE; end;
-    elsif lane.head.state = ENTRY_READ then
+    elsif lane.head.state = ENTRY_READ & !behind_link(lane.head.cell) then
+      assert !(link.pending & link.cell = lane.head.cell) "lane reads a descriptor word before its link write";
       dgrant.valid := true;
       dgrant.write := false;
       dgrant.reader := READ_HEAD;
       dgrant.cell := lane.head.cell;
       lane.head.state := ENTRY_READ_WAIT;
-    elsif lane.ahead.state = ENTRY_READ then
+    elsif lane.ahead.state = ENTRY_READ & !behind_link(lane.ahead.cell) then
+      assert !(link.pending & link.cell = lane.ahead.cell) "lane reads a descriptor word before its link write";
       dgrant.valid := true;
       dgrant.write := false;
       dgrant.reader := READ_AHEAD;
       dgrant.cell := lane.ahead.cell;
       lane.ahead.state := ENTRY_READ_WAIT;
-    elsif lane.free_pending then
+    elsif lane.free_pending & !(link.pending & link.cell = lane.free_cell) then
       c := lane.free_cell;
       assert owner[c] = OWN_FREEING "freed cell is not in flight from the lane";
       owner[c] := OWN_FREE;
@@ -598,6 +801,16 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       undefine dgrant.next;
       lane.free_pending := false;
       undefine lane.free_cell;
+    end;
+
+    -- carried enqueue links the old tail
+    if carry then
+      assert !link.pending "link requested twice";
+      link.pending := true;
+      link.ride := true;
+      link.queue := link_queue;
+      link.cell := link_cell;
+      link.next := link_next;
     end;
 
     -- CLOCK EDGE
@@ -635,3 +848,30 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
     dstage1 := dgrant;
   end;
 end;
+
+-- INVARIANTS
+
+invariant "every queued packet is linked"
+  forall q: queue_t do
+    forall i: position_t do
+      i + 1 < fifo[q].count -> chained(fifo[q].cell[i], fifo[q].cell[i+1])
+    end
+  end;
+
+invariant "a queue with packets is active"
+  forall q: queue_t do
+    fifo[q].count > 0 -> active[q]
+  end;
+
+-- A write on its way to the macro runs ahead of the row, and a carried
+-- enqueue is stored with the lane's write-back.
+invariant "queue state holds every packet"
+  forall q: queue_t do
+    (stage1.valid & stage1.write & stage1.queue = q)
+    | (sram[q].cells = kept(q)
+       & sram[q].empty = (kept(q) = 0)
+       & sram[q].drops = ghost_drops[q]
+       & sram[q].quantum = ghost_quantum[q]
+       & (kept(q) > 0
+          -> (sram[q].head = fifo[q].cell[0] & sram[q].tail = fifo[q].cell[kept(q) - 1])))
+  end;

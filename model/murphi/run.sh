@@ -22,7 +22,12 @@ verify() {
         failures=$((failures + 1))
         return
     fi
-    if ! rumur --quiet --threads "$threads" --output "$work/$name.c" "$work/$name.m" \
+    # A wrong variant runs on one thread, so the first error it reports does not depend on thread timing.
+    local search=$threads
+    if [ "$variant" != 0 ]; then
+        search=1
+    fi
+    if ! rumur --quiet --threads "$search" --output "$work/$name.c" "$work/$name.m" \
         || ! gcc -std=c11 -O2 -mcx16 -o "$work/$name" "$work/$name.c" -lpthread; then
         echo "FAIL $name: does not build"
         failures=$((failures + 1))
@@ -64,7 +69,12 @@ verify dqe_qstate_pipe.m 0 ""
 verify dqe_qstate_pipe.m 1 "lost an update"
 verify dqe_qstate_pipe.m 2 "lane follows a word that has no next pointer"
 verify dqe_qstate_pipe.m 3 "requests wait and nothing moves"
-verify dqe_qstate_pipe.m 4 "lane reads a word that was never written"
+verify dqe_qstate_pipe.m 4 "every queued packet is linked"
+verify dqe_qstate_pipe.m 5 "lane reads a descriptor word before its link write"
+verify dqe_qstate_pipe.m 6 "link requested twice"
+verify dqe_qstate_pipe.m 7 "SET_QUEUE answered before its write-back"
+verify dqe_qstate_pipe.m 8 "lane and queue disagree on the tail"
+verify dqe_qstate_pipe.m 9 "GET_QUEUE shows an old quantum"
 
 if [ $failures -ne 0 ]; then
     echo "MODEL FAIL ($failures)"
