@@ -21,6 +21,9 @@ module dqe_lane #(
   output logic [PPL-1:0][6:0]   lw_queue,
   output logic [PPL-1:0][63:0]  lw_a,
   output logic [PPL-1:0][63:0]  lw_b,
+  input  logic [PPL-1:0]        ln_valid,
+  input  logic [PPL-1:0][10:0]  ln_cell,
+  input  logic [PPL-1:0][10:0]  ln_next,
   input  logic [PPL-1:0][127:0] active,
 
   // FRAMES AND PORT FIFOS
@@ -138,6 +141,16 @@ module dqe_lane #(
     word_len_m1 = last ? {7'd0, length_field[9:5]} : {1'b0, length_field};
   endfunction
 
+  // A word taken from tail fields gets its next cell from the port's last link write, when that links its cell.
+  function automatic word_t linked(input word_t w, input logic [10:0] cell_id, input logic on, input logic [10:0] link_cell,
+                                   input logic [10:0] link_next);
+    linked = w;
+    if (on && w.nonext && cell_id == link_cell) begin
+      linked.nonext = 1'b0;
+      linked.next = link_next;
+    end
+  endfunction
+
   // An XGEM frame header: a fragment of the packet, or an idle frame filling the frame when no
   // payload fits.
   function automatic act_t open_frame(input act_t base, input fit_t f, input logic [17:0] space8);
@@ -178,7 +191,9 @@ module dqe_lane #(
   logic [PPL-1:0]        at_ok;             // at_tail holds the visit queue's latest tail
   logic [PPL-1:0][10:0]  at_tail;
   logic [PPL-1:0][21:0]  at_fields;
+  word_t [PPL-1:0]       tail_word;         // word of at_tail
   logic [PPL-1:0]        rf_pend;
+  logic [PPL-1:0]        rf_stale;          // the head advanced while its refetch was out
   logic [PPL-1:0]        hd_miss;           // the head advanced before its word arrived
   logic [PPL-1:0]        hd_pend;           // and that word is on its way
   logic [PPL-1:0]        pk_on;             // packet in progress (cut context)
@@ -748,7 +763,7 @@ module dqe_lane #(
       lf_switch[j] = take_plan && pl_switch && pp == port_t'(j);
       la_arrive[j] = dr_valid && dt_valid[2] && dt_kind[2] == DR_LOOK && dt_port[2] == 1'(j) && dt_gen[2] == la_gen[j];
       rf_done[j] = dr_valid && dt_valid[2] && dt_kind[2] == DR_REFETCH && dt_port[2] == 1'(j);
-      rf_arrive[j] = rf_done[j] && dt_gen[2] == la_gen[j];
+      rf_arrive[j] = rf_done[j] && dt_gen[2] == la_gen[j] && !rf_stale[j] && !lf_shift[j];
       pf_word_valid[j] = dr_valid && dt_valid[2] && dt_kind[2] == DR_PREFETCH && dt_port[2] == 1'(j);
     end
   end
@@ -766,6 +781,7 @@ module dqe_lane #(
       lb_pend <= '0;
       at_ok <= '0;
       rf_pend <= '0;
+      rf_stale <= '0;
       hd_miss <= '0;
       hd_pend <= '0;
       pk_on <= '0;
@@ -869,12 +885,20 @@ module dqe_lane #(
         if ((post_rf && c == port_t'(j)) || (rf_post && rf_port == port_t'(j))) begin
           rf_pend[j] <= 1'b1;
         end
+        if (comp_go && adv && c == port_t'(j) && rf_pend[j]) begin
+          rf_stale[j] <= 1'b1;
+        end
         if (rf_done[j]) begin
           rf_pend[j] <= 1'b0;
+          rf_stale[j] <= 1'b0;
         end
         // look-ahead words
+        // A link from the recorded tail means that a later tail exists, which the look-ahead must not pass
+        // before the next read of the queue shows it.
         if (rmw_arrive[j]) begin
           at_ok[j] <= 1'b1;
+        end else if (ln_valid[j] && ln_cell[j] == at_tail[j]) begin
+          at_ok[j] <= 1'b0;
         end
         if (!lf_shift[j] && !lf_switch[j]) begin
           if (lf_want_h[j] && lf_hit[j]) begin
@@ -939,6 +963,12 @@ module dqe_lane #(
   end
 
   // data registers
+  always_comb begin
+    for (int j = 0; j < PPL; j++) begin
+      tail_word[j] = linked({1'b1, 11'd0, 1'b1, at_fields[j]}, at_tail[j], ln_valid[j], ln_cell[j], ln_next[j]);
+    end
+  end
+
   logic [PPL-1:0][5:0]   s2_room;
   logic [PPL-1:0]        s2_fit;
   logic [PPL-1:0][11:0]  s3_r;
@@ -953,6 +983,11 @@ module dqe_lane #(
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < PPL; j++) begin
+      // links written behind words taken from tail fields
+      hd_w[j] <= linked(hd_w[j], hd_cell[j], ln_valid[j], ln_cell[j], ln_next[j]);
+      la_w[j] <= linked(la_w[j], hd_w[j].next, ln_valid[j], ln_cell[j], ln_next[j]);
+      lb_w[j] <= linked(lb_w[j], la_w[j].next, ln_valid[j], ln_cell[j], ln_next[j]);
+
       // plan commit
       if (take_plan && pp == port_t'(j)) begin
         act[j] <= pl;
@@ -960,8 +995,8 @@ module dqe_lane #(
           vq[j] <= pf_queue[j];
           hd_cell[j] <= pf_head[j];
           hd_len[j] <= pf_len[j];
-          hd_w[j] <= pf_first[j];
-          la_w[j] <= pf_second[j];
+          hd_w[j] <= linked(pf_first[j], pf_head[j], ln_valid[j], ln_cell[j], ln_next[j]);
+          la_w[j] <= linked(pf_second[j], pf_first[j].next, ln_valid[j], ln_cell[j], ln_next[j]);
         end
       end
 
@@ -1007,19 +1042,19 @@ module dqe_lane #(
             hd_w[j] <= dr_w;
           end else begin
             hd_len[j] <= word_len_m1(1'b1, at_fields[j][21:11]);
-            hd_w[j] <= {1'b1, 11'd0, 1'b1, at_fields[j]};
+            hd_w[j] <= tail_word[j];
           end
         end
         if (adv && la_valid[j]) begin
           hd_cell[j] <= hd_w[j].next;
           hd_len[j] <= word_len_m1(la_w[j].last, la_w[j].fields[21:11]);
-          hd_w[j] <= la_w[j];
+          hd_w[j] <= linked(la_w[j], hd_w[j].next, ln_valid[j], ln_cell[j], ln_next[j]);
           if (lf_want_b[j] && lf_hit[j]) begin
-            la_w[j] <= {1'b1, 11'd0, 1'b1, at_fields[j]};
+            la_w[j] <= tail_word[j];
           end else if (lb_pend[j] && la_arrive[j]) begin
             la_w[j] <= dr_w;
           end else begin
-            la_w[j] <= lb_w[j];
+            la_w[j] <= linked(lb_w[j], la_w[j].next, ln_valid[j], ln_cell[j], ln_next[j]);
           end
         end
       end
@@ -1035,11 +1070,11 @@ module dqe_lane #(
       if (!lf_shift[j] && !lf_switch[j]) begin
         if (lf_want_h[j] && lf_hit[j]) begin
           hd_len[j] <= word_len_m1(1'b1, at_fields[j][21:11]);
-          hd_w[j] <= {1'b1, 11'd0, 1'b1, at_fields[j]};
+          hd_w[j] <= tail_word[j];
         end else if (lf_want_a[j] && lf_hit[j]) begin
-          la_w[j] <= {1'b1, 11'd0, 1'b1, at_fields[j]};
+          la_w[j] <= tail_word[j];
         end else if (lf_want_b[j] && lf_hit[j]) begin
-          lb_w[j] <= {1'b1, 11'd0, 1'b1, at_fields[j]};
+          lb_w[j] <= tail_word[j];
         end
       end
       if (la_arrive[j] && !lf_switch[j] && !lf_shift[j]) begin
@@ -1431,6 +1466,9 @@ module dqe_lane #(
       .word_take          (pf_word_take[j]),
       .word_valid         (pf_word_valid[j]),
       .word_data          (dr_word),
+      .ln_valid           (ln_valid[j]),
+      .ln_cell            (ln_cell[j]),
+      .ln_next            (ln_next[j]),
       .ready              (pf_ready[j]),
       .ready_queue        (pf_queue[j]),
       .ready_head         (pf_head[j]),
@@ -1491,6 +1529,7 @@ module dqe_lane #(
   assert property (@(posedge clk) disable iff (rst) !start || sa.rmw);
   assert property (@(posedge clk) disable iff (rst) !comp_go || (ra_head == hd_cell[c] && !ra[55]));
   assert property (@(posedge clk) disable iff (rst) !comp_go || x.cellid == hd_cell[c]);
+  assert property (@(posedge clk) disable iff (rst) !(comp_go && x.cell_done && !hd_w[c].nonext && ra_tail == hd_cell[c]));
   assert property (@(posedge clk) disable iff (rst) rt_valid[2] == (|rd_valid));
   assert property (@(posedge clk) disable iff (rst) dt_valid[2] == dr_valid);
   assert property (@(posedge clk) disable iff (rst) !(ce_alloc && ce_valid[ce_at] && !(fc_end && ce_act_on && ce_at == ce_act)));

@@ -22,6 +22,11 @@ module dqe_lane_prefetch (
   input  logic         word_valid,
   input  logic [33:0]  word_data,
 
+  // LAST LINK WRITE OF THE PORT
+  input  logic         ln_valid,
+  input  logic [10:0]  ln_cell,
+  input  logic [10:0]  ln_next,
+
   // OLDEST ENTRY
   output logic         ready,
   output logic [6:0]   ready_queue,
@@ -47,21 +52,23 @@ module dqe_lane_prefetch (
     PF_NWAIT
   } state_t;
 
+  localparam int ENTRIES = 3;
+  typedef logic [1:0] ptr_t;
+
   state_t            state;
   logic [6:0]        last_taken;
   logic [127:0]      above;                 // queues after last_taken
-  logic [127:0]      active_r;              // bitmap arrives from the queue-state column
   logic              found;
   logic [6:0]        found_queue;
-  logic [1:0]        ent_valid;
-  logic [1:0]        ent_ready;
-  logic [1:0][6:0]   ent_queue;
-  logic [1:0][10:0]  ent_head;
-  logic [1:0][34:0]  ent_first;
-  logic [1:0]        ent_second_valid;
-  logic [1:0][34:0]  ent_second;
-  logic              head_ptr;
-  logic              fill_ptr;
+  logic [ENTRIES-1:0] ent_valid;
+  logic [ENTRIES-1:0] ent_ready;
+  logic [ENTRIES-1:0][6:0] ent_queue;
+  logic [ENTRIES-1:0][10:0] ent_head;
+  logic [ENTRIES-1:0][34:0] ent_first;
+  logic [ENTRIES-1:0] ent_second_valid;
+  logic [ENTRIES-1:0][34:0] ent_second;
+  ptr_t              head_ptr;
+  ptr_t              fill_ptr;
   logic [10:0]       a_tail;
   logic [21:0]       a_fields;
 
@@ -114,18 +121,17 @@ module dqe_lane_prefetch (
     first128 = {|upper, quad, member, group_index[{quad, member}]};
   endfunction
 
-  // SEARCH PIPELINE
+  // SEARCH
   always_comb begin
-    masked = active_r & above;
+    for (int i = 0; i < 128; i++) begin
+      above[i] = 7'(i) > last_taken;
+    end
+    masked = active & above;
     first_masked = first128(masked);
-    first_any = first128(active_r);
+    first_any = first128(active);
   end
 
   always_ff @(posedge clk) begin
-    active_r <= active;
-    for (int i = 0; i < 128; i++) begin
-      above[i] <= 7'(i) > last_taken;
-    end
     found_queue <= first_masked[7] ? first_masked[6:0] : first_any[6:0];
   end
 
@@ -143,7 +149,7 @@ module dqe_lane_prefetch (
     if (visit_hold && found_queue == visit_queue) begin
       candidate = 1'b0;
     end
-    for (int e = 0; e < 2; e++) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       if (ent_valid[e] && ent_queue[e] == found_queue) begin
         candidate = 1'b0;
       end
@@ -152,20 +158,38 @@ module dqe_lane_prefetch (
 
   assign a_head = a_data[10:0];
 
+  function automatic ptr_t next_ptr(input ptr_t p);
+    next_ptr = p == ptr_t'(ENTRIES - 1) ? '0 : p + ptr_t'(1);
+  endfunction
+
+  // A word taken from tail fields gets its next cell from the port's last link write, when that links its cell.
+  function automatic logic [34:0] linked(input logic [34:0] w, input logic [10:0] word_cell_id);
+    linked = w;
+    if (ln_valid && w[34] && word_cell_id == ln_cell) begin
+      linked[34] = 1'b0;
+      linked[33:23] = ln_next;
+    end
+  endfunction
+
   // FETCH SEQUENCE
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= PF_IDLE;
       last_taken <= 7'd127;
-      ent_valid <= 2'b00;
-      ent_ready <= 2'b00;
-      head_ptr <= 1'b0;
-      fill_ptr <= 1'b0;
+      ent_valid <= '0;
+      ent_ready <= '0;
+      head_ptr <= '0;
+      fill_ptr <= '0;
     end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        ent_first[e] <= linked(ent_first[e], ent_head[e]);
+        ent_second[e] <= linked(ent_second[e], ent_first[e][33:23]);
+      end
+
       if (pop) begin
         ent_valid[head_ptr] <= 1'b0;
         ent_ready[head_ptr] <= 1'b0;
-        head_ptr <= ~head_ptr;
+        head_ptr <= next_ptr(head_ptr);
       end
 
       case (state)
@@ -192,10 +216,10 @@ module dqe_lane_prefetch (
               ent_valid[fill_ptr] <= 1'b0;
               state <= PF_IDLE;
             end else if (a_head == a_data[21:11]) begin
-              ent_first[fill_ptr] <= {1'b1, 11'd0, 1'b1, a_data[54:33]};
+              ent_first[fill_ptr] <= linked({1'b1, 11'd0, 1'b1, a_data[54:33]}, a_head);
               ent_second_valid[fill_ptr] <= 1'b0;
               ent_ready[fill_ptr] <= 1'b1;
-              fill_ptr <= ~fill_ptr;
+              fill_ptr <= next_ptr(fill_ptr);
               state <= PF_IDLE;
             end else begin
               state <= PF_HEAD;
@@ -213,10 +237,10 @@ module dqe_lane_prefetch (
           if (word_valid) begin
             ent_first[fill_ptr] <= {1'b0, word_data};
             if (word_data[33:23] == a_tail) begin
-              ent_second[fill_ptr] <= {1'b1, 11'd0, 1'b1, a_fields};
+              ent_second[fill_ptr] <= linked({1'b1, 11'd0, 1'b1, a_fields}, a_tail);
               ent_second_valid[fill_ptr] <= 1'b1;
               ent_ready[fill_ptr] <= 1'b1;
-              fill_ptr <= ~fill_ptr;
+              fill_ptr <= next_ptr(fill_ptr);
               state <= PF_IDLE;
             end else begin
               state <= PF_NEXT;
@@ -235,7 +259,7 @@ module dqe_lane_prefetch (
             ent_second[fill_ptr] <= {1'b0, word_data};
             ent_second_valid[fill_ptr] <= 1'b1;
             ent_ready[fill_ptr] <= 1'b1;
-            fill_ptr <= ~fill_ptr;
+            fill_ptr <= next_ptr(fill_ptr);
             state <= PF_IDLE;
           end
         end
@@ -280,8 +304,8 @@ module dqe_lane_prefetch (
     ready_second <= ent_second[head_ptr];
   end
 
-  assign none = state == PF_IDLE && !found && ent_valid == 2'b00;
-  assign wrap = state == PF_IDLE && found && visit_hold && found_queue == visit_queue && ent_valid == 2'b00;
+  assign none = state == PF_IDLE && !found && ent_valid == '0;
+  assign wrap = state == PF_IDLE && found && visit_hold && found_queue == visit_queue && ent_valid == '0;
 
   // CHECKS
   assert property (@(posedge clk) disable iff (rst) !pop || ready);

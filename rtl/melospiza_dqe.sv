@@ -139,6 +139,9 @@ module melospiza_dqe #(
   logic [7:0][10:0]       lk_cell;
   logic [7:0][33:0]       lk_word;
   logic [7:0]             lk_grant;
+  logic [7:0]             ln_valid;
+  logic [7:0][10:0]       ln_cell;
+  logic [7:0][10:0]       ln_next;
 
   logic [7:0]             eq_req;
   logic [6:0]             eq_queue;
@@ -418,6 +421,9 @@ module melospiza_dqe #(
       .lk_cell    (lk_cell[p]),
       .lk_word    (lk_word[p]),
       .lk_grant   (lk_grant[p]),
+      .ln_valid   (ln_valid[p]),
+      .ln_cell    (ln_cell[p]),
+      .ln_next    (ln_next[p]),
       .cq_req     (cq_req[p]),
       .cq_write   (cq_write),
       .cq_queue   (cq_queue),
@@ -450,6 +456,9 @@ module melospiza_dqe #(
       .lw_queue     (lw_queue[l*PPL +: PPL]),
       .lw_a         (lw_a[l*PPL +: PPL]),
       .lw_b         (lw_b[l*PPL +: PPL]),
+      .ln_valid     (ln_valid[l*PPL +: PPL]),
+      .ln_cell      (ln_cell[l*PPL +: PPL]),
+      .ln_next      (ln_next[l*PPL +: PPL]),
       .frame_bytes  (frame_bytes[l*PPL +: PPL]),
       .restart_req  (restart_req[l*PPL +: PPL]),
       .restart_stop (restart_stop[l*PPL +: PPL]),
