@@ -113,6 +113,25 @@ $(KEY_BAD:%=perf-key-bad-%): perf-key-bad-%:
 	$(MAKE) --no-print-directory perf-files perf-run-key_l4 PERF_RTL=$(KEY_BAD_OUT)/$*/rtl PERF_OUT=$(KEY_BAD_OUT)/$*
 	grep -q "^BENCH FAIL key check: " $(KEY_BAD_OUT)/$*/key_l4.log
 
+# The drop accounting must fail on a tiny run that leaves its first drop out, at the next packet that the
+# dropped one's queue sends, and the DROP check on a run that hides the first drop decision from the bench.
+DROP_BAD_OUT := build/perf_drop_bad
+DROP_BAD_CASES := tests/cases/perf_drop_bad.txt
+
+.PHONY: perf-drop-bad
+perf-drop-bad:
+	rm -rf $(DROP_BAD_OUT)
+	mkdir -p $(DROP_BAD_OUT)
+	$(MAKE) --no-print-directory perf-files PERF_OUT=$(DROP_BAD_OUT)
+	$(MAKE) --no-print-directory -j 2 perf-run-tiny_forget_drop perf-run-tiny_hide_drop PERF_CASES=$(DROP_BAD_CASES) \
+	  PERF_OUT=$(DROP_BAD_OUT)
+	queue=$$(sed -n 's/^NOTE drop 1, \(port [0-7] queue [0-9]*\), left out of the accounting$$/\1/p' \
+	  $(DROP_BAD_OUT)/tiny_forget_drop.log); \
+	  test -n "$$queue" && grep -q "^BENCH FAIL $$queue: byte 0 is .*, expected " $(DROP_BAD_OUT)/tiny_forget_drop.log
+	drop=$$(sed -n 's/^NOTE drop 1, port \([0-7]\) queue \([0-9]*\), hidden from the bench$$/port \1: DROP of queue \2/p' \
+	  $(DROP_BAD_OUT)/tiny_hide_drop.log); \
+	  test -n "$$drop" && grep -q "^BENCH FAIL $$drop with no such drop at ingress" $(DROP_BAD_OUT)/tiny_hide_drop.log
+
 # The command-hold check of the lane must fail on a copy of the RTL that drops a command the fragmenter has not
 # taken (perf-hold-bad, tests/cases/command_hold_bad.sed).
 
@@ -225,7 +244,7 @@ signoff:
 	test $$failed -eq 0
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := bench coverage mutants model-test perf perf-cases perf-key-bad perf-hold-bad
+CI_STEPS := bench coverage mutants model-test perf perf-cases perf-key-bad perf-hold-bad perf-drop-bad
 CI_STEPS += synth eq
 CI_STEPS += place early floorplan-check
 CI_STEPS += route layout-check scan-check eq-layout xcheck

@@ -169,6 +169,7 @@ module dqe_perf_tb #(
   endfunction
 
   task automatic finish_run();
+    print_drops();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -318,6 +319,93 @@ module dqe_perf_tb #(
   int held [PORTS];             // cells queued or in flight, freed when the packet is seen whole
   int held_total;
   int next_ident;
+
+  // DROPS
+  // Ingress drops a packet at its first beat when the cell pool or the port's limit has no room for it,
+  // and cuts one that grows past 64 cells. It decides on each port's packets in order, so the packets of
+  // the queue that it admitted and that have not left the port are exactly those ahead of the dropped
+  // one in the expected queue. The accounting follows that decision rather than the DROP grant, because
+  // an earlier packet's ENQ can still wait behind other ports' enqueues when the DROP is granted. Such
+  // overtakes are counted, and each DROP grant must match its port's pending decision.
+  int admitted [PORTS][QUEUES];         // admitted at ingress, not yet seen whole
+  int admitted_all [PORTS][QUEUES];
+  int enqueued_all [PORTS][QUEUES];     // ENQ grants, riding ones included
+  int drops [PORTS];
+  int drop_grants [PORTS];
+  int drops_total;
+  int drop_overtakes;
+  bit drop_due [PORTS];
+  int drop_queue [PORTS];
+  int drop_ahead [PORTS];               // admissions of the queue ahead of the pending drop
+  bit untracked [PORTS];                // packets sent with no expected entry
+  int forget_drop;                      // drop left out of the accounting, 0 for none
+  int hide_drop;                        // drop not seen at all, 0 for none
+
+  function automatic void drop_seen(int p, int q, bit cut);
+    int index;
+    entry_t entry;
+    drops_total++;
+    if (drops_total == hide_drop) begin
+      $display("NOTE drop %0d, port %0d queue %0d, hidden from the bench", drops_total, p, q);
+      return;
+    end
+    drops[p]++;
+    drop_due[p] = 1;
+    drop_queue[p] = q;
+    drop_ahead[p] = admitted_all[p][q] - cut;
+    if (untracked[p]) return;
+    if (drops_total == forget_drop) begin
+      $display("NOTE drop %0d, port %0d queue %0d, left out of the accounting", drops_total, p, q);
+      return;
+    end
+
+    // A cut packet was admitted, and it is the last one admitted on its queue
+    index = admitted[p][q] - cut;
+    if (cut) admitted[p][q]--;
+    if (index >= expq[p][q].size()) begin
+      fail($sformatf("port %0d queue %0d: drop with %0d packets admitted and %0d expected", p, q, index,
+                     expq[p][q].size()));
+      return;
+    end
+    entry = expq[p][q][index];
+    expq[p][q].delete(index);
+    held[p] -= cells_of(entry.length);
+    held_total -= cells_of(entry.length);
+  endfunction
+
+  function automatic void drop_granted(int p, int q);
+    if (!drop_due[p] || drop_queue[p] != q) begin
+      fail($sformatf("port %0d: DROP of queue %0d with no such drop at ingress", p, q));
+      return;
+    end
+    drop_due[p] = 0;
+    drop_grants[p]++;
+    if (enqueued_all[p][q] < drop_ahead[p]) drop_overtakes++;
+  endfunction
+
+  // Ingress decisions and queue-state grants
+  always @(negedge clk_core) begin
+    if (rst_core_n === 1'b1) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (dut.eq_req[p] === 1'b1 && dut.eq_grant[p] === 1'b1) enqueued_all[p][dut.eq_queue]++;
+        if (dut.dp_req[p] === 1'b1 && dut.dp_grant[p] === 1'b1) drop_granted(p, int'(dut.dp_queue[p]));
+      end
+      if (dut.u_ingress.cell_go === 1'b1 && dut.u_ingress.first_data === 1'b1) begin
+        admitted[dut.u_ingress.h_port][dut.u_ingress.h_onu]++;
+        admitted_all[dut.u_ingress.h_port][dut.u_ingress.h_onu]++;
+      end
+      if (dut.u_ingress.drop_go === 1'b1) drop_seen(int'(dut.u_ingress.h_port), int'(dut.u_ingress.h_onu), 0);
+      if (dut.u_ingress.over_go === 1'b1) drop_seen(int'(dut.u_ingress.pk_port), int'(dut.u_ingress.pk_onu), 1);
+    end
+  end
+
+  function automatic void print_drops();
+    $display("NOTE drops at ingress by port: %0d %0d %0d %0d %0d %0d %0d %0d", drops[0], drops[1], drops[2], drops[3],
+             drops[4], drops[5], drops[6], drops[7]);
+    $display("NOTE DROP grants by port: %0d %0d %0d %0d %0d %0d %0d %0d, %0d of them ahead of an earlier packet's ENQ",
+             drop_grants[0], drop_grants[1], drop_grants[2], drop_grants[3], drop_grants[4], drop_grants[5],
+             drop_grants[6], drop_grants[7], drop_overtakes);
+  endfunction
 
   // KEY CHANGES
   // Each SET_QUEUE of the key case keeps the time its beat was taken and the time of its answer. The
@@ -762,6 +850,8 @@ module dqe_perf_tb #(
     q = cur_queue[p];
     head = expq[p][q].pop_front();
     sent_queue[p] = q;
+    if (admitted[p][q] == 0) fail($sformatf("port %0d queue %0d: packet %0d left, never admitted", p, q, head.ident));
+    else admitted[p][q]--;
     if (cur_offset[p] != head.length) begin
       fail($sformatf("port %0d queue %0d: packet %0d of %0d bytes ended after %0d", p, q, head.ident, head.length,
                      cur_offset[p]));
@@ -1089,6 +1179,7 @@ module dqe_perf_tb #(
     answer_t reply;
     string name;
     if (!$value$plusargs("bound=%d", answer_bound)) fail("the case needs +bound, the longest wait for an answer");
+    untracked[FLOOD_PORT] = 1;
     fork
       flood_feeder();
     join_none
@@ -1325,7 +1416,7 @@ module dqe_perf_tb #(
         int waiting;
         if (!busy_port[p]) continue;
         if (case_name == "tiny") byte_trace[p].push_back(data_bytes[p]);
-        waiting = taken_packets[p] - started_packets[p];
+        waiting = taken_packets[p] - started_packets[p] - drops[p];
         if (waiting < fewest[p]) fewest[p] = waiting;
         if (waiting < FEW_PACKETS && !few_seen) begin
           few_seen = 1;
@@ -1553,6 +1644,8 @@ module dqe_perf_tb #(
     errors = 0;
     next_ident = 0;
     held_total = 0;
+    drops_total = 0;
+    drop_overtakes = 0;
     answers_due = 0;
     answer.count = 0;
     config_beats = 0;
@@ -1567,6 +1660,8 @@ module dqe_perf_tb #(
     if (!$value$plusargs("idle_pace=%d", idle_pace)) idle_pace = 7;
     if (window_cells < 2000) fail("a window holds at least 2,000 cells");
     if (!$value$plusargs("period_ns=%f", core_ns)) core_ns = 0.952;
+    if (!$value$plusargs("forget_drop=%d", forget_drop)) forget_drop = 0;
+    if (!$value$plusargs("hide_drop=%d", hide_drop)) hide_drop = 0;
     void'($urandom(seed));
     set_case();
     pon_ns[0] = (case_name == "tiny") ? TINY_PON_NS[0] : core_ns;
@@ -1586,6 +1681,10 @@ module dqe_perf_tb #(
     idle_ingress();
     for (int p = 0; p < PORTS; p++) begin
       held[p] = 0;
+      drops[p] = 0;
+      drop_grants[p] = 0;
+      drop_due[p] = 0;
+      untracked[p] = 0;
       fr_on[p] = 0;
       fr_kick[p] = 0;
       fr_taken[p] = 0;
