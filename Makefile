@@ -132,6 +132,30 @@ perf-drop-bad:
 	  $(DROP_BAD_OUT)/tiny_hide_drop.log); \
 	  test -n "$$drop" && grep -q "^BENCH FAIL $$drop with no such drop at ingress" $(DROP_BAD_OUT)/tiny_hide_drop.log
 
+# The tiny case's hold must fail a run whose byte windows start while the backlog still falls from the preload, and
+# +hold_below must be refused outside the tiny case. The count of refetch stalls must be above 0 in windows from the
+# framers' start on a copy of the RTL whose words taken from tail fields never get their next cell from the last link
+# write.
+SHORT_BAD_OUT := build/perf_short_bad
+SHORT_BAD_CASES := tests/cases/perf_short_bad.txt
+
+.PHONY: perf-short-bad
+perf-short-bad:
+	rm -rf $(SHORT_BAD_OUT)
+	mkdir -p $(SHORT_BAD_OUT)/unlinked
+	cp -r rtl $(SHORT_BAD_OUT)/unlinked/rtl
+	sed -i -f tests/cases/perf_refetch_unlinked.sed $(SHORT_BAD_OUT)/unlinked/rtl/dqe_lane.sv
+	! cmp -s rtl/dqe_lane.sv $(SHORT_BAD_OUT)/unlinked/rtl/dqe_lane.sv
+	$(MAKE) --no-print-directory perf-files PERF_OUT=$(SHORT_BAD_OUT)
+	$(MAKE) --no-print-directory perf-files PERF_RTL=$(SHORT_BAD_OUT)/unlinked/rtl PERF_OUT=$(SHORT_BAD_OUT)/unlinked
+	$(MAKE) --no-print-directory -j 2 perf-run-tiny_early_window perf-run-queue_hold_below \
+	  PERF_CASES=$(SHORT_BAD_CASES) PERF_OUT=$(SHORT_BAD_OUT)
+	$(MAKE) --no-print-directory perf-run-tiny_unlinked PERF_CASES=$(SHORT_BAD_CASES) PERF_OUT=$(SHORT_BAD_OUT)/unlinked
+	grep -q "^BENCH FAIL port [0-7] had [0-9]* packets waiting at cycle 0 of the window, above the hold of 12$$" \
+	  $(SHORT_BAD_OUT)/tiny_early_window.log
+	grep -q "^BENCH FAIL +hold_below=N is for tiny, N above 0$$" $(SHORT_BAD_OUT)/queue_hold_below.log
+	grep -q "^FIGURE refetch_stall_cycles [1-9][0-9]*$$" $(SHORT_BAD_OUT)/unlinked/tiny_unlinked.log
+
 # The command-hold check of the lane must fail on a copy of the RTL that drops a command the fragmenter has not
 # taken (perf-hold-bad, tests/cases/command_hold_bad.sed).
 
@@ -244,7 +268,7 @@ signoff:
 	test $$failed -eq 0
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := bench coverage mutants model-test perf perf-cases perf-key-bad perf-hold-bad perf-drop-bad
+CI_STEPS := bench coverage mutants model-test perf perf-cases perf-key-bad perf-hold-bad perf-drop-bad perf-short-bad
 CI_STEPS += synth eq
 CI_STEPS += place early floorplan-check
 CI_STEPS += route layout-check scan-check eq-layout xcheck

@@ -1054,6 +1054,32 @@ module dqe_perf_tb #(
     end
   end
 
+  // REFETCH STALLS
+  // Cycles of the window in which a lane's cell step waits on the refetch of a head word that was taken
+  // from the tail fields. This figure reads the lane's internals, not the block's ports.
+  int refetch_stalls [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_refetch
+    always @(negedge clk_core) begin
+      if (rst_core_n === 1'b1 && in_window()) begin
+        if (dut.g_lane[l].u_lane.sl_on && dut.g_lane[l].u_lane.ph == 3'd4 && dut.g_lane[l].u_lane.refetch &&
+            !dut.g_lane[l].u_lane.comp_go) begin
+          refetch_stalls[l]++;
+        end
+      end
+    end
+  end
+
+  function automatic void print_refetch();
+    int total;
+    total = 0;
+    for (int l = 0; l < LANES; l++) begin
+      $display("NOTE lane %0d: cell step waited %0d cycles on a refetch in the window", l, refetch_stalls[l]);
+      total += refetch_stalls[l];
+    end
+    if (errors == 0) $display("FIGURE refetch_stall_cycles %0d", total);
+  endfunction
+
   function automatic void print_probe();
     for (int l = 0; l < LANES; l++) begin
       $display("NOTE lane %0d: bank grants in slot cycles 0-5: %0d %0d %0d %0d %0d %0d, cell step waited %0d cycles for a grant",
@@ -1316,24 +1342,37 @@ module dqe_perf_tb #(
   //
   // The tiny case gives the worst port's bytes a cycle, counting data XGEM frames whole (header, payload
   // and padding, 12 bytes for a packet of 1 to 4 bytes). It is the mean over windows of BYTE_WINDOW
-  // cycles that start in each of the BYTE_WINDOW cycles after TINY_SETTLE, so that the words' crossing
-  // into the PON clock does not move the third decimal.
+  // cycles that start in each of the BYTE_WINDOW cycles after TINY_SETTLE (or +settle), so that the
+  // words' crossing into the PON clock does not move the third decimal.
+  //
+  // With +hold_below=N the tiny case's traffic manager offers a port's packet after the framers' start
+  // only while that port has fewer than N packets waiting. The backlog then falls from the preload and
+  // stays at one or two packets a queue, and a port above N in the window fails the run.
   bit busy_port [PORTS];
   int depth_of [PORTS][QUEUES];     // most packets a queue keeps
   int offer_port;
   int tiny_offered [PORTS];
+  int hold_below;                   // 0 for no hold
+  int tiny_settle;
+  bit holding;
   real framers_at;                  // core cycles
   real check_from;
   real check_to;
   int window_cells_of [LANES];
   int byte_trace [PORTS][$];
   int fewest [PORTS];
+  int most [PORTS];
   bit few_seen;
+  bit many_seen;
   int offer_beats;
   int offer_waits;
 
   function automatic bit in_window();
     return now_cycles() >= check_from && now_cycles() < check_to;
+  endfunction
+
+  function automatic int waiting_packets(int p);
+    return taken_packets[p] - started_packets[p] - drops[p];
   endfunction
 
   function automatic void window_cell(int p);
@@ -1346,6 +1385,7 @@ module dqe_perf_tb #(
     int q;
     sent = sent_queue[p];
     if (case_name == "tiny") begin
+      if (holding && waiting_packets(p) >= hold_below) return -1;
       tiny_offered[p]++;
       return (tiny_offered[p] - 1) % queues_used;
     end
@@ -1416,8 +1456,14 @@ module dqe_perf_tb #(
         int waiting;
         if (!busy_port[p]) continue;
         if (case_name == "tiny") byte_trace[p].push_back(data_bytes[p]);
-        waiting = taken_packets[p] - started_packets[p] - drops[p];
+        waiting = waiting_packets(p);
         if (waiting < fewest[p]) fewest[p] = waiting;
+        if (waiting > most[p]) most[p] = waiting;
+        if (holding && waiting > hold_below && !many_seen) begin
+          many_seen = 1;
+          fail($sformatf("port %0d had %0d packets waiting at cycle %0.0f of the window, above the hold of %0d", p,
+                         waiting, now_cycles() - check_from, hold_below));
+        end
         if (waiting < FEW_PACKETS && !few_seen) begin
           few_seen = 1;
           fail($sformatf("port %0d had %0d packets waiting at cycle %0.0f of the window, fewer than %0d", p, waiting,
@@ -1459,7 +1505,7 @@ module dqe_perf_tb #(
     repeat (400) @(posedge tick_core);
     $display("NOTE %0.1f ns: %0d cells queued, framers start", $realtime, held_total);
     framers_at = now_cycles();
-    check_from = framers_at + ((case_name == "tiny") ? TINY_SETTLE : TRAFFIC_CYCLES);
+    check_from = framers_at + ((case_name == "tiny") ? tiny_settle : TRAFFIC_CYCLES);
     check_to = check_from + ((case_name == "tiny") ? 2 * BYTE_WINDOW : CELL_WINDOW);
     for (int p = 0; p < PORTS; p++) begin
       fr_pace[p] = 1;
@@ -1467,6 +1513,8 @@ module dqe_perf_tb #(
       fr_kick[p] = 1;
       fr_on[p] = 1;
     end
+    holding = hold_below > 0 && case_name == "tiny";
+    if (holding) $display("NOTE a port is offered packets only below %0d waiting", hold_below);
     fork
       offer_process();
     join_none
@@ -1492,7 +1540,7 @@ module dqe_perf_tb #(
       if (figure > worst) worst = figure;
     end
     for (int p = 0; p < PORTS; p++) begin
-      if (busy_port[p]) $display("NOTE port %0d: at least %0d packets waiting in the window", p, fewest[p]);
+      if (busy_port[p]) $display("NOTE port %0d: %0d to %0d packets waiting in the window", p, fewest[p], most[p]);
     end
     if (case_name == "tiny") begin
       worst = 1.0e9;
@@ -1518,6 +1566,7 @@ module dqe_perf_tb #(
       end
     end
     if (errors == 0) $display("FIGURE %s %0.3f", figure_name, worst);
+    if (case_name == "tiny") print_refetch();
   endtask
 
   // PHASES
@@ -1662,6 +1711,9 @@ module dqe_perf_tb #(
     if (!$value$plusargs("period_ns=%f", core_ns)) core_ns = 0.952;
     if (!$value$plusargs("forget_drop=%d", forget_drop)) forget_drop = 0;
     if (!$value$plusargs("hide_drop=%d", hide_drop)) hide_drop = 0;
+    if (!$value$plusargs("hold_below=%d", hold_below)) hold_below = 0;
+    if (hold_below < 0 || (hold_below > 0 && case_name != "tiny")) fail("+hold_below=N is for tiny, N above 0");
+    if (!$value$plusargs("settle=%d", tiny_settle)) tiny_settle = TINY_SETTLE;
     void'($urandom(seed));
     set_case();
     pon_ns[0] = (case_name == "tiny") ? TINY_PON_NS[0] : core_ns;
@@ -1713,9 +1765,12 @@ module dqe_perf_tb #(
       tiny_offered[p] = 0;
       sent_queue[p] = -1;
       fewest[p] = 1 << 30;
+      most[p] = 0;
     end
     offer_port = 0;
     few_seen = 0;
+    many_seen = 0;
+    holding = 0;
     offer_beats = 0;
     offer_waits = 0;
     check_from = 1.0e12;
@@ -1723,6 +1778,7 @@ module dqe_perf_tb #(
     for (int l = 0; l < LANES; l++) begin
       window_cells_of[l] = 0;
       step_waits[l] = 0;
+      refetch_stalls[l] = 0;
       for (int k = 0; k < 8; k++) grant_cycle[l][k] = 0;
     end
     key_packets = 0;
