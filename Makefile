@@ -58,11 +58,12 @@ model:
 
 # LANE THROUGHPUT
 # Every row of tests/perf/cases.txt runs in the simulator, and each figure is held to 6.0 cycles a cell unless its case
-# is listed in tests/perf/open.txt. A longest wait for an answer is held to the +bound of its row instead, and a port's
-# bytes a cycle to at least the +floor of its row. A run may fail only with the exact line that
-# tests/perf/known_failures.txt gives for its case, and its figure is still judged. The checkers must also fail on a
-# figures file with one case above the limit, one missing, a key check of too few packets, a late answer and bytes a
-# cycle below the floor, and on logs with a failure that is not listed.
+# is listed in tests/perf/open.txt. A longest wait for an answer is held to the +bound of its row instead, and so are
+# the cycles that the lanes' cell steps stalled on a refetch, and a port's bytes a cycle to at least the +floor of its
+# row. A run may fail only with the exact line that tests/perf/known_failures.txt gives for its case, and its figure is
+# still judged. The checkers must also fail on a figures file with one case above the limit, one missing, a key check
+# of too few packets, a late answer, refetch stalls above the bound and bytes a cycle below the floor, and on logs with
+# a failure that is not listed.
 PERF_CHECK = $(PYTHON) tests/perf/check.py --cases tests/perf/cases.txt --open tests/perf/open.txt
 PERF_KNOWN = tests/cases/perf_known
 
@@ -84,7 +85,8 @@ perf-cases:
 	grep -q "^OPEN ring_many_ports07_l8: 6.132 cycles a cell, above 6.0" build/perf_cases/bad.out
 	grep -q "^FAIL tiny_1to4B_l4_s1: 0.975 bytes a cycle, below 1.0" build/perf_cases/bad.out
 	grep -q "^PASS tiny_1to4B_l4_s2: 1.000 bytes a cycle, at least 1.0" build/perf_cases/bad.out
-	grep -q "^perf: 37 cases, 5 failures" build/perf_cases/bad.out
+	grep -q "^FAIL tiny_short_refetch_l4: 94 cycles, above the bound of 0" build/perf_cases/bad.out
+	grep -q "^perf: 39 cases, 6 failures" build/perf_cases/bad.out
 	$(PYTHON) tests/perf/figures.py $(PERF_KNOWN)/cases.txt $(PERF_KNOWN) --known $(PERF_KNOWN)/known.txt \
 	  > build/perf_cases/known_figures.txt
 	! $(PYTHON) tests/perf/check.py --cases $(PERF_KNOWN)/cases.txt --open /dev/null build/perf_cases/known_figures.txt \

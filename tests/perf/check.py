@@ -106,8 +106,9 @@ def main():
             failed += 1
             continue
 
-        # Waiting cases give the longest wait for an answer, held to the bound of their row
-        if figures[name].endswith("_wait_cycles"):
+        # Waiting cases give the longest wait for an answer, and stall cases the cycles that the lanes
+        # stalled, each held to the bound of their row
+        if figures[name].endswith(("_wait_cycles", "_stall_cycles")):
             try:
                 bound = int(bounds[name])
             except (KeyError, ValueError):
