@@ -612,7 +612,9 @@ module dqe_lane #(
   port_t                 rf_port;
 
   // The fetcher sees registered state only. A word it brings for lb during a cell step belongs to
-  // la after the shift, and one posted in the cycle of a queue switch returns with a stale tag.
+  // la after the shift, and one posted in the cycle of a queue switch returns with a stale tag. The
+  // head word goes out without at_ok: the cell step that moved the head ran on a fresh read, so the new
+  // head is the recorded tail or has its word in memory, and the port plans nothing until it is there.
   // A head word taken from tail fields is read again as soon as a queue-state read shows a later
   // tail, so that the cell step rarely waits for it.
   always_comb begin
@@ -631,7 +633,7 @@ module dqe_lane #(
     lf_post = 1'b0;
     lf_port = port_t'(0);
     for (int j = 0; j < PPL; j++) begin
-      lf_want_h[j] = at_ok[j] && v_on[j] && !q_empty[j] && hd_miss[j] && !hd_pend[j];
+      lf_want_h[j] = v_on[j] && !q_empty[j] && hd_miss[j] && !hd_pend[j];
       lf_want_a[j] = at_ok[j] && v_on[j] && !q_empty[j] && !hd_miss[j] && !hd_w[j].nonext && !la_valid[j] && !la_pend[j];
       lf_want_b[j] = at_ok[j] && v_on[j] && !q_empty[j] && !hd_miss[j] && la_valid[j] && !la_w[j].nonext && !lb_valid[j] && !lb_pend[j];
       lf_cell[j] = lf_want_h[j] ? hd_cell[j] : lf_want_a[j] ? hd_w[j].next : la_w[j].next;
