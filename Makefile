@@ -82,11 +82,11 @@ perf-cases:
 	grep -q "^FAIL key_l4: 120 packets checked, fewer than" build/perf_cases/bad.out
 	grep -q "^FAIL set_queue_flood_l4: 250 cycles, above the bound of 100" build/perf_cases/bad.out
 	grep -q "^PASS set_queue_flood_l8: 12 cycles, within the bound of 100" build/perf_cases/bad.out
-	grep -q "^OPEN ring_many_ports07_l8: 6.132 cycles a cell, above 6.0" build/perf_cases/bad.out
+	grep -q "^OPEN ring_many_ports05_l4: 6.129 cycles a cell, above 6.0" build/perf_cases/bad.out
 	grep -q "^FAIL tiny_1to4B_l4_s1: 0.975 bytes a cycle, below 1.0" build/perf_cases/bad.out
 	grep -q "^PASS tiny_1to4B_l4_s2: 1.000 bytes a cycle, at least 1.0" build/perf_cases/bad.out
 	grep -q "^FAIL tiny_short_refetch_l4: 94 cycles, above the bound of 0" build/perf_cases/bad.out
-	grep -q "^perf: 39 cases, 6 failures" build/perf_cases/bad.out
+	grep -q "^perf: 40 cases, 6 failures" build/perf_cases/bad.out
 	$(PYTHON) tests/perf/figures.py $(PERF_KNOWN)/cases.txt $(PERF_KNOWN) --known $(PERF_KNOWN)/known.txt \
 	  > build/perf_cases/known_figures.txt
 	! $(PYTHON) tests/perf/check.py --cases $(PERF_KNOWN)/cases.txt --open /dev/null build/perf_cases/known_figures.txt \

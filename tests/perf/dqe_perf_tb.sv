@@ -1056,12 +1056,21 @@ module dqe_perf_tb #(
 
   // REFETCH STALLS
   // Cycles of the window in which a lane's cell step waits on the refetch of a head word that was taken
-  // from the tail fields. This figure reads the lane's internals, not the block's ports.
+  // from the tail fields. This figure reads the lane's internals, not the block's ports. With
+  // +stalls_from_start the count runs from the framers' start instead, through the fall of the backlog.
   int refetch_stalls [LANES];
+  bit stalls_from_start;
+
+  function automatic bit in_stall_count();
+    if (stalls_from_start) begin
+      return framers_at > 0.0 && now_cycles() >= framers_at && now_cycles() < check_to;
+    end
+    return in_window();
+  endfunction
 
   for (genvar l = 0; l < LANES; l++) begin : g_refetch
     always @(negedge clk_core) begin
-      if (rst_core_n === 1'b1 && in_window()) begin
+      if (rst_core_n === 1'b1 && in_stall_count()) begin
         if (dut.g_lane[l].u_lane.sl_on && dut.g_lane[l].u_lane.ph == 3'd4 && dut.g_lane[l].u_lane.refetch &&
             !dut.g_lane[l].u_lane.comp_go) begin
           refetch_stalls[l]++;
@@ -1074,7 +1083,8 @@ module dqe_perf_tb #(
     int total;
     total = 0;
     for (int l = 0; l < LANES; l++) begin
-      $display("NOTE lane %0d: cell step waited %0d cycles on a refetch in the window", l, refetch_stalls[l]);
+      $display("NOTE lane %0d: cell step waited %0d cycles on a refetch %s", l, refetch_stalls[l],
+               stalls_from_start ? "from the framers' start" : "in the window");
       total += refetch_stalls[l];
     end
     if (errors == 0) $display("FIGURE refetch_stall_cycles %0d", total);
@@ -1714,6 +1724,7 @@ module dqe_perf_tb #(
     if (!$value$plusargs("hold_below=%d", hold_below)) hold_below = 0;
     if (hold_below < 0 || (hold_below > 0 && case_name != "tiny")) fail("+hold_below=N is for tiny, N above 0");
     if (!$value$plusargs("settle=%d", tiny_settle)) tiny_settle = TINY_SETTLE;
+    stalls_from_start = $test$plusargs("stalls_from_start");
     void'($urandom(seed));
     set_case();
     pon_ns[0] = (case_name == "tiny") ? TINY_PON_NS[0] : core_ns;
