@@ -434,33 +434,68 @@ came from the layout, and the status column gives the run that closed each one.
        until the data stopped (2,030 cycles and more, run perf-7).
      - serious
      - Closed by commit 4c8e1ff: a SET_QUEUE goes ahead of every ENQ and DROP not yet started. The
-       longest wait is 10 cycles (run perf-14), and the interface bounds it at 100 for a queue that
-       the lane is not sending.
+       longest wait is 14 cycles (run perf-9), and the interface bounds it at 100.
      - ``make perf``, rows set_queue_flood_l4 and set_queue_flood_l8.
    * - W-31
      - Enqueues onto the queue being sent, one busy port a lane (100-byte packets on two queues,
        each new packet for the queue last sent). The ENQ waited on the lane's lock until the visit
        drained the queue, every later enqueue of every port waited behind it, and the lane then
        stood until the queue was fetched again: 6.516 cycles a cell at ``LANES`` = 4 and 6.857 at
-       ``LANES`` = 8 (run perf-7).
+       ``LANES`` = 8 (run perf-7), and 6.22 at ``LANES`` = 8 or a backlog that ran out at
+       ``LANES`` = 4 in the window rows (run perf-16).
      - moderate
-     - Open. Riding such an ENQ, and a SET_QUEUE, on the lane's write-back or read gave 6.000 in both
-       rows (runs perf-9 and perf-13), but its three routed layouts exceeded the utilization ceiling
-       (63.12% to 63.31%, runs flow12-7 to flow12-9), so it was taken out again (commit da1479d).
-     - ``make perf``, rows last_100B_ports05_l4 and last_100B_ports01_l8, listed in
-       tests/perf/open.txt.
+     - Closed by commit e421d0c: such an ENQ, and a SET_QUEUE, rides on the lane's read of the queue,
+       as at commit a3c707f. The locks became two queue registers in the same commit, which pays for
+       the ride under the utilization ceiling. The rows give 6.000 but for one window at
+       ``LANES`` = 4, 6.012 (W-35, run perf-17).
+     - ``make perf``, rows last_100B_ports05_l4, last_100B_ports01_l8 and last_queue_*.
    * - W-32
      - Visits of one to four one-cell packets with one busy port a lane (ring of 128 queues, each
-       new packet half the ring away). The lane waits for its two-entry prefetcher after short
-       visits: 6.132 cycles a cell at ``LANES`` = 8 and 6.129 at ``LANES`` = 4 (run perf-9).
+       new packet half the ring away, or each queue kept at one to four packets). The lane waited
+       for its two-entry prefetcher after short visits: 6.132 cycles a cell at ``LANES`` = 8 and 6.129
+       at ``LANES`` = 4 (run perf-9), 6.28 to 6.30 in the window rows (run perf-16).
      - minor
-     - Open. A third prefetch entry gives 6.001 but needs about 460 um2 that the utilization ceiling
-       does not leave, and two other prefetcher changes did not help (runs perf-10 to perf-12).
-     - ``make perf``, rows ring_many_ports07_l8 and ring_many_ports05_l4, listed in
-       tests/perf/open.txt.
+     - Closed by commit 040708b: the prefetcher keeps three entries, paid for by a search without
+       its two 128-bit copy registers a port. 6.000 at ``LANES`` = 8 on the ring, 6.006 in the window
+       rows (W-34) and 6.001 to 6.061 at ``LANES`` = 4 (W-35, run perf-17).
+     - ``make perf``, rows ring_many_* and short_visit_*.
    * - W-33
      - The fragmenter-command hold check of dqe_lane began with ``PPL > 1 ||``, so in the delivered
        build (``LANES`` = 4) it held whatever the lane did.
      - minor
      - Closed by commit 6f012c2: the check is stated per port, and the ``PPL`` = 1 form is kept.
      - ``make perf-hold-bad``, where a copy of the RTL that drops an untaken command stops on it.
+   * - W-34
+     - Visits of one to four one-cell packets with one busy port a lane at ``LANES`` = 8. An ENQ
+       linked behind the only packet of a prefetched queue gives the lane the second cell, but the new
+       tail is seen only at the visit's first read, one cycle late for the second packet's word.
+     - minor
+     - Open: 6.006 cycles a cell, one slot in 6,000 cycles (run perf-17).
+     - ``make perf``, rows short_visit_four_ports012_l8_s1 and _s2, listed in tests/perf/open.txt.
+   * - W-35
+     - One busy port a lane at ``LANES`` = 4 with the bench's busy framer at a word a cycle. The
+       fragmenter writes the other port's idle frames too and is busy in 98% of the cycles, and the
+       busy port's slots wait for one of the three command entries.
+     - minor
+     - Open: 6.054 and 6.061 in the short-visit rows, 6.012 in one enqueue row and 6.001 on the ring
+       (run perf-17). A fourth entry needs about 450 um2.
+     - ``make perf``, rows short_visit_four_ports02_l4_*, last_queue_ports02_l4_s2 and
+       ring_many_ports05_l4, listed in tests/perf/open.txt.
+   * - W-36
+     - A head word taken from the tail fields whose cell is linked by an ENQ while the queue waits
+       in a prefetch entry or in the lane: the cell step waited for a descriptor refetch once the
+       queue-state read showed the later tail, 28 to 94 cycles over a run of 1- to 4-byte packets in
+       short queues on the release 1.2 RTL (run perf-16).
+     - minor
+     - Closed by commit 040708b: every word taken from tail fields takes its next cell from the port's
+       last link write. 0 cycles in both rows, and 3 cycles over a run at a hold of 13 (section Open
+       points of the specification).
+     - ``make perf``, rows tiny_short_refetch_l4 and tiny_fall_refetch_l4; ``make perf-short-bad``.
+   * - W-37
+     - Found by the queue-state pipeline model: a link from the lane's recorded tail cleared at_ok
+       while the head word was missing, and the head-word fetch waited for at_ok, which only the
+       port's next read sets, while that read waited for a plan that waited for the head word. The
+       port hung.
+     - serious
+     - Closed by commit f43ba0b: the head-word fetch goes without at_ok.
+     - ``make model``, the pipeline model's hang check.

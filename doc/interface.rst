@@ -156,11 +156,10 @@ Only the value bits named above count. A refused or unknown operation changes no
 quantum applies from the queue's next visit start, and a new key index from the queue's next packet
 start (section Where requests meet).
 
-A SET_QUEUE goes ahead of every ENQ and DROP of its port that has not started, whatever data follows
-it, so it waits for at most the one operation of its port in flight. With no other configuration
-operation ahead of it, ``rsp_ready`` high and its queue not being sent by the lane, its answer leaves
-within 100 core cycles of its beat's transfer. While the lane sends its queue, it also waits until
-the lane stops sending that queue.
+A SET_QUEUE is answered once its quantum and key are written. It goes ahead of every ENQ and DROP of
+its port that has not started, whatever data follows it, so it waits for at most the one operation of
+its port in flight. With no other configuration operation ahead of it and ``rsp_ready`` high, its
+answer leaves within 100 core cycles of its beat's transfer.
 
 Reset values
 ------------
@@ -286,15 +285,17 @@ Where requests meet
 ============================================== =================================================================================
 requests                                       outcome
 ============================================== =================================================================================
-enqueue and dequeue of one queue               Ordered by the queue-state interlock. The queue's packets leave in the order of
-                                               their first beats whichever is granted first, and none is lost or sent twice.
+enqueue and dequeue of one queue               Ordered by the queue-state interlock, or applied to the lane's next read of a
+                                               queue that it is sending. The queue's packets leave in the order of their first
+                                               beats whichever comes first, and none is lost or sent twice.
 two packets for one queue                      Sent in the order of their first beats.
 drop and enqueue of one queue                  Ordered by the interlock. drops and cells_queued both count each packet.
-SET_QUEUE and a lane visit of the queue        Ordered by the interlock. The new quantum applies from the queue's next visit
-                                               start. The new key index applies from the queue's next packet start, the first
-                                               fragment of the next packet sent after the SET_QUEUE's write-back, also within
-                                               the visit in progress. Every fragment of a packet carries its first fragment's
-                                               key index, also across a frame cut.
+SET_QUEUE and a lane visit of the queue        Applied to the lane's next read of the queue. The new quantum applies
+                                               from the queue's next visit start. The new key index applies from the packet
+                                               that starts in the lane slot of that read, also within the visit in progress,
+                                               so never before the beat and at the latest from the first packet whose first
+                                               fragment is sent after the answer. Every fragment of a packet carries its first
+                                               fragment's key index, also across a frame cut.
 SET_FRAME and the port's frames                Applies from the first frame after the port's next restart, which a PON reset
                                                of its quad or a misalignment causes. During traffic the lane takes the value
                                                when it plans the XGEM frame that closes its current frame, up to a full FIFO

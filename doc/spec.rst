@@ -53,10 +53,11 @@ unit                   function
 ``dqe_bank`` (x8)      two payload macros, their input registers, the 256-bit read register and the
                        bank arbiter
 ``dqe_qstate`` (x8)    queue-state macros A and B of one port, the read-modify-write pipeline with its
-                       interlock, the 128-bit active bitmap, the initialization sweep
+                       interlock, the 128-bit active bitmap, the last link write, the initialization
+                       sweep
 ``dqe_lane`` (x LANES) deficit round-robin, the six-cycle cell loop, frame space and the cut context per
                        served port, the 8:1 crossbar read port and three command entries; it contains
-                       ``dqe_lane_prefetch`` (the look-ahead of the next two active queues) and ``dqe_frag``
+                       ``dqe_lane_prefetch`` (the look-ahead of the next three active queues) and ``dqe_frag``
 ``dqe_frag``           packs XGEM headers and payload into 64-bit words at 4-byte granularity, reading
                        each cell from its command entry, computes the HEC (``dqe_hec``), writes idle
                        frames
@@ -239,6 +240,7 @@ both or one write of both per cycle. The operations, highest priority first, are
 #. lane write,
 #. lane read, read-modify-write or plain (prefetch),
 #. the pending write-back of an ENQ, DROP or SET_QUEUE,
+#. the read of a riding ENQ or SET_QUEUE whose queue the lane has let go (see below),
 #. SET_QUEUE, as a read-modify-write,
 #. ENQ,
 #. DROP,
@@ -248,7 +250,7 @@ A lane write is granted in the cycle it is requested, and it is requested only f
 lane holds locked. Each port has one ENQ, DROP or SET_QUEUE in flight at a time, from its read grant
 to its write grant, and the next one waits even when it is for another queue. A waiting SET_QUEUE
 goes ahead of every ENQ and DROP that has not started, so it waits for at most the one operation in
-flight and for the lock of its queue. One port therefore
+flight. One port therefore
 takes at most one ENQ every 4 cycles, or every 5 when a link write is needed, and ingress waits
 behind it. While the port's lane sends a cell every six cycles it takes three of those cycles (a
 read with the lock, a prefetch read and a write-back), and the ENQs then settle at one every six
@@ -256,13 +258,17 @@ cycles as well, the lane's own rate (lane throughput bench, enqueue probe, run p
 
 The queue-state interlock replaces forwarding. A read-modify-write read (lane, ENQ, DROP, SET_QUEUE)
 of queue q is not granted while another read-modify-write of q is in flight, that is, read granted
-and write not yet granted. A locked request is skipped by the arbiter, and the next request in
-priority order takes the cycle. Otherwise a lane read waiting on a lock would hold the port while the
+and write not yet granted. An ENQ or SET_QUEUE of a queue that the lane holds does not wait for it.
+It rides on the lane, as described below, because the lane holds its visited queue from each slot's
+read to its write and the next slot's read follows at once. A locked request is skipped by the
+arbiter, and the next request in priority order takes the cycle. Otherwise a lane read waiting on a lock would hold the port while the
 ENQ that holds the lock waits for a cycle to write. The write of a read-modify-write is granted no
 earlier than cycle t+3 for a read granted in cycle t. Plain reads are never locked. With no
 forwarding, same-queue operations act in the order in which their reads are granted. A read
 granted in the cycle after a write of the same queue sees that write, because the macro acts in
-grant order.
+grant order. At most one lane read-modify-write and one operation are in flight on a port, so the
+locks are two registers, each a valid bit and a queue, set at the read's grant and cleared at the
+write's grant.
 
 ENQ
   Read A and B. If A.empty, write A = {head = first, tail = last, fragment offset 0, tail_fields,
@@ -275,7 +281,26 @@ DROP
   B.drops += 1, saturating at 0xFFFF.
 
 SET_QUEUE
-  B.quantum and B.key written as a read-modify-write.
+  B.quantum and B.key written as a read-modify-write. Configuration answers it once that write is
+  done.
+
+Riding ENQ or SET_QUEUE
+  An ENQ or SET_QUEUE whose queue the lane holds is accepted at once, without an access, and counts
+  as the port's operation in flight. It is applied to the lane's next read-modify-write read of the
+  queue whose data comes back after the acceptance. The read register then holds A.tail = last with
+  the new tail fields and B.cells plus the count, or for a SET_QUEUE the new quantum and key, and the
+  lane's write-back stores them. An ENQ rides only on a read that finds the queue holding packets, so
+  the head stays the lane's, and that read also gives the old tail for its link write. The lane may
+  see the new tail at once and read the old tail's word, but a lane read waits while a link write to
+  its bank is pending, so it reads the link. The operation ends with the lane's write-back and, for
+  an ENQ, its link grant. If the lane lets go of the queue before a read has carried the operation,
+  the operation makes its own read-modify-write. DROP does not ride and waits for the lock.
+
+Last link write
+  The port shows its last granted link write (old tail cell, new next cell) to its lane from the
+  grant until the next operation's read returns, or until four cycles after its own operation ends.
+  A lane read of A that raced the operation, and so still shows the old tail, returns within that
+  time.
 
 GET_QUEUE
   Plain read of A and B. Configuration issues it no earlier than 15 cycles after the grant of a
@@ -329,18 +354,25 @@ crossbar into a command entry, A and B are written back, and the sent cell is fr
 
 Descriptor reads run ahead of the head cell by up to two words, and the lane holds the word of the
 head cell before its slot. Each read-ahead word is checked against the latest tail that the lane has
-seen. During a visit the prefetcher searches the registered active bitmap in one cycle, then reads
-A and B and the head's first and second descriptor words of the next two active queues. Visits of
-one cell, of two cells and longer ones keep six cycles a cell across the queue switch, as do visits
-that end on the deficit with 100-byte packets (lane throughput bench, run perf-3).
+seen. During a visit the prefetcher searches the queue-state column's active bitmap in one cycle,
+then reads A and B and the head's first and second descriptor words of the next three active queues,
+one queue at a time. Visits of one cell, of two cells and longer ones keep six cycles a cell across
+the queue switch, as do visits that end on the deficit with 100-byte packets (lane throughput bench,
+run perf-3), and so do visits of one to four one-cell packets with one busy port a lane at
+``LANES`` = 8 within one slot in 6,000 cycles (run perf-17).
 
-A word taken from A.tail_fields, because the head was the tail when it was fetched, has no next
-pointer. As soon as a queue-state read of the visited queue shows a later tail, a packet was linked
-since, and the lane reads the descriptor again. If the lane sends that cell before the refetch has
-returned, the cell step waits for it, and the write-back and the free come after it. The link write
-was granted before the ENQ wrote A, and the lane's read of A came after that write. The refetch is
-therefore granted after the link write and returns its word. A prefetched copy needs no other
-update, because only the lane moves a queue's head and a link changes only the tail's word.
+A word taken from A.tail_fields, because its cell was the tail when it was fetched, has no next
+pointer. Every such word, whether head word, read-ahead word or prefetched, takes its next cell from
+the port's last link write (section Queue-state pipeline) as soon as that links its cell, in place and
+whenever it is loaded. The link is granted before the ENQ writes A, and the lane's read-modify-write
+read of A comes after that write, so a word whose queue-state read shows a later tail has normally
+taken its link already. A link from the tail that the lane recorded means that a later tail exists,
+so the read-ahead then waits for the next read of the queue before it passes the linked cell, whose
+successor may be the new tail with no word in memory. Where the word missed the link, because it was
+formed after the link write's record had gone, the lane reads the descriptor again as soon as a
+queue-state read of the visited queue shows a later tail, and the cell step waits for that refetch if
+the cell is sent before it returns. The refetch is granted after the link write and returns its
+word. A refetch that returns after the head has moved on is dropped.
 
 When the cell step advances the head before the look-ahead word of the new head has arrived, the slot
 does not wait. The head's word is fetched, or taken from A.tail_fields when the new head is the
@@ -1011,9 +1043,9 @@ Message model
 Queue-state pipeline model
   The pipeline of one port cycle by cycle, with the macro's grant, act and data cycles, the lock
   table, the active bitmap, the lane (read-modify-write, held write, refetch, read-ahead and
-  prefetch), ENQ with its link write, DROP, SET_QUEUE, GET_QUEUE and the descriptor port, with a
-  SET_QUEUE read granted ahead of ENQ and DROP reads. It explores 2,732,640 states in 35 seconds on
-  four threads (``make model`` at commit da1479d).
+  prefetch), one ENQ, DROP or SET_QUEUE in flight with its link write, the riding ENQ and SET_QUEUE
+  with their fall-back, GET_QUEUE and the descriptor port. It explores 2,518,497 states in 51 seconds
+  on four threads (``make model`` at commit cb98dc0).
 
 =============== ======================================================= =========================================
 wrong variant   fault                                                   caught as
@@ -1022,10 +1054,15 @@ messages 1      interlock off                                           link wri
 messages 2      no refetch of a tail word after a link                  the lane follows a word with no next pointer
 messages 3      ENQ writes A before its link write is granted            a queue whose tail word is not written
 messages 4      ENQ requested before the descriptor writes are granted   a queue whose first word lacks its length
-pipeline 1      interlock off                                           a drop count lost to a whole-row write-back
+pipeline 1      interlock off                                           a lane read that lost an update of the quantum
 pipeline 2      no refetch of a prefetched tail word                    the lane follows a word with no next pointer
 pipeline 3      a locked read holds the arbiter                         requests wait and nothing moves
-pipeline 4      ENQ writes A before its link write is granted            the lane reads a word never written
+pipeline 4      ENQ writes A before its link write is granted            a queued packet whose link is not written
+pipeline 5      a lane descriptor read passes a pending link write       a descriptor word read before its link
+pipeline 6      a carried ride still makes its own read-modify-write     a link requested twice
+pipeline 7      a ride ends before the lane's write-back                 SET_QUEUE answered before its write-back
+pipeline 8      an ENQ carried by a read already past the macro          the lane and the queue disagree on the tail
+pipeline 9      SET_QUEUE answered when it is accepted                   GET_QUEUE shows an old quantum
 =============== ======================================================= =========================================
 
 The models settled these points, which the sections above state:
@@ -1043,6 +1080,10 @@ The models settled these points, which the sections above state:
 * The enqueue waits for all descriptor writes of the packet, the rewrite of the first word included,
   and a segment free waits for them as well.
 * A lane free can be granted before or after the lane's write-back. Both orders are safe.
+* An ENQ or SET_QUEUE may ride on the lane's read of the queue that the lane holds. The lane may see
+  the new tail at once, and its read of the old tail's word waits behind the pending link write,
+  because link writes rank first at the cell's bank. The lane cannot send the old tail before it has
+  read that link, so a free never meets a pending link of its own cell.
 
 What the models leave out:
 
@@ -1058,7 +1099,12 @@ What the models leave out:
   grants nothing and no access, link or lane computation is in flight), because Rumur's liveness
   proof did not finish on 2.7 million states.
 
-Each counterexample of a wrong variant is a testbench case (Melospiza-DQE design review).
+Each counterexample of wrong variants 1 to 4 of either model is a testbench case (Melospiza-DQE
+design review). Variants 5 to 9 of the pipeline model have no testbench case of their own. The lane
+throughput bench's rows with enqueues onto the visited queue and its key case drive riding ENQs and
+SET_QUEUEs. Two faults could not be shown by the model, since it never reaches them: an ENQ carried
+by a read that finds its queue empty (the lane never starts a read-modify-write of an empty queue),
+and a free that passes the pending link of its own cell.
 
 Verification
 ============
@@ -1079,34 +1125,30 @@ Open points
 ===========
 
 These are known weaknesses of the design as it stands. Each one is listed with its figure, and none
-is hidden by the tests. The lane throughput bench gives 6.000 cycles per cell in 13 of its 17 lane
-cases on this RTL, the four cases of the first two points below excepted (run perf-14), so the slow
-one-cell and two-cell visits and the lane with one busy port of earlier releases are closed
-(Melospiza-DQE design review, W-1 and W-12 to W-28).
+is hidden by the tests. The lane throughput bench gives 6.000 cycles per cell, or 1.000 byte a cycle a
+port for packets of 1 to 4 bytes, in 24 of its 30 lane and port rows on this RTL, the six rows of the
+first two points below excepted (run perf-17), so the slow one-cell and two-cell visits, the lane with
+one busy port of earlier releases and the enqueues onto the queue being sent are closed
+(Melospiza-DQE design review, W-1, W-12 to W-28 and W-31).
 
-* One busy port a lane, with visits of one to four one-cell packets (32-byte packets, one to four a
-  queue over 128 queues, each new packet for a queue half the ring away from the queue being sent),
-  gives 6.132 cycles per cell at ``LANES`` = 8 and 6.129 at ``LANES`` = 4 with ports 0 and 2 busy
-  (run perf-14). The lane waits for its prefetcher after short visits. The prefetcher keeps two
-  entries and fetches one queue at a time, about 5 cycles for a queue of one packet and about 15 for
-  one of three or more (queue-state read, head word, second word, each about four cycles). With one
-  busy port the other port's slots no longer hide that wait. Fetching the queue-state read of the
-  next entry while the words of the last are fetched gave 6.127 at ``LANES`` = 4 for about 140 um2
-  more synthesized area (run perf-10), and entries without the second word slowed every lane (run
-  perf-11). A third entry gives 6.001 but adds about 460 um2 of synthesized area, which the
-  utilization ceiling does not leave (run perf-12). Both cases stand in tests/perf/open.txt.
-* Enqueues onto the queue being sent, with one busy port a lane (100-byte packets on two queues, each
-  new packet for the queue last sent), give 6.516 cycles per cell at ``LANES`` = 4 with ports 0 and 2
-  busy and 6.857 at ``LANES`` = 8 with port 0 busy (run perf-14). The lane holds its visited queue
-  from each slot's read to its write and reads it again at once, so the ENQ waits until the visit has
-  drained the queue, every later enqueue waits behind it in ingress, and the lane then stands until
-  the queue is fetched again. Riding the ENQ and SET_QUEUE on the lane's write-back, or on its read,
-  gave 6.000 in both cases (runs perf-9 and perf-13), but each of the three routed layouts of it
-  exceeded the utilization ceiling, at 63.12%, 63.09% and 63.31% (runs flow12-7 to flow12-9), so it
-  was taken out again. Both cases stand in tests/perf/open.txt.
-* A SET_QUEUE of a queue that the lane is sending waits until the lane stops sending that queue,
-  because lane reads rank above configuration and the lane reads its queue again right after each
-  write. The interface bounds the wait only for a queue that is not being sent.
+* With one busy port a lane at ``LANES`` = 4, the lane's fragmenter also writes the other port's idle
+  frames. In the lane throughput bench the busy port's framer takes a word every cycle, so the
+  fragmenter is busy in 98% of the cycles, and the busy port's slots now and then wait for a free
+  command entry, since the three entries hold the busy port's commands while the idle frames go out.
+  Visits of one to four one-cell packets give 6.061 and 6.054 cycles per cell, enqueues onto the queue
+  being sent 6.000 and 6.012, and the ring of 128 queues 6.001, where the three-entry prefetcher also
+  leaves the lane waiting for its next entry about 16 cycles in 30,000 (run perf-17). A fourth command
+  entry costs about 450 um2 of registers, which the utilization ceiling does not leave. At the rated
+  PON clock both ports of a lane need only about 30% of the fragmenter's words.
+* With one busy port a lane at ``LANES`` = 8, visits of one to four one-cell packets give 6.006 cycles
+  per cell (run perf-17). An ENQ linked behind the only packet of a queue already in a prefetch entry
+  gives the lane that queue's second cell, but the queue's new tail is seen only at the visit's first
+  read, one cycle after the cell step needs the second packet's word, so the next plan waits about
+  eight cycles, once or twice in 6,000.
+* An ENQ that rides on the read which opens a visit has its link granted only after that read, so
+  when the visit's first cell is the old tail, the cell step waits one cycle before the link reaches
+  the head word. With 1- to 4-byte packets held at 13 a port this cost 3 cycles over the run (run
+  perf-17).
 
 * With ``LANES`` = 4, packets of 1 to 4 bytes give each port 84% of line rate, and with ``LANES`` = 8
   about 92%, limited by ingress (section Bandwidth).
@@ -1129,14 +1171,6 @@ one-cell and two-cell visits and the lane with one busy port of earlier releases
   netlists fail the same way, and sign-off takes the lane goal's figure only from a passing run. All
   of these stand in the sign-off pending list, and the whole sign-off run ends ``SIGNOFF OPEN``
   (sign-off run whole-9).
-* The cell step still waits for the refetch of a head word that was taken from the tail fields
-  when the queue-state read shows a later tail, about four cycles each time. In the workload's first
-  phase with ``+seed=1`` under the simulator, the worst lane gives 6.004 cycles per cell (run
-  perf-3), which the testbench's two-decimal figure prints as 6.00. With packets of 1 to 4 bytes and
-  enqueues going on, where nearly every packet shows a later tail, a trial at ``LANES`` = 4 with both
-  ports busy, PON clocks of 6.40 and 6.46 ns and 16,384-byte frames gave the worst port 1.000 byte a
-  cycle, the figure of section Bandwidth, so the refetch cost no throughput there (lane throughput
-  run record, with runs perf-7 to perf-12). That trial bench is not kept.
 * Coverage and mutants measured on the eleven runs that pass (runs coverage-passing-3 and
   mutants-passing-3) reach 99.60% of lines, 99.16% of branches, 26 of 30 mutants over all modules
   (the bar, with no margin) and 19 of 20 in control logic.
