@@ -510,3 +510,85 @@ keep eight lanes busy. Packets of 1 to 4 bytes make one 12-byte XGEM frame each,
 at that rate carry 1.09 bytes a cycle to each port, about 92% of the 1.185 that the line rate needs.
 The same case at ``LANES`` = 4 with both ports of each lane busy took 20,002 beats in 30,003 cycles
 and gave 6.000.
+
+Window rows, riding enqueues, three prefetch entries and the last link write (perf-16, perf-17)
+===============================================================================================
+
+Twelve rows joined the lane throughput bench, measured as the specification's throughput figure
+defines it: both PON clocks at the core period, busy framers taking every word, the other framers a
+word in a cycle with a chance of 0.148, ``frame_bytes`` at its reset value and SET_LIMIT 2,048. After
+600 cycles of traffic, a window of 6,000 cycles is divided by the whole cells that left the busy ports
+of each lane, and a busy port with fewer than four packets waiting in the window fails the run.
+
+* ``short_visit_one_ports012_l8``: ``LANES`` = 8, ports 0 to 2 busy, one 32-byte packet on each of
+  the 128 queues, each new packet for queue (s + 64 + r) mod 128 if that queue holds none.
+* ``short_visit_four_*``: the same with each queue kept at one to four packets, at ``LANES`` = 8 and
+  at ``LANES`` = 4 with ports 0 and 2 busy.
+* ``last_queue_*``: 100-byte packets, 4 to 12 preloaded on queues 0 and 1 of each busy port, each
+  new packet onto the queue of the port's last sent packet.
+* ``tiny_*``: ``LANES`` = 4, PON clocks at 155.52 MHz, 16,384-byte frames, one-beat packets of 1 to
+  4 bytes on eight queues a port, ``ing_valid`` always high, the worst port's bytes a cycle held to
+  at least 1.0. ``tiny_short_*`` offer a port's packet only while it has fewer than 12 (or 16)
+  packets waiting, and its refetch rows count the cycles in which a cell step waits on a refetch,
+  from the framers' start, held to 0. That count reads the lane's internals.
+
+perf-16 ran the new rows on the RTL of release 1.2 (commit 1f1297d), perf-17 the whole bench at
+commit f43ba0b (``make perf``, the refetch rows at commit ccd75ca).
+
+==================================== ============== ==============
+row                                  perf-16        perf-17
+==================================== ============== ==============
+short_visit_one_ports012_l8, s1 s2   6.000 6.000    6.000 6.000
+short_visit_four_ports012_l8, s1 s2  6.296 6.283    6.006 6.006
+short_visit_four_ports02_l4, s1 s2   6.250 6.283    6.061 6.054
+last_queue_ports02_l4, s1 s2         a              6.000 6.012
+last_queue_ports0_l8, s1 s2          6.224 6.224    6.000 6.000
+tiny_1to4B_l4, bytes a cycle         1.000          1.000 b
+tiny_short_1to4B_l4, bytes a cycle   1.000          1.000
+tiny_short_refetch_l4, hold of 12    28             0
+tiny_fall_refetch_l4, hold of 16     94             0
+ring_many_ports07_l8                 6.132          6.000
+ring_many_ports05_l4                 6.129          6.001
+last_100B_ports05_l4, _ports01_l8    6.516 6.857    6.000 6.000
+the 13 other lane rows               not run        6.000
+key_l4, packets checked              not run        632
+set_queue_flood_l4, _l8 (cycles)     not run        14 14
+workload, phase 1, seeds 1-5         not run        6.00
+==================================== ============== ==============
+
+a: both seeds ran out of waiting packets early in the window (two or three left), because every
+enqueue waited behind the one held at the visited queue's lock. b: with enqueues onto the queue being
+sent no longer holding ingress back, ingress takes about 0.73 such packets a cycle against the 0.667
+that the lanes send, so the pool runs down to 64 free cells and ingress drops about 540 packets a
+port, as specified. The bench takes each drop off its expected order (``make perf-drop-bad`` shows it
+catching a drop left out).
+
+The report's figures for the window rows were 6.05 to 6.07 for one packet a queue, which perf-16 does
+not reproduce (6.000 on both seeds and four variants of the traffic rule), and 0.974 to 0.976 byte a
+cycle with 1- to 4-byte packets, also not reproduced. On release 1.2's RTL the refetch stalls of the
+tiny traffic came only while the backlog fell, 75 to 77 cycles a lane in the plain tiny run, none in
+the window after it, so the refetch rows count from the framers' start.
+
+The changes of perf-17:
+
+* Commit e421d0c brought back the riding ENQ and SET_QUEUE of commit a3c707f, and replaced the
+  queue-state lock vector by two lock registers a port. Synthesis gave 20,884 um2 of standard cells
+  with the next commit's search change (run w3), against 21,838 without the ride and 22,054 with it
+  at a3c707f, so the ride now fits under the utilization ceiling.
+* Commit 040708b gave the prefetcher a third entry (21,426 um2 of standard cells in synthesis, run
+  w5) and let every word taken from tail fields take its next cell from the port's last link write.
+  The first form of that let the look-ahead read the descriptor of a cell that had just become the
+  tail, which the tiny rows caught as a data error and the lane's new check as a cell step past the
+  tail. The look-ahead now waits for the next read of the queue after such a link.
+* Commit f43ba0b closed the hang that the pipeline model found (design review, W-37).
+
+Still above 6.0, and listed in tests/perf/open.txt: at ``LANES`` = 8 the short visits (6.006), where
+an ENQ linked behind a prefetched queue's only packet leaves the second packet's word one cycle late
+in 2 of about 1,000 slots; at ``LANES`` = 4 with one busy port the short visits (6.054, 6.061), one
+enqueue window (6.012) and the ring (6.001), where the lane's fragmenter was busy in 97.7% of the
+cycles of lane 0 (3,651 words for the busy port and 675 idle-frame words for the other in 4,428
+cycles of short_visit_four_ports02_l4_s1) and the busy port's slots waited for one of the three
+command entries in 28 of 779 slot ends. Showing a port without room to the fragmenter was not the
+cause: keeping such a port off changed nothing, and the change was not kept. With 1- to 4-byte
+packets held at 13 a port, 3 refetch-stall cycles remain over the run, each an ENQ riding on the read
+that opens the visit, whose link arrives one cycle after the cell step.
