@@ -9,6 +9,9 @@
 --   7  a riding operation ends without waiting for the lane's write-back
 --   8  an enqueue rides on a lane read whose data has left the macro
 --   9  configuration answers a riding SET_QUEUE at its accept
+--  10  a link from the lane's recorded tail does not hold back its look-ahead
+--  11  the last link stays shown after the next operation reloads the link cell
+--  12  a refetch that returns after the head moved on is applied to the new head
 const
   WRONG_VARIANT: 0;
   CELLS: 4;
@@ -41,7 +44,7 @@ type
     data: row_t;
   end;
 
-  reader_t: enum { READ_HEAD, READ_AHEAD };
+  reader_t: enum { READ_HEAD, READ_LOOK, READ_REFETCH, READ_AHEAD };
 
   daccess_t: record
     valid: boolean;
@@ -53,9 +56,9 @@ type
 
   step_t: enum { STEP_IDLE, STEP_READ, STEP_WAIT, STEP_LINK, STEP_WRITE, STEP_RIDE };
 
-  -- lane copy of a head cell's next pointer
+  -- lane copy of a cell's next pointer (a MISS word is wanted and not yet fetched)
   entry_t: record
-    state: enum { ENTRY_NONE, ENTRY_PLAIN, ENTRY_PLAIN_WAIT, ENTRY_READ, ENTRY_READ_WAIT, ENTRY_READY };
+    state: enum { ENTRY_NONE, ENTRY_PLAIN, ENTRY_PLAIN_WAIT, ENTRY_MISS, ENTRY_READ, ENTRY_READ_WAIT, ENTRY_READY };
     queue: queue_t;
     cell: cell_t;
     next: cell_t;
@@ -79,6 +82,7 @@ var
   dstage2: daccess_t;
   dstage3: daccess_t;
   link: record pending: boolean; ride: boolean; queue: queue_t; cell: cell_t; next: cell_t; end;
+  last_link: record valid: boolean; cell: cell_t; next: cell_t; age: 0..3; end;
 
   -- OPERATIONS
   enqueue: record step: step_t; queue: queue_t; cell: cell_t; row: row_t; carried: boolean; written: boolean; end;
@@ -94,7 +98,12 @@ var
     row: row_t;
     out: row_t;
     head: entry_t;
-    ahead: entry_t;
+    look: entry_t;      -- word of the head's next cell
+    ahead: entry_t;     -- first word of the next visit's queue
+    at_tail: cell_t;    -- tail at the last read-modify-write read
+    at_ok: boolean;
+    refetch: enum { REFETCH_NONE, REFETCH_WANT, REFETCH_WAIT };
+    refetch_stale: boolean;
     last_in_queue: boolean;
     next_head: cell_t;
     free_pending: boolean;
@@ -148,6 +157,69 @@ end;
 function stale(e: entry_t; r: row_t): boolean;
 begin
   return e.state = ENTRY_READY & e.no_next & r.tail != r.head;
+end;
+
+-- word of cell c from tail fields on a hit, else by a descriptor read
+-- once the lane can post one
+procedure want_word(var e: entry_t; q: queue_t; c: cell_t; post: boolean);
+begin
+  e.queue := q;
+  e.cell := c;
+  undefine e.next;
+  undefine e.no_next;
+  if lane.at_ok & c = lane.at_tail then
+    e.state := ENTRY_READY;
+    e.no_next := true;
+  elsif lane.at_ok & post then
+    e.state := ENTRY_READ;
+  else
+    e.state := ENTRY_MISS;
+  end;
+end;
+
+-- in-place link from the port's last link write
+procedure link_word(var e: entry_t);
+begin
+  if last_link.valid & e.state = ENTRY_READY & e.no_next & e.cell = last_link.cell then
+    e.next := last_link.next;
+    e.no_next := false;
+  end;
+end;
+
+function tail_linked(e: entry_t): boolean;
+begin
+  return last_link.valid & e.state = ENTRY_READY & e.no_next & e.cell = last_link.cell;
+end;
+
+-- LOOK-AHEAD FETCHER
+-- Runs on the state at the start of the cycle. A hit on the recorded tail
+-- takes the word from tail fields, anything else needs a descriptor read,
+-- which the lane posts only when its request register is free (post).
+procedure fetch(post: boolean);
+begin
+  if lane.visit & lane.at_ok then
+    if lane.head.state = ENTRY_MISS then
+      want_word(lane.head, lane.head.queue, lane.head.cell, post);
+    elsif lane.head.state = ENTRY_READY & !lane.head.no_next & lane.look.state = ENTRY_NONE
+          & (lane.head.next = lane.at_tail | post) then
+      want_word(lane.look, lane.head.queue, lane.head.next, post);
+    elsif lane.head.state = ENTRY_READY & lane.head.no_next & lane.head.cell != lane.at_tail
+          & lane.refetch = REFETCH_NONE & post then
+      lane.refetch := REFETCH_WANT;
+    end;
+  end;
+end;
+
+-- a descriptor request of the lane could be posted this cycle
+function can_post(): boolean;
+begin
+  return lane.visit & lane.at_ok
+    & ((lane.head.state = ENTRY_MISS & lane.head.cell != lane.at_tail)
+       | (lane.head.state = ENTRY_READY & !lane.head.no_next & lane.look.state = ENTRY_NONE
+          & lane.head.next != lane.at_tail)
+       | (lane.head.state = ENTRY_READY & lane.head.no_next & lane.head.cell != lane.at_tail
+          & lane.refetch = REFETCH_NONE)
+       | (lane.step = LANE_SENT & lane.look.state = ENTRY_NONE));
 end;
 
 procedure check_write(q: queue_t; r: row_t);
@@ -217,9 +289,10 @@ end;
 
 -- STEP 1: READ DATA OF THIS CYCLE
 
-procedure deliver();
+procedure deliver(var arrived: boolean);
 var d: row_t; q: queue_t; n: count_t;
 begin
+  arrived := false;
   if stage3.valid then
     d := stage3.data;
     q := stage3.queue;
@@ -244,6 +317,9 @@ begin
         resolve(lane.head, q, d);
       end;
       assert lane.head.cell = d.head "lane copy belongs to another cell";
+      lane.at_tail := d.tail;
+      lane.at_ok := true;
+      arrived := true;
       lane.step := LANE_HOLD;
     case LANE_PLAIN:
       assert !d.empty "prefetch of an empty queue";
@@ -278,12 +354,34 @@ begin
 
   if dstage3.valid then
     assert !isundefined(dstage3.next) "lane reads a word that was never written";
-    if dstage3.reader = READ_HEAD then
-      assert lane.head.state = ENTRY_READ_WAIT "descriptor data without a read";
+    switch dstage3.reader
+    case READ_HEAD:
+      assert lane.head.state = ENTRY_READ_WAIT & lane.head.cell = dstage3.cell "descriptor data without a read";
       lane.head.next := dstage3.next;
       lane.head.no_next := false;
       lane.head.state := ENTRY_READY;
-    else
+    case READ_LOOK:
+      -- The word may have become the head word, or its visit may have ended.
+      if lane.look.state = ENTRY_READ_WAIT then
+        assert lane.look.cell = dstage3.cell "descriptor data without a read";
+        lane.look.next := dstage3.next;
+        lane.look.no_next := false;
+        lane.look.state := ENTRY_READY;
+      elsif lane.head.state = ENTRY_READ_WAIT & lane.head.cell = dstage3.cell then
+        lane.head.next := dstage3.next;
+        lane.head.no_next := false;
+        lane.head.state := ENTRY_READY;
+      end;
+    case READ_REFETCH:
+      assert lane.refetch = REFETCH_WAIT "descriptor data without a read";
+      cover "a refetch returns after the head moved on" lane.refetch_stale;
+      if (!lane.refetch_stale | WRONG_VARIANT = 12) & lane.head.state = ENTRY_READY then
+        lane.head.next := dstage3.next;
+        lane.head.no_next := false;
+      end;
+      lane.refetch := REFETCH_NONE;
+      lane.refetch_stale := false;
+    case READ_AHEAD:
       assert lane.ahead.state = ENTRY_READ_WAIT "descriptor data without a read";
       lane.ahead.next := dstage3.next;
       lane.ahead.no_next := false;
@@ -299,10 +397,12 @@ var q: queue_t; c: cell_t; n: count_t;
 begin
   if lane.step = LANE_HOLD & lane.head.state = ENTRY_READY then
     if stale(lane.head, lane.row) & WRONG_VARIANT != 2 then
-      -- A word taken from tail_fields has no next pointer. A packet was
-      -- linked since, so the word is read again before the write-back.
-      lane.head.state := ENTRY_READ;
-      undefine lane.head.no_next;
+      -- A word taken from tail fields has no next pointer. A packet was
+      -- linked since, so the word is read again unless the last link
+      -- write gives it first.
+      if lane.refetch = REFETCH_NONE then
+        lane.refetch := REFETCH_WANT;
+      end;
     elsif go & !lane.free_pending then
       q := lane.queue;
       c := lane.row.head;
@@ -341,6 +441,11 @@ begin
       lane.free_pending := true;
       lane.free_cell := c;
       clear_entry(lane.head);
+      if lane.refetch = REFETCH_WANT then
+        lane.refetch := REFETCH_NONE;
+      elsif lane.refetch = REFETCH_WAIT then
+        lane.refetch_stale := true;
+      end;
       lane.step := LANE_SENT;
     end;
   end;
@@ -377,6 +482,8 @@ begin
   clear_daccess(dstage3);
   undefine link;
   link.pending := false;
+  undefine last_link;
+  last_link.valid := false;
   undefine enqueue;
   enqueue.step := STEP_IDLE;
   undefine dropper;
@@ -390,15 +497,19 @@ begin
   lane.visit := false;
   lane.free_pending := false;
   clear_entry(lane.head);
+  clear_entry(lane.look);
   clear_entry(lane.ahead);
+  lane.at_ok := false;
+  lane.refetch := REFETCH_NONE;
+  lane.refetch_stale := false;
 end;
 
 -- ONE CLOCK CYCLE
 -- inject: a new request this cycle; q: its queue; link_ok: the link write
 -- wins its bank this cycle; go: the lane moves on; leave: a visit ends at
--- this write-back.
+-- this write-back; post: the lane's descriptor request register is free.
 
-ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: boolean do
+ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: boolean; post: boolean do
   rule "cycle"
     (inject != INJECT_ENQUEUE | (enqueue.step = STEP_IDLE & !link.pending & exists c: cell_t do owner[c] = OWN_FREE end))
     & (inject != INJECT_DROP | dropper.step = STEP_IDLE)
@@ -409,14 +520,17 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
     & (!link_ok | link.pending)
     & (!go | lane.step = LANE_IDLE | lane.step = LANE_HOLD)
     & (!leave | lane.step = LANE_SENT | (lane.step = LANE_HOLD & go))
+    & (!post | can_post())
   ==>
   var grant: access_t; dgrant: daccess_t; done: boolean; dq: queue_t; c: cell_t; found: boolean;
       n: count_t; busy: boolean; config_first: boolean; enqueue_first: boolean; set_ride: boolean;
       enqueue_ride: boolean; drop_ok: boolean; fallback: boolean; lane_write: boolean;
       enqueue_end: boolean; config_end: boolean; carry: boolean; link_queue: queue_t;
-      link_cell: cell_t; link_next: cell_t;
+      link_cell: cell_t; link_next: cell_t; arrived: boolean; link_granted: boolean;
+      reload: boolean; reload_tail: cell_t; shown_cell: cell_t; shown_next: cell_t;
   begin
-    deliver();
+    fetch(post);
+    deliver(arrived);
     lane_compute(go);
 
     -- RIDE END
@@ -432,6 +546,14 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
     -- The first read-modify-write read of the queue whose macro output comes
     -- after the accept returns the row with the operation applied. The
     -- stored row only changes with the lane's write-back.
+    -- An operation's read reloads the link cell from the tail it shows.
+    reload := stage2.valid & !stage2.write
+      & (stage2.client = ENQUEUE | stage2.client = DROP | stage2.client = CONFIG);
+    undefine reload_tail;
+    if stage2.valid & !stage2.write & !stage2.data.empty then
+      reload_tail := stage2.data.tail;
+    end;
+
     carry := false;
     if stage2.valid & !stage2.write & stage2.client = LANE_RMW then
       dq := stage2.queue;
@@ -439,6 +561,7 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
          & WRONG_VARIANT != 8 then
         cover "a lane read carries an enqueue" true;
         carry := true;
+        reload := true;
         link_queue := dq;
         link_cell := stage2.data.tail;
         link_next := enqueue.cell;
@@ -449,6 +572,7 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
         enqueue.carried := true;
       elsif config.step = STEP_RIDE & !config.carried & config.queue = dq then
         cover "a lane read carries a SET_QUEUE" true;
+        reload := true;
         stage2.data.quantum := !stage2.data.quantum;
         config.carried := true;
       end;
@@ -494,13 +618,18 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
     else
     end;
 
+    -- A step is planned only with its head word known.
     if lane.step = LANE_IDLE & go then
       if lane.visit then
-        lane.step := LANE_READ;
+        if lane.head.state = ENTRY_READY then
+          lane.step := LANE_READ;
+        end;
       elsif active[q] & !(lane.ahead.state != ENTRY_NONE & lane.ahead.state != ENTRY_READY & lane.ahead.queue = q) then
         lane.step := LANE_READ;
         lane.visit := true;
         lane.queue := q;
+        lane.at_ok := false;
+        undefine lane.at_tail;
       end;
     end;
 
@@ -555,16 +684,17 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
         lane.visit := false;
       elsif leave then
         lane.visit := false;
-      elsif lane.next_head = lane.row.tail then
-        lane.head.state := ENTRY_READY;
-        lane.head.queue := dq;
-        lane.head.cell := lane.next_head;
-        undefine lane.head.next;
-        lane.head.no_next := true;
+      elsif lane.look.state != ENTRY_NONE then
+        assert lane.look.cell = lane.next_head "look-ahead word belongs to another cell";
+        lane.head := lane.look;
+        clear_entry(lane.look);
       else
-        lane.head.state := ENTRY_READ;
-        lane.head.queue := dq;
-        lane.head.cell := lane.next_head;
+        want_word(lane.head, dq, lane.next_head, post);
+      end;
+      if !lane.visit then
+        clear_entry(lane.look);
+        lane.at_ok := false;
+        undefine lane.at_tail;
       end;
       undefine lane.row;
       undefine lane.out;
@@ -763,6 +893,7 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
     -- cell, because both go to the cell's bank and link writes rank first.
     undefine dgrant;
     dgrant.valid := false;
+    link_granted := false;
     cover "a lane read waits behind the link write of its word"
       link.pending & !link_ok & lane.head.state = ENTRY_READ & lane.head.cell = link.cell;
     if link.pending & link_ok then
@@ -774,9 +905,19 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       dgrant.write := true;
       dgrant.cell := link.cell;
       dgrant.next := link.next;
+      link_granted := true;
+      shown_cell := link.cell;
+      shown_next := link.next;
       undefine link;
       link.pending := false;
       if enqueue.step = STEP_LINK then enqueue.step := STEP_WRITE; end;
+    elsif lane.refetch = REFETCH_WANT & !behind_link(lane.head.cell) then
+      assert !(link.pending & link.cell = lane.head.cell) "lane reads a descriptor word before its link write";
+      dgrant.valid := true;
+      dgrant.write := false;
+      dgrant.reader := READ_REFETCH;
+      dgrant.cell := lane.head.cell;
+      lane.refetch := REFETCH_WAIT;
     elsif lane.head.state = ENTRY_READ & !behind_link(lane.head.cell) then
       assert !(link.pending & link.cell = lane.head.cell) "lane reads a descriptor word before its link write";
       dgrant.valid := true;
@@ -784,6 +925,13 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       dgrant.reader := READ_HEAD;
       dgrant.cell := lane.head.cell;
       lane.head.state := ENTRY_READ_WAIT;
+    elsif lane.look.state = ENTRY_READ & !behind_link(lane.look.cell) then
+      assert !(link.pending & link.cell = lane.look.cell) "lane reads a descriptor word before its link write";
+      dgrant.valid := true;
+      dgrant.write := false;
+      dgrant.reader := READ_LOOK;
+      dgrant.cell := lane.look.cell;
+      lane.look.state := ENTRY_READ_WAIT;
     elsif lane.ahead.state = ENTRY_READ & !behind_link(lane.ahead.cell) then
       assert !(link.pending & link.cell = lane.ahead.cell) "lane reads a descriptor word before its link write";
       dgrant.valid := true;
@@ -811,6 +959,43 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       link.queue := link_queue;
       link.cell := link_cell;
       link.next := link_next;
+    end;
+
+    -- LAST LINK WRITE
+    -- Words taken from tail fields are linked in place, and a link from the
+    -- recorded tail holds the look-ahead back until the next read of the
+    -- queue, all on the record as it stood in this cycle.
+    cover "the last link links the head word in place" tail_linked(lane.head);
+    cover "the last link links the look-ahead word in place" tail_linked(lane.look);
+    cover "the last link links a prefetched word in place" tail_linked(lane.ahead);
+    link_word(lane.head);
+    link_word(lane.look);
+    link_word(lane.ahead);
+    if !arrived & lane.at_ok & last_link.valid & last_link.cell = lane.at_tail & WRONG_VARIANT != 10 then
+      cover "a link from the recorded tail holds the look-ahead back" true;
+      lane.at_ok := false;
+    end;
+
+    if link_granted then
+      last_link.valid := true;
+      last_link.cell := shown_cell;
+      last_link.next := shown_next;
+      last_link.age := 0;
+    elsif reload & last_link.valid then
+      if WRONG_VARIANT = 11 & !isundefined(reload_tail) then
+        last_link.cell := reload_tail;
+      else
+        undefine last_link;
+        last_link.valid := false;
+      end;
+    elsif last_link.valid & !busy then
+      if last_link.age = 3 then
+        cover "the last link is shown until it ages out" true;
+        undefine last_link;
+        last_link.valid := false;
+      else
+        last_link.age := last_link.age + 1;
+      end;
     end;
 
     -- CLOCK EDGE
@@ -875,3 +1060,8 @@ invariant "queue state holds every packet"
        & (kept(q) > 0
           -> (sram[q].head = fifo[q].cell[0] & sram[q].tail = fifo[q].cell[kept(q) - 1])))
   end;
+
+-- The head word is fetched only while the recorded tail holds, and only a
+-- step's read sets that again, which waits for the head word.
+invariant "the lane waits for a head word that nothing fetches"
+  !(lane.visit & lane.head.state = ENTRY_MISS & !lane.at_ok);
