@@ -12,6 +12,7 @@
 --  10  a link from the lane's recorded tail does not hold back its look-ahead
 --  11  the last link stays shown after the next operation reloads the link cell
 --  12  a refetch that returns after the head moved on is applied to the new head
+--  13  the head word's fetch waits for at_ok like the look-ahead
 const
   WRONG_VARIANT: 0;
   CELLS: 4;
@@ -160,17 +161,17 @@ begin
 end;
 
 -- word of cell c from tail fields on a hit, else by a descriptor read
--- once the lane can post one
-procedure want_word(var e: entry_t; q: queue_t; c: cell_t; post: boolean);
+-- once the lane can post one (open: the fetch may go out)
+procedure want_word(var e: entry_t; q: queue_t; c: cell_t; post: boolean; open: boolean);
 begin
   e.queue := q;
   e.cell := c;
   undefine e.next;
   undefine e.no_next;
-  if lane.at_ok & c = lane.at_tail then
+  if open & c = lane.at_tail then
     e.state := ENTRY_READY;
     e.no_next := true;
-  elsif lane.at_ok & post then
+  elsif open & post then
     e.state := ENTRY_READ;
   else
     e.state := ENTRY_MISS;
@@ -191,18 +192,28 @@ begin
   return last_link.valid & e.state = ENTRY_READY & e.no_next & e.cell = last_link.cell;
 end;
 
+-- the head word's fetch does not wait for at_ok
+function head_open(): boolean;
+begin
+  return lane.at_ok | WRONG_VARIANT != 13;
+end;
+
 -- LOOK-AHEAD FETCHER
 -- Runs on the state at the start of the cycle. A hit on the recorded tail
 -- takes the word from tail fields, anything else needs a descriptor read,
 -- which the lane posts only when its request register is free (post).
+-- The head word goes out even after a link from the recorded tail. The
+-- step that moved the head ran on a fresh read, so the new head is the
+-- recorded tail or its word is in memory.
 procedure fetch(post: boolean);
 begin
-  if lane.visit & lane.at_ok then
-    if lane.head.state = ENTRY_MISS then
-      want_word(lane.head, lane.head.queue, lane.head.cell, post);
-    elsif lane.head.state = ENTRY_READY & !lane.head.no_next & lane.look.state = ENTRY_NONE
+  if lane.visit & lane.head.state = ENTRY_MISS then
+    cover "the head word is wanted after a link from the recorded tail" !lane.at_ok;
+    want_word(lane.head, lane.head.queue, lane.head.cell, post, head_open());
+  elsif lane.visit & lane.at_ok then
+    if lane.head.state = ENTRY_READY & !lane.head.no_next & lane.look.state = ENTRY_NONE
           & (lane.head.next = lane.at_tail | post) then
-      want_word(lane.look, lane.head.queue, lane.head.next, post);
+      want_word(lane.look, lane.head.queue, lane.head.next, post, true);
     elsif lane.head.state = ENTRY_READY & lane.head.no_next & lane.head.cell != lane.at_tail
           & lane.refetch = REFETCH_NONE & post then
       lane.refetch := REFETCH_WANT;
@@ -213,13 +224,14 @@ end;
 -- a descriptor request of the lane could be posted this cycle
 function can_post(): boolean;
 begin
-  return lane.visit & lane.at_ok
-    & ((lane.head.state = ENTRY_MISS & lane.head.cell != lane.at_tail)
-       | (lane.head.state = ENTRY_READY & !lane.head.no_next & lane.look.state = ENTRY_NONE
-          & lane.head.next != lane.at_tail)
-       | (lane.head.state = ENTRY_READY & lane.head.no_next & lane.head.cell != lane.at_tail
-          & lane.refetch = REFETCH_NONE)
-       | (lane.step = LANE_SENT & lane.look.state = ENTRY_NONE));
+  return lane.visit
+    & ((lane.head.state = ENTRY_MISS & lane.head.cell != lane.at_tail & head_open())
+       | (lane.at_ok
+          & ((lane.head.state = ENTRY_READY & !lane.head.no_next & lane.look.state = ENTRY_NONE
+              & lane.head.next != lane.at_tail)
+             | (lane.head.state = ENTRY_READY & lane.head.no_next & lane.head.cell != lane.at_tail
+                & lane.refetch = REFETCH_NONE)
+             | (lane.step = LANE_SENT & lane.look.state = ENTRY_NONE))));
 end;
 
 procedure check_write(q: queue_t; r: row_t);
@@ -689,7 +701,7 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
         lane.head := lane.look;
         clear_entry(lane.look);
       else
-        want_word(lane.head, dq, lane.next_head, post);
+        want_word(lane.head, dq, lane.next_head, post, lane.at_ok);
       end;
       if !lane.visit then
         clear_entry(lane.look);
@@ -1061,7 +1073,9 @@ invariant "queue state holds every packet"
           -> (sram[q].head = fifo[q].cell[0] & sram[q].tail = fifo[q].cell[kept(q) - 1])))
   end;
 
--- The head word is fetched only while the recorded tail holds, and only a
--- step's read sets that again, which waits for the head word.
-invariant "the lane waits for a head word that nothing fetches"
-  !(lane.visit & lane.head.state = ENTRY_MISS & !lane.at_ok);
+-- HANG CHECK
+-- A missing head word can always still arrive. The cycle rule stays
+-- enabled while a port hangs, so this is checked on the reached graph
+-- rather than as a deadlock.
+liveness "a missing head word is fetched"
+  !(lane.visit & lane.head.state = ENTRY_MISS);

@@ -23,8 +23,10 @@ verify() {
         return
     fi
     # A wrong variant runs on one thread, so the first error it reports does not depend on thread timing.
+    # A liveness property is judged only once the whole graph is reached, so a variant that must fail
+    # one keeps every thread.
     local search=$threads
-    if [ "$variant" != 0 ]; then
+    if [ "$variant" != 0 ] && [[ "$expect" != liveness* ]]; then
         search=1
     fi
     if ! rumur --quiet --threads "$search" --output "$work/$name.c" "$work/$name.m" \
@@ -75,6 +77,10 @@ verify dqe_qstate_pipe.m 6 "link requested twice"
 verify dqe_qstate_pipe.m 7 "SET_QUEUE answered before its write-back"
 verify dqe_qstate_pipe.m 8 "lane and queue disagree on the tail"
 verify dqe_qstate_pipe.m 9 "GET_QUEUE shows an old quantum"
+verify dqe_qstate_pipe.m 10 "lane reads a word that was never written"
+verify dqe_qstate_pipe.m 11 "next pointer differs"
+verify dqe_qstate_pipe.m 12 "next pointer differs"
+verify dqe_qstate_pipe.m 13 'liveness property "a missing head word is fetched" violated'
 
 if [ $failures -ne 0 ]; then
     echo "MODEL FAIL ($failures)"
