@@ -1044,8 +1044,10 @@ Queue-state pipeline model
   The pipeline of one port cycle by cycle, with the macro's grant, act and data cycles, the lock
   table, the active bitmap, the lane (read-modify-write, held write, refetch, read-ahead and
   prefetch), one ENQ, DROP or SET_QUEUE in flight with its link write, the riding ENQ and SET_QUEUE
-  with their fall-back, GET_QUEUE and the descriptor port. It explores 2,518,497 states in 51 seconds
-  on four threads (``make model`` at commit cb98dc0).
+  with their fall-back, GET_QUEUE, the descriptor port, the port's last link write with the lane's
+  words taken from tail fields linked in place, its recorded tail and the look-ahead held back after
+  a link from it, and the dropped stale refetch. It explores 5,904,742 states in 188 seconds on four
+  threads (``make model`` at commit 3b65204).
 
 =============== ======================================================= =========================================
 wrong variant   fault                                                   caught as
@@ -1063,6 +1065,10 @@ pipeline 6      a carried ride still makes its own read-modify-write     a link 
 pipeline 7      a ride ends before the lane's write-back                 SET_QUEUE answered before its write-back
 pipeline 8      an ENQ carried by a read already past the macro          the lane and the queue disagree on the tail
 pipeline 9      SET_QUEUE answered when it is accepted                   GET_QUEUE shows an old quantum
+pipeline 10     look-ahead not held back after a link from the tail     a read of a word never written
+pipeline 11     last link kept after the next operation's read          a next pointer that differs
+pipeline 12     a stale refetch applied to the new head                 a next pointer that differs
+pipeline 13     the head-word fetch waits for the recorded tail         a missing head word never fetched
 =============== ======================================================= =========================================
 
 The models settled these points, which the sections above state:
@@ -1072,9 +1078,10 @@ The models settled these points, which the sections above state:
 * No forwarding is needed. The interlock and the macro's grant-order action give each
   read-modify-write the state written by the one before it on the same queue.
 * DROP and SET_QUEUE must take the lock, because each write-back rewrites the whole row of A and B.
-* The refetch of a tail word is enough for the lane's copies. The model found no case that needs a
-  comparison of link writes with the prefetched or read-ahead entries, because only the lane moves a
-  head.
+* The refetch of a tail word is enough for the lane's copies, and the last link write may stand in
+  for it, provided the look-ahead waits for the next read of the queue after a link from the tail
+  it recorded, and the head-word fetch does not wait for that read (pipeline variant 13 hangs the
+  port otherwise).
 * The refetch is granted before the cell is freed. A push on the free chain cannot overwrite the
   word before the lane reads it.
 * The enqueue waits for all descriptor writes of the packet, the rewrite of the first word included,
@@ -1094,13 +1101,15 @@ What the models leave out:
 * Pipeline model: one-cell packets only, the free chain and prefetch registers counted together as
   free cells, ingress writes taken as granted before the ENQ request, deficit, key, fragment offset
   and tail fields left out, the six-cycle pacing replaced by free delays of the lane, other ports'
-  link writes shown as a link grant that may be withheld in any cycle, and lane descriptor reads that
-  never lose to other lanes. Deadlock is checked in each cycle (requests wait while the arbiter
-  grants nothing and no access, link or lane computation is in flight), because Rumur's liveness
-  proof did not finish on 2.7 million states.
+  link writes shown as a link grant that may be withheld in any cycle, lane descriptor reads that
+  never lose to other lanes, one look-ahead word instead of two, one prefetched word instead of three
+  entries, no look-ahead generation tags, and a last link write that lasts a fixed four cycles. The
+  lane's descriptor request register may stay busy for any number of cycles. Deadlock is checked in
+  each cycle (requests wait while the arbiter grants nothing and no access, link or lane computation
+  is in flight), and a missing head word must always be able to arrive (a liveness property).
 
 Each counterexample of wrong variants 1 to 4 of either model is a testbench case (Melospiza-DQE
-design review). Variants 5 to 9 of the pipeline model have no testbench case of their own. The lane
+design review). Variants 5 to 13 of the pipeline model have no testbench case of their own. The lane
 throughput bench's rows with enqueues onto the visited queue and its key case drive riding ENQs and
 SET_QUEUEs. Two faults could not be shown by the model, since it never reaches them: an ENQ carried
 by a read that finds its queue empty (the lane never starts a read-modify-write of an empty queue),
