@@ -124,3 +124,16 @@ The riding operations were taken out again at commit da1479d. Run coverage-passi
 coverage-passing`` at commit 6ffacd6, whose RTL is that of 6f012c2 (configuration ahead of ENQ and
 DROP, the per-port command-hold check): 99.60% of lines (1,748 of 1,755) and 99.16% of branches (823
 of 830), 144 s at four jobs. The run ends ``SIGNOFF FAIL`` only on the pending row, as above.
+
+Riding operations, three prefetch entries and the last link write (coverage-passing-4)
+======================================================================================
+
+Run coverage-passing-4 is ``make coverage-passing`` at commit a9dc5b6, whose RTL is that of commit
+f43ba0b (the riding ENQ and SET_QUEUE back, lock registers, three prefetch entries, words taken from
+tail fields linked from the port's last link write): 99.45% of lines (1,816 of 1,826) and 98.96% of
+branches (853 of 862), 144 s at four jobs. The nine branches not reached are dqe_lane's look-ahead
+words (lines 573, 906, 1042 and 1073, the last two being a look-ahead word that arrives in the very
+cycle of the cell step and a missing head word that is the queue's tail), dqe_frag's command capture (148, 163) and
+dqe_port_fifo's frame-start hold and saturating misalignment count (251, 262, 328). No line or
+branch of dqe_qstate or dqe_lane_prefetch is left unreached. The run ends ``SIGNOFF FAIL`` only on the
+pending row, as above.
