@@ -450,3 +450,26 @@ control      14 of 20  18 of 20            18 of 20            19 of 20
 One more mutant was proved equivalent in the control draw of each run. The survivors are 0, 4, 18
 and 27 over all modules and 97 in control logic, each as in mutants-passing-1. The bar over all
 modules is met with no margin again.
+
+Riding operations, three prefetch entries and the last link write (mutants-passing-4)
+=====================================================================================
+
+Run mutants-passing-4 is ``make mutants-passing`` at commit d0ac9ae, whose RTL is that of commit
+f43ba0b (688 s at four jobs): 26 of 30 over all modules, the bar with no margin, and 18 of 20 in
+control logic, with one more proved equivalent. The survivors:
+
+* 0 and 18 over all modules and 96 in control logic, as in mutants-passing-1.
+* 2: bit 1 of the head pointer of a prefetcher inverted where it picks the second word's valid bit
+  of the entry shown to the planner. Why no run sees it was not traced. The lane throughput
+  bench's short-visit rows mix queues of one and of several packets, but the mutant check runs only
+  the locked testbench.
+* 25: the operation lock stuck at 0 in the lock lookup of a riding operation whose queue the lane
+  has let go. A riding operation holds no operation lock until its own read is granted, so this
+  lookup never sees that lock set, and the mutant is equivalent in function. The checker did not
+  prove it so.
+* 101 in control logic: the lane write of the riding operation's queue no longer ends the ride in the
+  cycle of that write, so the ride ends one cycle later through its registered flag. Only the next
+  ENQ of the port waits one cycle longer, which no run measures. The same mutant survived in
+  mutants-passing-2.
+
+The run ends ``SIGNOFF FAIL`` only on the pending row, as in mutants-passing-1.
