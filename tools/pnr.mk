@@ -78,7 +78,7 @@ $(FLOW_OUT)/repair.odb $(FLOW_OUT)/repair.def &: $(FLOW_OUT)/repair.key
 	$(call PNR_RUN,repair)
 
 $(FLOW_OUT)/grt.key: $(FLOW_OUT)/repair.odb $(FLOW_SDC) FORCE
-	$(call flow_key,flow/grt.tcl flow/timing.tcl flow/route_settings.tcl $(FLOW_SETTINGS) $(FLOW_OUT)/repair.odb $(FLOW_SDC))
+	$(call flow_key,flow/grt.tcl $(FLOW_HOOKS) flow/timing.tcl flow/route_settings.tcl $(FLOW_SETTINGS) $(FLOW_OUT)/repair.odb $(FLOW_SDC))
 $(FLOW_OUT)/grt.odb: $(FLOW_OUT)/grt.key
 	$(call PNR_RUN,grt)
 

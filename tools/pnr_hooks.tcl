@@ -13,3 +13,17 @@ proc routed_repair {setup_margin hold_margin extraction_rules bottom_layer top_l
 proc route_markers_left {} {
   return [finish_route]
 }
+
+# ESTIMATES FROM THE EXTRACTION RULES
+# Wire estimates made after this take their values from the extraction rules, as the extraction of the routed layout
+# will, instead of the unit values of each layer.
+proc estimate_from_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
+# CLOCK TREE EVENING
+# The tree builder's own rounds of evening out the standing trees on the estimates at hand, judged by skew alone.
+# The caller opens and closes the incremental global route around it.
+proc even_clock_trees {max_skew} {
+  repair_clock_tree -max_skew $max_skew -no_timing -rounds 3 -more_rounds
+}
