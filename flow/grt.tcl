@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] route_settings.tcl]
 source [file join [file dirname [info script]] timing.tcl]
+source $::env(FLOW_HOOKS)
 
 read_db $out_dir/repair.odb
 read_corners
@@ -11,6 +12,19 @@ set_parasitic_layers
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment M1-M7 $route_adjustment
 global_route -congestion_report_file $report_dir/grt_congestion.rpt
+
+# CLOCK TREE ON ROUTED ESTIMATES
+# The placement estimates miss the detours that the routed clock nets take, by up to 16 ps a level, so the tree is
+# evened out again on the global routes. With the extraction rules read, these estimates came within 4 ps (one
+# standard deviation) of the extracted clock arrivals, against 12 ps without them.
+estimate_from_rules $extraction_rules
+estimate_parasitics -global_routing
+report_tree_latency $report_dir/grt_latency_tree.txt
+global_route -start_incremental
+even_clock_trees $clock_max_skew
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion.rpt
+estimate_parasitics -global_routing
+report_tree_latency $report_dir/grt_latency_even.txt
 
 # REPAIR ON ROUTED ESTIMATES
 estimate_parasitics -global_routing
@@ -39,6 +53,256 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion.rpt
 check_placement
+
+# MACRO FEEDS ON ROUTED ESTIMATES
+# The incremental routes of the repairs above reroute clock nets round crowded places too, which made the latest
+# registers up to 50 ps later, so the tree is evened out once more here. Every macro buffer is then hung again on
+# the tree net that brings its clock pin closest to the aim. A guess from the arrival at a net's nearest load missed
+# by 10 to 30 ps, so the best few nets of each buffer are tried in turn, all buffers at once, each trial routed and
+# timed. The extra wire also delays the other loads of the new net, and several macros on one net made its registers
+# up to 70 ps later, so a trial counts that delay twice against its own offset, and no net takes more than one new
+# buffer.
+estimate_parasitics -global_routing
+report_tree_latency $report_dir/grt_latency_repair.txt
+global_route -start_incremental
+even_clock_trees $clock_max_skew
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion.rpt
+estimate_parasitics -global_routing
+report_tree_latency $report_dir/grt_latency_even_again.txt
+
+set block [ord::get_db_block]
+set feed_trials 6
+set feed_wire_delay 0.12              ;# ps/um, for the order of the trials only
+set feed_reach 60.0
+
+# Mean arrival at the registers or macro that each buffer drives
+proc sink_arrivals {buffers} {
+  set block [ord::get_db_block]
+  hold_mode func
+  set means {}
+  foreach buffer $buffers {
+    set total 0.0
+    set count 0
+    foreach iterm [[[[$block findInst $buffer] findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set total [expr {$total + [pin_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]}]
+        incr count
+      }
+    }
+    dict set means $buffer [expr {$total / $count}]
+  }
+  release_mode func
+  return $means
+}
+
+proc connect_feed {buffer net} {
+  set block [ord::get_db_block]
+  set input [[$block findInst $buffer] findITerm A]
+  $input disconnect
+  $input connect [$block findNet $net]
+}
+
+# Nets that buffers alone join to the root of clk_core, with the place and arrival of each of their loads, and
+# whether they drive registers or macros
+proc clock_feeds {} {
+  set block [ord::get_db_block]
+  set mux [first_load [[$block findBTerm clk_core] getNet]]
+  while {[regexp {^BUF} [[$mux getMaster] getName]]} {
+    set mux [first_load [[$mux findITerm Y] getNet]]
+  }
+  hold_mode func
+  set feeds {}
+  set front [list [[$mux findITerm Y] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      set loads {}
+      set kind buffers
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          set kind macros
+          continue
+        }
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {$kind eq "buffers"} {
+          set kind registers
+        }
+        set pin [$inst getName]/[[$iterm getMTerm] getName]
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y [pin_arrival $pin] $pin]
+      }
+      dict set feeds [$net getName] [list $kind $loads]
+    }
+    set front $next
+  }
+  release_mode func
+  return $feeds
+}
+
+# aims: buffer and aim for its sinks; kinds: the kinds of feed net that the buffers may take
+proc rehang_feeds {aims kinds} {
+  global feed_trials feed_wire_delay feed_reach report_dir
+  set block [ord::get_db_block]
+  set feeds [clock_feeds]
+  set arrivals [sink_arrivals [dict keys $aims]]
+
+  # The nets to try for each buffer, ordered by the guess
+  set trials {}
+  set tried {}
+  hold_mode func
+  dict for {buffer aim} $aims {
+    set input [[$block findInst $buffer] findITerm A]
+    set stage [expr {[dict get $arrivals $buffer] - [pin_arrival $buffer/A]}]
+    set current [[$input getNet] getName]
+    set offset [expr {[dict get $arrivals $buffer] - $aim}]
+    dict set tried $buffer [list [list $current $offset 0.0 [expr {abs($offset)}]]]
+    lassign [$input getAvgXY] found x y
+    set guesses {}
+    dict for {name feed} $feeds {
+      lassign $feed kind loads
+      if {$name eq $current || $kind ni $kinds} {
+        continue
+      }
+      set best 1e30
+      foreach load $loads {
+        lassign $load lx ly arrival
+        set distance [expr {(abs($lx - $x) + abs($ly - $y)) / 1000.0}]
+        if {$distance <= $feed_reach} {
+          set best [expr {min($best, abs($arrival + $feed_wire_delay * $distance + $stage - $aim))}]
+        }
+      }
+      if {$best < abs($offset)} {
+        lappend guesses [list $name $best]
+      }
+    }
+    dict set trials $buffer [lmap guess [lrange [lsort -real -index 1 $guesses] 0 [expr {$feed_trials - 1}]] {lindex $guess 0}]
+  }
+  release_mode func
+
+  # One routed trial per rank
+  for {set rank 0} {$rank < $feed_trials} {incr rank} {
+    set moved {}
+    global_route -start_incremental
+    dict for {buffer nets} $trials {
+      set net [lindex $nets $rank]
+      if {$net ne ""} {
+        connect_feed $buffer $net
+        dict set moved $buffer $net
+      }
+    }
+    if {![dict size $moved]} {
+      global_route -end_incremental
+      break
+    }
+    global_route -end_incremental -congestion_report_file $report_dir/grt_congestion.rpt
+    estimate_parasitics -global_routing
+    set arrivals [sink_arrivals [dict keys $moved]]
+    hold_mode func
+    dict for {buffer net} $moved {
+      set delay 0.0
+      set loads [lindex [dict get $feeds $net] 1]
+      foreach load $loads {
+        set delay [expr {$delay + [pin_arrival [lindex $load 3]] - [lindex $load 2]}]
+      }
+      set delay [expr {$delay / max(1, [llength $loads])}]
+      set offset [expr {[dict get $arrivals $buffer] - [dict get $aims $buffer]}]
+      dict lappend tried $buffer [list $net $offset $delay [expr {abs($offset) + 2.0 * max(0.0, $delay)}]]
+    }
+    release_mode func
+  }
+
+  # Best trial of each buffer, one new buffer a net
+  set taken {}
+  global_route -start_incremental
+  dict for {buffer results} $tried {
+    set current [lindex [lindex $results 0] 0]
+    foreach result [lsort -real -index 3 $results] {
+      lassign $result net offset delay score
+      if {$net eq $current || ![dict exists $taken $net]} {
+        break
+      }
+    }
+    if {$net ne $current} {
+      dict set taken $net 1
+    }
+    connect_feed $buffer $net
+    puts [format "grt: %s on %s, %+.1f ps off before, %+.1f ps in its trial, other loads %+.1f ps" $buffer $net \
+      [lindex [lindex $results 0] 1] $offset $delay]
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/grt_congestion.rpt
+  estimate_parasitics -global_routing
+}
+
+proc core_register_mean {} {
+  set block [ord::get_db_block]
+  hold_mode func
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+      if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "clk_core"} {
+        lappend arrivals [pin_arrival [$inst getName]/CLK]
+      }
+    }
+  }
+  release_mode func
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Macros, each aimed a little after the mean register arrival
+set aim [expr {[core_register_mean] - $macro_early_aim}]
+set aims {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set aims [[[[[$inst findITerm $macro_clock_pin] getNet] getFirstOutput] getInst] getName] $aim
+  }
+}
+puts [format "grt: macros aimed at %.1f ps" $aim]
+rehang_feeds $aims {buffers registers}
+
+# A few macros at the far end of the payload wall find no earlier net within reach, and take one from further away.
+set far_reach 120.0
+set far {}
+dict for {buffer arrival} [sink_arrivals [dict keys $aims]] {
+  if {$arrival - $aim > 10.0} {
+    dict set far $buffer $aim
+  }
+}
+set feed_reach $far_reach
+rehang_feeds $far {buffers registers}
+
+# The macro buffers that still miss take the threshold voltage, of the same footprint, that brings them closest.
+set offsets {}
+dict for {buffer arrival} [sink_arrivals [dict keys $aims]] {
+  regsub {(R|L|SL)$} [[[$block findInst $buffer] getMaster] getName] "" base
+  dict set offsets $buffer [list $base [expr {$arrival - $aim}]]
+}
+set best {}
+foreach vt {R L SL} {
+  dict for {buffer entry} $offsets {
+    lassign $entry base offset
+    [$block findInst $buffer] swapMaster [[ord::get_db] findMaster ${base}$vt]
+  }
+  estimate_parasitics -global_routing
+  dict for {buffer arrival} [sink_arrivals [dict keys $aims]] {
+    set offset [expr {abs($arrival - $aim)}]
+    if {![dict exists $best $buffer] || $offset < [lindex [dict get $best $buffer] 1]} {
+      dict set best $buffer [list $vt $offset]
+    }
+  }
+}
+dict for {buffer entry} $best {
+  lassign $entry vt offset
+  [$block findInst $buffer] swapMaster [[ord::get_db] findMaster [lindex [dict get $offsets $buffer] 0]$vt]
+  puts [format "grt: %s in %s, %.1f ps off" $buffer $vt $offset]
+}
+estimate_parasitics -global_routing
+report_tree_latency $report_dir/grt_latency_macros.txt
 
 # ANTENNAS
 repair_antennas
