@@ -304,6 +304,14 @@ dict for {buffer entry} $best {
 estimate_parasitics -global_routing
 report_tree_latency $report_dir/grt_latency_macros.txt
 
+# SHIFT BALANCE ON ROUTED ESTIMATES
+# The core tree has changed since the repair stage balanced the trees in shift, and on the routed estimates
+# clk_pon_b now stands 26 ps short of it, which made it the earliest tree in shift at FF. The balance runs once more,
+# without the fine step, whose buffer took clk_pon_a 26 ps past the core tree for a gap of 5 ps.
+set shift_balance_fine_tolerance 1e9
+balance_shift_trees global_routing shift_balance_grt
+report_tree_latency $report_dir/grt_latency_shift.txt
+
 # ANTENNAS
 repair_antennas
 check_placement

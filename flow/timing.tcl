@@ -175,7 +175,8 @@ proc first_load {net} {
   error "[$net getName] drives no cell"
 }
 
-proc balance_shift_trees {} {
+# estimate: placement, or global_routing once the design is routed globally, where each round is routed again
+proc balance_shift_trees {{estimate placement} {prefix shift_balance}} {
   global functional_clocks delay_cells shift_balance_tolerance shift_balance_fine_cell shift_balance_fine_tolerance
   set block [ord::get_db_block]
   set scan_net [[$block findBTerm scan_clk] getNet]
@@ -192,6 +193,9 @@ proc balance_shift_trees {} {
       set longest [tcl::mathfunc::max {*}[dict values $means]]
     }
     set moved 0
+    if {$estimate eq "global_routing"} {
+      global_route -start_incremental
+    }
     foreach clock $functional_clocks {
       set gap [expr {$longest - [dict get $means $clock]}]
       if {$gap < ($fine ? $shift_balance_fine_tolerance : $shift_balance_tolerance)} {
@@ -235,12 +239,16 @@ proc balance_shift_trees {} {
       lassign [[$mux findITerm [lindex [dict get $scan_pins $clock] 0]] getAvgXY] found x y
       insert_buffer -buffer_cell [expr {$fine ? $shift_balance_fine_cell : $step_cell}] -load_pins $loads \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name shift_balance_${clock}_$round -net_name shift_balance_${clock}_$round
+        -buffer_name ${prefix}_${clock}_$round -net_name ${prefix}_${clock}_$round
       if {$fine} {
         dict set scan_pins fine_$clock 1
       }
       incr added
       set moved 1
+    }
+    if {$estimate eq "global_routing"} {
+      detailed_placement
+      global_route -end_incremental
     }
     if {!$moved && $fine} {
       break
@@ -248,7 +256,7 @@ proc balance_shift_trees {} {
     if {!$moved} {
       set fine 1
     }
-    estimate_parasitics -placement
+    estimate_parasitics -$estimate
   }
   set_dont_use $step_cell
   puts "cts: $added delay cells balance the trees in shift"
