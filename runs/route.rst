@@ -709,3 +709,142 @@ buffer's output, through the port buffer and the test multiplexer). The trunk th
 the specification plans for clk_core was never built, and the tree builder's own tree leaves the
 targets to the run's placement. The macro aim of flow12-9 brought the early offset back under its
 limit (13.2 ps against 17.0 ps in flow12-8).
+
+flow28-1 to flow28-3, the core tree evened out on routed estimates
+==================================================================
+
+The same RTL and floorplan as flow12-10 (commit 6ffacd6) at eight threads. flow28-1 and flow28-2
+were restarted from flow12-10's repair stage and flow28-3 from its placement.
+
+Cause
+-----
+
+The tree stage builds the core tree and picks each macro's feed on placement estimates. Per
+register, flow12-10's extracted clock arrivals below the leaf buffers were within 1.3 ps (one
+standard deviation) of the tree stage's estimate, but the arrivals at the leaf buffers' inputs had
+moved by 14.2 ps. The branch that feeds the middle of the die came 11.5 ps late at its fifth level,
+because its route from ``clkbuf_4_1_0`` at (295, 88) um to the next buffer at (275, 113) um went
+south to y = 53 um and back on M6 and M7 (115 um of wire for 46 um between the pins). The branches
+to both ends of the die came 8 to 12 ps early. The registers between x = 200 and 350 um were thus 10
+to 16 ps later than estimated and those west of 150 um and east of 350 um 9 to 18 ps earlier, which
+spread the registers over 84 ps in the flow's reading where the tree stage had 34 ps. The macro
+feeds, picked on the same estimates, ended 20 ps early to 54 ps late.
+
+Global routing already shows these detours. With the estimates taken from the extraction rules,
+flow12-10's global routes gave the registers' clock arrivals within 4.4 ps (one standard deviation)
+of the extracted ones, against 11.6 ps and a mean 57 ps late with the layers' unit values.
+
+Fix
+---
+
+The global route stage now judges and mends the tree on its own routes (commit 675014c, with the
+hooks of cca08bd):
+
+- Wire estimates are taken from the extraction rules from the first global route on, for its
+  repairs too.
+- The tree builder's rounds that even out a standing tree, by skew alone, run before the repairs and
+  once more after them, because the repairs' incremental routes also take clock nets round crowded
+  places. In flow28-1 the latest register went from 413 to 463 ps in the flow's reading between the
+  two.
+- Each macro buffer is tried on up to six tree nets within 60 um, all macros at once, each trial
+  routed and timed, and the best one is kept. A trial counts twice the delay that the new branch
+  adds to the net's other loads, and a net takes at most one new macro. Macros still more than 10 ps
+  late try nets up to 120 um away. Each macro buffer then takes the threshold voltage, of the same
+  footprint, that brings its clock pin closest to the aim.
+
+Two tries of the macro step were stopped at global routing. A feed picked from the arrival at the
+candidate net's nearest load missed its aim by 10 to 30 ps and did not settle in four rounds, and
+trials that ignored the other loads put up to five macros on one net, whose registers then came up
+to 70 ps late. A try that also hung the 80 leaves furthest from the mean on other nets was stopped
+there too, with registers up to 478.8 ps.
+
+Runs
+----
+
+- flow28-1: the evening and the macro step before the repairs only. The final layout has registers
+  at 358.6 to 432.2 ps and macros at 366.7 to 440.3 ps in the flow's reading (flow12-10: 349.9 to
+  434.0 and 365.7 to 446.7). The target scripts were not run on it.
+- flow28-2: commit 675014c. The global route stage reads 361.5 to 412.1 ps at the registers and
+  381.0 to 401.9 ps at the macros after the macro step, and the final layout 351.5 to 406.0 ps and
+  372.4 to 401.3 ps. The target scripts pass every target.
+- flow28-3: commit b74a4b7, which also balances the trees in shift once more at global routing. On
+  the routed estimates clk_pon_b stood 26 ps short of the core tree in shift, and its earliest
+  register was the earliest sink in shift at FF (196.8 ps against 212.5 ps for clk_core). One
+  ``HB1xp67`` on its ``scan_clk`` side brings it to 209.4 ps there. A first try kept the fine step,
+  whose ``BUFx2`` took clk_pon_a 26 ps past the core tree for a gap of 5 ps, and was stopped in
+  detailed routing. The core tree and the macros are as in flow28-2.
+
+The target scripts on flow28-3 (flow28-2 where it differs)::
+
+    clock_skew          51.4ps(scan_clk/shift/SS)      <=60ps          PASS   (56.9 ps, shift FF)
+    clock_insertion     374.3ps(scan_clk/shift/SS)     <=380ps@SS      PASS
+    macro_early_offset  9.6ps(clk_core/func/SS)        <=15ps@SS       PASS
+    hold_buffer_area    3.79%                          <7%             PASS
+    utilization         62.58%                         62+-1%          PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow12-10
+     - flow28-2
+     - flow28-3
+   * - worst skew, every corner and mode (limit 60 ps)
+     - 91.0 ps (clk_core, func, SS)
+     - 56.9 ps (scan_clk, shift, FF)
+     - 51.4 ps (clk_core and scan_clk, SS)
+   * - insertion at SS (limit 380 ps)
+     - 412.4 ps (bank 3's low payload macro)
+     - 374.2 ps (a register of bank 4)
+     - 374.3 ps (the same register)
+   * - early offset of the macros at SS (limit 15 ps)
+     - 20.5 ps (bank 7's descriptor macro)
+     - 9.6 ps (bank 2's high payload macro)
+     - 9.6 ps
+   * - clk_core registers, macros at SS (func)
+     - 321.4 to 400.4 ps, 338.0 to 412.4 ps
+     - 322.9 to 374.2 ps, 344.1 to 370.3 ps
+     - the same
+   * - setup, hold (flow's reading)
+     - +16.2 ps, +10.3 ps
+     - +29.4 ps, +10.2 ps
+     - +29.8 ps, +10.1 ps
+   * - standard cells, area
+     - 183,759, 28,271 um2
+     - 180,908, 27,925 um2
+     - 180,918, 27,925 um2
+   * - utilization (limit 62% within one point)
+     - 62.95%
+     - 62.58%
+     - 62.58%
+   * - hold buffers over standard-cell area
+     - 4.05%
+     - 3.79%
+     - 3.79%
+   * - SLVT share
+     - 7.82%
+     - 6.54%
+     - 6.54%
+   * - router markers
+     - 0
+     - 0
+     - 0
+
+The standard cells fell by 346 um2 from flow12-10, all of it in the global route stage, whose
+repairs added 516 um2 against 864 um2 now that they see the clock within a few picoseconds of the
+extracted one. The hold buffers fell by about 86 um2, to 16,058 cells and 1,059 um2.
+
+What stays open or unchecked:
+
+- Insertion meets its limit by 5.7 ps. The earliest register is ``g_port[6].u_fifo.restart_req`` at
+  322.9 ps, as in flow12-10, and the latest are read registers of the payload banks, so further gains
+  in skew and insertion both lie at the late end of the core tree.
+- The far feeds of the macro step leave long branches. The worst slew in the clock trees is 117.6 ps
+  at TT (128.2 ps at SS) at the input of ``macro_clkbuf_3``, the buffer of bank 1's low payload
+  macro, where flow12-1 read 98.1 ps at a shift balance buffer. The clock pins themselves stay at
+  41.6 ps (registers), 51.9 ps (clock gates) and 22.0 ps (macros) at TT, against sign-off's 60 ps.
+- The global route estimates read the PON trees about 11 ps earlier than the extraction, so the
+  shift balance there aims with that error.
+- Sign-off, the hold report, the scan shift check, the equivalence check and the hand-off views were
+  not run on these layouts, and the trunk that the specification plans for clk_core is still not
+  built.

@@ -298,3 +298,36 @@ markers; the kit's DRC deck is in signoff.rst.
      - 28,271
      - 183,759
      - route.rst, signoff.rst
+   * - flow28-1, the core tree evened out at global routing before the repairs
+     - 6ffacd6 with a global route stage that was not kept
+     - GDS
+     - +36.8
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 27,971
+     - 181,268
+     - route.rst
+   * - flow28-2, the tree also evened after the repairs, macro feeds from routed trials
+     - 675014c
+     - GDS, target scripts
+     - +29.4
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 27,925
+     - 180,908
+     - route.rst
+   * - flow28-3, the trees balanced in shift once more at global routing
+     - b74a4b7
+     - GDS, target scripts
+     - +29.8
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 27,925
+     - 180,918
+     - route.rst
