@@ -737,8 +737,8 @@ of the extracted ones, against 11.6 ps and a mean 57 ps late with the layers' un
 Fix
 ---
 
-The global route stage now judges and mends the tree on its own routes (commit 675014c, with the
-hooks of cca08bd):
+The global route stage now judges and mends the tree on its own routes (commit b2c2186, with the
+hooks of c5b4554):
 
 - Wire estimates are taken from the extraction rules from the first global route on, for its
   repairs too.
@@ -764,10 +764,10 @@ Runs
 - flow28-1: the evening and the macro step before the repairs only. The final layout has registers
   at 358.6 to 432.2 ps and macros at 366.7 to 440.3 ps in the flow's reading (flow12-10: 349.9 to
   434.0 and 365.7 to 446.7). The target scripts were not run on it.
-- flow28-2: commit 675014c. The global route stage reads 361.5 to 412.1 ps at the registers and
+- flow28-2: commit b2c2186. The global route stage reads 361.5 to 412.1 ps at the registers and
   381.0 to 401.9 ps at the macros after the macro step, and the final layout 351.5 to 406.0 ps and
   372.4 to 401.3 ps. The target scripts pass every target.
-- flow28-3: commit b74a4b7, which also balances the trees in shift once more at global routing. On
+- flow28-3: commit 651e923, which also balances the trees in shift once more at global routing. On
   the routed estimates clk_pon_b stood 26 ps short of the core tree in shift, and its earliest
   register was the earliest sink in shift at FF (196.8 ps against 212.5 ps for clk_core). One
   ``HB1xp67`` on its ``scan_clk`` side brings it to 209.4 ps there. A first try kept the fine step,

@@ -310,7 +310,7 @@ markers; the kit's DRC deck is in signoff.rst.
      - 181,268
      - route.rst
    * - flow28-2, the tree also evened after the repairs, macro feeds from routed trials
-     - 675014c
+     - b2c2186
      - GDS, target scripts
      - +29.4
      - 0
@@ -321,7 +321,7 @@ markers; the kit's DRC deck is in signoff.rst.
      - 180,908
      - route.rst
    * - flow28-3, the trees balanced in shift once more at global routing
-     - b74a4b7
+     - 651e923
      - GDS, target scripts
      - +29.8
      - 0
