@@ -848,3 +848,72 @@ What stays open or unchecked:
 - Sign-off, the hold report, the scan shift check, the equivalence check and the hand-off views were
   not run on these layouts, and the trunk that the specification plans for clk_core is still not
   built.
+
+flow13-1 to flow13-3, this round's RTL
+======================================
+
+The RTL of commits e421d0c to f43ba0b (riding ENQ and SET_QUEUE, lock registers, three prefetch
+entries, the last link write) on release 1.1's floorplan:
+
+- flow13-1: commit 040708b with the flow of flow12-10, at four threads.
+- flow13-2: commit f43ba0b with the global route stage of flow28-2 (b2c2186), at four threads.
+- flow13-3: the route step of whole-13, ``make signoff`` on a clean checkout of commit acbe81f, the
+  flow of flow28-3, at eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow12-10
+     - flow13-1
+     - flow13-2
+     - flow13-3
+   * - setup, hold (ps, flow's reading)
+     - +16.2, +10.3
+     - +8.3, +6.4
+     - +9.0, +10.1
+     - +11.8, +10.2
+   * - standard-cell area
+     - 28,271 um2
+     - 27,262 um2
+     - 27,470 um2
+     - 27,472 um2
+   * - utilization (limit 62% within one point)
+     - 62.95%
+     - 61.89%
+     - 62.11%
+     - 62.11%
+   * - worst skew, every corner (limit 60 ps)
+     - 91.0 ps
+     - 72.1 ps (clk_core, func, SS)
+     - 100.8 ps (scan_clk, shift, FF)
+     - 89.4 ps (clk_core and scan_clk, SS)
+   * - insertion at SS (limit 380 ps)
+     - 412.4 ps
+     - 391.5 ps
+     - 415.0 ps
+     - 413.3 ps
+   * - early offset of the macros at SS (limit 15 ps)
+     - 20.5 ps
+     - 16.1 ps
+     - 33.4 ps
+     - 33.0 ps
+   * - hold buffers over standard-cell area
+     - 4.05%
+     - 2.73%
+     - 3.83%
+     - 3.84%
+   * - worst clock-net slew at TT (for information)
+     - 96.9 ps
+     - 81.3 ps
+     - 174.5 ps
+     - 174.0 ps
+
+The RTL takes about 1,000 um2 of standard cells less than flow12-10's, mostly the 128-bit lock vectors
+and search copies that became registers of a few bits, so utilization falls by about a point, and the
+riding operations fit. None of the three layouts meets the clock targets. The global route stage of
+flow28-2 and flow28-3, which met them on the previous RTL, does worse here: in flow13-3 the macro step
+left four macros (``macro_clkbuf_12`` to ``_15``) 40 to 45 ps late, with no routed trial that helped
+them, while others stayed 12 to 18 ps early, and the latest registers, bank 5's SRAM input registers
+(``sram_wd``), reached 413.3 ps at SS. The worst clock-net slew is at the input of ``clkbuf_5_3_0``
+(178.9 ps at SS). The cause was not traced further in this record.

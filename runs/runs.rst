@@ -331,3 +331,36 @@ markers; the kit's DRC deck is in signoff.rst.
      - 27,925
      - 180,918
      - route.rst
+   * - flow13-1, this round's RTL with the flow of flow12-10, four threads
+     - 040708b
+     - GDS, target scripts
+     - +8.3
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 27,262
+     - 177,484
+     - route.rst
+   * - flow13-2, this round's RTL with the flow of flow28-2, four threads
+     - f43ba0b with b2c2186
+     - GDS, target scripts
+     - +9.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 27,470
+     - 180,800
+     - route.rst
+   * - flow13-3, route step of whole-13, this round's RTL with the flow of flow28-3
+     - acbe81f
+     - GDS, target scripts, whole sign-off
+     - +11.8
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 27,472
+     - 180,830
+     - route.rst
