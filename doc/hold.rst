@@ -8,11 +8,13 @@ standard-cell area (Melospiza-DQE specification, section Hold-buffer budget). Th
 budget per path class, what the layout of release 1.2 spent on each class, how far the flow's reading
 of hold stands from the sign-off reading, and the three hold risks of the design with their figures.
 The figures of release 1.2 below are from whole-8, ``make signoff`` of release 1.2 on a clean
-checkout of commit 51621a3, whose layout is that of the development run flow12-5. Release 1.2's RTL
-has since changed (a SET_QUEUE goes ahead of ENQ and DROP), and its layout flow12-10, built by
-whole-12, has 16,975 hold cells (1,145.1 um2, 4.05%), worst hold of +27.25, +17.54 and +10.32 ps at
-SS, TT and FF on the flow's extraction, and its port outputs at FF in ``shift`` at -19.31 ps on the
-report's reading (hold run record, section whole-12). The tables below were not made again for it.
+checkout of commit 51621a3, whose layout is that of the development run flow12-5. The RTL has
+since changed (a SET_QUEUE goes ahead of ENQ and DROP, the riding ENQ and SET_QUEUE, three prefetch
+entries and the last link write), and its layout flow13-3, built by whole-13, has 15,910 hold cells
+(1,054.7 um2, 3.84%), worst hold of +21.50, +17.75 and +10.16 ps at SS, TT and FF on the flow's
+extraction, and its port outputs at FF in ``shift`` at +7.71 ps on the report's reading (hold run
+record, section whole-13; flow12-10 of whole-12 had read -19.31 ps there). The tables below were not
+made again for it.
 The gap to the sign-off reading was measured on route-7 and route-11, layouts of release 1.0, and
 those figures name their runs. Release 1.1's layout (eco-1) had 13,687 hold cells, as many as
 route-11.

@@ -516,3 +516,46 @@ The port outputs at FF in ``shift`` carry the test budget of the shift constrain
 against scan_clk), and the report times them against the late arrival of the budget's reference
 register. They read 19.31 ps below 0 here, where whole-8 read +0.70 ps, and the flow reads no
 hold path below +10.3 ps. Sign-off's own reading of hold is whole-12's whole step (runs/signoff.rst).
+
+whole-13, this round's RTL
+==========================
+
+``make signoff`` on a clean checkout of commit acbe81f (whole-13) built flow13-3, and its hold step
+passed: the report at every corner and mode, its bad cases, the scan shift with the routed layout's
+FF delays (no timing-check violation), and ``hold: the late-clocked hop of chain 2 fails the scan
+shift`` on the bad SDF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - whole-12, flow12-10
+     - whole-13, flow13-3
+   * - worst hold at SS, TT (ps)
+     - +27.25, +17.54
+     - +21.50, +17.75
+   * - worst hold at FF, ``func`` (ps)
+     - +10.32 (scan hop)
+     - +10.16 (scan hop)
+   * - worst port output, FF ``shift`` (ps)
+     - **-19.31** (``pon7_data[17]``, 55 of 571 outputs below 0)
+     - +7.71 (``pon7_data[9]``)
+   * - worst port input, FF ``shift`` (ps)
+     - +31.58
+     - +27.50
+   * - worst scan hop, FF ``shift`` (ps)
+     - +10.32
+     - +10.16
+   * - hold cells
+     - 16,975, 1,145.1 um2 (4.05%)
+     - 15,910, 1,054.7 um2 (3.84%)
+   * - scan hops within a tree
+     - 10,679 cells, 640.4 um2
+     - 10,851 cells, 651.0 um2
+   * - payload and queue-state data pins
+     - 2,957 and 1,100 cells
+     - 2,139 and 1,033 cells
+
+The port outputs in shift at FF, which whole-12 read below 0, read +7.71 ps here. The cause of
+whole-12's reading was not traced. Sign-off's own reading of hold is whole-13's whole step
+(runs/signoff.rst).
