@@ -20,6 +20,100 @@ global_route -congestion_report_file $report_dir/grt_congestion.rpt
 estimate_from_rules $extraction_rules
 estimate_parasitics -global_routing
 report_tree_latency $report_dir/grt_latency_tree.txt
+
+# LONG CLOCK BRANCHES
+# The tree builder balances on placement estimates, and its branches zigzag: clknet_4_2_0 ran 290 um from the middle
+# of the die west and back east to two buffers 107 and 120 um away, and on its routes took 35 and 69 ps of wire where
+# its siblings took 25. Everything below it, a third of the core registers, came 30 to 60 ps late, more than the
+# evening rounds or the macro feeds could take back, and a repeater on the same net gained under 2 ps. A buffer at
+# the end of such a branch is fed instead from the net one level up, through a new buffer halfway, which keeps the
+# level count and cuts out the zigzag. Each change is a routed trial, kept only if it narrows the spread of the core
+# registers. Macro buffers are left out, because the macro step below hangs them elsewhere.
+proc core_register_range {} {
+  set low 1e30
+  set high -1e30
+  foreach {key entry} [tree_summary func] {
+    if {$key eq "clk_core register"} {
+      lassign $entry count mean low high
+    }
+  }
+  return [list $low $high]
+}
+
+set block [ord::get_db_block]
+set branch_wire_limit 30.0
+hold_mode func
+set long_branches {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set parent [$driver getInst]
+  set upper [[$parent findITerm A] getNet]
+  set grandparent [$upper getFirstOutput]
+  if {$grandparent eq "NULL" || ![regexp {^BUF} [[[$grandparent getInst] getMaster] getName]]} {
+    continue
+  }
+  set start [pin_arrival [$parent getName]/Y]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set drives_macro 0
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        set drives_macro 1
+      }
+    }
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    set end [pin_arrival $pin]
+    if {$drives_macro || abs($start) > 1e20 || abs($end) > 1e20} {
+      continue
+    }
+    if {$end - $start > $branch_wire_limit} {
+      lassign [$grandparent getAvgXY] found gx gy
+      lassign [$iterm getAvgXY] found lx ly
+      lappend long_branches [list $pin [$upper getName] [expr {$end - $start}] \
+        [expr {($gx + $lx) / 2000.0}] [expr {($gy + $ly) / 2000.0}]]
+    }
+  }
+}
+release_mode func
+
+set index 0
+set range [core_register_range]
+foreach branch [lsort -real -decreasing -index 2 $long_branches] {
+  lassign $branch pin upper wire x y
+  begin_trial
+  global_route -start_incremental
+  set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
+  $iterm disconnect
+  $iterm connect [$block findNet $upper]
+  insert_buffer -load_pins [list $pin] -buffer_cell $clock_root_buffer -location [list $x $y] \
+    -buffer_name clock_shortcut_$index -net_name clock_shortcut_$index
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/grt_congestion.rpt
+  estimate_parasitics -global_routing
+  set trial [core_register_range]
+  set kept [expr {[lindex $trial 1] - [lindex $trial 0] < [lindex $range 1] - [lindex $range 0]}]
+  puts [format "grt: %s (%.1f ps of wire) fed from %s, registers %.1f to %.1f ps against %.1f to %.1f, %s" $pin $wire \
+    $upper {*}$trial {*}$range [expr {$kept ? "kept" : "undone"}]]
+  if {$kept} {
+    end_trial -keep
+    set range $trial
+    incr index
+  } else {
+    end_trial -undo
+  }
+}
+estimate_parasitics -global_routing
+report_tree_latency $report_dir/grt_latency_shortcuts.txt
+
 global_route -start_incremental
 even_clock_trees $clock_max_skew
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion.rpt
