@@ -29,15 +29,39 @@ report_tree_latency $report_dir/grt_latency_tree.txt
 # the end of such a branch is fed instead from the net one level up, through a new buffer halfway, which keeps the
 # level count and cuts out the zigzag. Each change is a routed trial, kept only if it narrows the spread of the core
 # registers. Macro buffers are left out, because the macro step below hangs them elsewhere.
-proc core_register_range {} {
+proc core_register_range {{kind register}} {
   set low 1e30
   set high -1e30
   foreach {key entry} [tree_summary func] {
-    if {$key eq "clk_core register"} {
+    if {$key eq "clk_core $kind"} {
       lassign $entry count mean low high
     }
   }
   return [list $low $high]
+}
+
+# The evening rounds judge by the skew of every clock and pin kind together, and after the shortcuts one round made
+# the core registers 9 ps later at both ends. A round of evening is kept only if the core registers end up in a
+# narrower range and their latest no later.
+proc even_core_tree {} {
+  global clock_max_skew report_dir
+  set before [core_register_range]
+  begin_trial
+  global_route -start_incremental
+  even_clock_trees $clock_max_skew
+  global_route -end_incremental -congestion_report_file $report_dir/grt_congestion.rpt
+  estimate_parasitics -global_routing
+  set after [core_register_range]
+  set kept [expr {[lindex $after 1] - [lindex $after 0] < [lindex $before 1] - [lindex $before 0] &&
+    [lindex $after 1] <= [lindex $before 1]}]
+  puts [format "grt: evening, registers %.1f to %.1f ps against %.1f to %.1f, %s" {*}$after {*}$before \
+    [expr {$kept ? "kept" : "undone"}]]
+  if {$kept} {
+    end_trial -keep
+  } else {
+    end_trial -undo
+    estimate_parasitics -global_routing
+  }
 }
 
 set block [ord::get_db_block]
@@ -114,10 +138,7 @@ foreach branch [lsort -real -decreasing -index 2 $long_branches] {
 estimate_parasitics -global_routing
 report_tree_latency $report_dir/grt_latency_shortcuts.txt
 
-global_route -start_incremental
-even_clock_trees $clock_max_skew
-global_route -end_incremental -congestion_report_file $report_dir/grt_congestion.rpt
-estimate_parasitics -global_routing
+even_core_tree
 report_tree_latency $report_dir/grt_latency_even.txt
 
 # REPAIR ON ROUTED ESTIMATES
@@ -158,10 +179,7 @@ check_placement
 # buffer.
 estimate_parasitics -global_routing
 report_tree_latency $report_dir/grt_latency_repair.txt
-global_route -start_incremental
-even_clock_trees $clock_max_skew
-global_route -end_incremental -congestion_report_file $report_dir/grt_congestion.rpt
-estimate_parasitics -global_routing
+even_core_tree
 report_tree_latency $report_dir/grt_latency_even_again.txt
 
 set block [ord::get_db_block]
@@ -348,6 +366,14 @@ proc core_register_mean {} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
+# The trials' incremental routes also move other clock nets, and on this round's RTL the step made the latest core
+# register 32 ps later. It is taken back where it makes the latest register more than 2 ps later while the earliest
+# macro already stood within 10 ps of the mean register arrival.
+set registers_before [core_register_range]
+set macros_before [core_register_range macro]
+set mean_before [core_register_mean]
+begin_trial
+
 # Macros, each aimed a little after the mean register arrival
 set aim [expr {[core_register_mean] - $macro_early_aim}]
 set aims {}
@@ -396,14 +422,37 @@ dict for {buffer entry} $best {
   puts [format "grt: %s in %s, %.1f ps off" $buffer $vt $offset]
 }
 estimate_parasitics -global_routing
+set registers_after [core_register_range]
+if {[lindex $registers_after 1] > [lindex $registers_before 1] + 2.0 &&
+    $mean_before - [lindex $macros_before 0] < 10.0} {
+  end_trial -undo
+  estimate_parasitics -global_routing
+  puts [format "grt: macro step undone, latest register %.1f ps against %.1f" [lindex $registers_after 1] \
+    [lindex $registers_before 1]]
+} else {
+  end_trial -keep
+}
 report_tree_latency $report_dir/grt_latency_macros.txt
 
 # SHIFT BALANCE ON ROUTED ESTIMATES
 # The core tree has changed since the repair stage balanced the trees in shift, and on the routed estimates
 # clk_pon_b now stands 26 ps short of it, which made it the earliest tree in shift at FF. The balance runs once more,
 # without the fine step, whose buffer took clk_pon_a 26 ps past the core tree for a gap of 5 ps.
+# Where every tree stands within a delay cell of the others, the rounds can chase each other: on this round's RTL
+# they added one cell to each tree in turn and made all of them 40 ps later. The balance is taken back where the
+# latest tree ends more than 2 ps later than it began.
 set shift_balance_fine_tolerance 1e9
+set latest_before [tcl::mathfunc::max {*}[dict values [shift_means]]]
+begin_trial
 balance_shift_trees global_routing shift_balance_grt
+set latest_after [tcl::mathfunc::max {*}[dict values [shift_means]]]
+if {$latest_after > $latest_before + 2.0} {
+  end_trial -undo
+  estimate_parasitics -global_routing
+  puts [format "grt: shift balance undone, latest tree %.1f ps against %.1f" $latest_after $latest_before]
+} else {
+  end_trial -keep
+}
 report_tree_latency $report_dir/grt_latency_shift.txt
 
 # ANTENNAS
