@@ -917,3 +917,145 @@ left four macros (``macro_clkbuf_12`` to ``_15``) 40 to 45 ps late, with no rout
 them, while others stayed 12 to 18 ps early, and the latest registers, bank 5's SRAM input registers
 (``sram_wd``), reached 413.3 ps at SS. The worst clock-net slew is at the input of ``clkbuf_5_3_0``
 (178.9 ps at SS). The cause was not traced further in this record.
+
+flow28-4 to flow28-6, the core tree on this round's RTL
+=======================================================
+
+This round's RTL (queue state, lane and prefetcher) has about 1,000 um2 less standard-cell area than
+that of flow28-3. Its netlist and floorplan are those of flow13-2, a run of b2c2186 without 651e923,
+and flow28-4 to flow28-6 start from flow13-2's repair stage, whose scripts at this commit differ only
+in default arguments that the stage does not use. The flow before b2c2186 gave 72.1 ps of skew,
+391.5 ps of insertion and a macro early offset of 16.1 ps on this RTL (flow13-1), and flow13-2 gave
+100.8 ps, 415.0 ps and 33.4 ps.
+
+Cause
+-----
+
+The first global-route reading of flow13-2 put the core registers at 368.4 to 462.2 ps, where the
+repair stage had 379.7 to 403.0 ps on placement estimates. The late registers are those below one
+branch of the tree, in the middle third of the die (flow's reading, slow corner)::
+
+    buffer          place (um)      input (ps)  registers   their arrival (ps)
+    clkbuf_4_0_0    (178.4, 99.1)   174.3       11,077      368.4 to 391.4
+    clkbuf_4_1      (284.5, 104.0)  175.6        3,296      406.6 to 441.7
+    clkbuf_5_2_0    (240.9, 36.7)   251.0        8,584      402.6 to 417.5
+    clkbuf_5_3_0    (370.1, 135.0)  284.9        2,599      427.7 to 462.2
+    clkbuf_4_3_0    (408.9, 33.5)   186.7        3,283      370.4 to 386.7
+
+``clknet_4_2_0`` drives ``clkbuf_5_2_0`` and ``clkbuf_5_3_0`` from (298.7, 86.4) um. The tree builder
+placed its two loads 107 and 120 um away on either side, and flow13-2's routed net is 289 um long on M6
+and M7. On the routed estimates it takes 35.1 and 69.1 ps of wire, so that these two buffers have their
+input at 251.0 and 284.9 ps where the other level-5 buffers have theirs at 207.7 to 212.5 ps. The
+edge at ``clkbuf_5_3_0`` is the 174.5 ps clock slew of flow13-2's target scripts. The evening rounds could not mend this. In flow13-2 their first
+round made the skew worse and was undone. The macro step then aimed at a mean that this branch had
+pulled late. The macros in that part of the wall stood 40 to 46 ps late, and the nets that the far
+ones took lay on the late branch itself, which made the latest register 16 ps later (464.4 to 480.2
+ps). The buffer of queue state 3's second macro moved to ``clknet_7_23_0``, below the 43.8 ps branch
+from ``clkbuf_leaf_0``, where it read 3.3 ps from its aim at global routing, and the macro was 33.4
+ps early after extraction.
+
+Fix
+---
+
+- Long clock branches (commit fa20a21). A buffer whose input sees more than 30 ps of routed wire from
+  its driver is fed instead from the net one level up, through a new ``BUFx16f`` halfway, which keeps
+  its level count and cuts out the detour. Each change is a routed trial, kept only where the range
+  of the core registers narrows. Of the four branches found, ``clkbuf_5_2_0`` was kept (registers
+  367.3 to 435.9 ps), because ``clkbuf_4_2_0`` then drives ``clkbuf_5_3_0`` alone. Feeding
+  ``clkbuf_5_3_0`` itself from ``clknet_3_1_0`` overshot to 336.1 ps and was undone.
+- Trials for the later clock steps (commit 5b5dfd7). An evening round is kept only where the core
+  registers end in a narrower range with their latest no later. The macro step is taken back where
+  it makes the latest register more than 2 ps later while the earliest macro already stands within
+  10 ps of the mean register arrival, and the balance in shift where the latest tree ends more than
+  2 ps later. After the shortcut, the first evening made every register about 10 ps later (377.3 to
+  445.3 ps). The macro step's incremental routes moved other clock nets and took the latest register
+  from 432.2 to 486.3 ps. The balance in shift gave each tree a delay cell in turn, because each round
+  aims at the tree that is then the longest, and made all three about 40 ps later.
+
+A repeater halfway along each long branch, on the same net, was tried first (flow28-4). It gained
+1.4 ps at the latest register, because the new buffer cost about as much as the wire it saved.
+
+Runs
+----
+
+- flow28-4: the repeaters, with the evening and macro step of b2c2186. The evening was kept this time
+  and the global route stage ended with the registers at 384.6 to 460.9 ps and setup at -180.4 ps.
+  Stopped after global routing.
+- flow28-5: commit fa20a21. The global route stage ended with the registers at 378.2 to 482.8 ps
+  and the core tree in shift at 420.6 to 525.3 ps, after the macro step and the balance in shift.
+  Stopped in detailed routing.
+- flow28-6: commit 5b5dfd7. The global route stage ends with the registers at 367.3 to 432.2 ps and
+  the macros at 375.8 to 425.8 ps, and the final layout reads 353.2 to 407.2 ps and 362.6 to 406.5 ps.
+  The target scripts were run on it.
+
+The target scripts on flow28-6::
+
+    clock_skew          61.0ps(scan_clk/shift/FF)      <=60ps          FAIL   (51.4 ps at SS)
+    clock_insertion     377.9ps(scan_clk/shift/SS)     <=380ps@SS      PASS
+    macro_early_offset  12.4ps(clk_core/func/SS)       <=15ps@SS       PASS
+    clock_slew          88.9ps(clk_core/func/TT)       none(signoff_60ps@TT)  INFO
+    hold_buffer_area    3.75%                          <7%             PASS
+    utilization         61.96%                         62+-1%          PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow13-2
+     - flow28-6
+   * - worst skew, every corner and mode (limit 60 ps)
+     - 100.8 ps (scan_clk, shift, FF)
+     - 61.0 ps (scan_clk, shift, FF)
+   * - worst skew at SS
+     - 90.7 ps (clk_core, func)
+     - 51.4 ps (clk_core, func)
+   * - insertion at SS (limit 380 ps)
+     - 415.0 ps (bank 5's ``sram_wd[17]``)
+     - 377.9 ps (queue state 3's second macro)
+   * - early offset of the macros at SS (limit 15 ps)
+     - 33.4 ps (queue state 3's second macro)
+     - 12.4 ps
+   * - worst clock slew at TT
+     - 174.5 ps (``clkbuf_5_3_0``)
+     - 88.9 ps (``clkbuf_6_2_0``)
+   * - setup, hold (flow's reading)
+     - +9.0 ps, +10.1 ps
+     - +11.9 ps, +7.5 ps
+   * - standard cells, area
+     - 180,800, 27,470 um2
+     - 179,527, 27,327 um2
+   * - utilization (limit 62% within one point)
+     - 62.11%
+     - 61.96%
+   * - hold buffers over standard-cell area
+     - 3.83%
+     - 3.75%
+   * - SLVT share
+     - 7.32%
+     - 6.38%
+   * - router markers
+     - 0
+     - 0
+
+The skew in shift at FF misses its limit by 1.0 ps. Its earliest sink is ``scan_lockup_1``, the
+lockup latch on clk_pon_a's tree, at 197.9 ps, and its latest is the clock pin of queue state 3's
+second macro at 258.9 ps, which is also the latest sink at SS. With the balance in shift taken back
+at global routing, clk_pon_a stood 11 ps and clk_pon_b 23 ps short of the core tree there, under
+the balance's step of one delay cell (about 37 ps on the routed estimates). The macro step was taken
+back too, so the macros hang where the tree stage put them and reach 362.6 to 406.5 ps in the flow's
+final reading, against 353.2 to 407.2 ps for the registers.
+
+flow28-7 let the macro buffers take their best threshold voltage even where the macro step is taken
+back. It met skew (58.2 ps in shift at FF) and insertion (378.5 ps) but missed the macro early offset
+(16.2 ps), with +2.9 ps of hold and 87.2 ps of slew at a clock gate's clock pin at TT, and was not
+kept in the flow.
+
+flow13-4, the flow of flow28-6 from a clean start
+=================================================
+
+flow13-4 is ``make route`` and ``make targets`` at eight threads on a checkout of commit 5b5dfd7,
+from synthesis on: the flow of flow28-6 on this round's RTL, without flow28-6's restart from another
+run's repair stage. It gives the same figures as flow28-6: skew 61.0 ps (scan_clk, shift, FF, over the
+60 ps limit by 1.0 ps; 51.4 ps at SS), insertion 377.9 ps, macro early offset 12.4 ps, 88.9 ps of
+clock-net slew at TT, utilization 61.96%, hold buffers 3.75%, SLVT 6.38%, setup +11.9 ps and hold
++7.5 ps on the flow's reading, 27,327 um2 of standard cells, no router marker. It took 30 minutes.

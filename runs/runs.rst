@@ -364,3 +364,47 @@ markers; the kit's DRC deck is in signoff.rst.
      - 27,472
      - 180,830
      - route.rst
+   * - flow28-4, this round's RTL, a repeater on each long clock branch
+     - 762738f with a global route stage that was not kept
+     - global route (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - route.rst
+   * - flow28-5, long clock branches fed from one level up
+     - fa20a21
+     - detailed route (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - route.rst
+   * - flow28-6, the later clock steps of global routing as trials
+     - 5b5dfd7
+     - GDS, target scripts
+     - +11.9
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 27,327
+     - 179,527
+     - route.rst
+   * - flow13-4, this round's RTL with the flow of flow28-6, from synthesis on
+     - 5b5dfd7
+     - GDS, target scripts
+     - +11.9
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 27,327
+     - 179,527
+     - route.rst
