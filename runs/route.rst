@@ -1053,7 +1053,7 @@ kept in the flow.
 flow13-4, the flow of flow28-6 from a clean start
 =================================================
 
-flow13-4 is ``make route`` and ``make targets`` at eight threads on a checkout of commit 5b5dfd7,
+flow13-4 is ``make route`` and ``make targets`` at eight threads on a checkout whose RTL and flow are those of commit 5b5dfd7,
 from synthesis on: the flow of flow28-6 on this round's RTL, without flow28-6's restart from another
 run's repair stage. It gives the same figures as flow28-6: skew 61.0 ps (scan_clk, shift, FF, over the
 60 ps limit by 1.0 ps; 51.4 ps at SS), insertion 377.9 ps, macro early offset 12.4 ps, 88.9 ps of
