@@ -478,7 +478,7 @@ came from the layout, and the status column gives the run that closed each one.
        busy port's slots wait for one of the three command entries.
      - minor
      - Open: 6.054 and 6.061 in the short-visit rows, 6.012 in one enqueue row and 6.001 on the ring
-       (run perf-17). A fourth entry needs about 450 um2.
+       (run perf-17). A fourth entry, about 450 um2 of registers, was not tried.
      - ``make perf``, rows short_visit_four_ports02_l4_*, last_queue_ports02_l4_s2 and
        ring_many_ports05_l4, listed in tests/perf/open.txt.
    * - W-36

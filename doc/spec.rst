@@ -770,6 +770,18 @@ buffers only, that brings its pin closest to 3 ps before the mean register arriv
 behind a clock gate. Counting the root, 27 macros are reached through seven tree buffers and their
 own, 11 through eight and 2 through nine.
 
+Since commit b2c2186 the global route stage judges the trees on its own routes, with wire estimates
+from the extraction rules, because the tree stage's placement estimates missed the detours of the
+routed clock nets by up to 16 ps a level. It evens out the core tree before and after its repairs,
+picks each macro's feed again from up to six routed trials (a trial counts twice the delay that it
+adds to the net's other loads, and a net takes at most one new macro), gives each macro buffer the
+threshold voltage that lands closest to the aim, and balances the trees in shift once more (commit
+651e923). On the RTL of release 1.2 this met all three clock targets (runs/route.rst, flow28-2 and
+flow28-3). On this round's RTL one branch came 30 to 60 ps late on the routed estimates, so since
+commits fa20a21 and 5b5dfd7 a branch with over 30 ps of routed wire is fed through a new buffer
+halfway from the net one level up, and each of these steps is a routed trial, taken back where it
+leaves the core registers no narrower or the latest one later (flow13-4).
+
 The PON trees have no clock gates and no macros. Their sinks are the read sides of their quad's four
 port FIFOs, the quad's reset synchronizer and reset status crossing, and in ``clk_pon_a`` the lockup
 latch where a chain leaves that tree.
@@ -1147,7 +1159,7 @@ one busy port of earlier releases and the enqueues onto the queue being sent are
   Visits of one to four one-cell packets give 6.061 and 6.054 cycles per cell, enqueues onto the queue
   being sent 6.000 and 6.012, and the ring of 128 queues 6.001, where the three-entry prefetcher also
   leaves the lane waiting for its next entry about 16 cycles in 30,000 (run perf-17). A fourth command
-  entry costs about 450 um2 of registers, which the utilization ceiling does not leave. At the rated
+  entry, about 450 um2 of registers, was not tried. At the rated
   PON clock both ports of a lane need only about 30% of the fragmenter's words.
 * With one busy port a lane at ``LANES`` = 8, visits of one to four one-cell packets give 6.006 cycles
   per cell (run perf-17). An ENQ linked behind the only packet of a queue already in a prefetch entry
@@ -1171,8 +1183,8 @@ one busy port of earlier releases and the enqueues onto the queue being sent are
   the SRAM output, or serving enqueues ahead of the lane's prefetch reads, leaves that rate as it is;
   both together pass the phase only by slowing the lane to 7.14 and 7.24 cycles in the one-busy-port
   cases (runs probe-3 to probe-5 and perf-4 to perf-6). Enqueues faster than the lane need a second
-  operation in flight, estimated at about 580 um2 of registers against 133 um2 left under the
-  utilization ceiling. The wait rests on the lane being slower than ingress, not on a specified
+  operation in flight, estimated at about 580 um2 of registers. flow13-4 leaves about 990 um2 under
+  the utilization ceiling, and that change has not been made. The wait rests on the lane being slower than ingress, not on a specified
   order or latency. Phases 1 and 2 pass and give the throughput and power figures. Sign-off's
   coverage and mutant checks measure only when every run of the testbench passes, so neither can
   run while this one fails, and only a few of the phase's SET_QUEUE then GET_QUEUE pairs run on this
@@ -1183,11 +1195,13 @@ one busy port of earlier releases and the enqueues onto the queue being sent are
 * Coverage and mutants measured on the eleven runs that pass (runs coverage-passing-3 and
   mutants-passing-3) reach 99.60% of lines, 99.16% of branches, 26 of 30 mutants over all modules
   (the bar, with no margin) and 19 of 20 in control logic.
-* The routed layout of this RTL (flow12-10, built by whole-12) misses three clock targets: skew
-  91.0 ps against 60, insertion 412.4 ps against 380 and the macros' early offset 20.5 ps against
-  15. The macros' feeds are picked at the tree stage on placement estimates and land 20.5 ps early to
-  53.9 ps late against the mean register arrival, and the registers alone spread 79 ps. The clk_core
-  trunk of section Clock trees was never built. flow12-5 met all three with 0.6 to 7.2 ps to spare.
+* The routed layout of this RTL with the flow of commit 5b5dfd7 (flow13-4) misses the skew target by
+  1.0 ps: 61.0 ps for scan_clk in ``shift`` at FF, set by clk_pon_a's lockup latch and a queue-state
+  macro, while insertion (377.9 ps) and the macros' early offset (12.4 ps) are met with 2.1 and 2.6
+  ps to spare. The global route stage's shift balance is taken back on this RTL, because each of its
+  tries made the trees later. The layout of whole-13 (flow13-3), built with the flow before commit
+  fa20a21, missed all three targets (89.4, 413.3 and 33.0 ps). The clk_core trunk of section Clock
+  trees was never built.
 * The block has about 138,000 synthesized cells, against the sign-off fit of about 110,000 on this
   machine (section Planned size). The whole sign-off run needs about 30 GB at this size and takes
   about 100 minutes on four cores of a machine of its own.
