@@ -633,3 +633,29 @@ signoff/pending. runs/signoff.csv is the file that ``--record`` wrote in this ru
    * - clock skew, insertion, macro early offset (target scripts)
      - 59.4, 372.8, 12.3 ps
      - 91.0, 412.4, 20.5 ps
+
+whole-13, ``make signoff`` at commit acbe81f, stopped in its whole step
+=======================================================================
+
+``make signoff`` on a clean clone of acbe81f: this round's RTL (riding ENQ and SET_QUEUE, lock
+registers, three prefetch entries, the last link write) with the flow of flow28-3. A reference folder
+stood beside the clone, so the lock check ran. Its steps::
+
+    route (flow13-3), views, layout-check, scan-check, eq-layout, targets-cases, hold, frozen: passed
+    targets: failed, clock_skew 89.4 ps, clock_insertion 413.3 ps, macro_early_offset 33.0 ps
+             (utilization 62.11%, hold buffers 3.84%, SLVT 7.32% passed)
+
+The whole step was stopped after 75 minutes, once a better flow for this RTL was known (flow13-4,
+runs/route.rst), so that the sign-off of that layout could run within the session. By then it had
+given::
+
+    PASS  lock 3/3, size 2/2, structure 7/7, design 14/14, placement 4/4, crossings 11/11,
+          frozen 4/4, equiv 6/6, grid 7/7, lvs 7/7, electrical 13/13, parasitics 3/3,
+          slack 42/42, corners 11/11, power 6/6, macros 15/15, rtl 7/7, ir 2/2,
+          constrained 19/19, exceptions 3/3, sdc 25/25
+    OPEN  bench 17/18, coverage 1/2, mutants 0/1, gatesim 22/24 (the workload run, listed)
+    FAIL  clocks 13/16: port_skew in func at SS, TT and FF, up to 55.6 ps against 47.6 ps
+          (u_ingress.slot_data[1][191], 51 to 59 of 923 port registers over)
+    not reached: routing, drc, goals
+
+The port-skew miss follows from the core tree's skew on flow13-3. No ``--record`` file was written.
