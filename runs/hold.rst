@@ -559,3 +559,38 @@ shift`` on the bad SDF.
 The port outputs in shift at FF, which whole-12 read below 0, read +7.71 ps here. The cause of
 whole-12's reading was not traced. Sign-off's own reading of hold is whole-13's whole step
 (runs/signoff.rst).
+
+whole-14, flow13-4
+==================
+
+whole-14 ran the steps of ``make signoff`` one by one on flow13-4 (this round's RTL with the flow of
+commit 5b5dfd7, runs/route.rst). Its hold step passed in the same way as whole-13's, with the bad SDF
+case's late hop in chain 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - whole-13, flow13-3
+     - whole-14, flow13-4
+   * - worst hold at SS, TT (ps)
+     - +21.50, +17.75
+     - +26.42, +16.64
+   * - worst hold at FF, ``func`` (ps)
+     - +10.16 (scan hop)
+     - +10.21 (scan hop)
+   * - worst port output, FF ``shift`` (ps)
+     - +7.71 (``pon7_data[9]``)
+     - +2.87 (``pon7_data[9]``)
+   * - worst port input, FF ``shift`` (ps)
+     - +27.50
+     - +23.02
+   * - hold cells
+     - 15,910, 1,054.7 um2 (3.84%)
+     - 15,705, 1,024.3 um2 (3.75%)
+   * - scan hops within a tree
+     - 10,851 cells, 651.0 um2
+     - 10,907 cells, 646.8 um2
+   * - payload and queue-state data pins
+     - 2,139 and 1,033 cells
+     - 2,134 and 922 cells
