@@ -659,3 +659,29 @@ given::
     not reached: routing, drc, goals
 
 The port-skew miss follows from the core tree's skew on flow13-3. No ``--record`` file was written.
+
+whole-14, the steps of ``make signoff`` on flow13-4
+===================================================
+
+whole-14 ran the steps of ``make signoff`` one by one in a fresh checkout whose RTL and flow are
+those of commit 5b5dfd7, with a reference folder beside it: route (flow13-4, from synthesis on, 30
+minutes at eight threads), targets, layout-check, scan-check, eq-layout, targets-cases, frozen, hold,
+views, then the whole sign-off run::
+
+    route, layout-check, scan-check, eq-layout (EQUIVALENT), targets-cases, frozen, hold, views:
+          passed
+    targets: failed, clock_skew 61.0 ps (scan_clk, shift, FF); insertion 377.9 ps, macro early
+          offset 12.4 ps, utilization 61.96%, hold buffers 3.75%, SLVT 6.38% passed
+
+The whole step::
+
+    PASS  lock 3/3, size 2/2, design 14/14, structure 7/7, placement 4/4, crossings 11/11,
+          grid 7/7, frozen 4/4, equiv 6/6, lvs 7/7, rtl 7/7, power 6/6, macros 15/15, electrical 13/13,
+          parasitics 3/3, slack 42/42, corners 11/11, ir 2/2, exceptions 3/3, constrained 19/19,
+          clocks 16/16, sdc 25/25
+    OPEN  bench 17/18, coverage 1/2, mutants 0/1, gatesim 22/24 (the workload run, listed)
+    N/A   rebuilt, antenna
+
+The checks routing, drc and goals were still running when the session had to land its work, and the
+run was stopped there, so whole-14 gives no verdict line and no ``--record`` file. Sign-off's own
+port-skew check, which failed on whole-13's layout, passes on flow13-4.
