@@ -682,6 +682,13 @@ The whole step::
     OPEN  bench 17/18, coverage 1/2, mutants 0/1, gatesim 22/24 (the workload run, listed)
     N/A   rebuilt, antenna
 
-The checks routing, drc and goals were still running when the session had to land its work, and the
-run was stopped there, so whole-14 gives no verdict line and no ``--record`` file. Sign-off's own
-port-skew check, which failed on whole-13's layout, passes on flow13-4.
+    PASS  routing 5/5, drc 3/3 (both after 95 minutes in all)
+    OPEN  goals 2/3 (the lane goal, which takes its figure only from a passing workload run)
+    SIGNOFF OPEN melospiza_dqe (not signed off): 24 passed; open: bench, coverage, mutants,
+          gatesim, goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Sign-off reads +28.1 ps of setup (func, SS) and +7.97 ps of hold (FF), 261.3 mW, 1.54% of static
+drop, 139,609 synthesized cells, 27,327.1 um2 of standard cells (61.96%) and no router or judged DRC
+marker. Its own port-skew check, which failed on whole-13's layout, passes on flow13-4, and the
+project's clock skew target, which is tighter, is listed in signoff/pending. runs/signoff.csv is the
+file that ``--record`` wrote in this run.
