@@ -159,7 +159,8 @@ start (section Where requests meet).
 A SET_QUEUE is answered once its quantum and key are written. It goes ahead of every ENQ and DROP of
 its port that has not started, whatever data follows it, so it waits for at most the one operation of
 its port in flight. With no other configuration operation ahead of it and ``rsp_ready`` high, its
-answer leaves within 100 core cycles of its beat's transfer.
+answer leaves within 100 core cycles of its beat's transfer, or of the end of the segment free of an
+over-long packet ahead of it.
 
 Reset values
 ------------
