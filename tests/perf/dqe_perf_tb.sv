@@ -40,6 +40,8 @@ module dqe_perf_tb #(
   localparam int IDLE_CHANCE = 148;         // per mille, one word per 6.75 cycles
   localparam int TRAFFIC_CYCLES = 600;
   localparam int CELL_WINDOW = 6000;
+  localparam int MAX_WINDOWS = 20;
+  localparam int JUDGE_PACKETS = 16;        // fewest packets waiting all through a judged window
   localparam int TINY_PRELOAD = 237;        // packets a port before the framers start
   localparam int TINY_SETTLE = 20000;       // cycles from the framers' start to the byte windows
   localparam int BYTE_WINDOW = 4000;
@@ -1355,6 +1357,11 @@ module dqe_perf_tb #(
   // cycles that start in each of the BYTE_WINDOW cycles after TINY_SETTLE (or +settle), so that the
   // words' crossing into the PON clock does not move the third decimal.
   //
+  // With +windows=N, short_visit and last_queue measure N consecutive windows of CELL_WINDOW instead, and
+  // frames start inside them. A lane is judged in a window only if each of its busy ports had at least
+  // JUDGE_PACKETS (or +judge_packets) waiting all through it, and the figure is the worst judged window.
+  // FEW_PACKETS does not apply there, and a busy lane with no judged window fails the run.
+  //
   // With +hold_below=N the tiny case's traffic manager offers a port's packet after the framers' start
   // only while that port has fewer than N packets waiting. The backlog then falls from the preload and
   // stays at one or two packets a queue, and a port above N in the window fails the run.
@@ -1369,6 +1376,10 @@ module dqe_perf_tb #(
   real check_from;
   real check_to;
   int window_cells_of [LANES];
+  int windows;                                  // 0 for one window
+  int judge_packets;
+  int cells_in_window [LANES][MAX_WINDOWS];
+  int fewest_in_window [PORTS][MAX_WINDOWS];
   int byte_trace [PORTS][$];
   int fewest [PORTS];
   int most [PORTS];
@@ -1385,8 +1396,15 @@ module dqe_perf_tb #(
     return taken_packets[p] - started_packets[p] - drops[p];
   endfunction
 
+  function automatic int window_index();
+    int index;
+    index = $rtoi((now_cycles() - check_from) / CELL_WINDOW);
+    return (index < windows) ? index : windows - 1;
+  endfunction
+
   function automatic void window_cell(int p);
     if (busy_port[p] && in_window()) window_cells_of[lane_of(p)]++;
+    if (busy_port[p] && in_window() && windows > 0) cells_in_window[lane_of(p)][window_index()]++;
   endfunction
 
   // Queue of the port's next packet, or -1 when the port gets none in this turn
@@ -1469,12 +1487,13 @@ module dqe_perf_tb #(
         waiting = waiting_packets(p);
         if (waiting < fewest[p]) fewest[p] = waiting;
         if (waiting > most[p]) most[p] = waiting;
+        if (windows > 0 && waiting < fewest_in_window[p][window_index()]) fewest_in_window[p][window_index()] = waiting;
         if (holding && waiting > hold_below && !many_seen) begin
           many_seen = 1;
           fail($sformatf("port %0d had %0d packets waiting at cycle %0.0f of the window, above the hold of %0d", p,
                          waiting, now_cycles() - check_from, hold_below));
         end
-        if (waiting < FEW_PACKETS && !few_seen) begin
+        if (waiting < FEW_PACKETS && !few_seen && windows == 0) begin
           few_seen = 1;
           fail($sformatf("port %0d had %0d packets waiting at cycle %0.0f of the window, fewer than %0d", p, waiting,
                          now_cycles() - check_from, FEW_PACKETS));
@@ -1482,6 +1501,60 @@ module dqe_perf_tb #(
       end
     end
   end
+
+  // Worst judged window over the busy lanes
+  function automatic real worst_window();
+    real worst;
+    worst = 0.0;
+    for (int l = 0; l < LANES; l++) begin
+      bit lane_busy;
+      int judged;
+      real lane_worst;
+      lane_busy = 0;
+      for (int p = 0; p < PORTS; p++) if (busy_port[p] && lane_of(p) == l) lane_busy = 1;
+      if (!lane_busy) continue;
+      judged = 0;
+      lane_worst = 0.0;
+      for (int w = 0; w < windows; w++) begin
+        int cells;
+        bit full;
+        string figure;
+        string waiting;
+        cells = cells_in_window[l][w];
+        figure = (cells > 0) ? $sformatf("%0.3f cycles a cell", real'(CELL_WINDOW) / cells) : "no figure";
+
+        // Backlog of each busy port
+        full = 1;
+        waiting = "";
+        for (int p = 0; p < PORTS; p++) begin
+          if (!busy_port[p] || lane_of(p) != l) continue;
+          waiting = {waiting, $sformatf(", port %0d down to %0d packets waiting", p, fewest_in_window[p][w])};
+          if (fewest_in_window[p][w] < judge_packets) full = 0;
+        end
+        if (!full) begin
+          $display("NOTE lane %0d window %0d: %0d cells, %s, not judged%s, below %0d", l, w + 1, cells, figure, waiting,
+                   judge_packets);
+          continue;
+        end
+        $display("NOTE lane %0d window %0d: %0d cells, %s, judged%s", l, w + 1, cells, figure, waiting);
+        judged++;
+        if (cells == 0) begin
+          fail($sformatf("lane %0d: no cell left its busy ports in judged window %0d", l, w + 1));
+          continue;
+        end
+        if (real'(CELL_WINDOW) / cells > lane_worst) lane_worst = real'(CELL_WINDOW) / cells;
+      end
+
+      // Lane summary
+      if (judged == 0) begin
+        fail($sformatf("lane %0d: none of %0d windows judged", l, windows));
+        continue;
+      end
+      $display("NOTE lane %0d: %0d of %0d windows judged, worst %0.3f cycles a cell", l, judged, windows, lane_worst);
+      if (lane_worst > worst) worst = lane_worst;
+    end
+    return worst;
+  endfunction
 
   task automatic run_window();
     real worst;
@@ -1516,7 +1589,7 @@ module dqe_perf_tb #(
     $display("NOTE %0.1f ns: %0d cells queued, framers start", $realtime, held_total);
     framers_at = now_cycles();
     check_from = framers_at + ((case_name == "tiny") ? tiny_settle : TRAFFIC_CYCLES);
-    check_to = check_from + ((case_name == "tiny") ? 2 * BYTE_WINDOW : CELL_WINDOW);
+    check_to = check_from + ((case_name == "tiny") ? 2 * BYTE_WINDOW : CELL_WINDOW * ((windows > 0) ? windows : 1));
     for (int p = 0; p < PORTS; p++) begin
       fr_pace[p] = 1;
       fr_chance[p] = busy_port[p] ? 0 : IDLE_CHANCE;
@@ -1534,7 +1607,7 @@ module dqe_perf_tb #(
     $display("NOTE window of %0.0f cycles from cycle %0.0f after the framers' start: %0d beats taken, %0d cycles waiting on ing_ready",
              check_to - check_from, check_from - framers_at, offer_beats, offer_waits);
     worst = 0.0;
-    for (int l = 0; l < LANES; l++) begin
+    for (int l = 0; l < LANES && windows == 0; l++) begin
       bit lane_busy;
       real figure;
       lane_busy = 0;
@@ -1549,6 +1622,7 @@ module dqe_perf_tb #(
                check_to - check_from, figure);
       if (figure > worst) worst = figure;
     end
+    if (windows > 0) worst = worst_window();
     for (int p = 0; p < PORTS; p++) begin
       if (busy_port[p]) $display("NOTE port %0d: %0d to %0d packets waiting in the window", p, fewest[p], most[p]);
     end
@@ -1724,6 +1798,12 @@ module dqe_perf_tb #(
     if (!$value$plusargs("hold_below=%d", hold_below)) hold_below = 0;
     if (hold_below < 0 || (hold_below > 0 && case_name != "tiny")) fail("+hold_below=N is for tiny, N above 0");
     if (!$value$plusargs("settle=%d", tiny_settle)) tiny_settle = TINY_SETTLE;
+    if (!$value$plusargs("windows=%d", windows)) windows = 0;
+    if (windows < 0 || windows > MAX_WINDOWS || (windows > 0 && case_name != "short_visit" && case_name != "last_queue")) begin
+      fail($sformatf("+windows=N is for short_visit and last_queue, N from 1 to %0d", MAX_WINDOWS));
+      windows = 0;
+    end
+    if (!$value$plusargs("judge_packets=%d", judge_packets)) judge_packets = JUDGE_PACKETS;
     stalls_from_start = $test$plusargs("stalls_from_start");
     void'($urandom(seed));
     set_case();
@@ -1776,6 +1856,7 @@ module dqe_perf_tb #(
       tiny_offered[p] = 0;
       sent_queue[p] = -1;
       fewest[p] = 1 << 30;
+      for (int w = 0; w < MAX_WINDOWS; w++) fewest_in_window[p][w] = 1 << 30;
       most[p] = 0;
     end
     offer_port = 0;
@@ -1788,6 +1869,7 @@ module dqe_perf_tb #(
     check_to = 1.0e12;
     for (int l = 0; l < LANES; l++) begin
       window_cells_of[l] = 0;
+      for (int w = 0; w < MAX_WINDOWS; w++) cells_in_window[l][w] = 0;
       step_waits[l] = 0;
       refetch_stalls[l] = 0;
       for (int k = 0; k < 8; k++) grant_cycle[l][k] = 0;
@@ -1814,6 +1896,8 @@ module dqe_perf_tb #(
     if (window_run) begin
       $display("NOTE case %s, %0d lanes, busy ports %02h, seed %0d", case_name, LANES, (case_name == "tiny") ? 8'hFF :
                busy_ports, seed);
+      if (windows > 0) $display("NOTE %0d windows of %0d cycles, judged with at least %0d packets waiting at each busy port",
+                                windows, CELL_WINDOW, judge_packets);
     end else begin
       $display("NOTE case %s, %0d lanes, busy %s, seed %0d, window %0d cells, idle port a word every %0d cycles",
                case_name, LANES, busy, seed, window_cells, idle_pace);
