@@ -137,7 +137,8 @@ perf-drop-bad:
 # The tiny case's hold must fail a run whose byte windows start while the backlog still falls from the preload, and
 # +hold_below must be refused outside the tiny case. The count of refetch stalls must be above 0 in windows from the
 # framers' start on a copy of the RTL whose words taken from tail fields never get their next cell from the last link
-# write.
+# write. A run of consecutive windows must fail when no window of a busy lane can be judged (port 0 of last_queue
+# keeps at most 40 packets waiting), and +windows must be refused in the tiny case.
 SHORT_BAD_OUT := build/perf_short_bad
 SHORT_BAD_CASES := tests/cases/perf_short_bad.txt
 
@@ -150,12 +151,14 @@ perf-short-bad:
 	! cmp -s rtl/dqe_lane.sv $(SHORT_BAD_OUT)/unlinked/rtl/dqe_lane.sv
 	$(MAKE) --no-print-directory perf-files PERF_OUT=$(SHORT_BAD_OUT)
 	$(MAKE) --no-print-directory perf-files PERF_RTL=$(SHORT_BAD_OUT)/unlinked/rtl PERF_OUT=$(SHORT_BAD_OUT)/unlinked
-	$(MAKE) --no-print-directory -j 2 perf-run-tiny_early_window perf-run-queue_hold_below \
-	  PERF_CASES=$(SHORT_BAD_CASES) PERF_OUT=$(SHORT_BAD_OUT)
+	$(MAKE) --no-print-directory -j 2 perf-run-tiny_early_window perf-run-queue_hold_below perf-run-queue_unjudged \
+	  perf-run-tiny_windows PERF_CASES=$(SHORT_BAD_CASES) PERF_OUT=$(SHORT_BAD_OUT)
 	$(MAKE) --no-print-directory perf-run-tiny_unlinked PERF_CASES=$(SHORT_BAD_CASES) PERF_OUT=$(SHORT_BAD_OUT)/unlinked
 	grep -q "^BENCH FAIL port [0-7] had [0-9]* packets waiting at cycle 0 of the window, above the hold of 12$$" \
 	  $(SHORT_BAD_OUT)/tiny_early_window.log
 	grep -q "^BENCH FAIL +hold_below=N is for tiny, N above 0$$" $(SHORT_BAD_OUT)/queue_hold_below.log
+	grep -q "^BENCH FAIL lane 0: none of 2 windows judged$$" $(SHORT_BAD_OUT)/queue_unjudged.log
+	grep -q "^BENCH FAIL +windows=N is for short_visit and last_queue, N from 1 to 20$$" $(SHORT_BAD_OUT)/tiny_windows.log
 	grep -q "^FIGURE refetch_stall_cycles [1-9][0-9]*$$" $(SHORT_BAD_OUT)/unlinked/tiny_unlinked.log
 
 # The command-hold check of the lane must fail on a copy of the RTL that drops a command the fragmenter has not
