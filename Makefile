@@ -86,7 +86,7 @@ perf-cases:
 	grep -q "^FAIL tiny_1to4B_l4_s1: 0.975 bytes a cycle, below 1.0" build/perf_cases/bad.out
 	grep -q "^PASS tiny_1to4B_l4_s2: 1.000 bytes a cycle, at least 1.0" build/perf_cases/bad.out
 	grep -q "^FAIL tiny_short_refetch_l4: 94 cycles, above the bound of 0" build/perf_cases/bad.out
-	grep -q "^perf: 40 cases, 6 failures" build/perf_cases/bad.out
+	grep -q "^perf: 58 cases, 6 failures" build/perf_cases/bad.out
 	$(PYTHON) tests/perf/figures.py $(PERF_KNOWN)/cases.txt $(PERF_KNOWN) --known $(PERF_KNOWN)/known.txt \
 	  > build/perf_cases/known_figures.txt
 	! $(PYTHON) tests/perf/check.py --cases $(PERF_KNOWN)/cases.txt --open /dev/null build/perf_cases/known_figures.txt \
