@@ -24,6 +24,12 @@ module dqe_frag #(
   input  logic [5:0]           fc_zero,
   input  logic [PPL-1:0]       drop,
 
+  // Idle frames of 40 bytes, written beside the commands of the other ports
+  input  logic [PPL-1:0]       id_req,
+  input  logic [PPL-1:0]       id_first,
+  output logic [PPL-1:0]       id_take,
+  output logic [PPL-1:0]       id_aligned,     // the port's stream is at a word boundary
+
   // Port FIFO writes
   output logic [PPL-1:0]       fw_valid,
   output logic [PPL-1:0][63:0] fw_data,
@@ -65,6 +71,10 @@ module dqe_frag #(
   logic [PPL-1:0]        out_valid;
   logic [63:0]           out_data;
   logic                  out_flag;
+  logic [PPL-1:0][2:0]   iw_left;       // idle frame words still to write
+  logic [PPL-1:0]        iw_valid;
+  logic [PPL-1:0]        iw_head;
+  logic [PPL-1:0]        iw_flag;
 
   // ACCEPT
   logic                 cmd_done;
@@ -95,12 +105,12 @@ module dqe_frag #(
   always_comb begin
     for (int j = 0; j < PPL; j++) begin
       logic [5:0] in_flight;
-      in_flight = {5'b0, out_valid[j]} + {5'b0, cmd_valid & (cmd_port == PORT_BITS'(j))};
+      in_flight = {5'b0, out_valid[j]} + {5'b0, iw_valid[j]} + {5'b0, cmd_valid & (cmd_port == PORT_BITS'(j))};
       room[j] = {1'b0, fw_free[j]} >= MAX_WORDS + in_flight;
     end
   end
 
-  assign fc_ready = cmd_free & room[fc_port];
+  assign fc_ready = cmd_free & room[fc_port] & (iw_left[fc_port] == 3'd0);
   assign take = fc_valid & fc_ready;
   assign load = take & ~drop[fc_port];
 
@@ -267,11 +277,57 @@ module dqe_frag #(
     end
   end
 
+  // IDLE FRAME WRITER
+  // A 40-byte idle frame (header and 32 zero bytes, five words) of a port whose stream is at a word
+  // boundary is written here, while the command path serves the other port. The port's commands wait
+  // until its last word is out.
+  localparam logic [13:0] IDLE_PLI = 14'd32;
+  logic [12:0] idle_hec;
+  logic [63:0] idle_header;
+
+  dqe_hec u_idle_hec (
+    .head ({IDLE_PLI, 2'b0, 16'hFFFF, 18'b0, 1'b1}),
+    .hec  (idle_hec)
+  );
+
+  assign idle_header = {IDLE_PLI, 2'b0, 16'hFFFF, 18'b0, 1'b1, idle_hec};
+
   always_comb begin
     for (int j = 0; j < PPL; j++) begin
-      fw_valid[j] = out_valid[j];
-      fw_data[j] = out_data;
-      fw_flag[j] = out_flag;
+      logic [5:0] in_flight;
+      in_flight = {5'b0, out_valid[j]} + {5'b0, iw_valid[j]};
+      id_aligned[j] = ~tail_half[j];
+      id_take[j] = id_req[j] & ~tail_half[j] & (iw_left[j] == 3'd0) & ~drop[j]
+                   & ~(cmd_valid & (cmd_port == PORT_BITS'(j))) & ~out_valid[j]
+                   & ~(take & (fc_port == PORT_BITS'(j))) & ({1'b0, fw_free[j]} >= 6'd5 + in_flight);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < PPL; j++) begin
+      if (rst | drop[j]) begin
+        iw_left[j] <= 3'd0;
+        iw_valid[j] <= 1'b0;
+      end else begin
+        iw_valid[j] <= iw_left[j] != 3'd0;
+        if (id_take[j]) begin
+          iw_left[j] <= 3'd5;
+        end else if (iw_left[j] != 3'd0) begin
+          iw_left[j] <= iw_left[j] - 3'd1;
+        end
+      end
+      iw_head[j] <= iw_left[j] == 3'd5;
+      if (id_take[j]) begin
+        iw_flag[j] <= id_first[j];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < PPL; j++) begin
+      fw_valid[j] = out_valid[j] | iw_valid[j];
+      fw_data[j] = iw_valid[j] ? (iw_head[j] ? idle_header : 64'd0) : out_data;
+      fw_flag[j] = iw_valid[j] ? (iw_head[j] & iw_flag[j]) : out_flag;
     end
   end
 
@@ -281,6 +337,7 @@ module dqe_frag #(
   offset_aligned : assert property (@(posedge clk) disable iff (rst) !take || (fc_off[1:0] == 2'd0));
   length_aligned : assert property (@(posedge clk) disable iff (rst) !take || fc_pad || (fc_len[1:0] == 2'd0));
   zero_aligned : assert property (@(posedge clk) disable iff (rst) !take || (fc_zero[1:0] == 2'd0));
+  idle_apart : assert property (@(posedge clk) disable iff (rst) (out_valid & iw_valid) == '0);
   zero_alone : assert property (@(posedge clk) disable iff (rst) !take || (fc_len == 6'd0) || (fc_zero == 6'd0));
 
 endmodule

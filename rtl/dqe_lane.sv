@@ -282,6 +282,9 @@ module dqe_lane #(
   logic [PPL-1:0]        id_first;
   logic [PPL-1:0][13:0]  id_pli;
   logic [PPL-1:0][5:0]   id_zero;
+  logic [PPL-1:0]        id_eng;            // per port: the idle frame goes to the idle frame writer
+  logic [PPL-1:0]        id_take;
+  logic [PPL-1:0]        id_aligned;
   logic [PPL-1:0][1:0]   ce_count;          // per port: commands held, at most two
   ce_t [PPL-1:0]         ce_first;          // per port: entry of its oldest command
   ce_t [PPL-1:0]         ce_second;
@@ -1335,13 +1338,19 @@ module dqe_lane #(
 
   assign ce_rd = ce_first[ce_show_port];
   assign ce_alloc = start && sa.cmd && !sa_rs;
-  assign ce_show = id_valid[ce_show_port] || (ce_count[ce_show_port] != 2'd0 && ce_loaded[ce_rd] && (!ce_need[ce_rd] || ce_got[ce_rd]));
+  always_comb begin
+    for (int j = 0; j < PPL; j++) begin
+      id_eng[j] = id_valid[j] && id_pli[j] == 14'd32 && id_zero[j] == 6'd32 && id_aligned[j] && !rs[j];
+    end
+  end
+
+  assign ce_show = id_valid[ce_show_port] ? !id_eng[ce_show_port] : (ce_count[ce_show_port] != 2'd0 && ce_loaded[ce_rd] && (!ce_need[ce_rd] || ce_got[ce_rd]));
   assign fc_valid = ce_show && (id_valid[ce_show_port] || !ce_void[ce_rd]) && !rs[ce_show_port];
   assign ce_take = fc_valid && fc_ready;
   assign ce_pop = ce_show && (fc_ready || (!id_valid[ce_show_port] && ce_void[ce_rd]) || rs[ce_show_port]);
   assign ce_pop_idle = ce_pop && id_valid[ce_show_port];
   assign ce_pop_data = ce_pop && !id_valid[ce_show_port];
-  assign ce_other = PPL > 1 && (id_valid[ce_other_port] || ce_count[ce_other_port] != 2'd0 || (ce_alloc && ce_at_port == ce_other_port) || (idle_take && pp == ce_other_port));
+  assign ce_other = PPL > 1 && ((id_valid[ce_other_port] && !id_eng[ce_other_port]) || ce_count[ce_other_port] != 2'd0 || (ce_alloc && ce_at_port == ce_other_port) || (idle_take && pp == ce_other_port));
   assign ce_turn = ce_other && (ce_pop || !ce_show || !room[ce_show_port]);
 
   always_ff @(posedge clk) begin
@@ -1374,7 +1383,7 @@ module dqe_lane #(
         end else if (ce_alloc && ce_at_port == port_t'(j) && !(ce_pop_data && ce_show_port == port_t'(j))) begin
           ce_count[j] <= ce_count[j] + 2'd1;
         end
-        if (ce_pop_idle && ce_show_port == port_t'(j)) begin
+        if ((ce_pop_idle && ce_show_port == port_t'(j)) || id_take[j]) begin
           id_valid[j] <= 1'b0;
         end
         if (idle_take && pp == port_t'(j)) begin
@@ -1520,6 +1529,10 @@ module dqe_lane #(
     .fc_zero  (fc.zero),
     .fw_free  (fw_free),
     .drop     (drop),
+    .id_req   (id_eng),
+    .id_first (id_first),
+    .id_take  (id_take),
+    .id_aligned (id_aligned),
     .fw_valid (fw_valid),
     .fw_data  (fw_data),
     .fw_flag  (fw_flag)
