@@ -52,7 +52,7 @@ module dqe_lane_prefetch (
     PF_NWAIT
   } state_t;
 
-  localparam int ENTRIES = 3;
+  localparam int ENTRIES = 4;
   typedef logic [1:0] ptr_t;
 
   state_t            state;
@@ -144,10 +144,29 @@ module dqe_lane_prefetch (
   end
 
   // CANDIDATE CHECK
+  // A visit queue that the lane has just left may still show in the search for two cycles, until the
+  // lane's write that empties it has cleared its active bit.
+  logic [1:0][6:0] left_queue;
+  logic [1:0]      left_hold;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      left_hold <= '0;
+    end else begin
+      left_hold <= {left_hold[0], visit_hold};
+    end
+    left_queue <= {left_queue[0], visit_queue};
+  end
+
   always_comb begin
     candidate = found;
     if (visit_hold && found_queue == visit_queue) begin
       candidate = 1'b0;
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (left_hold[k] && found_queue == left_queue[k]) begin
+        candidate = 1'b0;
+      end
     end
     for (int e = 0; e < ENTRIES; e++) begin
       if (ent_valid[e] && ent_queue[e] == found_queue) begin
