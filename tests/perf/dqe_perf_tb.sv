@@ -1362,6 +1362,10 @@ module dqe_perf_tb #(
   // JUDGE_PACKETS (or +judge_packets) waiting all through it, and the figure is the worst judged window.
   // FEW_PACKETS does not apply there, and a busy lane with no judged window fails the run.
   //
+  // With +free_slots as well, a second figure counts the core cycles of each lane's judged windows in
+  // which the lane had a free slot and started none, summed over the busy lanes. Without +windows that
+  // figure is never printed, so such a row fails for want of it.
+  //
   // With +hold_below=N the tiny case's traffic manager offers a port's packet after the framers' start
   // only while that port has fewer than N packets waiting. The backlog then falls from the preload and
   // stays at one or two packets a queue, and a port above N in the window fails the run.
@@ -1379,6 +1383,9 @@ module dqe_perf_tb #(
   int windows;                                  // 0 for one window
   int judge_packets;
   int cells_in_window [LANES][MAX_WINDOWS];
+  bit judged_window [LANES][MAX_WINDOWS];
+  bit free_slots_on;
+  int free_slots [LANES][MAX_WINDOWS];
   int fewest_in_window [PORTS][MAX_WINDOWS];
   int byte_trace [PORTS][$];
   int fewest [PORTS];
@@ -1502,6 +1509,15 @@ module dqe_perf_tb #(
     end
   end
 
+  // Free slots from the lane's internals
+  for (genvar l = 0; l < LANES; l++) begin : g_free_slot
+    always @(negedge clk_core) begin
+      if (rst_core_n === 1'b1 && free_slots_on && windows > 0 && in_window()) begin
+        if (dut.g_lane[l].u_lane.slot_free && !dut.g_lane[l].u_lane.start) free_slots[l][window_index()]++;
+      end
+    end
+  end
+
   // Worst judged window over the busy lanes
   function automatic real worst_window();
     real worst;
@@ -1538,6 +1554,7 @@ module dqe_perf_tb #(
         end
         $display("NOTE lane %0d window %0d: %0d cells, %s, judged%s", l, w + 1, cells, figure, waiting);
         judged++;
+        judged_window[l][w] = 1;
         if (cells == 0) begin
           fail($sformatf("lane %0d: no cell left its busy ports in judged window %0d", l, w + 1));
           continue;
@@ -1554,6 +1571,30 @@ module dqe_perf_tb #(
       if (lane_worst > worst) worst = lane_worst;
     end
     return worst;
+  endfunction
+
+  // Free slots of the judged windows over the busy lanes
+  function automatic void print_free_slots();
+    int total;
+    total = 0;
+    for (int l = 0; l < LANES; l++) begin
+      bit lane_busy;
+      int count;
+      int judged;
+      lane_busy = 0;
+      for (int p = 0; p < PORTS; p++) if (busy_port[p] && lane_of(p) == l) lane_busy = 1;
+      if (!lane_busy) continue;
+      count = 0;
+      judged = 0;
+      for (int w = 0; w < windows; w++) begin
+        if (!judged_window[l][w]) continue;
+        count += free_slots[l][w];
+        judged++;
+      end
+      $display("NOTE lane %0d: %0d cycles with a free slot and no start in %0d judged windows", l, count, judged);
+      total += count;
+    end
+    if (errors == 0) $display("FIGURE free_slot_cycles %0d", total);
   endfunction
 
   task automatic run_window();
@@ -1650,6 +1691,7 @@ module dqe_perf_tb #(
       end
     end
     if (errors == 0) $display("FIGURE %s %0.3f", figure_name, worst);
+    if (windows > 0 && free_slots_on) print_free_slots();
     if (case_name == "tiny") print_refetch();
   endtask
 
@@ -1804,6 +1846,7 @@ module dqe_perf_tb #(
       windows = 0;
     end
     if (!$value$plusargs("judge_packets=%d", judge_packets)) judge_packets = JUDGE_PACKETS;
+    free_slots_on = $test$plusargs("free_slots");
     stalls_from_start = $test$plusargs("stalls_from_start");
     void'($urandom(seed));
     set_case();
@@ -1869,7 +1912,11 @@ module dqe_perf_tb #(
     check_to = 1.0e12;
     for (int l = 0; l < LANES; l++) begin
       window_cells_of[l] = 0;
-      for (int w = 0; w < MAX_WINDOWS; w++) cells_in_window[l][w] = 0;
+      for (int w = 0; w < MAX_WINDOWS; w++) begin
+        cells_in_window[l][w] = 0;
+        judged_window[l][w] = 0;
+        free_slots[l][w] = 0;
+      end
       step_waits[l] = 0;
       refetch_stalls[l] = 0;
       for (int k = 0; k < 8; k++) grant_cycle[l][k] = 0;
