@@ -106,9 +106,10 @@ def main():
             failed += 1
             continue
 
-        # Waiting cases give the longest wait for an answer, and stall cases the cycles that the lanes
-        # stalled, each held to the bound of their row
-        if figures[name].endswith(("_wait_cycles", "_stall_cycles")):
+        # Waiting cases give the longest wait for an answer, stall cases the cycles that the lanes
+        # stalled and free-slot cases the cycles that a lane left a free slot unused, each held to the
+        # bound of their row
+        if figures[name].endswith(("_wait_cycles", "_stall_cycles", "_slot_cycles")):
             try:
                 bound = int(bounds[name])
             except (KeyError, ValueError):
