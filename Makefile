@@ -59,11 +59,12 @@ model:
 # LANE THROUGHPUT
 # Every row of tests/perf/cases.txt runs in the simulator, and each figure is held to 6.0 cycles a cell unless its case
 # is listed in tests/perf/open.txt. A longest wait for an answer is held to the +bound of its row instead, and so are
-# the cycles that the lanes' cell steps stalled on a refetch, and a port's bytes a cycle to at least the +floor of its
-# row. A run may fail only with the exact line that tests/perf/known_failures.txt gives for its case, and its figure is
-# still judged. The checkers must also fail on a figures file with one case above the limit, one missing, a key check
-# of too few packets, a late answer, refetch stalls above the bound and bytes a cycle below the floor, and on logs with
-# a failure that is not listed.
+# the cycles that the lanes' cell steps stalled on a refetch and the cycles in which a lane left a free slot unused,
+# and a port's bytes a cycle to at least the +floor of its row. A run may fail only with the exact line that
+# tests/perf/known_failures.txt gives for its case, and its figure is still judged. The checkers must also fail on a
+# figures file with one case above the limit, one missing, a key check of too few packets, a late answer, refetch
+# stalls or free slots above the bound and bytes a cycle below the floor, and on logs with a failure that is not
+# listed.
 PERF_CHECK = $(PYTHON) tests/perf/check.py --cases tests/perf/cases.txt --open tests/perf/open.txt
 PERF_KNOWN = tests/cases/perf_known
 
@@ -86,7 +87,9 @@ perf-cases:
 	grep -q "^FAIL tiny_1to4B_l4_s1: 0.975 bytes a cycle, below 1.0" build/perf_cases/bad.out
 	grep -q "^PASS tiny_1to4B_l4_s2: 1.000 bytes a cycle, at least 1.0" build/perf_cases/bad.out
 	grep -q "^FAIL tiny_short_refetch_l4: 94 cycles, above the bound of 0" build/perf_cases/bad.out
-	grep -q "^perf: 58 cases, 6 failures" build/perf_cases/bad.out
+	grep -q "^FAIL last_queue_ports0_l8_free_s1: 37 cycles, above the bound of 0" build/perf_cases/bad.out
+	grep -q "^PASS last_queue_ports0_l8_free_s2: 0 cycles, within the bound of 0" build/perf_cases/bad.out
+	grep -q "^perf: 76 cases, 7 failures" build/perf_cases/bad.out
 	$(PYTHON) tests/perf/figures.py $(PERF_KNOWN)/cases.txt $(PERF_KNOWN) --known $(PERF_KNOWN)/known.txt \
 	  > build/perf_cases/known_figures.txt
 	! $(PYTHON) tests/perf/check.py --cases $(PERF_KNOWN)/cases.txt --open /dev/null build/perf_cases/known_figures.txt \
@@ -138,7 +141,8 @@ perf-drop-bad:
 # +hold_below must be refused outside the tiny case. The count of refetch stalls must be above 0 in windows from the
 # framers' start on a copy of the RTL whose words taken from tail fields never get their next cell from the last link
 # write. A run of consecutive windows must fail when no window of a busy lane can be judged (port 0 of last_queue
-# keeps at most 40 packets waiting), and +windows must be refused in the tiny case.
+# keeps at most 40 packets waiting), with no free-slot figure when that figure is asked for, and +windows must be
+# refused in the tiny case.
 SHORT_BAD_OUT := build/perf_short_bad
 SHORT_BAD_CASES := tests/cases/perf_short_bad.txt
 
@@ -152,12 +156,16 @@ perf-short-bad:
 	$(MAKE) --no-print-directory perf-files PERF_OUT=$(SHORT_BAD_OUT)
 	$(MAKE) --no-print-directory perf-files PERF_RTL=$(SHORT_BAD_OUT)/unlinked/rtl PERF_OUT=$(SHORT_BAD_OUT)/unlinked
 	$(MAKE) --no-print-directory -j 2 perf-run-tiny_early_window perf-run-queue_hold_below perf-run-queue_unjudged \
-	  perf-run-tiny_windows PERF_CASES=$(SHORT_BAD_CASES) PERF_OUT=$(SHORT_BAD_OUT)
+	  perf-run-queue_unjudged_free perf-run-tiny_windows PERF_CASES=$(SHORT_BAD_CASES) PERF_OUT=$(SHORT_BAD_OUT)
 	$(MAKE) --no-print-directory perf-run-tiny_unlinked PERF_CASES=$(SHORT_BAD_CASES) PERF_OUT=$(SHORT_BAD_OUT)/unlinked
 	grep -q "^BENCH FAIL port [0-7] had [0-9]* packets waiting at cycle 0 of the window, above the hold of 12$$" \
 	  $(SHORT_BAD_OUT)/tiny_early_window.log
 	grep -q "^BENCH FAIL +hold_below=N is for tiny, N above 0$$" $(SHORT_BAD_OUT)/queue_hold_below.log
 	grep -q "^BENCH FAIL lane 0: none of 2 windows judged$$" $(SHORT_BAD_OUT)/queue_unjudged.log
+	grep -q "^BENCH FAIL lane 0: none of 2 windows judged$$" $(SHORT_BAD_OUT)/queue_unjudged_free.log
+	grep -q "^NOTE lane 0: 0 cycles with a free slot and no start in 0 judged windows$$" \
+	  $(SHORT_BAD_OUT)/queue_unjudged_free.log
+	! grep -q "^FIGURE free_slot_cycles" $(SHORT_BAD_OUT)/queue_unjudged_free.log
 	grep -q "^BENCH FAIL +windows=N is for short_visit and last_queue, N from 1 to 20$$" $(SHORT_BAD_OUT)/tiny_windows.log
 	grep -q "^FIGURE refetch_stall_cycles [1-9][0-9]*$$" $(SHORT_BAD_OUT)/unlinked/tiny_unlinked.log
 
