@@ -190,6 +190,20 @@ module dqe_lane_prefetch (
     end
   endfunction
 
+  // The next entry is taken in the cycle that ends the last one, so that its read can go out before the slot
+  // that uses the last one takes the queue-state port.
+  task automatic take_next(input ptr_t p);
+    if (!ent_valid[p] && candidate) begin
+      ent_valid[p] <= 1'b1;
+      ent_ready[p] <= 1'b0;
+      ent_queue[p] <= found_queue;
+      last_taken <= found_queue;
+      state <= PF_READ;
+    end else begin
+      state <= PF_IDLE;
+    end
+  endtask
+
   // FETCH SEQUENCE
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -213,13 +227,7 @@ module dqe_lane_prefetch (
 
       case (state)
         PF_IDLE: begin
-          if (!ent_valid[fill_ptr] && candidate) begin
-            ent_valid[fill_ptr] <= 1'b1;
-            ent_ready[fill_ptr] <= 1'b0;
-            ent_queue[fill_ptr] <= found_queue;
-            last_taken <= found_queue;
-            state <= PF_READ;
-          end
+          take_next(fill_ptr);
         end
 
         PF_READ: begin
@@ -233,13 +241,13 @@ module dqe_lane_prefetch (
             ent_head[fill_ptr] <= a_head;
             if (a_data[55]) begin
               ent_valid[fill_ptr] <= 1'b0;
-              state <= PF_IDLE;
+              take_next(fill_ptr);
             end else if (a_head == a_data[21:11]) begin
               ent_first[fill_ptr] <= linked({1'b1, 11'd0, 1'b1, a_data[54:33]}, a_head);
               ent_second_valid[fill_ptr] <= 1'b0;
               ent_ready[fill_ptr] <= 1'b1;
               fill_ptr <= next_ptr(fill_ptr);
-              state <= PF_IDLE;
+              take_next(next_ptr(fill_ptr));
             end else begin
               state <= PF_HEAD;
             end
@@ -260,7 +268,7 @@ module dqe_lane_prefetch (
               ent_second_valid[fill_ptr] <= 1'b1;
               ent_ready[fill_ptr] <= 1'b1;
               fill_ptr <= next_ptr(fill_ptr);
-              state <= PF_IDLE;
+              take_next(next_ptr(fill_ptr));
             end else begin
               state <= PF_NEXT;
             end
@@ -279,7 +287,7 @@ module dqe_lane_prefetch (
             ent_second_valid[fill_ptr] <= 1'b1;
             ent_ready[fill_ptr] <= 1'b1;
             fill_ptr <= next_ptr(fill_ptr);
-            state <= PF_IDLE;
+            take_next(next_ptr(fill_ptr));
           end
         end
 
