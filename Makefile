@@ -60,11 +60,12 @@ model:
 # Every row of tests/perf/cases.txt runs in the simulator, and each figure is held to 6.0 cycles a cell unless its case
 # is listed in tests/perf/open.txt. A longest wait for an answer is held to the +bound of its row instead, and so are
 # the cycles that the lanes' cell steps stalled on a refetch and the cycles in which a lane left a free slot unused,
-# and a port's bytes a cycle to at least the +floor of its row. A run may fail only with the exact line that
+# and a port's bytes a cycle to at least the +floor of its row. A listed row above its limit or bound is open, one that
+# meets it fails until its line goes, and one without a figure fails. A run may fail only with the exact line that
 # tests/perf/known_failures.txt gives for its case, and its figure is still judged. The checkers must also fail on a
 # figures file with one case above the limit, one missing, a key check of too few packets, a late answer, refetch
-# stalls or free slots above the bound and bytes a cycle below the floor, and on logs with a failure that is not
-# listed.
+# stalls or free slots above the bound, bytes a cycle below the floor and listed rows that meet their limit or bound
+# or have no figure, and on logs with a failure that is not listed.
 PERF_CHECK = $(PYTHON) tests/perf/check.py --cases tests/perf/cases.txt --open tests/perf/open.txt
 PERF_KNOWN = tests/cases/perf_known
 
@@ -77,19 +78,23 @@ perf:
 
 perf-cases:
 	mkdir -p build/perf_cases
-	! $(PERF_CHECK) tests/cases/perf_bad_figures.txt > build/perf_cases/bad.out
+	! $(PYTHON) tests/perf/check.py --cases tests/perf/cases.txt --open tests/cases/perf_bad_open.txt \
+	  tests/cases/perf_bad_figures.txt > build/perf_cases/bad.out
 	grep -q "^FAIL many_32B_l8: 6.412 cycles a cell, above 6.0" build/perf_cases/bad.out
 	grep -q "^FAIL two_cell_l8: missing" build/perf_cases/bad.out
 	grep -q "^FAIL key_l4: 120 packets checked, fewer than" build/perf_cases/bad.out
 	grep -q "^FAIL set_queue_flood_l4: 250 cycles, above the bound of 100" build/perf_cases/bad.out
 	grep -q "^PASS set_queue_flood_l8: 12 cycles, within the bound of 100" build/perf_cases/bad.out
 	grep -q "^OPEN ring_many_ports05_l4: 6.129 cycles a cell, above 6.0" build/perf_cases/bad.out
+	grep -q "^FAIL last_queue_ports02_l4_s1: 6.000 cycles a cell meets the limit, so its open row must go" build/perf_cases/bad.out
+	grep -q "^OPEN last_queue_ports02_l4_free_s1: 5 cycles, above the bound of 0" build/perf_cases/bad.out
+	grep -q "^FAIL short_visit_four_ports012_l8_free_s1: 0 cycles meets the bound of 0, so its open row must go" build/perf_cases/bad.out
 	grep -q "^FAIL tiny_1to4B_l4_s1: 0.975 bytes a cycle, below 1.0" build/perf_cases/bad.out
 	grep -q "^PASS tiny_1to4B_l4_s2: 1.000 bytes a cycle, at least 1.0" build/perf_cases/bad.out
 	grep -q "^FAIL tiny_short_refetch_l4: 94 cycles, above the bound of 0" build/perf_cases/bad.out
 	grep -q "^FAIL last_queue_ports0_l8_free_s1: 37 cycles, above the bound of 0" build/perf_cases/bad.out
 	grep -q "^PASS last_queue_ports0_l8_free_s2: 0 cycles, within the bound of 0" build/perf_cases/bad.out
-	grep -q "^perf: 76 cases, 7 failures" build/perf_cases/bad.out
+	grep -q "^perf: 76 cases, 13 failures" build/perf_cases/bad.out
 	$(PYTHON) tests/perf/figures.py $(PERF_KNOWN)/cases.txt $(PERF_KNOWN) --known $(PERF_KNOWN)/known.txt \
 	  > build/perf_cases/known_figures.txt
 	! $(PYTHON) tests/perf/check.py --cases $(PERF_KNOWN)/cases.txt --open /dev/null build/perf_cases/known_figures.txt \

@@ -117,11 +117,18 @@ def main():
                 failed += 1
                 continue
             if value is not None and value <= bound:
-                print(f"PASS {name}: {text} cycles, within the bound of {bound}")
+                if name in opened:
+                    print(f"FAIL {name}: {text} cycles meets the bound of {bound}, so its open row must go")
+                    failed += 1
+                else:
+                    print(f"PASS {name}: {text} cycles, within the bound of {bound}")
                 continue
             verdict = f"{text} cycles, above the bound of {bound}" if value is not None else text
-            print(f"FAIL {name}: {verdict}")
-            failed += 1
+            if name in opened and value is not None:
+                print(f"OPEN {name}: {verdict} ({opened[name]})")
+            else:
+                print(f"FAIL {name}: {verdict}")
+                failed += 1
             continue
 
         # Byte cases give the worst port's bytes a cycle, held to at least the floor of their row
@@ -147,8 +154,9 @@ def main():
             else:
                 print(f"PASS {name}: {text} cycles a cell")
             continue
+        # an open row still needs its figure
         verdict = f"{text} cycles a cell, above {LIMIT}" if value is not None else text
-        if name in opened:
+        if name in opened and value is not None:
             print(f"OPEN {name}: {verdict} ({opened[name]})")
         else:
             print(f"FAIL {name}: {verdict}")
