@@ -470,17 +470,19 @@ came from the layout, and the status column gives the run that closed each one.
        linked behind the only packet of a prefetched queue gives the lane the second cell, but the new
        tail is seen only at the visit's first read, one cycle late for the second packet's word.
      - minor
-     - Open: 6.006 cycles a cell, one slot in 6,000 cycles (run perf-17).
-     - ``make perf``, rows short_visit_four_ports012_l8_s1 and _s2, listed in tests/perf/open.txt.
+     - Closed by commit b3fde74: the prefetcher keeps four entries, and a queue that the lane has
+       just left is no candidate for two cycles. 6.000 in both rows (run perf-18).
+     - ``make perf``, rows short_visit_four_ports012_l8_s1 and _s2.
    * - W-35
      - One busy port a lane at ``LANES`` = 4 with the bench's busy framer at a word a cycle. The
        fragmenter writes the other port's idle frames too and is busy in 98% of the cycles, and the
        busy port's slots wait for one of the three command entries.
      - minor
-     - Open: 6.054 and 6.061 in the short-visit rows, 6.012 in one enqueue row and 6.001 on the ring
-       (run perf-17). A fourth entry, about 450 um2 of registers, was not tried.
-     - ``make perf``, rows short_visit_four_ports02_l4_*, last_queue_ports02_l4_s2 and
-       ring_many_ports05_l4, listed in tests/perf/open.txt.
+     - Closed by commit 30df0ee: the fragmenter writes a port's 40-byte idle frames beside the other
+       port's commands. 6.000 in all four rows (run perf-18), and no cycle with a free slot and no
+       start in the ten-window rows.
+     - ``make perf``, rows short_visit_four_ports02_l4_*, last_queue_ports02_l4_*,
+       ring_many_ports05_l4 and the matching free-slot rows.
    * - W-36
      - A head word taken from the tail fields whose cell is linked by an ENQ while the queue waits
        in a prefetch entry or in the lane: the cell step waited for a descriptor refetch once the
@@ -499,3 +501,28 @@ came from the layout, and the status column gives the run that closed each one.
      - serious
      - Closed by commit f43ba0b: the head-word fetch goes without at_ok.
      - ``make model``, the pipeline model's hang check.
+   * - W-38
+     - A PON frame end cuts a cell into two fragments, and each takes a slot of its own, so one slot
+       a frame carries no whole cell. A 6,000-cycle window that holds a frame end gives 999 cells.
+     - minor
+     - Open: 6.006 cycles a cell in 13 of the 18 ten-window rows, with no cycle with a free slot and
+       no start in any of their judged windows (run perf-18).
+     - ``make perf``, the ``_w10`` rows, listed in tests/perf/open.txt, and the ``_free`` rows.
+   * - W-39
+     - One-cell visits of one-packet queues at ``LANES`` = 8 once the backlog has thinned to a few
+       tens of packets. The prefetcher read one queue state at a time and took the next entry only in
+       the cycle after the last one was done, so after a lost cycle its read met the slot that had
+       just started and it gave one entry every eight cycles until a longer visit let it get ahead.
+     - minor
+     - Closed by commit 0f2d62c: the next entry is taken in the cycle that completes the last one.
+       The judged window of 6.036 cycles a cell (994 cells) in short_visit_four_ports012_l8_w10_s1
+       gives 6.000, and its free-slot row 0 cycles (run perf-18).
+     - ``make perf``, rows short_visit_four_ports012_l8_w10_s1 and _free_s1.
+   * - W-40
+     - A queue switch with one busy port a lane at ``LANES`` = 8. The look-ahead of the new visit waits
+       for the visit's first queue-state read, and when its descriptor read is then granted late, the
+       word of the visit's second cell arrives after the cell step, which waits a cycle for it.
+     - minor
+     - Open: one cycle with a free slot and no start in the 21 judged lane windows of
+       short_visit_four_ports012_l8_free_s2, with no cell lost (run perf-18).
+     - ``make perf``, row short_visit_four_ports012_l8_free_s2, listed in tests/perf/open.txt.

@@ -57,10 +57,10 @@ unit                   function
                        sweep
 ``dqe_lane`` (x LANES) deficit round-robin, the six-cycle cell loop, frame space and the cut context per
                        served port, the 8:1 crossbar read port and three command entries; it contains
-                       ``dqe_lane_prefetch`` (the look-ahead of the next three active queues) and ``dqe_frag``
+                       ``dqe_lane_prefetch`` (the look-ahead of the next four active queues) and ``dqe_frag``
 ``dqe_frag``           packs XGEM headers and payload into 64-bit words at 4-byte granularity, reading
                        each cell from its command entry, computes the HEC (``dqe_hec``), writes idle
-                       frames
+                       frames, 40-byte ones of one port beside the other port's commands
 ``dqe_port_fifo`` (x8) Gray-coded asynchronous FIFO of 16 words, PON-side output, frame alignment,
                        misalignment count, restart handshake
 ``dqe_clkrst``         test clock muxes, reset synchronizers, reset status crossings
@@ -355,11 +355,13 @@ crossbar into a command entry, A and B are written back, and the sent cell is fr
 Descriptor reads run ahead of the head cell by up to two words, and the lane holds the word of the
 head cell before its slot. Each read-ahead word is checked against the latest tail that the lane has
 seen. During a visit the prefetcher searches the queue-state column's active bitmap in one cycle,
-then reads A and B and the head's first and second descriptor words of the next three active queues,
-one queue at a time. Visits of one cell, of two cells and longer ones keep six cycles a cell across
-the queue switch, as do visits that end on the deficit with 100-byte packets (lane throughput bench,
-run perf-3), and so do visits of one to four one-cell packets with one busy port a lane at
-``LANES`` = 8 within one slot in 6,000 cycles (run perf-17).
+then reads A and B and the head's first and second descriptor words of the next four active queues,
+one queue at a time, and takes the next entry in the cycle that completes the last one. A queue that
+the lane has just left is no candidate for two cycles, because its active bit stays set until the
+lane's write that empties it has been taken. Visits of one cell, of two cells and longer ones keep six
+cycles a cell across the queue switch, as do visits that end on the deficit with 100-byte packets
+(lane throughput bench, run perf-3), and visits of one to four one-cell packets with one busy port a
+lane, also once the backlog has thinned to a few tens of packets (run perf-18).
 
 A word taken from A.tail_fields, because its cell was the tail when it was fetched, has no next
 pointer. Every such word, whether head word, read-ahead word or prefetched, takes its next cell from
@@ -397,7 +399,8 @@ own. The entry whose command ends is given again in the same cycle.
 A port keeps its commands in order and may hold two that the fragmenter has not yet taken, so a busy
 port's next slot never waits for its last command to be taken. An idle frame takes no entry. It waits
 in a register of its port, ahead of that port's later commands, and is planned only when the port
-has no command waiting. With two ports the fragmenter is offered the other port's oldest command
+has no command waiting. A 40-byte idle frame of a port whose stream stands at a word boundary goes to
+the fragmenter's idle frame writer, and other idle frames go to the command path as a command. With two ports the fragmenter is offered the other port's oldest command
 whenever the one shown cannot go, for example while the shown port's FIFO lacks room before its frame
 start.
 
@@ -509,6 +512,13 @@ bytes of its entry's cell from a byte offset, and pad the payload with zeros to 
 the last command of a fragment. An idle frame is one command with its header and 0 to 40 zero
 bytes. A command thus carries at most 48 bytes (six words), and it is accepted only while the
 port's FIFO can take all of them. The fragmenter writes at most one word a cycle per port.
+
+The idle frame writer of a port writes a 40-byte idle frame, its header (PLI 32) and four zero words,
+while the command path writes the other port's words, so that the idle frames of a port without
+traffic take none of the command path's cycles. It takes a frame only when the port's stream stands
+at a word boundary, no command of that port is in the command path and the FIFO has room for the five
+words, and the port's later commands wait until its last word is out. Its header and HEC are
+constants.
 
 The commands are restricted as follows, and assertions check it:
 
@@ -1147,25 +1157,20 @@ Open points
 
 These are known weaknesses of the design as it stands. Each one is listed with its figure, and none
 is hidden by the tests. The lane throughput bench gives 6.000 cycles per cell, or 1.000 byte a cycle a
-port for packets of 1 to 4 bytes, in 24 of its 30 lane and port rows on this RTL, the six rows of the
-first two points below excepted (run perf-17), so the slow one-cell and two-cell visits, the lane with
-one busy port of earlier releases and the enqueues onto the queue being sent are closed
-(Melospiza-DQE design review, W-1, W-12 to W-28 and W-31).
+port for packets of 1 to 4 bytes, in all of its 30 single-window lane and port rows on this RTL, and
+no free slot left unused in 17 of its 18 free-slot rows (run perf-18), so the slow one-cell and
+two-cell visits, the lane with one busy port, the enqueues onto the queue being sent and the short
+visits are closed (Melospiza-DQE design review, W-1, W-12 to W-28, W-31, W-34, W-35 and W-39).
 
-* With one busy port a lane at ``LANES`` = 4, the lane's fragmenter also writes the other port's idle
-  frames. In the lane throughput bench the busy port's framer takes a word every cycle, so the
-  fragmenter is busy in 98% of the cycles, and the busy port's slots now and then wait for a free
-  command entry, since the three entries hold the busy port's commands while the idle frames go out.
-  Visits of one to four one-cell packets give 6.061 and 6.054 cycles per cell, enqueues onto the queue
-  being sent 6.000 and 6.012, and the ring of 128 queues 6.001, where the three-entry prefetcher also
-  leaves the lane waiting for its next entry about 16 cycles in 30,000 (run perf-17). A fourth command
-  entry, about 450 um2 of registers, was not tried. At the rated
-  PON clock both ports of a lane need only about 30% of the fragmenter's words.
-* With one busy port a lane at ``LANES`` = 8, visits of one to four one-cell packets give 6.006 cycles
-  per cell (run perf-17). An ENQ linked behind the only packet of a queue already in a prefetch entry
-  gives the lane that queue's second cell, but the queue's new tail is seen only at the visit's first
-  read, one cycle after the cell step needs the second packet's word, so the next plan waits about
-  eight cycles, once or twice in 6,000.
+* A PON frame end cuts a cell into two fragments, and each is sent in a slot of its own, so one slot
+  a frame carries no whole cell. Over ten windows of 6,000 cycles, 13 of the 18 ten-window rows have
+  a window of 999 cells, 6.006 cycles per cell, with no free slot left unused (run perf-18; design
+  review, W-38). A frame of 135,424 bytes takes 3,400 to 5,000 slots with 32- to 100-byte packets,
+  one of them for the cut.
+* At a queue switch the look-ahead of the new visit waits for the visit's first queue-state read, so
+  when its descriptor read is then granted late, the visit's second cell waits a cycle for its word.
+  One such cycle showed in the 21 judged lane windows of one ten-window row, with no cell lost (run
+  perf-18; design review, W-40).
 * An ENQ that rides on the read which opens a visit has its link granted only after that read, so
   when the visit's first cell is the old tail, the cell step waits one cycle before the link reaches
   the head word. With 1- to 4-byte packets held at 13 a port this cost 3 cycles over the run (run

@@ -592,3 +592,73 @@ command entries in 28 of 779 slot ends. Showing a port without room to the fragm
 cause: keeping such a port off changed nothing, and the change was not kept. With 1- to 4-byte
 packets held at 13 a port, 3 refetch-stall cycles remain over the run, each an ENQ riding on the read
 that opens the visit, whose link arrives one cycle after the cell step.
+
+Ten windows, free slots, the idle frame writer and four prefetch entries (perf-18)
+==================================================================================
+
+Eighteen rows measure the window cases over ten consecutive windows of 6,000 cycles from 600 cycles
+after the framers' start (``+windows=10``). A lane is judged in a window only if each of its busy
+ports had at least 16 accepted packets waiting all through it, and the row's figure is the worst
+judged window. Eighteen more rows run the same traffic with ``+free_slots`` and count, in each lane's
+judged windows, the cycles in which the lane had a free slot and started none, held to 0. That count
+reads the lane's internals, as the refetch rows do. The rows are case 1, ``last_queue`` at ``LANES`` =
+8 with port 0 busy and at ``LANES`` = 4 with ports 0 and 2 busy; case 2, ``short_visit`` with one to
+four packets a queue at ``LANES`` = 4; and case 3, ``short_visit`` with one packet a queue at
+``LANES`` = 8, ports 0 to 2 busy, and with one to four at seeds 1 and 2.
+
+The earlier figures are the rows on the RTL of commit 3e4b43e, which is f43ba0b's. perf-18 is
+``make perf`` at commit 642f8a0 (76 rows, 0 failures with the rows of tests/perf/open.txt).
+
+===================================== ============================ ============================
+row                                   before (cycles a cell; free) perf-18
+===================================== ============================ ============================
+last_queue_ports0_l8_w10, s1 to s4    6.006 each; 0                6.006 each; 0
+last_queue_ports02_l4_w10, s1 to s4   6.018 6.018 6.018 6.024;     6.000 each; 0
+                                      96 101 91 117
+short_visit_four_ports02_l4_w10       6.073 6.079 6.079 6.079;     6.006 each; 0
+                                      1,082 1,093 912 1,005
+short_visit_one_ports012_l8_w10       6.006 each; 0                6.006 each; 0
+short_visit_four_ports012_l8_w10, s1  6.006; 20                    6.000; 0
+short_visit_four_ports012_l8_w10, s2  6.012; 37                    6.006; 1
+short_visit_four_ports012_l8, s1 s2   6.006 6.006 (perf-17)        6.000 6.000
+short_visit_four_ports02_l4, s1 s2    6.061 6.054 (perf-17)        6.000 6.000
+last_queue_ports02_l4_s2              6.012 (perf-17)              6.000
+ring_many_ports05_l4                  6.001 (perf-17)              6.000
+tiny rows, refetch rows               1.000, 0 (perf-17)           1.000, 0
+the other rows                        as perf-17                   as perf-17
+===================================== ============================ ============================
+
+Every window that reads 6.006 in perf-18 holds a PON frame end. The cell cut across it is read again
+in the next frame, so one slot carries no whole cell and the window gives 999 cells, with no free
+slot left unused (design review, W-38). These 13 rows are listed in tests/perf/open.txt, as is the
+one free cycle of short_visit_four_ports012_l8_free_s2 (W-40).
+
+The changes of perf-18:
+
+* Commit 30df0ee gave the fragmenter an idle frame writer per port. With one busy port a lane at
+  ``LANES`` = 4 the command path had written the idle port's idle frames too, in 98% of the cycles,
+  and the busy port's slots waited for a command entry. Synthesis gave 21,462 um2 of standard cells.
+  A fourth command entry with three untaken commands a port, tried first, left 6.010 to 6.015 in the
+  short-visit rows over 60,000 cycles and was not kept.
+* Commit b3fde74 gave the prefetcher a fourth entry and keeps a queue that the lane has just left
+  out of the search for two cycles, until its active bit clears (22,152 um2). With the fourth entry
+  alone the stale bit made the prefetcher read the left queue, find it empty and then wait at the
+  held visit queue, and one port of a lane got fewer slots than the other (0.939 byte a cycle in
+  tiny_short_1to4B_l4).
+* Commit 0f2d62c takes the next entry in the cycle that completes the last one (22,222 um2).
+
+Tried and not kept: a search that leaves the held visit queue out, which met every row but cost
+about 240 um2 more, beyond the utilization ceiling; fuller forms that also handed the prefetched
+queue's tail to the lane at a queue switch and carried the new tail in the link record, one of them
+with its queue-state reads running ahead of its descriptor reads (1,300 to 1,450 um2 more), which met
+every row but ring_many_ports07_l8. There the port's enqueues, which run at the lane's rate with
+one-cell packets, fell behind and the bench's backlog ran out, as it does at seeds 3, 4 and 6 of a
+copy of that row on the RTL of commit 30df0ee. Handing over the tail cell alone left 6 to 38
+free-slot cycles in five rows, since the look-ahead then took the descriptor port from the
+prefetcher.
+
+Case 1's slow stretches at ``LANES`` = 8 (6.006 to 6.122 in the report) did not show in the bench:
+a copy of the bench with one window of 60,000 cycles, not kept, gave 6.001 at seeds 1 to 40, at
+offer delays of 0 to 6 cycles and at ceilings of 64 to 128 cells a port, with no cycle in which the
+cell step moved the head before its look-ahead word had arrived. The one such cycle found is W-40,
+in a case-3 row.
