@@ -137,3 +137,14 @@ cycle of the cell step and a missing head word that is the queue's tail), dqe_fr
 dqe_port_fifo's frame-start hold and saturating misalignment count (251, 262, 328). No line or
 branch of dqe_qstate or dqe_lane_prefetch is left unreached. The run ends ``SIGNOFF FAIL`` only on the
 pending row, as above.
+
+The idle frame writer and four prefetch entries (coverage-passing-5)
+====================================================================
+
+Run coverage-passing-5 is ``make coverage-passing`` at commit e197aae, whose RTL is that of commit
+0f2d62c (the fragmenter's idle frame writer, four prefetch entries, a queue just left held out of the
+search for two cycles, the next entry taken as the last completes): 99.46% of lines and 99.09% of
+branches, 178 s at four jobs. The points not reached are dqe_frag's command capture (lines 158, 173),
+dqe_lane's head word taken from the tail fields (909, 1076), dqe_lane_prefetch's queue state read
+empty (242), and dqe_port_fifo's frame-start hold and saturating misalignment count (251, 262, 328).
+The run ends ``SIGNOFF FAIL`` only on the pending row, as above.

@@ -473,3 +473,20 @@ control logic, with one more proved equivalent. The survivors:
   mutants-passing-2.
 
 The run ends ``SIGNOFF FAIL`` only on the pending row, as in mutants-passing-1.
+
+The idle frame writer and four prefetch entries (mutants-passing-5)
+===================================================================
+
+Run mutants-passing-5 is ``make mutants-passing`` at commit e197aae, whose RTL is that of commit
+0f2d62c (820 s at four jobs): 27 of 30 over all modules and 17 of 20 in control logic. The survivors:
+
+* 0 over all modules and 96 and 101 in control logic, as in mutants-passing-4.
+* 19 over all modules: bit 0 of ``~dr_masked`` inverted in the descriptor port's pick of ``dqe_link``,
+  the mutant numbered 18 in mutants-passing-1 to mutants-passing-4.
+* 26 over all modules: the operation lock stuck at 0 in the lock lookup of a riding operation, the
+  mutant numbered 25 in mutants-passing-4, equivalent in function as described there.
+* 106 in control logic, new in this draw: the write-side reset inverted in ``wrst & core_rst_seen``
+  (``dqe_port_fifo``, line 116) in the logic of port 6's write-pointer clear. Why no run sees it was
+  not traced.
+
+The run ends ``SIGNOFF FAIL`` only on the pending row, as in mutants-passing-1.

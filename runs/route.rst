@@ -1059,3 +1059,38 @@ run's repair stage. It gives the same figures as flow28-6: skew 61.0 ps (scan_cl
 60 ps limit by 1.0 ps; 51.4 ps at SS), insertion 377.9 ps, macro early offset 12.4 ps, 88.9 ps of
 clock-net slew at TT, utilization 61.96%, hold buffers 3.75%, SLVT 6.38%, setup +11.9 ps and hold
 +7.5 ps on the flow's reading, 27,327 um2 of standard cells, no router marker. It took 30 minutes.
+
+flow31-1 to flow31-3, the new lane logic
+========================================
+
+flow31-1 is ``make route`` at eight threads on a checkout of commit 30df0ee (the idle frame writer),
+with the flow of commit 5b5dfd7. Its placement holds 26,753 um2 of standard cells (26,284 in
+flow13-4) and reads a worst slack of -259.2 ps before repair (-94.0 ps). Global routing stopped on
+GRT-0116: 6% of the die asked for more than detailed routing can fill, up to 146% at (327.2, 114.0)
+um, in the channel between queue state 3's and 4's macros under bank 5's and 6's payload macros,
+where the placement's vertical demand had risen from about 0.70 to 0.84 to 0.88 of the tracks.
+Routability-driven global placement gave the same placement, since its own estimate showed no
+overflow there.
+
+flow31-2 and flow31-3 are ``make route`` and ``make targets`` at seven threads each, side by side, on
+commit b3fde74 (the four-entry prefetcher), flow31-2 with the flow's global-route adjustment of 0.25
+and flow31-3 with 0.20. Both routed without a router marker, and the placement held 27,132 um2 of
+standard cells (61.31% at placement).
+
+================================ ===================== =====================
+target                           flow31-2 (0.25)       flow31-3 (0.20)
+================================ ===================== =====================
+utilization                      62.94%                62.83%
+clock skew (scan_clk, shift, FF) 77.7 ps               66.9 ps
+clock insertion (SS)             392.8 ps              378.4 ps
+macro early offset (SS)          10.2 ps               12.4 ps
+hold buffers                     3.49%                 3.50%
+SLVT share                       7.17%                 5.61%
+================================ ===================== =====================
+
+In flow31-3 the earliest sink in shift at FF is a read pointer flop of port 4's FIFO on clk_pon_b at
+193.4 ps, and the latest a payload write flop of bank 4 at 260.3 ps. The balance in shift at global
+routing was taken back, as in flow13-4: clk_pon_b stood 30 ps short of the core tree on the routed
+estimates (354.9 against 384.8 ps), and its one delay cell took it to 391.2 ps, past the core tree.
+The repair stage's fine step, a BUFx2 at the test mux, had moved each PON tree by about 17.5 ps on
+the placement estimates.
