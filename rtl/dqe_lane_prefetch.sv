@@ -192,17 +192,15 @@ module dqe_lane_prefetch (
 
   // The next entry is taken in the cycle that ends the last one, so that its read can go out before the slot
   // that uses the last one takes the queue-state port.
-  task automatic take_next(input ptr_t p);
-    if (!ent_valid[p] && candidate) begin
-      ent_valid[p] <= 1'b1;
-      ent_ready[p] <= 1'b0;
-      ent_queue[p] <= found_queue;
-      last_taken <= found_queue;
-      state <= PF_READ;
-    end else begin
-      state <= PF_IDLE;
-    end
-  endtask
+  logic done_now;                           // the entry at fill_ptr is ready in this cycle
+  ptr_t take_at;
+  logic take_go;
+
+  assign done_now = (state == PF_AWAIT && a_valid && !a_data[55] && a_head == a_data[21:11])
+                    || (state == PF_HWAIT && word_valid && word_data[33:23] == a_tail)
+                    || (state == PF_NWAIT && word_valid);
+  assign take_at = state == PF_IDLE ? fill_ptr : next_ptr(fill_ptr);
+  assign take_go = (state == PF_IDLE || done_now) && !ent_valid[take_at] && candidate;
 
   // FETCH SEQUENCE
   always_ff @(posedge clk) begin
@@ -225,9 +223,18 @@ module dqe_lane_prefetch (
         head_ptr <= next_ptr(head_ptr);
       end
 
+      if (take_go) begin
+        ent_valid[take_at] <= 1'b1;
+        ent_ready[take_at] <= 1'b0;
+        ent_queue[take_at] <= found_queue;
+        last_taken <= found_queue;
+      end
+
       case (state)
         PF_IDLE: begin
-          take_next(fill_ptr);
+          if (take_go) begin
+            state <= PF_READ;
+          end
         end
 
         PF_READ: begin
@@ -241,13 +248,13 @@ module dqe_lane_prefetch (
             ent_head[fill_ptr] <= a_head;
             if (a_data[55]) begin
               ent_valid[fill_ptr] <= 1'b0;
-              take_next(fill_ptr);
+              state <= PF_IDLE;
             end else if (a_head == a_data[21:11]) begin
               ent_first[fill_ptr] <= linked({1'b1, 11'd0, 1'b1, a_data[54:33]}, a_head);
               ent_second_valid[fill_ptr] <= 1'b0;
               ent_ready[fill_ptr] <= 1'b1;
               fill_ptr <= next_ptr(fill_ptr);
-              take_next(next_ptr(fill_ptr));
+              state <= take_go ? PF_READ : PF_IDLE;
             end else begin
               state <= PF_HEAD;
             end
@@ -268,7 +275,7 @@ module dqe_lane_prefetch (
               ent_second_valid[fill_ptr] <= 1'b1;
               ent_ready[fill_ptr] <= 1'b1;
               fill_ptr <= next_ptr(fill_ptr);
-              take_next(next_ptr(fill_ptr));
+              state <= take_go ? PF_READ : PF_IDLE;
             end else begin
               state <= PF_NEXT;
             end
@@ -287,7 +294,7 @@ module dqe_lane_prefetch (
             ent_second_valid[fill_ptr] <= 1'b1;
             ent_ready[fill_ptr] <= 1'b1;
             fill_ptr <= next_ptr(fill_ptr);
-            take_next(next_ptr(fill_ptr));
+            state <= take_go ? PF_READ : PF_IDLE;
           end
         end
 
