@@ -435,13 +435,16 @@ if {[lindex $registers_after 1] > [lindex $registers_before 1] + 2.0 &&
 report_tree_latency $report_dir/grt_latency_macros.txt
 
 # SHIFT BALANCE ON ROUTED ESTIMATES
-# The core tree has changed since the repair stage balanced the trees in shift, and on the routed estimates
-# clk_pon_b now stands 26 ps short of it, which made it the earliest tree in shift at FF. The balance runs once more,
-# without the fine step, whose buffer took clk_pon_a 26 ps past the core tree for a gap of 5 ps.
+# The core tree has changed since the repair stage balanced the trees in shift, and on the routed estimates the PON
+# trees stand 20 to 30 ps short of it, which makes them the earliest trees in shift at FF. The balance runs once more.
+# A delay cell, 36 ps here (flow31-3), goes only into a gap of 40 ps or more, and the fine step, a BUFx2 of 18 to 31
+# ps (flow31-4, flow28-3), into a gap of 10 ps or more, so that neither takes a tree far past the core tree: a fine
+# step into a gap of 5 ps had taken clk_pon_a 26 ps past it (flow28-3).
 # Where every tree stands within a delay cell of the others, the rounds can chase each other: on this round's RTL
 # they added one cell to each tree in turn and made all of them 40 ps later. The balance is taken back where the
 # latest tree ends more than 2 ps later than it began.
-set shift_balance_fine_tolerance 1e9
+set shift_balance_tolerance 40.0
+set shift_balance_fine_tolerance 10.0
 set latest_before [tcl::mathfunc::max {*}[dict values [shift_means]]]
 begin_trial
 balance_shift_trees global_routing shift_balance_grt

@@ -70,7 +70,9 @@ set shift_balance_fine_tolerance 4.0
 # two M1-M2 vias on one pin by an M1 patch across the cell's own V0 (V0.M1.AUX.3), and its M1 wires were slow.
 set route_bottom_layer M2
 set signal_layers $route_bottom_layer-M7
-set route_adjustment 0.25
+# Global routing leaves a fifth of each layer's tracks to the detailed router. With a quarter, the placement of the
+# idle frame writer's RTL overflowed the channel between queue state 3's and 4's macros (flow31-1).
+set route_adjustment 0.20
 # Each threshold voltage has its own implant, so every row gap takes fill of its neighbours' flavour.
 set fill_cells {}
 foreach vt {R L SL} {
