@@ -790,7 +790,11 @@ threshold voltage that lands closest to the aim, and balances the trees in shift
 flow28-3). On this round's RTL one branch came 30 to 60 ps late on the routed estimates, so since
 commits fa20a21 and 5b5dfd7 a branch with over 30 ps of routed wire is fed through a new buffer
 halfway from the net one level up, and each of these steps is a routed trial, taken back where it
-leaves the core registers no narrower or the latest one later (flow13-4).
+leaves the core registers no narrower or the latest one later (flow13-4). Since commit 4b29191 the
+shift balance takes a delay cell only into a gap of 40 ps and a BUFx2 only into a gap of 10 ps, and
+global routing leaves a fifth of each layer's tracks to the detailed router; the layout flow31-5
+meets all three clock targets with 58.3 ps of skew, 354.8 ps of insertion and 3.2 ps of macro
+offset (runs/route.rst).
 
 The PON trees have no clock gates and no macros. Their sinks are the read sides of their quad's four
 port FIFOs, the quad's reset synchronizer and reset status crossing, and in ``clk_pon_a`` the lockup
@@ -1188,8 +1192,8 @@ visits are closed (Melospiza-DQE design review, W-1, W-12 to W-28, W-31, W-34, W
   the SRAM output, or serving enqueues ahead of the lane's prefetch reads, leaves that rate as it is;
   both together pass the phase only by slowing the lane to 7.14 and 7.24 cycles in the one-busy-port
   cases (runs probe-3 to probe-5 and perf-4 to perf-6). Enqueues faster than the lane need a second
-  operation in flight, estimated at about 580 um2 of registers. flow13-4 leaves about 990 um2 under
-  the utilization ceiling, and that change has not been made. The wait rests on the lane being slower than ingress, not on a specified
+  operation in flight, estimated at about 580 um2 of registers. The layout flow31-5 leaves about
+  100 um2 under the utilization ceiling, and that change has not been made. The wait rests on the lane being slower than ingress, not on a specified
   order or latency. Phases 1 and 2 pass and give the throughput and power figures. Sign-off's
   coverage and mutant checks measure only when every run of the testbench passes, so neither can
   run while this one fails, and only a few of the phase's SET_QUEUE then GET_QUEUE pairs run on this
@@ -1197,16 +1201,9 @@ visits are closed (Melospiza-DQE design review, W-1, W-12 to W-28, W-31, W-34, W
   netlists fail the same way, and sign-off takes the lane goal's figure only from a passing run. All
   of these stand in the sign-off pending list, and the whole sign-off run ends ``SIGNOFF OPEN``
   (sign-off run whole-9).
-* Coverage and mutants measured on the eleven runs that pass (runs coverage-passing-3 and
-  mutants-passing-3) reach 99.60% of lines, 99.16% of branches, 26 of 30 mutants over all modules
-  (the bar, with no margin) and 19 of 20 in control logic.
-* The routed layout of this RTL with the flow of commit 5b5dfd7 (flow13-4) misses the skew target by
-  1.0 ps: 61.0 ps for scan_clk in ``shift`` at FF, set by clk_pon_a's lockup latch and a queue-state
-  macro, while insertion (377.9 ps) and the macros' early offset (12.4 ps) are met with 2.1 and 2.6
-  ps to spare. The global route stage's shift balance is taken back on this RTL, because each of its
-  tries made the trees later. The layout of whole-13 (flow13-3), built with the flow before commit
-  fa20a21, missed all three targets (89.4, 413.3 and 33.0 ps). The clk_core trunk of section Clock
-  trees was never built.
+* Coverage and mutants measured on the eleven runs that pass (runs coverage-passing-5 and
+  mutants-passing-5) reach 99.46% of lines, 99.09% of branches, 27 of 30 mutants over all modules
+  and 17 of 20 in control logic.
 * The block has about 138,000 synthesized cells, against the sign-off fit of about 110,000 on this
   machine (section Planned size). The whole sign-off run needs about 30 GB at this size and takes
   about 100 minutes on four cores of a machine of its own.

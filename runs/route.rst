@@ -1094,3 +1094,57 @@ routing was taken back, as in flow13-4: clk_pon_b stood 30 ps short of the core 
 estimates (354.9 against 384.8 ps), and its one delay cell took it to 391.2 ps, past the core tree.
 The repair stage's fine step, a BUFx2 at the test mux, had moved each PON tree by about 17.5 ps on
 the placement estimates.
+
+flow31-4, the shift balance's fine step on routed estimates
+===========================================================
+
+flow31-4 is ``make route`` and ``make targets`` at eight threads on commit 0f2d62c with the flow of
+flow31-3 (adjustment 0.20) and the balance in shift at global routing given a fine step: a delay cell
+only into a gap of 40 ps or more, a BUFx2 into a gap of 10 ps or more. On the routed estimates the
+core tree stood at 383.6 ps, clk_pon_a at 359.9 and clk_pon_b at 353.9; one BUFx2 each took them to
+378.6 and 372.1 ps, and the balance was kept. The target scripts read:
+
+============================== ================================== =========
+target                         flow31-4                           limit
+============================== ================================== =========
+clock skew                     40.9 ps (scan_clk, shift, SS);     60 ps
+                               38.0 ps in shift at FF
+clock insertion (SS)           366.7 ps                           380 ps
+macro early offset (SS)        2.8 ps                             15 ps
+clock-net slew (TT)            88.1 ps                            none
+hold buffers                   3.41%                              7%
+SLVT share                     6.50%                              35%
+utilization                    **63.01%, not met**                62 +- 1%
+============================== ================================== =========
+
+The flow read +11.0 ps of setup and +11.0 ps of hold on the extracted wires and 28,330.6 um2 of
+standard cells, with no router marker. The earliest sink in shift at FF is a read pointer flop of
+port 4's FIFO at 204.0 ps, and the latest a word flop of port 1's FIFO at 242.0 ps. The utilization
+missed by 0.01 point, and commit 799de13 took 47 um2 out of the prefetcher's synthesized logic.
+
+flow31-5, this RTL's layout
+===========================
+
+flow31-5 is ``make route`` and ``make targets`` at eight threads on commit 4b29191, whose RTL is the
+compact form of the prefetcher's next-entry taking (commit 799de13, 22,175 um2 of synthesized standard
+cells) and whose flow is that of flow31-4. On the routed estimates the core tree stood at 369.1 ps,
+clk_pon_a at 352.2 and clk_pon_b at 346.3; the BUFx2 of the fine step took clk_pon_a to 376.5 ps,
+7.4 ps past the core tree, and the balance was taken back. The layout meets every target:
+
+============================== ================================== =========
+target                         flow31-5                           limit
+============================== ================================== =========
+clock skew                     58.3 ps (scan_clk, shift, FF);     60 ps
+                               40.7 ps for clk_core at FF
+clock insertion (SS)           354.8 ps                           380 ps
+macro early offset (SS)        3.2 ps                             15 ps
+clock-net slew (TT)            83.2 ps                            none
+hold buffers                   3.43%                              7%
+SLVT share                     7.47%                              35%
+utilization                    62.89%                             62 +- 1%
+============================== ================================== =========
+
+The earliest sink in shift at FF is an output flop of port 7's FIFO on clk_pon_b at 186.2 ps, and the
+latest a read-data flop of bank 5 at 244.5 ps. The flow read +5.9 ps of setup and +10.4 ps of hold on
+the extracted wires, 185,246 standard cells in 28,219.3 um2, no router marker, no unrouted net and no
+open supply pin. doc/layout.png is its picture.
