@@ -1147,4 +1147,6 @@ utilization                    62.89%                             62 +- 1%
 The earliest sink in shift at FF is an output flop of port 7's FIFO on clk_pon_b at 186.2 ps, and the
 latest a read-data flop of bank 5 at 244.5 ps. The flow read +5.9 ps of setup and +10.4 ps of hold on
 the extracted wires, 185,246 standard cells in 28,219.3 um2, no router marker, no unrouted net and no
-open supply pin. doc/layout.png is its picture.
+open supply pin. doc/layout.png is its picture. The route step of a CI run on a clean clone of
+commit 4b29191 (eight threads) wrote the same final DEF, byte for byte, and its layout-check,
+scan-check and eq-layout steps passed on it.
