@@ -594,3 +594,47 @@ case's late hop in chain 2.
    * - payload and queue-state data pins
      - 2,139 and 1,033 cells
      - 2,134 and 922 cells
+
+whole-15, flow31-5
+==================
+
+whole-15 is ``make signoff`` on a checkout of commit 4b29191, whose layout is flow31-5 (runs/route.rst).
+Its hold step passed: the report at every corner and mode, its two bad cases (each failed with its
+FAIL line), the scan shift with the routed layout's FF delays (no timing-check violation), and the
+bad SDF case's late hop, which failed chain 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - whole-14, flow13-4
+     - whole-15, flow31-5
+   * - worst hold at SS, TT (ps)
+     - +26.42, +16.64
+     - +25.58, +20.21
+   * - worst hold at FF, ``func`` (ps)
+     - +10.21 (scan hop)
+     - +10.36 (queue-state macro data pin)
+   * - worst port output, FF ``shift`` (ps)
+     - +2.87 (``pon7_data[9]``)
+     - **-2.71** (``pon6_data[0]``, 5 of 571 outputs below 0)
+   * - worst port input, FF ``shift`` (ps)
+     - +23.02
+     - +23.80
+   * - worst scan hop, FF ``shift`` (ps)
+     - not in whole-14's record
+     - +10.83
+   * - hold cells
+     - 15,705, 1,024.3 um2 (3.75%)
+     - 14,971, 969.1 um2 (3.43%)
+   * - scan hops within a tree
+     - 10,907 cells, 646.8 um2
+     - 10,681 cells, 628.4 um2
+   * - payload and queue-state data pins
+     - 2,134 and 922 cells
+     - 2,267 and 897 cells
+
+The port outputs at FF in ``shift`` carry the test budget (output delay 0 against scan_clk), and the
+report times them against the late arrival of the budget's reference register; five of them read
+below 0 here, as 55 did in whole-12, while the flow reads no hold path below +10.4 ps. Sign-off's own
+reading of hold is whole-15's whole step (runs/signoff.rst).
