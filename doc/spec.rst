@@ -1200,10 +1200,10 @@ visits are closed (Melospiza-DQE design review, W-1, W-12 to W-28, W-31, W-34, W
   RTL. gatesim's workload items on both
   netlists fail the same way, and sign-off takes the lane goal's figure only from a passing run. All
   of these stand in the sign-off pending list, and the whole sign-off run ends ``SIGNOFF OPEN``
-  (sign-off run whole-9).
+  (sign-off run whole-15).
 * Coverage and mutants measured on the eleven runs that pass (runs coverage-passing-5 and
   mutants-passing-5) reach 99.46% of lines, 99.09% of branches, 27 of 30 mutants over all modules
   and 17 of 20 in control logic.
-* The block has about 138,000 synthesized cells, against the sign-off fit of about 110,000 on this
+* The block has about 145,000 synthesized cells (whole-15), against the sign-off fit of about 110,000 on this
   machine (section Planned size). The whole sign-off run needs about 30 GB at this size and takes
   about 100 minutes on four cores of a machine of its own.

@@ -692,3 +692,34 @@ drop, 139,609 synthesized cells, 27,327.1 um2 of standard cells (61.96%) and no 
 marker. Its own port-skew check, which failed on whole-13's layout, passes on flow13-4, and the
 project's clock skew target, which is tighter, is listed in signoff/pending. runs/signoff.csv is the
 file that ``--record`` wrote in this run.
+
+whole-15, ``make signoff`` on flow31-5
+======================================
+
+whole-15 is ``make signoff`` in a checkout of commit 4b29191 whose layout, flow31-5, was already
+built by ``make route`` there (runs/route.rst), so the route step found it up to date. Every step of
+the project passed::
+
+    route (up to date), views, layout-check, scan-check, eq-layout (EQUIVALENT), targets,
+          targets-cases, hold, frozen: passed
+    targets: clock skew 58.3 ps, insertion 354.8 ps, macro early offset 3.2 ps, hold buffers 3.43%,
+          SLVT 7.47%, utilization 62.89%
+
+The whole step, 127 minutes for all of ``make signoff``::
+
+    PASS  lock 3/3, size 2/2, design 14/14, structure 7/7, placement 4/4, crossings 11/11,
+          frozen 4/4, grid 7/7, equiv 6/6, lvs 7/7, electrical 13/13, parasitics 3/3, slack 42/42,
+          corners 11/11, macros 15/15, rtl 7/7, power 6/6, ir 2/2, exceptions 3/3, constrained 19/19,
+          clocks 16/16, sdc 25/25, routing 5/5, drc 3/3
+    OPEN  bench 17/18, coverage 1/2, mutants 0/1, gatesim 22/24 (the workload run, listed),
+          goals 2/3 (the lane goal, which takes its figure only from a passing workload run)
+    N/A   rebuilt, antenna, levels, faults, record
+    SIGNOFF OPEN melospiza_dqe (not signed off): 24 passed; open: bench, coverage, mutants,
+          gatesim, goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Sign-off reads +59.6 ps of setup and +8.15 ps of hold, 263.5 mW, 1.52% of static drop (VDD; 1.51% on
+VSS), 144,927 synthesized cells, 28,219.3 um2 of standard cells (62.89%) and no router or judged DRC
+marker. Its rtl check notes that 27 of its 121,537 compare points, bits of the fragmenters' header
+check registers, rest on 20,000 random cycles rather than a proof; the project's own equivalence
+steps proved the synthesized and routed netlists against rtl/. runs/signoff.csv is the file that
+``--record`` wrote in this run.
