@@ -43,7 +43,8 @@ read_sdc -read_dir /opt/signoff $sdc_file
 set_dont_touch [get_cells -filter "ref_name == ICGx1_ASAP7_75t_R" *]
 
 # SYNTHESIS
-synthesize -stages $out_dir/stages
+# High effort gives about 1% less area than the default at this size, which the utilization target needs.
+synthesize -effort high -stages $out_dir/stages
 
 # RESULTS
 write_netlist $out_dir/$top.v
