@@ -67,3 +67,21 @@ perf-hold-bad:
 	$(MAKE) --no-print-directory perf-files perf-run-one_cell_one_l4 PERF_RTL=$(HOLD_BAD_OUT)/rtl PERF_OUT=$(HOLD_BAD_OUT)
 	line=$$(grep -n 'fc_held_on && fc_port' $(HOLD_BAD_OUT)/rtl/dqe_lane.sv | cut -d: -f1); \
 	  test -n "$$line" && grep -q "dqe_lane.sv:$$line: \[ProcAssertFail\] concurrent assertion failed" $(HOLD_BAD_OUT)/one_cell_one_l4.log
+
+# The accept case on bad settings: a framer that takes a word every second cycle slows the lane, sixteen queues leave
+# the traffic manager without an empty queue, and two busy ports are refused. Each run must stop on its own line.
+ACCEPT_BAD_OUT := build/perf_accept_bad
+ACCEPT_BAD_CASES := tests/cases/perf_accept_bad.txt
+
+.PHONY: perf-accept-bad
+perf-accept-bad:
+	rm -rf $(ACCEPT_BAD_OUT)
+	mkdir -p $(ACCEPT_BAD_OUT)
+	$(MAKE) --no-print-directory perf-files PERF_OUT=$(ACCEPT_BAD_OUT)
+	$(MAKE) --no-print-directory -j $(PERF_JOBS) perf-run-accept_slow_framer perf-run-accept_few_queues \
+	  perf-run-accept_two_ports PERF_CASES=$(ACCEPT_BAD_CASES) PERF_OUT=$(ACCEPT_BAD_OUT)
+	grep -q "^BENCH FAIL lane 0: [0-9.]* cycles a cell in the window, above 6.0$$" $(ACCEPT_BAD_OUT)/accept_slow_framer.log
+	grep -q "^BENCH FAIL no empty queue for an offer in [1-9][0-9]* cycles of the window$$" \
+	  $(ACCEPT_BAD_OUT)/accept_few_queues.log
+	grep -q "^BENCH FAIL +case=accept takes one busy port, +busy=ports +ports=HEX$$" $(ACCEPT_BAD_OUT)/accept_two_ports.log
+	! grep -q "^FIGURE accept_cycles_a_packet" $(ACCEPT_BAD_OUT)/accept_slow_framer.log
