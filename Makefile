@@ -94,7 +94,8 @@ perf-cases:
 	grep -q "^FAIL tiny_short_refetch_l4: 94 cycles, above the bound of 0" build/perf_cases/bad.out
 	grep -q "^FAIL last_queue_ports0_l8_free_s1: 37 cycles, above the bound of 0" build/perf_cases/bad.out
 	grep -q "^PASS last_queue_ports0_l8_free_s2: 0 cycles, within the bound of 0" build/perf_cases/bad.out
-	grep -q "^perf: 76 cases, 13 failures" build/perf_cases/bad.out
+	grep -q "^FAIL accept_one_cell_port0_l4_s1: 5.995 cycles a packet, above the bound of 5.0" build/perf_cases/bad.out
+	grep -q "^perf: 77 cases, 14 failures" build/perf_cases/bad.out
 	$(PYTHON) tests/perf/figures.py $(PERF_KNOWN)/cases.txt $(PERF_KNOWN) --known $(PERF_KNOWN)/known.txt \
 	  > build/perf_cases/known_figures.txt
 	! $(PYTHON) tests/perf/check.py --cases $(PERF_KNOWN)/cases.txt --open /dev/null build/perf_cases/known_figures.txt \
@@ -286,7 +287,7 @@ signoff:
 	test $$failed -eq 0
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := bench coverage mutants model-test perf perf-cases perf-key-bad perf-hold-bad perf-drop-bad perf-short-bad
+CI_STEPS := bench coverage mutants model-test perf perf-cases perf-key-bad perf-hold-bad perf-drop-bad perf-short-bad perf-accept-bad
 CI_STEPS += synth eq
 CI_STEPS += place early floorplan-check
 CI_STEPS += route layout-check scan-check eq-layout xcheck

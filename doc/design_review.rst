@@ -9,9 +9,9 @@ fix below is part of the Melospiza-DQE specification, and no requirement was eas
 
 The testbench runs are named by their plusarg (``+test=NAME``). The Murphi models run with make model,
 and each of them is also run with the wrong variant that shows its case failing. A row whose test has not yet run says so; the
-testbench runs pass at commit d3186ce. On the RTL of release 1.2 every run passes except the
-workload, which fails in its third phase (W-29). The known weaknesses that remain after the RTL are
-listed in the second table.
+testbench runs pass at commit d3186ce. On the RTL of release 1.2 the workload failed in its third
+phase (W-29), and with the early read of the queue-state pipeline every run passes again. The known
+weaknesses that remain after the RTL are listed in the second table.
 
 .. list-table::
    :header-rows: 1
@@ -200,8 +200,8 @@ listed in the second table.
 Known weaknesses
 ================
 
-These were found after the RTL was written and measured. W-2 and W-29 are properties of the RTL,
-open, and listed in the specification (section Open points), as is the size of W-4. W-1 and W-5
+These were found after the RTL was written and measured. W-2 is a property of the RTL, open, and
+listed in the specification (section Open points), as is the size of W-4. W-1 and W-5
 were found on the RTL of release 1.0 and are closed by run perf-3 on the RTL of release 1.2. W-12 to
 W-28 are the cases of the lane throughput bench, each with its figure on the logic of release 1.1
 (run perf-1) and on the RTL of release 1.2 (run perf-3). A bench figure is the worst lane's cycles
@@ -247,7 +247,8 @@ came from the layout, and the status column gives the run that closed each one.
      - ``+test=workload``, third phase: 200 SET_QUEUE and GET_QUEUE pairs on one port while its lane
        reads its queue state as often as it can. Passes on the RTL of release 1.0 and of release 1.1,
        and in the gate-level simulation of the ECO's routed netlist (record Release 1.1 ECO). On the
-       RTL of release 1.2 the phase stops before its queue writes (W-29), so the pairs are not run.
+       RTL of release 1.2 the phase stopped before its queue writes (W-29). With the early read all
+       200 pairs run again (run probe-7).
    * - W-4
      - The block has about 145,000 synthesized cells at ``LANES`` = 4, against the sign-off fit of
        about 110,000. ``LANES`` = 2 would still give about 139,000 and halve the lane rate per port.
@@ -422,11 +423,12 @@ came from the layout, and the status column gives the run that closed each one.
        sooner leave the rate unchanged, and both together pass the phase only by slowing the
        one-busy-port lanes to 7.14 and 7.24 cycles (probe-3 to probe-5, perf-4 to perf-6).
      - moderate
-     - Open, in the sign-off pending list. The wait rests on the lane being slower than ingress,
-       not on a specified order or latency, and the testbench is locked. Sign-off's coverage and
-       mutant checks need every run to pass, so neither can run, and W-3's pairs are not run.
-     - ``+test=workload`` in sign-off's bench check on the RTL of release 1.2, where 17 of its 18
-       items pass.
+     - Closed by the early read of the queue-state pipeline (specification, section Queue-state
+       pipeline): while an operation is in flight the next ENQ is read, and it follows in the cycle
+       of that operation's write. Port 0 then holds 103 to 114 cells through the phase, and the
+       phase ends with its 200 pairs at seeds 1 to 5 (run probe-7). The lane throughput bench keeps
+       every figure (run perf-19).
+     - ``+test=workload`` in sign-off's bench check; ``make perf``, rows workload_seed1 to 5.
    * - W-30
      - A SET_QUEUE among data packets of its port that are all dropped (SET_LIMIT 1, ``ing_valid``
        held high). The queue-state arbiter served configuration last, and the next DROP was
@@ -524,5 +526,18 @@ came from the layout, and the status column gives the run that closed each one.
        word of the visit's second cell arrives after the cell step, which waits a cycle for it.
      - minor
      - Open: one cycle with a free slot and no start in the 21 judged lane windows of
-       short_visit_four_ports012_l8_free_s2, with no cell lost (run perf-18).
-     - ``make perf``, row short_visit_four_ports012_l8_free_s2, listed in tests/perf/open.txt.
+       short_visit_four_ports012_l8_free_s2, with no cell lost (run perf-18). With the early read
+       that row reads 0 and no row shows the case (run perf-19). Why the row changed was not
+       traced, and the cause is unchanged.
+     - ``make perf``, the ``_free`` rows.
+   * - W-41
+     - The workload's third phase with the early read of the queue-state pipeline. Port 0 gets a
+       cell every 6.009 to 6.015 cycles at seeds 3 to 5 (5.999 to 6.002 at seeds 1 and 2). At seed 3
+       the cell step of lane 0 waits 22 cycles of 14,880 on descriptor refetches, where the RTL
+       before the early read waited none. The likely cause, not traced cycle by cycle: a lane read
+       that raced an ENQ can return after the last link write has ended, since a follower ends it
+       one cycle after the write grant.
+     - minor
+     - Open, listed with its figure (run probe-7). Keeping the last link until the third cycle after
+       a follower's write grant halved the stalls and cost its own register, and was not kept.
+     - ``make perf-probe``; not a row of ``make perf``, whose rows show no refetch stall.

@@ -93,10 +93,11 @@ taken at about 0.73 a cycle with ``LANES`` = 8 (lane throughput bench, run perf-
 * while the three-beat buffer behind the pins holds more than one beat, because a bank, the
   descriptor port, a port's enqueue or drop, or a queued SET_LIMIT holds beats back.
 
-A port takes one enqueue at a time, at most one every four cycles (five with a link write), and one
-every six cycles while its lane sends a cell every six cycles. A run of one-cell packets for one
-port is therefore accepted no faster than that port's lane sends them (Melospiza-DQE
-specification, section Queue-state pipeline).
+A port has one enqueue in flight at a time, and the next one may be read while it waits. With
+``LANES`` = 4 and the other port of its lane idle, a run of one-cell packets for one port, each for
+a queue that holds no packet, is accepted at least once every 5.0 core cycles on average while the
+lane sends one cell every six, so the port's backlog grows (Melospiza-DQE specification, section
+Queue-state pipeline).
 
 A data packet's first beat waits inside the block while a SET_LIMIT is queued and for one cycle
 after it (section Where requests meet). That is the only case in which data waits with response
@@ -158,7 +159,7 @@ start (section Where requests meet).
 
 A SET_QUEUE is answered once its quantum and key are written. It goes ahead of every ENQ and DROP of
 its port that has not started, whatever data follows it, so it waits for at most the one operation of
-its port in flight. With no other configuration operation ahead of it and ``rsp_ready`` high, its
+its port in flight and the enqueue that follows that operation. With no other configuration operation ahead of it and ``rsp_ready`` high, its
 answer leaves within 100 core cycles of its beat's transfer, or of the end of the segment free of an
 over-long packet ahead of it.
 

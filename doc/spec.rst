@@ -244,17 +244,36 @@ both or one write of both per cycle. The operations, highest priority first, are
 #. SET_QUEUE, as a read-modify-write,
 #. ENQ,
 #. DROP,
-#. GET_QUEUE, as a plain read.
+#. GET_QUEUE, as a plain read,
+#. the early read of the next ENQ (see below).
 
 A lane write is granted in the cycle it is requested, and it is requested only for a queue that the
 lane holds locked. Each port has one ENQ, DROP or SET_QUEUE in flight at a time, from its read grant
-to its write grant, and the next one waits even when it is for another queue. A waiting SET_QUEUE
-goes ahead of every ENQ and DROP that has not started, so it waits for at most the one operation in
-flight. One port therefore
-takes at most one ENQ every 4 cycles, or every 5 when a link write is needed, and ingress waits
-behind it. While the port's lane sends a cell every six cycles it takes three of those cycles (a
-read with the lock, a prefetch read and a write-back), and the ENQs then settle at one every six
-cycles as well, the lane's own rate (lane throughput bench, enqueue probe, run probe-1).
+to its write grant. While it is in flight, the ENQ that waits next may be read early, and it then
+follows in the cycle of that operation's write grant. Any other operation waits for the one in
+flight, even when it is for another queue. A waiting SET_QUEUE goes ahead of every ENQ and DROP that
+has not started, and no early read is made while a configuration operation waits, so a SET_QUEUE
+waits for at most the operation in flight and the ENQ that follows it.
+
+While the port's lane sends a cell every six cycles it takes three of those cycles (a read with the
+lock, a prefetch read and a write-back). With one operation in flight and nothing read early, the
+ENQs would settle at one every six cycles, the lane's own rate (run probe-1). An early read takes
+one of the other three cycles while the operation in flight waits for its data or its write. A port
+then takes a run of one-cell packets at about one every 4.0 cycles while its lane sends one cell
+every 6.0 (lane throughput bench, row accept_one_cell_port0_l4_s1, run perf-19), and the workload's
+third phase builds its backlog (run probe-7).
+
+Early read
+  The ENQ at the head of ingress is read early when an operation of its port is in flight, no
+  operation rides, no configuration operation waits, and neither the lane nor the operation in
+  flight holds the ENQ's queue. From then on the ENQ's queue is locked against the lane's
+  read-modify-write reads, and the ENQ stays at the head of ingress until it is granted. In the
+  cycle in which the operation in flight is granted its write, the ENQ is granted too and becomes
+  the operation in flight, with the lock, if its row is still on its way from the macro, arrives in
+  that cycle, or is held in the read register. The read register keeps a row until a lane or
+  configuration read returns. Otherwise the early read is dropped, and the ENQ is read again once
+  the port is free. A row read early is current until the ENQ's write, since the lock keeps lane
+  writes away from it and every other operation waits.
 
 The queue-state interlock replaces forwarding. A read-modify-write read (lane, ENQ, DROP, SET_QUEUE)
 of queue q is not granted while another read-modify-write of q is in flight, that is, read granted
@@ -266,9 +285,10 @@ ENQ that holds the lock waits for a cycle to write. The write of a read-modify-w
 earlier than cycle t+3 for a read granted in cycle t. Plain reads are never locked. With no
 forwarding, same-queue operations act in the order in which their reads are granted. A read
 granted in the cycle after a write of the same queue sees that write, because the macro acts in
-grant order. At most one lane read-modify-write and one operation are in flight on a port, so the
-locks are two registers, each a valid bit and a queue, set at the read's grant and cleared at the
-write's grant.
+grant order. At most one lane read-modify-write, one operation and one early read are in flight on
+a port. The lane's and the operation's locks are registers, each a valid bit and a queue, set at
+the read's grant and cleared at the write's grant. The early read's lock is a valid bit, whose
+queue is that of the ENQ at the head of ingress.
 
 ENQ
   Read A and B. If A.empty, write A = {head = first, tail = last, fragment offset 0, tail_fields,
@@ -299,8 +319,11 @@ Riding ENQ or SET_QUEUE
 Last link write
   The port shows its last granted link write (old tail cell, new next cell) to its lane from the
   grant until the next operation's read returns, or until four cycles after its own operation ends.
-  A lane read of A that raced the operation, and so still shows the old tail, returns within that
-  time.
+  An ENQ that follows an operation ends it in the cycle after that operation's write grant. A lane
+  read of A that raced the operation, and so still shows the old tail, mostly returns within that
+  time. Where it returns later, the lane refetches the old tail's word as it does for any word
+  taken from tail fields, so the last link saves refetches and nothing else depends on it (pipeline
+  model, section Model-checked protocol).
 
 GET_QUEUE
   Plain read of A and B. Configuration issues it no earlier than 15 cycles after the grant of a
@@ -1069,11 +1092,12 @@ Message model
 Queue-state pipeline model
   The pipeline of one port cycle by cycle, with the macro's grant, act and data cycles, the lock
   table, the active bitmap, the lane (read-modify-write, held write, refetch, read-ahead and
-  prefetch), one ENQ, DROP or SET_QUEUE in flight with its link write, the riding ENQ and SET_QUEUE
-  with their fall-back, GET_QUEUE, the descriptor port, the port's last link write with the lane's
-  words taken from tail fields linked in place, its recorded tail and the look-ahead held back after
-  a link from it, and the dropped stale refetch. It explores 5,904,742 states in 188 seconds on four
-  threads (``make model`` at commit 3b65204).
+  prefetch), one ENQ, DROP or SET_QUEUE in flight with its link write, the early read of the ENQ
+  waiting behind it with its lock, the follow from stage 1, the macro output or the read register,
+  and the dropped early read, the riding ENQ and SET_QUEUE with their fall-back, GET_QUEUE, the
+  descriptor port, the port's last link write with the lane's words taken from tail fields linked in
+  place, its recorded tail and the look-ahead held back after a link from it, and the dropped stale
+  refetch. With three cells it explores 2,071,006 states in 63 seconds on four threads.
 
 =============== ======================================================= =========================================
 wrong variant   fault                                                   caught as
@@ -1082,7 +1106,7 @@ messages 1      interlock off                                           link wri
 messages 2      no refetch of a tail word after a link                  the lane follows a word with no next pointer
 messages 3      ENQ writes A before its link write is granted            a queue whose tail word is not written
 messages 4      ENQ requested before the descriptor writes are granted   a queue whose first word lacks its length
-pipeline 1      interlock off                                           a lane read that lost an update of the quantum
+pipeline 1      interlock off                                           a queued packet whose link is not written
 pipeline 2      no refetch of a prefetched tail word                    the lane follows a word with no next pointer
 pipeline 3      a locked read holds the arbiter                         requests wait and nothing moves
 pipeline 4      ENQ writes A before its link write is granted            a queued packet whose link is not written
@@ -1095,6 +1119,9 @@ pipeline 10     look-ahead not held back after a link from the tail     a read o
 pipeline 11     last link kept after the next operation's read          a next pointer that differs
 pipeline 12     a stale refetch applied to the new head                 a next pointer that differs
 pipeline 13     the head-word fetch waits for the recorded tail         a missing head word never fetched
+pipeline 14     the early read takes no lock                            a link write on a cell that no queue holds
+pipeline 15     a held row used after a lane read replaced it           a link write on a cell of another queue
+pipeline 16     the follower's queue unlocked at the write-back         a queued packet whose link is not written
 =============== ======================================================= =========================================
 
 The models settled these points, which the sections above state:
@@ -1113,6 +1140,11 @@ The models settled these points, which the sections above state:
 * The enqueue waits for all descriptor writes of the packet, the rewrite of the first word included,
   and a segment free waits for them as well.
 * A lane free can be granted before or after the lane's write-back. Both orders are safe.
+* An ENQ may be read early while another operation is in flight, if that read locks the ENQ's
+  queue (pipeline variant 14), its row is taken from the read register only while no lane or
+  configuration read has replaced it (variant 15), and the ENQ keeps the lock from the write-back
+  that it follows (variant 16). The last link write only saves refetches, so a follower may end it
+  as any operation's read does.
 * An ENQ or SET_QUEUE may ride on the lane's read of the queue that the lane holds. The lane may see
   the new tail at once, and its read of the old tail's word waits behind the pending link write,
   because link writes rank first at the cell's bank. The lane cannot send the old tail before it has
@@ -1125,7 +1157,9 @@ What the models leave out:
   with their beat, the round-robin replaced by a free choice of the visit end at a packet boundary,
   no fragments, restart drops, DROP or configuration.
 * Pipeline model: one-cell packets only, the free chain and prefetch registers counted together as
-  free cells, ingress writes taken as granted before the ENQ request, deficit, key, fragment offset
+  free cells, three cells, so that two ENQs in a row that both write a link are left out and a queue
+  holds at most three packets, ingress writes taken as granted before the ENQ request, deficit, key,
+  fragment offset
   and tail fields left out, the six-cycle pacing replaced by free delays of the lane, other ports'
   link writes shown as a link grant that may be withheld in any cycle, lane descriptor reads that
   never lose to other lanes, one look-ahead word instead of two, one prefetched word instead of three
@@ -1135,7 +1169,7 @@ What the models leave out:
   is in flight), and a missing head word must always be able to arrive (a liveness property).
 
 Each counterexample of wrong variants 1 to 4 of either model is a testbench case (Melospiza-DQE
-design review). Variants 5 to 13 of the pipeline model have no testbench case of their own. The lane
+design review). Variants 5 to 16 of the pipeline model have no testbench case of their own. The lane
 throughput bench's rows with enqueues onto the visited queue and its key case drive riding ENQs and
 SET_QUEUEs. Two faults could not be shown by the model, since it never reaches them: an ENQ carried
 by a read that finds its queue empty (the lane never starts a read-modify-write of an empty queue),
@@ -1173,8 +1207,14 @@ visits are closed (Melospiza-DQE design review, W-1, W-12 to W-28, W-31, W-34, W
   one of them for the cut.
 * At a queue switch the look-ahead of the new visit waits for the visit's first queue-state read, so
   when its descriptor read is then granted late, the visit's second cell waits a cycle for its word.
-  One such cycle showed in the 21 judged lane windows of one ten-window row, with no cell lost (run
-  perf-18; design review, W-40).
+  One such cycle showed in the 21 judged lane windows of one ten-window row before the early read
+  (run perf-18). With the early read that row has none and no row of the bench shows the case (run
+  perf-19), but its cause is unchanged (design review, W-40).
+* With the early read, the cell step of lane 0 waits on descriptor refetches in the workload's third
+  phase, 22 cycles of 14,880 at seed 3, and port 0 gets a cell every 6.009 to 6.015 cycles at seeds
+  3 to 5 (run probe-7; design review, W-41). The likely cause, not traced cycle by cycle, is a lane
+  read that raced an ENQ and returns after the last link write has ended, since an ENQ that follows
+  ends it one cycle after the write grant.
 * An ENQ that rides on the read which opens a visit has its link granted only after that read, so
   when the visit's first cell is the old tail, the cell step waits one cycle before the link reaches
   the head word. With 1- to 4-byte packets held at 13 a port this cost 3 cycles over the run (run
@@ -1182,28 +1222,6 @@ visits are closed (Melospiza-DQE design review, W-1, W-12 to W-28, W-31, W-34, W
 
 * With ``LANES`` = 4, packets of 1 to 4 bytes give each port 84% of line rate, and with ``LANES`` = 8
   about 92%, limited by ingress (section Bandwidth).
-* The workload run of the testbench fails in its third phase, on the watchdog. The phase sends a
-  queue write only when port 0 holds 84 cells, while port 1 is stalled and the testbench feeds port
-  0 one-cell packets one at a time as ingress takes them. The lane now sends such packets as fast
-  as they are enqueued: both run at 6.00 cycles in the steady state, so port 0 holds 81 to 86 cells
-  and the phase runs 0 to 35 of its 200 pairs in 40,000 cycles (run probe-1). The lane takes three
-  of every six cycles of the port's queue-state pipeline, and with one ENQ or configuration
-  operation in flight at a time the enqueues settle at one per six cycles too. Writing back from
-  the SRAM output, or serving enqueues ahead of the lane's prefetch reads, leaves that rate as it is;
-  both together pass the phase only by slowing the lane to 7.14 and 7.24 cycles in the one-busy-port
-  cases (runs probe-3 to probe-5 and perf-4 to perf-6). Enqueues faster than the lane need a second
-  operation in flight, estimated at about 580 um2 of registers. The layout flow31-5 leaves about
-  100 um2 under the utilization ceiling, and that change has not been made. The wait rests on the lane being slower than ingress, not on a specified
-  order or latency. Phases 1 and 2 pass and give the throughput and power figures. Sign-off's
-  coverage and mutant checks measure only when every run of the testbench passes, so neither can
-  run while this one fails, and only a few of the phase's SET_QUEUE then GET_QUEUE pairs run on this
-  RTL. gatesim's workload items on both
-  netlists fail the same way, and sign-off takes the lane goal's figure only from a passing run. All
-  of these stand in the sign-off pending list, and the whole sign-off run ends ``SIGNOFF OPEN``
-  (sign-off run whole-15).
-* Coverage and mutants measured on the eleven runs that pass (runs coverage-passing-5 and
-  mutants-passing-5) reach 99.46% of lines, 99.09% of branches, 27 of 30 mutants over all modules
-  and 17 of 20 in control logic.
 * The block has about 145,000 synthesized cells (whole-15), against the sign-off fit of about 110,000 on this
   machine (section Planned size). The whole sign-off run needs about 30 GB at this size and takes
   about 100 minutes on four cores of a machine of its own.

@@ -71,7 +71,9 @@ module dqe_qstate (
 
   // INGRESS AND CONFIGURATION OPERATION
   // One ENQ, DROP or SET_QUEUE is in flight at a time, from its read grant to its write grant. An ENQ
-  // or SET_QUEUE onto the queue that the lane holds rides on the lane instead. The lane's next
+  // or SET_QUEUE onto the queue that the lane holds rides on the lane instead. While an operation is in
+  // flight, the ENQ that waits next may have its row read ahead (the early read), and that ENQ then
+  // follows in the cycle in which the operation writes back (see EARLY READ). The lane's next
   // read-modify-write read of the queue returns the row with the operation applied, and the lane's
   // write-back then stores it. A riding ENQ requests its link write from that read, and lane reads of
   // the old tail's word wait behind it, since link writes rank first at the descriptor banks.
@@ -116,6 +118,18 @@ module dqe_qstate (
 
   logic [63:0]  read_a;
   logic [63:0]  read_b;
+
+  // Early read of the waiting ENQ
+  logic         pk_ok;                 // the waiting ENQ may be read ahead
+  logic         pk_busy;               // its read is granted; the ENQ is not
+  logic         pk_have;               // its row is held in the read register
+  logic         take_pk;
+  logic         stage1_pk;
+  logic         stage2_pk;
+  logic         follow;                // the ENQ follows the operation that writes back now
+  logic         from_held;             // its write-back is computed from the read register
+  logic [63:0]  src_a;                 // the row an operation's write-back is computed from
+  logic [63:0]  src_b;
 
   // An operation computes its write-back from the SRAM output into registers of its own, because the
   // read register sits toward the lanes and configuration. The link request then leaves from registers.
@@ -162,8 +176,10 @@ module dqe_qstate (
 
   // The lane has at most one read-modify-write in flight on a port, and so has the operation, so each lock
   // is a queue register rather than a bit a queue.
+  // The ENQ read ahead locks its queue too; its queue is the ingress head's, which stays until it is granted.
   function automatic logic locked(input logic [6:0] queue);
-    return (lane_lock & (lane_lock_queue == queue)) | (op_lock & (op_queue == queue));
+    return (lane_lock & (lane_lock_queue == queue)) | (op_lock & (op_queue == queue)) |
+           (pk_busy & (eq_queue == queue));
   endfunction
 
   // A SET_QUEUE goes ahead of ENQ and DROP, because the next DROP of a flood would otherwise take the
@@ -177,6 +193,7 @@ module dqe_qstate (
   assign er_ok = enq_first & locked(eq_queue);
   assign dp_ok = dp_req & ~op_busy & ~config_first & ~eq_req & ~locked(dp_queue);
   assign rb_ok = ride & ~ride_sub & ~locked(op_queue);
+  assign pk_ok = eq_req & op_busy & ~ride & ~pk_busy & ~cq_req & ~locked(eq_queue);
 
   assign take_init = ~init_done;
   assign take_lw = init_done & lw_req;
@@ -186,17 +203,18 @@ module dqe_qstate (
   assign take_eq = init_done & ~lw_req & ~lr_ok & ~op_write & eq_ok;
   assign take_dp = init_done & ~lw_req & ~lr_ok & ~op_write & dp_ok;
   assign take_cq = init_done & ~lw_req & ~lr_ok & ~op_write & ~rb_ok & ~enq_first & ~dp_ok & cq_ok;
+  assign take_pk = init_done & ~lw_req & ~lr_ok & ~op_write & pk_ok;
 
   // A riding operation takes no macro cycle when it is accepted.
   assign take_ride = init_done & (er_ok | sr_ok);
 
-  assign take_rmw = (take_lr & lr_rmw) | take_rb | take_eq | take_dp | (take_cq & cq_write);
+  assign take_rmw = (take_lr & lr_rmw) | take_rb | take_eq | take_dp | (take_cq & cq_write) | take_pk;
   assign take_write = take_init | take_lw | take_op;
-  assign take_any = take_write | take_lr | take_rb | take_eq | take_dp | take_cq;
+  assign take_any = take_write | take_lr | take_rb | take_eq | take_dp | take_cq | take_pk;
 
   // The SRAM input registers load in every cycle. The lane read's lock lookup arrives last, so it
   // only picks between the lane queue and a choice already made among the rest.
-  assign op_next_queue = enq_first ? eq_queue : (dp_ok ? dp_queue : cq_queue);
+  assign op_next_queue = (enq_first | pk_ok) ? eq_queue : (dp_ok ? dp_queue : cq_queue);
 
   always_comb begin
     if (!init_done) begin
@@ -216,7 +234,7 @@ module dqe_qstate (
   assign take_b = !init_done ? INIT_B : (lw_req ? lw_b : op_b);
 
   assign lr_grant = take_lr;
-  assign eq_grant = take_eq | (take_ride & er_ok);
+  assign eq_grant = take_eq | (take_ride & er_ok) | follow;
   assign dp_grant = take_dp;
   assign cq_grant = take_cq | (take_ride & sr_ok);
 
@@ -235,7 +253,7 @@ module dqe_qstate (
       end else if (take_lw) begin
         lane_lock <= 1'b0;
       end
-      if (take_rb || take_eq || take_dp || (take_cq && cq_write)) begin
+      if (take_rb || take_eq || take_dp || (take_cq && cq_write) || follow) begin
         op_lock <= 1'b1;
       end else if (take_op) begin
         op_lock <= 1'b0;
@@ -311,6 +329,8 @@ module dqe_qstate (
       stage2_lane <= 1'b0;
       stage2_cfg <= 1'b0;
       stage2_op <= 1'b0;
+      stage1_pk <= 1'b0;
+      stage2_pk <= 1'b0;
       stage1_rmw <= 1'b0;
       stage2_hit <= 1'b0;
       lr_valid <= 1'b0;
@@ -323,7 +343,10 @@ module dqe_qstate (
       stage2_hit <= stage1_rmw && sram_addr == (op_busy ? op_queue : op_next_queue);
       stage2_lane <= stage1_lane;
       stage2_cfg <= stage1_cfg;
-      stage2_op <= stage1_op;
+      stage1_pk <= take_pk;
+      // An early read still on its way when its ENQ follows arrives as the ENQ's own read.
+      stage2_op <= stage1_op | (stage1_pk & follow);
+      stage2_pk <= stage1_pk & ~follow;
       lr_valid <= stage2_lane;
       cq_valid <= stage2_cfg;
     end
@@ -334,7 +357,7 @@ module dqe_qstate (
   assign ride_carry = ride & ~ride_sub & stage2_hit;
 
   always_ff @(posedge clk) begin
-    if (stage2_lane || stage2_cfg) begin
+    if (stage2_lane || stage2_cfg || stage2_pk) begin
       read_a <= sram_rd_a;
       read_b <= sram_rd_b;
       if (ride_carry) begin
@@ -374,9 +397,9 @@ module dqe_qstate (
       if (ride_sub && lw_req && lw_queue == op_queue) begin
         ride_written <= 1'b1;
       end
-      if (stage2_op) begin
+      if (stage2_op || from_held) begin
         op_ready <= 1'b1;
-        link_wait <= op_enq & ~sram_rd_a[55];
+        link_wait <= op_enq & ~src_a[55];
       end
       if (lk_req && lk_grant) begin
         link_wait <= 1'b0;
@@ -384,8 +407,10 @@ module dqe_qstate (
       if (take_rb) begin
         ride <= 1'b0;
       end
-      if (take_op || ride_done) begin
+      if ((take_op && !follow) || ride_done) begin
         op_busy <= 1'b0;
+      end
+      if (take_op || ride_done) begin
         op_ready <= 1'b0;
         ride <= 1'b0;
         ride_sub <= 1'b0;
@@ -399,29 +424,31 @@ module dqe_qstate (
   logic [6:0]  cells_add;
   logic        drops_add;
 
-  assign fill_empty = op_enq & sram_rd_a[55];
+  assign src_a = from_held ? read_a : sram_rd_a;
+  assign src_b = from_held ? read_b : sram_rd_b;
+  assign fill_empty = op_enq & src_a[55];
   assign cells_add = op_enq ? op_cells : 7'd0;
   assign drops_add = ~op_enq & ~op_set_queue & ~(&drops);
-  assign new_head = fill_empty ? op_first : sram_rd_a[10:0];
-  assign new_frag = fill_empty ? 11'd0 : sram_rd_a[32:22];
-  assign new_tail = op_enq ? wb_tail : sram_rd_a[21:11];
-  assign new_fields = op_enq ? wb_fields : sram_rd_a[54:33];
-  assign new_empty = sram_rd_a[55] & ~op_enq;
-  assign new_quantum = op_set_queue ? wb_quantum : sram_rd_b[32:17];
-  assign new_key = op_set_queue ? wb_key : sram_rd_b[34:33];
+  assign new_head = fill_empty ? op_first : src_a[10:0];
+  assign new_frag = fill_empty ? 11'd0 : src_a[32:22];
+  assign new_tail = op_enq ? wb_tail : src_a[21:11];
+  assign new_fields = op_enq ? wb_fields : src_a[54:33];
+  assign new_empty = src_a[55] & ~op_enq;
+  assign new_quantum = op_set_queue ? wb_quantum : src_b[32:17];
+  assign new_key = op_set_queue ? wb_key : src_b[34:33];
 
   // Cell count: the low seven bits take the enqueued cells, and the carry selects the high five
   logic [7:0]  cells_low;
   logic [4:0]  cells_high;
 
-  assign cells_low = {1'b0, sram_rd_b[41:35]} + {1'b0, cells_add};
-  assign cells_high = cells_low[7] ? sram_rd_b[46:42] + 5'd1 : sram_rd_b[46:42];
+  assign cells_low = {1'b0, src_b[41:35]} + {1'b0, cells_add};
+  assign cells_high = cells_low[7] ? src_b[46:42] + 5'd1 : src_b[46:42];
   assign new_cells = {cells_high, cells_low[6:0]};
 
   // Drop count: each bit flips when every bit below it is set
   logic [15:0] drops;
 
-  assign drops = sram_rd_b[62:47];
+  assign drops = src_b[62:47];
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
@@ -433,12 +460,12 @@ module dqe_qstate (
   assign op_b = {1'b0, wb_drops, wb_cells, wb_key, wb_quantum, wb_deficit};
 
   // While no operation is in flight, the operation registers follow the request that would be taken,
-  // so their loads never wait on the grant.
+  // so their loads never wait on the grant. A following ENQ loads them as the operation writes back.
   always_ff @(posedge clk) begin
-    if (!op_busy) begin
-      op_queue <= op_next_queue;
-      op_enq <= enq_first;
-      op_set_queue <= ~enq_first & ~dp_ok;
+    if (!op_busy || follow) begin
+      op_queue <= follow ? eq_queue : op_next_queue;
+      op_enq <= enq_first | follow;
+      op_set_queue <= ~enq_first & ~dp_ok & ~follow;
       op_first <= eq_first;
       op_cells <= eq_cells;
       wb_tail <= eq_last;
@@ -452,20 +479,49 @@ module dqe_qstate (
       link_fields <= sram_rd_a[54:33];
     end
 
-    // Write-back from the SRAM output
-    if (stage2_op) begin
-      link_cell <= sram_rd_a[21:11];
-      link_fields <= sram_rd_a[54:33];
+    // Write-back from the SRAM output, or from the read register for an ENQ read ahead
+    if (stage2_op || from_held) begin
+      link_cell <= src_a[21:11];
+      link_fields <= src_a[54:33];
       wb_head <= new_head;
       wb_frag <= new_frag;
       wb_tail <= new_tail;
       wb_fields <= new_fields;
       wb_empty <= new_empty;
-      wb_deficit <= sram_rd_b[16:0];
+      wb_deficit <= src_b[16:0];
       wb_quantum <= new_quantum;
       wb_key <= new_key;
       wb_cells <= new_cells;
       wb_drops <= new_drops;
+    end
+  end
+
+  // EARLY READ
+  // The ENQ at the ingress head is read ahead while another operation is in flight, if no configuration
+  // operation waits, and its queue is locked from then on. It follows that operation in the cycle in which
+  // that writes back: it is granted, loads the operation registers and keeps the operation lock. Its row is
+  // still on its way then, or arrives in that cycle, or is held in the read register, which holds a row until
+  // a lane or configuration read arrives. Otherwise the early read is dropped, and the ENQ is taken again later.
+  assign follow = take_op & pk_busy & eq_req &
+                  (stage1_pk | stage2_pk | (pk_have & ~stage2_lane & ~stage2_cfg));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pk_busy <= 1'b0;
+      pk_have <= 1'b0;
+      from_held <= 1'b0;
+    end else begin
+      if (take_pk) begin
+        pk_busy <= 1'b1;
+      end else if (take_op) begin
+        pk_busy <= 1'b0;
+      end
+      if (stage2_pk && !follow) begin
+        pk_have <= 1'b1;
+      end else if (stage2_lane || stage2_cfg || take_op) begin
+        pk_have <= 1'b0;
+      end
+      from_held <= follow & ~stage1_pk;
     end
   end
 
@@ -481,7 +537,7 @@ module dqe_qstate (
     end else if (lk_req && lk_grant) begin
       ln_valid <= 1'b1;
       ln_age <= 2'd0;
-    end else if (stage2_op || ride_carry) begin
+    end else if (stage2_op || from_held || ride_carry) begin
       ln_valid <= 1'b0;
     end else if (ln_valid && !op_busy) begin
       ln_age <= ln_age + 2'd1;
@@ -506,6 +562,10 @@ module dqe_qstate (
   assert property (@(posedge clk) disable iff (rst) !(take_lr && lr_rmw && lane_lock));
   assert property (@(posedge clk) disable iff (rst) !((take_rb || take_eq || take_dp || (take_cq && cq_write)) && op_lock));
   assert property (@(posedge clk) disable iff (rst) !stage2_op || (op_busy && !op_ready));
+  assert property (@(posedge clk) disable iff (rst) !from_held || (op_busy && !op_ready && op_enq && !stage2_op));
+  assert property (@(posedge clk) disable iff (rst) !take_pk || (op_busy && !pk_busy && !ride));
+  assert property (@(posedge clk) disable iff (rst) !(follow && !stage1_pk && (stage2_lane || stage2_cfg)));
+  assert property (@(posedge clk) disable iff (rst) !(stage2_pk && (stage2_lane || stage2_cfg || stage2_op)));
   assert property (@(posedge clk) disable iff (rst) !link_wait || ((op_ready || ride_sub) && op_enq));
   assert property (@(posedge clk) disable iff (rst) !ride || (op_busy && !op_ready && (op_enq || op_set_queue)));
   assert property (@(posedge clk) disable iff (rst) !ride_sub || ride);

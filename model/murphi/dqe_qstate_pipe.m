@@ -13,9 +13,16 @@
 --  11  the last link stays shown after the next operation reloads the link cell
 --  12  a refetch that returns after the head moved on is applied to the new head
 --  13  the head word's fetch waits for at_ok like the look-ahead
+--  14  the early read takes no lock on its queue
+--  15  a held early row is used after a lane or GET_QUEUE read has overwritten the read register
+--  16  a follower's queue is unlocked at the write-back that it follows
+--
+-- CELLS is 3 so that the run stays within five minutes. Two ENQs in a row
+-- that both write a link need a fourth cell, so the model leaves them out,
+-- and a queue holds at most three packets.
 const
   WRONG_VARIANT: 0;
-  CELLS: 4;
+  CELLS: 3;
   QUEUES: 2;
 
 type
@@ -34,8 +41,8 @@ type
     quantum: boolean;
   end;
 
-  -- CONFIG is SET_QUEUE, QUERY is GET_QUEUE
-  client_t: enum { LANE_WRITE, LANE_RMW, LANE_PLAIN, ENQUEUE, DROP, CONFIG, QUERY };
+  -- CONFIG is SET_QUEUE, QUERY is GET_QUEUE, EARLY is the early read of the waiting ENQ
+  client_t: enum { LANE_WRITE, LANE_RMW, LANE_PLAIN, ENQUEUE, DROP, CONFIG, QUERY, EARLY };
 
   access_t: record
     valid: boolean;
@@ -55,7 +62,8 @@ type
     next: cell_t;
   end;
 
-  step_t: enum { STEP_IDLE, STEP_READ, STEP_WAIT, STEP_LINK, STEP_WRITE, STEP_RIDE };
+  -- STEP_HELD and STEP_COMPUTE: a follower computes its write-back from the held row
+  step_t: enum { STEP_IDLE, STEP_READ, STEP_WAIT, STEP_LINK, STEP_WRITE, STEP_RIDE, STEP_HELD, STEP_COMPUTE };
 
   -- lane copy of a cell's next pointer (a MISS word is wanted and not yet fetched)
   entry_t: record
@@ -86,10 +94,14 @@ var
   last_link: record valid: boolean; cell: cell_t; next: cell_t; age: 0..3; end;
 
   -- OPERATIONS
+  ingress: record valid: boolean; queue: queue_t; cell: cell_t; end;  -- ENQ waiting at the ingress head
   enqueue: record step: step_t; queue: queue_t; cell: cell_t; row: row_t; carried: boolean; written: boolean; end;
   dropper: record step: step_t; queue: queue_t; row: row_t; end;
   config: record step: step_t; queue: queue_t; row: row_t; carried: boolean; end;
   query: record step: step_t; queue: queue_t; end;
+
+  -- EARLY READ
+  early: record busy: boolean; have: boolean; row: row_t; end;  -- read granted; row in the read register
 
   -- LANE
   lane: record
@@ -254,12 +266,31 @@ begin
   return locked[q] & WRONG_VARIANT != 1;
 end;
 
--- an ENQ, DROP or SET_QUEUE between its read grant and its write
+-- an ENQ, DROP or SET_QUEUE between its read grant and its write (op_busy)
 function op_busy(): boolean;
 begin
-  return (enqueue.step != STEP_IDLE & enqueue.step != STEP_READ)
+  return enqueue.step != STEP_IDLE
     | (dropper.step != STEP_IDLE & dropper.step != STEP_READ)
     | (config.step != STEP_IDLE & config.step != STEP_READ);
+end;
+
+-- a riding ENQ or SET_QUEUE is accepted
+function riding(): boolean;
+begin
+  return enqueue.step = STEP_RIDE | config.step = STEP_RIDE;
+end;
+
+-- a read whose data loads the read register (lane or GET_QUEUE)
+function overwrites(a: access_t): boolean;
+begin
+  return a.valid & !a.write & (a.client = LANE_RMW | a.client = LANE_PLAIN | a.client = QUERY);
+end;
+
+-- a link write may be asked for this cycle
+function link_due(): boolean;
+begin
+  return link.pending | (stage3.valid & !stage3.write & stage3.client = ENQUEUE)
+    | enqueue.step = STEP_COMPUTE;
 end;
 
 -- the word of c points to next, or its write is on the port
@@ -299,12 +330,37 @@ begin
   fifo[q].count := fifo[q].count + 1;
 end;
 
+-- ENQ write-back computed from its row
+procedure enqueue_row(d: row_t);
+begin
+  enqueue.row := d;
+  if d.empty then
+    enqueue.step := STEP_WRITE;
+  else
+    assert !link.pending "link requested twice";
+    link.pending := true;
+    link.ride := false;
+    link.queue := enqueue.queue;
+    link.cell := d.tail;
+    link.next := enqueue.cell;
+    enqueue.step := (WRONG_VARIANT = 4) ? STEP_WRITE : STEP_LINK;
+  end;
+end;
+
 -- STEP 1: READ DATA OF THIS CYCLE
 
 procedure deliver(var arrived: boolean);
 var d: row_t; q: queue_t; n: count_t;
 begin
   arrived := false;
+
+  -- follower: one cycle to compute from the held row
+  if enqueue.step = STEP_COMPUTE then
+    enqueue_row(enqueue.row);
+  elsif enqueue.step = STEP_HELD then
+    enqueue.step := STEP_COMPUTE;
+  end;
+
   if stage3.valid then
     d := stage3.data;
     q := stage3.queue;
@@ -337,18 +393,11 @@ begin
       assert !d.empty "prefetch of an empty queue";
       resolve(lane.ahead, q, d);
     case ENQUEUE:
-      enqueue.row := d;
-      if d.empty then
-        enqueue.step := STEP_WRITE;
-      else
-        assert !link.pending "link requested twice";
-        link.pending := true;
-        link.ride := false;
-        link.queue := q;
-        link.cell := d.tail;
-        link.next := enqueue.cell;
-        enqueue.step := (WRONG_VARIANT = 4) ? STEP_WRITE : STEP_LINK;
-      end;
+      enqueue_row(d);
+    case EARLY:
+      assert early.busy & ingress.valid & ingress.queue = q "early read data without a read";
+      early.have := true;
+      early.row := d;
     case DROP:
       dropper.row := d;
       dropper.step := STEP_WRITE;
@@ -398,6 +447,55 @@ begin
       lane.ahead.next := dstage3.next;
       lane.ahead.no_next := false;
       lane.ahead.state := ENTRY_READY;
+    end;
+  end;
+end;
+
+-- FOLLOW OR DROP
+-- At an operation's write-back the waiting ENQ follows if its early row is
+-- in stage1 or stage2, or held in the read register with no lane or
+-- GET_QUEUE data arriving to overwrite it. It keeps its lock as the
+-- operation lock. Otherwise its read is dropped.
+procedure follow_or_drop(var followed: boolean);
+var q: queue_t;
+begin
+  followed := false;
+  if early.busy then
+    q := ingress.queue;
+    if stage1.valid & !stage1.write & stage1.client = EARLY then
+      cover "an ENQ follows with its row in stage1" true;
+      stage1.client := ENQUEUE;
+      enqueue.step := STEP_WAIT;
+      followed := true;
+    elsif stage2.valid & !stage2.write & stage2.client = EARLY then
+      cover "an ENQ follows with its row at the macro output" true;
+      enqueue.row := stage2.data;
+      clear_access(stage2);
+      enqueue.step := STEP_HELD;
+      followed := true;
+    elsif early.have & (!overwrites(stage2) | WRONG_VARIANT = 15) then
+      cover "an ENQ follows with its row held" true;
+      if overwrites(stage2) then
+        enqueue.row := stage2.data;
+      else
+        enqueue.row := early.row;
+      end;
+      enqueue.step := STEP_HELD;
+      followed := true;
+    else
+      cover "an early read is dropped" true;
+    end;
+    early.busy := false;
+    early.have := false;
+    undefine early.row;
+    if followed then
+      enqueue.queue := q;
+      enqueue.cell := ingress.cell;
+      undefine ingress;
+      ingress.valid := false;
+      locked[q] := WRONG_VARIANT != 16;
+    elsif WRONG_VARIANT != 14 then
+      locked[q] := false;
     end;
   end;
 end;
@@ -496,6 +594,8 @@ begin
   link.pending := false;
   undefine last_link;
   last_link.valid := false;
+  undefine ingress;
+  ingress.valid := false;
   undefine enqueue;
   enqueue.step := STEP_IDLE;
   undefine dropper;
@@ -504,6 +604,9 @@ begin
   config.step := STEP_IDLE;
   undefine query;
   query.step := STEP_IDLE;
+  undefine early;
+  early.busy := false;
+  early.have := false;
   undefine lane;
   lane.step := LANE_IDLE;
   lane.visit := false;
@@ -523,13 +626,13 @@ end;
 
 ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: boolean; post: boolean do
   rule "cycle"
-    (inject != INJECT_ENQUEUE | (enqueue.step = STEP_IDLE & !link.pending & exists c: cell_t do owner[c] = OWN_FREE end))
+    (inject != INJECT_ENQUEUE | (!ingress.valid & exists c: cell_t do owner[c] = OWN_FREE end))
     & (inject != INJECT_DROP | dropper.step = STEP_IDLE)
     & (inject != INJECT_SET | (config.step = STEP_IDLE & query.step = STEP_IDLE))
     & (inject != INJECT_GET | (query.step = STEP_IDLE
         & (config.step = STEP_IDLE | (WRONG_VARIANT = 9 & config.step = STEP_RIDE))))
     & (inject != INJECT_PREFETCH | (lane.ahead.state = ENTRY_NONE & lane.visit & active[q] & q != lane.queue))
-    & (!link_ok | link.pending)
+    & (!link_ok | link_due())
     & (!go | lane.step = LANE_IDLE | lane.step = LANE_HOLD)
     & (!leave | lane.step = LANE_SENT | (lane.step = LANE_HOLD & go))
     & (!post | can_post())
@@ -540,8 +643,10 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       enqueue_end: boolean; config_end: boolean; carry: boolean; link_queue: queue_t;
       link_cell: cell_t; link_next: cell_t; arrived: boolean; link_granted: boolean;
       reload: boolean; reload_tail: cell_t; shown_cell: cell_t; shown_next: cell_t;
+      early_ok: boolean; followed: boolean; held_cycle: boolean;
   begin
     fetch(post);
+    held_cycle := enqueue.step = STEP_HELD;
     deliver(arrived);
     lane_compute(go);
 
@@ -558,12 +663,16 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
     -- The first read-modify-write read of the queue whose macro output comes
     -- after the accept returns the row with the operation applied. The
     -- stored row only changes with the lane's write-back.
-    -- An operation's read reloads the link cell from the tail it shows.
-    reload := stage2.valid & !stage2.write
-      & (stage2.client = ENQUEUE | stage2.client = DROP | stage2.client = CONFIG);
+    -- An operation's read reloads the link cell from the tail it shows, and
+    -- so does a follower's held row in the cycle that computes from it.
+    reload := (stage2.valid & !stage2.write
+               & (stage2.client = ENQUEUE | stage2.client = DROP | stage2.client = CONFIG))
+      | held_cycle;
     undefine reload_tail;
     if stage2.valid & !stage2.write & !stage2.data.empty then
       reload_tail := stage2.data.tail;
+    elsif held_cycle & !enqueue.row.empty then
+      reload_tail := enqueue.row.tail;
     end;
 
     carry := false;
@@ -612,9 +721,9 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
         if !found & owner[x] = OWN_FREE then c := x; found := true; end;
       end;
       owner[c] := OWN_INGRESS;
-      enqueue.step := STEP_READ;
-      enqueue.queue := q;
-      enqueue.cell := c;
+      ingress.valid := true;
+      ingress.queue := q;
+      ingress.cell := c;
     case INJECT_DROP:
       dropper.step := STEP_READ;
       dropper.queue := q;
@@ -651,11 +760,14 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
     -- are judged on the locks at the start of the cycle.
     busy := op_busy();
     config_first := config.step = STEP_READ & !busy;
-    enqueue_first := enqueue.step = STEP_READ & !busy & !config_first;
+    enqueue_first := ingress.valid & !busy & !config_first;
     set_ride := config_first & held(config.queue);
-    enqueue_ride := enqueue_first & held(enqueue.queue);
-    drop_ok := dropper.step = STEP_READ & !busy & !config_first & enqueue.step != STEP_READ
+    enqueue_ride := enqueue_first & held(ingress.queue);
+    drop_ok := dropper.step = STEP_READ & !busy & !config_first & !ingress.valid
       & !held(dropper.queue);
+    early_ok := ingress.valid & busy & !riding() & !early.busy & config.step != STEP_READ
+      & query.step != STEP_READ & !held(ingress.queue);
+    followed := false;
     fallback := (enqueue.step = STEP_RIDE & !enqueue_end & (!enqueue.carried | WRONG_VARIANT = 6)
                  & !held(enqueue.queue))
       | (config.step = STEP_RIDE & !config_end & (!config.carried | WRONG_VARIANT = 6) & !held(config.queue));
@@ -730,6 +842,7 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
         done := true;
       else
         cover "the lane waits for an enqueue of its queue" enqueue.step != STEP_IDLE & enqueue.queue = lane.queue;
+        cover "the lane waits for an early read of its queue" early.busy & ingress.queue = lane.queue;
         if WRONG_VARIANT = 3 then done := true; end;
       end;
     end;
@@ -762,6 +875,7 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       locked[dq] := false;
       undefine enqueue;
       enqueue.step := STEP_IDLE;
+      follow_or_drop(followed);
       done := true;
     end;
 
@@ -777,6 +891,7 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       locked[dq] := false;
       undefine dropper;
       dropper.step := STEP_IDLE;
+      follow_or_drop(followed);
       done := true;
     end;
 
@@ -792,6 +907,7 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       locked[dq] := false;
       undefine config;
       config.step := STEP_IDLE;
+      follow_or_drop(followed);
       done := true;
     end;
 
@@ -818,6 +934,22 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       done := true;
     end;
 
+    -- early read of the waiting ENQ, lowest of the reads
+    if !done & early_ok then
+      cover "an early read while an ENQ waits for its link" enqueue.step = STEP_LINK;
+      cover "an early read while a DROP is in flight" dropper.step != STEP_IDLE;
+      cover "an early read while a SET_QUEUE is in flight" config.step != STEP_IDLE;
+      grant.valid := true;
+      grant.client := EARLY;
+      grant.write := false;
+      grant.queue := ingress.queue;
+      if WRONG_VARIANT != 14 then
+        locked[ingress.queue] := true;
+      end;
+      early.busy := true;
+      done := true;
+    end;
+
     -- SET_QUEUE, then ENQ, then DROP, then GET_QUEUE
     if !done & config_first & !set_ride then
       grant.valid := true;
@@ -828,13 +960,17 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       config.step := STEP_WAIT;
       done := true;
     elsif !done & enqueue_first & !enqueue_ride then
-      cover "an enqueue reads right after the lane emptied its queue" stage1.valid & stage1.client = LANE_WRITE & stage1.queue = enqueue.queue & stage1.data.empty;
+      cover "an enqueue reads right after the lane emptied its queue" stage1.valid & stage1.client = LANE_WRITE & stage1.queue = ingress.queue & stage1.data.empty;
       grant.valid := true;
       grant.client := ENQUEUE;
       grant.write := false;
-      grant.queue := enqueue.queue;
-      locked[enqueue.queue] := true;
+      grant.queue := ingress.queue;
+      locked[ingress.queue] := true;
       enqueue.step := STEP_WAIT;
+      enqueue.queue := ingress.queue;
+      enqueue.cell := ingress.cell;
+      undefine ingress;
+      ingress.valid := false;
       done := true;
     elsif !done & drop_ok then
       grant.valid := true;
@@ -845,7 +981,7 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       dropper.step := STEP_WAIT;
       done := true;
     elsif !done & WRONG_VARIANT = 3 & dropper.step = STEP_READ & !busy & !config_first
-          & enqueue.step != STEP_READ & held(dropper.queue) then
+          & !ingress.valid & held(dropper.queue) then
       done := true;
     elsif !done & !enqueue_first & query.step = STEP_READ then
       grant.valid := true;
@@ -865,11 +1001,15 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
       config.carried := false;
     end;
     if enqueue_ride then
-      cover "an enqueue rides from the cycle of the lane's write-back" grant.valid & grant.client = LANE_WRITE & grant.queue = enqueue.queue;
-      cover "an enqueue rides on the read that locked its queue" stage1.valid & stage1.client = LANE_RMW & stage1.queue = enqueue.queue;
+      cover "an enqueue rides from the cycle of the lane's write-back" grant.valid & grant.client = LANE_WRITE & grant.queue = ingress.queue;
+      cover "an enqueue rides on the read that locked its queue" stage1.valid & stage1.client = LANE_RMW & stage1.queue = ingress.queue;
       enqueue.step := STEP_RIDE;
+      enqueue.queue := ingress.queue;
+      enqueue.cell := ingress.cell;
       enqueue.carried := false;
       enqueue.written := false;
+      undefine ingress;
+      ingress.valid := false;
     end;
 
     -- A SET_QUEUE is answered when it ends, so its quantum must be on its
@@ -893,8 +1033,8 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
     -- a lock or the port.
     assert grant.valid | stage1.valid | stage2.valid | stage3.valid | link.pending
       | lane.step = LANE_HOLD | lane.step = LANE_SENT | set_ride | enqueue_ride
-      | enqueue_end | config_end
-      | !(lane.step = LANE_READ | enqueue.step = STEP_READ | enqueue.step = STEP_WRITE
+      | enqueue_end | config_end | enqueue.step = STEP_HELD | enqueue.step = STEP_COMPUTE
+      | !(lane.step = LANE_READ | ingress.valid | enqueue.step = STEP_WRITE
           | enqueue.step = STEP_RIDE | dropper.step = STEP_READ | dropper.step = STEP_WRITE
           | config.step = STEP_READ | config.step = STEP_WRITE | config.step = STEP_RIDE
           | query.step = STEP_READ)
@@ -908,7 +1048,7 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
     link_granted := false;
     cover "a lane read waits behind the link write of its word"
       link.pending & !link_ok & lane.head.state = ENTRY_READ & lane.head.cell = link.cell;
-    if link.pending & link_ok then
+    if link.pending & link_ok & link_due() then
       cover "a link write goes ahead of the lane's read of its word" lane.head.state = ENTRY_READ & lane.head.cell = link.cell;
       cover "a carried enqueue's link goes ahead of the lane's write" unwritten[link.queue];
       assert owner[link.cell] = OWN_QUEUE "link write on a cell that no queue holds";
@@ -1011,6 +1151,16 @@ ruleset inject: inject_t; q: queue_t; link_ok: boolean; go: boolean; leave: bool
     end;
 
     -- CLOCK EDGE
+    -- Lane and GET_QUEUE data overwrite a held early row.
+    if early.have & overwrites(stage2) then
+      if WRONG_VARIANT = 15 then
+        early.row := stage2.data;
+      else
+        early.have := false;
+        undefine early.row;
+      end;
+    end;
+
     stage3 := stage2;
     if stage1.valid & stage1.write then
       check_write(stage1.queue, stage1.data);

@@ -68,7 +68,7 @@ verify dqe_messages.m 4 "every queue matches its packets"
 
 # QUEUE-STATE PIPELINE
 verify dqe_qstate_pipe.m 0 ""
-verify dqe_qstate_pipe.m 1 "lost an update"
+verify dqe_qstate_pipe.m 1 "every queued packet is linked"
 verify dqe_qstate_pipe.m 2 "lane follows a word that has no next pointer"
 verify dqe_qstate_pipe.m 3 "requests wait and nothing moves"
 verify dqe_qstate_pipe.m 4 "every queued packet is linked"
@@ -81,6 +81,9 @@ verify dqe_qstate_pipe.m 10 "lane reads a word that was never written"
 verify dqe_qstate_pipe.m 11 "next pointer differs"
 verify dqe_qstate_pipe.m 12 "next pointer differs"
 verify dqe_qstate_pipe.m 13 'liveness property "a missing head word is fetched" violated'
+verify dqe_qstate_pipe.m 14 "link write on a cell that no queue holds"
+verify dqe_qstate_pipe.m 15 "link write on a cell of another queue"
+verify dqe_qstate_pipe.m 16 "every queued packet is linked"
 
 if [ $failures -ne 0 ]; then
     echo "MODEL FAIL ($failures)"

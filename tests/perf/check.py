@@ -107,23 +107,25 @@ def main():
             continue
 
         # Waiting cases give the longest wait for an answer, stall cases the cycles that the lanes
-        # stalled and free-slot cases the cycles that a lane left a free slot unused, each held to the
-        # bound of their row
-        if figures[name].endswith(("_wait_cycles", "_stall_cycles", "_slot_cycles")):
+        # stalled, free-slot cases the cycles that a lane left a free slot unused and packet cases the
+        # mean cycles between packets that ingress took, each held to the bound of their row
+        if figures[name].endswith(("_wait_cycles", "_stall_cycles", "_slot_cycles", "_cycles_a_packet")):
+            per_packet = figures[name].endswith("_cycles_a_packet")
+            unit = "cycles a packet" if per_packet else "cycles"
             try:
-                bound = int(bounds[name])
+                bound = float(bounds[name]) if per_packet else int(bounds[name])
             except (KeyError, ValueError):
-                print(f"FAIL {name}: no bound +bound=N in {args.cases}")
+                print(f"FAIL {name}: no bound +bound={'X' if per_packet else 'N'} in {args.cases}")
                 failed += 1
                 continue
             if value is not None and value <= bound:
                 if name in opened:
-                    print(f"FAIL {name}: {text} cycles meets the bound of {bound}, so its open row must go")
+                    print(f"FAIL {name}: {text} {unit} meets the bound of {bounds[name]}, so its open row must go")
                     failed += 1
                 else:
-                    print(f"PASS {name}: {text} cycles, within the bound of {bound}")
+                    print(f"PASS {name}: {text} {unit}, within the bound of {bounds[name]}")
                 continue
-            verdict = f"{text} cycles, above the bound of {bound}" if value is not None else text
+            verdict = f"{text} {unit}, above the bound of {bounds[name]}" if value is not None else text
             if name in opened and value is not None:
                 print(f"OPEN {name}: {verdict} ({opened[name]})")
             else:

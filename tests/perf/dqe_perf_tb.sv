@@ -48,6 +48,12 @@ module dqe_perf_tb #(
   localparam int TINY_FRAME = 16384;
   localparam real TINY_PON_NS [2] = '{6.40, 6.46};
   localparam real TINY_RESET_NS = 110.0;    // 16 cycles of the slower PON clock
+  localparam int ACCEPT_QUEUES = 112;
+  localparam int ACCEPT_PRELOAD = 16;       // packets before the framers start
+  localparam int ACCEPT_LOW = 24;           // packets waiting at which offers resume
+  localparam int ACCEPT_HIGH = 96;          // packets waiting at which offers pause
+  localparam int ACCEPT_REFILL = 8;         // packets taken at once after a pause
+  localparam real LANE_LIMIT = 6.0;
 
   // RUN CONTROL
   string case_name;
@@ -303,6 +309,13 @@ module dqe_perf_tb #(
         queues_used = 8;
         window_run = 1;
       end
+      "accept": begin
+        length_min = 1;
+        length_max = 32;
+        if (!$value$plusargs("queues=%d", queues_used)) queues_used = ACCEPT_QUEUES;
+        if (queues_used < 1 || queues_used > QUEUES) fail($sformatf("+queues=N takes N from 1 to %0d", QUEUES));
+        window_run = 1;
+      end
       default: fail({"unknown case ", case_name});
     endcase
   endfunction
@@ -481,6 +494,7 @@ module dqe_perf_tb #(
       while (!(seen_ing_ready === 1'b1 && seen_ing_valid === 1'b1));
     end
     if (!item.cfg) taken_packets[item.port]++;
+    if (!item.cfg && case_name == "accept") accept_taken(item.port);
     if (item.cfg && item.op == OP_SET_QUEUE && case_name == "key") key_ops[item.ident].request = $realtime;
     if (item.cfg) begin
       config_beats++;
@@ -1369,6 +1383,18 @@ module dqe_perf_tb #(
   // With +hold_below=N the tiny case's traffic manager offers a port's packet after the framers' start
   // only while that port has fewer than N packets waiting. The backlog then falls from the preload and
   // stays at one or two packets a queue, and a port above N in the window fails the run.
+  //
+  // The accept case gives the rate at which ingress takes one-cell packets for one busy port while its
+  // lane sends. Each packet goes to an empty queue among the first ACCEPT_QUEUES (or +queues), so every
+  // visit sends one cell, and the other framers stay stalled, so every slot of the lane goes to the busy
+  // port. The traffic manager offers packets back to back until ACCEPT_HIGH are waiting and resumes at
+  // ACCEPT_LOW, because a port that takes packets faster than its lane sends them would otherwise run
+  // out of empty queues within about 1,500 cycles. The figure is the mean gap in core cycles between
+  // packets taken back to back in the window. The first ACCEPT_REFILL packets after a pause go into the
+  // ingress buffer and the enqueue queue at one a cycle and end no gap. The run fails if the traffic
+  // manager finds no empty queue for an offer in the window, or if the lane takes more than LANE_LIMIT
+  // cycles a cell there. With +pace=N the busy port's framer takes a word every N cycles instead of
+  // every cycle.
   bit busy_port [PORTS];
   int depth_of [PORTS][QUEUES];     // most packets a queue keeps
   int offer_port;
@@ -1394,6 +1420,17 @@ module dqe_perf_tb #(
   bit many_seen;
   int offer_beats;
   int offer_waits;
+  bit accept_paused [PORTS];
+  int accept_run [PORTS];           // packets taken since the last cycle without an offer
+  real accept_last [PORTS];         // core cycles, the last packet taken
+  real accept_cycles [PORTS];
+  int accept_gaps [PORTS];
+  int accept_packets [PORTS];       // every packet taken in the window
+  int accept_pauses [PORTS];
+  int accept_starved;
+  int accept_port;
+  real accept_cell_time [$];        // core cycles, cells of the busy port in the window
+  int busy_pace;                    // cycles a word at the busy port's framer
 
   function automatic bit in_window();
     return now_cycles() >= check_from && now_cycles() < check_to;
@@ -1403,6 +1440,35 @@ module dqe_perf_tb #(
     return taken_packets[p] - started_packets[p] - drops[p];
   endfunction
 
+  function automatic void accept_taken(int p);
+    accept_run[p]++;
+    if (in_window()) accept_packets[p]++;
+    if (accept_run[p] > ACCEPT_REFILL && in_window() && accept_last[p] >= check_from) begin
+      accept_cycles[p] += now_cycles() - accept_last[p];
+      accept_gaps[p]++;
+    end
+    accept_last[p] = now_cycles();
+  endfunction
+
+  // Lane cycles a cell, the mean over the window's cells of the time to the cell half the window later,
+  // so that a cell's place in its XGEM frame does not move the third decimal
+  function automatic real accept_lane_figure();
+    int span;
+    real sum;
+    span = accept_cell_time.size() / 2;
+    if (span == 0) return 0.0;
+    sum = 0.0;
+    for (int i = 0; i + span < accept_cell_time.size(); i++) sum += accept_cell_time[i + span] - accept_cell_time[i];
+    return sum / (accept_cell_time.size() - span) / span;
+  endfunction
+
+  // A cycle without an offer ends a run of packets taken back to back
+  always @(posedge tick_core) begin
+    if (seen_ing_valid !== 1'b1) begin
+      for (int p = 0; p < PORTS; p++) accept_run[p] = 0;
+    end
+  end
+
   function automatic int window_index();
     int index;
     index = $rtoi((now_cycles() - check_from) / CELL_WINDOW);
@@ -1410,6 +1476,7 @@ module dqe_perf_tb #(
   endfunction
 
   function automatic void window_cell(int p);
+    if (case_name == "accept" && busy_port[p] && in_window()) accept_cell_time.push_back(now_cycles());
     if (busy_port[p] && in_window()) window_cells_of[lane_of(p)]++;
     if (busy_port[p] && in_window() && windows > 0) cells_in_window[lane_of(p)][window_index()]++;
   endfunction
@@ -1423,6 +1490,26 @@ module dqe_perf_tb #(
       if (holding && waiting_packets(p) >= hold_below) return -1;
       tiny_offered[p]++;
       return (tiny_offered[p] - 1) % queues_used;
+    end
+
+    // accept: offers pause and resume, each onto the next empty queue after the one last fed
+    if (case_name == "accept") begin
+      if (accept_paused[p] && waiting_packets(p) > ACCEPT_LOW) return -1;
+      if (!accept_paused[p] && waiting_packets(p) >= ACCEPT_HIGH) begin
+        accept_paused[p] = 1;
+        if (in_window()) accept_pauses[p]++;
+        return -1;
+      end
+      accept_paused[p] = 0;
+      for (int i = 0; i < queues_used; i++) begin
+        q = (feed_queue[p] + i) % queues_used;
+        if (expq[p][q].size() == 0) begin
+          feed_queue[p] = (q + 1) % queues_used;
+          return q;
+        end
+      end
+      if (in_window()) accept_starved++;
+      return -1;
     end
     if (held[p] >= WAIT_CELLS || sent < 0) return -1;
     if (case_name == "last_queue") return sent;
@@ -1465,6 +1552,10 @@ module dqe_perf_tb #(
       "tiny": begin
         item_t item;
         for (int i = 0; i < TINY_PRELOAD * PORTS; i++) if (next_offer(item)) send_item(item);
+      end
+      "accept": begin
+        item_t item;
+        for (int i = 0; i < ACCEPT_PRELOAD; i++) if (next_offer(item)) send_item(item);
       end
       "last_queue": begin
         for (int q = 0; q < queues_used; q++) begin
@@ -1632,10 +1723,10 @@ module dqe_perf_tb #(
     check_from = framers_at + ((case_name == "tiny") ? tiny_settle : TRAFFIC_CYCLES);
     check_to = check_from + ((case_name == "tiny") ? 2 * BYTE_WINDOW : CELL_WINDOW * ((windows > 0) ? windows : 1));
     for (int p = 0; p < PORTS; p++) begin
-      fr_pace[p] = 1;
+      fr_pace[p] = busy_port[p] ? busy_pace : 1;
       fr_chance[p] = busy_port[p] ? 0 : IDLE_CHANCE;
       fr_kick[p] = 1;
-      fr_on[p] = 1;
+      fr_on[p] = busy_port[p] || case_name != "accept";
     end
     holding = hold_below > 0 && case_name == "tiny";
     if (holding) $display("NOTE a port is offered packets only below %0d waiting", hold_below);
@@ -1666,6 +1757,35 @@ module dqe_perf_tb #(
     if (windows > 0) worst = worst_window();
     for (int p = 0; p < PORTS; p++) begin
       if (busy_port[p]) $display("NOTE port %0d: %0d to %0d packets waiting in the window", p, fewest[p], most[p]);
+    end
+    if (case_name == "accept") begin
+      string lane_figure;
+      lane_figure = $sformatf("%0.3f", accept_lane_figure());
+      $display("NOTE lane %0d: %s cycles a cell, the mean over %0d cells", lane_of(accept_port), lane_figure,
+               accept_cell_time.size());
+      if (accept_cell_time.size() < 2) begin
+        fail($sformatf("lane %0d: fewer than two cells in the window", lane_of(accept_port)));
+      end else if (lane_figure.atoreal() > LANE_LIMIT) begin
+        fail($sformatf("lane %0d: %s cycles a cell in the window, above %0.1f", lane_of(accept_port), lane_figure,
+                       LANE_LIMIT));
+      end
+      if (accept_starved > 0) fail($sformatf("no empty queue for an offer in %0d cycles of the window", accept_starved));
+      worst = 0.0;
+      for (int p = 0; p < PORTS; p++) begin
+        real figure;
+        if (!busy_port[p]) continue;
+        $display("NOTE port %0d: %0d packets taken in the window, %0d pauses of the offers", p, accept_packets[p],
+                 accept_pauses[p]);
+        if (accept_gaps[p] == 0) begin
+          fail($sformatf("port %0d: no packets taken back to back in the window", p));
+          continue;
+        end
+        figure = accept_cycles[p] / accept_gaps[p];
+        $display("NOTE port %0d: %0d gaps between packets taken back to back, %0.0f cycles, %0.3f cycles a packet", p,
+                 accept_gaps[p], accept_cycles[p], figure);
+        if (figure > worst) worst = figure;
+      end
+      if (errors == 0) $display("FIGURE window_cycles_per_cell %s", lane_figure);
     end
     if (case_name == "tiny") begin
       worst = 1.0e9;
@@ -1840,6 +1960,11 @@ module dqe_perf_tb #(
     if (!$value$plusargs("hold_below=%d", hold_below)) hold_below = 0;
     if (hold_below < 0 || (hold_below > 0 && case_name != "tiny")) fail("+hold_below=N is for tiny, N above 0");
     if (!$value$plusargs("settle=%d", tiny_settle)) tiny_settle = TINY_SETTLE;
+    if (!$value$plusargs("pace=%d", busy_pace)) busy_pace = 1;
+    if (busy_pace < 1 || (busy_pace > 1 && case_name != "accept")) begin
+      fail("+pace=N is for accept, N above 0");
+      busy_pace = 1;
+    end
     if (!$value$plusargs("windows=%d", windows)) windows = 0;
     if (windows < 0 || windows > MAX_WINDOWS || (windows > 0 && case_name != "short_visit" && case_name != "last_queue")) begin
       fail($sformatf("+windows=N is for short_visit and last_queue, N from 1 to %0d", MAX_WINDOWS));
@@ -1857,6 +1982,7 @@ module dqe_perf_tb #(
     if (case_name == "key") figure_name = "key_packets_checked";
     if (case_name == "set_queue_flood") figure_name = "set_queue_wait_cycles";
     if (window_run) figure_name = (case_name == "tiny") ? "port_bytes_a_cycle" : "window_cycles_per_cell";
+    if (case_name == "accept") figure_name = "accept_cycles_a_packet";
     clk_pon_a = 0;
     clk_pon_b = 0;
     scan_clk = 0;
@@ -1897,10 +2023,22 @@ module dqe_perf_tb #(
       started_packets[p] = 0;
       data_bytes[p] = 0;
       tiny_offered[p] = 0;
+      accept_paused[p] = 0;
+      accept_run[p] = 0;
+      accept_last[p] = -1.0;
+      accept_cycles[p] = 0.0;
+      accept_gaps[p] = 0;
+      accept_packets[p] = 0;
+      accept_pauses[p] = 0;
       sent_queue[p] = -1;
       fewest[p] = 1 << 30;
       for (int w = 0; w < MAX_WINDOWS; w++) fewest_in_window[p][w] = 1 << 30;
       most[p] = 0;
+    end
+    accept_port = 0;
+    for (int p = PORTS - 1; p >= 0; p--) if (busy_port[p]) accept_port = p;
+    if (case_name == "accept" && $countones(8'(busy_ports)) != 1) begin
+      fail("+case=accept takes one busy port, +busy=ports +ports=HEX");
     end
     offer_port = 0;
     few_seen = 0;
@@ -1908,6 +2046,7 @@ module dqe_perf_tb #(
     holding = 0;
     offer_beats = 0;
     offer_waits = 0;
+    accept_starved = 0;
     check_from = 1.0e12;
     check_to = 1.0e12;
     for (int l = 0; l < LANES; l++) begin
