@@ -11,6 +11,9 @@ set_parasitic_layers
 
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment M1-M7 $route_adjustment
+foreach layer {M4 M6} {
+  set_global_routing_layer_adjustment $layer $route_adjustment_upper_horizontal
+}
 global_route -congestion_report_file $report_dir/grt_congestion.rpt
 
 # CLOCK TREE ON ROUTED ESTIMATES

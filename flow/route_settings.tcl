@@ -34,14 +34,16 @@ set layer_rc {
 set via_rc {V1 1.7540e-02 V2 1.7830e-02 V3 1.7713e-02 V4 1.2217e-02 V5 1.2228e-02 V6 8.5992e-03}
 
 # CLOCK TREES
-# SLVT buffers, and leaves that may drive 48 registers at a 45 ps edge at SS: with the tree builder's own aim of
+# SLVT buffers, and leaves that may drive 64 registers at a 45 ps edge at SS: with the tree builder's own aim of
 # 37.5 ps the core tree took 13 levels and reached the registers 460 ps after its root, and at 70 ps the routed leaves
-# broke sign-off's 60 ps at the clock pins. BUFx4 and BUFx6f are left out, because the routed clock wires load them far
+# broke sign-off's 60 ps at the clock pins. With leaves of 48 registers the early read's placement got a tree of 15
+# levels, 416 ps at the tree stage, and missed the insertion target after routing (flow32-7); leaves of 64 gave 13
+# levels and 399 ps on the same placement. BUFx4 and BUFx6f are left out, because the routed clock wires load them far
 # more than the tree builder's estimate.
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_leaf_slew 45.0
-set clock_leaf_size 48
+set clock_leaf_size 64
 set clock_pin_slew 55.0                 ;# at SS in the ECO; sign-off allows 60 ps at TT on ASAP7 clock pins
 set clock_wire_layer M5
 set clock_max_skew 30.0
@@ -70,9 +72,12 @@ set shift_balance_fine_tolerance 4.0
 # two M1-M2 vias on one pin by an M1 patch across the cell's own V0 (V0.M1.AUX.3), and its M1 wires were slow.
 set route_bottom_layer M2
 set signal_layers $route_bottom_layer-M7
-# Global routing leaves a fifth of each layer's tracks to the detailed router. With a quarter, the placement of the
-# idle frame writer's RTL overflowed the channel between queue state 3's and 4's macros (flow31-1).
+# Global routing leaves a fifth of each layer's tracks to the detailed router, and a tenth of the upper horizontal
+# layers' tracks. With a quarter, the placement of the idle frame writer's RTL overflowed the channel between queue
+# state 3's and 4's macros (flow31-1), and with a fifth on M4 and M6 the early read's RTL overflowed that channel's
+# horizontal tracks (flow32-4, flow32-5).
 set route_adjustment 0.20
+set route_adjustment_upper_horizontal 0.10
 # Each threshold voltage has its own implant, so every row gap takes fill of its neighbours' flavour.
 set fill_cells {}
 foreach vt {R L SL} {
