@@ -10,11 +10,12 @@ of hold stands from the sign-off reading, and the three hold risks of the design
 The figures of release 1.2 below are from whole-8, ``make signoff`` of release 1.2 on a clean
 checkout of commit 51621a3, whose layout is that of the development run flow12-5. The RTL has
 since changed (a SET_QUEUE goes ahead of ENQ and DROP, the riding ENQ and SET_QUEUE, the last link
-write, the idle frame writer and four prefetch entries), and its layout flow31-5, whose sign-off
-steps whole-15 ran, has 14,971 hold cells (969.1 um2, 3.43%), worst hold of +25.58, +20.21 and
-+10.36 ps at SS, TT and FF on the flow's extraction, and five port outputs at FF in ``shift`` below 0
-on the report's reading, the worst -2.71 ps (hold run record, section whole-15; whole-12 had read
--19.31 ps there). The tables below were not made again for it.
+write, the idle frame writer, four prefetch entries and the early read of the queue-state
+pipeline), and its layout flow32-8, whose sign-off steps whole-16 ran, has 16,156 hold cells
+(1,034.5 um2, 3.68%), worst hold of +28.80, +21.68 and +10.39 ps at SS, TT and FF on the flow's
+extraction, and four port outputs at FF in ``shift`` below 0 on the report's reading, the worst
+-2.62 ps (hold run record, section whole-16; whole-15 had read -2.71 ps there). The tables below
+were not made again for it.
 The gap to the sign-off reading was measured on route-7 and route-11, layouts of release 1.0, and
 those figures name their runs. Release 1.1's layout (eco-1) had 13,687 hold cells, as many as
 route-11.

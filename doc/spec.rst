@@ -1196,7 +1196,7 @@ Open points
 These are known weaknesses of the design as it stands. Each one is listed with its figure, and none
 is hidden by the tests. The lane throughput bench gives 6.000 cycles per cell, or 1.000 byte a cycle a
 port for packets of 1 to 4 bytes, in all of its 30 single-window lane and port rows on this RTL, and
-no free slot left unused in 17 of its 18 free-slot rows (run perf-18), so the slow one-cell and
+no free slot left unused in any of its 18 free-slot rows (run perf-19), so the slow one-cell and
 two-cell visits, the lane with one busy port, the enqueues onto the queue being sent and the short
 visits are closed (Melospiza-DQE design review, W-1, W-12 to W-28, W-31, W-34, W-35 and W-39).
 
@@ -1220,8 +1220,11 @@ visits are closed (Melospiza-DQE design review, W-1, W-12 to W-28, W-31, W-34, W
   the head word. With 1- to 4-byte packets held at 13 a port this cost 3 cycles over the run (run
   perf-17).
 
+* The layout flow32-8 misses the clock skew target by 0.7 ps: 60.7 ps at FF in shift, from a flop of
+  port 6's FIFO on clk_pon_b's tree to a flop of port 2's FIFO on the core tree (runs/route.rst). It
+  stands in the sign-off pending list.
 * With ``LANES`` = 4, packets of 1 to 4 bytes give each port 84% of line rate, and with ``LANES`` = 8
   about 92%, limited by ingress (section Bandwidth).
-* The block has about 145,000 synthesized cells (whole-15), against the sign-off fit of about 110,000 on this
+* The block has about 144,000 synthesized cells (143,774 in flow32-8), against the sign-off fit of about 110,000 on this
   machine (section Planned size). The whole sign-off run needs about 30 GB at this size and takes
   about 100 minutes on four cores of a machine of its own.

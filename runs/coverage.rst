@@ -148,3 +148,14 @@ branches, 178 s at four jobs. The points not reached are dqe_frag's command capt
 dqe_lane's head word taken from the tail fields (909, 1076), dqe_lane_prefetch's queue state read
 empty (242), and dqe_port_fifo's frame-start hold and saturating misalignment count (251, 262, 328).
 The run ends ``SIGNOFF FAIL`` only on the pending row, as above.
+
+The early read, every run of the testbench (coverage-6)
+=======================================================
+
+With the early read of the queue-state pipeline the workload run passes, so sign-off's own coverage
+check measures again. Run coverage-6 is the coverage step of a CI run on a clean clone of commit
+de56a2b (``make coverage``, 146 s at four jobs): it passed with 99.47% of lines (1,874 of 1,884) and
+99.12% of branches (899 of 907). The points not reached are dqe_frag's command capture (lines 158
+and 173), dqe_lane's head word taken from the tail fields (909, 1076), dqe_lane_prefetch's queue
+state read empty (249), and dqe_port_fifo's frame-start hold and saturating misalignment count (251,
+262, 328), as in coverage-passing-5. Every line and branch of the early read is reached.

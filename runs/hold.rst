@@ -638,3 +638,47 @@ The port outputs at FF in ``shift`` carry the test budget (output delay 0 agains
 report times them against the late arrival of the budget's reference register; five of them read
 below 0 here, as 55 did in whole-12, while the flow reads no hold path below +10.4 ps. Sign-off's own
 reading of hold is whole-15's whole step (runs/signoff.rst).
+
+whole-16, flow32-8
+==================
+
+whole-16 is ``make signoff`` on a clean clone of commit de56a2b, whose layout is flow32-8, built by
+its own route step (runs/route.rst). Its hold step passed: the report at every corner and mode, its
+two bad cases (each failed with its FAIL line), the scan shift with the routed layout's FF delays
+(16 chains, no timing-check violation), and the bad SDF case's late hop, which failed chain 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - whole-15, flow31-5
+     - whole-16, flow32-8
+   * - worst hold at SS, TT (ps)
+     - +25.58, +20.21
+     - +28.80, +21.68
+   * - worst hold at FF, ``func`` (ps)
+     - +10.36 (queue-state macro data pin)
+     - +10.39 (scan hop)
+   * - worst port output, FF ``shift`` (ps)
+     - -2.71 (``pon6_data[0]``, 5 of 571 outputs below 0)
+     - **-2.62** (``pon7_data[38]``, 4 of 571 outputs below 0)
+   * - worst port input, FF ``shift`` (ps)
+     - +23.80
+     - +30.66
+   * - worst scan hop, FF ``shift`` (ps)
+     - +10.83
+     - +10.39
+   * - hold cells
+     - 14,971, 969.1 um2 (3.43%)
+     - 16,156, 1,034.5 um2 (3.68%)
+   * - scan hops within a tree
+     - 10,681 cells, 628.4 um2
+     - 11,602 cells, 685.6 um2
+   * - payload and queue-state data pins
+     - 2,267 and 897 cells
+     - 2,312 and 734 cells
+
+As in whole-15, the port outputs at FF in ``shift`` carry the test budget and are timed against the
+late arrival of the budget's reference register; four read below 0 on the report, while the flow
+reads no hold path below +10.4 ps. Sign-off's own reading of hold is whole-16's whole step
+(runs/signoff.rst).

@@ -490,3 +490,20 @@ Run mutants-passing-5 is ``make mutants-passing`` at commit e197aae, whose RTL i
   not traced.
 
 The run ends ``SIGNOFF FAIL`` only on the pending row, as in mutants-passing-1.
+
+The early read, every run of the testbench (mutants-6)
+======================================================
+
+With the early read of the queue-state pipeline the workload run passes, so sign-off's own mutant
+check draws again. Run mutants-6 is the mutants step of a CI run on a clean clone of commit de56a2b
+(``make mutants``, 766 s at four jobs): it passed with 28 of 30 mutants caught over all modules
+(93.3%, bar 85%) and 17 of 20 in control logic (85%, bar 70%), one more proved equivalent. The
+survivors are listed misses, each waiting for a better test:
+
+* 0 over all modules and 101 in control logic, as in mutants-passing-5.
+* 18 over all modules: bit 0 of ``~dr_masked`` inverted in the descriptor port's pick of
+  ``dqe_link``, the mutant numbered 19 in mutants-passing-5.
+* 97 in control logic: ``fr_do[7]`` stuck at 1 as the condition of the update of ``fr_above`` in
+  ``dqe_link`` (line 181). Why no run sees it was not traced.
+* 106 in control logic: the write-side reset inverted in ``wrst & core_rst_seen`` (``dqe_port_fifo``,
+  line 116), as in mutants-passing-5.

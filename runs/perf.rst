@@ -662,3 +662,56 @@ a copy of the bench with one window of 60,000 cycles, not kept, gave 6.001 at se
 offer delays of 0 to 6 cycles and at ceilings of 64 to 128 cells a port, with no cycle in which the
 cell step moved the head before its look-ahead word had arrived. The one such cycle found is W-40,
 in a case-3 row.
+
+The early read of the queue-state pipeline (probe-7, perf-19)
+=============================================================
+
+The workload run's third phase needs port 0 to build up 84 cells while its lane sends one-cell
+visits at six cycles a cell. With one ENQ, DROP or SET_QUEUE in flight a port, the enqueues settled
+at the lane's rate (probe-1), so the backlog never built up. The queue-state pipeline now reads the
+ENQ that waits at the head of ingress while another operation is in flight, and that ENQ follows in
+the cycle of the operation's write grant, with its row from stage 1, from the macro output, or from
+the read register that lane and configuration reads load (doc/spec.rst, Queue-state pipeline). The
+early read locks its queue against the lane's read-modify-write reads. A follower clears the last
+link write as an operation's read does.
+
+Runs on the files of commit 08a85df, ``LANES`` = 4 unless a row says otherwise:
+
+* probe-7 is ``make perf-probe`` at seeds 1 to 5. The probe now counts enqueues by their grants, so
+  that a follower counts once, and early reads apart. The phase ends at all five seeds after 18,864
+  to 18,924 cycles with its 200 pairs, and port 0 holds 107 to 114 cells once its first 4,000
+  cycles are over (81 to 86 in probe-1). The testbench's own check of every run passes.
+* perf-19 is ``make perf``, 77 rows: every row meets its limit or bound except the 13 ten-window
+  rows of the frame-end cut (W-38), listed as before. The five workload rows pass, so their lines
+  left tests/perf/known_failures.txt. The free-slot row short_visit_four_ports012_l8_free_s2
+  reads 0 and left tests/perf/open.txt (W-40).
+* The new row accept_one_cell_port0_l4_s1 offers port 0 one-cell packets of 1 to 32 bytes, each
+  for a queue without a packet, with port 1 idle so that every slot of lane 0 is port 0's. Offers
+  pause at 96 waiting packets and resume at 24. The figure is the mean gap between packets taken
+  back to back at the pins over 6,000 cycles, held to 5.0 cycles; the lane figure of the same
+  window is held to 6.0. ``make perf-accept-bad`` runs it with a slow framer, too few queues and
+  two busy ports, where each run must stop on its own line.
+
+============================================ ================= =================
+figure                                       before (2009cef)  08a85df
+============================================ ================= =================
+accept_one_cell_port0_l4_s1, cycles a packet 5.995             3.998
+its lane, cycles a cell                      6.000             6.000
+workload, third phase, pairs run             0 to 35           200 at seeds 1-5
+workload, port 0 held after 4,000 cycles     81 to 86          107 to 114
+short_visit_four_ports012_l8_free_s2         1 cycle           0
+the other rows                               as perf-18        as perf-18
+============================================ ================= =================
+
+Seen in probe-7 and listed (design review, W-41): port 0 gets a cell every 5.999 to 6.002 cycles at
+seeds 1 and 2 but every 6.009 to 6.015 at seeds 3 to 5. At seed 3 lane 0 always started in a free
+slot, and its cell step waited 22 cycles of 14,880 on descriptor refetches, against none in
+110,000 cycles of the same phase on the RTL before. Its read-modify-write reads waited on a lock in
+15 cycles, none of them on an early read's lock. A form that kept the last link shown until the
+third cycle after a follower's write grant, with its own link cell register, waited 11 and 12
+cycles at seeds 3 and 4, and was not kept for its area. The bench's rows show no refetch stall.
+
+Tried and not kept: computing every operation's write-back from the read register, one cycle
+later, without the choice between the macro output and the read register. It saved 21 um2 of
+synthesized area, and ring_one_ports07_l8, ring_many_ports07_l8 and the ten short_visit_one rows
+ran out of backlog or slowed to 6.012, because every enqueue took a cycle longer.

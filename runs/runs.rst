@@ -408,3 +408,91 @@ markers; the kit's DRC deck is in signoff.rst.
      - 27,327
      - 179,527
      - route.rst
+   * - flow32-1, the early read with its own last-link register, default synthesis effort
+     - 08a85df's flow, RTL not kept
+     - GDS, target scripts
+     - +24.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 28,486
+     - 189,464
+     - route.rst
+   * - flow32-2, flow32-1 with a hold margin of 8 ps
+     - not kept
+     - GDS
+     - +18.1
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 28,491
+     - 189,380
+     - route.rst
+   * - flow32-3, flow32-1 with area recovery after global routing
+     - not kept
+     - detailed route (stopped)
+     - -58.5 at global route
+     - -91.8
+     - -0.4
+     - 0
+     - n/a
+     - 28,451
+     - 188,812
+     - route.rst
+   * - flow32-4, the early read at the default synthesis effort
+     - 08a85df
+     - global route (overflow)
+     - n/a
+     - n/a
+     - n/a
+     - 3,410 nets over 3,060 tracks
+     - n/a
+     - 28,125 at repair
+     - 183,225
+     - route.rst
+   * - flow32-5, the early read at high synthesis effort
+     - eea5a00 and 08a85df
+     - global route (overflow)
+     - n/a
+     - n/a
+     - n/a
+     - 3,260 nets over 3,150 tracks
+     - n/a
+     - 27,724 at repair
+     - 178,811
+     - route.rst
+   * - flow32-6, flow32-5 with 15% of the tracks left
+     - not kept
+     - GDS, target scripts
+     - +21.8
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 28,245
+     - 186,248
+     - route.rst
+   * - flow32-7, flow32-5 with a tenth of M4 and M6 left
+     - de56a2b with leaves of 48
+     - GDS, target scripts
+     - +20.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 28,194
+     - 185,943
+     - route.rst
+   * - flow32-8, route step of whole-16, leaves of 64
+     - de56a2b
+     - GDS, target scripts, whole sign-off
+     - +8.3
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 28,127
+     - 185,197
+     - route.rst, signoff.rst

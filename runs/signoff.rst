@@ -723,3 +723,19 @@ marker. Its rtl check notes that 27 of its 121,537 compare points, bits of the f
 check registers, rest on 20,000 random cycles rather than a proof; the project's own equivalence
 steps proved the synthesized and routed netlists against rtl/. runs/signoff.csv is the file that
 ``--record`` wrote in this run.
+
+whole-16, ``make signoff`` on flow32-8
+======================================
+
+whole-16 is ``make signoff`` on a clean clone of commit de56a2b (the early read of the queue-state
+pipeline, synthesis at high effort, the flow's new routing reserve on M4 and M6 and clock leaves of
+64 registers). Its route step built flow32-8 from synthesis on at eight threads (runs/route.rst), and
+a CI run on another clean clone of the same commit rebuilt the same final DEF, byte for byte, and
+passed its 21 steps in 70 minutes. The project's steps::
+
+    route, views (23,438 items), layout-check (10 items), scan-check, eq-layout (EQUIVALENT),
+          targets-cases, hold, frozen: passed
+    targets: failed on clock skew, 60.7 ps against 60 (listed in signoff/pending); insertion
+          378.1 ps, macro early offset 7.5 ps, hold buffers 3.68%, SLVT 7.45%, utilization 62.80%
+
+The whole step had not ended when this record was written.
