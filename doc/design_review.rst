@@ -534,10 +534,15 @@ came from the layout, and the status column gives the run that closed each one.
      - The workload's third phase with the early read of the queue-state pipeline. Port 0 gets a
        cell every 6.009 to 6.015 cycles at seeds 3 to 5 (5.999 to 6.002 at seeds 1 and 2). At seed 3
        the cell step of lane 0 waits 22 cycles of 14,880 on descriptor refetches, where the RTL
-       before the early read waited none. The likely cause, not traced cycle by cycle: a lane read
-       that raced an ENQ can return after the last link write has ended, since a follower ends it
-       one cycle after the write grant.
+       before the early read waited none. Traced at the first stall: an ENQ of queue 6 has its link
+       from cell 103 granted, the lane's prefetch read of queue 6 is granted in the next cycle, one
+       cycle before the ENQ's write, and the ENQ's write grant takes a follower, whose row from the
+       read register ends the last link the cycle after. The prefetch data, which still shows 103 as
+       the tail, arrives a cycle later, so the prefetched word of 103 has no next cell, and the cell
+       step waits for its refetch about 50 cycles on.
      - minor
      - Open, listed with its figure (run probe-7). Keeping the last link until the third cycle after
-       a follower's write grant halved the stalls and cost its own register, and was not kept.
+       a follower's write grant halved the stalls and cost its own register, and was not kept. Not
+       following while a lane read of the written queue is one cycle old would cover the traced case
+       without a register; it was not tried.
      - ``make perf-probe``; not a row of ``make perf``, whose rows show no refetch stall.

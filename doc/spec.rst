@@ -1212,9 +1212,9 @@ visits are closed (Melospiza-DQE design review, W-1, W-12 to W-28, W-31, W-34, W
   perf-19), but its cause is unchanged (design review, W-40).
 * With the early read, the cell step of lane 0 waits on descriptor refetches in the workload's third
   phase, 22 cycles of 14,880 at seed 3, and port 0 gets a cell every 6.009 to 6.015 cycles at seeds
-  3 to 5 (run probe-7; design review, W-41). The likely cause, not traced cycle by cycle, is a lane
-  read that raced an ENQ and returns after the last link write has ended, since an ENQ that follows
-  ends it one cycle after the write grant.
+  3 to 5 (run probe-7; design review, W-41). At the first stall a lane prefetch read granted one
+  cycle before an ENQ's write grant returned the old tail after an ENQ that followed had already
+  ended the last link write, so the prefetched word lacked its next cell.
 * An ENQ that rides on the read which opens a visit has its link granted only after that read, so
   when the visit's first cell is the old tail, the cell step waits one cycle before the link reaches
   the head word. With 1- to 4-byte packets held at 13 a port this cost 3 cycles over the run (run

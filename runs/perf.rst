@@ -711,6 +711,14 @@ slot, and its cell step waited 22 cycles of 14,880 on descriptor refetches, agai
 third cycle after a follower's write grant, with its own link cell register, waited 11 and 12
 cycles at seeds 3 and 4, and was not kept for its area. The bench's rows show no refetch stall.
 
+The stalls at seed 3 come in 17 episodes over the whole phase, most of them about 1,240 cycles
+apart. The first, at cycle 13,332 of the run, was traced with a probe of port 0's pipeline and lane
+0 (not kept): queue 6's ENQ read at 13,278 had its link from cell 103 to 1,315 granted at 13,281,
+the lane's prefetch read of queue 6 was granted at 13,282, and the ENQ's write at 13,283 took a
+follower, whose row from the read register ended the last link at 13,284. The prefetch data arrived
+at 13,285 showing 103 as head and tail, so the prefetched word of 103 had no next cell, and at the
+visit's cell step at 13,332 the lane waited for its refetch.
+
 Tried and not kept: computing every operation's write-back from the read register, one cycle
 later, without the choice between the macro output and the read register. It saved 21 um2 of
 synthesized area, and ring_one_ports07_l8, ring_many_ports07_l8 and the ten short_visit_one rows
