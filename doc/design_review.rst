@@ -543,6 +543,7 @@ came from the layout, and the status column gives the run that closed each one.
      - minor
      - Open, listed with its figure (run probe-7). Keeping the last link until the third cycle after
        a follower's write grant halved the stalls and cost its own register, and was not kept. Not
-       following while a lane read of the written queue is one cycle old would cover the traced case
-       without a register; it was not tried.
+       following while a lane read of the written queue is one cycle old, which needs no register,
+       also left 12 stall cycles at seeds 3 and 4 in simulations of a copy of rtl/ (no layout),
+       the rest from riding ENQs whose link is granted after the read that opens the visit.
      - ``make perf-probe``; not a row of ``make perf``, whose rows show no refetch stall.
