@@ -738,14 +738,20 @@ passed its 21 steps in 70 minutes. The project's steps::
     targets: failed on clock skew, 60.7 ps against 60 (listed in signoff/pending); insertion
           378.1 ps, macro early offset 7.5 ps, hold buffers 3.68%, SLVT 7.45%, utilization 62.80%
 
-The whole step had passed these checks after 98 minutes, with drc, mutants and the goals still
-running when this record was written::
+The whole step, 173 minutes for all of ``make signoff`` with its route step::
 
     PASS  lock 3/3, size 2/2, design 14/14, structure 7/7, grid 7/7, crossings 11/11, frozen 4/4,
           bench 18/18, equiv 6/6, coverage 7/7, lvs 7/7, placement 4/4, power 6/6, rtl 7/7,
           electrical 13/13, parasitics 3/3, slack 42/42, corners 11/11, macros 15/15, ir 2/2,
-          gatesim 24/24, exceptions 3/3, constrained 19/19, clocks 16/16, sdc 25/25, routing 5/5
-    N/A   rebuilt, antenna
+          gatesim 24/24, exceptions 3/3, constrained 19/19, clocks 16/16, sdc 25/25, routing 5/5,
+          drc 3/3, mutants 2/2, goals 3/3
+    N/A   rebuilt, antenna, levels, faults, record
+    SIGNOFF PASS melospiza_dqe: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The testbench passes every run on the RTL and, in gatesim, on the synthesized and the routed
-netlists, where whole-15 had the workload run open in bench and gatesim.
+Sign-off reads +24.4 ps of setup and +7.06 ps of hold, 262.2 mW, 143,730 synthesized cells and
+28,127 um2 of standard cells, and the lane goal takes 6.00 from the passing workload run. The
+testbench passes every run on the RTL and, in gatesim, on the synthesized and the routed netlists,
+where whole-15 had the workload run open. ``make signoff`` as a whole still fails, on its targets
+step alone (clock skew, 60.7 ps against 60, listed in signoff/pending), so the design is not signed
+off by the requirements' rule, which asks for both. runs/signoff.csv is the file that ``--record``
+wrote in this run.
